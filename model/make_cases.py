@@ -1,0 +1,431 @@
+#!/usr/bin/env python3
+import argparse
+import pathlib
+import random
+import sys
+
+import clu_model as model
+from clu_model import hit_word, config_word, marker_word, reserved_word
+
+ROWS = 512
+COLUMNS = 512
+IDLE_MAX = 255
+FILLER = reserved_word(0)
+LEAD_IN_EVENT = 127
+NEIGHBOURS = [(dc, dr) for dc in (-1, 0, 1) for dr in (-1, 0, 1) if (dc, dr) != (0, 0)]
+CASES_DIR = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+# LANE FILES
+class Lane:
+    def __init__(self):
+        self.entries = []
+        self.pending = 0
+        self.event = None
+        self.notes = []
+
+    def wait(self, cycles):
+        self.pending += cycles
+
+    def put(self, word, idle=0):
+        # A pause longer than the idle field is carried by reserved words, which the lane discards.
+        self.pending += idle
+        while self.pending > IDLE_MAX:
+            self.entries.append((IDLE_MAX, FILLER))
+            self.pending -= IDLE_MAX
+        self.entries.append((self.pending, word))
+        self.pending = 0
+        return len(self.entries) - 1
+
+    def hit(self, stream, column, row, charge, idle=0):
+        return self.put(hit_word(stream, column, row, charge), idle)
+
+    def hits(self, hits, gaps=None):
+        for stream, column, row, charge in hits:
+            self.put(hit_word(stream, column, row, charge), gaps() if gaps else 0)
+
+    def lead_in(self, idle=0):
+        self.put(marker_word(LEAD_IN_EVENT), idle)
+        self.event = 0
+
+    def marker(self, number=None, idle=0):
+        number = self.event if number is None else number
+        index = self.put(marker_word(number), idle)
+        self.event = (number + 1) % model.EVENT_MODULUS
+        return index
+
+    def engine_config(self, address, data, idle=0):
+        return self.put(config_word(model.TARGET_ENGINE, address, data), idle)
+
+    def top_config(self, address, data, idle=0):
+        return self.put(config_word(model.TARGET_TOP, address, data), idle)
+
+    def words(self):
+        return [word for _, word in self.entries]
+
+
+def new_lanes():
+    lanes = [Lane() for _ in range(model.LANES)]
+    for lane in lanes:
+        lane.lead_in()
+    return lanes
+
+
+# SHAPES
+def normalize(pixels):
+    low_column = min(c for c, _ in pixels)
+    low_row = min(r for _, r in pixels)
+    return sorted((c - low_column, r - low_row) for c, r in pixels)
+
+
+def blob(rng, size):
+    pixels = [(0, 0)]
+    taken = {(0, 0)}
+    while len(pixels) < size:
+        column, row = rng.choice(pixels)
+        dc, dr = rng.choice(NEIGHBOURS)
+        pixel = (column + dc, row + dr)
+        if pixel not in taken:
+            taken.add(pixel)
+            pixels.append(pixel)
+    return normalize(taken)
+
+
+def track(rng, size):
+    # inclined track, one or two pixels per step along its main axis
+    slope = rng.uniform(-1.5, 1.5)
+    along_columns = rng.random() < 0.5
+    pixels = set()
+    step = 0
+    while len(pixels) < size:
+        across = int(round(step * slope))
+        points = [(step, across)]
+        if rng.random() < 0.4:
+            points.append((step, across + 1))
+        for a, b in points:
+            pixels.add((a, b) if along_columns else (b, a))
+            if len(pixels) >= size:
+                break
+        step += 1
+    return normalize(pixels)
+
+
+def comb(teeth, spacing=2):
+    # teeth in the first column, a spine in the second joins them
+    height = spacing * (teeth - 1) + 1
+    pixels = [(0, spacing * k) for k in range(teeth)]
+    pixels += [(1, r) for r in range(height)]
+    return normalize(pixels)
+
+
+def shape(rng, size):
+    if size >= 4 and rng.random() < 0.3:
+        return track(rng, size)
+    return blob(rng, size)
+
+
+def pixel_charges(rng, pixels, low=1, high=15):
+    return [max(low, min(high, int(round(rng.gauss((low + high) / 2, (high - low) / 3))))) for _ in pixels]
+
+
+# FRAMES
+class Frame:
+    """Hits of one stream in one event, with clusters kept apart by at least one empty pixel."""
+
+    def __init__(self, stream):
+        self.stream = stream
+        self.occupied = set()
+        self.hits = []
+        self.clusters = 0
+
+    def free(self, pixels):
+        for column, row in pixels:
+            for dc in (-1, 0, 1):
+                for dr in (-1, 0, 1):
+                    if (column + dc, row + dr) in self.occupied:
+                        return False
+        return True
+
+    def add(self, pixels, charges):
+        for (column, row), charge in zip(pixels, charges):
+            self.occupied.add((column, row))
+            self.hits.append((self.stream, column, row, charge))
+        self.clusters += 1
+
+    def place(self, rng, cluster, charges, columns=(0, COLUMNS), rows=(0, ROWS), tries=400):
+        width = max(c for c, _ in cluster) + 1
+        height = max(r for _, r in cluster) + 1
+        if width > columns[1] - columns[0] or height > rows[1] - rows[0]:
+            return False
+        for _ in range(tries):
+            column = rng.randrange(columns[0], columns[1] - width + 1)
+            row = rng.randrange(rows[0], rows[1] - height + 1)
+            pixels = [(column + c, row + r) for c, r in cluster]
+            if self.free(pixels):
+                self.add(pixels, charges)
+                return True
+        return False
+
+    def at(self, column, row, cluster, charges):
+        self.add([(column + c, row + r) for c, r in cluster], charges)
+
+    def sorted_hits(self):
+        return sorted(self.hits, key=lambda hit: (hit[1], hit[2]))
+
+
+def interleave(rng, frames, run_low=4, run_high=24):
+    """Merge the streams' sorted hits into one lane in runs, as the front-end sends them."""
+    queues = [frame.sorted_hits() for frame in frames]
+    positions = [0] * len(queues)
+    hits = []
+    previous = None
+    while True:
+        waiting = [k for k in range(len(queues)) if positions[k] < len(queues[k])]
+        if not waiting:
+            return hits
+        choices = [k for k in waiting if k != previous] or waiting
+        k = rng.choice(choices)
+        length = rng.randint(run_low, run_high)
+        hits.extend(queues[k][positions[k]:positions[k] + length])
+        positions[k] += length
+        previous = k
+
+
+def workload_size(rng):
+    roll = rng.random()
+    if roll < 0.25:
+        return rng.randint(1, 3)
+    if roll < 0.8:
+        return rng.randint(4, 9)
+    return rng.randint(10, 20)
+
+
+# CASES
+def case_workload(rng):
+    lanes = new_lanes()
+    for event in range(6):
+        for lane in lanes:
+            frames = [Frame(stream) for stream in range(model.STREAMS)]
+            for frame in frames:
+                for _ in range(rng.randint(25, 33)):
+                    cluster = shape(rng, workload_size(rng))
+                    frame.place(rng, cluster, pixel_charges(rng, cluster))
+            lane.hits(interleave(rng, frames))
+            lane.marker()
+    return lanes, {"no_drops": True, "label_limit": 48}
+
+
+def case_edges(rng):
+    lanes = new_lanes()
+    lane0, lane1, lane2, lane3 = lanes
+
+    # event 0: first and last rows and columns
+    lane0.hits([(0, 0, 0, 5), (0, 0, 1, 6), (0, 0, 255, 2), (0, 0, 511, 3),
+                (0, 1, 0, 7), (0, 1, 511, 4),
+                (0, 510, 511, 9), (0, 511, 0, 1), (0, 511, 510, 8), (0, 511, 511, 15)])
+    lane0.hits([(1, 100, 511, 4), (1, 101, 0, 5), (1, 200, 510, 6), (1, 200, 511, 7),
+                (1, 201, 0, 8), (1, 201, 1, 9), (1, 511, 255, 10)])
+    lane0.marker()
+
+    # single-hit columns with closes pending, ended by the marker
+    lane1.hits([(0, 10, 5, 3), (0, 11, 100, 4), (0, 12, 200, 5),
+                (2, 10, 5, 6), (2, 11, 100, 7), (2, 12, 200, 8), (2, 13, 300, 9), (2, 14, 400, 10)])
+    lane1.hits([(0, 13, 300, 11), (0, 14, 511, 12), (0, 15, 0, 13)])
+    lane1.marker()
+
+    # column jumps, a diagonal and a long row
+    lane2.hits([(0, 5, 10, 4), (0, 5, 11, 5), (0, 5, 12, 6), (0, 7, 11, 7), (0, 8, 12, 8),
+                (0, 10, 12, 9), (0, 200, 0, 10), (0, 511, 0, 11)])
+    lane2.hits([(3, c, c, 1 + c % 15) for c in range(21)])
+    lane2.hits([(1, c, 511, 2 + c % 13) for c in range(300, 341)])
+    lane2.marker()
+
+    # last hits that the next event's first hits will touch
+    lane3.hits([(0, 90, 50, 3), (0, 100, 50, 4), (1, 200, 60, 5), (1, 200, 61, 6),
+                (2, 500, 500, 7), (2, 511, 511, 8), (3, 0, 0, 9)])
+    lane3.marker()
+
+    # event 1: first hits in the same or adjacent column and row of the previous event's last hits
+    lane0.hits([(0, 511, 511, 2), (1, 511, 256, 3)])
+    lane1.hits([(0, 15, 0, 4), (0, 15, 1, 5), (2, 14, 401, 6)])
+    lane2.hits([(0, 511, 0, 7), (1, 340, 511, 8), (1, 341, 510, 9), (3, 20, 20, 10), (3, 21, 21, 11)])
+    lane3.hits([(0, 100, 51, 12), (1, 201, 61, 13), (2, 511, 511, 14), (3, 0, 0, 15), (3, 1, 1, 1)])
+    for lane in lanes:
+        lane.marker()
+
+    # events 2 to 4: open clusters at the marker, then two markers back to back
+    for number, lane in enumerate(lanes):
+        for stream in range(model.STREAMS):
+            base = 40 * stream + 10 * number
+            lane.hits([(stream, base, 100 + stream, 5), (stream, base + 1, 101 + stream, 6),
+                       (stream, base + 3, 7, 7)])
+        lane.marker()
+        lane.marker()
+        lane.marker()
+
+    # event 5: streams far apart in column, interleaved hit by hit
+    for number, lane in enumerate(lanes):
+        hits = []
+        for step in range(12):
+            hits.append((0, 490 + step, 7 + step // 3, 1 + step))
+            hits.append((1, 3 + 2 * (step // 2), 7 + number, 2))
+            hits.append((2 + number % 2, 250 + step * 3, 300, 15))
+        lane.hits(hits)
+        lane.marker()
+
+    # event 6: repeated pixels
+    for number, lane in enumerate(lanes):
+        lane.hits([(0, 50, 50, 3), (0, 50, 50, 4), (0, 50, 50, 5), (0, 50, 51, 6),
+                   (1, 60, 10, 7), (1, 60, 10, 8), (1, 62, 10, 9), (1, 62, 10, 0)])
+        lane.marker()
+
+    # event 7: every lane's marker skips a number, which flags a mismatch on all lanes
+    for number, lane in enumerate(lanes):
+        lane.hits([(number, 300, 300, 9), (number, 301, 301, 10)])
+        lane.marker(lane.event + 2)
+    return lanes, {"no_drops": True}
+
+
+def comb_charges(cluster):
+    return [1 + (3 * c + r) % 15 for c, r in cluster]
+
+
+def case_merge(rng):
+    lanes = new_lanes()
+    lane0 = lanes[0]
+    notes = []
+
+    # events 0 and 1: a comb of five labels alone, closed by a jump and then by the marker
+    comb5 = comb(5)
+    hits = sorted(((0, 100 + c, 200 + r, q) for (c, r), q in zip(comb5, comb_charges(comb5))),
+                  key=lambda hit: (hit[1], hit[2]))
+    lane0.hits(hits)
+    index = lane0.hit(0, 300, 17, 6, idle=200)
+    notes.append(f"lane 0 entry {index} (event 0) closes a comb of five labels after 200 idle cycles")
+    lane0.marker(idle=200)
+    hits = sorted(((2, 40 + c, 400 + r, q) for (c, r), q in zip(comb5, comb_charges(comb5))),
+                  key=lambda hit: (hit[1], hit[2]))
+    lane0.hits(hits, gaps=lambda: 0)
+    index = lane0.marker(idle=200)
+    notes.append(f"lane 0 entry {index} (event 1 marker) closes a comb of five labels after 200 idle cycles")
+    for lane in lanes[1:]:
+        lane.marker()
+        lane.marker()
+
+    # events 2 and 3: combs, ladders and blobs at full rate
+    for event in range(2):
+        for number, lane in enumerate(lanes):
+            frames = [Frame(stream) for stream in range(model.STREAMS)]
+            for frame in frames:
+                for _ in range(rng.randint(9, 12)):
+                    roll = rng.random()
+                    if roll < 0.5:
+                        cluster = comb(rng.randint(2, 6), rng.choice((2, 2, 3)))
+                    elif roll < 0.7:
+                        cluster = ladder(rng.randint(2, 4), rng.randint(2, 5))
+                    else:
+                        cluster = blob(rng, rng.randint(5, 14))
+                    frame.place(rng, cluster, pixel_charges(rng, cluster))
+            hits = interleave(rng, frames)
+            if event == 0 and number > 0:
+                lane.wait(1500)
+            lane.hits(hits)
+            lane.marker()
+
+    # event 4: long combs, a merge every second hit, to fill the fold queue
+    for event in range(1):
+        for number, lane in enumerate(lanes):
+            frame = Frame(number % model.STREAMS)
+            for repeat in range(3):
+                column = 20 + 60 * repeat + 7 * number
+                for band in range(4):
+                    frame.at(column, 40 * band, comb(17), [1 + (k + band) % 15 for k in range(17 + 33)])
+            lane.hits(frame.sorted_hits())
+            lane.marker()
+    return lanes, {"no_drops": True, "label_limit": 72, "notes": notes}
+
+
+def ladder(rails, rungs):
+    # vertical rails in alternate columns, joined late by a diagonal rung pattern
+    pixels = set()
+    for rail in range(rails):
+        for r in range(rungs * 2):
+            pixels.add((2 * rail, r))
+        if rail:
+            pixels.add((2 * rail - 1, 2 * rungs - 1 + (rail % 2)))
+    return normalize(pixels)
+
+
+CASES = {
+    "workload": (case_workload, 11),
+    "edges": (case_edges, 12),
+    "merge": (case_merge, 13),
+}
+
+
+# CHECKS AND FILES
+def check(name, lanes, result, rules, open_labels):
+    problems = []
+    if result.incomplete:
+        problems.append(f"{result.incomplete} events not ended on every lane")
+    if rules.get("no_drops") and result.drops():
+        problems.append(f"{result.drops()} hits dropped")
+    limit = rules.get("label_limit")
+    if limit and max(result.peak_labels) > limit:
+        problems.append(f"peak labels {max(result.peak_labels)} above {limit}")
+    if rules.get("drops") and not result.drops():
+        problems.append("no hit dropped")
+    if problems:
+        raise model.ModelError(f"case {name}: " + ", ".join(problems))
+
+
+def summary(name, lanes, result):
+    records = [record for events in result.lane_events for event in events for record in event.records]
+    sizes = [record.count for record in records]
+    mean = sum(sizes) / len(sizes) if sizes else 0.0
+    words = [len(lane.entries) for lane in lanes]
+    return (f"{name:9s} lane words {'/'.join(str(w) for w in words):>24s}  events {len(result.events):3d}  "
+            f"records {len(result.expected_words()) - len(result.events):5d}  mean size {mean:4.1f}  "
+            f"peak labels {max(result.peak_labels):3d}  dropped {result.drops()}")
+
+
+def write_case(directory, lanes, result):
+    directory.mkdir(parents=True, exist_ok=True)
+    for number, lane in enumerate(lanes):
+        model.write_counted_hex(directory / f"lane{number}.hex",
+                                [(idle << 32) | word for idle, word in lane.entries], 10)
+    model.write_counted_hex(directory / "expected.hex", result.expected_words(), 16)
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write the testbench cases and their expected records")
+    parser.add_argument("--out", default=str(CASES_DIR))
+    parser.add_argument("--open-labels", type=int)
+    parser.add_argument("--quiet", action="store_true")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    options = parser.parse_args(argv)
+
+    say = (lambda text: None) if options.quiet else print
+    open_labels, source = model.resolve_open_labels(options.open_labels)
+    say(f"OPEN_LABELS = {open_labels} from {source}")
+    names = options.names or list(CASES)
+    for name in names:
+        if name not in CASES:
+            parser.error(f"unknown case {name}")
+        builder, seed = CASES[name]
+        lanes, rules = builder(random.Random(seed))
+        result = model.run([lane.words() for lane in lanes], open_labels)
+        check(name, lanes, result, rules, open_labels)
+        write_case(pathlib.Path(options.out) / name, lanes, result)
+        say(summary(name, lanes, result))
+        for note in rules.get("notes", []):
+            say(f"{'':9s} {note}")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except model.ModelError as error:
+        print(f"ERROR: {error}", file=sys.stderr)
+        sys.exit(1)
