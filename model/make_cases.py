@@ -152,7 +152,7 @@ class Frame:
             self.hits.append((self.stream, column, row, charge))
         self.clusters += 1
 
-    def place(self, rng, cluster, charges, columns=(0, COLUMNS), rows=(0, ROWS), tries=400):
+    def place(self, rng, cluster, charges, columns=(0, COLUMNS), rows=(0, ROWS), tries=400, apart=True):
         width = max(c for c, _ in cluster) + 1
         height = max(r for _, r in cluster) + 1
         if width > columns[1] - columns[0] or height > rows[1] - rows[0]:
@@ -161,7 +161,7 @@ class Frame:
             column = rng.randrange(columns[0], columns[1] - width + 1)
             row = rng.randrange(rows[0], rows[1] - height + 1)
             pixels = [(column + c, row + r) for c, r in cluster]
-            if self.free(pixels):
+            if not apart or self.free(pixels):
                 self.add(pixels, charges)
                 return True
         return False
@@ -201,7 +201,7 @@ def workload_size(rng):
 
 
 # CASES
-def case_workload(rng):
+def case_workload(rng, open_labels):
     lanes = new_lanes()
     for event in range(6):
         for lane in lanes:
@@ -215,7 +215,7 @@ def case_workload(rng):
     return lanes, {"no_drops": True, "label_limit": 48}
 
 
-def case_edges(rng):
+def case_edges(rng, open_labels):
     lanes = new_lanes()
     lane0, lane1, lane2, lane3 = lanes
 
@@ -290,7 +290,7 @@ def comb_charges(cluster):
     return [1 + (3 * c + r) % 15 for c, r in cluster]
 
 
-def case_merge(rng):
+def case_merge(rng, open_labels):
     lanes = new_lanes()
     lane0 = lanes[0]
     notes = []
@@ -355,11 +355,288 @@ def ladder(rails, rungs):
             pixels.add((2 * rail - 1, 2 * rungs - 1 + (rail % 2)))
     return normalize(pixels)
 
+def busy_frames(rng, clusters, size, apart=True, charge_low=1):
+    frames = [Frame(stream) for stream in range(model.STREAMS)]
+    for frame in frames:
+        for _ in range(clusters()):
+            cluster = shape(rng, size())
+            frame.place(rng, cluster, pixel_charges(rng, cluster, low=charge_low), apart=apart)
+    return frames
+
+
+def case_exhaust(rng, open_labels):
+    lanes = new_lanes()
+    lane0, lane1, lane2, lane3 = lanes
+    seeds = open_labels + 20
+
+    # event 0, lane 0: one column of isolated hits on stream 0, then stream 1 finds no label
+    lane0.hits([(0, 50, 2 * k, 1 + k % 15) for k in range(seeds)])
+    lane0.hits([(1, 10, 7, 9), (1, 10, 9, 9)])
+    lane0.hits([(0, 51, 2 * k + 1, 2) for k in range(open_labels // 4)])
+    lane0.hits([(0, 51, 2 * seeds - 1, 3)])
+    lane0.hits([(0, 52, 2 * k + 1, 4) for k in range(open_labels // 4 - 2, open_labels // 4 + 30)])
+    lane0.hits([(1, 11, 8, 5)])
+    lane0.hits([(0, 60, 3, 6)])
+    lane0.marker()
+
+    # event 0, lane 1: all four streams share the lane's labels
+    runs = [[(stream, 100 + stream, 2 * k, 1 + (k + stream) % 15) for k in range(open_labels // 3)]
+            for stream in range(model.STREAMS)]
+    for start in range(0, open_labels // 3, 10):
+        for stream in range(model.STREAMS):
+            lane1.hits(runs[stream][start:start + 10])
+    lane1.marker()
+
+    # event 0, lane 2: charge, count and sum saturation, and the 64-pixel low-charge cluster
+    frame = Frame(0)
+    frame.at(400, 500, [(c, r) for c in range(7) for r in range(10)], [15] * 70)
+    frame.at(100, 100, [(c, r) for c in range(8) for r in range(8)], [1] * 64)
+    frame.at(200, 200, [(c, r) for c in range(7) for r in range(9)], [15] * 63)
+    frame.at(480, 300, [(c, r) for c in range(32) for r in range(3)], [15] * 96)
+    lane2.hits(frame.sorted_hits())
+    lane2.hits([(1, 300, 300, 15)] * 70)
+    lane2.hits([(2, 20, 20, 1)] * 64)
+    lane2.marker()
+
+    # event 0, lane 3: two columns of isolated hits in one band
+    lane3.hits([(3, 200, 4 * k, 7) for k in range(128)])
+    lane3.hits([(3, 201, 4 * k + 2, 8) for k in range(128)])
+    lane3.marker()
+
+    # event 1: the labels are free again after the marker, and every lane drops a few hits
+    for number, lane in enumerate(lanes):
+        stream = number
+        lane.hits([(stream, 30, 2 * k, 5) for k in range(open_labels + 1 + number)])
+        lane.marker()
+
+    # event 2: merged clusters keep one label per seed
+    combs = open_labels // 3 - 2
+    for number, lane in enumerate(lanes):
+        stream = (number + 1) % model.STREAMS
+        teeth = [(stream, 60, 6 * k + t, 3) for k in range(combs) for t in (0, 2, 4)]
+        spines = [(stream, 61, 6 * k + t, 4) for k in range(combs) for t in range(5)]
+        lane.hits(teeth)
+        lane.hits(spines)
+        keep = [(stream, 62, 6 * k + 2, 5) for k in range(combs)]
+        fresh = [(stream, 62, 6 * combs + 2 * k + 2, 6) for k in range(open_labels - 3 * combs + 4)]
+        lane.hits(keep + fresh)
+        lane.marker()
+
+    # event 3: a full lane frees labels for a hit that jumps, but not for one that does not
+    for number, lane in enumerate(lanes):
+        lane.hits([(0, 70, 2 * k, 2) for k in range(open_labels)])
+        lane.hits([(1, 5, 5, 9), (0, 71, 300, 9), (0, 73, 301, 10), (1, 6, 7, 11)])
+        lane.marker()
+    return lanes, {"drops": True}
+
+
+def case_random(rng, open_labels):
+    lanes = new_lanes()
+    for event in range(8):
+        for number, lane in enumerate(lanes):
+            if rng.random() < 0.08:
+                lane.marker(idle=rng.randint(0, 40))
+                continue
+
+            def size():
+                roll = rng.random()
+                if roll < 0.03:
+                    return rng.randint(60, 80)
+                return rng.randint(1, 12) if roll < 0.8 else rng.randint(13, 30)
+
+            frames = busy_frames(rng, lambda: rng.randint(0, 10), size, apart=False, charge_low=0)
+            hits = interleave(rng, frames, 1, 30)
+            for hit in hits:
+                roll = rng.random()
+                if roll < 0.02:
+                    lane.put(reserved_word(rng.getrandbits(30)), gap(rng))
+                elif roll < 0.025:
+                    lane.put(config_word(model.TARGET_ENGINE, rng.choice((0, 1, 1, 2)), rng.choice((0, 1, 2, 0xFFF0))), gap(rng))
+                elif roll < 0.03:
+                    lane.put(config_word(model.TARGET_TOP, rng.choice((0, 0, 3)), rng.randint(0, 3)), gap(rng))
+                lane.put(hit_word(*hit, reserved=rng.getrandbits(6) if rng.random() < 0.2 else 0), gap(rng))
+                if rng.random() < 0.015:
+                    stream, column, row, _ = hit
+                    lane.put(hit_word(stream, column, row, rng.randint(0, 15)), gap(rng))
+            if rng.random() < 0.5:
+                lane.engine_config(model.ADDR_STREAM_ENABLE, 0xF)
+                lane.engine_config(model.ADDR_CHARGE_MIN, 0)
+            lane.put(marker_word(lane.event, reserved=rng.getrandbits(23) if rng.random() < 0.3 else 0), gap(rng))
+            lane.event += 1
+    return lanes, {}
+
+
+def gap(rng):
+    roll = rng.random()
+    if roll < 0.7:
+        return 0
+    if roll < 0.97:
+        return rng.randint(1, 30)
+    return rng.randint(100, 300)
+
+
+def sized(rng, low, high):
+    return lambda: rng.randint(low, high)
+
+
+def random_hits(rng, hits, streams=range(model.STREAMS), columns=(0, COLUMNS)):
+    """About the given number of hits, in clusters of 1 to 12 pixels, interleaved in runs."""
+    frames = [Frame(stream) for stream in streams]
+    total = 0
+    for _ in range(100 * hits):
+        if total >= hits:
+            return interleave(rng, frames)
+        frame = rng.choice(frames)
+        cluster = shape(rng, min(rng.randint(1, 12), hits - total))
+        if frame.place(rng, cluster, pixel_charges(rng, cluster), columns=columns):
+            total += len(cluster)
+    raise model.ModelError(f"no room for {hits} hits in columns {columns}")
+
+
+def case_config(rng, open_labels):
+    lanes = new_lanes()
+    lane0, lane1, lane2, lane3 = lanes
+    engine, top = model.TARGET_ENGINE, model.TARGET_TOP
+
+    # handmade hits stay below column 100, so the filler keeps every stream in column order
+    def filler(lane, hits, columns=(100, COLUMNS)):
+        lane.hits(random_hits(rng, hits, columns=columns))
+
+    # event 0: CHARGE_MIN on lane 0 and MIN_PIXELS on lane 1, each inside a cluster
+    lane0.hits([(0, 10, 10, 2), (0, 10, 11, 3)])
+    lane0.engine_config(model.ADDR_CHARGE_MIN, 4)
+    lane0.hits([(0, 11, 10, 2), (0, 11, 11, 6), (1, 40, 40, 1), (1, 40, 41, 2), (1, 41, 40, 3)])
+    lane0.marker()
+    lane1.hits([(2, 50, 50, 5)])
+    lane1.top_config(model.ADDR_MIN_PIXELS, 3)
+    lane1.hits([(2, 51, 51, 6), (3, 60, 60, 7), (3, 60, 61, 8), (3, 61, 62, 9)])
+    lane1.marker()
+    filler(lane2, 60)
+    lane2.marker()
+    filler(lane3, 60)
+    lane3.marker()
+
+    # event 1: low charges are discarded on lane 0, clusters of two pixels are suppressed
+    lane0.hits([(0, 20, 10, 8), (0, 21, 11, 2), (0, 22, 12, 9), (0, 30, 30, 1), (0, 30, 31, 3),
+                (1, 20, 10, 4), (1, 20, 11, 5), (1, 21, 12, 4)])
+    lane0.engine_config(model.ADDR_STREAM_ENABLE, 0x0)
+    lane0.hits([(1, 25, 25, 15), (1, 25, 26, 15), (1, 26, 26, 15)])
+    lane0.engine_config(model.ADDR_STREAM_ENABLE, 0xFFF5)
+    lane0.engine_config(model.ADDR_CHARGE_MIN, 0)
+    lane0.marker()
+    lane1.engine_config(model.ADDR_STREAM_ENABLE, 0x0)
+    lane1.hits([(0, 5, 5, 1), (0, 5, 6, 1), (0, 70, 70, 2), (0, 70, 71, 2), (0, 71, 71, 2)])
+    filler(lane1, 40)
+    lane1.marker()
+    filler(lane2, 60)
+    lane2.marker()
+    filler(lane3, 60)
+    lane3.marker()
+
+    # event 2: two lanes write MIN_PIXELS, the lower lane later in time
+    filler(lane0, 60)
+    lane0.engine_config(0x02, 0x000F)
+    lane0.top_config(model.ADDR_MIN_PIXELS, 5, idle=200)
+    lane0.marker()
+    lane1.hits([(0, 5, 5, 1), (0, 5, 6, 1), (2, 9, 9, 9)])
+    lane1.engine_config(model.ADDR_STREAM_ENABLE, 0xF)
+    lane1.marker()
+    lane2.top_config(model.ADDR_MIN_PIXELS, 2)
+    filler(lane2, 60)
+    lane2.marker()
+    filler(lane3, 60)
+    lane3.marker()
+
+    # event 3: MIN_PIXELS from data with high bits set, and an unknown top address
+    for lane in (lane0, lane1, lane2):
+        filler(lane, 60)
+        lane.marker()
+    filler(lane3, 30, (100, 300))
+    lane3.top_config(model.ADDR_MIN_PIXELS, 0xFFC7)
+    lane3.top_config(0x05, 1)
+    filler(lane3, 30, (300, COLUMNS))
+    lane3.marker()
+
+    # event 4: MIN_PIXELS back to 0, written as the last word before the marker
+    for lane in (lane0, lane1, lane2):
+        filler(lane, 60)
+        lane.marker()
+    filler(lane3, 60)
+    lane3.top_config(model.ADDR_MIN_PIXELS, 0)
+    lane3.marker()
+
+    # event 5: CHARGE_MIN written as the first word of the event
+    lane2.engine_config(model.ADDR_CHARGE_MIN, 15)
+    for lane in lanes:
+        filler(lane, 60)
+        lane.marker()
+
+    # event 6: lane 2 keeps only charge 15
+    for lane in lanes:
+        lane.hits([(3, 50, 50, 15), (3, 50, 51, 14)])
+        filler(lane, 60)
+        lane.marker()
+    return lanes, {"no_drops": True}
+
+
+def case_lanes(rng, open_labels):
+    lanes = new_lanes()
+    lane0, lane1, lane2, lane3 = lanes
+    notes = []
+
+    # event 0: lane 3 pauses in mid-event while the others send short events
+    lane3.hits(random_hits(rng, 20, columns=(0, 256)))
+    lane3.wait(2500)
+    lane3.hits(random_hits(rng, 20, columns=(256, COLUMNS)))
+    lane3.marker()
+    for lane in (lane0, lane1, lane2):
+        lane.hits(random_hits(rng, 10))
+        lane.marker()
+    for event in range(1, 13):
+        for lane in lanes:
+            lane.hits(random_hits(rng, 8))
+            lane.marker()
+    notes.append("lane 3 pauses about 2500 cycles in event 0; events 1 to 12 are short on every lane")
+
+    # events 13 to 15: unequal event lengths
+    for event in range(3):
+        for lane, hits in zip(lanes, (40, 1200, 150, 400)):
+            lane.hits(random_hits(rng, hits))
+            lane.marker()
+    notes.append("events 13 to 15 carry 40, 1200, 150 and 400 hits on lanes 0 to 3")
+    return lanes, {"no_drops": True, "notes": notes}
+
+
+def case_reset(rng, open_labels):
+    lanes = new_lanes()
+    for event in range(10):
+        for number, lane in enumerate(lanes):
+            lane.hits(random_hits(rng, 300 if number == 0 else 50))
+            lane.marker()
+    return lanes, {"no_drops": True, "no_config": True,
+                   "notes": ["events carry 300 hits on lane 0 and 50 on the others, so lanes 1 to 3 run an event ahead"]}
+
+
+def case_tap(rng, open_labels):
+    lanes = new_lanes()
+    for event in range(6):
+        for lane in lanes:
+            lane.wait(100)
+            lane.hits(random_hits(rng, 40))
+            lane.marker()
+    return lanes, {"no_drops": True, "no_config": True}
+
 
 CASES = {
     "workload": (case_workload, 11),
+    "random": (case_random, 21),
+    "exhaust": (case_exhaust, 22),
     "edges": (case_edges, 12),
+    "config": (case_config, 23),
     "merge": (case_merge, 13),
+    "lanes": (case_lanes, 24),
+    "reset": (case_reset, 25),
+    "tap": (case_tap, 26),
 }
 
 
@@ -375,6 +652,8 @@ def check(name, lanes, result, rules, open_labels):
         problems.append(f"peak labels {max(result.peak_labels)} above {limit}")
     if rules.get("drops") and not result.drops():
         problems.append("no hit dropped")
+    if rules.get("no_config") and any(model.word_kind(word) == model.KIND_CONFIG for lane in lanes for word in lane.words()):
+        problems.append("configuration words present")
     if problems:
         raise model.ModelError(f"case {name}: " + ", ".join(problems))
 
@@ -413,7 +692,7 @@ def main(argv=None):
         if name not in CASES:
             parser.error(f"unknown case {name}")
         builder, seed = CASES[name]
-        lanes, rules = builder(random.Random(seed))
+        lanes, rules = builder(random.Random(seed), open_labels)
         result = model.run([lane.words() for lane in lanes], open_labels)
         check(name, lanes, result, rules, open_labels)
         write_case(pathlib.Path(options.out) / name, lanes, result)

@@ -237,7 +237,51 @@ class ComparisonIsLive(WordCheck):
                 model.main([folder, "--check", "--quiet"])
 
 
+def flood_fill_records(words):
+    """Records of one lane event found as connected components, for events without drops or settings."""
+    pixels = {}
+    for word in words:
+        if model.word_kind(word) == model.KIND_HIT:
+            stream, column, row, charge = model.hit_fields(word)
+            pixels.setdefault((stream, column, row), []).append(charge)
+    records = []
+    seen = set()
+    for start in pixels:
+        if start in seen:
+            continue
+        seen.add(start)
+        component = [start]
+        for stream, column, row in component:
+            for dc in (-1, 0, 1):
+                for dr in (-1, 0, 1):
+                    other = (stream, column + dc, row + dr)
+                    if other in pixels and other not in seen:
+                        seen.add(other)
+                        component.append(other)
+        charge = sum(sum(pixels[p]) for p in component)
+        count = sum(len(pixels[p]) for p in component)
+        sum_row = sum(sum(pixels[p]) * p[2] for p in component)
+        sum_column = sum(sum(pixels[p]) * p[1] for p in component)
+        columns = [p[1] for p in component]
+        records.append((start[0], min(charge, 1023), min(count, 63), min(sum_row, (1 << 19) - 1),
+                        min(sum_column, (1 << 19) - 1), max(columns) - min(columns),
+                        int(count > 63 or charge > 1023)))
+    return sorted(records)
+
+
 class CommittedCases(unittest.TestCase):
+    def test_clusters_match_connected_components(self):
+        for name in ("workload", "edges", "merge", "lanes", "reset", "tap"):
+            lanes = model.read_case(make_cases.CASES_DIR / name)
+            result = model.run(lanes)
+            for lane, words in enumerate(lanes):
+                markers = [i for i, word in enumerate(words) if model.word_kind(word) == model.KIND_MARKER]
+                for sequence, (begin, end) in enumerate(zip(markers, markers[1:])):
+                    found = sorted((r.stream, r.charge, r.count, r.sum_row, r.sum_column, r.span, r.sat)
+                                   for r in result.lane_events[lane][sequence].records)
+                    self.assertEqual(found, flood_fill_records(words[begin + 1:end]),
+                                     f"{name} lane {lane} event {sequence}")
+
     def test_cases_are_current(self):
         committed = make_cases.CASES_DIR
         if not committed.exists():
