@@ -1,0 +1,160 @@
+=============
+Design Review
+=============
+
+The plan was reviewed against the requirements before design work started.
+The review worked concrete cases through the plan, recomputed its budgets and
+kept only faults that a case shows. Every finding below is fixed in the
+Speedwell-CLU Specification and the Speedwell-CLU Interface document. R12 and
+R13 come from a second review of the fixed plan.
+
+Bench runs are named by their plusargs.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - A root waiting for the closer is still allocated and untouched. With
+       one hit per column on stream 0 (10/5, 11/100, 12/200), root X is queued
+       at the change from column 11 to 12 and again three cycles later at 12
+       to 13, so its record is sent twice and its label is freed twice. Two
+       event ends in a row requeue every pending root in the same way.
+     - A closing bit per label. A marked root is left out of every later
+       close scan and can't be joined, and the bit clears when the label is
+       freed.
+     - bench run ``test=edges`` (single-hit columns and back-to-back event
+       ends with closes pending, each cluster reported exactly once)
+   * - R2
+     - high
+     - Group flags and shadow registers survived an event end. A hit at
+       (100, 50) in one event takes label 5, and the next event's first hit
+       at (100, 51) or (101, 51) joins the freed or reissued label 5.
+     - An event end clears both flag sets, the shadows and the last column of
+       every stream, so the first hit of an event counts as a jump.
+     - bench run ``test=edges`` (first hits of an event in the same and the
+       adjacent column and row as the last hits of the one before)
+   * - R3
+     - high
+     - The closer read every label of a root. A comb-shaped cluster with three
+       to five labels needs as many record reads at its close. With busy lanes
+       only the two lost cycles of a change are free, and even alone the close
+       takes more than 20 cycles (17 + 4).
+     - Partial records are folded at merge time in free record bank slots,
+       and a root closes only with no fold pending, so a close reads one
+       record. A full fold or close queue stops the lane, and the
+       specification states the traffic that causes it.
+     - bench run ``test=merge`` (comb alone with the 20-cycle latency
+       asserted, many merges at full rate, fold queue full) and bench run
+       ``test=workload`` (throughput unchanged)
+   * - R4
+     - high
+     - Records of an engine's next event were held until every engine had
+       finished the current one. With 40 hits on lane 0 and 1,200 on lane 1,
+       engine 0's next cluster waits over 1,000 cycles and lane 0 stalls at
+       lane 1's pace.
+     - Records pass as they come, tagged with their event number. An event's
+       trailer leaves once every engine has delivered that event's records,
+       and the next event's records may come before it.
+     - bench run ``test=lanes`` (unequal event lengths, latency of the early
+       lane, position of the trailer)
+   * - R5
+     - high
+     - Vertical buses were to cross the engine's macros on Metal5, which is
+       horizontal, while Metal1 to Metal4 are blocked over the macros. About
+       280 nets then need side channels that the plan did not size, and a
+       central BIST engine would sit over 1 mm from read data that arrives
+       5.6 ns into the cycle.
+     - Engine floorplan with label bank 0 on the north edge, band X, the
+       middle macro pair, band Y and record bank high on the south edge. Side
+       channels sized from the net count at each macro cut. A BIST generator
+       and comparator beside each macro pair. SRAM outputs registered at the
+       macro pins.
+     - engine floorplan run (net count per cut, global route without
+       overflow in the side channels, placed timing of the SRAM read paths at
+       the slow corner)
+   * - R6
+     - medium
+     - At 52% the engine is about 1,750 um tall, so the engines fill about 80%
+       of a 3:2 outline and the north strip is 250 to 600 um. Side by side,
+       the two queue macros would cover the lane drops of engines 2 and 3,
+       and the top's Metal5 over them runs the wrong way.
+     - Outline derived from the engines (H = 2W/3). Each queue macro is
+       centred on one engine's column, leaving gaps for that engine's lane and
+       record nets.
+     - top floorplan run (outline, channel widths and pin sides measured by
+       the floorplan check, global route of the north strip without overflow)
+   * - R7
+     - medium
+     - A top configuration word was applied at once in the lane slice, while a
+       cluster built from words ahead of it closes later and would be
+       processed under the new value.
+     - Engine settings take effect at the start of the lane's next event, top
+       settings from the event after the one in which they arrived.
+     - bench run ``test=config`` (writes in mid-event with clusters
+       straddling them, each reported under exactly one setting)
+   * - R8
+     - medium
+     - MBIST_RUN during traffic. The macros forbid any access in the cycle
+       before and after a BIST_EN change, and March C- overwrites the records
+       of open clusters and up to 256 queued records.
+     - MBIST_RUN drops every lane's ready and holds the data path in reset.
+       The SRAM wrapper holds MEN and BIST_MEN low around each BIST_EN edge.
+       The data path restarts empty, and a run discards the events in flight.
+     - bench run ``test=tap`` (MBIST_RUN in mid-traffic, then correct
+       clusters) and the netlist BIST simulation (access rule around BIST_EN
+       edges)
+   * - R9
+     - medium
+     - A failed BIST run, then ``rst_n`` alone. The clk-side done and fail
+       bits clear at once, while the tck-side copy of done stays set for two
+       tck edges, so a Capture-DR in that window reads a pass.
+     - ``rst_n`` also clears the TAP's copy of the status through a
+       tck-domain reset synchronizer, and leaves the TAP controller and
+       instruction register alone.
+     - bench run ``test=reset_tap`` (``rst_n`` at each tck phase around
+       Capture-DR of MBIST_STATUS after a failing run, never a pass)
+   * - R10
+     - medium
+     - ``scan_en`` and ``test_mode`` were held constant in every mode, and
+       sign-off fails an inserted enable that keeps one value in every mode.
+       Timing them in ``bist`` instead would give ``scan_en`` 4.1 ns at 140
+       MHz to about 18,000 pins.
+     - Both are left free in ``shift``, with 11.8 ns inside the top at 20 ns
+       with 40% outside.
+     - signoff shift mode sdc and constrained checks, engine and top
+   * - R11
+     - low
+     - The 6-bit pixel count overflows at 64 pixels while the charge is still
+       within 1023 (64 pixels of charge 1, or 64 of charge 15 at 960).
+     - The exact range is stated as at most 63 pixels and charge 1023, and the
+       saturation flag covers both.
+     - bench run ``test=exhaust`` (64-pixel low-charge cluster, flag set and
+       centroid exact)
+   * - R12
+     - high
+     - After MBIST_RUN or ``rst_n`` in mid-traffic, the lanes can restart one
+       event apart. Markers carried no number, so nothing could bring them
+       together again and every later trailer would join different events.
+     - Markers carry the 7-bit event number, and the lanes restart with the
+       restart alignment of the Speedwell-CLU Interface document.
+     - bench run ``test=reset_clk`` and bench run ``test=tap``
+   * - R13
+     - high
+     - Nothing limited how far one engine could run ahead of another. Event
+       numbers (7 bits) could alias, and the top would need unbounded storage
+       for each event's finished flags and drop counts.
+     - Run-ahead limit: a lane does not start event e until the trailer of
+       e-2 has entered the output queue, and the top keeps two events.
+     - bench run ``test=lanes`` (one lane paused while another runs ahead)
+
+The budget review also recomputed, and found sound: the pin counts and pitch,
+the 13-bit divider quotient, the label and record bank addressing, the scan
+chain balance, the hold buffers for the SRAM hold time (about 3% of cell
+area), and the split of the IR drop limit.

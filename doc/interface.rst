@@ -1,0 +1,649 @@
+=========================
+Speedwell-CLU Interface
+=========================
+
+Speedwell-CLU takes lane words on four valid/ready hit lanes and gives one
+64-bit word per cluster, and one trailer per event, on a valid/ready output.
+Configuration rides the lanes as in-band words. A JTAG test access port starts
+the memory BIST and reads its result. This document gives everything that is
+seen at the ports of the top ``clu_top`` and of the engine partition
+``clu_engine``, fully enough to build a testbench from. Structure, sizes and
+timing budgets are in the Speedwell-CLU Specification.
+
+Transfers
+=========
+
+Every valid/ready port transfers one word at a rising ``clk`` edge at which
+both valid and ready are high. The design offers a word by raising valid and
+holds the word and valid until the transfer. The one exception is a reset of
+the data path (``rst_n`` or MBIST_RUN), which drops ``cluster_valid`` and
+``rec_valid`` at once, so that an offered word is withdrawn. The design never
+requires its sender to hold a word, and takes nothing at an edge where valid
+or ready is low. Ready may change in any cycle.
+
+Top ports
+=========
+
+.. list-table:: ``clu_top`` ports
+   :header-rows: 1
+   :widths: 26 8 8 12 46
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Use
+   * - ``hitN_data`` (N = 0 to 3)
+     - in
+     - 32
+     - north
+     - lane word, lanes west to east in lane order
+   * - ``hitN_valid``
+     - in
+     - 1
+     - north
+     -
+   * - ``hitN_ready``
+     - out
+     - 1
+     - north
+     - from a register
+   * - ``cluster_data``
+     - out
+     - 64
+     - north, east end
+     - output record or trailer, from a register
+   * - ``cluster_valid``
+     - out
+     - 1
+     - north, east end
+     - from a register
+   * - ``cluster_ready``
+     - in
+     - 1
+     - north, east end
+     - into a register
+   * - ``clk``
+     - in
+     - 1
+     - north, centre
+     - 140 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - north, centre
+     - asynchronous, active low
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     -
+   * - ``test_mode``
+     - in
+     - 1
+     - south
+     - selects the raw ``rst_n`` for every clk register
+   * - ``scan_in``
+     - in
+     - 16
+     - south
+     - one per chain
+   * - ``scan_out``
+     - out
+     - 16
+     - south
+     - one per chain, tied to 0 until the chains are stitched
+   * - ``tck``
+     - in
+     - 1
+     - south
+     - 20 MHz, asynchronous to ``clk``
+   * - ``trst_n``
+     - in
+     - 1
+     - south
+     - asynchronous, active low
+   * - ``tap_tms``, ``tap_tdi``
+     - in
+     - 1 each
+     - south
+     - sampled on the rising edge of ``tck``
+   * - ``tap_tdo``
+     - out
+     - 1
+     - south
+     - changes on the falling edge of ``tck``
+
+Engine ports
+============
+
+The engine sees its lane after the top has removed top configuration words and
+reserved words. Every other word reaches it unchanged and in order.
+
+.. list-table:: ``clu_engine`` ports
+   :header-rows: 1
+   :widths: 20 8 8 10 54
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     - north
+     -
+   * - ``rst_n``
+     - in
+     - 1
+     - north
+     - asynchronous assertion, release already synchronized to ``clk``
+   * - ``hit_data``
+     - in
+     - 32
+     - north
+     - lane word
+   * - ``hit_valid``
+     - in
+     - 1
+     - north
+     -
+   * - ``hit_ready``
+     - out
+     - 1
+     - north
+     - from a register
+   * - ``rec_data``
+     - out
+     - 67
+     - north
+     - record or end-of-event word
+   * - ``rec_valid``
+     - out
+     - 1
+     - north
+     - from a register
+   * - ``rec_ready``
+     - in
+     - 1
+     - north
+     -
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - north
+     -
+   * - ``scan_in``
+     - in
+     - 4
+     - north
+     - one per engine segment
+   * - ``scan_out``
+     - out
+     - 4
+     - south
+     - tied to 0 until the chains are stitched
+   * - ``bist_start``
+     - in
+     - 1
+     - south
+     - level, a rising edge starts one run
+   * - ``bist_done``
+     - out
+     - 1
+     - south
+     - high from the end of the run until ``bist_start`` falls
+   * - ``bist_fail``
+     - out
+     - 4
+     - south
+     - one per macro, valid with ``bist_done``, held until the next run or
+       ``rst_n``: bit 0 label bank 0, 1 label bank 1, 2 record bank low, 3
+       record bank high
+
+Lane word
+=========
+
+Bits 31:30 give the kind of a lane word. Bits not listed are ignored.
+
+.. list-table:: Lane word
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Kind (31:30)
+     - Field
+     - Bits
+   * - ``00`` hit
+     - stream
+     - 23:22
+   * -
+     - column
+     - 21:13
+   * -
+     - row
+     - 12:4
+   * -
+     - charge
+     - 3:0
+   * - ``01`` configuration
+     - target
+     - 29 (0 engine, 1 top)
+   * -
+     - address
+     - 23:16
+   * -
+     - data
+     - 15:0
+   * - ``10`` end-of-event marker
+     - event number
+     - 6:0
+   * - ``11`` reserved
+     -
+     - taken by the lane slice and discarded
+
+Each front-end stream covers 512 rows by 512 columns and sends its hits sorted
+by column, then row. The four streams of a lane interleave in runs. A hit that
+repeats a pixel already hit in the same event is legal, and its charge and
+count are added again. A marker ends the current event for all four streams of
+its lane.
+
+Configuration registers
+=======================
+
+A configuration word writes one register. Unknown addresses are ignored. Reset
+values apply after ``rst_n`` and after MBIST_RUN.
+
+.. list-table:: Engine registers (target 0, written from the engine's own lane)
+   :header-rows: 1
+   :widths: 10 18 10 10 52
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Function
+   * - 0x00
+     - STREAM_ENABLE
+     - 3:0
+     - 0xF
+     - A hit of a stream whose bit is 0 is discarded.
+   * - 0x01
+     - CHARGE_MIN
+     - 3:0
+     - 0x0
+     - A hit with a charge below CHARGE_MIN is discarded.
+
+An engine register write is staged and takes effect at the first word after
+the lane's next marker. Every hit of an event is therefore filtered with the
+values in force when the event started. Of two writes to one register within
+one event, the later one is applied. A discarded hit does not exist for
+clustering and is not counted as a drop.
+
+.. list-table:: Top register (target 1, written from any lane)
+   :header-rows: 1
+   :widths: 10 18 10 10 52
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Function
+   * - 0x00
+     - MIN_PIXELS
+     - 5:0
+     - 1
+     - A cluster record with a pixel count below MIN_PIXELS is not sent and
+       not counted anywhere. Trailers are always sent.
+
+A top register write that arrives on lane k while lane k is in event e takes
+effect for every record of event e+1 and later. Records of event e and earlier
+use the old value. When several writes apply from the same event, the one from
+the highest lane wins, and within one lane the later word wins.
+
+Clusters
+========
+
+A cluster is a maximal 8-connected set of accepted hits of one lane, one
+stream and one event (rows r-1 to r+1 in columns c-1 to c+1).
+
+A hit that has no neighbour in the open clusters of its stream needs a new
+label. A cluster holds one label for each of its hits that had no neighbour
+when it arrived, and the labels in use are those of every open cluster of the
+lane. When all ``OPEN_LABELS`` labels are in use as such a hit arrives, after
+every pending close has finished, the hit is dropped. It is counted in the
+event's drop count and does not exist for clustering, so later hits do not join
+through it. ``OPEN_LABELS`` is a parameter of the engine between 80 and 128,
+and its value is in the engine package.
+
+A cluster closes, and frees its labels, when it can no longer grow:
+
+* at the first column change of its stream to a column beyond its last column
+  plus one
+* at a column change of its stream where it was not touched in the column just
+  ended
+* at the end of its event
+
+Engine record word
+==================
+
+An engine sends every record of event e, then exactly one end-of-event word
+for e, before any record of event e+1. It knows no event numbers.
+
+.. list-table:: ``rec_data``, cluster record
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Bits
+     - Field
+     - Value
+   * - 66
+     - kind
+     - 0
+   * - 65:64
+     - stream
+     -
+   * - 63:54
+     - charge
+     - sum of charges, saturating at 1023
+   * - 53:48
+     - count
+     - number of hits, saturating at 63
+   * - 47:29
+     - row sum
+     - sum of charge times row, saturating at 2^19 - 1
+   * - 28:10
+     - column sum
+     - sum of charge times column, saturating at 2^19 - 1
+   * - 9:1
+     - span
+     - last column minus first column (0 for one column)
+   * - 0
+     - sat
+     - 1 when the true count exceeds 63 or the true charge exceeds 1023
+
+.. list-table:: ``rec_data``, end of event
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Bits
+     - Field
+     - Value
+   * - 66
+     - kind
+     - 1
+   * - 65:16
+     - zero
+     -
+   * - 15:0
+     - drops
+     - hits dropped in the event on this lane, saturating at 65535
+
+The widths are exact for every cluster of at most 63 pixels and charge 1023.
+
+Output record and trailer
+=========================
+
+.. list-table:: ``cluster_data``, cluster record
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Bits
+     - Field
+     - Value
+   * - 63
+     - kind
+     - 0
+   * - 62:56
+     - event
+     - event number
+   * - 55
+     - sat
+     - from the engine record
+   * - 54:53
+     - lane
+     -
+   * - 52:51
+     - stream
+     -
+   * - 50:38
+     - centroid row
+     - 9 integer and 4 fraction bits
+   * - 37:25
+     - centroid column
+     - 9 integer and 4 fraction bits
+   * - 24:15
+     - charge
+     - from the engine record
+   * - 14:9
+     - count
+     - from the engine record
+   * - 8:0
+     - span
+     - from the engine record
+
+.. list-table:: ``cluster_data``, event trailer
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Bits
+     - Field
+     - Value
+   * - 63
+     - kind
+     - 1
+   * - 62:56
+     - event
+     - event number
+   * - 55:52
+     - mismatch
+     - bit 52 + k set when lane k's marker for this event carried another
+       number than the lane expected
+   * - 51:16
+     - zero
+     -
+   * - 15:0
+     - drops
+     - hits dropped in the event on all lanes, saturating at 65535
+
+A centroid is computed from the saturated fields with rounding half up:
+centroid = floor((32 S + Q) / (2 Q)), limited to 8191, where S is the row or
+column sum and Q the charge. When Q is 0 the centroid is 0.
+
+Event numbering
+===============
+
+Every lane slice keeps the number of the event that its words belong to. Each
+marker carries the number of the event it ends, and in normal running that
+number must equal the lane's own. After the marker the lane's next event is
+the marker's number plus one, modulo 128.
+
+When a marker carries another number than the lane expected, the lane sets its
+mismatch bit in that event's trailer and takes the marker's number as the
+number of the event that the marker ends, so it follows the wire again. The
+event's records and trailer carry the marker's number.
+
+Each record leaves with the number of the event its engine was in, and the top
+counts the end-of-event words of every engine to follow it. The trailer of
+event e is issued once all four engines have sent their end-of-event word for
+e.
+
+Restart alignment
+=================
+
+After ``rst_n`` is released, and after every MBIST_RUN, the lanes can be at
+different events. They are brought to a common event as follows.
+
+#. Each lane takes and discards every word up to and including its first
+   marker. From that marker (number m) its next event is m+1.
+#. After its first marker a lane holds ``hitN_ready`` low until every lane
+   has seen its first marker.
+#. The target T is the latest next event of the four, comparing numbers modulo
+   128 within a window of 64.
+#. Each lane then takes and discards whole events until its next event is T.
+   A lane that is at T holds ``hitN_ready`` low until all four are at T.
+#. Normal running starts with event T on every lane, and the output's event
+   numbering starts at T.
+
+Discarded words have no effect, configuration words included. Lanes whose next
+events differ by 64 or more can't be aligned, and the outcome is then
+undefined.
+
+Run-ahead limit
+===============
+
+A lane does not take the first word of event e while the trailer of event e-2
+has not yet entered the output queue. So at most two events (e-1 and e) are in
+flight, the 7-bit event numbers can't alias, and the top keeps finished flags
+and drop counts for two events. A lane that is held by this limit has
+``hitN_ready`` low. The engine adds its own rule, which the top's limit always
+covers: it does not take the first word of event e+2 before its record page of
+event e has drained.
+
+Ordering
+========
+
+* An engine's records, and its end-of-event words, leave at ``cluster_data``
+  in the order in which the engine sent them, less those that MIN_PIXELS
+  removes.
+* The order of one engine's records within one event is free.
+* The trailer of event e follows every record of event e.
+* Records of event e+1 may come before the trailer of event e.
+* The order between records of different lanes is free.
+
+Latency and back-pressure
+=========================
+
+A lone cluster (nothing else in flight, ``cluster_ready`` high) reaches
+``cluster_valid`` within 20 clk cycles of the edge at which the top takes the
+lane word that closes it. That word is the first word of the next column, a
+jump, or the marker.
+
+The output queue holds 256 records. When it is full, records back up into the
+engines (``rec_ready`` low) and then into the lanes (``hitN_ready`` low). An
+engine also stops taking hits while its fold or close queue is full, which
+happens only with many merges or many closes within a few columns at full
+rate.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Outcome
+   * - hits, folds and closes on one record
+     - The order is free. Every record field is a saturating sum of
+       non-negative terms or a minimum, so the result is the same in every
+       order. A close reads a root's record only after every fold into that
+       root has been written.
+   * - several roots closing at one change
+     - Each sends exactly one record. Their order is free, and all come before
+       the end-of-event word when the change is the event's end.
+   * - several engines offering a record in one cycle
+     - The arbiter serves them in round-robin order, starting after the engine
+       it served last, so every engine with a record waiting is served within
+       four records. The order at ``cluster_data`` is free for verification.
+   * - a trailer and the next event's records
+     - The trailer of e follows every record of e. Its order against records
+       of e+1 is free.
+   * - a configuration word among traffic
+     - An engine write takes effect at the first word after the lane's next
+       marker, and a top write from the next event of its lane on. Words ahead
+       of and behind it in the same event see the old value.
+   * - two lanes writing one top register
+     - Writes that apply from the same event resolve in favour of the highest
+       lane. Writes from different events apply in event order.
+   * - MBIST_RUN against traffic
+     - Every ``hitN_ready`` falls, the data path is reset and every event in
+       flight is discarded, the records in the output queue included.
+       ``cluster_valid`` falls and an offered record is withdrawn. After the
+       run the lanes restart with the restart alignment.
+   * - ``rst_n`` against a TAP read
+     - The TAP controller and instruction register keep their state. A
+       Capture-DR of MBIST_STATUS while or after ``rst_n`` clears the status
+       captures either the previous status or all zeros. Zero has done at 0,
+       so a status that is being cleared never reads as a pass.
+   * - ``trst_n`` against a BIST run
+     - The run goes on and sets done and the fail bits as usual. The TAP
+       comes up in Test-Logic-Reset with IDCODE, and a later MBIST_STATUS
+       read returns the run's state.
+   * - ``rst_n`` against a BIST run
+     - The run stops, and done, running and every fail bit read 0. The macros
+       are left in an undefined state, which the data path never relies on.
+
+Resets
+======
+
+The minimum lengths of ``rst_n`` and ``trst_n`` and the reasons for them are
+in the Speedwell-CLU Specification, section Resets.
+
+``rst_n`` resets every clk register of both levels, the BIST sequencer and
+the BIST engines included. While it is low and until the top's synchronizer
+releases it, every ``hitN_ready`` and ``cluster_valid`` are low. It clears
+the BIST status on both sides and any MBIST_RUN request that the clk side has
+not taken. It does not reset the TAP controller or the instruction register.
+The configuration registers return to their reset values. The lanes then
+restart with the restart alignment, so the first word taken after release is
+discarded unless the lane's first marker has already been seen.
+
+``trst_n`` puts the TAP in Test-Logic-Reset with IDCODE in the instruction
+register and touches nothing on the clk side.
+
+TAP
+===
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
+``0101``. Data registers shift least significant bit first.
+
+.. list-table:: Instructions
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Code
+     - Instruction
+     - Data register
+   * - ``0001``
+     - IDCODE
+     - 32 bits, 0x1C1D0001 (version 1, part 0xC1D0, manufacturer 0, bit 0
+       at 1). Selected after reset.
+   * - ``1000``
+     - MBIST_RUN
+     - 1 bit, captures 0. The run starts at Update-IR of this instruction.
+   * - ``1001``
+     - MBIST_STATUS
+     - 20 bits, captured at Capture-DR
+   * - ``1111``
+     - BYPASS
+     - 1 bit, captures 0
+   * - any other
+     - BYPASS
+     - 1 bit, captures 0
+
+MBIST_RUN drops every ``hitN_ready``, holds the data path (lane slices,
+engine data paths, arbiter, dividers, queue) in reset, runs March C- on all 18
+macros and then restarts the data path empty. The run length is in the
+Speedwell-CLU Specification, section Memory BIST. Done and the fail bits hold
+until the next MBIST_RUN or ``rst_n``.
+
+.. list-table:: MBIST_STATUS
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bit
+     - Content
+   * - 0
+     - done
+   * - 1
+     - running
+   * - 2 + 4k + j
+     - fail bit of engine k (0 to 3), macro j: 0 label bank 0, 1 label bank
+       1, 2 record bank low, 3 record bank high
+   * - 18
+     - fail bit of queue macro 0 (bits 31:0 of the queue)
+   * - 19
+     - fail bit of queue macro 1 (bits 63:32 of the queue)
+
+A run has passed when done is 1 and every fail bit is 0.
