@@ -254,7 +254,6 @@ class LaneEvent:
     records: list
     drops: int
     top_writes: list = field(default_factory=list)
-    marker_index: int = -1
 
 
 @dataclass
@@ -327,7 +326,7 @@ def run_lane(entries, start, first_event, open_labels):
         elif kind == KIND_MARKER:
             number = marker_event(word)
             records, drops = engine.end_event(index)
-            events.append(LaneEvent(number, int(number != current), records, drops, top_writes, index))
+            events.append(LaneEvent(number, int(number != current), records, drops, top_writes))
             top_writes = []
             current = (number + 1) % EVENT_MODULUS
     return events, engine.peak_labels
@@ -349,6 +348,15 @@ class Result:
 
     def drops(self):
         return sum(event.drops for event in self.events)
+
+    def closing_entries(self):
+        """Lane and entry index of the word that closes each expected cluster record."""
+        closing = {}
+        for event in self.events:
+            for lane, records in event.records.items():
+                for record in records:
+                    closing[record.output_word(event.number, lane)] = (lane, record.closed_by)
+        return closing
 
 
 def run(lanes, open_labels=OPEN_LABELS_DEFAULT):
@@ -467,8 +475,10 @@ def main(argv=None):
     say(f"{len(result.events)} events, {len(words)} records, {result.drops()} hits dropped")
 
     if options.list:
+        closing = result.closing_entries()
         for word in words:
-            print(f"{word:016x}  {describe(word)}")
+            where = f"  closed by lane {closing[word][0]} entry {closing[word][1]}" if word in closing else ""
+            print(f"{word:016x}  {describe(word)}{where}")
     if options.output:
         write_counted_hex(options.output, words, 16)
     if options.check:

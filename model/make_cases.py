@@ -22,7 +22,6 @@ class Lane:
         self.entries = []
         self.pending = 0
         self.event = None
-        self.notes = []
 
     def wait(self, cycles):
         self.pending += cycles
@@ -136,7 +135,6 @@ class Frame:
         self.stream = stream
         self.occupied = set()
         self.hits = []
-        self.clusters = 0
 
     def free(self, pixels):
         for column, row in pixels:
@@ -150,7 +148,6 @@ class Frame:
         for (column, row), charge in zip(pixels, charges):
             self.occupied.add((column, row))
             self.hits.append((self.stream, column, row, charge))
-        self.clusters += 1
 
     def place(self, rng, cluster, charges, columns=(0, COLUMNS), rows=(0, ROWS), tries=400, apart=True):
         width = max(c for c, _ in cluster) + 1
@@ -438,20 +435,15 @@ def case_random(rng, open_labels):
                 lane.marker(idle=rng.randint(0, 40))
                 continue
 
-            def size():
-                roll = rng.random()
-                if roll < 0.03:
-                    return rng.randint(60, 80)
-                return rng.randint(1, 12) if roll < 0.8 else rng.randint(13, 30)
-
-            frames = busy_frames(rng, lambda: rng.randint(0, 10), size, apart=False, charge_low=0)
+            frames = busy_frames(rng, lambda: rng.randint(0, 10), lambda: random_size(rng), apart=False, charge_low=0)
             hits = interleave(rng, frames, 1, 30)
             for hit in hits:
                 roll = rng.random()
                 if roll < 0.02:
                     lane.put(reserved_word(rng.getrandbits(30)), gap(rng))
                 elif roll < 0.025:
-                    lane.put(config_word(model.TARGET_ENGINE, rng.choice((0, 1, 1, 2)), rng.choice((0, 1, 2, 0xFFF0))), gap(rng))
+                    address = rng.choice((0, 1, 1, 2))
+                    lane.put(config_word(model.TARGET_ENGINE, address, rng.choice((0, 1, 2, 0xFFF0))), gap(rng))
                 elif roll < 0.03:
                     lane.put(config_word(model.TARGET_TOP, rng.choice((0, 0, 3)), rng.randint(0, 3)), gap(rng))
                 lane.put(hit_word(*hit, reserved=rng.getrandbits(6) if rng.random() < 0.2 else 0), gap(rng))
@@ -466,6 +458,13 @@ def case_random(rng, open_labels):
     return lanes, {}
 
 
+def random_size(rng):
+    roll = rng.random()
+    if roll < 0.03:
+        return rng.randint(60, 80)
+    return rng.randint(1, 12) if roll < 0.8 else rng.randint(13, 30)
+
+
 def gap(rng):
     roll = rng.random()
     if roll < 0.7:
@@ -473,10 +472,6 @@ def gap(rng):
     if roll < 0.97:
         return rng.randint(1, 30)
     return rng.randint(100, 300)
-
-
-def sized(rng, low, high):
-    return lambda: rng.randint(low, high)
 
 
 def random_hits(rng, hits, streams=range(model.STREAMS), columns=(0, COLUMNS)):
@@ -614,7 +609,7 @@ def case_reset(rng, open_labels):
             lane.hits(random_hits(rng, 300 if number == 0 else 50))
             lane.marker()
     return lanes, {"no_drops": True, "no_config": True,
-                   "notes": ["events carry 300 hits on lane 0 and 50 on the others, so lanes 1 to 3 run an event ahead"]}
+                   "notes": ["300 hits an event on lane 0 and 50 on the others, so lanes 1 to 3 run an event ahead"]}
 
 
 def case_tap(rng, open_labels):
@@ -652,7 +647,8 @@ def check(name, lanes, result, rules, open_labels):
         problems.append(f"peak labels {max(result.peak_labels)} above {limit}")
     if rules.get("drops") and not result.drops():
         problems.append("no hit dropped")
-    if rules.get("no_config") and any(model.word_kind(word) == model.KIND_CONFIG for lane in lanes for word in lane.words()):
+    kinds = {model.word_kind(word) for lane in lanes for word in lane.words()}
+    if rules.get("no_config") and model.KIND_CONFIG in kinds:
         problems.append("configuration words present")
     if problems:
         raise model.ModelError(f"case {name}: " + ", ".join(problems))

@@ -214,6 +214,21 @@ class EventsAndConfiguration(WordCheck):
             one_lane([(0, 5, 5, 1), (0, 4, 5, 1)])
 
 
+class OpenLabelsSource(unittest.TestCase):
+    def test_package_value(self):
+        with tempfile.TemporaryDirectory() as folder:
+            package = pathlib.Path(folder) / "clu_engine_pkg.sv"
+            self.assertIsNone(model.package_open_labels(package))
+            package.write_text("package clu_engine_pkg;\n    localparam int OPEN_LABELS = 96;\nendpackage\n")
+            self.assertEqual(model.package_open_labels(package), 96)
+            package.write_text("package clu_engine_pkg;\nendpackage\n")
+            with self.assertRaises(model.ModelError):
+                model.package_open_labels(package)
+
+    def test_option_wins(self):
+        self.assertEqual(model.resolve_open_labels(100), (100, "the --open-labels option"))
+
+
 class ComparisonIsLive(WordCheck):
     def test_wrong_expected_value_fails(self):
         got = one_lane([(1, 10, 20, 7)], lane=2)
