@@ -1,0 +1,1119 @@
+`timescale 1ns/1ps
+
+module clu_tb;
+
+    // FORMATS
+    localparam int LANES          = 4;
+    localparam int MAX_LANE_WORDS = 32768;
+    localparam int MAX_RECORDS    = 65536;
+    localparam int MAX_ERRORS     = 30;
+    localparam int LONE_LATENCY   = 20;     // clk cycles from the closing word to cluster_valid
+
+    localparam logic [1:0] KIND_HIT    = 2'b00;
+    localparam logic [1:0] KIND_CONFIG = 2'b01;
+    localparam logic [1:0] KIND_MARKER = 2'b10;
+
+    localparam logic [3:0]  IR_IDCODE       = 4'b0001;
+    localparam logic [3:0]  IR_MBIST_RUN    = 4'b1000;
+    localparam logic [3:0]  IR_MBIST_STATUS = 4'b1001;
+    localparam logic [3:0]  IR_BYPASS       = 4'b1111;
+    localparam logic [3:0]  IR_CAPTURE      = 4'b0101;
+    localparam logic [31:0] IDCODE_VALUE    = 32'h1C1D_0001;
+    localparam int          STATUS_BITS     = 20;
+    localparam real         TCK_PERIOD_NS   = 50.0;
+
+    // CLOCKS
+    real  clk_period_ns;
+    logic clk;
+    logic tck;
+    bit   tck_running;
+    real  tck_stretch_ns;
+
+    initial begin
+        clk           = 1'b0;
+        clk_period_ns = 7.142;
+        void'($value$plusargs("period_ns=%f", clk_period_ns));
+        forever #(clk_period_ns / 2.0) clk = ~clk;
+    end
+
+    // tck is stopped and stretched only in its low phase, as a test controller may do.
+    initial begin
+        tck            = 1'b0;
+        tck_running    = 1'b1;
+        tck_stretch_ns = 0.0;
+        #(11.3);
+        forever begin
+            #(TCK_PERIOD_NS / 2.0);
+            if (tck) begin
+                tck = 1'b0;
+            end else begin
+                wait (tck_running);
+                if (tck_stretch_ns > 0.0) begin
+                    #(tck_stretch_ns);
+                    tck_stretch_ns = 0.0;
+                end
+                tck = 1'b1;
+            end
+        end
+    end
+
+    // DESIGN
+    logic        rst_n;
+    logic        trst_n;
+    logic [31:0] hit_data  [LANES];
+    logic        hit_valid [LANES];
+    logic        hit_ready [LANES];
+    logic [63:0] cluster_data;
+    logic        cluster_valid;
+    logic        cluster_ready;
+    logic        tap_tms;
+    logic        tap_tdi;
+    logic        tap_tdo;
+    logic [15:0] scan_out;
+
+    clu_top dut (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .hit0_data     (hit_data[0]),
+        .hit0_valid    (hit_valid[0]),
+        .hit0_ready    (hit_ready[0]),
+        .hit1_data     (hit_data[1]),
+        .hit1_valid    (hit_valid[1]),
+        .hit1_ready    (hit_ready[1]),
+        .hit2_data     (hit_data[2]),
+        .hit2_valid    (hit_valid[2]),
+        .hit2_ready    (hit_ready[2]),
+        .hit3_data     (hit_data[3]),
+        .hit3_valid    (hit_valid[3]),
+        .hit3_ready    (hit_ready[3]),
+        .cluster_data  (cluster_data),
+        .cluster_valid (cluster_valid),
+        .cluster_ready (cluster_ready),
+        .scan_en       (1'b0),
+        .test_mode     (1'b0),
+        .scan_in       (16'h0000),
+        .scan_out      (scan_out),
+        .tck           (tck),
+        .trst_n        (trst_n),
+        .tap_tms       (tap_tms),
+        .tap_tdi       (tap_tdi),
+        .tap_tdo       (tap_tdo)
+    );
+
+    // RUN STATE
+    string  test_name;
+    int     seed;
+    int     error_count;
+    longint cycle;
+    bit     finishing;
+
+    function automatic void fail(string message);
+        error_count++;
+        if (error_count <= MAX_ERRORS)
+            $display("ERROR at %0t (cycle %0d): %s", $time, cycle, message);
+        if (error_count == MAX_ERRORS)
+            $display("ERROR: further errors are counted but not printed");
+    endfunction
+
+    // Own generator, so that a seed gives the same traffic in every simulator.
+    int unsigned random_state;
+
+    function automatic int unsigned random_next();
+        random_state ^= random_state << 13;
+        random_state ^= random_state >> 17;
+        random_state ^= random_state << 5;
+        return random_state;
+    endfunction
+
+    function automatic int random_below(int limit);
+        return int'(random_next() % limit);
+    endfunction
+
+    function automatic string describe(logic [63:0] word);
+        if (word[63])
+            return $sformatf("trailer event %0d flags %b drops %0d (%h)",
+                             word[62:56], word[55:52], word[15:0], word);
+        return $sformatf("cluster event %0d lane %0d stream %0d row %0d+%0d/16 column %0d+%0d/16 charge %0d count %0d span %0d sat %0d (%h)",
+                         word[62:56], word[54:53], word[52:51], word[50:42], word[41:38],
+                         word[37:29], word[28:25], word[24:15], word[14:9], word[8:0], word[55], word);
+    endfunction
+
+    // LANE STIMULUS
+    logic [39:0] lane_words [LANES][MAX_LANE_WORDS];
+    logic [39:0] load_buffer [MAX_LANE_WORDS + 1];
+    int          lane_length [LANES];
+    int          lane_next [LANES];
+    int          lane_wait [LANES];
+    bit          lane_offering [LANES];
+    bit          lane_pause [LANES];
+    bit          lane_rush;              // offer every word at once, ignoring idle gaps
+
+    // Accepted words
+    longint      last_input_cycle;
+    int          lane_accepted [LANES];
+    longint      lane_last_accept [LANES];
+    bit          stats_on;
+    int          stat_words [LANES];
+    int          stat_changes [LANES];
+    longint      stat_first [LANES];
+    longint      stat_last [LANES];
+    logic [10:0] stat_key [LANES];
+    bit          stat_key_valid [LANES];
+    bit          min_pixels_raised;
+
+    // Event of each lane, from the markers it has passed since the last restart
+    bit          lane_event_valid [LANES];
+    logic [6:0]  lane_event [LANES];
+    bit          runahead_check;
+
+    // Restart alignment
+    bit          restart_pending;
+    bit          restart_seen [LANES];
+    logic [6:0]  restart_next [LANES];
+    int          restart_count;
+    logic [6:0]  restart_target;
+
+    // OUTPUT CHECKER
+    logic [63:0] expected_buffer [MAX_RECORDS + 1];
+    logic [6:0]  group_event [$];
+    logic [63:0] group_trailer [$];
+    int          group_left [$];
+    bit          group_done [$];
+    int          expected_left [logic [95:0]];
+    int          group_base;
+    int          groups_abandoned;
+    int          records_seen;
+    int          trailers_seen;
+    int          early_records;
+    longint      last_output_cycle;
+
+    // Output handshake and latency
+    int          ready_percent;
+    int          ready_stall;
+    bit          ready_low_since_input;
+    bit          output_since_input;
+    bit          latency_check;
+    int          lone_checked;
+    int          lone_worst;
+    logic [63:0] held_data;
+    bit          held_valid;
+
+    // Reset observation
+    int          edges_since_release;
+    longint      quiet_until_cycle;      // inputs must not be accepted until this cycle
+
+    // CASE FILES
+    function automatic string case_path(string name, string file);
+        return {"tests/cases/", name, "/", file};
+    endfunction
+
+    task automatic load_lane(int lane, string name);
+        string path;
+        int    count;
+        path = case_path(name, $sformatf("lane%0d.hex", lane));
+        for (int i = 0; i <= MAX_LANE_WORDS; i++)
+            load_buffer[i] = 40'hFF_FFFF_FFFF;
+        $readmemh(path, load_buffer);
+        if (load_buffer[0] === 40'hFF_FFFF_FFFF || load_buffer[0] > MAX_LANE_WORDS) begin
+            fail($sformatf("case file %s is missing or too long", path));
+            count = 0;
+        end else begin
+            count = int'(load_buffer[0]);
+        end
+        for (int i = 0; i < count; i++)
+            lane_words[lane][i] = load_buffer[i + 1];
+        lane_length[lane] = count;
+        lane_next[lane]   = 0;
+        lane_wait[lane]   = -1;
+    endtask
+
+    task automatic load_expected(string name);
+        string       path;
+        int          count;
+        int          group;
+        int          pending;
+        logic [63:0] word;
+        logic [95:0] key;
+
+        path = case_path(name, "expected.hex");
+        for (int i = 0; i <= MAX_RECORDS; i++)
+            expected_buffer[i] = 64'hFFFF_FFFF_FFFF_FFFF;
+        $readmemh(path, expected_buffer);
+        if (expected_buffer[0] === 64'hFFFF_FFFF_FFFF_FFFF || expected_buffer[0] > MAX_RECORDS) begin
+            fail($sformatf("case file %s is missing or too long", path));
+            count = 0;
+        end else begin
+            count = int'(expected_buffer[0]);
+        end
+
+        group_event.delete();
+        group_trailer.delete();
+        group_left.delete();
+        group_done.delete();
+        expected_left.delete();
+        group_base       = 0;
+        groups_abandoned = 0;
+        records_seen     = 0;
+        trailers_seen    = 0;
+        early_records    = 0;
+
+        group   = 0;
+        pending = 0;
+        for (int i = 1; i <= count; i++) begin
+            word = expected_buffer[i];
+            if (word[63]) begin
+                group_event.push_back(word[62:56]);
+                group_trailer.push_back(word);
+                group_left.push_back(pending);
+                group_done.push_back(1'b0);
+                group++;
+                pending = 0;
+            end else begin
+                key = {group[31:0], word};
+                if (expected_left.exists(key))
+                    expected_left[key] = expected_left[key] + 1;
+                else
+                    expected_left[key] = 1;
+                pending++;
+            end
+        end
+        if (pending != 0)
+            fail($sformatf("%s ends with %0d records after its last trailer", path, pending));
+
+        // Every record must carry its group's event number.
+        foreach (expected_left[k]) begin
+            int g;
+            g = int'(k[95:64]);
+            if (g < group_event.size() && k[62:56] != group_event[g])
+                fail($sformatf("%s: record %h sits in the group of event %0d", path, k[63:0], group_event[g]));
+        end
+    endtask
+
+    // Cases still to come from the model fall back to one that exists.
+    function automatic string choose_case(string name, string fallback);
+        expected_buffer[0] = 64'hFFFF_FFFF_FFFF_FFFF;
+        $readmemh(case_path(name, "expected.hex"), expected_buffer, 0, 0);
+        if (expected_buffer[0] === 64'hFFFF_FFFF_FFFF_FFFF) begin
+            $display("note: case %s not found, %s used in its place", name, fallback);
+            return fallback;
+        end
+        return name;
+    endfunction
+
+    task automatic load_case(string name);
+        for (int lane = 0; lane < LANES; lane++)
+            load_lane(lane, name);
+        load_expected(name);
+        $display("case %s: %0d, %0d, %0d, %0d lane words, %0d events", name,
+                 lane_length[0], lane_length[1], lane_length[2], lane_length[3], group_event.size());
+    endtask
+
+    function automatic bit case_has_config();
+        for (int lane = 0; lane < LANES; lane++)
+            for (int i = 0; i < lane_length[lane]; i++)
+                if (lane_words[lane][i][31:30] == KIND_CONFIG)
+                    return 1'b1;
+        return 1'b0;
+    endfunction
+
+    // CHECKER
+    function automatic int find_group(logic [6:0] event_number);
+        int limit;
+        limit = group_base + 64;
+        if (limit > group_event.size())
+            limit = group_event.size();
+        for (int g = group_base; g < limit; g++)
+            if (!group_done[g] && group_event[g] == event_number)
+                return g;
+        return -1;
+    endfunction
+
+    function automatic void receive(logic [63:0] word);
+        int          g;
+        logic [95:0] key;
+
+        last_output_cycle = cycle;
+        if (restart_pending) begin
+            fail($sformatf("output before the lanes realigned: %s", describe(word)));
+            return;
+        end
+        g = find_group(word[62:56]);
+        if (g < 0) begin
+            fail($sformatf("output of an event not expected now: %s", describe(word)));
+            return;
+        end
+        if (word[63]) begin
+            trailers_seen++;
+            if (word != group_trailer[g])
+                fail($sformatf("trailer %s, expected %s", describe(word), describe(group_trailer[g])));
+            if (group_left[g] != 0)
+                fail($sformatf("trailer of event %0d before %0d of its records", word[62:56], group_left[g]));
+            group_done[g] = 1'b1;
+            while (group_base < group_event.size() && group_done[group_base])
+                group_base++;
+        end else begin
+            records_seen++;
+            key = {g[31:0], word};
+            if (expected_left.exists(key) && expected_left[key] > 0) begin
+                expected_left[key] = expected_left[key] - 1;
+                group_left[g]--;
+            end else begin
+                fail($sformatf("unexpected record %s", describe(word)));
+            end
+            if (g > group_base)
+                early_records++;
+        end
+    endfunction
+
+    function automatic bit checker_done();
+        return group_base >= group_event.size();
+    endfunction
+
+    task automatic report_missing();
+        int shown;
+        shown = 0;
+        for (int g = group_base; g < group_event.size(); g++) begin
+            if (!group_done[g]) begin
+                fail($sformatf("event %0d (group %0d) incomplete: %0d records and its trailer missing",
+                               group_event[g], g, group_left[g]));
+                foreach (expected_left[k])
+                    if (k[95:64] == g && expected_left[k] > 0 && shown < 10) begin
+                        $display("  missing %s", describe(k[63:0]));
+                        shown++;
+                    end
+            end
+        end
+    endtask
+
+    // RESTART ALIGNMENT
+    // After rst_n or a BIST run every lane drops words up to its first marker,
+    // and the latest next event (within a window of 64) becomes the target.
+    task automatic begin_restart();
+        restart_pending = 1'b1;
+        restart_count++;
+        for (int lane = 0; lane < LANES; lane++) begin
+            restart_seen[lane]     = 1'b0;
+            lane_event_valid[lane] = 1'b0;
+        end
+        for (int g = group_base; g < group_event.size(); g++)
+            if (!group_done[g])
+                groups_abandoned++;
+    endtask
+
+    function automatic void complete_restart();
+        logic [6:0] target;
+        bit         latest;
+        int         g;
+
+        target = restart_next[0];
+        for (int lane = 0; lane < LANES; lane++) begin
+            latest = 1'b1;
+            for (int other = 0; other < LANES; other++)
+                if (7'(restart_next[lane] - restart_next[other]) >= 7'd64)
+                    latest = 1'b0;
+            if (latest)
+                target = restart_next[lane];
+        end
+        restart_target  = target;
+        restart_pending = 1'b0;
+
+        g = -1;
+        for (int i = group_base; i < group_event.size() && g < 0; i++)
+            if (group_event[i] == target)
+                g = i;
+        if (g < 0) begin
+            if (group_base < group_event.size())
+                fail($sformatf("lanes realigned to event %0d, which the case does not reach", target));
+            return;
+        end
+
+        // Events before the target were cut by the restart: their records
+        // checked so far were exact, the rest is not expected any more.
+        for (int i = group_base; i < g; i++)
+            group_done[i] = 1'b1;
+        group_base = g;
+        for (int i = g; i < group_event.size(); i++)
+            if (group_done[i])
+                fail($sformatf("event %0d was complete before the restart", group_event[i]));
+        $display("restart %0d: lanes realigned to event %0d at cycle %0d", restart_count, target, cycle);
+    endfunction
+
+    // ACCEPTED WORD
+    function automatic void accept_word(int lane, logic [31:0] word);
+        logic [1:0]  kind;
+        logic [10:0] key;
+
+        kind = word[31:30];
+        last_input_cycle = cycle;
+        lane_accepted[lane]++;
+        lane_last_accept[lane] = cycle;
+        output_since_input     = 1'b0;
+        ready_low_since_input  = !cluster_ready;
+
+        if (cycle < quiet_until_cycle)
+            fail($sformatf("lane %0d accepted %h while its logic is held", lane, word));
+
+        if (kind == KIND_CONFIG && word[29] && word[23:16] == 8'h00 && word[5:0] > 6'd1)
+            min_pixels_raised = 1'b1;
+
+        // Run-ahead limit: a word of event e needs the trailer of e-2, so every lane has ended e-2.
+        if (runahead_check && lane_event_valid[lane]) begin
+            for (int other = 0; other < LANES; other++)
+                if (lane_event_valid[other] && 7'(lane_event[lane] - lane_event[other]) > 7'd1
+                    && 7'(lane_event[lane] - lane_event[other]) < 7'd64)
+                    fail($sformatf("lane %0d took a word of event %0d while lane %0d is in event %0d",
+                                   lane, lane_event[lane], other, lane_event[other]));
+        end
+
+        if (kind == KIND_MARKER) begin
+            lane_event[lane]       = word[6:0] + 7'd1;
+            lane_event_valid[lane] = 1'b1;
+            if (restart_pending && !restart_seen[lane]) begin
+                restart_seen[lane] = 1'b1;
+                restart_next[lane] = word[6:0] + 7'd1;
+                if (restart_seen[0] && restart_seen[1] && restart_seen[2] && restart_seen[3])
+                    complete_restart();
+            end
+        end
+
+        if (stats_on) begin
+            if (stat_words[lane] == 0)
+                stat_first[lane] = cycle;
+            stat_last[lane] = cycle;
+            stat_words[lane]++;
+            if (kind == KIND_HIT) begin
+                key = {word[23:22], word[21:13]};
+                if (stat_key_valid[lane] && key != stat_key[lane])
+                    stat_changes[lane]++;
+                stat_key[lane]       = key;
+                stat_key_valid[lane] = 1'b1;
+            end else if (kind == KIND_MARKER) begin
+                stat_changes[lane]++;
+            end
+        end
+    endfunction
+
+    // CLOCK EDGE
+    always @(posedge clk) begin
+        cycle = cycle + 1;
+
+        // Lane handshakes and drivers
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (hit_valid[lane] && hit_ready[lane]) begin
+                accept_word(lane, hit_data[lane]);
+                lane_next[lane]++;
+                lane_offering[lane] = 1'b0;
+                lane_wait[lane]     = -1;
+            end
+            if (!lane_offering[lane] && !lane_pause[lane] && lane_next[lane] < lane_length[lane]) begin
+                if (lane_wait[lane] < 0)
+                    lane_wait[lane] = lane_rush ? 0 : int'(lane_words[lane][lane_next[lane]][39:32]);
+                if (lane_wait[lane] == 0)
+                    lane_offering[lane] = 1'b1;
+                else
+                    lane_wait[lane]--;
+            end
+            hit_valid[lane] <= lane_offering[lane];
+            hit_data[lane]  <= lane_offering[lane] ? lane_words[lane][lane_next[lane]][31:0] : random_next();
+        end
+
+        // Output handshake
+        if (cluster_valid && cluster_ready && !finishing) begin
+            if (latency_check && !cluster_data[63] && !output_since_input && !ready_low_since_input
+                && !min_pixels_raised && !restart_pending) begin
+                int latency;
+                latency = int'(cycle - 1 - last_input_cycle);
+                lone_checked++;
+                if (latency > lone_worst)
+                    lone_worst = latency;
+                if (latency > LONE_LATENCY)
+                    fail($sformatf("record %0d cycles after the last accepted lane word: %s",
+                                   latency, describe(cluster_data)));
+            end
+            output_since_input = 1'b1;
+            receive(cluster_data);
+        end
+
+        // The output must hold a record until it is taken.
+        if (held_valid && rst_n && edges_since_release > 3 && (!cluster_valid || cluster_data != held_data))
+            fail($sformatf("cluster output withdrew or changed %h before it was taken", held_data));
+        held_valid = cluster_valid && !cluster_ready;
+        held_data  = cluster_data;
+
+        // Output back-pressure
+        if (ready_stall > 0) begin
+            ready_stall--;
+            cluster_ready <= 1'b0;
+        end else if (ready_percent >= 100) begin
+            cluster_ready <= 1'b1;
+        end else begin
+            if (random_below(3000) == 0)
+                ready_stall = 300 + random_below(300);
+            cluster_ready <= random_below(100) < ready_percent;
+        end
+        if (!cluster_ready)
+            ready_low_since_input = 1'b1;
+    end
+
+    // RESET RULES
+    // hitN_ready and cluster_valid stay low while rst_n is low and until the
+    // synchronizer has released, which is at the second edge after rst_n rises.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            edges_since_release <= 0;
+        end else begin
+            if (edges_since_release < 3 && (hit_ready[0] || hit_ready[1] || hit_ready[2] || hit_ready[3] || cluster_valid))
+                fail($sformatf("ready or cluster_valid high %0d edges after rst_n release", edges_since_release));
+            if (edges_since_release < 1000)
+                edges_since_release <= edges_since_release + 1;
+        end
+    end
+
+    always @(hit_ready[0] or hit_ready[1] or hit_ready[2] or hit_ready[3] or cluster_valid) begin
+        if (rst_n === 1'b0 && (hit_ready[0] || hit_ready[1] || hit_ready[2] || hit_ready[3] || cluster_valid))
+            fail("ready or cluster_valid rose while rst_n is low");
+    end
+
+    always @(negedge rst_n) begin
+        #(0.1);
+        if (!rst_n && (hit_ready[0] || hit_ready[1] || hit_ready[2] || hit_ready[3] || cluster_valid))
+            fail("ready or cluster_valid still high after rst_n fell");
+    end
+
+    // Known outputs once out of reset (only a four-state simulator can see X)
+    always @(posedge clk) begin
+        if (rst_n && edges_since_release > 3
+            && ($isunknown(cluster_valid) || $isunknown(hit_ready[0]) || $isunknown(hit_ready[1])
+                || $isunknown(hit_ready[2]) || $isunknown(hit_ready[3])))
+            fail("ready or cluster_valid unknown after reset");
+        if (rst_n && edges_since_release > 3 && cluster_valid === 1'b1 && $isunknown(cluster_data))
+            fail("cluster_data unknown while valid");
+    end
+
+    // TAP DRIVER
+    // TMS and TDI change on the falling edge of tck, TDO is sampled on the rising edge.
+    task automatic tap_clock(input bit tms, input bit tdi, output bit tdo);
+        @(negedge tck);
+        tap_tms = tms;
+        tap_tdi = tdi;
+        @(posedge tck);
+        tdo = tap_tdo;
+    endtask
+
+    task automatic tap_idle(int count);
+        bit tdo;
+        for (int i = 0; i < count; i++)
+            tap_clock(1'b0, 1'b0, tdo);
+    endtask
+
+    task automatic tap_reset_by_tms();
+        bit tdo;
+        for (int i = 0; i < 5; i++)
+            tap_clock(1'b1, 1'b0, tdo);
+        tap_clock(1'b0, 1'b0, tdo);
+    endtask
+
+    // From Run-Test/Idle to Run-Test/Idle.
+    task automatic tap_shift_ir(input logic [3:0] instruction, output logic [3:0] captured);
+        bit tdo;
+        tap_clock(1'b1, 1'b0, tdo);
+        tap_clock(1'b1, 1'b0, tdo);
+        tap_clock(1'b0, 1'b0, tdo);
+        tap_clock(1'b0, 1'b0, tdo);
+        for (int i = 0; i < 4; i++) begin
+            tap_clock(i == 3, instruction[i], tdo);
+            captured[i] = tdo;
+        end
+        tap_clock(1'b1, 1'b0, tdo);
+        tap_clock(1'b0, 1'b0, tdo);
+    endtask
+
+    task automatic tap_instruction(input logic [3:0] instruction);
+        logic [3:0] captured;
+        tap_shift_ir(instruction, captured);
+        if (captured !== IR_CAPTURE)
+            fail($sformatf("IR capture %b, expected %b", captured, IR_CAPTURE));
+    endtask
+
+    task automatic tap_shift_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+        bit tdo;
+        data_out = '0;
+        tap_clock(1'b1, 1'b0, tdo);
+        tap_clock(1'b0, 1'b0, tdo);
+        tap_clock(1'b0, 1'b0, tdo);
+        for (int i = 0; i < length; i++) begin
+            tap_clock(i == length - 1, data_in[i], tdo);
+            data_out[i] = tdo;
+        end
+        tap_clock(1'b1, 1'b0, tdo);
+        tap_clock(1'b0, 1'b0, tdo);
+    endtask
+
+    task automatic read_idcode(input string when);
+        logic [63:0] value;
+        tap_shift_dr(32, 64'h0, value);
+        if (value[31:0] !== IDCODE_VALUE)
+            fail($sformatf("IDCODE %h %s, expected %h", value[31:0], when, IDCODE_VALUE));
+    endtask
+
+    task automatic read_status(output logic [STATUS_BITS-1:0] status);
+        logic [63:0] value;
+        tap_shift_dr(STATUS_BITS, 64'h0, value);
+        status = value[STATUS_BITS-1:0];
+        if ($isunknown(status))
+            fail($sformatf("MBIST_STATUS unknown: %b", status));
+    endtask
+
+    // Starts a run and waits for done; the data path is held from a few clk
+    // cycles after Update-IR, so the bench restarts its lane tracking there.
+    task automatic mbist_start();
+        logic [3:0] captured;
+        bit         tdo;
+        tap_clock(1'b1, 1'b0, tdo);
+        tap_clock(1'b1, 1'b0, tdo);
+        tap_clock(1'b0, 1'b0, tdo);
+        tap_clock(1'b0, 1'b0, tdo);
+        for (int i = 0; i < 4; i++) begin
+            tap_clock(i == 3, IR_MBIST_RUN[i], tdo);
+            captured[i] = tdo;
+        end
+        tap_clock(1'b1, 1'b0, tdo);
+        fork
+            begin
+                repeat (12) @(posedge clk);
+                quiet_until_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+                begin_restart();
+            end
+        join_none
+        tap_clock(1'b0, 1'b0, tdo);
+        if (captured !== IR_CAPTURE)
+            fail($sformatf("IR capture %b, expected %b", captured, IR_CAPTURE));
+    endtask
+
+    task automatic mbist_wait(output logic [STATUS_BITS-1:0] status, input int limit_us);
+        realtime start;
+        bit      seen_running;
+        start        = $realtime;
+        seen_running = 1'b0;
+        tap_instruction(IR_MBIST_STATUS);
+        forever begin
+            read_status(status);
+            if (status[1])
+                seen_running = 1'b1;
+            if (status[0] && status[1])
+                fail($sformatf("MBIST_STATUS shows done and running: %b", status));
+            if (status[0])
+                break;
+            if ($realtime - start > limit_us * 1000.0) begin
+                fail($sformatf("BIST not done after %0d us, status %b", limit_us, status));
+                break;
+            end
+            tap_idle(20);
+        end
+        if (!seen_running)
+            $display("note: the BIST was not seen running before done");
+        $display("BIST done after %0.1f us, status %b", ($realtime - start) / 1000.0, status);
+        quiet_until_cycle = 0;
+    endtask
+
+    // RESETS
+    // A random phase keeps edges of the asynchronous resets off the clk edges.
+    task automatic clk_phase_offset();
+        #(0.3 + (clk_period_ns - 0.6) * real'(random_below(1000)) / 1000.0);
+    endtask
+
+    function automatic real rst_minimum_ns();
+        real length;
+        length = 4.0 * clk_period_ns;
+        if (tck_running && 3.0 * TCK_PERIOD_NS > length)
+            length = 3.0 * TCK_PERIOD_NS;
+        return length;
+    endfunction
+
+    // rst_n alone, at its minimum length, from the current time.
+    task automatic pulse_rst_n();
+        rst_n = 1'b0;
+        begin_restart();
+        #(rst_minimum_ns());
+        rst_n = 1'b1;
+    endtask
+
+    task automatic pulse_trst_n();
+        trst_n = 1'b0;
+        #(TCK_PERIOD_NS);
+        trst_n = 1'b1;
+    endtask
+
+    task automatic pulse_both();
+        fork
+            pulse_rst_n();
+            pulse_trst_n();
+        join
+    endtask
+
+    // Waits until lane logic takes words again after a reset or a BIST run.
+    task automatic wait_ready(int limit_cycles);
+        int waited;
+        waited = 0;
+        while (!(hit_ready[0] || hit_ready[1] || hit_ready[2] || hit_ready[3]) && waited < limit_cycles) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (waited >= limit_cycles)
+            fail($sformatf("no lane ready %0d cycles after reset", limit_cycles));
+    endtask
+
+    // CASE PROGRESS
+    function automatic bit lanes_empty();
+        for (int lane = 0; lane < LANES; lane++)
+            if (lane_next[lane] < lane_length[lane])
+                return 1'b0;
+        return 1'b1;
+    endfunction
+
+    task automatic wait_case(int limit_cycles);
+        longint start;
+        start = cycle;
+        while (!(lanes_empty() && checker_done()) && cycle - start < limit_cycles)
+            @(posedge clk);
+        if (!(lanes_empty() && checker_done())) begin
+            fail($sformatf("case not finished after %0d cycles: lanes at %0d/%0d %0d/%0d %0d/%0d %0d/%0d",
+                           limit_cycles, lane_next[0], lane_length[0], lane_next[1], lane_length[1],
+                           lane_next[2], lane_length[2], lane_next[3], lane_length[3]));
+            report_missing();
+        end
+
+        // Nothing may follow the last trailer.
+        repeat (100) @(posedge clk);
+    endtask
+
+    task automatic wait_lane_word(int lane, int index, int limit_cycles);
+        longint start;
+        start = cycle;
+        while (lane_next[lane] < index && cycle - start < limit_cycles)
+            @(posedge clk);
+    endtask
+
+    // Clears the lanes and the checker between two cases of one run.
+    task automatic clear_traffic();
+        for (int lane = 0; lane < LANES; lane++) begin
+            lane_length[lane]   = 0;
+            lane_next[lane]     = 0;
+            lane_wait[lane]     = -1;
+            lane_offering[lane] = 1'b0;
+            lane_pause[lane]    = 1'b0;
+        end
+    endtask
+
+    // Starts a case from a clean reset of both domains.
+    task automatic start_case(string name, bit with_reset);
+        if (with_reset) begin
+            clear_traffic();
+            @(posedge clk);
+            clk_phase_offset();
+            rst_n  = 1'b0;
+            trst_n = 1'b0;
+            #(200.0);
+            trst_n = 1'b1;
+            clk_phase_offset();
+            rst_n = 1'b1;
+        end
+        load_case(name);
+        begin_restart();
+        groups_abandoned  = 0;
+        min_pixels_raised = 1'b0;
+    endtask
+
+    // RUNS
+    task automatic run_workload();
+        real    worst;
+        real    lane_figure;
+        longint started;
+
+        start_case("workload", 1'b1);
+        stats_on = 1'b1;
+        started  = cycle;
+        wait_case(400000);
+        stats_on = 1'b0;
+
+        worst = 1000.0;
+        for (int lane = 0; lane < LANES; lane++) begin
+            lane_figure = 100.0 * real'(stat_words[lane] + 2 * stat_changes[lane])
+                        / real'(stat_last[lane] - stat_first[lane] + 1);
+            $display("lane %0d: %0d words, %0d changes, cycles %0d to %0d, %0.2f%%", lane, stat_words[lane],
+                     stat_changes[lane], stat_first[lane], stat_last[lane], lane_figure);
+            if (lane_figure < worst)
+                worst = lane_figure;
+        end
+        $display("FIGURE throughput_pct %0.2f", worst);
+        $display("FIGURE cycles %0d", last_output_cycle - stat_first[0]);
+    endtask
+
+    task automatic run_random();
+        string name;
+        name = choose_case("random", "workload");
+        ready_percent = 70;
+        if (seed == 2) begin
+            // Random start state: clocks run before any reset, then both
+            // resets come together at their minimum length.
+            sram_fault_pkg::access_check = 1'b0;
+            rst_n  = 1'b1;
+            trst_n = 1'b1;
+            for (int lane = 0; lane < LANES; lane++)
+                lane_pause[lane] = 1'b1;
+            repeat (40) @(posedge clk);
+            finishing = 1'b1;
+            clk_phase_offset();
+            pulse_both();
+            finishing = 1'b0;
+            repeat (4) @(posedge clk);
+            sram_fault_pkg::access_check = 1'b1;
+            clear_traffic();
+            load_case(name);
+            begin_restart();
+            groups_abandoned = 0;
+        end else begin
+            start_case(name, 1'b1);
+        end
+        wait_case(600000);
+    endtask
+
+    task automatic run_plain(string name);
+        start_case(name, 1'b1);
+        wait_case(400000);
+        $display("%s: %0d records, %0d trailers, lone-cluster latency worst %0d cycles over %0d records",
+                 name, records_seen, trailers_seen, lone_worst, lone_checked);
+    endtask
+
+    task automatic run_merge();
+        run_plain("merge");
+        if (lone_checked == 0)
+            fail("no lone cluster was timed in the merge case");
+    endtask
+
+    // Unequal event lengths, then one lane held while the others run ahead.
+    task automatic run_lanes();
+        run_plain(choose_case("lanes", "merge"));
+        if (early_records == 0)
+            fail("no record of an event passed the trailer of the event before it");
+        $display("lanes: %0d records passed the trailer of the previous event", early_records);
+    endtask
+
+    // Each reset alone in mid-traffic, then restart alignment with lanes one event apart.
+    task automatic run_reset_clk();
+        start_case(choose_case("reset", "workload"), 1'b1);
+        if (case_has_config())
+            fail("the reset case must not hold configuration words");
+
+        // rst_n alone in mid-traffic, tck running: three tck cycles
+        wait_lane_word(0, lane_length[0] / 5, 100000);
+        clk_phase_offset();
+        lane_rush = 1'b1;
+        pulse_rst_n();
+        wait_ready(50);
+        lane_rush = 1'b0;
+
+        // rst_n alone with tck stopped: four clk cycles
+        wait_lane_word(0, 2 * lane_length[0] / 5, 100000);
+        tck_running = 1'b0;
+        #(100.0);
+        clk_phase_offset();
+        lane_rush = 1'b1;
+        pulse_rst_n();
+        wait_ready(50);
+        lane_rush   = 1'b0;
+        tck_running = 1'b1;
+
+        // Lanes one event apart at the reset
+        wait_lane_word(0, 3 * lane_length[0] / 5, 100000);
+        lane_pause[0] = 1'b1;
+        begin
+            logic [6:0] held_event;
+            longint     start;
+            held_event = lane_event[0];
+            start      = cycle;
+            while (!(lane_event[1] != held_event && lane_event[2] != held_event && lane_event[3] != held_event)
+                   && cycle - start < 20000)
+                @(posedge clk);
+            $display("lanes at events %0d %0d %0d %0d before the reset", lane_event[0], lane_event[1],
+                     lane_event[2], lane_event[3]);
+        end
+        clk_phase_offset();
+        lane_rush = 1'b1;
+        pulse_rst_n();
+        lane_pause[0] = 1'b0;
+        wait_ready(50);
+        lane_rush = 1'b0;
+
+        wait_case(600000);
+        $display("reset_clk: %0d restarts, %0d events cut", restart_count, groups_abandoned);
+    endtask
+
+    task automatic run_reset_tap();
+        logic [STATUS_BITS-1:0] status;
+
+        start_case(choose_case("reset", "workload"), 1'b1);
+        if (case_has_config())
+            fail("the reset case must not hold configuration words");
+        tap_reset_by_tms();
+
+        // trst_n alone in mid-traffic leaves the data path running; IDCODE in the first tck cycle after
+        wait_lane_word(0, lane_length[0] / 6, 100000);
+        @(negedge tck);
+        #(5.0);
+        pulse_trst_n();
+        read_idcode("in the first tck cycle after trst_n");
+
+        // Both resets together in mid-traffic
+        wait_lane_word(0, 2 * lane_length[0] / 6, 100000);
+        clk_phase_offset();
+        lane_rush = 1'b1;
+        pulse_both();
+        wait_ready(50);
+        lane_rush = 1'b0;
+        read_idcode("after both resets");
+
+        wait_case(600000);
+    endtask
+
+    task automatic run_tap();
+        logic [STATUS_BITS-1:0] status;
+        logic [63:0]            value;
+        logic [3:0]             captured;
+
+        start_case(choose_case("tap", "workload"), 1'b1);
+
+        // IDCODE after trst_n, and after a reset through TMS
+        read_idcode("after trst_n");
+        tap_reset_by_tms();
+        read_idcode("after five TMS ones");
+
+        // BYPASS delays TDI by one bit, and unused codes select it too
+        tap_instruction(IR_BYPASS);
+        tap_shift_dr(40, 64'h00_A5C3_0F96_5A, value);
+        if (value[39:0] !== {40'h00_A5C3_0F96_5A} << 1)
+            fail($sformatf("BYPASS shifted out %h", value[39:0]));
+        tap_instruction(4'b0110);
+        tap_shift_dr(16, 64'hBEEF, value);
+        if (value[15:0] !== 16'hBEEF << 1)
+            fail($sformatf("code 0110 did not select BYPASS: %h", value[15:0]));
+
+        // Status before any run
+        tap_instruction(IR_MBIST_STATUS);
+        read_status(status);
+        if (status !== '0)
+            fail($sformatf("MBIST_STATUS %b before any run", status));
+
+        // A full run in mid-traffic passes and the traffic resumes
+        wait_lane_word(0, lane_length[0] / 3, 100000);
+        mbist_start();
+        mbist_wait(status, 400);
+        if (status !== 20'b01)
+            fail($sformatf("BIST on the design failed: status %b", status));
+
+        wait_case(600000);
+    endtask
+
+    // WATCHDOG
+    initial begin
+        real limit_us;
+        limit_us = 5000.0;
+        #(limit_us * 1000.0);
+        fail($sformatf("watchdog: run %s not finished after %0.0f us", test_name, limit_us));
+        $display("BENCH FAIL");
+        $finish;
+    end
+
+    // MAIN
+    initial begin
+        rst_n         = 1'b0;
+        trst_n        = 1'b0;
+        tap_tms       = 1'b1;
+        tap_tdi       = 1'b0;
+        cluster_ready = 1'b1;
+        for (int lane = 0; lane < LANES; lane++) begin
+            hit_valid[lane]        = 1'b0;
+            hit_data[lane]         = '0;
+            lane_length[lane]      = 0;
+            lane_next[lane]        = 0;
+            lane_wait[lane]        = -1;
+            lane_offering[lane]    = 1'b0;
+            lane_pause[lane]       = 1'b0;
+            lane_accepted[lane]    = 0;
+            lane_last_accept[lane] = 0;
+            lane_event_valid[lane] = 1'b0;
+            lane_event[lane]       = '0;
+            restart_seen[lane]     = 1'b0;
+            restart_next[lane]     = '0;
+            stat_words[lane]       = 0;
+            stat_changes[lane]     = 0;
+            stat_first[lane]       = 0;
+            stat_last[lane]        = 0;
+            stat_key[lane]         = '0;
+            stat_key_valid[lane]   = 1'b0;
+        end
+        lane_rush             = 1'b0;
+        error_count           = 0;
+        cycle                 = 0;
+        finishing             = 1'b0;
+        last_input_cycle      = 0;
+        last_output_cycle     = 0;
+        stats_on              = 1'b0;
+        min_pixels_raised     = 1'b0;
+        runahead_check        = 1'b1;
+        restart_pending       = 1'b0;
+        restart_count         = 0;
+        restart_target        = '0;
+        group_base            = 0;
+        groups_abandoned      = 0;
+        records_seen          = 0;
+        trailers_seen         = 0;
+        early_records         = 0;
+        ready_percent         = 100;
+        ready_stall           = 0;
+        ready_low_since_input = 1'b0;
+        output_since_input    = 1'b1;
+        latency_check         = 1'b1;
+        lone_checked          = 0;
+        lone_worst            = 0;
+        held_data             = '0;
+        held_valid            = 1'b0;
+        quiet_until_cycle     = 0;
+
+        $timeformat(-9, 3, " ns", 0);
+        test_name = "";
+        seed      = 1;
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("seed=%d", seed));
+        random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
+        if (random_state == 0)
+            random_state = 1;
+        $display("run %s seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns);
+
+        case (test_name)
+            "workload":  run_workload();
+            "random":    run_random();
+            "exhaust":   run_plain(choose_case("exhaust", "edges"));
+            "edges":     run_plain("edges");
+            "config":    run_plain(choose_case("config", "edges"));
+            "merge":     run_merge();
+            "lanes":     run_lanes();
+            "reset_clk": run_reset_clk();
+            "reset_tap": run_reset_tap();
+            "tap":       run_tap();
+            default:     fail($sformatf("unknown run '%s'", test_name));
+        endcase
+
+        finishing = 1'b1;
+        if (restart_pending)
+            fail("the lanes never realigned after the last restart");
+        $display("run %s: %0d records, %0d trailers, %0d cycles, %0d errors", test_name, records_seen,
+                 trailers_seen, cycle, error_count);
+        if (error_count == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL");
+        $finish;
+    end
+
+endmodule

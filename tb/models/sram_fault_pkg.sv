@@ -1,0 +1,36 @@
+`timescale 1ns/1ps
+
+// Fault and check settings shared by every instance of the SRAM model.
+package sram_fault_pkg;
+
+    string stuck_path  = "";    // instance path substring, empty for none
+    int    stuck_addr  = 0;
+    int    stuck_bit   = -1;    // -1 for no stuck bit
+    bit    stuck_value = 1'b0;
+    int    revision    = 0;     // bumped at every change so instances re-evaluate
+    bit    access_check = 1'b1;
+
+    function automatic void set_stuck(string path, int address, int bit_index, bit value);
+        stuck_path  = path;
+        stuck_addr  = address;
+        stuck_bit   = bit_index;
+        stuck_value = value;
+        revision++;
+    endfunction
+
+    function automatic void clear_stuck();
+        stuck_path = "";
+        stuck_bit  = -1;
+        revision++;
+    endfunction
+
+    function automatic bit path_matches(string path, string part);
+        if (part.len() == 0 || part.len() > path.len())
+            return 1'b0;
+        for (int i = 0; i + part.len() <= path.len(); i++)
+            if (path.substr(i, i + part.len() - 1) == part)
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
+endpackage
