@@ -305,15 +305,17 @@ Clusters
 ========
 
 A cluster is a maximal 8-connected set of accepted hits of one lane, one
-stream and one event (rows r-1 to r+1 in columns c-1 to c+1).
+stream and one event (rows r-1 to r+1 in columns c-1 to c+1). A hit that
+repeats a pixel joins the cluster of that pixel and needs no label.
 
 A hit that has no neighbour in the open clusters of its stream needs a new
 label. A cluster holds one label for each of its hits that had no neighbour
 when it arrived, and the labels in use are those of every open cluster of the
-lane. When all ``OPEN_LABELS`` labels are in use as such a hit arrives, after
-every pending close has finished, the hit is dropped. It is counted in the
-event's drop count and does not exist for clustering, so later hits do not join
-through it. ``OPEN_LABELS`` is a parameter of the engine between 80 and 128,
+lane. A merge frees no label. When all ``OPEN_LABELS`` labels are in use as
+such a hit arrives, after every pending close has finished (those caused by
+the hit's own column change included), the hit is dropped. It is counted in
+the event's drop count and does not exist for clustering, so later hits do not
+join through it. Its column change still counts. ``OPEN_LABELS`` is a parameter of the engine between 80 and 128,
 and its value is in the engine package.
 
 A cluster closes, and frees its labels, when it can no longer grow:
@@ -323,6 +325,10 @@ A cluster closes, and frees its labels, when it can no longer grow:
 * at a column change of its stream where it was not touched in the column just
   ended
 * at the end of its event
+
+A column change is a hit of the stream in another column than the stream's
+last hit, dropped hits included. A discarded hit is no column change. The
+first hit of a stream in an event closes nothing.
 
 Engine record word
 ==================
@@ -380,6 +386,9 @@ for e, before any record of event e+1. It knows no event numbers.
      - hits dropped in the event on this lane, saturating at 65535
 
 The widths are exact for every cluster of at most 63 pixels and charge 1023.
+With 4-bit charges, 63 pixels carry at most 945 and the sums at most 482,895,
+so the charge and the sums saturate only when the count does, and sat is set
+exactly when the true count exceeds 63.
 
 Output record and trailer
 =========================
@@ -481,7 +490,8 @@ different events. They are brought to a common event as follows.
 #. The target T is the latest next event of the four, comparing numbers modulo
    128 within a window of 64.
 #. Each lane then takes and discards whole events until its next event is T.
-   A lane that is at T holds ``hitN_ready`` low until all four are at T.
+   At each discarded marker its next event becomes that marker's number plus
+   one. A lane that is at T holds ``hitN_ready`` low until all four are at T.
 #. Normal running starts with event T on every lane, and the output's event
    numbering starts at T.
 

@@ -114,7 +114,9 @@ label bank 1, so every hit reads each bank once (port A) and writes the group
 of its own row once with a byte mask (port B).
 
 A hit joins with 8-connectivity: rows r-1, r and r+1 of the previous column,
-and row r-1 of its own column. Entries are only valid when their group was
+and row r-1 of its own column. A hit that repeats the pixel of its stream's
+previous hit joins that hit's cluster, which the forwarding of the last hit
+provides. Entries are only valid when their group was
 written in the current or the previous column of the stream. Four entries fill
 the word, so this column tag is kept beside the banks as two flags per group
 and stream (written in the current column, written in the previous column).
@@ -397,35 +399,39 @@ strip holds the TAP, the BIST sequencer, the lockup latches and the test pin
 buffers.
 
 Lane N drops straight from its pins to engine N, and records rise from each
-engine's north edge into the strip, so no wide bus runs in the channels. Each
-queue macro is centred on the column of engine 2 or 3 at the east end, beside
-the cluster output pins. It has the width of the engine's own macros, so the
-gaps of 40 um beside it line up with that engine's side regions and carry its
-lane and record nets past the macro. The top routes signals up to Metal5, whose
-only direction over a macro is horizontal, so no vertical net may pass over a
-queue macro.
+engine's north edge into the strip, so no wide bus runs in the channels. The
+two queue macros sit in the columns of engines 2 and 3, near the cluster
+output pins at the east end, with their top edge 30.24 um below the core's
+north edge so that the north pins can escape above them. The top routes
+signals up to Metal5, whose only direction over a macro is horizontal, so no
+vertical net may pass over a queue macro. Each queue macro is therefore slid
+along its engine's column until it covers none of that engine's north pins.
+With the engine's pins in its two side regions, the macro ends up between
+them and the gaps beside it carry the engine's lane and record nets.
 
 The channels between engines carry only the nets between the two strips: the
-16 scan inputs to the top segments, the start, done and fail lines of the
-queue BIST, the data path hold and the clock and reset trunks, about 30 nets
-over three channels. A channel of 20 um gives 95 vertical tracks, which is
-ample, and holds rows wide enough for tap cells (at least 14 um) for the
-repeaters. The margin at every edge is 20 um, the room that the top's power
-ring takes.
+scan inputs on their way to the top segments, the start, done and fail lines
+of the queue BIST, the data path hold and the clock and reset trunks, about 30
+nets over three channels. We make each channel 30.24 um (63 sites). That gives
+144 vertical tracks, far more than these nets need, and leaves room for the
+top's power straps and for rows of repeaters, which need at least 14 um to
+get tap cells. The margins are 20.16 um west and east and three rows (11.34
+um) north and south. The south strip is 16 rows (60.48 um), set by about 80
+horizontal test and BIST nets on Metal3 and Metal5 at half use. The width is
+rounded up to a multiple of three sites, so that 2W/3 stays on the site grid,
+and the east margin takes the rounding.
 
-* width: W = 4 x 783.2 + 3 x 20 + 2 x 20 = 3,232.8 um
-* height: H = 2W/3 = 2,155.2 um (3:2, long edge north)
-* left for the strips: 2,155.2 - 2 x 20 - 1,724.8 = 390.4 um
-* south strip: 60 um, set by about 80 horizontal test and BIST nets on Metal3
-  and Metal5 at half use
-* north strip: 330.4 um
+* width: W = 4 x 783.2 + 3 x 30.24 + 2 x 20.16 = 3,263.84 um, rounded up to
+  3,264.48 um
+* height: H = 2W/3 = 2,176.32 um (3:2, long edge north)
+* north strip: 2,176.32 - 2 x 11.34 - 60.48 - 1,724.8 = 368.4 um
 
 The top's cells are estimated like the engine's, 14,000 instances at
 290,000 um2, of which about 5% sit in the south strip. The north strip then
-holds 275,500 um2 of cells and 192,500 um2 of queue macros on 3,192.8 x 330.4
-um, which is 44% utilization. At 52% the north strip would need 282 um. The
-engine's height may therefore grow by at most 48 um before the north strip
-exceeds 52%, which is an engine cell area of about 311,000 um2, 7% above the
+holds 275,500 um2 of cells and 192,500 um2 of queue macros on 3,223.5 x 368.4
+um, which is 39% utilization. At 52% the north strip would need 279 um. The
+engine may therefore grow by about 89 um in height before the north strip
+exceeds 52%, which is an engine cell area of about 327,000 um2, 13% above the
 estimate. If the first synthesis exceeds that, we lower ``OPEN_LABELS``
 before we let the top's strip run denser.
 
@@ -433,12 +439,16 @@ Pins
 ----
 
 All wide interfaces sit on the north edge. The hit lanes run west to east in
-lane order, each above its engine, and the cluster output sits at the east end
-in the fitter's order. ``clk`` and ``rst_n`` are at the centre of the north
-edge. Scan and TAP pins are on the south edge. The pin order is fixed at RTL
-freeze. Engine pins are on the north edge in its side regions for the lane,
-records, clock, reset and scan inputs, and on the south edge for the scan
-outputs and BIST.
+lane order, each centred above its engine's ``hit_data`` pins and moved into
+the gap beside a queue macro where one is in the way. The cluster output sits
+at the east end in the fitter's order, and ``clk`` and ``rst_n`` are at the
+centre. On the south edge the scan pins of chains 4k to 4k+3 sit below engine
+k, and the TAP pins with ``scan_en`` and ``test_mode`` at the centre. Top
+pins are on Metal4 at a 0.96 um pitch. The pin order is fixed at RTL freeze.
+
+Engine pins are on the north edge in the side regions for the lane, records,
+clock, reset and scan inputs, and on the south edge for the scan outputs and
+BIST.
 
 Measured sizes
 --------------
@@ -488,11 +498,11 @@ outlines.
      - not run yet
      - top synthesis
    * - top outline (um)
-     - 3,232.8 x 2,155.2
+     - 3,264.5 x 2,176.3
      - not run yet
      - top floorplan run
    * - north strip utilization
-     - 44%
+     - 39%
      - not run yet
      - top floorplan run
 
@@ -771,3 +781,96 @@ so a run discards every event in flight.
 
 A separate simulation on the final netlists runs BIST clean, and again with
 one stuck bit in one macro model, and must name that macro in the status.
+
+Verification
+============
+
+A reference model, written from this specification, gives the expected output
+of every case. It reads the four lanes word by word, applies the restart
+alignment and the rules of the Speedwell-CLU Interface document, and refuses
+input that breaks them (hits out of order within a stream, or lanes whose
+markers give one event different numbers). The self-checking testbench drives
+the top's ports from the same case files, compares the output with the model's
+and checks the port rules on its own. Its author is not the author of the RTL.
+
+Testbench cases
+---------------
+
+A case is a folder holding one file per lane and one file of expected output.
+Every file starts with a line that gives its entry count in hex.
+
+.. list-table:: Case files
+   :header-rows: 1
+   :widths: 20 80
+
+   * - File
+     - Entry
+   * - ``laneK.hex`` (K = 0 to 3)
+     - 10 hex digits. Bits 39:32 give the idle cycles before the word is
+       offered (0 for back to back), bits 31:0 the lane word.
+   * - ``expected.hex``
+     - 16 hex digits, one ``cluster_data`` word. Words are grouped by event
+       in event order, with the records of an event sorted ascending as 64-bit
+       numbers and its trailer last.
+
+The testbench compares the records of each event as a multiset, checks that
+every trailer comes after every record of its event, and checks the order of
+one lane's records only where the model states it.
+
+Bench runs
+----------
+
+Each run is selected by plusargs and ends with ``BENCH PASS`` or
+``BENCH FAIL``.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Plusargs
+     - Content
+   * - ``+test=workload``
+     - Sustained full occupancy on all four lanes with ``cluster_ready``
+       high and a mean cluster above four pixels. Reports
+       ``FIGURE throughput_pct`` and ``FIGURE cycles``, and gives the
+       activity for power.
+   * - ``+test=random +seed=1``
+     - Random traffic and gaps with random output back-pressure.
+   * - ``+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+7``
+     - Random start state, then both resets at their minimum length and
+       random traffic.
+   * - ``+test=exhaust``
+     - Label exhaustion and the trailer's drop count, saturation of charge
+       and count, a 64-pixel cluster of low charge.
+   * - ``+test=edges``
+     - Column jumps, first and last rows and columns, single-hit columns with
+       closes pending, back-to-back event ends, consecutive events whose
+       first hits touch the last hits of the one before, a marker mismatch.
+   * - ``+test=config``
+     - Configuration words in mid-event and the effect of every register.
+   * - ``+test=merge``
+     - A comb-shaped cluster alone with the 20-cycle latency asserted, many
+       merges at full rate, a full fold queue.
+   * - ``+test=lanes``
+     - Unequal event lengths across lanes (latency of the early lane and the
+       trailer's position) and the run-ahead limit with one lane paused.
+   * - ``+test=reset_clk``
+     - ``rst_n`` alone in mid-traffic at its minimum length, a transfer in the
+       first cycle after release, lanes one event apart at the reset.
+   * - ``+test=reset_tap``
+     - ``trst_n`` alone in mid-traffic, both resets together, resets in each
+       cycle of a transfer between the clocks, and ``rst_n`` at each tck phase
+       around Capture-DR of MBIST_STATUS after a failing run.
+   * - ``+test=tap``
+     - IDCODE, BYPASS, a full MBIST_RUN that passes, MBIST_RUN in mid-traffic
+       followed by traffic with correct clusters.
+
+The workload figure is taken per lane as (words + 2 x changes) / cycles, where
+the words are every lane word taken, the changes are the stream or column
+changes between hits plus one per marker, and the cycles run from the lane's
+first to its last word taken. The worst lane gives the figure, which must be
+at least 99.9%.
+
+A failing BIST run comes from the testbench's own behavioural model of the
+SRAM macro, which behaves like the kit's model and takes plusargs naming an
+instance, an address and a stuck bit. The same model serves the netlist BIST simulation.
