@@ -39,9 +39,9 @@ class Lane:
     def hit(self, stream, column, row, charge, idle=0):
         return self.put(hit_word(stream, column, row, charge), idle)
 
-    def hits(self, hits, gaps=None):
+    def hits(self, hits):
         for stream, column, row, charge in hits:
-            self.put(hit_word(stream, column, row, charge), gaps() if gaps else 0)
+            self.put(hit_word(stream, column, row, charge))
 
     def lead_in(self, idle=0):
         self.put(marker_word(LEAD_IN_EVENT), idle)
@@ -292,26 +292,9 @@ def case_merge(rng, open_labels):
     lane0 = lanes[0]
     notes = []
 
-    # events 0 and 1: a comb of five labels alone, closed by a jump and then by the marker
-    comb5 = comb(5)
-    hits = sorted(((0, 100 + c, 200 + r, q) for (c, r), q in zip(comb5, comb_charges(comb5))),
-                  key=lambda hit: (hit[1], hit[2]))
-    lane0.hits(hits)
-    index = lane0.hit(0, 300, 17, 6, idle=200)
-    notes.append(f"lane 0 entry {index} (event 0) closes a comb of five labels after 200 idle cycles")
-    lane0.marker(idle=200)
-    hits = sorted(((2, 40 + c, 400 + r, q) for (c, r), q in zip(comb5, comb_charges(comb5))),
-                  key=lambda hit: (hit[1], hit[2]))
-    lane0.hits(hits, gaps=lambda: 0)
-    index = lane0.marker(idle=200)
-    notes.append(f"lane 0 entry {index} (event 1 marker) closes a comb of five labels after 200 idle cycles")
-    for lane in lanes[1:]:
-        lane.marker()
-        lane.marker()
-
-    # events 2 and 3: combs, ladders and blobs at full rate
+    # events 0 and 1: combs, ladders and blobs at full rate
     for event in range(2):
-        for number, lane in enumerate(lanes):
+        for lane in lanes:
             frames = [Frame(stream) for stream in range(model.STREAMS)]
             for frame in frames:
                 for _ in range(rng.randint(9, 12)):
@@ -323,22 +306,36 @@ def case_merge(rng, open_labels):
                     else:
                         cluster = blob(rng, rng.randint(5, 14))
                     frame.place(rng, cluster, pixel_charges(rng, cluster))
-            hits = interleave(rng, frames)
-            if event == 0 and number > 0:
-                lane.wait(1500)
-            lane.hits(hits)
+            lane.hits(interleave(rng, frames))
             lane.marker()
 
-    # event 4: long combs, a merge every second hit, to fill the fold queue
-    for event in range(1):
-        for number, lane in enumerate(lanes):
-            frame = Frame(number % model.STREAMS)
-            for repeat in range(3):
-                column = 20 + 60 * repeat + 7 * number
-                for band in range(4):
-                    frame.at(column, 40 * band, comb(17), [1 + (k + band) % 15 for k in range(17 + 33)])
-            lane.hits(frame.sorted_hits())
-            lane.marker()
+    # event 2: long combs, a merge every second hit, to fill the fold queue; lane 0 finishes last
+    for number, lane in enumerate(lanes):
+        frame = Frame(number % model.STREAMS)
+        for repeat in range(4 if number == 0 else 3):
+            column = 20 + 60 * repeat + 7 * number
+            for band in range(4):
+                frame.at(column, 40 * band, comb(17), [1 + (k + band) % 15 for k in range(17 + 33)])
+        lane.hits(frame.sorted_hits())
+        lane.marker()
+
+    # events 3 and 4: a comb of five labels alone on lane 0, closed by a jump and then by the marker
+    for lane in lanes[1:]:
+        lane.marker()
+        lane.marker()
+    comb5 = comb(5)
+    charges = comb_charges(comb5)
+    hits = sorted(((0, 100 + c, 200 + r, q) for (c, r), q in zip(comb5, charges)), key=lambda hit: (hit[1], hit[2]))
+    lane0.hit(*hits[0], idle=IDLE_MAX)
+    lane0.hits(hits[1:])
+    index = lane0.hit(0, 300, 17, 6, idle=IDLE_MAX)
+    notes.append(f"lane 0 entry {index} (event 3, a column jump) closes a comb of five labels")
+    lane0.marker(idle=200)
+    hits = sorted(((2, 40 + c, 400 + r, q) for (c, r), q in zip(comb5, charges)), key=lambda hit: (hit[1], hit[2]))
+    lane0.hit(*hits[0], idle=100)
+    lane0.hits(hits[1:])
+    index = lane0.marker(idle=200)
+    notes.append(f"lane 0 entry {index} (event 4, the marker) closes a comb of five labels")
     return lanes, {"no_drops": True, "label_limit": 72, "notes": notes}
 
 
