@@ -1,0 +1,49 @@
+# TOOLS
+SYNTHESIS   ?= gatesyn
+LAYOUT_EXE  ?= /usr/local/bin/laypnr
+SIMULATOR   ?= poppy
+EQUIVALENCE ?= eqcheck
+
+TOOL_THREADS ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_CELL    := RM_IHPSG13_2P_256x32_c2_bm_bist
+SLOW_CELLS   := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SLOW_SRAM    := $(SRAM_DIR)/lib/$(SRAM_CELL)_slow_1p08V_125C.lib
+
+# SYNTHESIS
+# $(call synthesize,TOP,OUT,SOURCES,SDC) writes OUT/netlist.v, the stages
+# that guide the equivalence check, and OUT/cell_counts.txt.
+define synthesize
+	rm -rf $(2) && mkdir -p $(2)
+	SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SOURCES="$(3)" SYNTH_SDC=$(4) \
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_ROOT=$(SRAM_DIR) SYNTH_THREADS=$(TOOL_THREADS) \
+	$(SYNTHESIS) tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+	grep -h "FLOW-040\|PROOF-001" $(2)/synth.log
+	cat $(2)/cell_counts.txt
+endef
+
+# LAYOUT SCRIPTS
+# $(call layout_script,SCRIPT,LOG) runs an OpenROAD Tcl script in the layout
+# tool from the project root.
+define layout_script
+	$(LAYOUT_EXE) -exit -no_init -threads $(TOOL_THREADS) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+endef
+
+# EQUIVALENCE
+# $(call prove_equal,TOP,SOURCES,NETLIST,STAGES,WORK) proves a layout netlist
+# equal to the RTL with scan held off. The checker refuses paths through
+# links and inputs in its own folder, so it runs in the real folder with its
+# inputs one level down. Only exit 0 is a pass.
+EQUIVALENCE_WALL_S ?= 900
+define prove_equal
+	rm -rf $(5) && mkdir -p $(5)/in
+	$(SYNTHESIS) ref --top $(1) --lib $(SLOW_CELLS) --lib $(SLOW_SRAM) --remove-port scan_out \
+	    --threads $(TOOL_THREADS) -o $(5)/in/ref.v $(2) > $(5)/ref.log 2>&1 || { tail -20 $(5)/ref.log; exit 1; }
+	python3 tools/remove_ports.py $(3) $(5)/in/netlist.v scan_out
+	cp -r $(4) $(5)/in/stages
+	sed -e 's|@TOP@|$(1)|g' -e 's|@CELLS@|$(SLOW_CELLS)|' -e 's|@SRAM@|$(SLOW_SRAM)|' \
+	    -e 's|@THREADS@|$(TOOL_THREADS)|' -e 's|@WALL@|$(EQUIVALENCE_WALL_S)|' tools/equivalence.yaml > $(5)/job.yaml
+	cd $$(realpath $(5)) && $(EQUIVALENCE) --config job.yaml > check.log 2>&1; status=$$?; \
+	    tail -5 check.log; test $$status -eq 0
+endef
