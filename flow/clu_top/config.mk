@@ -1,0 +1,56 @@
+TOP_FLOW_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
+
+export DESIGN_NAME = clu_top
+export DESIGN_NICKNAME = clu_top
+export PLATFORM = ihp-sg13g2
+
+# NETLIST AND CONSTRAINTS
+export VERILOG_FILES = $(CLU_TOP_NETLIST)
+export SDC_FILE = $(CLU_TOP_SDC)
+
+# MACROS
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(CLU_ENGINE_LEF)
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(CLU_ENGINE_GDS)
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(CLU_ENGINE_SLOW_LIB)
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(CLU_ENGINE_FAST_LIB)
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+export LOAD_ADDITIONAL_FILES = 0
+
+# FLOORPLAN
+export CLU_CHANNEL = 30.24
+export CLU_SIDE_MARGIN = 20.16
+export CLU_EDGE_MARGIN = 11.34
+export CLU_SOUTH_STRIP_ROWS = 16
+export CLU_QUEUE_BAND = 30.24
+export CLU_PIN_PITCH = 0.96
+export CLU_PIN_LAYER = Metal4
+
+OUTLINE = python3 $(PROJECT_DIR)/scripts/top_outline.py $(CLU_ENGINE_LEF) \
+    --channel $(CLU_CHANNEL) --side-margin $(CLU_SIDE_MARGIN) \
+    --edge-margin $(CLU_EDGE_MARGIN) --south-rows $(CLU_SOUTH_STRIP_ROWS)
+export DIE_AREA := $(shell $(OUTLINE) die)
+export CORE_AREA := $(shell $(OUTLINE) core)
+
+export MAKE_TRACKS = $(TOP_FLOW_DIR)tracks.tcl
+export FASTROUTE_TCL = $(TOP_FLOW_DIR)fastroute.tcl
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)pins.tcl
+export TAPCELL_TCL = $(TOP_FLOW_DIR)tapcell.tcl
+export PDN_TCL = $(TOP_FLOW_DIR)pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)power_sources.tcl
+
+# PLACEMENT
+export MACRO_PLACE_HALO = 4 4
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export HOLD_SLACK_MARGIN = 0.1
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

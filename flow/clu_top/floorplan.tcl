@@ -1,0 +1,49 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# ENGINE ROW
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
+
+set engine_list [engines]
+set master [[lindex $engine_list 0] getMaster]
+set engine_width [um [$master getWidth]]
+set engine_height [um [$master getHeight]]
+
+# The outline leaves three equal channels between the four engines
+set channel [expr {([um [$core dx]] - 4 * $engine_width) / 3.0}]
+if {$channel < 0 || $channel > 40.0} {
+    utl::error FLW 910 "channel of [format %.2f $channel] um is outside 0 to 40 um"
+}
+
+set engine_y [expr {[um [$core yMin]] + $::env(CLU_SOUTH_STRIP_ROWS) * $row_height}]
+set engine_x {}
+foreach inst $engine_list {
+    set k [llength $engine_x]
+    set x [snap [expr {[um [$core xMin]] + $k * ($engine_width + $channel)}] $site_width]
+    place_inst -name [$inst getName] -origin [list $x $engine_y] -orientation R0 -status FIXED
+    lappend engine_x $x
+}
+
+set north_strip [expr {[um [$core yMax]] - $engine_y - $engine_height}]
+if {$north_strip < 2 * 136.97} {
+    utl::error FLW 911 "north strip of [format %.1f $north_strip] um cannot hold the queue macros"
+}
+
+# PLAIN CHANNELS AND SIDE MARGINS
+set engine_top [expr {$engine_y + $engine_height}]
+set edges [list [um [$core xMin]]]
+foreach x $engine_x {
+    lappend edges $x [expr {$x + $engine_width}]
+}
+lappend edges [um [$core xMax]]
+foreach {left right} $edges {
+    if {$right - $left > 0.01} {
+        odb::dbBlockage_create $block [dbu $left] [dbu $engine_y] [dbu $right] [dbu $engine_top]
+    }
+}
+
+puts [format "engines %.2f x %.2f at y %.2f, x %s, channel %.2f, north strip %.2f" \
+    $engine_width $engine_height $engine_y $engine_x $channel $north_strip]

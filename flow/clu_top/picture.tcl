@@ -1,0 +1,15 @@
+# Picture of a stage DEF: openroad -exit picture.tcl with DEF, LEFS and IMAGE in the
+# environment, and AREA (x0 y0 x1 y1 in um) for a part of it
+foreach lef $::env(LEFS) {
+    read_lef $lef
+}
+read_def $::env(DEF)
+set area {}
+if {[info exists ::env(AREA)]} {
+    set area [list -area $::env(AREA)]
+}
+if {[info exists ::env(NO_SUPPLY)]} {
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+}
+save_image -resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 2.0}] {*}$area $::env(IMAGE)
