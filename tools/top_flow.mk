@@ -1,10 +1,14 @@
-# Tools behind the top's flow: synthesis and place and route
-TOP_SYNTH_EXE ?= gatesyn
-TOP_PNR_EXE ?= /usr/local/bin/laypnr
+# Tools behind the top's flow
+ifndef LAYOUT_EXE
+include $(PROJECT_DIR)/tools/tools.mk
+endif
 
-# Top netlist with clu_engine kept as a black box, timed by the engine's Liberty
-define top_synthesize
-	cd $(dir $@) && NUM_CORES=$(TOP_THREADS) $(TOP_SYNTH_EXE) $(PROJECT_DIR)/tools/top_synth.tcl \
-	    $@ $(CLU_TOP_SDC) $(CLU_ENGINE_SLOW_LIB) $(CLU_ENGINE_LEF) $(TOP_RTL) > $(dir $@)synth.log 2>&1 \
-	    || (tail -20 $(dir $@)synth.log; exit 1)
+# $(call synthesize_top,OUT,SOURCES,SDC,ENGINE_LIB,ENGINE_LEF) writes OUT/netlist.v
+# with clu_engine left as an instance of its abstract
+define synthesize_top
+	rm -rf $(1) && mkdir -p $(1)
+	cd $(PROJECT_DIR) && SYNTH_OUT=$(1) SYNTH_SOURCES="$(2)" SYNTH_SDC=$(3) ENGINE_LIB=$(4) ENGINE_LEF=$(5) \
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_ROOT=$(SRAM_DIR) SYNTH_THREADS=$(TOOL_THREADS) \
+	$(SYNTHESIS) tools/top_synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	grep -h "FLOW-040\|PROOF-001" $(1)/synth.log
 endef
