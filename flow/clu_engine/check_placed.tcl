@@ -1,0 +1,98 @@
+# PLACED DESIGN CHECKS
+# Fails on an unconstrained endpoint, a constraint that matches nothing, an
+# illegal macro or an unconnected supply, and reports slow-corner timing.
+# Inputs: CHECK_DB (database), CHECK_SDC, CHECK_REPORT (timing report file).
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+foreach input [list $::env(CHECK_DB) $::env(CHECK_SDC)] {
+    if {![file exists $input]} { error "check: missing input $input" }
+}
+
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $sram_dir/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+read_db $::env(CHECK_DB)
+read_sdc $::env(CHECK_SDC)
+source $platform/setRC.tcl
+
+set failures {}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# MACROS
+# Inside the core, fixed, on the manufacturing grid, in a strip orientation,
+# and clear of each other.
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lappend macros $inst
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend failures "macro $name lies outside the core"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend failures "macro $name is not fixed ([$inst getPlacementStatus])"
+    }
+    if {[$box xMin] % 5 || [$box yMin] % 5} {
+        lappend failures "macro $name is off the 5 nm grid"
+    }
+    if {[$inst getOrient] ni {R0 MX}} {
+        lappend failures "macro $name has orientation [$inst getOrient]"
+    }
+}
+foreach first $macros {
+    foreach second $macros {
+        if {[$first getName] >= [$second getName]} continue
+        set a [$first getBBox]
+        set b [$second getBBox]
+        if {min([$a xMax], [$b xMax]) > max([$a xMin], [$b xMin]) && min([$a yMax], [$b yMax]) > max([$a yMin], [$b yMin])} {
+            lappend failures "macros [$first getName] and [$second getName] overlap"
+        }
+    }
+}
+if {[llength $macros] != 4} {
+    lappend failures "[llength $macros] macros, 4 expected"
+}
+
+# SUPPLIES
+# Every supply pin sits on a supply net, and each grid is one piece.
+set open 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr open
+            if {$open <= 5} { lappend failures "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected" }
+        }
+    }
+}
+foreach net {VDD VSS} {
+    if {[$block findNet $net] eq "NULL"} {
+        lappend failures "supply net $net is missing"
+    } elseif {[catch {check_power_grid -net $net} message]} {
+        lappend failures "supply net $net: $message"
+    }
+}
+
+# PLACEMENT
+if {[catch {check_placement -verbose} message]} {
+    lappend failures "check_placement: $message"
+}
+
+# TIMING
+# Unconstrained endpoints and unmatched names are counted from the
+# timer's own warnings, which the make recipe reads from this log.
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops
+estimate_parasitics -placement
+set report $::env(CHECK_REPORT)
+report_tns > $report
+report_wns >> $report
+report_worst_slack -max >> $report
+report_checks -path_delay max -group_path_count 20 -format end >> $report
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report
+
+if {[llength $failures]} {
+    foreach failure $failures { puts "CHECK FAIL: $failure" }
+    error "[llength $failures] placed design checks failed"
+}
+puts "CHECK PASS: macros, supplies and placement"

@@ -1,0 +1,50 @@
+export DESIGN_NAME = clu_engine
+export DESIGN_NICKNAME = clu_engine
+export PLATFORM = ihp-sg13g2
+
+ENGINE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(ENGINE_FLOW)/../..)
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# NETLIST AND CONSTRAINTS
+# The netlist comes from the project's own synthesis step.
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/clu_engine/netlist.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/clu_engine/flow.sdc
+
+# MACROS AND CORNERS
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export CORNERS = slow fast
+
+# FLOORPLAN
+export ENGINE_UTILIZATION = 52
+export LAYOUT_GROWTH = 1.10
+export CHANNEL_TRACK_USE = 0.5
+export MACRO_KEEPOUT_X = 2.0
+export MACRO_KEEPOUT_Y = 7.56
+export MACRO_PLACE_HALO = $(MACRO_KEEPOUT_X) $(MACRO_KEEPOUT_Y)
+export ENGINE_NORTH_PINS = clk rst_n hit_* rec_* scan_en test_mode scan_in*
+export ENGINE_SOUTH_PINS = scan_out* bist_*
+export ENGINE_MACROS ?= *label_bank0* *label_bank1* *record_low* *record_high*
+export ENGINE_BAND_Y ?= u_record_* u_bist_record* acc*
+
+export PRE_FLOORPLAN_TCL = $(ENGINE_FLOW)/outline.tcl
+export POST_FLOORPLAN_TCL = $(ENGINE_FLOW)/scan_swap.tcl
+export MAKE_TRACKS = $(ENGINE_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(ENGINE_FLOW)/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(ENGINE_FLOW)/macros.tcl
+export TAPCELL_TCL = $(ENGINE_FLOW)/tapcell.tcl
+export PDN_TCL = $(ENGINE_FLOW)/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL = $(ENGINE_FLOW)/pins.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2 Metal4
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1

@@ -1,0 +1,128 @@
+# ENGINE OUTLINE
+# The core is the macro width plus two side channels, and its height gives
+# the target utilization (cells and macros over the core). Cell area is the
+# synthesized netlist's, grown by the scan flops that replace its flip-flops
+# and by an allowance for the clock tree and repair.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+set scan_twin {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+
+proc master_area {db dbu name} {
+    set master [$db findMaster $name]
+    expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}
+}
+
+set cell_area 0.0
+set scan_growth 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        continue
+    }
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set cell_area [expr {$cell_area + $area}]
+    set name [$master getName]
+    if {[dict exists $scan_twin $name]} {
+        set scan_growth [expr {$scan_growth + [master_area $db $dbu [dict get $scan_twin $name]] - $area}]
+    }
+}
+
+set macro_master [[lindex $macros 0] getMaster]
+set macro_width [expr {[$macro_master getWidth] / double($dbu)}]
+set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
+set macro_area [expr {[llength $macros] * $macro_width * $macro_height}]
+set placed_area [expr {($cell_area + $scan_growth) * $::env(LAYOUT_GROWTH)}]
+
+# NETS AT THE MACRO CUTS
+# Vertical nets pass a macro strip only in the side channels, on Metal2 and
+# Metal4. The north cut carries the north pins, the south cut the south pins,
+# and the middle cut every net between the two logic bands.
+set band_y {}
+foreach inst [$block getInsts] {
+    foreach pattern $::env(ENGINE_BAND_Y) {
+        if {[string match $pattern [$inst getName]]} {
+            lappend band_y $inst
+            break
+        }
+    }
+}
+set band_y_area 0.0
+foreach inst $band_y {
+    if {![[$inst getMaster] isBlock]} {
+        set band_y_area [expr {$band_y_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / double($dbu * $dbu)}]
+    }
+}
+
+proc count_ports {block patterns} {
+    set count 0
+    foreach bterm [$block getBTerms] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                incr count
+                break
+            }
+        }
+    }
+    return $count
+}
+set north_nets [count_ports $block $::env(ENGINE_NORTH_PINS)]
+set south_nets [count_ports $block $::env(ENGINE_SOUTH_PINS)]
+
+set in_band_y [dict create]
+foreach inst $band_y { dict set in_band_y [$inst getName] 1 }
+set middle_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set sides {}
+    foreach iterm [$net getITerms] {
+        set side [dict exists $in_band_y [[$iterm getInst] getName]]
+        if {$side ni $sides} { lappend sides $side }
+    }
+    if {[llength $sides] == 2} { incr middle_nets }
+}
+
+foreach lib [$db getLibs] {
+    set site [$lib findSite $::env(PLACE_SITE)]
+    if {$site ne "NULL"} break
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+
+# Half the nets of the worst cut go down each side, on two vertical layers
+# whose tracks are usable to the share CHANNEL_TRACK_USE; the macro keep-out
+# comes on top.
+set worst_cut [tcl::mathfunc::max $north_nets $middle_nets $south_nets]
+set track_pitch 0.48
+set channel [expr {$worst_cut / 2.0 * $track_pitch / (2 * $::env(CHANNEL_TRACK_USE)) + $::env(MACRO_KEEPOUT_X)}]
+set channel [expr {ceil($channel / $site_width) * $site_width}]
+
+set core_width [expr {$macro_width + 2 * $channel}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {($placed_area + $macro_area) / ($::env(ENGINE_UTILIZATION) / 100.0) / $core_width}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+
+set ::env(DIE_AREA) "0 0 $core_width $core_height"
+set ::env(CORE_AREA) "0 0 $core_width $core_height"
+unset -nocomplain ::env(CORE_UTILIZATION)
+
+set report [open $::env(REPORTS_DIR)/engine_outline.txt w]
+puts $report "cell_area_um2 [format %.0f $cell_area]"
+puts $report "scan_growth_um2 [format %.0f $scan_growth]"
+puts $report "placed_area_um2 [format %.0f $placed_area]"
+puts $report "macro_area_um2 [format %.0f $macro_area]"
+puts $report "band_y_cell_area_um2 [format %.0f $band_y_area]"
+puts $report "north_cut_nets $north_nets"
+puts $report "middle_cut_nets $middle_nets"
+puts $report "south_cut_nets $south_nets"
+puts $report "side_channel_um [format %.2f $channel]"
+puts $report "core_um [format %.2f $core_width] x [format %.2f $core_height]"
+close $report
