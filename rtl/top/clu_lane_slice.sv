@@ -1,0 +1,218 @@
+// Lane input slice with skid buffer, restart alignment, marker check and run-ahead limit.
+module clu_lane_slice
+    import clu_pkg::*;
+(
+    input  logic        clk,
+    input  logic        rst_n,
+
+    input  logic [31:0] lane_data,
+    input  logic        lane_valid,
+    output logic        lane_ready,
+
+    output logic [31:0] hit_data,
+    output logic        hit_valid,
+    input  logic        hit_ready,
+
+    output logic        first_seen,       // first marker since reset taken
+    output logic        at_target,        // next event is the target, or running
+    output logic [6:0]  lane_event,       // event of the word at the head
+    input  logic        target_valid,
+    input  logic [6:0]  target,
+    input  logic        all_aligned,
+    input  logic [6:0]  queued_event,     // oldest event whose trailer is not queued
+
+    output logic        marker_pass,
+    output logic        marker_mismatch,
+    output logic        config_write,     // MIN_PIXELS write
+    output logic [5:0]  config_data
+);
+
+    typedef enum logic [2:0] {
+        SEEK,
+        WAIT_TARGET,
+        DISCARD,
+        WAIT_ALIGNED,
+        RUN
+    } state_t;
+
+    // CAPTURE
+    // Port data and valid go straight into registers. The ready that was in
+    // force is kept beside them to qualify the word.
+    logic [31:0] capture_data;
+    logic        capture_valid;
+    logic        capture_ready;
+    logic        enqueue;
+
+    always_ff @(posedge clk) begin
+        capture_data <= lane_data;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            capture_valid <= 1'b0;
+            capture_ready <= 1'b0;
+        end else begin
+            capture_valid <= lane_valid;
+            capture_ready <= lane_ready;
+        end
+    end
+
+    assign enqueue = capture_valid && capture_ready;
+
+    // SKID BUFFER
+    logic [31:0] entry0;
+    logic [31:0] entry1;
+    logic [31:0] entry2;
+    logic [1:0]  count;
+    logic [1:0]  count_next;
+    logic [1:0]  write_index;
+    logic        dequeue;
+    logic        head_valid;
+
+    assign head_valid  = (count != 2'd0);
+    assign write_index = count - {1'b0, dequeue};
+    assign count_next  = count + {1'b0, enqueue} - {1'b0, dequeue};
+
+    always_ff @(posedge clk) begin
+        if (enqueue && (write_index == 2'd0)) begin
+            entry0 <= capture_data;
+        end else if (dequeue) begin
+            entry0 <= entry1;
+        end
+        if (enqueue && (write_index == 2'd1)) begin
+            entry1 <= capture_data;
+        end else if (dequeue) begin
+            entry1 <= entry2;
+        end
+        if (enqueue && (write_index == 2'd2)) begin
+            entry2 <= capture_data;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count <= 2'd0;
+        end else begin
+            count <= count_next;
+        end
+    end
+
+    // HEAD DECODE
+    logic [1:0] kind;
+    logic       is_marker;
+    logic       is_top_config;
+    logic       is_local;
+    logic [6:0] marker_number;
+    logic [6:0] marker_following;
+
+    assign kind             = entry0[LANE_KIND_MSB -: 2];
+    assign is_marker        = (kind == KIND_MARKER);
+    assign is_top_config    = (kind == KIND_CONFIG) && entry0[LANE_TARGET_BIT];
+    assign is_local         = is_top_config || (kind == 2'b11);
+    assign marker_number    = entry0[EVENT_BITS-1:0];
+    assign marker_following = marker_number + 7'd1;
+
+    // ALIGNMENT AND EVENT COUNT
+    state_t     state;
+    state_t     state_next;
+    logic [6:0] event_next;
+    logic [6:0] expected_marker;
+    logic [6:0] expected_next;
+    logic       gate_open;
+    logic       pass_ok;
+    logic       discarding;
+
+    assign discarding = ((state == SEEK) || (state == DISCARD)) && head_valid;
+    assign pass_ok    = (state == RUN) && head_valid && gate_open;
+
+    assign hit_data        = entry0;
+    assign hit_valid       = pass_ok && !is_local;
+    assign dequeue         = discarding || (pass_ok && (is_local || hit_ready));
+    assign marker_pass     = pass_ok && is_marker && hit_ready;
+    assign marker_mismatch = marker_pass && (marker_number != expected_marker);
+    assign config_write    = pass_ok && is_top_config && (entry0[CFG_ADDR_LSB +: 8] == CFG_MIN_PIXELS);
+    assign config_data     = entry0[5:0];
+
+    always_comb begin
+        state_next    = state;
+        event_next    = lane_event;
+        expected_next = expected_marker;
+        case (state)
+            SEEK: begin
+                if (discarding && is_marker) begin
+                    state_next    = WAIT_TARGET;
+                    event_next    = marker_following;
+                    expected_next = marker_following;
+                end
+            end
+
+            WAIT_TARGET: begin
+                if (target_valid) begin
+                    if (lane_event == target) begin
+                        state_next = WAIT_ALIGNED;
+                    end else begin
+                        state_next = DISCARD;
+                    end
+                end
+            end
+
+            DISCARD: begin
+                if (discarding && is_marker) begin
+                    event_next    = marker_following;
+                    expected_next = marker_following;
+                    if (marker_following == target) begin
+                        state_next = WAIT_ALIGNED;
+                    end
+                end
+            end
+
+            WAIT_ALIGNED: begin
+                if (all_aligned) begin
+                    state_next = RUN;
+                end
+            end
+
+            default: begin
+                if (marker_pass) begin
+                    event_next    = lane_event + 7'd1;
+                    expected_next = marker_following;
+                end
+            end
+        endcase
+    end
+
+    // Run-ahead limit: at most the events queued_event and queued_event + 1
+    // may pass. queued_event is one cycle old here, which only delays the
+    // opening by a cycle.
+    logic [6:0] ahead;
+
+    assign ahead = event_next - queued_event;
+
+    // Ready assumes the word in flight on the port will arrive, so the skid
+    // buffer always has a place for it.
+    logic ready_next;
+    logic holding;
+
+    assign holding    = (state_next == WAIT_TARGET) || (state_next == WAIT_ALIGNED);
+    assign ready_next = !holding && (({1'b0, count_next} + {2'b00, lane_ready}) <= 3'd2);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state           <= SEEK;
+            lane_event      <= 7'd0;
+            expected_marker <= 7'd0;
+            gate_open       <= 1'b0;
+            lane_ready      <= 1'b0;
+        end else begin
+            state           <= state_next;
+            lane_event      <= event_next;
+            expected_marker <= expected_next;
+            gate_open       <= (ahead < 7'd2);
+            lane_ready      <= ready_next;
+        end
+    end
+
+    assign first_seen = (state != SEEK);
+    assign at_target  = (state == WAIT_ALIGNED) || (state == RUN);
+
+endmodule

@@ -1,0 +1,233 @@
+// Round-robin record arbiter with event tags, trailers and output credits.
+module clu_record_arbiter
+    import clu_pkg::*;
+(
+    input  logic                     clk,
+    input  logic                     rst_n,
+    input  logic                     all_aligned,
+    input  logic [6:0]               target,
+
+    input  logic [3:0][REC_BITS-1:0] rec_data,
+    input  logic [3:0]               rec_valid,
+    output logic [3:0]               rec_ready,
+
+    input  logic [3:0]               marker_pass,
+    input  logic [3:0]               marker_mismatch,
+    input  logic [3:0][6:0]          lane_event,
+
+    input  logic [5:0]               min_pixels_head,  // in force for head_event
+    input  logic [5:0]               min_pixels_next,  // in force for head_event + 1
+    output logic                     head_slot,        // low bit of the oldest event without a trailer
+    output logic                     trailer_issue,
+
+    input  logic                     trailer_queued,
+    input  logic                     released,
+    output logic [6:0]               queued_event,
+
+    output logic                     out_valid,
+    output logic [63:OUT_STREAM_LSB] out_upper,
+    output logic [OUT_COLUMN_LSB-1:0] out_lower,
+    output logic [SUM_BITS-1:0]      out_sum_row,
+    output logic [SUM_BITS-1:0]      out_sum_col,
+    output logic [CHARGE_BITS-1:0]   out_charge
+);
+
+    localparam logic [8:0] QUEUE_ENTRIES = 9'd256;
+    localparam int         UPPER_LSB     = OUT_STREAM_LSB;
+    localparam int         UPPER_BITS    = 64 - OUT_STREAM_LSB;
+    localparam int         LOWER_BITS    = OUT_COLUMN_LSB;
+
+    // PER-EVENT STATE
+    // Two events can be open at once, head_event and head_event + 1, so the
+    // state is kept in two slots selected by the low event bit.
+    logic [6:0]       head_event;
+    logic [3:0][6:0]  engine_event;
+    logic [1:0][3:0]  finished;
+    logic [1:0][3:0]  passed;
+    logic [1:0][3:0]  mismatch;
+    logic [1:0][15:0] dropped;
+    logic [1:0]       pointer;
+    logic [8:0]       credits;
+    logic             credit_ok;
+
+    assign head_slot = head_event[0];
+    assign credit_ok = (credits != 9'd0);
+
+    // REQUESTS
+    // A record of event head_event + 1 waits until every lane has passed its
+    // marker of head_event, because a MIN_PIXELS write in head_event on any
+    // lane still applies to it.
+    logic [3:0] is_end;
+    logic [3:0] ahead;
+    logic [3:0] request;
+
+    assign trailer_issue = all_aligned && (finished[head_slot] == 4'hF) && credit_ok;
+
+    always_comb begin
+        for (int k = 0; k < 4; k++) begin
+            is_end[k]  = rec_data[k][REC_KIND_BIT];
+            ahead[k]   = (engine_event[k][0] != head_slot);
+            request[k] = all_aligned && rec_valid[k] && (is_end[k] || (!trailer_issue && credit_ok && (!ahead[k] || (passed[head_slot] == 4'hF))));
+        end
+    end
+
+    // ROUND ROBIN
+    logic [3:0] grant;
+    logic [1:0] grant_index;
+    logic       grant_any;
+
+    always_comb begin
+        grant       = 4'b0000;
+        grant_index = pointer;
+        grant_any   = 1'b0;
+        for (int i = 0; i < 4; i++) begin
+            if (!grant_any && request[2'(pointer + 2'(i))]) begin
+                grant_any   = 1'b1;
+                grant_index = 2'(pointer + 2'(i));
+            end
+        end
+        if (grant_any) begin
+            grant[grant_index] = 1'b1;
+        end
+    end
+
+    assign rec_ready = grant;
+
+    // SELECTED WORD
+    logic [REC_BITS-1:0]    selected;
+    logic                   selected_end;
+    logic                   selected_ahead;
+    logic [6:0]             selected_event;
+    logic                   selected_slot;
+    logic [COUNT_BITS-1:0]  selected_count;
+    logic [5:0]             selected_minimum;
+    logic                   keep;
+    logic                   take_record;
+    logic                   take_end;
+
+    assign selected         = rec_data[grant_index];
+    assign selected_end     = selected[REC_KIND_BIT];
+    assign selected_ahead   = ahead[grant_index];
+    assign selected_event   = engine_event[grant_index];
+    assign selected_slot    = selected_event[0];
+    assign selected_count   = selected[REC_COUNT_LSB +: COUNT_BITS];
+    assign selected_minimum = selected_ahead ? min_pixels_next : min_pixels_head;
+    assign keep             = (selected_count >= selected_minimum);
+    assign take_end         = grant_any && selected_end;
+    assign take_record      = grant_any && !selected_end && keep;
+
+    // OUTPUT REGISTER
+    // The centroid fields, bits 50:25, are filled in after the dividers.
+    logic                  out_valid_next;
+    logic [UPPER_BITS-1:0] record_upper;
+    logic [LOWER_BITS-1:0] record_lower;
+    logic [UPPER_BITS-1:0] trailer_upper;
+    logic [LOWER_BITS-1:0] trailer_lower;
+
+    always_comb begin
+        record_upper = '0;
+        record_upper[OUT_EVENT_LSB - UPPER_LSB +: EVENT_BITS] = selected_event;
+        record_upper[OUT_SAT_BIT - UPPER_LSB]                 = selected[REC_SAT_BIT];
+        record_upper[OUT_LANE_LSB - UPPER_LSB +: 2]           = grant_index;
+        record_upper[OUT_STREAM_LSB - UPPER_LSB +: 2]         = selected[REC_STREAM_LSB +: 2];
+        record_lower = '0;
+        record_lower[OUT_CHARGE_LSB +: CHARGE_BITS] = selected[REC_CHARGE_LSB +: CHARGE_BITS];
+        record_lower[OUT_COUNT_LSB +: COUNT_BITS]   = selected_count;
+        record_lower[OUT_SPAN_LSB +: SPAN_BITS]     = selected[REC_SPAN_LSB +: SPAN_BITS];
+    end
+
+    always_comb begin
+        trailer_upper = '0;
+        trailer_upper[OUT_TRAILER_BIT - UPPER_LSB]             = 1'b1;
+        trailer_upper[OUT_EVENT_LSB - UPPER_LSB +: EVENT_BITS] = head_event;
+        trailer_upper[TRL_FLAGS_LSB - UPPER_LSB +: 4]          = mismatch[head_slot];
+        trailer_lower = '0;
+        trailer_lower[DROP_BITS-1:0] = dropped[head_slot];
+    end
+
+    assign out_valid_next = trailer_issue || take_record;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_valid <= 1'b0;
+        end else begin
+            out_valid <= out_valid_next;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (trailer_issue) begin
+            out_upper   <= trailer_upper;
+            out_lower   <= trailer_lower;
+            out_sum_row <= '0;
+            out_sum_col <= '0;
+            out_charge  <= '0;
+        end else begin
+            out_upper   <= record_upper;
+            out_lower   <= record_lower;
+            out_sum_row <= selected[REC_SUM_ROW_LSB +: SUM_BITS];
+            out_sum_col <= selected[REC_SUM_COL_LSB +: SUM_BITS];
+            out_charge  <= selected[REC_CHARGE_LSB +: CHARGE_BITS];
+        end
+    end
+
+    // DROP COUNT
+    logic [16:0] drop_sum;
+
+    assign drop_sum = {1'b0, dropped[selected_slot]} + {1'b0, selected[DROP_BITS-1:0]};
+
+    // EVENT BOOKKEEPING
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            engine_event <= '0;
+            head_event   <= 7'd0;
+            queued_event <= 7'd0;
+            finished     <= '0;
+            passed       <= '0;
+            mismatch     <= '0;
+            dropped      <= '0;
+            pointer      <= 2'd0;
+            credits      <= QUEUE_ENTRIES;
+        end else if (!all_aligned) begin
+            for (int k = 0; k < 4; k++) begin
+                engine_event[k] <= target;
+            end
+            head_event   <= target;
+            queued_event <= target;
+        end else begin
+            if (trailer_issue) begin
+                head_event          <= head_event + 7'd1;
+                finished[head_slot] <= 4'h0;
+                passed[head_slot]   <= 4'h0;
+                mismatch[head_slot] <= 4'h0;
+                dropped[head_slot]  <= 16'd0;
+            end
+
+            if (take_end) begin
+                engine_event[grant_index]            <= selected_event + 7'd1;
+                finished[selected_slot][grant_index] <= 1'b1;
+                dropped[selected_slot]               <= drop_sum[16] ? 16'hFFFF : drop_sum[15:0];
+            end
+
+            for (int k = 0; k < 4; k++) begin
+                if (marker_pass[k]) begin
+                    passed[lane_event[k][0]][k] <= 1'b1;
+                end
+                if (marker_mismatch[k]) begin
+                    mismatch[lane_event[k][0]][k] <= 1'b1;
+                end
+            end
+
+            if (grant_any) begin
+                pointer <= grant_index + 2'd1;
+            end
+
+            if (trailer_queued) begin
+                queued_event <= queued_event + 7'd1;
+            end
+
+            credits <= credits - {8'd0, out_valid_next} + {8'd0, released};
+        end
+    end
+
+endmodule

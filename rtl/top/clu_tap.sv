@@ -1,0 +1,191 @@
+// IEEE 1149.1 test access port with IDCODE, BYPASS, MBIST_RUN and MBIST_STATUS.
+module clu_tap (
+    input  logic        tck,
+    input  logic        trst_n,
+    input  logic        tms,
+    input  logic        tdi,
+    output logic        tdo,
+
+    input  logic        status_rst_n,      // rst_n, synchronized to tck
+    output logic        run_request,
+    input  logic        run_acknowledge,   // clk domain
+    input  logic        bist_done,         // clk domain
+    input  logic        bist_running,      // clk domain
+    input  logic [17:0] bist_fail          // clk domain, stable while bist_done
+);
+
+    typedef enum logic [3:0] {
+        TEST_LOGIC_RESET,
+        RUN_TEST_IDLE,
+        SELECT_DR,
+        CAPTURE_DR,
+        SHIFT_DR,
+        EXIT1_DR,
+        PAUSE_DR,
+        EXIT2_DR,
+        UPDATE_DR,
+        SELECT_IR,
+        CAPTURE_IR,
+        SHIFT_IR,
+        EXIT1_IR,
+        PAUSE_IR,
+        EXIT2_IR,
+        UPDATE_IR
+    } tap_state_t;
+
+    localparam logic [3:0]  IR_IDCODE       = 4'b0001;
+    localparam logic [3:0]  IR_MBIST_RUN    = 4'b1000;
+    localparam logic [3:0]  IR_MBIST_STATUS = 4'b1001;
+    localparam logic [3:0]  IR_CAPTURE      = 4'b0101;
+    localparam logic [31:0] IDCODE          = 32'h1C1D_0001;
+
+    // CONTROLLER
+    tap_state_t state;
+    tap_state_t state_next;
+
+    always_comb begin
+        case (state)
+            TEST_LOGIC_RESET: state_next = tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+            RUN_TEST_IDLE:    state_next = tms ? SELECT_DR : RUN_TEST_IDLE;
+            SELECT_DR:        state_next = tms ? SELECT_IR : CAPTURE_DR;
+            CAPTURE_DR:       state_next = tms ? EXIT1_DR : SHIFT_DR;
+            SHIFT_DR:         state_next = tms ? EXIT1_DR : SHIFT_DR;
+            EXIT1_DR:         state_next = tms ? UPDATE_DR : PAUSE_DR;
+            PAUSE_DR:         state_next = tms ? EXIT2_DR : PAUSE_DR;
+            EXIT2_DR:         state_next = tms ? UPDATE_DR : SHIFT_DR;
+            UPDATE_DR:        state_next = tms ? SELECT_DR : RUN_TEST_IDLE;
+            SELECT_IR:        state_next = tms ? TEST_LOGIC_RESET : CAPTURE_IR;
+            CAPTURE_IR:       state_next = tms ? EXIT1_IR : SHIFT_IR;
+            SHIFT_IR:         state_next = tms ? EXIT1_IR : SHIFT_IR;
+            EXIT1_IR:         state_next = tms ? UPDATE_IR : PAUSE_IR;
+            PAUSE_IR:         state_next = tms ? EXIT2_IR : PAUSE_IR;
+            EXIT2_IR:         state_next = tms ? UPDATE_IR : SHIFT_IR;
+            default:          state_next = tms ? SELECT_DR : RUN_TEST_IDLE;
+        endcase
+    end
+
+    always_ff @(posedge tck or negedge trst_n) begin
+        if (!trst_n) begin
+            state <= TEST_LOGIC_RESET;
+        end else begin
+            state <= state_next;
+        end
+    end
+
+    // INSTRUCTION REGISTER
+    logic [3:0] instruction;
+    logic [3:0] ir_shift;
+
+    always_ff @(posedge tck or negedge trst_n) begin
+        if (!trst_n) begin
+            instruction <= IR_IDCODE;
+            ir_shift    <= IR_CAPTURE;
+        end else begin
+            case (state)
+                TEST_LOGIC_RESET: instruction <= IR_IDCODE;
+                CAPTURE_IR:       ir_shift    <= IR_CAPTURE;
+                SHIFT_IR:         ir_shift    <= {tdi, ir_shift[3:1]};
+                UPDATE_IR:        instruction <= ir_shift;
+                default:          ;
+            endcase
+        end
+    end
+
+    // STATUS COPY
+    // done and running come through synchronizers. The fail bits are taken
+    // once, after done has been seen, and done_copy rises with them so that a
+    // capture never sees done without its fail bits.
+    logic        done_sync;
+    logic        running_sync;
+    logic        done_copy;
+    logic [17:0] fail_copy;
+
+    sync_2ff u_sync_done (
+        .clk   (tck),
+        .rst_n (status_rst_n),
+        .d     (bist_done),
+        .q     (done_sync)
+    );
+
+    sync_2ff u_sync_running (
+        .clk   (tck),
+        .rst_n (status_rst_n),
+        .d     (bist_running),
+        .q     (running_sync)
+    );
+
+    always_ff @(posedge tck or negedge status_rst_n) begin
+        if (!status_rst_n) begin
+            done_copy <= 1'b0;
+            fail_copy <= 18'd0;
+        end else begin
+            done_copy <= done_sync;
+            if (!done_sync) begin
+                fail_copy <= 18'd0;
+            end else if (!done_copy) begin
+                fail_copy <= bist_fail;
+            end
+        end
+    end
+
+    // RUN REQUEST
+    // Four-phase handshake. The request stays up until the clk side has
+    // acknowledged it, and an Update-IR while the acknowledge is still up is
+    // ignored, so one Update-IR never starts two runs.
+    logic acknowledge_sync;
+
+    sync_2ff u_sync_acknowledge (
+        .clk   (tck),
+        .rst_n (status_rst_n),
+        .d     (run_acknowledge),
+        .q     (acknowledge_sync)
+    );
+
+    always_ff @(posedge tck or negedge status_rst_n) begin
+        if (!status_rst_n) begin
+            run_request <= 1'b0;
+        end else if (acknowledge_sync) begin
+            run_request <= 1'b0;
+        end else if ((state == UPDATE_IR) && (ir_shift == IR_MBIST_RUN)) begin
+            run_request <= 1'b1;
+        end
+    end
+
+    // DATA REGISTERS
+    // One shift register serves every instruction. Its length sets where tdi
+    // enters: 32 bits for IDCODE, 20 for MBIST_STATUS, 1 otherwise.
+    logic [31:0] dr_shift;
+    logic [19:0] status_word;
+
+    assign status_word = {fail_copy, running_sync, done_copy};
+
+    always_ff @(posedge tck or negedge trst_n) begin
+        if (!trst_n) begin
+            dr_shift <= 32'd0;
+        end else if (state == CAPTURE_DR) begin
+            case (instruction)
+                IR_IDCODE:       dr_shift <= IDCODE;
+                IR_MBIST_STATUS: dr_shift <= {12'd0, status_word};
+                default:         dr_shift <= 32'd0;
+            endcase
+        end else if (state == SHIFT_DR) begin
+            case (instruction)
+                IR_IDCODE:       dr_shift <= {tdi, dr_shift[31:1]};
+                IR_MBIST_STATUS: dr_shift <= {12'd0, tdi, dr_shift[19:1]};
+                default:         dr_shift <= {31'd0, tdi};
+            endcase
+        end
+    end
+
+    // TEST DATA OUT
+    always_ff @(negedge tck or negedge trst_n) begin
+        if (!trst_n) begin
+            tdo <= 1'b0;
+        end else if (state == SHIFT_IR) begin
+            tdo <= ir_shift[0];
+        end else begin
+            tdo <= dr_shift[0];
+        end
+    end
+
+endmodule
