@@ -12,7 +12,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # whole block, so every engine's TopMetal1 straps meet it.
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid top -layer TopMetal1 -width 6.0 -spacing 14.0 -pitch 40.0 -offset 7.0
+add_pdn_stripe -grid top -layer TopMetal1 -width 3.0 -spacing 27.0 -pitch 60.0 -offset 10.0
 add_pdn_stripe -grid top -layer TopMetal2 -width 10.0 -spacing 10.0 -pitch 40.0 -offset 10.0
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}

@@ -1,34 +1,34 @@
-PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-include $(PROJECT_DIR)/tools/top_flow.mk
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+include $(TOP_ROOT)/tools/top_flow.mk
 
-TOP_BUILD ?= $(PROJECT_DIR)/build/clu_top
+TOP_BUILD ?= $(TOP_ROOT)/build/clu_top
 TOP_THREADS = $(TOOL_THREADS)
 
 # ENGINE VIEWS
-ENGINE_RESULTS ?= $(PROJECT_DIR)/build/clu_engine/results/ihp-sg13g2/clu_engine/base
-CLU_ENGINE_LEF ?= $(ENGINE_RESULTS)/clu_engine.lef
+TOP_ENGINE_VIEWS ?= $(TOP_ROOT)/build/clu_engine/results/ihp-sg13g2/clu_engine/base
+CLU_ENGINE_LEF ?= $(TOP_ENGINE_VIEWS)/clu_engine.lef
 CLU_ENGINE_GDS ?=
-CLU_ENGINE_SLOW_LIB ?= $(ENGINE_RESULTS)/clu_engine_slow.lib
-CLU_ENGINE_FAST_LIB ?= $(ENGINE_RESULTS)/clu_engine_fast.lib
+CLU_ENGINE_SLOW_LIB ?= $(TOP_ENGINE_VIEWS)/clu_engine_slow.lib
+CLU_ENGINE_FAST_LIB ?= $(TOP_ENGINE_VIEWS)/clu_engine_fast.lib
 
 # SOURCES AND CONSTRAINTS
-PACKAGES = $(wildcard $(PROJECT_DIR)/rtl/*/*_pkg.sv)
-TOP_RTL = $(PACKAGES) $(filter-out $(PACKAGES),$(wildcard $(PROJECT_DIR)/rtl/common/*.sv) \
-    $(wildcard $(PROJECT_DIR)/rtl/engine/*.sv) $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
-CLU_TOP_SDC ?= $(PROJECT_DIR)/constraints/clu_top/flow.sdc
+TOP_PACKAGES = $(wildcard $(TOP_ROOT)/rtl/*/*_pkg.sv)
+TOP_RTL = $(TOP_PACKAGES) $(filter-out $(TOP_PACKAGES),$(wildcard $(TOP_ROOT)/rtl/common/*.sv) \
+    $(wildcard $(TOP_ROOT)/rtl/engine/*.sv) $(wildcard $(TOP_ROOT)/rtl/top/*.sv))
+CLU_TOP_SDC ?= $(TOP_ROOT)/constraints/clu_top/flow.sdc
 TOP_SYNTH ?= $(TOP_BUILD)/synth
 CLU_TOP_NETLIST ?= $(TOP_SYNTH)/netlist.v
 
 # LAYOUT FLOW
 TOP_RESULTS = $(TOP_BUILD)/flow/results/ihp-sg13g2/clu_top/base
-TOP_FLOW = $(MAKE) -C $(TOP_BUILD)/flow -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(PROJECT_DIR)/flow/clu_top/config.mk WORK_HOME=$(TOP_BUILD)/flow \
+TOP_FLOW = $(MAKE) -C $(TOP_ROOT) -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(TOP_ROOT)/flow/clu_top/config.mk WORK_HOME=$(TOP_BUILD)/flow \
     OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOP_THREADS) \
     CLU_TOP_NETLIST=$(CLU_TOP_NETLIST) CLU_TOP_SDC=$(CLU_TOP_SDC) \
     CLU_ENGINE_LEF=$(CLU_ENGINE_LEF) CLU_ENGINE_GDS=$(CLU_ENGINE_GDS) \
     CLU_ENGINE_SLOW_LIB=$(CLU_ENGINE_SLOW_LIB) CLU_ENGINE_FAST_LIB=$(CLU_ENGINE_FAST_LIB)
 TOP_KEEP = -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
-TOP_STAGE_DEF = $(PROJECT_DIR)/flow/clu_top/stage_def.tcl
+TOP_STAGE_DEF = $(TOP_ROOT)/flow/clu_top/stage_def.tcl
 
 .PHONY: synth-top floorplan-top place-top check-floorplan-top check-floorplan-top-selftest
 
@@ -51,16 +51,16 @@ place-top: $(TOP_RESULTS)/1_2_yosys.v
 	cd $(TOP_RESULTS) && STAGE=2_floorplan $(LAYOUT_EXE) -exit -no_init $(TOP_STAGE_DEF)
 	cd $(TOP_RESULTS) && STAGE=3_place $(LAYOUT_EXE) -exit -no_init $(TOP_STAGE_DEF)
 
-SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
-CHECK_FLOORPLAN_TOP = python3 $(PROJECT_DIR)/scripts/check_floorplan_top.py
+TOP_SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+CHECK_FLOORPLAN_TOP = python3 $(TOP_ROOT)/scripts/check_floorplan_top.py
 
 check-floorplan-top:
-	$(CHECK_FLOORPLAN_TOP) $(TOP_RESULTS)/2_floorplan.def --lef $(CLU_ENGINE_LEF) --lef $(SRAM_LEF)
+	$(CHECK_FLOORPLAN_TOP) $(TOP_RESULTS)/2_floorplan.def --lef $(CLU_ENGINE_LEF) --lef $(TOP_SRAM_LEF)
 
 # The check must fail on a broken floorplan, an unreadable DEF and a missing one
-BAD_FLOORPLAN = $(PROJECT_DIR)/tests/cases/floorplan_top_bad
+TOP_BAD_FLOORPLAN = $(TOP_ROOT)/tests/cases/floorplan_top_bad
 check-floorplan-top-selftest:
 	for def in outline syntax missing; do \
-	    if $(CHECK_FLOORPLAN_TOP) $(BAD_FLOORPLAN)/$$def.def --lef $(BAD_FLOORPLAN)/clu_engine.lef \
-	        --lef $(SRAM_LEF); then echo "passed on $$def.def"; exit 1; fi; \
+	    if $(CHECK_FLOORPLAN_TOP) $(TOP_BAD_FLOORPLAN)/$$def.def --lef $(TOP_BAD_FLOORPLAN)/clu_engine.lef \
+	        --lef $(TOP_SRAM_LEF); then echo "passed on $$def.def"; exit 1; fi; \
 	done
