@@ -53,12 +53,12 @@ place-engine-global: $(ENGINE_NETLIST)
 	$(ENGINE_FLOW) synth
 	$(ENGINE_FLOW) do-floorplan $(addprefix do-,$(GLOBAL_STAGES))
 	$(MAKE) --no-print-directory engine-defs STAGES="$(FLOORPLAN_STAGES) $(GLOBAL_STAGES)"
-	$(MAKE) --no-print-directory engine-check STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory engine-check STAGE=3_3_place_gp LEGAL=0
 
 place-engine: place-engine-global
 	$(ENGINE_FLOW) $(addprefix do-,$(DETAIL_STAGES)) do-3_place do-3_place.sdc
 	$(MAKE) --no-print-directory engine-defs STAGES="$(DETAIL_STAGES) 3_place"
-	$(MAKE) --no-print-directory engine-check STAGE=3_place
+	$(MAKE) --no-print-directory engine-check STAGE=3_place LEGAL=1
 	cat $(ENGINE_REPORTS)/engine_outline.txt
 
 .PHONY: engine-defs engine-check
@@ -69,7 +69,7 @@ engine-defs:
 	done
 
 engine-check:
-	CHECK_DB=$(ENGINE_STAGES)/$(STAGE).odb CHECK_SDC=$(ENGINE_SDC) CHECK_REPORT=$(ENGINE_REPORTS)/$(STAGE)_timing.txt \
+	CHECK_LEGAL=$(LEGAL) CHECK_DB=$(ENGINE_STAGES)/$(STAGE).odb CHECK_SDC=$(ENGINE_SDC) CHECK_REPORT=$(ENGINE_REPORTS)/$(STAGE)_timing.txt \
 	    $(call layout_script,flow/clu_engine/check_placed.tcl,$(ENGINE_REPORTS)/$(STAGE)_check.log)
 	@if grep -E "not found|unconstrained endpoint|no clock|multiple clocks|combinational loop" $(ENGINE_REPORTS)/$(STAGE)_check.log; then \
 	    echo "$(STAGE): the constraints do not cover the design"; exit 1; fi

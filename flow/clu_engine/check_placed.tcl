@@ -1,7 +1,9 @@
 # PLACED DESIGN CHECKS
 # Fails on an unconstrained endpoint, a constraint that matches nothing, an
 # illegal macro or an unconnected supply, and reports slow-corner timing.
-# Inputs: CHECK_DB (database), CHECK_SDC, CHECK_REPORT (timing report file).
+# Inputs: CHECK_DB (database), CHECK_SDC, CHECK_REPORT (timing report file),
+# and CHECK_LEGAL, 1 once the cells are legalized: before that their rails
+# cannot meet the grid and rows.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 foreach input [list $::env(CHECK_DB) $::env(CHECK_SDC)] {
@@ -56,7 +58,8 @@ if {[llength $macros] != 4} {
 }
 
 # SUPPLIES
-# Every supply pin sits on a supply net, and each grid is one piece.
+# Every supply pin sits on a supply net, and once legalized each grid is one
+# piece.
 set open 0
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
@@ -69,13 +72,13 @@ foreach inst [$block getInsts] {
 foreach net {VDD VSS} {
     if {[$block findNet $net] eq "NULL"} {
         lappend failures "supply net $net is missing"
-    } elseif {[catch {check_power_grid -net $net} message]} {
+    } elseif {$::env(CHECK_LEGAL) && [catch {check_power_grid -net $net} message]} {
         lappend failures "supply net $net: $message"
     }
 }
 
 # PLACEMENT
-if {[catch {check_placement -verbose} message]} {
+if {$::env(CHECK_LEGAL) && [catch {check_placement -verbose} message]} {
     lappend failures "check_placement: $message"
 }
 
