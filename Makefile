@@ -28,11 +28,11 @@ FLOORPLAN_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_
 GLOBAL_STAGES := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp
 DETAIL_STAGES := 3_4_place_resized 3_5_place_dp
 
-.PHONY: ci synth-engine place-engine-global place-engine eqcheck-engine early check-floorplan-engine clean-engine
+.PHONY: ci synth-engine place-engine-global place-engine abstract-engine eqcheck-engine early check-floorplan-engine clean-engine
 
 ci:
 	@start=$$(date +%s); \
-	for target in cases synth-engine place-engine eqcheck-engine check-floorplan-engine early; do \
+	for target in cases synth-engine place-engine abstract-engine eqcheck-engine check-floorplan-engine early; do \
 	    echo "== $$target"; \
 	    $(MAKE) --no-print-directory $$target || exit 1; \
 	done; \
@@ -74,6 +74,21 @@ engine-check:
 	@if grep -E "not found|unconstrained endpoint|no clock|multiple clocks|combinational loop" $(ENGINE_REPORTS)/$(STAGE)_check.log; then \
 	    echo "$(STAGE): the constraints do not cover the design"; exit 1; fi
 	grep -E "^(tns|wns) " $(ENGINE_REPORTS)/$(STAGE)_timing.txt
+
+# ENGINE VIEWS
+# LEF and one timing view a corner, each from a session of its own, so that
+# the fast view keeps its own clock to output. Until the engine is routed
+# they come from the placed database, with estimated wires. The views' SDC
+# leaves out the ports' driving cell, which would otherwise be counted into
+# every arc of the view.
+ENGINE_ABSTRACT_SOURCE ?= 3_place
+abstract-engine:
+	cp $(ENGINE_STAGES)/$(ENGINE_ABSTRACT_SOURCE).odb $(ENGINE_STAGES)/3_9_abstract.odb
+	grep -v '^set_driving_cell' $(ENGINE_STAGES)/$(ENGINE_ABSTRACT_SOURCE).sdc > $(ENGINE_STAGES)/3_9_abstract.sdc
+	for corner in fast slow; do \
+	    $(ENGINE_FLOW) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=3_9_abstract || exit 1; \
+	done
+	ls -l $(ENGINE_STAGES)/clu_engine.lef $(ENGINE_STAGES)/clu_engine_slow.lib $(ENGINE_STAGES)/clu_engine_fast.lib
 
 # EQUIVALENCE
 # The last netlist of the placement flow against the RTL, scan held off.
