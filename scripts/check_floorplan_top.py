@@ -16,6 +16,7 @@ MAX_CHANNEL = 40.0
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.002
 CENTRE_TOLERANCE = 0.05      # clk and rst_n within 5% of the width from the centre
+PIN_CLEARANCE = 1.0          # engine pins at least this far beside a queue macro
 SRAM = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 SOUTH_PORTS = re.compile(r"^(scan_in|scan_out|scan_en|test_mode|tck|trst_n|tap_\w+)(\[\d+\])?$")
 ENGINE_NORTH = re.compile(r"^(hit_data|hit_valid|hit_ready|rec_data|rec_valid|rec_ready)(\[\d+\])?$")
@@ -272,7 +273,8 @@ def run(def_path, lef_paths):
         if len(column) != 1:
             continue
         k = column[0]
-        covered = [pin for pin, x in engine_pins if mx0 <= xs[k] + x <= mx1]
+        covered = [pin for pin, x in engine_pins
+                   if mx0 - PIN_CLEARANCE <= xs[k] + x <= mx1 + PIN_CLEARANCE]
         lane_over = [pin for pin, (at, _) in lanes[k].items() if mx0 <= at[0] <= mx1]
         report.check(f"{name} leaves the gap", bool(engine_pins) and not covered and not lane_over,
                      f"engine {k}: {len(engine_pins)} pins, {len(covered)} covered, "

@@ -15,6 +15,18 @@ from pathlib import Path
 DBU_DEFAULT = 1000
 SITE_WIDTH = 0.48
 MACRO_WIDTH = 702.83
+PERIOD = 7.142
+
+# Share of the cycle outside the engine, by port, as in the engine's port
+# budgets. The engine is taken to use all of the rest, so the top sees what
+# the budgets leave it.
+OUTSIDE = {
+    "hit_data": 1.4, "hit_valid": 1.4, "hit_ready": 1.4,
+    "rec_data": 2.0, "rec_valid": 2.0, "rec_ready": 2.0,
+    "bist_start": 2.9, "bist_done": 2.9, "bist_fail": 2.9,
+    "scan_en": 0.4 * PERIOD, "test_mode": 0.4 * PERIOD, "scan_in": 0.4 * PERIOD,
+    "scan_out": 0.4 * PERIOD,
+}
 
 # PORTS
 # name, width, direction, edge, group
@@ -174,9 +186,7 @@ def write_liberty(path, corner, pins, area):
     slow = corner == "slow"
     voltage = 1.08 if slow else 1.32
     temperature = 125 if slow else -40
-    scale = 1.0 if slow else 0.5
-    clock_to_output = 1.6 * scale
-    setup = 0.9 * scale
+    scale = 1.0 if slow else 0.6
     hold = 0.05
     library = f"clu_engine_{corner}"
 
@@ -214,7 +224,9 @@ def write_liberty(path, corner, pins, area):
     def arcs(direction, name):
         if name == "clk":
             return ["      clock : true ;", "      capacitance : 0.02 ;"]
+        inside = (PERIOD - OUTSIDE.get(name, PERIOD / 2)) * scale
         if direction == "input":
+            setup = inside
             body = ["      capacitance : 0.005 ;"]
             if name != "rst_n":
                 body += ["      timing () {", '        related_pin : "clk" ;',
@@ -227,6 +239,7 @@ def write_liberty(path, corner, pins, area):
                          f'        fall_constraint (scalar) {{ values ("{hold:.3f}") ; }}',
                          "      }"]
             return body
+        clock_to_output = inside if slow else 0.4
         return ["      max_capacitance : 0.2 ;", "      timing () {", '        related_pin : "clk" ;',
                 "        timing_type : rising_edge ;",
                 f'        cell_rise (scalar) {{ values ("{clock_to_output:.3f}") ; }}',

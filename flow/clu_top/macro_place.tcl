@@ -11,7 +11,7 @@ set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
 set core_y0 [um [$core yMin]]
 
-set clearance 4.0
+set clearance 1.0
 set columns [lrange [engines] end-1 end]
 
 foreach macro [queue_macros] engine $columns {

@@ -57,10 +57,17 @@ CHECK_FLOORPLAN_TOP = python3 $(TOP_ROOT)/scripts/check_floorplan_top.py
 check-floorplan-top:
 	$(CHECK_FLOORPLAN_TOP) $(TOP_RESULTS)/2_floorplan.def --lef $(CLU_ENGINE_LEF) --lef $(TOP_SRAM_LEF)
 
-# The check must fail on a broken floorplan, an unreadable DEF and a missing one
+# The check must fail on a broken floorplan, an unreadable DEF and a missing
+# one, and on a queue macro over an engine's pins alone
 TOP_BAD_FLOORPLAN = $(TOP_ROOT)/tests/cases/floorplan_top_bad
+TOP_GAP_FLOORPLAN = $(TOP_ROOT)/tests/cases/floorplan_top_gap
 check-floorplan-top-selftest:
+	mkdir -p $(TOP_BUILD)
 	for def in outline syntax missing; do \
 	    if $(CHECK_FLOORPLAN_TOP) $(TOP_BAD_FLOORPLAN)/$$def.def --lef $(TOP_BAD_FLOORPLAN)/clu_engine.lef \
 	        --lef $(TOP_SRAM_LEF); then echo "passed on $$def.def"; exit 1; fi; \
 	done
+	if $(CHECK_FLOORPLAN_TOP) $(TOP_GAP_FLOORPLAN)/gap.def --lef $(TOP_GAP_FLOORPLAN)/clu_engine.lef \
+	    --lef $(TOP_SRAM_LEF) > $(TOP_BUILD)/gap_check.log; then echo "passed on gap.def"; exit 1; fi
+	grep -q "^FAIL  u_queue_low.u_macro leaves the gap" $(TOP_BUILD)/gap_check.log
+	test "$$(grep -c '^FAIL' $(TOP_BUILD)/gap_check.log)" -eq 1
