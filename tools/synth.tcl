@@ -47,14 +47,21 @@ write_register_record $out/registers.tsv
 
 # CELL COUNTS
 # Buffers that synthesis leaves are rebuilt by layout, so cells and area
-# are counted with and without them.
+# are counted with and without them; macros are counted apart.
 set cells 0
 set area 0.0
 set buffers 0
 set buffer_area 0.0
+set macros 0
+set macro_area 0.0
 foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
     set cell_area [get_property [get_lib_cells */$master] area]
+    if {[string match RM_IHPSG13_* $master]} {
+        incr macros
+        set macro_area [expr {$macro_area + $cell_area}]
+        continue
+    }
     incr cells
     set area [expr {$area + $cell_area}]
     if {[string match sg13g2_buf_* $master]} {
@@ -67,4 +74,5 @@ puts $report [format "%-24s %8s %12s" figure cells area_um2]
 puts $report [format "%-24s %8d %12.1f" with_buffers $cells $area]
 puts $report [format "%-24s %8d %12.1f" without_buffers [expr {$cells - $buffers}] [expr {$area - $buffer_area}]]
 puts $report [format "%-24s %8d %12.1f" buffers $buffers $buffer_area]
+puts $report [format "%-24s %8d %12.1f" macros $macros $macro_area]
 close $report

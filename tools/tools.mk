@@ -47,3 +47,11 @@ define prove_equal
 	cd $$(realpath $(5)) && $(EQUIVALENCE) --config job.yaml > check.log 2>&1; status=$$?; \
 	    tail -5 check.log; test $$status -eq 0
 endef
+
+# PLACED PATHS
+# $(call placed_paths,DB,SDC,OUT) writes OUT.tsv (misses by register, with
+# logic, wire and skew shares) and OUT.txt (worst paths in full).
+define placed_paths
+	PATHS_DB=$(1) PATHS_SDC=$(2) PATHS_OUT=$(3) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_ROOT=$(SRAM_DIR) \
+	$(LAYOUT_EXE) -exit -no_init -threads $(TOOL_THREADS) tools/placed_paths.tcl > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+endef
