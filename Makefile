@@ -28,7 +28,7 @@ FLOORPLAN_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_
 GLOBAL_STAGES := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp
 DETAIL_STAGES := 3_4_place_resized 3_5_place_dp
 
-.PHONY: ci synth-engine place-engine-global place-engine abstract-engine eqcheck-engine early check-floorplan-engine clean-engine
+.PHONY: ci synth-engine place-engine-global place-engine abstract-engine paths-engine eqcheck-engine early check-floorplan-engine clean-engine
 
 ci:
 	@start=$$(date +%s); \
@@ -89,6 +89,12 @@ abstract-engine:
 	    $(ENGINE_FLOW) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=3_9_abstract || exit 1; \
 	done
 	ls -l $(ENGINE_STAGES)/clu_engine.lef $(ENGINE_STAGES)/clu_engine_slow.lib $(ENGINE_STAGES)/clu_engine_fast.lib
+
+# PLACED PATHS
+# Worst functional paths of the placed engine at the slow corner.
+paths-engine:
+	$(call placed_paths,$(ENGINE_STAGES)/3_place.odb,constraints/clu_engine/func.sdc,$(ENGINE_REPORTS)/3_place_func_paths)
+	sed -n 1,12p $(ENGINE_REPORTS)/3_place_func_paths.txt
 
 # EQUIVALENCE
 # The last netlist of the placement flow against the RTL, scan held off.
