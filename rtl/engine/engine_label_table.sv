@@ -1,0 +1,233 @@
+// Label equivalence table: root pointers, close marks and the free list.
+module engine_label_table
+    import clu_engine_pkg::*;
+(
+    input  logic                  clk,
+    input  logic                  rst_n,
+
+    // Allocation, from the labeler
+    input  logic                  alloc,
+    input  logic [1:0]            alloc_stream,
+    input  logic                  page,
+    output logic                  free_found,
+    output logic [LABEL_BITS-1:0] free_label,
+    output logic                  any_closing,
+
+    // Roots of the two neighbour labels
+    input  logic [LABEL_BITS-1:0] u_label,
+    input  logic [LABEL_BITS-1:0] v_label,
+    output logic [LABEL_BITS-1:0] u_root,
+    output logic [LABEL_BITS-1:0] v_root,
+
+    // Hit on a root, with an optional merge of a second root into it
+    input  logic                  touch,
+    input  logic [LABEL_BITS-1:0] touch_root,
+    input  logic                  merge,
+    input  logic [LABEL_BITS-1:0] merge_loser,
+
+    // Close marks at a change, and the columns they close on
+    input  logic                  mark,
+    input  step_t                 mark_step,
+    input  logic [1:0]            mark_stream,
+    input  logic                  column_seen,
+    input  logic [1:0]            column_stream,
+    input  logic [8:0]            column_value,
+    output logic [2:0]            free_batches,
+
+    // Close candidates
+    input  logic                  allowed_page,
+    input  logic [OPEN_LABELS-1:0] fold_roots,
+    input  logic                  pick,
+    input  logic [LABEL_BITS-1:0] pick_root,
+    input  logic                  read_valid,
+    input  logic [LABEL_BITS-1:0] read_root,
+    input  logic                  span_valid,
+    input  logic [LABEL_BITS-1:0] span_root,
+    output logic [OPEN_LABELS-1:0] candidates,
+    output logic                  candidates_page,
+
+    // Close details of the root being read
+    output logic [1:0]            read_stream,
+    output logic [8:0]            read_last_col,
+
+    // Free a closed root and its labels
+    input  logic                  release_root,
+    input  logic [LABEL_BITS-1:0] release_label,
+
+    input  logic                  drain_page,
+    output logic                  drain_busy
+);
+
+    // ENTRIES
+    logic [LABEL_BITS-1:0] root [OPEN_LABELS];
+    logic [1:0]            stream [OPEN_LABELS];
+    logic [1:0]            batch [OPEN_LABELS];
+    logic [OPEN_LABELS-1:0] allocated;
+    logic [OPEN_LABELS-1:0] touched;
+    logic [OPEN_LABELS-1:0] closing;
+    logic [OPEN_LABELS-1:0] entry_page;
+
+    // Column of every stream's latest hit, and the copy each close batch took
+    logic [8:0] column [STREAMS];
+    logic [8:0] snapshot [BATCHES][STREAMS];
+
+    // FREE LIST
+    engine_first_set #(
+        .WIDTH      (OPEN_LABELS),
+        .INDEX_BITS (LABEL_BITS)
+    ) u_free_label (
+        .bits  (~allocated),
+        .found (free_found),
+        .index (free_label)
+    );
+
+    assign any_closing = |closing;
+
+    // LOOKUPS
+    assign u_root = root[u_label];
+    assign v_root = root[v_label];
+
+    assign read_stream   = stream[read_root];
+    assign read_last_col = snapshot[batch[read_root]][stream[read_root]] - {8'd0, !touched[read_root]};
+
+    // CLOSE BATCHES
+    // A root alive at a change was touched in the stream's current column or
+    // in the one before, so its last column is the column at the mark less
+    // one when it was not touched.
+    logic [BATCHES-1:0] batch_busy;
+    logic               batch_found;
+    logic [1:0]         batch_pick;
+
+    always_comb begin
+        batch_busy = '0;
+        for (int i = 0; i < OPEN_LABELS; i++) begin
+            if (closing[i]) begin
+                batch_busy[batch[i]] = 1'b1;
+            end
+        end
+    end
+
+    engine_first_set #(
+        .WIDTH      (BATCHES),
+        .INDEX_BITS (2)
+    ) u_free_batch (
+        .bits  (~batch_busy),
+        .found (batch_found),
+        .index (batch_pick)
+    );
+
+    assign free_batches = 3'(!batch_busy[0]) + 3'(!batch_busy[1]) + 3'(!batch_busy[2]) + 3'(!batch_busy[3]);
+
+    // MARK, MERGE, ALLOCATE, FREE
+    // These touch disjoint entries in one cycle: marks only open roots,
+    // merges only open roots, allocation only a free entry and a free only
+    // the labels of a closing root.
+    logic [OPEN_LABELS-1:0] marked;
+    logic [OPEN_LABELS-1:0] untouch;
+    logic [OPEN_LABELS-1:0] rewrite;
+    logic [OPEN_LABELS-1:0] released;
+
+    for (genvar i = 0; i < OPEN_LABELS; i++) begin : g_entry_match
+        logic is_root;
+        logic in_scope;
+        assign is_root    = allocated[i] && (root[i] == LABEL_BITS'(i));
+        assign in_scope   = (entry_page[i] == page) && ((mark_step == STEP_END) || (stream[i] == mark_stream));
+        assign marked[i]  = mark && is_root && !closing[i] && in_scope && ((mark_step != STEP_NEXT) || !touched[i]);
+        assign untouch[i] = mark && (mark_step == STEP_NEXT) && (stream[i] == mark_stream) && !closing[i];
+        assign rewrite[i] = merge && allocated[i] && (root[i] == merge_loser);
+        assign released[i] = release_root && allocated[i] && (root[i] == release_label);
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            allocated <= '0;
+            touched   <= '0;
+            closing   <= '0;
+            for (int i = 0; i < OPEN_LABELS; i++) begin
+                root[i]       <= '0;
+                stream[i]     <= 2'd0;
+                batch[i]      <= 2'd0;
+                entry_page[i] <= 1'b0;
+            end
+        end else begin
+            for (int i = 0; i < OPEN_LABELS; i++) begin
+                if (alloc && (free_label == LABEL_BITS'(i))) begin
+                    allocated[i]  <= 1'b1;
+                    root[i]       <= LABEL_BITS'(i);
+                    stream[i]     <= alloc_stream;
+                    entry_page[i] <= page;
+                    touched[i]    <= 1'b1;
+                    closing[i]    <= 1'b0;
+                end
+                if (rewrite[i]) begin
+                    root[i] <= touch_root;
+                end
+                if (touch && (touch_root == LABEL_BITS'(i))) begin
+                    touched[i] <= 1'b1;
+                end
+                if (untouch[i]) begin
+                    touched[i] <= 1'b0;
+                end
+                if (marked[i]) begin
+                    closing[i] <= 1'b1;
+                    batch[i]   <= batch_pick;
+                end
+                if (released[i]) begin
+                    allocated[i] <= 1'b0;
+                    closing[i]   <= 1'b0;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int s = 0; s < STREAMS; s++) begin
+                column[s] <= 9'd0;
+                for (int b = 0; b < BATCHES; b++) begin
+                    snapshot[b][s] <= 9'd0;
+                end
+            end
+        end else begin
+            if (column_seen) begin
+                column[column_stream] <= column_value;
+            end
+            if (mark) begin
+                for (int s = 0; s < STREAMS; s++) begin
+                    snapshot[batch_pick][s] <= column[s];
+                end
+            end
+        end
+    end
+
+    // CANDIDATES
+    // Registered, so a root becomes a candidate two cycles after its mark,
+    // when the last hit on it has reached the accumulator register.
+    logic [OPEN_LABELS-1:0] in_flight;
+
+    for (genvar i = 0; i < OPEN_LABELS; i++) begin : g_in_flight
+        assign in_flight[i] = (pick && (pick_root == LABEL_BITS'(i)))
+                              || (read_valid && (read_root == LABEL_BITS'(i)))
+                              || (span_valid && (span_root == LABEL_BITS'(i)));
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            candidates      <= '0;
+            candidates_page <= 1'b0;
+        end else begin
+            candidates      <= closing & ~(entry_page ^ {OPEN_LABELS{allowed_page}}) & ~fold_roots & ~in_flight;
+            candidates_page <= allowed_page;
+        end
+    end
+
+    assign drain_busy = |(closing & ~(entry_page ^ {OPEN_LABELS{drain_page}}));
+
+    // INVARIANTS
+    always_ff @(posedge clk) begin
+        mark_has_batch : assert (!(mark && !batch_found));
+        merge_open_root : assert (!(merge && closing[merge_loser]));
+        touch_open_root : assert (!(touch && closing[touch_root]));
+    end
+
+endmodule
