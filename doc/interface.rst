@@ -518,7 +518,10 @@ Ordering
   removes.
 * The order of one engine's records within one event is free.
 * The trailer of event e follows every record of event e.
-* Records of event e+1 may come before the trailer of event e.
+* Records of event e+1 may come before the trailer of event e, but only after
+  every lane has passed its marker of event e to its engine, because a
+  MIN_PIXELS write anywhere in event e applies to them. Until then they wait
+  in their engines.
 * The order between records of different lanes is free.
 
 Latency and back-pressure
@@ -553,12 +556,14 @@ Requests that meet
      - Each sends exactly one record. Their order is free, and all come before
        the end-of-event word when the change is the event's end.
    * - several engines offering a record in one cycle
-     - The arbiter serves them in round-robin order, starting after the engine
-       it served last, so every engine with a record waiting is served within
-       four records. The order at ``cluster_data`` is free for verification.
+     - The arbiter serves them in round-robin order, starting with the engine
+       after the one it served last (engine 0 after a reset), so every engine
+       with a record waiting is served within four grants. The order at
+       ``cluster_data`` is free for verification.
    * - a trailer and the next event's records
-     - The trailer of e follows every record of e. Its order against records
-       of e+1 is free.
+     - The trailer of e follows every record of e. A trailer that is due goes
+       ahead of every record offered in the same cycle, but its order against
+       records of e+1 is free for verification.
    * - a configuration word among traffic
      - An engine write takes effect at the first word after the lane's next
        marker, and a top write from the next event of its lane on. Words ahead
@@ -567,22 +572,29 @@ Requests that meet
      - Writes that apply from the same event resolve in favour of the highest
        lane. Writes from different events apply in event order.
    * - MBIST_RUN against traffic
-     - Every ``hitN_ready`` falls, the data path is reset and every event in
-       flight is discarded, the records in the output queue included.
-       ``cluster_valid`` falls and an offered record is withdrawn. After the
-       run the lanes restart with the restart alignment.
+     - Within four clk cycles of the tck edge that leaves Update-IR, every
+       ``hitN_ready`` and ``cluster_valid`` fall and the data path is reset.
+       Every event in flight is discarded, the records in the output queue
+       included, and an offered record is withdrawn. After the run the lanes
+       restart with the restart alignment.
+   * - MBIST_RUN against a run in progress
+     - The second request is ignored, and so is an Update-IR of MBIST_RUN
+       while the first request is still being acknowledged.
    * - ``rst_n`` against a TAP read
-     - The TAP controller and instruction register keep their state. A
-       Capture-DR of MBIST_STATUS while or after ``rst_n`` clears the status
-       captures either the previous status or all zeros. Zero has done at 0,
-       so a status that is being cleared never reads as a pass.
+     - The TAP controller, the instruction register and a shift in progress
+       keep their state. A Capture-DR of MBIST_STATUS while or after ``rst_n``
+       clears the status captures either the previous status or all zeros.
+       Zero has done at 0, so a status that is being cleared never reads as a
+       pass.
    * - ``trst_n`` against a BIST run
-     - The run goes on and sets done and the fail bits as usual. The TAP
-       comes up in Test-Logic-Reset with IDCODE, and a later MBIST_STATUS
-       read returns the run's state.
+     - The run goes on, and so does a request that the clk side has not yet
+       taken. Done and the fail bits are set as usual. The TAP comes up in
+       Test-Logic-Reset with IDCODE, and a later MBIST_STATUS read returns the
+       run's state.
    * - ``rst_n`` against a BIST run
-     - The run stops, and done, running and every fail bit read 0. The macros
-       are left in an undefined state, which the data path never relies on.
+     - The run stops and a request not yet taken is cancelled. Done, running
+       and every fail bit read 0. The macros are left in an undefined state,
+       which the data path never relies on.
 
 Resets
 ======
@@ -591,13 +603,16 @@ The minimum lengths of ``rst_n`` and ``trst_n`` and the reasons for them are
 in the Speedwell-CLU Specification, section Resets.
 
 ``rst_n`` resets every clk register of both levels, the BIST sequencer and
-the BIST engines included. While it is low and until the top's synchronizer
-releases it, every ``hitN_ready`` and ``cluster_valid`` are low. It clears
+the BIST engines included. Every ``hitN_ready`` and ``cluster_valid`` are low
+from the assertion of ``rst_n`` until at least the third rising clk edge after
+it rises. The synchronizer's output rises at the second edge, and the
+registers behind it can change from the third, so the earliest transfer is at
+the fourth. It clears
 the BIST status on both sides and any MBIST_RUN request that the clk side has
 not taken. It does not reset the TAP controller or the instruction register.
 The configuration registers return to their reset values. The lanes then
-restart with the restart alignment, so the first word taken after release is
-discarded unless the lane's first marker has already been seen.
+restart with the restart alignment, so every word up to and including each
+lane's first marker is taken and discarded.
 
 ``trst_n`` puts the TAP in Test-Logic-Reset with IDCODE in the instruction
 register and touches nothing on the clk side.
@@ -635,7 +650,11 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
 MBIST_RUN drops every ``hitN_ready``, holds the data path (lane slices,
 engine data paths, arbiter, dividers, queue) in reset, runs March C- on all 18
 macros and then restarts the data path empty. The run length is in the
-Speedwell-CLU Specification, section Memory BIST. Done and the fail bits hold
+Speedwell-CLU Specification, section Memory BIST. When the clk side takes the
+request it clears done and the fail bits and sets running. The TAP sees each
+change of the clk-side status within three tck cycles, done always together
+with its fail bits, so any MBIST_STATUS capture after an IR scan that follows
+Update-IR of MBIST_RUN already shows the new run. Done and the fail bits hold
 until the next MBIST_RUN or ``rst_n``.
 
 .. list-table:: MBIST_STATUS

@@ -334,51 +334,73 @@ There are three cuts: the north cut (label bank 0, between the north pins and
 band X), the middle cut (label bank 1 and record bank low, between the bands)
 and the south cut (record bank high, between band Y and the south pins).
 
+The north pins stand in the side regions beside label bank 0, the lane and
+the controls on the west and the records on the east. The south pins stand
+beside record bank high, BIST on the west and the scan outputs on the east.
+
 .. list-table:: Nets at each macro cut
    :header-rows: 1
-   :widths: 16 54 14 16
+   :widths: 14 16 44 10 16
 
    * - Cut
+     - Side
      - Nets
      - Count
      - Source
    * - north
-     - ``hit_*`` (34), ``rec_*`` (69), ``rst_n``, ``scan_en``,
-       ``test_mode``, ``scan_in`` (4), plus ``clk``
-     - 111
+     - west
+     - ``hit_*`` (34), ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,
+       ``scan_in`` (4)
+     - 42
+     - engine ports
+   * - north
+     - east
+     - ``rec_*`` (69)
+     - 69
      - engine ports
    * - middle
-     - hit stream to the accumulator, folds, closes, records to the closer,
-       BIST of the label pair, scan and reset
+     - both
+     - hits to the accumulator, folds, closes, records to the closer, BIST
+       of the label pair, scan and reset
      - about 110
      - estimate
    * - south
-     - ``scan_out`` (4), ``bist_start``, ``bist_done``, ``bist_fail`` (4)
-     - 10
+     - west
+     - ``bist_start``, ``bist_done``, ``bist_fail`` (4)
+     - 6
+     - engine ports
+   * - south
+     - east
+     - ``scan_out`` (4)
+     - 4
      - engine ports
 
-The side channel width follows from the larger of the north and middle cuts.
-Half the nets pass on each side. Metal2 and Metal4 have a 0.42 um pitch, which
-gives 4.76 vertical tracks per um, and we count half of them as usable (power
-straps, vias to Metal3 and Metal5, detours). Fifty-five nets then need 23.1
-um, and with room for the macro halo and a strap we take 30 um a side. The
-north pins also sit in these side regions, 56 on each side, which fit in 24 um
-at two tracks per pin alternating between Metal2 and Metal4.
+Each side channel must carry the larger of its side's counts. The engine's
+tracks have a 0.48 um pitch on Metal2 and Metal4, and we count half of them as
+usable (power straps, vias to Metal3 and Metal5, detours), which is one net per
+0.48 um of channel. The macro keep-out of 2 um comes on top. The records at the
+north cut set the width, 69 x 0.48 + 2 = 35.1 um, or 35.52 um on the site grid.
+The middle cut needs about 55 per side, 28.4 um, if its nets split evenly. The
+channels are equal because the macros are centred. The 69 record pins fit in
+the 33.5 um beside the keep-out with room to spare, since each of the two
+layers offers 70 pin positions there.
 
-The core width is the macro width plus two side channels, 702.83 + 2 x 30 =
-762.83 um, rounded up to 763.2 um on the 0.48 um site grid. The core height
+The core width is the macro width plus two side channels, 702.83 + 2 x 35.52
+= 773.87 um, rounded up to 774.24 um on the 0.48 um site grid. The core height
 follows from 52% utilization counted as standard cells plus macros over the
-core:
+core. We take the synthesized cell area, count every flop as a scan flop, and
+add 10% for the clock tree and the repair buffers, so that the finished
+engine lands at 52%:
 
 * macros: 4 x 96,266.6 um2 = 385,067 um2
-* standard cells: 290,000 um2 (estimate, below)
-* core: (290,000 + 385,067) / 0.52 = 1,298,200 um2
-* height: 1,298,200 / 763.2 = 1,701.0 um, rounded up to 451 rows of 3.78 um,
-  1,704.8 um
+* standard cells: 290,000 um2 (estimate, below), 319,000 um2 with the 10%
+* core: (319,000 + 385,067) / 0.52 = 1,354,000 um2
+* height: 1,354,000 / 774.24 = 1,748.8 um, rounded up to 463 rows of 3.78 um,
+  1,750.14 um
 
-We add 10 um on every side for pin access and the boundary, so the engine is
-783.2 x 1,724.8 um. The four macros take 548 um of the height and bands X and
-Y share the remaining 1,157 um.
+The engine's die is its core, 774.24 x 1,750.14 um, with its pins on the
+boundary and no power ring. The four macros take 548 um of the height and
+bands X and Y share the remaining 1,202 um in proportion to their cell area.
 
 The cell area estimate counts 14,000 instances. The flops that the structure
 fixes are the equivalence table (128 x 13 = 1,664), the group flags (2 x 128
@@ -421,19 +443,20 @@ horizontal test and BIST nets on Metal3 and Metal5 at half use. The width is
 rounded up to a multiple of three sites, so that 2W/3 stays on the site grid,
 and the east margin takes the rounding.
 
-* width: W = 4 x 783.2 + 3 x 30.24 + 2 x 20.16 = 3,263.84 um, rounded up to
-  3,264.48 um
-* height: H = 2W/3 = 2,176.32 um (3:2, long edge north)
-* north strip: 2,176.32 - 2 x 11.34 - 60.48 - 1,724.8 = 368.4 um
+* width: W = 4 x 774.24 + 3 x 30.24 + 2 x 20.16 = 3,227.99 um, rounded up to
+  3,228.48 um
+* height: H = 2W/3 = 2,152.32 um (3:2, long edge north)
+* north strip: 2,152.32 - 2 x 11.34 - 60.48 - 1,750.14 = 319.0 um
 
 The top's cells are estimated like the engine's, 14,000 instances at
-290,000 um2, of which about 5% sit in the south strip. The north strip then
-holds 275,500 um2 of cells and 192,500 um2 of queue macros on 3,223.5 x 368.4
-um, which is 39% utilization. At 52% the north strip would need 279 um. The
-engine may therefore grow by about 89 um in height before the north strip
-exceeds 52%, which is an engine cell area of about 327,000 um2, 13% above the
-estimate. If the first synthesis exceeds that, we lower ``OPEN_LABELS``
-before we let the top's strip run denser.
+290,000 um2 with the same 10% for the clock tree and repair, and about 5% of
+them sit in the south strip. The north strip then holds 303,000 um2 of cells
+and 192,500 um2 of queue macros on 3,187.7 x 319.0 um, which is 49%
+utilization. At 52% the north strip would need 299 um, so the engine may grow
+by only about 20 um in height, which is an engine cell area of about 298,000
+um2, 3% above the estimate. This margin is thin. If the first synthesis
+exceeds it, we lower ``OPEN_LABELS`` (about 1,000 um2 a label) or let the
+north strip run denser than the engines, whose 52% is the requirement.
 
 Pins
 ----
@@ -477,8 +500,8 @@ outlines.
      - 3,328 fixed, total not estimated
      - not run yet
      - engine synthesis
-   * - nets at the north cut
-     - 111
+   * - nets at the north cut (west, east)
+     - 42, 69
      - not run yet
      - engine floorplan run
    * - nets at the middle cut
@@ -486,11 +509,11 @@ outlines.
      - not run yet
      - engine floorplan run
    * - side channel width (um)
-     - 30
+     - 35.52
      - not run yet
      - engine floorplan run
    * - engine outline (um)
-     - 783.2 x 1,724.8
+     - 774.24 x 1,750.14
      - not run yet
      - engine floorplan run
    * - top cell area (um2)
@@ -498,11 +521,11 @@ outlines.
      - not run yet
      - top synthesis
    * - top outline (um)
-     - 3,264.5 x 2,176.3
+     - 3,228.48 x 2,152.32
      - not run yet
      - top floorplan run
    * - north strip utilization
-     - 39%
+     - 49%
      - not run yet
      - top floorplan run
 
@@ -575,22 +598,40 @@ late derate:
      - Input
      - Output
      - Top logic outside the pin
-   * - ``hit_data``, ``hit_valid``, ``hit_ready``
+   * - ``hit_data``, ``hit_valid``
      - 1.4 ns
-     - 1.4 ns
-     - The lane slice sits right above the engine, about 0.3 mm away. Its
-       output register drives ``hit_data`` straight (0.4 + 0.15 + 0.35 =
-       0.9 ns), and ``hit_ready`` passes a gate or two of the skid control
-       before a register (0.3 + 0.15 + 0.2 + 0.35 = 1.0 ns). Both are
-       rounded up to 1.4 ns for the detour around the side region.
-   * - ``rec_data``, ``rec_valid``, ``rec_ready``
-     - 2.0 ns
+     -
+     - The lane slice sits right above the engine, about 0.3 mm away.
+       ``hit_data`` comes straight from its skid register and ``hit_valid``
+       after one gate (0.4 + 0.3 + 0.15 + 0.35 = 1.2 ns), rounded up for
+       the detour around the side region.
+   * - ``hit_ready``
+     -
+     - 2.5 ns
+     - Into the slice's dequeue logic, which shifts the skid registers,
+       updates the count and the ``hitN_ready`` register, and flags a passed
+       marker to the arbiter (0.15 + 1.3 + 0.2 + 0.35 = 2.0 ns). The engine
+       drives it from a register, so it needs less than 1 ns inside.
+   * - ``rec_data``
+     -
      - 2.0 ns
      - The arbiter lies midway along the north strip, up to 1.2 mm from the
-       outer engines. Records go into its input registers, possibly after a
-       select level (0.6 + 0.3 + 0.2 + 0.35 = 1.45 ns), and ``rec_ready``
-       comes from its grant register (0.4 + 0.6 + 0.35 = 1.35 ns). Both
-       are rounded up to 2.0 ns.
+       outer engines. Records pass a select level into its output register
+       (0.6 + 0.3 + 0.2 + 0.35 = 1.45 ns).
+   * - ``rec_valid``
+     -
+     - 3.5 ns
+     - Into the round robin, whose grant selects the record, applies
+       MIN_PIXELS and updates the pointer, the credits and the event
+       bookkeeping (0.6 + 1.0 + 0.5 + 0.4 + 0.5 + 0.2 + 0.35 = 3.55 ns).
+       The engine drives it from a register.
+   * - ``rec_ready``
+     - 3.5 ns
+     -
+     - The grant itself, returned as ready. It depends on all four
+       ``rec_valid`` in the same cycle: the engine's own register (0.7 at
+       the pin), the wire to the arbiter and back (1.2) and the round robin
+       (1.0), with the skew share, 3.25 ns.
    * - ``rst_n``
      - 2.5 ns
      -
@@ -609,8 +650,12 @@ late derate:
        lockup latches. 40% of the mode's period, 8 ns in ``shift``.
 
 Every budget has a minimum of 0 and the same driver and load as the top's
-ports. The engine keeps at least 4.4 ns of the cycle on every input after the
-uncertainty, and its outputs come from registers. The engine times ``rst_n``
+ports. The engine keeps at least 3.4 ns of the cycle after the uncertainty on
+every input (``rec_ready`` is the tightest), and its outputs come from
+registers, which need less than 1 ns. The grant is combinational from
+``rec_valid`` back to ``rec_ready``, so the ``rec_ready`` budget includes the
+engine's own output time of ``rec_valid``, and the engine must keep that
+output within 0.7 ns of the clock. The engine times ``rst_n``
 as a synchronous input (recovery and removal), because the top releases it on
 ``clk``, while the top treats its own ``rst_n`` pin as asynchronous. The flat
 timing across both levels checks the real arrivals.
@@ -673,17 +718,20 @@ alone.
        register. Leaves the clk side alone, so a BIST run in progress goes on
        and its result can be read later.
 
-The clk length covers the two-stage release of the reset synchronizer and the
-two edges that every SRAM wrapper's BIST_EN guard needs with BIST_EN low,
-because those guard registers have no reset of their own. The tck length
-covers the two-stage release of the tck-domain reset synchronizer with one
-tck cycle to spare, so the status copy and a pending request are cleared on
-the tck side before the clk side can raise done again.
+Every flop with a reset clears asynchronously, and each side releases through
+a two-stage synchronizer of its own clock. The minimum lengths give each
+running clock at least three edges inside the reset, so every stage of both
+synchronizers has settled before the release starts, and the registers
+without a reset (the SRAM wrappers' BIST_EN guard) settle with BIST_EN low
+after an aborted run. A stopped ``tck`` leaves the tck side cleared until it
+runs again.
 
 While ``rst_n`` is asserted and until the synchronizer releases, every
 ``hitN_ready`` and ``cluster_valid`` are low, so no port takes or offers a
 transfer while the logic behind it is in reset. After release every lane
-restarts with the alignment of the Speedwell-CLU Interface document.
+restarts with the alignment of the Speedwell-CLU Interface document. The
+configuration registers sit in the data path, so both ``rst_n`` and
+MBIST_RUN return them to their reset values.
 
 Modes
 =====
@@ -767,9 +815,15 @@ before the first access and lowers it four cycles after the last compare,
 because the wrapper blocks every access for two cycles after a BIST_EN change
 and a read is compared two cycles after it is issued.
 
-The BIST sequencer in the top starts all six pairs at once. A run therefore
-takes 5,132 clk cycles from the edge at which the pairs see start until done
-(36.7 us at 140 MHz, about 734 tck cycles). The TAP status shows running from
+The BIST sequencer in the top starts all six pairs at once. A pair takes
+5,132 clk cycles from the edge at which it sees start until its done: four to
+enter, 5,120 operations, four to drain the compares and four after BIST_EN
+falls. BIST_EN is high for 5,128 of them. The sequencer takes the request two
+to three clk cycles after Update-IR, holds the data path from then on, raises
+start three cycles later, and sets done five cycles after the pairs' done. A
+run therefore takes 5,141 clk cycles from the request being taken until done
+(36.7 us at 140 MHz, about 735 tck cycles). The bench run ``test=tap``
+reports the time it measures. The TAP status shows running from
 the request until done, then done and the 18 fail bits in the order of the
 Speedwell-CLU Interface document, section TAP.
 
