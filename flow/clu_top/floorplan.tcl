@@ -32,7 +32,9 @@ if {$north_strip < 2 * 136.97} {
     utl::error FLW 911 "north strip of [format %.1f $north_strip] um cannot hold the queue macros"
 }
 
-# PLAIN CHANNELS AND SIDE MARGINS
+# PLAIN CHANNELS
+# Soft blockages keep the placer's logic out of the channels and still let
+# repair put repeaters on the long nets between the strips.
 set engine_top [expr {$engine_y + $engine_height}]
 set edges [list [um [$core xMin]]]
 foreach x $engine_x {
@@ -41,7 +43,8 @@ foreach x $engine_x {
 lappend edges [um [$core xMax]]
 foreach {left right} $edges {
     if {$right - $left > 0.01} {
-        odb::dbBlockage_create $block [dbu $left] [dbu $engine_y] [dbu $right] [dbu $engine_top]
+        set blockage [odb::dbBlockage_create $block [dbu $left] [dbu $engine_y] [dbu $right] [dbu $engine_top]]
+        $blockage setSoft
     }
 }
 

@@ -24,7 +24,7 @@ add_pdn_connect -grid engines -layers {TopMetal1 TopMetal2}
 # QUEUE MACROS
 # Their supply pins run upright on Metal4, so Metal5 straps cross them
 define_pdn_grid -name queue -macro -cells RM_IHPSG13_2P_256x32_c2_bm_bist -voltage_domains CORE \
-    -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+    -halo {1.0 2.0 1.0 2.0} -grid_over_boundary
 add_pdn_stripe -grid queue -layer Metal5 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.0
 add_pdn_connect -grid queue -layers {Metal4 Metal5}
 add_pdn_connect -grid queue -layers {Metal5 TopMetal1}

@@ -42,14 +42,24 @@ $(TOP_RESULTS)/1_2_yosys.v: $(CLU_TOP_NETLIST) $(CLU_TOP_SDC)
 	cp $(CLU_TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(CLU_TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 
+TOP_FLOORPLAN_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 2_floorplan
+TOP_PLACE_STAGES = 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place
+
+# One DEF a stage, for the open tools and the checks
+define top_stage_defs
+	cd $(TOP_RESULTS) && for stage in $(1); do \
+	    STAGE=$$stage $(LAYOUT_EXE) -exit -no_init $(TOP_STAGE_DEF) > $$stage.def.log 2>&1 || { tail $$stage.def.log; exit 1; }; \
+	done
+endef
+
 floorplan-top: $(TOP_RESULTS)/1_2_yosys.v
 	$(TOP_FLOW) $(TOP_KEEP) floorplan
-	cd $(TOP_RESULTS) && STAGE=2_floorplan $(LAYOUT_EXE) -exit -no_init $(TOP_STAGE_DEF)
+	$(call top_stage_defs,$(TOP_FLOORPLAN_STAGES))
 
 place-top: $(TOP_RESULTS)/1_2_yosys.v
 	$(TOP_FLOW) $(TOP_KEEP) place
-	cd $(TOP_RESULTS) && STAGE=2_floorplan $(LAYOUT_EXE) -exit -no_init $(TOP_STAGE_DEF)
-	cd $(TOP_RESULTS) && STAGE=3_place $(LAYOUT_EXE) -exit -no_init $(TOP_STAGE_DEF)
+	$(call top_stage_defs,$(TOP_FLOORPLAN_STAGES) $(TOP_PLACE_STAGES))
+	grep -A3 "report_[tw]ns" $(TOP_BUILD)/flow/reports/ihp-sg13g2/clu_top/base/3_detailed_place.rpt | grep -E "^(tns|wns)"
 
 TOP_SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 CHECK_FLOORPLAN_TOP = python3 $(TOP_ROOT)/scripts/check_floorplan_top.py
