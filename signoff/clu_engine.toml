@@ -1,0 +1,35 @@
+include = "signoff/clu_engine.limits.toml"
+design = "designs/clu_engine.json"
+
+[files]
+synth = "build/synth/clu_engine/netlist.v"
+def = "build/clu_engine/results/ihp-sg13g2/clu_engine/base/6_final.def"
+gds = "build/clu_engine/results/ihp-sg13g2/clu_engine/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/clu_engine/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/clu_engine/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/clu_engine/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/clu_engine/bist.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched by location after global placement"

@@ -1,0 +1,45 @@
+include = "signoff/clu_top.limits.toml"
+design = "design.json"
+
+[vars]
+engine = "build/clu_engine/results/ihp-sg13g2/clu_engine/base"
+top = "build/clu_top/flow/results/ihp-sg13g2/clu_top/base"
+
+[files]
+synth = "build/clu_top/synth/netlist.v"
+def = "$top/6_final.def"
+gds = "$top/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/clu_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/clu_top/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/clu_top/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/clu_top/bist.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "clu_engine"
+lef = "$engine/clu_engine.lef"
+gds = "$engine/6_final.gds"
+lib = { slow = "$engine/clu_engine_slow.lib", fast = "$engine/clu_engine_fast.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
