@@ -6,8 +6,9 @@ module clu_tb;
     localparam int LANES          = 4;
     localparam int MAX_LANE_WORDS = 32768;
     localparam int MAX_RECORDS    = 65536;
-    localparam int MAX_ERRORS     = 30;
+    localparam int MAX_ERRORS     = 300;
     localparam int LONE_LATENCY   = 20;     // clk cycles from the closing word to cluster_valid
+    localparam int RUNAHEAD_SLACK = 1;      // words of an event a held lane may still take
 
     localparam logic [1:0] KIND_HIT    = 2'b00;
     localparam logic [1:0] KIND_CONFIG = 2'b01;
@@ -21,6 +22,13 @@ module clu_tb;
     localparam logic [31:0] IDCODE_VALUE    = 32'h1C1D_0001;
     localparam int          STATUS_BITS     = 20;
     localparam real         TCK_PERIOD_NS   = 50.0;
+    localparam int          BIST_CYCLES     = 5132;   // from the pairs' start to done
+
+    // Macros that get a stuck cell, by instance path, and their status bits
+    localparam string STUCK_ENGINE_PATH = "u_engine1.u_record_bank_low";
+    localparam int    STUCK_ENGINE      = 1;
+    localparam int    STUCK_MACRO       = 2;
+    localparam string STUCK_QUEUE_PATH  = "u_queue_high";
 
     // CLOCKS
     real  clk_period_ns;
@@ -105,12 +113,12 @@ module clu_tb;
     int     seed;
     int     error_count;
     longint cycle;
-    bit     finishing;
+    bit     checks_on;      // monitors off before the first reset of a random start, and at the end
 
     function automatic void fail(string message);
         error_count++;
         if (error_count <= MAX_ERRORS)
-            $display("ERROR at %0t (cycle %0d): %s", $time, cycle, message);
+            $display("ERROR at %0t (cycle %0d): %s", $realtime, cycle, message);
         if (error_count == MAX_ERRORS)
             $display("ERROR: further errors are counted but not printed");
     endfunction
@@ -150,9 +158,9 @@ module clu_tb;
 
     // Accepted words
     longint      last_input_cycle;
-    int          lane_accepted [LANES];
-    longint      lane_last_accept [LANES];
+    int          lane_stalls [LANES];
     bit          stats_on;
+    bit          trace_output;
     int          stat_words [LANES];
     int          stat_changes [LANES];
     longint      stat_first [LANES];
@@ -164,7 +172,7 @@ module clu_tb;
     // Event of each lane, from the markers it has passed since the last restart
     bit          lane_event_valid [LANES];
     logic [6:0]  lane_event [LANES];
-    bit          runahead_check;
+    int          lane_event_words [LANES];   // words taken in the current event
 
     // Restart alignment
     bit          restart_pending;
@@ -184,7 +192,8 @@ module clu_tb;
     int          groups_abandoned;
     int          records_seen;
     int          trailers_seen;
-    int          early_records;
+    int          early_records;          // records ahead of the trailer of the event before
+    int          records_ahead;          // records out while some lane is still in the event before
     longint      last_output_cycle;
 
     // Output handshake and latency
@@ -192,15 +201,14 @@ module clu_tb;
     int          ready_stall;
     bit          ready_low_since_input;
     bit          output_since_input;
-    bit          latency_check;
+    bit          lone_candidate;         // the last word came after 40 quiet cycles on every port
     int          lone_checked;
     int          lone_worst;
-    logic [63:0] held_data;
-    bit          held_valid;
 
     // Reset observation
     int          edges_since_release;
-    longint      quiet_until_cycle;      // inputs must not be accepted until this cycle
+    bit          bist_hold;              // from Update-IR of MBIST_RUN until the lanes are ready again
+    int          max_lead;               // most events one lane was seen ahead of another
 
     // CASE FILES
     function automatic string case_path(string name, string file);
@@ -256,6 +264,7 @@ module clu_tb;
         records_seen     = 0;
         trailers_seen    = 0;
         early_records    = 0;
+        records_ahead    = 0;
 
         group   = 0;
         pending = 0;
@@ -288,17 +297,6 @@ module clu_tb;
                 fail($sformatf("%s: record %h sits in the group of event %0d", path, k[63:0], group_event[g]));
         end
     endtask
-
-    // Cases still to come from the model fall back to one that exists.
-    function automatic string choose_case(string name, string fallback);
-        expected_buffer[0] = 64'hFFFF_FFFF_FFFF_FFFF;
-        $readmemh(case_path(name, "expected.hex"), expected_buffer, 0, 0);
-        if (expected_buffer[0] === 64'hFFFF_FFFF_FFFF_FFFF) begin
-            $display("note: case %s not found, %s used in its place", name, fallback);
-            return fallback;
-        end
-        return name;
-    endfunction
 
     task automatic load_case(string name);
         for (int lane = 0; lane < LANES; lane++)
@@ -362,6 +360,14 @@ module clu_tb;
             end
             if (g > group_base)
                 early_records++;
+
+            // A record that leaves while another lane is still in the event before its own
+            // shows that the records of an engine that ran ahead are not held back.
+            for (int lane = 0; lane < LANES; lane++)
+                if (lane_event_valid[lane] && lane_event[lane] == word[62:56] - 7'd1) begin
+                    records_ahead++;
+                    break;
+                end
         end
     endfunction
 
@@ -389,15 +395,16 @@ module clu_tb;
     // After rst_n or a BIST run every lane drops words up to its first marker,
     // and the latest next event (within a window of 64) becomes the target.
     task automatic begin_restart();
+        if (!restart_pending)
+            for (int g = group_base; g < group_event.size(); g++)
+                if (!group_done[g])
+                    groups_abandoned++;
         restart_pending = 1'b1;
         restart_count++;
         for (int lane = 0; lane < LANES; lane++) begin
             restart_seen[lane]     = 1'b0;
             lane_event_valid[lane] = 1'b0;
         end
-        for (int g = group_base; g < group_event.size(); g++)
-            if (!group_done[g])
-                groups_abandoned++;
     endtask
 
     function automatic void complete_restart();
@@ -444,30 +451,36 @@ module clu_tb;
         logic [10:0] key;
 
         kind = word[31:30];
+        lone_candidate   = cycle - last_input_cycle >= 40 && cycle - last_output_cycle >= 40;
         last_input_cycle = cycle;
-        lane_accepted[lane]++;
-        lane_last_accept[lane] = cycle;
         output_since_input     = 1'b0;
         ready_low_since_input  = !cluster_ready;
-
-        if (cycle < quiet_until_cycle)
-            fail($sformatf("lane %0d accepted %h while its logic is held", lane, word));
 
         if (kind == KIND_CONFIG && word[29] && word[23:16] == 8'h00 && word[5:0] > 6'd1)
             min_pixels_raised = 1'b1;
 
-        // Run-ahead limit: a word of event e needs the trailer of e-2, so every lane has ended e-2.
-        if (runahead_check && lane_event_valid[lane]) begin
-            for (int other = 0; other < LANES; other++)
-                if (lane_event_valid[other] && 7'(lane_event[lane] - lane_event[other]) > 7'd1
-                    && 7'(lane_event[lane] - lane_event[other]) < 7'd64)
+        // Run-ahead limit: a word of event e needs the trailer of e-2, so every
+        // lane has ended e-2. Because hitN_ready comes from a register, the
+        // first word of e may still be taken into the skid stage; a second may not.
+        if (lane_event_valid[lane]) begin
+            for (int other = 0; other < LANES; other++) begin
+                logic [6:0] lead;
+                lead = lane_event[lane] - lane_event[other];
+                if (lane_event_valid[other] && lead < 7'd64 && int'(lead) > max_lead && lane_event_words[lane] >= RUNAHEAD_SLACK)
+                    max_lead = int'(lead);
+                if (lane_event_valid[other] && lead > 7'd1 && lead < 7'd64 && lane_event_words[lane] >= RUNAHEAD_SLACK)
                     fail($sformatf("lane %0d took a word of event %0d while lane %0d is in event %0d",
                                    lane, lane_event[lane], other, lane_event[other]));
+            end
         end
 
+        if (kind == KIND_MARKER && $test$plusargs("trace_markers"))
+            $display("lane %0d marker %0d at cycle %0d, %0d stalled cycles", lane, word[6:0], cycle, lane_stalls[lane]);
+        lane_event_words[lane]++;
         if (kind == KIND_MARKER) begin
             lane_event[lane]       = word[6:0] + 7'd1;
             lane_event_valid[lane] = 1'b1;
+            lane_event_words[lane] = 0;
             if (restart_pending && !restart_seen[lane]) begin
                 restart_seen[lane] = 1'b1;
                 restart_next[lane] = word[6:0] + 7'd1;
@@ -517,10 +530,14 @@ module clu_tb;
             hit_data[lane]  <= lane_offering[lane] ? lane_words[lane][lane_next[lane]][31:0] : random_next();
         end
 
+        for (int lane = 0; lane < LANES; lane++)
+            if (hit_valid[lane] && !hit_ready[lane])
+                lane_stalls[lane]++;
+
         // Output handshake
-        if (cluster_valid && cluster_ready && !finishing) begin
-            if (latency_check && !cluster_data[63] && !output_since_input && !ready_low_since_input
-                && !min_pixels_raised && !restart_pending) begin
+        if (cluster_valid && cluster_ready && checks_on) begin
+            if (lone_candidate && !cluster_data[63] && !output_since_input
+                && !ready_low_since_input && !min_pixels_raised && !restart_pending) begin
                 int latency;
                 latency = int'(cycle - 1 - last_input_cycle);
                 lone_checked++;
@@ -531,14 +548,10 @@ module clu_tb;
                                    latency, describe(cluster_data)));
             end
             output_since_input = 1'b1;
+            if (trace_output)
+                $display("output at cycle %0d: %s", cycle, describe(cluster_data));
             receive(cluster_data);
         end
-
-        // The output must hold a record until it is taken.
-        if (held_valid && rst_n && edges_since_release > 3 && (!cluster_valid || cluster_data != held_data))
-            fail($sformatf("cluster output withdrew or changed %h before it was taken", held_data));
-        held_valid = cluster_valid && !cluster_ready;
-        held_data  = cluster_data;
 
         // Output back-pressure
         if (ready_stall > 0) begin
@@ -559,24 +572,29 @@ module clu_tb;
     // hitN_ready and cluster_valid stay low while rst_n is low and until the
     // synchronizer has released, which is at the second edge after rst_n rises.
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             edges_since_release <= 0;
-        end else begin
-            if (edges_since_release < 3 && (hit_ready[0] || hit_ready[1] || hit_ready[2] || hit_ready[3] || cluster_valid))
-                fail($sformatf("ready or cluster_valid high %0d edges after rst_n release", edges_since_release));
-            if (edges_since_release < 1000)
-                edges_since_release <= edges_since_release + 1;
-        end
+        else if (edges_since_release < 1000)
+            edges_since_release <= edges_since_release + 1;
     end
 
+    quiet_until_released: assert property (@(posedge clk) disable iff (!checks_on)
+        edges_since_release < 3 |-> !(hit_ready[0] || hit_ready[1] || hit_ready[2] || hit_ready[3] || cluster_valid))
+        else fail($sformatf("ready or cluster_valid high %0d edges after rst_n release", edges_since_release));
+
+    // The output holds a record until it is taken; only a data-path reset withdraws it.
+    output_held: assert property (@(posedge clk) disable iff (!checks_on || !rst_n || bist_hold || edges_since_release < 4)
+        cluster_valid && !cluster_ready |=> cluster_valid && $stable(cluster_data))
+        else fail("cluster output withdrew or changed a record before it was taken");
+
     always @(hit_ready[0] or hit_ready[1] or hit_ready[2] or hit_ready[3] or cluster_valid) begin
-        if (rst_n === 1'b0 && (hit_ready[0] || hit_ready[1] || hit_ready[2] || hit_ready[3] || cluster_valid))
+        if (checks_on && cycle > 0 && rst_n === 1'b0 && (hit_ready[0] || hit_ready[1] || hit_ready[2] || hit_ready[3] || cluster_valid))
             fail("ready or cluster_valid rose while rst_n is low");
     end
 
     always @(negedge rst_n) begin
         #(0.1);
-        if (!rst_n && (hit_ready[0] || hit_ready[1] || hit_ready[2] || hit_ready[3] || cluster_valid))
+        if (checks_on && !rst_n && (hit_ready[0] || hit_ready[1] || hit_ready[2] || hit_ready[3] || cluster_valid))
             fail("ready or cluster_valid still high after rst_n fell");
     end
 
@@ -664,9 +682,9 @@ module clu_tb;
             fail($sformatf("MBIST_STATUS unknown: %b", status));
     endtask
 
-    // Starts a run and waits for done; the data path is held from a few clk
-    // cycles after Update-IR, so the bench restarts its lane tracking there.
-    task automatic mbist_start();
+    // Shifts MBIST_RUN into the instruction register and stops in Update-IR,
+    // at the rising edge that enters it; the falling edge that follows updates.
+    task automatic shift_to_update_ir(input logic [3:0] instruction);
         logic [3:0] captured;
         bit         tdo;
         tap_clock(1'b1, 1'b0, tdo);
@@ -674,20 +692,42 @@ module clu_tb;
         tap_clock(1'b0, 1'b0, tdo);
         tap_clock(1'b0, 1'b0, tdo);
         for (int i = 0; i < 4; i++) begin
-            tap_clock(i == 3, IR_MBIST_RUN[i], tdo);
+            tap_clock(i == 3, instruction[i], tdo);
             captured[i] = tdo;
         end
         tap_clock(1'b1, 1'b0, tdo);
-        fork
-            begin
-                repeat (12) @(posedge clk);
-                quiet_until_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
-                begin_restart();
-            end
-        join_none
-        tap_clock(1'b0, 1'b0, tdo);
         if (captured !== IR_CAPTURE)
             fail($sformatf("IR capture %b, expected %b", captured, IR_CAPTURE));
+    endtask
+
+    // The lanes must drop ready within 12 clk cycles of Update-IR and keep it
+    // low, with cluster_valid low, until the run can have ended.
+    task automatic watch_bist_hold();
+        int held_cycles;
+        bist_hold = 1'b1;
+        repeat (12) @(posedge clk);
+        begin_restart();
+        held_cycles = 12;
+        while (!(hit_ready[0] || hit_ready[1] || hit_ready[2] || hit_ready[3]) && held_cycles < 20000) begin
+            if (cluster_valid)
+                fail("cluster_valid high while MBIST_RUN holds the data path");
+            @(posedge clk);
+            held_cycles++;
+        end
+        if (held_cycles < BIST_CYCLES)
+            fail($sformatf("a lane was ready %0d cycles after MBIST_RUN, before the run could end", held_cycles));
+        if (held_cycles >= 20000)
+            fail("the lanes stayed held 20000 cycles after MBIST_RUN");
+        bist_hold = 1'b0;
+    endtask
+
+    task automatic mbist_start();
+        bit tdo;
+        shift_to_update_ir(IR_MBIST_RUN);
+        fork
+            watch_bist_hold();
+        join_none
+        tap_clock(1'b0, 1'b0, tdo);
     endtask
 
     task automatic mbist_wait(output logic [STATUS_BITS-1:0] status, input int limit_us);
@@ -704,16 +744,15 @@ module clu_tb;
                 fail($sformatf("MBIST_STATUS shows done and running: %b", status));
             if (status[0])
                 break;
+            if (!status[1] && !seen_running)
+                fail($sformatf("MBIST_STATUS %b shows neither running nor done after MBIST_RUN", status));
             if ($realtime - start > limit_us * 1000.0) begin
                 fail($sformatf("BIST not done after %0d us, status %b", limit_us, status));
                 break;
             end
-            tap_idle(20);
+            tap_idle(40);
         end
-        if (!seen_running)
-            $display("note: the BIST was not seen running before done");
-        $display("BIST done after %0.1f us, status %b", ($realtime - start) / 1000.0, status);
-        quiet_until_cycle = 0;
+        $display("BIST done after %0.1f us, status %h", ($realtime - start) / 1000.0, status);
     endtask
 
     // RESETS
@@ -771,15 +810,22 @@ module clu_tb;
         return 1'b1;
     endfunction
 
+    // Gives up after the limit, or after 5000 cycles without a transfer on any port.
     task automatic wait_case(int limit_cycles);
         longint start;
+        longint last_activity;
         start = cycle;
-        while (!(lanes_empty() && checker_done()) && cycle - start < limit_cycles)
+        while (!(lanes_empty() && checker_done()) && cycle - start < limit_cycles) begin
             @(posedge clk);
+            last_activity = last_input_cycle > last_output_cycle ? last_input_cycle : last_output_cycle;
+            if (cycle - last_activity > 5000 && cycle - start > 5000 && !bist_hold)
+                break;
+        end
         if (!(lanes_empty() && checker_done())) begin
-            fail($sformatf("case not finished after %0d cycles: lanes at %0d/%0d %0d/%0d %0d/%0d %0d/%0d",
-                           limit_cycles, lane_next[0], lane_length[0], lane_next[1], lane_length[1],
-                           lane_next[2], lane_length[2], lane_next[3], lane_length[3]));
+            fail($sformatf("case not finished after %0d cycles: lanes at %0d/%0d %0d/%0d %0d/%0d %0d/%0d, ready %b%b%b%b",
+                           cycle - start, lane_next[0], lane_length[0], lane_next[1], lane_length[1],
+                           lane_next[2], lane_length[2], lane_next[3], lane_length[3],
+                           hit_ready[3], hit_ready[2], hit_ready[1], hit_ready[0]));
             report_missing();
         end
 
@@ -845,33 +891,30 @@ module clu_tb;
             if (lane_figure < worst)
                 worst = lane_figure;
         end
+        $display("workload: %0d records left while another lane was in the event before", records_ahead);
         $display("FIGURE throughput_pct %0.2f", worst);
         $display("FIGURE cycles %0d", last_output_cycle - stat_first[0]);
     endtask
 
     task automatic run_random();
         string name;
-        name = choose_case("random", "workload");
+        name = "random";
         ready_percent = 70;
         if (seed == 2) begin
-            // Random start state: clocks run before any reset, then both
-            // resets come together at their minimum length.
-            sram_fault_pkg::access_check = 1'b0;
-            rst_n  = 1'b1;
-            trst_n = 1'b1;
-            for (int lane = 0; lane < LANES; lane++)
-                lane_pause[lane] = 1'b1;
-            repeat (40) @(posedge clk);
-            finishing = 1'b1;
-            clk_phase_offset();
-            pulse_both();
-            finishing = 1'b0;
-            repeat (4) @(posedge clk);
-            sram_fault_pkg::access_check = 1'b1;
-            clear_traffic();
+            // Random start state: both resets fall together just after time
+            // zero and last their minimum length, with words on offer.
             load_case(name);
             begin_restart();
-            groups_abandoned = 0;
+            #(0.5);
+            fork
+                pulse_both();
+                begin
+                    #(0.05);
+                    checks_on = 1'b1;
+                end
+            join
+            repeat (4) @(posedge clk);
+            sram_fault_pkg::access_check = 1'b1;
         end else begin
             start_case(name, 1'b1);
         end
@@ -887,33 +930,70 @@ module clu_tb;
 
     task automatic run_merge();
         run_plain("merge");
-        if (lone_checked == 0)
-            fail("no lone cluster was timed in the merge case");
+        if (lone_checked < 2)
+            fail($sformatf("%0d lone clusters timed in the merge case, expected the two combs", lone_checked));
     endtask
 
     // Unequal event lengths, then one lane held while the others run ahead.
     task automatic run_lanes();
-        run_plain(choose_case("lanes", "merge"));
+        run_plain("lanes");
         if (early_records == 0)
             fail("no record of an event passed the trailer of the event before it");
+        if (records_ahead == 0)
+            fail("no record left while another lane was still in the event before, so records of a lane that ran ahead were held");
+        $display("lanes: %0d records left while another lane was in the event before", records_ahead);
+        if (max_lead != 1)
+            fail($sformatf("one lane was %0d events ahead of another, where the limit allows one", max_lead));
         $display("lanes: %0d records passed the trailer of the previous event", early_records);
     endtask
 
-    // Each reset alone in mid-traffic, then restart alignment with lanes one event apart.
+    // Holds every lane after the word it offers now, for sequences without traffic.
+    task automatic pause_lanes(bit pause);
+        for (int lane = 0; lane < LANES; lane++)
+            lane_pause[lane] = pause;
+        if (pause)
+            repeat (40) @(posedge clk);
+    endtask
+
+    // Status right after rst_n: nothing done, running or failed, and no run
+    // starts later from a request that the reset should have cleared.
+    task automatic expect_status_clear(string when);
+        logic [STATUS_BITS-1:0] status;
+        tap_instruction(IR_MBIST_STATUS);
+        read_status(status);
+        if (status !== '0)
+            fail($sformatf("MBIST_STATUS %h %s, expected 0", status, when));
+        repeat (200) @(posedge clk);
+        read_status(status);
+        if (status !== '0)
+            fail($sformatf("MBIST_STATUS %h 200 cycles later %s, expected 0", status, when));
+    endtask
+
+    // Each rst_n alone in mid-traffic, with tck running and stopped, and with
+    // the lanes one event apart; every reset ends with words on offer.
     task automatic run_reset_clk();
-        start_case(choose_case("reset", "workload"), 1'b1);
+        logic [STATUS_BITS-1:0] status;
+
+        start_case("reset", 1'b1);
         if (case_has_config())
             fail("the reset case must not hold configuration words");
+        tap_reset_by_tms();
+        tap_instruction(IR_MBIST_STATUS);
 
-        // rst_n alone in mid-traffic, tck running: three tck cycles
+        // tck running: three tck cycles, then a status capture at once
         wait_lane_word(0, lane_length[0] / 5, 100000);
         clk_phase_offset();
         lane_rush = 1'b1;
         pulse_rst_n();
-        wait_ready(50);
+        fork
+            wait_ready(50);
+            read_status(status);
+        join
         lane_rush = 1'b0;
+        if (status !== '0)
+            fail($sformatf("MBIST_STATUS %h right after rst_n, expected 0", status));
 
-        // rst_n alone with tck stopped: four clk cycles
+        // tck stopped: four clk cycles
         wait_lane_word(0, 2 * lane_length[0] / 5, 100000);
         tck_running = 1'b0;
         #(100.0);
@@ -924,24 +1004,22 @@ module clu_tb;
         lane_rush   = 1'b0;
         tck_running = 1'b1;
 
-        // Lanes one event apart at the reset
+        // Lanes one event apart
         wait_lane_word(0, 3 * lane_length[0] / 5, 100000);
-        lane_pause[0] = 1'b1;
         begin
-            logic [6:0] held_event;
-            longint     start;
-            held_event = lane_event[0];
-            start      = cycle;
-            while (!(lane_event[1] != held_event && lane_event[2] != held_event && lane_event[3] != held_event)
+            longint start;
+            start = cycle;
+            while (!(lane_event_valid[0] && lane_event_valid[1] && lane_event[1] == lane_event[0] + 7'd1)
                    && cycle - start < 20000)
                 @(posedge clk);
-            $display("lanes at events %0d %0d %0d %0d before the reset", lane_event[0], lane_event[1],
+            $display("lanes at events %0d %0d %0d %0d at the reset", lane_event[0], lane_event[1],
                      lane_event[2], lane_event[3]);
+            if (lane_event[1] != lane_event[0] + 7'd1)
+                fail("lanes 0 and 1 never one event apart before the reset");
         end
         clk_phase_offset();
         lane_rush = 1'b1;
         pulse_rst_n();
-        lane_pause[0] = 1'b0;
         wait_ready(50);
         lane_rush = 1'b0;
 
@@ -949,19 +1027,86 @@ module clu_tb;
         $display("reset_clk: %0d restarts, %0d events cut", restart_count, groups_abandoned);
     endtask
 
+    // A reset at a set number of clk cycles from the rising tck edge that
+    // enters Update-IR of MBIST_RUN, across the crossing of the request into
+    // the clk domain. Offsets 0 to 3 fall before the falling edge that updates.
+    task automatic reset_in_request(int which, int offset);
+        logic [STATUS_BITS-1:0] status;
+        bit                     tdo;
+        realtime                update_entry;
+
+        shift_to_update_ir(IR_MBIST_RUN);
+        update_entry = $realtime;
+        fork
+            begin
+                #(real'(offset) * clk_period_ns + 0.4 + 0.1 * real'(offset));
+                if (which == 0)
+                    pulse_rst_n();
+                else if (which == 1)
+                    pulse_trst_n();
+                else
+                    pulse_both();
+            end
+            tap_clock(1'b0, 1'b0, tdo);
+        join
+        repeat (4) @(posedge tck);
+
+        if (which == 1) begin
+            // trst_n alone: the run either never started or runs to a pass
+            tap_reset_by_tms();
+            tap_instruction(IR_MBIST_STATUS);
+            read_status(status);
+            if (status[1] || status[0])
+                begin_restart();
+            if (status[1]) begin
+                mbist_wait(status, 100);
+                if (status !== 20'b01)
+                    fail($sformatf("run after trst_n at offset %0d ended with %h", offset, status));
+            end else if (status !== '0) begin
+                fail($sformatf("MBIST_STATUS %h after trst_n at offset %0d", status, offset));
+            end
+            $display("trst_n %0d cycles into Update-IR: run %s", offset, status[0] ? "completed" : "not started");
+            wait_ready(10000);
+        end else begin
+            expect_status_clear($sformatf("after rst_n %0d cycles into Update-IR of MBIST_RUN", offset));
+        end
+    endtask
+
+    // Capture-DR of MBIST_STATUS with rst_n at each tck phase around it: the
+    // capture holds the failing status or zero, never a pass.
+    task automatic reset_around_capture(real offset_ns, logic [STATUS_BITS-1:0] failing);
+        logic [63:0] value;
+        @(posedge tck);
+        fork
+            begin
+                tap_idle(8);
+                tap_shift_dr(STATUS_BITS, 64'h0, value);
+            end
+            begin
+                #(8.0 * TCK_PERIOD_NS + 3.0 * TCK_PERIOD_NS + offset_ns);
+                pulse_rst_n();
+            end
+        join
+        if (value[STATUS_BITS-1:0] !== failing && value[STATUS_BITS-1:0] !== '0)
+            fail($sformatf("MBIST_STATUS captured %h with rst_n at %0.1f ns from Capture-DR, expected %h or 0",
+                           value[STATUS_BITS-1:0], offset_ns, failing));
+    endtask
+
     task automatic run_reset_tap();
         logic [STATUS_BITS-1:0] status;
+        logic [STATUS_BITS-1:0] failing;
 
-        start_case(choose_case("reset", "workload"), 1'b1);
+        start_case("reset", 1'b1);
         if (case_has_config())
             fail("the reset case must not hold configuration words");
         tap_reset_by_tms();
 
-        // trst_n alone in mid-traffic leaves the data path running; IDCODE in the first tck cycle after
+        // trst_n alone leaves the traffic running, and IDCODE reads at once
         wait_lane_word(0, lane_length[0] / 6, 100000);
         @(negedge tck);
         #(5.0);
         pulse_trst_n();
+        tap_idle(1);
         read_idcode("in the first tck cycle after trst_n");
 
         // Both resets together in mid-traffic
@@ -969,26 +1114,61 @@ module clu_tb;
         clk_phase_offset();
         lane_rush = 1'b1;
         pulse_both();
-        wait_ready(50);
+        fork
+            wait_ready(50);
+            begin
+                tap_idle(1);
+                read_idcode("in the first tck cycle after both resets");
+            end
+        join
         lane_rush = 1'b0;
-        read_idcode("after both resets");
 
+        // Resets across the MBIST_RUN request, without traffic
+        wait_lane_word(0, 3 * lane_length[0] / 6, 100000);
+        pause_lanes(1'b1);
+        for (int offset = 0; offset < 12; offset++)
+            reset_in_request(0, offset);
+        for (int offset = 0; offset < 12; offset++)
+            reset_in_request(2, offset);
+        for (int offset = 2; offset < 8; offset++)
+            reset_in_request(1, offset);
+
+        // A failing run, then rst_n around Capture-DR of its status
+        failing = '0;
+        failing[0] = 1'b1;
+        failing[2 + 4 * STUCK_ENGINE + STUCK_MACRO] = 1'b1;
+        for (int step = 0; step < 10; step++) begin
+            sram_fault_pkg::set_stuck(STUCK_ENGINE_PATH, 5, 7, 1'b1);
+            mbist_start();
+            mbist_wait(status, 100);
+            sram_fault_pkg::clear_stuck();
+            if (status !== failing)
+                fail($sformatf("failing run read %h, expected %h", status, failing));
+            reset_around_capture(-200.0 + 25.0 * real'(step) + 3.0, failing);
+        end
+        tap_instruction(IR_MBIST_STATUS);
+        read_status(status);
+        if (status !== '0)
+            fail($sformatf("MBIST_STATUS %h after the last rst_n, expected 0", status));
+
+        pause_lanes(1'b0);
         wait_case(600000);
+        $display("reset_tap: %0d restarts, %0d events cut", restart_count, groups_abandoned);
     endtask
 
+    // IDCODE, BYPASS, a passing run in mid-traffic, and a run that fails on a queue macro.
     task automatic run_tap();
         logic [STATUS_BITS-1:0] status;
+        logic [STATUS_BITS-1:0] failing;
         logic [63:0]            value;
-        logic [3:0]             captured;
 
-        start_case(choose_case("tap", "workload"), 1'b1);
+        start_case("tap", 1'b1);
 
-        // IDCODE after trst_n, and after a reset through TMS
+        tap_idle(1);
         read_idcode("after trst_n");
         tap_reset_by_tms();
         read_idcode("after five TMS ones");
 
-        // BYPASS delays TDI by one bit, and unused codes select it too
         tap_instruction(IR_BYPASS);
         tap_shift_dr(40, 64'h00_A5C3_0F96_5A, value);
         if (value[39:0] !== {40'h00_A5C3_0F96_5A} << 1)
@@ -997,21 +1177,34 @@ module clu_tb;
         tap_shift_dr(16, 64'hBEEF, value);
         if (value[15:0] !== 16'hBEEF << 1)
             fail($sformatf("code 0110 did not select BYPASS: %h", value[15:0]));
+        tap_instruction(IR_IDCODE);
+        read_idcode("after IDCODE was selected again");
 
-        // Status before any run
         tap_instruction(IR_MBIST_STATUS);
         read_status(status);
         if (status !== '0)
-            fail($sformatf("MBIST_STATUS %b before any run", status));
+            fail($sformatf("MBIST_STATUS %h before any run", status));
 
-        // A full run in mid-traffic passes and the traffic resumes
+        // A passing run in mid-traffic; the later events must come out whole
         wait_lane_word(0, lane_length[0] / 3, 100000);
         mbist_start();
-        mbist_wait(status, 400);
+        mbist_wait(status, 100);
         if (status !== 20'b01)
-            fail($sformatf("BIST on the design failed: status %b", status));
-
+            fail($sformatf("BIST failed on the design: status %h", status));
         wait_case(600000);
+
+        // The same run with one stuck cell in queue macro 1
+        sram_fault_pkg::set_stuck(STUCK_QUEUE_PATH, 200, 30, 1'b1);
+        mbist_start();
+        mbist_wait(status, 100);
+        sram_fault_pkg::clear_stuck();
+        failing = 20'b01;
+        failing[19] = 1'b1;
+        if (status !== failing)
+            fail($sformatf("run with a stuck cell in queue macro 1 read %h, expected %h", status, failing));
+        read_status(status);
+        if (status !== failing)
+            fail($sformatf("status %h did not hold after the failing run", status));
     endtask
 
     // WATCHDOG
@@ -1026,6 +1219,15 @@ module clu_tb;
 
     // MAIN
     initial begin
+        $timeformat(-9, 3, " ns", 0);
+        test_name = "";
+        seed      = 1;
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("seed=%d", seed));
+        random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
+        if (random_state == 0)
+            random_state = 1;
+
         rst_n         = 1'b0;
         trst_n        = 1'b0;
         tap_tms       = 1'b1;
@@ -1039,10 +1241,10 @@ module clu_tb;
             lane_wait[lane]        = -1;
             lane_offering[lane]    = 1'b0;
             lane_pause[lane]       = 1'b0;
-            lane_accepted[lane]    = 0;
-            lane_last_accept[lane] = 0;
+            lane_stalls[lane]      = 0;
             lane_event_valid[lane] = 1'b0;
             lane_event[lane]       = '0;
+            lane_event_words[lane] = 0;
             restart_seen[lane]     = 1'b0;
             restart_next[lane]     = '0;
             stat_words[lane]       = 0;
@@ -1055,12 +1257,12 @@ module clu_tb;
         lane_rush             = 1'b0;
         error_count           = 0;
         cycle                 = 0;
-        finishing             = 1'b0;
+        checks_on             = 1'b1;
         last_input_cycle      = 0;
         last_output_cycle     = 0;
         stats_on              = 1'b0;
+        trace_output          = $test$plusargs("trace_output");
         min_pixels_raised     = 1'b0;
-        runahead_check        = 1'b1;
         restart_pending       = 1'b0;
         restart_count         = 0;
         restart_target        = '0;
@@ -1069,33 +1271,36 @@ module clu_tb;
         records_seen          = 0;
         trailers_seen         = 0;
         early_records         = 0;
+        records_ahead         = 0;
         ready_percent         = 100;
         ready_stall           = 0;
         ready_low_since_input = 1'b0;
         output_since_input    = 1'b1;
-        latency_check         = 1'b1;
+        lone_candidate        = 1'b0;
         lone_checked          = 0;
         lone_worst            = 0;
-        held_data             = '0;
-        held_valid            = 1'b0;
-        quiet_until_cycle     = 0;
+        bist_hold             = 1'b0;
+        edges_since_release   = 0;
+        max_lead              = 0;
 
-        $timeformat(-9, 3, " ns", 0);
-        test_name = "";
-        seed      = 1;
-        void'($value$plusargs("test=%s", test_name));
-        void'($value$plusargs("seed=%d", seed));
-        random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
-        if (random_state == 0)
-            random_state = 1;
+
+        // A random start keeps both resets high at time zero, so that their
+        // fall acts on the random state.
+        if (test_name == "random" && seed == 2) begin
+            rst_n     = 1'b1;
+            trst_n    = 1'b1;
+            checks_on = 1'b0;
+            sram_fault_pkg::access_check = 1'b0;
+        end
+
         $display("run %s seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns);
 
         case (test_name)
             "workload":  run_workload();
             "random":    run_random();
-            "exhaust":   run_plain(choose_case("exhaust", "edges"));
+            "exhaust":   run_plain("exhaust");
             "edges":     run_plain("edges");
-            "config":    run_plain(choose_case("config", "edges"));
+            "config":    run_plain("config");
             "merge":     run_merge();
             "lanes":     run_lanes();
             "reset_clk": run_reset_clk();
@@ -1104,7 +1309,7 @@ module clu_tb;
             default:     fail($sformatf("unknown run '%s'", test_name));
         endcase
 
-        finishing = 1'b1;
+        checks_on = 1'b0;
         if (restart_pending)
             fail("the lanes never realigned after the last restart");
         $display("run %s: %0d records, %0d trailers, %0d cycles, %0d errors", test_name, records_seen,

@@ -51,13 +51,12 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     string own_path;
     int    seen_revision;
     bit    stuck_here;
+    string part;
+    int    address;
+    int    bit_index;
+    int    value;
 
     initial begin
-        string part;
-        int    address;
-        int    bit_index;
-        int    value;
-
         own_path      = $sformatf("%m");
         seen_revision = -1;
         stuck_here    = 1'b0;

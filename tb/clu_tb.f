@@ -1,0 +1,30 @@
+rtl/common/clu_pkg.sv
+rtl/engine/clu_engine_pkg.sv
+rtl/common/mbist_pair.sv
+rtl/common/reset_sync.sv
+rtl/common/sram_2p256x32.sv
+rtl/common/sync_2ff.sv
+rtl/engine/clu_engine.sv
+rtl/engine/engine_accumulator.sv
+rtl/engine/engine_closer.sv
+rtl/engine/engine_decode.sv
+rtl/engine/engine_first_set.sv
+rtl/engine/engine_fold_queue.sv
+rtl/engine/engine_input_fifo.sv
+rtl/engine/engine_label_table.sv
+rtl/engine/engine_labeler.sv
+rtl/engine/engine_record_fetch.sv
+rtl/engine/engine_test_hold.sv
+rtl/top/clu_bist_sequencer.sv
+rtl/top/clu_centroid_divider.sv
+rtl/top/clu_centroid_stage.sv
+rtl/top/clu_lane_align.sv
+rtl/top/clu_lane_slice.sv
+rtl/top/clu_min_pixels.sv
+rtl/top/clu_output_queue.sv
+rtl/top/clu_record_arbiter.sv
+rtl/top/clu_tap.sv
+rtl/top/clu_top.sv
+tb/models/sram_fault_pkg.sv
+tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv
+tb/clu_tb.sv
