@@ -64,7 +64,7 @@ module clu_engine
     );
 
     // DECODE
-    logic        freeze;
+    logic        front_hold;
     logic        hit_room;
     logic        batch_room;
     logic        d_valid;
@@ -91,7 +91,7 @@ module clu_engine
         .head_valid  (head_valid),
         .head_data   (head_data),
         .pop         (head_pop),
-        .freeze      (freeze),
+        .freeze      (front_hold),
         .hit_room    (hit_room),
         .batch_room  (batch_room),
         .slot_valid  (d_valid),
@@ -147,7 +147,7 @@ module clu_engine
         .d_col            (d_col),
         .d_row            (d_row),
         .d_charge         (d_charge),
-        .freeze           (freeze),
+        .front_hold       (front_hold),
         .bank_dout        (label_dout),
         .bank_write       (label_write),
         .bank_waddr       (label_write_addr),
@@ -187,27 +187,32 @@ module clu_engine
     logic [LABEL_BITS-1:0]  touch_root;
     logic                   merge;
     logic [LABEL_BITS-1:0]  merge_loser;
+    logic                   pending_merge;
+    logic [LABEL_BITS-1:0]  pending_survivor;
+    logic [LABEL_BITS-1:0]  pending_loser;
     logic                   mark;
     logic                   column_seen;
     logic                   allowed_page;
-    logic [OPEN_LABELS-1:0] fold_roots;
-    logic [OPEN_LABELS-1:0] queued_roots;
-    logic [OPEN_LABELS-1:0] issued_roots;
+    logic                   marked_last;
+    logic                   fold_in_flight;
+    logic                   close_hold;
     logic                   pick;
-    logic [LABEL_BITS-1:0]  pick_root;
     logic                   read_valid;
     logic [LABEL_BITS-1:0]  read_root;
     logic                   span_valid;
     logic [LABEL_BITS-1:0]  span_root;
     logic [OPEN_LABELS-1:0] candidates;
-    logic                   candidates_page;
     logic [1:0]             read_stream;
-    logic [8:0]             read_last_col;
+    logic [1:0]             read_batch;
+    logic                   read_touched;
+    logic [1:0]             span_stream;
+    logic [1:0]             span_batch;
+    logic [8:0]             span_mark_col;
     logic                   drain_busy;
 
     assign mark        = l2_valid && (l2_kind == SLOT_CHANGE) && (l2_step != STEP_NONE);
     assign column_seen = l2_valid && (l2_kind == SLOT_HIT);
-    assign fold_roots  = queued_roots | issued_roots;
+    assign close_hold  = marked_last || fold_in_flight || (fold_count != 4'd0);
 
     engine_label_table u_label_table (
         .clk             (clk),
@@ -226,6 +231,9 @@ module clu_engine
         .touch_root      (touch_root),
         .merge           (merge),
         .merge_loser     (merge_loser),
+        .pending_merge   (pending_merge),
+        .pending_survivor (pending_survivor),
+        .pending_loser   (pending_loser),
         .mark            (mark),
         .mark_step       (l2_step),
         .mark_stream     (l2_stream),
@@ -234,17 +242,18 @@ module clu_engine
         .column_value    (l2_col),
         .free_batches    (free_batches),
         .allowed_page    (allowed_page),
-        .fold_roots      (fold_roots),
-        .pick            (pick),
-        .pick_root       (pick_root),
         .read_valid      (read_valid),
         .read_root       (read_root),
         .span_valid      (span_valid),
         .span_root       (span_root),
         .candidates      (candidates),
-        .candidates_page (candidates_page),
+        .marked_last     (marked_last),
         .read_stream     (read_stream),
-        .read_last_col   (read_last_col),
+        .read_batch      (read_batch),
+        .read_touched    (read_touched),
+        .span_stream     (span_stream),
+        .span_batch      (span_batch),
+        .span_mark_col   (span_mark_col),
         .release_root    (span_valid),
         .release_label   (span_root),
         .drain_page      (allowed_page),
@@ -266,16 +275,15 @@ module clu_engine
         .push_page      (l2_page),
         .push_survivor  (touch_root),
         .push_loser     (merge_loser),
-        .merge          (merge),
-        .merge_survivor (touch_root),
-        .merge_loser    (merge_loser),
+        .merge          (pending_merge),
+        .merge_survivor (pending_survivor),
+        .merge_loser    (pending_loser),
         .pop            (fold_pop),
         .head_valid     (fold_valid),
         .head_page      (fold_page),
         .head_survivor  (fold_survivor),
         .head_loser     (fold_loser),
-        .count          (fold_count),
-        .survivors      (queued_roots)
+        .count          (fold_count)
     );
 
     // ACCUMULATOR
@@ -292,14 +300,14 @@ module clu_engine
     logic                close_port_b;
     logic [KEY_BITS-1:0] close_key;
 
-    logic                acc_valid;
+    logic                acc_valid_next;
+    logic [KEY_BITS-1:0] acc_key_next;
+    logic                acc_write;
     logic [KEY_BITS-1:0] acc_key;
-    record_t             acc_data;
     logic                write1_valid;
     logic [KEY_BITS-1:0] write1_key;
+    record_t             acc_data;
     record_t             write1_data;
-    logic                write2_valid;
-    logic [KEY_BITS-1:0] write2_key;
     record_t             write2_data;
 
     engine_accumulator u_accumulator (
@@ -326,7 +334,7 @@ module clu_engine
         .fold_page     (fold_page),
         .fold_survivor (fold_survivor),
         .fold_loser    (fold_loser),
-        .fold_busy     (issued_roots),
+        .fold_in_flight (fold_in_flight),
         .port_a_read   (record_a_read),
         .port_a_addr   (record_a_addr),
         .port_a_data   (record_a_data),
@@ -340,14 +348,14 @@ module clu_engine
         .close_read    (pick),
         .close_port_b  (close_port_b),
         .close_key     (close_key),
-        .acc_valid     (acc_valid),
+        .acc_valid_next (acc_valid_next),
+        .acc_key_next  (acc_key_next),
+        .acc_write     (acc_write),
         .acc_key       (acc_key),
-        .acc_data      (acc_data),
         .write1_valid  (write1_valid),
         .write1_key    (write1_key),
+        .acc_data      (acc_data),
         .write1_data   (write1_data),
-        .write2_valid  (write2_valid),
-        .write2_key    (write2_key),
         .write2_data   (write2_data)
     );
 
@@ -356,30 +364,33 @@ module clu_engine
         .clk             (clk),
         .rst_n           (dp_rst_n),
         .candidates      (candidates),
-        .candidates_page (candidates_page),
+        .hold            (close_hold),
         .pick            (pick),
-        .pick_root       (pick_root),
         .port_a_free     (port_a_free),
         .port_b_free     (port_b_free),
         .close_port_b    (close_port_b),
         .close_key       (close_key),
         .port_a_data     (record_a_data),
         .port_b_data     (record_b_data),
-        .acc_valid       (acc_valid),
+        .acc_valid_next  (acc_valid_next),
+        .acc_key_next    (acc_key_next),
+        .acc_write       (acc_write),
         .acc_key         (acc_key),
-        .acc_data        (acc_data),
         .write1_valid    (write1_valid),
         .write1_key      (write1_key),
+        .acc_data        (acc_data),
         .write1_data     (write1_data),
-        .write2_valid    (write2_valid),
-        .write2_key      (write2_key),
         .write2_data     (write2_data),
         .read_valid      (read_valid),
         .read_root       (read_root),
         .read_stream     (read_stream),
-        .read_last_col   (read_last_col),
+        .read_batch      (read_batch),
+        .read_touched    (read_touched),
         .span_valid      (span_valid),
         .span_root       (span_root),
+        .span_stream     (span_stream),
+        .span_batch      (span_batch),
+        .span_mark_col   (span_mark_col),
         .page            (page),
         .event_end       (event_end),
         .event_drops     (event_drops),

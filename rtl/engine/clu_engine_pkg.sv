@@ -27,6 +27,15 @@ package clu_engine_pkg;
         STEP_END  = 2'd3      // end of event, every stream
     } step_t;
 
+    // A read misses the writes of its own edge and the next one, so its data
+    // may come from the accumulator or a write register instead of the bank.
+    typedef enum logic [1:0] {
+        FETCH_BANK   = 2'd0,
+        FETCH_ACC    = 2'd1,
+        FETCH_WRITE1 = 2'd2,
+        FETCH_WRITE2 = 2'd3
+    } fetch_t;
+
     // ROOT RECORD
     typedef struct packed {
         logic [9:0]  charge;
@@ -36,6 +45,18 @@ package clu_engine_pkg;
         logic [8:0]  first_col;
         logic        sat;
     } record_t;
+
+    // Newest copy of a record from its source
+    function automatic record_t record_pick(fetch_t source, record_t bank, record_t acc, record_t write1, record_t write2);
+        record_t result;
+        case (source)
+            FETCH_ACC:    result = acc;
+            FETCH_WRITE1: result = write1;
+            FETCH_WRITE2: result = write2;
+            default:      result = bank;
+        endcase
+        return result;
+    endfunction
 
     // Saturating sum of two partial records of one cluster
     function automatic record_t record_add(record_t a, record_t b);

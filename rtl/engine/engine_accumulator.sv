@@ -31,7 +31,7 @@ module engine_accumulator
     input  logic                   fold_page,
     input  logic [LABEL_BITS-1:0]  fold_survivor,
     input  logic [LABEL_BITS-1:0]  fold_loser,
-    output logic [OPEN_LABELS-1:0] fold_busy,
+    output logic                   fold_in_flight,
 
     // Record banks, both halves on the same address
     output logic                   port_a_read,
@@ -51,14 +51,14 @@ module engine_accumulator
     input  logic [KEY_BITS-1:0]    close_key,
 
     // Newest copies, for the closer
-    output logic                   acc_valid,
+    output logic                   acc_valid_next,
+    output logic [KEY_BITS-1:0]    acc_key_next,
+    output logic                   acc_write,
     output logic [KEY_BITS-1:0]    acc_key,
-    output record_t                acc_data,
     output logic                   write1_valid,
     output logic [KEY_BITS-1:0]    write1_key,
+    output record_t                acc_data,
     output record_t                write1_data,
-    output logic                   write2_valid,
-    output logic [KEY_BITS-1:0]    write2_key,
     output record_t                write2_data
 );
 
@@ -91,6 +91,9 @@ module engine_accumulator
     logic [KEY_BITS-1:0]   a1_b_key;
     record_t               a1_hit_record;
 
+    fetch_t                a2_a_source;
+    fetch_t                a2_b_source;
+
     logic                  a2_valid;
     logic                  a2_hit;
     logic                  a2_new;
@@ -99,8 +102,6 @@ module engine_accumulator
     logic                  a2_base_b;
     logic                  a2_loser;
     logic                  a2_loser_b;
-    logic [KEY_BITS-1:0]   a2_a_key;
-    logic [KEY_BITS-1:0]   a2_b_key;
     record_t               a2_hit_record;
 
     logic                  a3_valid;
@@ -118,8 +119,7 @@ module engine_accumulator
     // PORT B FORECAST
     // Port B writes the accumulator back when an operation with another key
     // reaches stage 3. The write of the next edge is known one cycle ahead.
-    logic                  acc_valid_next;
-    logic [KEY_BITS-1:0]   acc_key_next;
+    logic                  acc_valid;
     logic                  port_b_taken;
 
     assign acc_valid_next = a3_valid || acc_valid;
@@ -226,7 +226,6 @@ module engine_accumulator
     logic                op_read_b;
     logic [KEY_BITS-1:0] op_a_key;
     logic [KEY_BITS-1:0] op_b_key;
-    logic                acc_write;
 
     assign op_read_a = a0_valid && ((a0_base_read && !a0_base_b) || (a0_loser && !a0_loser_b));
     assign op_read_b = a0_valid && ((a0_base_read && a0_base_b) || (a0_loser && a0_loser_b));
@@ -244,13 +243,8 @@ module engine_accumulator
     assign port_b_addr  = acc_write ? acc_key : (op_read_b ? op_b_key : close_key);
     assign port_b_wdata = acc_data;
 
-    // Roots with a fold on its way must not be read for a close yet
-    always_comb begin
-        fold_busy = '0;
-        if (a0_valid && !a0_hit) begin
-            fold_busy[a0_key[LABEL_BITS-1:0]] = 1'b1;
-        end
-    end
+    // A fold on its way holds every close until it has reached stage 2
+    assign fold_in_flight = (a0_valid && !a0_hit) || (a1_valid && !a1_hit);
 
     // STAGE 1
     record_t hit_record;
@@ -276,7 +270,34 @@ module engine_accumulator
         end
     end
 
+    fetch_t a1_a_source;
+    fetch_t a1_b_source;
+
+    engine_record_fetch u_fetch_a (
+        .key          (a1_a_key),
+        .acc_valid    (acc_valid_next),
+        .acc_key      (acc_key_next),
+        .write1_valid (acc_write),
+        .write1_key   (acc_key),
+        .write2_valid (write1_valid),
+        .write2_key   (write1_key),
+        .source       (a1_a_source)
+    );
+
+    engine_record_fetch u_fetch_b (
+        .key          (a1_b_key),
+        .acc_valid    (acc_valid_next),
+        .acc_key      (acc_key_next),
+        .write1_valid (acc_write),
+        .write1_key   (acc_key),
+        .write2_valid (write1_valid),
+        .write2_key   (write1_key),
+        .source       (a1_b_source)
+    );
+
     always_ff @(posedge clk) begin
+        a2_a_source   <= a1_a_source;
+        a2_b_source   <= a1_b_source;
         a1_hit        <= a0_hit;
         a1_new        <= a0_new;
         a1_cont       <= a0_cont;
@@ -295,8 +316,6 @@ module engine_accumulator
         a2_base_b     <= a1_base_b;
         a2_loser      <= a1_loser;
         a2_loser_b    <= a1_loser_b;
-        a2_a_key      <= a1_a_key;
-        a2_b_key      <= a1_b_key;
         a2_hit_record <= a1_hit_record;
     end
 
@@ -306,35 +325,8 @@ module engine_accumulator
     record_t loser_record;
     record_t delta;
 
-    engine_record_fetch u_fetch_a (
-        .key          (a2_a_key),
-        .bank_data    (port_a_data),
-        .acc_valid    (acc_valid),
-        .acc_key      (acc_key),
-        .acc_data     (acc_data),
-        .write1_valid (write1_valid),
-        .write1_key   (write1_key),
-        .write1_data  (write1_data),
-        .write2_valid (write2_valid),
-        .write2_key   (write2_key),
-        .write2_data  (write2_data),
-        .data         (fetched_a)
-    );
-
-    engine_record_fetch u_fetch_b (
-        .key          (a2_b_key),
-        .bank_data    (port_b_data),
-        .acc_valid    (acc_valid),
-        .acc_key      (acc_key),
-        .acc_data     (acc_data),
-        .write1_valid (write1_valid),
-        .write1_key   (write1_key),
-        .write1_data  (write1_data),
-        .write2_valid (write2_valid),
-        .write2_key   (write2_key),
-        .write2_data  (write2_data),
-        .data         (fetched_b)
-    );
+    assign fetched_a = record_pick(a2_a_source, port_a_data, acc_data, write1_data, write2_data);
+    assign fetched_b = record_pick(a2_b_source, port_b_data, acc_data, write1_data, write2_data);
 
     assign loser_record = a2_loser_b ? fetched_b : fetched_a;
 
@@ -357,15 +349,22 @@ module engine_accumulator
     end
 
     // STAGE 3
+    // Both sums are built, and the choice comes after them, to keep the
+    // accumulator loop to one adder.
     record_t acc_next;
+    record_t acc_sum;
+    record_t base_sum;
+
+    assign acc_sum  = record_add(acc_data, a3_delta);
+    assign base_sum = record_add(a3_base, a3_delta);
 
     always_comb begin
         if (a3_new) begin
             acc_next = a3_delta;
         end else if (a3_cont) begin
-            acc_next = record_add(acc_data, a3_delta);
+            acc_next = acc_sum;
         end else begin
-            acc_next = record_add(a3_base, a3_delta);
+            acc_next = base_sum;
         end
     end
 
@@ -375,8 +374,6 @@ module engine_accumulator
             acc_key      <= '0;
             write1_valid <= 1'b0;
             write1_key   <= '0;
-            write2_valid <= 1'b0;
-            write2_key   <= '0;
         end else begin
             if (a3_valid) begin
                 acc_valid <= 1'b1;
@@ -384,8 +381,6 @@ module engine_accumulator
             end
             write1_valid <= acc_write;
             write1_key   <= acc_key;
-            write2_valid <= write1_valid;
-            write2_key   <= write1_key;
         end
     end
 

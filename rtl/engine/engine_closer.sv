@@ -8,9 +8,8 @@ module engine_closer
 
     // Candidates from the table
     input  logic [OPEN_LABELS-1:0] candidates,
-    input  logic                   candidates_page,
+    input  logic                   hold,            // a mark or a fold is still on its way
     output logic                   pick,
-    output logic [LABEL_BITS-1:0]  pick_root,
 
     // Record bank read
     input  logic                   port_a_free,
@@ -20,23 +19,27 @@ module engine_closer
     input  record_t                port_a_data,
     input  record_t                port_b_data,
 
-    input  logic                   acc_valid,
+    input  logic                   acc_valid_next,
+    input  logic [KEY_BITS-1:0]    acc_key_next,
+    input  logic                   acc_write,
     input  logic [KEY_BITS-1:0]    acc_key,
-    input  record_t                acc_data,
     input  logic                   write1_valid,
     input  logic [KEY_BITS-1:0]    write1_key,
+    input  record_t                acc_data,
     input  record_t                write1_data,
-    input  logic                   write2_valid,
-    input  logic [KEY_BITS-1:0]    write2_key,
     input  record_t                write2_data,
 
     // Root being read, and its details from the table
     output logic                   read_valid,
     output logic [LABEL_BITS-1:0]  read_root,
     input  logic [1:0]             read_stream,
-    input  logic [8:0]             read_last_col,
+    input  logic [1:0]             read_batch,
+    input  logic                   read_touched,
     output logic                   span_valid,
     output logic [LABEL_BITS-1:0]  span_root,
+    output logic [1:0]             span_stream,
+    output logic [1:0]             span_batch,
+    input  logic [8:0]             span_mark_col,
 
     // Events
     input  logic                   page,
@@ -72,8 +75,9 @@ module engine_closer
     assign allowed_page = page ^ (events == 2'd1);
 
     // PICK
-    logic found;
-    logic room;
+    logic                  found;
+    logic [LABEL_BITS-1:0] pick_root;
+    logic                  room;
 
     engine_first_set #(
         .WIDTH      (OPEN_LABELS),
@@ -85,17 +89,17 @@ module engine_closer
     );
 
     assign room         = (out_count + 3'(read_valid) + 3'(span_valid)) < 3'(OUT_DEPTH);
-    assign pick         = found && room && (port_a_free || port_b_free);
+    assign pick         = found && room && !hold && (port_a_free || port_b_free);
     assign close_port_b = !port_a_free;
-    assign close_key    = {candidates_page, pick_root};
+    assign close_key    = {allowed_page, pick_root};
 
     // READ AND SPAN STAGES
     logic                read_port_b;
     logic [KEY_BITS-1:0] read_key;
     logic                span_port_b;
-    logic [KEY_BITS-1:0] span_key;
-    logic [1:0]          span_stream;
-    logic [8:0]          span_last_col;
+    fetch_t              read_source;
+    fetch_t              span_source;
+    logic                span_touched;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -113,33 +117,34 @@ module engine_closer
         read_key      <= close_key;
         span_root     <= read_root;
         span_port_b   <= read_port_b;
-        span_key      <= read_key;
+        span_source   <= read_source;
         span_stream   <= read_stream;
-        span_last_col <= read_last_col;
+        span_batch    <= read_batch;
+        span_touched  <= read_touched;
     end
+
+    engine_record_fetch u_fetch (
+        .key          (read_key),
+        .acc_valid    (acc_valid_next),
+        .acc_key      (acc_key_next),
+        .write1_valid (acc_write),
+        .write1_key   (acc_key),
+        .write2_valid (write1_valid),
+        .write2_key   (write1_key),
+        .source       (read_source)
+    );
 
     record_t record;
 
-    engine_record_fetch u_fetch (
-        .key          (span_key),
-        .bank_data    (span_port_b ? port_b_data : port_a_data),
-        .acc_valid    (acc_valid),
-        .acc_key      (acc_key),
-        .acc_data     (acc_data),
-        .write1_valid (write1_valid),
-        .write1_key   (write1_key),
-        .write1_data  (write1_data),
-        .write2_valid (write2_valid),
-        .write2_key   (write2_key),
-        .write2_data  (write2_data),
-        .data         (record)
-    );
+    assign record = record_pick(span_source, span_port_b ? port_b_data : port_a_data, acc_data, write1_data, write2_data);
 
     // RECORD WORD
     logic       end_word;
     logic [8:0] span;
 
-    assign span     = span_last_col - record.first_col;
+    // The last column is the column at the mark, less one for a root not
+    // touched in it.
+    assign span     = span_mark_col + ~record.first_col + {8'd0, span_touched};
     assign end_word = (events != 2'd0) && !drain_busy && (out_count < 3'(OUT_DEPTH));
 
     always_comb begin

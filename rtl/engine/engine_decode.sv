@@ -10,7 +10,7 @@ module engine_decode
     input  logic [31:0] head_data,
     output logic        pop,
 
-    input  logic        freeze,          // labeler holds its hit
+    input  logic        freeze,          // labeler may hold its hit
     input  logic        hit_room,        // fold queue can take the hits in flight
     input  logic        batch_room,      // a close batch is free for a change
 

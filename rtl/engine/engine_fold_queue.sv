@@ -10,7 +10,7 @@ module engine_fold_queue
     input  logic [LABEL_BITS-1:0]  push_survivor,
     input  logic [LABEL_BITS-1:0]  push_loser,
 
-    // A merge retargets every queued fold into its loser
+    // The pending merge of the table retargets every queued fold into its loser
     input  logic                   merge,
     input  logic [LABEL_BITS-1:0]  merge_survivor,
     input  logic [LABEL_BITS-1:0]  merge_loser,
@@ -21,8 +21,7 @@ module engine_fold_queue
     output logic [LABEL_BITS-1:0]  head_survivor,
     output logic [LABEL_BITS-1:0]  head_loser,
 
-    output logic [3:0]             count,
-    output logic [OPEN_LABELS-1:0] survivors
+    output logic [3:0]             count
 );
 
     localparam int PTR_BITS = $clog2(FOLD_DEPTH);
@@ -36,7 +35,7 @@ module engine_fold_queue
 
     assign head_valid    = valid[head];
     assign head_page     = page[head];
-    assign head_survivor = survivor[head];
+    assign head_survivor = (merge && (survivor[head] == merge_loser)) ? merge_survivor : survivor[head];
     assign head_loser    = loser[head];
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -66,16 +65,6 @@ module engine_fold_queue
                 loser[i]    <= push_loser;
             end else if (merge && (survivor[i] == merge_loser)) begin
                 survivor[i] <= merge_survivor;
-            end
-        end
-    end
-
-    // Roots that must not close while a fold into them waits
-    always_comb begin
-        survivors = '0;
-        for (int i = 0; i < FOLD_DEPTH; i++) begin
-            if (valid[i]) begin
-                survivors[survivor[i]] = 1'b1;
             end
         end
     end

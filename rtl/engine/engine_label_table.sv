@@ -24,6 +24,9 @@ module engine_label_table
     input  logic [LABEL_BITS-1:0] touch_root,
     input  logic                  merge,
     input  logic [LABEL_BITS-1:0] merge_loser,
+    output logic                  pending_merge,
+    output logic [LABEL_BITS-1:0] pending_survivor,
+    output logic [LABEL_BITS-1:0] pending_loser,
 
     // Close marks at a change, and the columns they close on
     input  logic                  mark,
@@ -36,19 +39,20 @@ module engine_label_table
 
     // Close candidates
     input  logic                  allowed_page,
-    input  logic [OPEN_LABELS-1:0] fold_roots,
-    input  logic                  pick,
-    input  logic [LABEL_BITS-1:0] pick_root,
     input  logic                  read_valid,
     input  logic [LABEL_BITS-1:0] read_root,
     input  logic                  span_valid,
     input  logic [LABEL_BITS-1:0] span_root,
     output logic [OPEN_LABELS-1:0] candidates,
-    output logic                  candidates_page,
+    output logic                  marked_last,     // a change marked roots at the last edge
 
-    // Close details of the root being read
+    // Close details of the root being read, and its column at the mark
     output logic [1:0]            read_stream,
-    output logic [8:0]            read_last_col,
+    output logic [1:0]            read_batch,
+    output logic                  read_touched,
+    input  logic [1:0]            span_stream,
+    input  logic [1:0]            span_batch,
+    output logic [8:0]            span_mark_col,
 
     // Free a closed root and its labels
     input  logic                  release_root,
@@ -83,17 +87,42 @@ module engine_label_table
 
     assign any_closing = |closing;
 
+    // PENDING UPDATE
+    // A hit's touch and merge are applied at the edge after the hit, which
+    // keeps the broadcast to every entry off the lookup path. Lookups, marks
+    // and the fold queue see the pending merge through a bypass.
+    logic                  pending_touch;
+    logic [LABEL_BITS-1:0] u_entry;
+    logic [LABEL_BITS-1:0] v_entry;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending_touch    <= 1'b0;
+            pending_merge    <= 1'b0;
+            pending_survivor <= '0;
+            pending_loser    <= '0;
+        end else begin
+            pending_touch    <= touch;
+            pending_merge    <= merge;
+            pending_survivor <= touch_root;
+            pending_loser    <= merge_loser;
+        end
+    end
+
     // LOOKUPS
-    assign u_root = root[u_label];
-    assign v_root = root[v_label];
+    assign u_entry = root[u_label];
+    assign v_entry = root[v_label];
+    assign u_root  = (pending_merge && (u_entry == pending_loser)) ? pending_survivor : u_entry;
+    assign v_root  = (pending_merge && (v_entry == pending_loser)) ? pending_survivor : v_entry;
 
     assign read_stream   = stream[read_root];
-    assign read_last_col = snapshot[batch[read_root]][stream[read_root]] - {8'd0, !touched[read_root]};
+    assign read_batch    = batch[read_root];
+    assign read_touched  = touched[read_root];
+    assign span_mark_col = snapshot[span_batch][span_stream];
 
     // CLOSE BATCHES
     // A root alive at a change was touched in the stream's current column or
-    // in the one before, so its last column is the column at the mark less
-    // one when it was not touched.
+    // in the one before, so a close batch keeps only the columns at its mark.
     logic [BATCHES-1:0] batch_busy;
     logic               batch_found;
     logic [1:0]         batch_pick;
@@ -127,14 +156,19 @@ module engine_label_table
     logic [OPEN_LABELS-1:0] rewrite;
     logic [OPEN_LABELS-1:0] released;
 
+    logic [OPEN_LABELS-1:0] retouch;
+
     for (genvar i = 0; i < OPEN_LABELS; i++) begin : g_entry_match
         logic is_root;
         logic in_scope;
-        assign is_root    = allocated[i] && (root[i] == LABEL_BITS'(i));
-        assign in_scope   = (entry_page[i] == page) && ((mark_step == STEP_END) || (stream[i] == mark_stream));
-        assign marked[i]  = mark && is_root && !closing[i] && in_scope && ((mark_step != STEP_NEXT) || !touched[i]);
-        assign untouch[i] = mark && (mark_step == STEP_NEXT) && (stream[i] == mark_stream) && !closing[i];
-        assign rewrite[i] = merge && allocated[i] && (root[i] == merge_loser);
+        logic touched_now;
+        assign is_root     = allocated[i] && (root[i] == LABEL_BITS'(i)) && !(pending_merge && (pending_loser == LABEL_BITS'(i)));
+        assign in_scope    = (entry_page[i] == page) && ((mark_step == STEP_END) || (stream[i] == mark_stream));
+        assign touched_now = touched[i] || retouch[i];
+        assign marked[i]   = mark && is_root && !closing[i] && in_scope && ((mark_step != STEP_NEXT) || !touched_now);
+        assign untouch[i]  = mark && (mark_step == STEP_NEXT) && (stream[i] == mark_stream) && !closing[i];
+        assign retouch[i]  = pending_touch && (pending_survivor == LABEL_BITS'(i));
+        assign rewrite[i]  = pending_merge && allocated[i] && (root[i] == pending_loser);
         assign released[i] = release_root && allocated[i] && (root[i] == release_label);
     end
 
@@ -160,13 +194,12 @@ module engine_label_table
                     closing[i]    <= 1'b0;
                 end
                 if (rewrite[i]) begin
-                    root[i] <= touch_root;
-                end
-                if (touch && (touch_root == LABEL_BITS'(i))) begin
-                    touched[i] <= 1'b1;
+                    root[i] <= pending_survivor;
                 end
                 if (untouch[i]) begin
                     touched[i] <= 1'b0;
+                end else if (retouch[i]) begin
+                    touched[i] <= 1'b1;
                 end
                 if (marked[i]) begin
                     closing[i] <= 1'b1;
@@ -201,23 +234,21 @@ module engine_label_table
     end
 
     // CANDIDATES
-    // Registered, so a root becomes a candidate two cycles after its mark,
-    // when the last hit on it has reached the accumulator register.
+    // The closer reads a root only after the last hit on it has reached the
+    // accumulator register, so no root is taken in the cycle after a mark.
     logic [OPEN_LABELS-1:0] in_flight;
 
     for (genvar i = 0; i < OPEN_LABELS; i++) begin : g_in_flight
-        assign in_flight[i] = (pick && (pick_root == LABEL_BITS'(i)))
-                              || (read_valid && (read_root == LABEL_BITS'(i)))
-                              || (span_valid && (span_root == LABEL_BITS'(i)));
+        assign in_flight[i] = (read_valid && (read_root == LABEL_BITS'(i))) || (span_valid && (span_root == LABEL_BITS'(i)));
     end
+
+    assign candidates = closing & ~(entry_page ^ {OPEN_LABELS{allowed_page}}) & ~in_flight;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            candidates      <= '0;
-            candidates_page <= 1'b0;
+            marked_last <= 1'b0;
         end else begin
-            candidates      <= closing & ~(entry_page ^ {OPEN_LABELS{allowed_page}}) & ~fold_roots & ~in_flight;
-            candidates_page <= allowed_page;
+            marked_last <= mark;
         end
     end
 

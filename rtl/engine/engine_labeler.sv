@@ -12,7 +12,7 @@ module engine_labeler
     input  logic [8:0]            d_col,
     input  logic [8:0]            d_row,
     input  logic [3:0]            d_charge,
-    output logic                  freeze,
+    output logic                  front_hold,
 
     input  logic [31:0]           bank_dout [2],
     output logic                  bank_write [2],
@@ -194,6 +194,8 @@ module engine_labeler
     logic first;
     logic [LABEL_BITS-1:0] label;
 
+    logic freeze;
+
     assign is_hit      = l1_valid && (l1_kind == SLOT_HIT);
     assign needs_label = !u_valid && !v_valid;
     assign freeze      = is_hit && needs_label && !free_found && any_closing;
@@ -204,6 +206,11 @@ module engine_labeler
     assign label       = u_valid ? u_label : (v_valid ? v_label : free_label);
 
     assign alloc        = write && needs_label;
+
+    // The front stops on registers alone whenever the hit here might wait,
+    // which keeps the label decision off the bank read enables. It costs a
+    // cycle only while labels run out.
+    assign front_hold   = is_hit && !free_found && any_closing;
     assign alloc_stream = l1_stream;
 
     // LABEL BANK WRITE

@@ -1,32 +1,29 @@
-// Latest copy of a root record: accumulator, the two writes a read missed, or the bank.
+// Source of the newest copy of a root record one cycle ahead of its use.
 module engine_record_fetch
     import clu_engine_pkg::*;
 (
     input  logic [KEY_BITS-1:0] key,
-    input  record_t             bank_data,
 
+    // Holders of record copies as they will be in the next cycle
     input  logic                acc_valid,
     input  logic [KEY_BITS-1:0] acc_key,
-    input  record_t             acc_data,
-    input  logic                write1_valid,   // write one edge ago
+    input  logic                write1_valid,    // write at this edge
     input  logic [KEY_BITS-1:0] write1_key,
-    input  record_t             write1_data,
-    input  logic                write2_valid,   // write two edges ago
+    input  logic                write2_valid,    // write at the edge before
     input  logic [KEY_BITS-1:0] write2_key,
-    input  record_t             write2_data,
 
-    output record_t             data
+    output fetch_t              source
 );
 
     always_comb begin
         if (acc_valid && (acc_key == key)) begin
-            data = acc_data;
+            source = FETCH_ACC;
         end else if (write1_valid && (write1_key == key)) begin
-            data = write1_data;
+            source = FETCH_WRITE1;
         end else if (write2_valid && (write2_key == key)) begin
-            data = write2_data;
+            source = FETCH_WRITE2;
         end else begin
-            data = bank_data;
+            source = FETCH_BANK;
         end
     end
 
