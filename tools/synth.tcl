@@ -33,6 +33,12 @@ set_keep_registers
 
 set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8
 
+# Modules are optimised across their borders but their cells keep the module
+# path in their names, which the floorplan reads to count the nets between
+# the two logic bands and which ties placed paths to their RTL.
+set_keep_hierarchy -all -across
+set_flatten_separator .
+
 read_rtl -top $top {*}$sources
 link_design $top
 
@@ -42,7 +48,7 @@ read_sdc -read_dir /opt/signoff -read_dir [file dirname $sdc] $sdc
 synthesize -stages $out/stages
 report_results
 
-write_netlist $out/netlist.v
+write_netlist -flat -paths $out/netlist.v
 write_register_record $out/registers.tsv
 
 # CELL COUNTS
