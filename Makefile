@@ -24,9 +24,11 @@ ENGINE_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/clu_engine/config.mk WORK_HOME=$(ENGINE_BUILD) \
     NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(LAYOUT_EXE) \
     SYNTH_NETLIST_FILES=$(CURDIR)/$(ENGINE_NETLIST)
+engine_setting = $(shell sed -n 's/^export $(1) *?*= *//p' flow/clu_engine/config.mk)
 FLOORPLAN_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
 GLOBAL_STAGES := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp
 DETAIL_STAGES := 3_4_place_resized 3_5_place_dp
+ENGINE_PLACED := 3_6_place_repair_timing
 
 .PHONY: ci synth-engine place-engine-global place-engine abstract-engine paths-engine eqcheck-engine early check-floorplan-engine clean-engine
 
@@ -55,10 +57,13 @@ place-engine-global: $(ENGINE_NETLIST)
 	$(MAKE) --no-print-directory engine-defs STAGES="$(FLOORPLAN_STAGES) $(GLOBAL_STAGES)"
 	$(MAKE) --no-print-directory engine-check STAGE=3_3_place_gp LEGAL=0
 
+# Timing is repaired once after detailed placement, with the flow's own step.
 place-engine: place-engine-global
 	$(ENGINE_FLOW) $(addprefix do-,$(DETAIL_STAGES)) do-3_place do-3_place.sdc
-	$(MAKE) --no-print-directory engine-defs STAGES="$(DETAIL_STAGES) 3_place"
 	$(MAKE) --no-print-directory engine-check STAGE=3_place LEGAL=1
+	$(ENGINE_FLOW) do-$(ENGINE_PLACED)
+	$(MAKE) --no-print-directory engine-defs STAGES="$(DETAIL_STAGES) 3_place $(ENGINE_PLACED)"
+	$(MAKE) --no-print-directory engine-check STAGE=$(ENGINE_PLACED) LEGAL=1
 	cat $(ENGINE_REPORTS)/engine_outline.txt
 
 .PHONY: engine-defs engine-check
@@ -69,11 +74,13 @@ engine-defs:
 	done
 
 engine-check:
-	CHECK_LEGAL=$(LEGAL) CHECK_DB=$(ENGINE_STAGES)/$(STAGE).odb CHECK_SDC=$(ENGINE_SDC) CHECK_REPORT=$(ENGINE_REPORTS)/$(STAGE)_timing.txt \
+	MACRO_KEEPOUT_X=$(call engine_setting,MACRO_KEEPOUT_X) CHANNEL_TRACK_USE=$(call engine_setting,CHANNEL_TRACK_USE) \
+	CHECK_LEGAL=$(LEGAL) CHECK_DB=$(ENGINE_STAGES)/$(STAGE).odb CHECK_SDC=$(ENGINE_SDC) CHECK_REPORT=$(ENGINE_REPORTS)/$(STAGE)_timing.txt CHECK_CUTS=$(ENGINE_REPORTS)/$(STAGE)_cuts.txt \
 	    $(call layout_script,flow/clu_engine/check_placed.tcl,$(ENGINE_REPORTS)/$(STAGE)_check.log)
 	@if grep -E "not found|unconstrained endpoint|no clock|multiple clocks|combinational loop" $(ENGINE_REPORTS)/$(STAGE)_check.log; then \
 	    echo "$(STAGE): the constraints do not cover the design"; exit 1; fi
 	grep -E "^(tns|wns) " $(ENGINE_REPORTS)/$(STAGE)_timing.txt
+	cat $(ENGINE_REPORTS)/$(STAGE)_cuts.txt
 
 # ENGINE VIEWS
 # LEF and one timing view a corner, each from a session of its own, so that
@@ -81,10 +88,9 @@ engine-check:
 # they come from the placed database, with estimated wires. The views' SDC
 # leaves out the ports' driving cell, which would otherwise be counted into
 # every arc of the view.
-ENGINE_ABSTRACT_SOURCE ?= 3_place
 abstract-engine:
-	cp $(ENGINE_STAGES)/$(ENGINE_ABSTRACT_SOURCE).odb $(ENGINE_STAGES)/3_9_abstract.odb
-	grep -v '^set_driving_cell' $(ENGINE_STAGES)/$(ENGINE_ABSTRACT_SOURCE).sdc > $(ENGINE_STAGES)/3_9_abstract.sdc
+	cp $(ENGINE_STAGES)/$(ENGINE_PLACED).odb $(ENGINE_STAGES)/3_9_abstract.odb
+	grep -v '^set_driving_cell' $(ENGINE_STAGES)/3_place.sdc > $(ENGINE_STAGES)/3_9_abstract.sdc
 	for corner in fast slow; do \
 	    $(ENGINE_FLOW) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=3_9_abstract || exit 1; \
 	done
@@ -93,26 +99,26 @@ abstract-engine:
 # PLACED PATHS
 # Worst functional paths of the placed engine at the slow corner.
 paths-engine:
-	$(call placed_paths,$(ENGINE_STAGES)/3_place.odb,constraints/clu_engine/func.sdc,$(ENGINE_REPORTS)/3_place_func_paths)
-	sed -n 1,12p $(ENGINE_REPORTS)/3_place_func_paths.txt
+	$(call placed_paths,$(ENGINE_STAGES)/$(ENGINE_PLACED).odb,constraints/clu_engine/func.sdc,$(ENGINE_REPORTS)/$(ENGINE_PLACED)_func_paths)
+	sed -n 1,12p $(ENGINE_REPORTS)/$(ENGINE_PLACED)_func_paths.txt
 
 # EQUIVALENCE
 # The last netlist of the placement flow against the RTL, scan held off.
 eqcheck-engine:
-	printf 'read_db %s\nwrite_verilog %s\n' $(ENGINE_STAGES)/3_place.odb $(ENGINE_BUILD)/3_place.v > $(ENGINE_BUILD)/write_verilog.tcl
+	printf 'read_db %s\nwrite_verilog %s\n' $(ENGINE_STAGES)/$(ENGINE_PLACED).odb $(ENGINE_BUILD)/$(ENGINE_PLACED).v > $(ENGINE_BUILD)/write_verilog.tcl
 	$(call layout_script,$(ENGINE_BUILD)/write_verilog.tcl,$(ENGINE_BUILD)/write_verilog.log)
-	$(call prove_equal,clu_engine,$(ENGINE_RTL),$(ENGINE_BUILD)/3_place.v,$(ENGINE_SYNTH)/stages,build/eq/clu_engine)
+	$(call prove_equal,clu_engine,$(ENGINE_RTL),$(ENGINE_BUILD)/$(ENGINE_PLACED).v,$(ENGINE_SYNTH)/stages,build/eq/clu_engine)
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan-engine:
-	python3 scripts/check_floorplan_engine.py $(ENGINE_STAGES)/3_place.def flow/clu_engine/config.mk
+	python3 scripts/check_floorplan_engine.py $(ENGINE_STAGES)/$(ENGINE_PLACED).def flow/clu_engine/config.mk
 
 # EARLY SIGN-OFF
 # Constraints and taps of each level before routing: the engine on its
 # placed DEF, the top on its synthesized netlist.
 TOP_EARLY_INPUT ?= $(CLU_TOP_NETLIST)
 early:
-	signoff run signoff/clu_engine.toml --early $(ENGINE_STAGES)/3_place.def --out build/signoff/clu_engine.early -j $(NUM_CORES)
+	signoff run signoff/clu_engine.toml --early $(ENGINE_STAGES)/$(ENGINE_PLACED).def --out build/signoff/clu_engine.early -j $(NUM_CORES)
 	test -n "$(TOP_EARLY_INPUT)" || { echo "early: no top netlist is defined"; exit 1; }
 	$(MAKE) --no-print-directory $(TOP_EARLY_INPUT)
 	signoff run signoff/clu_top.toml --early $(TOP_EARLY_INPUT) --out build/signoff/clu_top.early -j $(NUM_CORES)

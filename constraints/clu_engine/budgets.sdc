@@ -40,9 +40,11 @@ set bist_out [get_ports {bist_done bist_fail[*]}]
 set_output_delay {*}$outside -max 2.9 $bist_out
 set_output_delay {*}$outside -min 0.0 $bist_out
 
-# Scan and test pins take 40% of the mode's period outside.
+# Scan and test pins take 40% of the mode's period outside, unless the mode
+# file sets test_outside.
+if {![info exists test_outside]} { set test_outside [expr {0.4 * $clk_period}] }
 set test_in [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$outside -max [expr {0.4 * $clk_period}] $test_in
+set_input_delay {*}$outside -max $test_outside $test_in
 set_input_delay {*}$outside -min 0.0 $test_in
-set_output_delay {*}$outside -max [expr {0.4 * $clk_period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $test_outside [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]

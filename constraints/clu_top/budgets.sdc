@@ -25,11 +25,13 @@ set_input_delay {*}$clk_outside -max 3.6 [get_ports cluster_ready]
 set_input_delay {*}$clk_outside -min 0.0 [get_ports cluster_ready]
 
 # SCAN AND TEST PINS
-# Every mode gives them 40% of its own period outside, as the shift mode must.
+# Every mode gives them 40% of its own period outside, as the shift mode must,
+# unless the mode file sets test_outside.
+if {![info exists test_outside]} { set test_outside [expr {0.4 * $clk_period}] }
 set test_in [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$clk_outside -max [expr {0.4 * $clk_period}] $test_in
+set_input_delay {*}$clk_outside -max $test_outside $test_in
 set_input_delay {*}$clk_outside -min 0.0 $test_in
-set_output_delay {*}$clk_outside -max [expr {0.4 * $clk_period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$clk_outside -max $test_outside [get_ports {scan_out[*]}]
 set_output_delay {*}$clk_outside -min 0.0 [get_ports {scan_out[*]}]
 
 # TAP PINS

@@ -12,5 +12,9 @@ set_clock_uncertainty -hold 0.05 [get_clocks tck]
 # MODE
 # Layout runs at the functional period with scan_en and test_mode free, so that
 # shift paths get hold repair and the scan enable gets a buffer tree.
+# Shift gives the test pins 8 ns of its 20 ns outside, which leaves 11.8 ns
+# inside; here they get 0.5 ns outside, so the scan enable tree must meet
+# 6.4 ns, less than shift allows, and no exception is needed.
+set test_outside 0.5
 
 source constraints/clu_top/budgets.sdc

@@ -2,6 +2,7 @@
 # Fails on an unconstrained endpoint, a constraint that matches nothing, an
 # illegal macro or an unconnected supply, and reports slow-corner timing.
 # Inputs: CHECK_DB (database), CHECK_SDC, CHECK_REPORT (timing report file),
+# CHECK_CUTS (net counts at the macro cuts),
 # and CHECK_LEGAL, 1 once the cells are legalized: before that their rails
 # cannot meet the grid and rows.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -56,6 +57,53 @@ foreach first $macros {
 if {[llength $macros] != 4} {
     lappend failures "[llength $macros] macros, 4 expected"
 }
+
+# NETS AT THE MACRO CUTS
+# A net crosses a macro strip when it has pins both above and below it; it
+# can only do so in the side channels, whose vertical tracks (Metal2 and
+# Metal4, at the share CHANNEL_TRACK_USE) must hold every such net.
+set strips {}
+foreach inst $macros {
+    lappend strips [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
+}
+set strips [lsort -integer -index 0 $strips]
+set cuts {}
+if {[llength $strips] == 4} {
+    set cuts [list \
+        north [lindex $strips 3 0] [lindex $strips 3 1] \
+        middle [lindex $strips 1 0] [lindex $strips 2 1] \
+        south [lindex $strips 0 0] [lindex $strips 0 1]]
+}
+set die [$block getDieArea]
+set channel_west [expr {([lindex [lsort -integer [lmap inst $macros {[$inst getBBox] xMin}]] 0] - [$core xMin]) / double($dbu)}]
+set channel_east [expr {([$core xMax] - [lindex [lsort -integer [lmap inst $macros {[$inst getBBox] xMax}]] end]) / double($dbu)}]
+set usable [expr {$channel_west + $channel_east - 2 * $::env(MACRO_KEEPOUT_X)}]
+set capacity [expr {int($usable * 2 * $::env(CHANNEL_TRACK_USE) / 0.48)}]
+set cut_report [open $::env(CHECK_CUTS) w]
+puts $cut_report "side_channels_um [format %.2f $channel_west] [format %.2f $channel_east]"
+puts $cut_report "channel_capacity_nets $capacity"
+foreach {label low high} $cuts {
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set above 0
+        set below 0
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            if {[$box yMin] >= $high} { incr above } elseif {[$box yMax] <= $low} { incr below }
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            if {[$box yMax] >= $high} { incr above } elseif {[$box yMin] <= $low} { incr below }
+        }
+        if {$above && $below} { incr count }
+    }
+    puts $cut_report "${label}_cut_nets $count"
+    if {$count > $capacity} {
+        lappend failures "$count nets cross the $label macro cut, the side channels hold $capacity"
+    }
+}
+close $cut_report
 
 # SUPPLIES
 # Every supply pin sits on a supply net, and once legalized each grid is one

@@ -21,15 +21,19 @@ export CORNERS = slow fast
 
 # FLOORPLAN
 export ENGINE_UTILIZATION = 52
-export LAYOUT_GROWTH = 1.10
-export CHANNEL_TRACK_USE = 0.5
+export LAYOUT_GROWTH = 1.15
+export CHANNEL_TRACK_USE = 0.6
+# Nets between the bands, as measured across the middle macro pair after
+# global placement of the first synthesis; the netlist estimate is reported
+# beside it.
+export MIDDLE_CUT_NETS = 160
 export MACRO_KEEPOUT_X = 2.0
 export MACRO_KEEPOUT_Y = 7.56
 export MACRO_PLACE_HALO = $(MACRO_KEEPOUT_X) $(MACRO_KEEPOUT_Y)
 export ENGINE_NORTH_PINS = clk rst_n hit_* rec_* scan_en test_mode scan_in*
 export ENGINE_SOUTH_PINS = scan_out* bist_*
-export ENGINE_MACROS ?= *label_bank0* *label_bank1* *record_low* *record_high*
-export ENGINE_BAND_Y ?= u_record_* u_bist_record* acc*
+export ENGINE_MACROS ?= *label_bank0* *label_bank1* *record_bank_low* *record_bank_high*
+export ENGINE_BAND_Y ?= u_accumulator* u_fold_queue* u_bist_record* u_record_bank_*
 
 export PRE_FLOORPLAN_TCL = $(ENGINE_FLOW)/outline.tcl
 export POST_FLOORPLAN_TCL = $(ENGINE_FLOW)/scan_swap.tcl
@@ -45,6 +49,7 @@ export MAX_ROUTING_LAYER = Metal5
 export PRE_IO_PLACEMENT_TCL = $(ENGINE_FLOW)/pins.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2 Metal4
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -66,3 +66,13 @@ foreach {inst y orientation} [list \
         -orientation $orientation -exact
     $inst setPlacementStatus FIRM
 }
+
+# SIDE CHANNELS
+# Beside each macro strip the channels carry the vertical nets between the
+# bands and to the pins, so they hold no logic: cells placed there crowd the
+# channel's mouth and overflow global routing.
+foreach inst [list $record_bank_high $record_bank_low $label_bank_1 $label_bank_0] {
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block [$core xMin] [$box yMin] [expr {[$box xMin] - round($::env(MACRO_KEEPOUT_X) * $dbu)}] [$box yMax]
+    odb::dbBlockage_create $block [expr {[$box xMax] + round($::env(MACRO_KEEPOUT_X) * $dbu)}] [$box yMin] [$core xMax] [$box yMax]
+}

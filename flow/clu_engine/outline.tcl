@@ -45,19 +45,53 @@ set placed_area [expr {($cell_area + $scan_growth) * $::env(LAYOUT_GROWTH)}]
 # NETS AT THE MACRO CUTS
 # Vertical nets pass a macro strip only in the side channels, on Metal2 and
 # Metal4. The north cut carries the north pins, the south cut the south pins,
-# and the middle cut every net between the two logic bands.
-set band_y {}
+# and the middle cut every net between the two logic bands. Cells are in band
+# Y by their module path; cells that synthesis left at the top level join the
+# band that most of their neighbours are in. Nets of more than FANOUT_LIMIT
+# pins (clock, reset, scan enable) are counted once and steer nothing.
+set fanout_limit 40
+set band [dict create]
+set loose {}
 foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string first . $name] < 0} {
+        lappend loose $inst
+        continue
+    }
+    set side X
     foreach pattern $::env(ENGINE_BAND_Y) {
-        if {[string match $pattern [$inst getName]]} {
-            lappend band_y $inst
+        if {[string match $pattern $name]} {
+            set side Y
             break
         }
     }
+    dict set band $name $side
 }
+for {set round 0} {$round < 4 && [llength $loose]} {incr round} {
+    set still {}
+    foreach inst $loose {
+        set votes [dict create X 0 Y 0]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > $fanout_limit} continue
+            foreach other [$net getITerms] {
+                set other_name [[$other getInst] getName]
+                if {[dict exists $band $other_name]} { dict incr votes [dict get $band $other_name] }
+            }
+        }
+        if {[dict get $votes X] + [dict get $votes Y] == 0} {
+            lappend still $inst
+        } else {
+            dict set band [$inst getName] [expr {[dict get $votes Y] > [dict get $votes X] ? "Y" : "X"}]
+        }
+    }
+    set loose $still
+}
+foreach inst $loose { dict set band [$inst getName] X }
+
 set band_y_area 0.0
-foreach inst $band_y {
-    if {![[$inst getMaster] isBlock]} {
+foreach inst [$block getInsts] {
+    if {[dict get $band [$inst getName]] eq "Y" && ![[$inst getMaster] isBlock]} {
         set band_y_area [expr {$band_y_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / double($dbu * $dbu)}]
     }
 }
@@ -77,14 +111,12 @@ proc count_ports {block patterns} {
 set north_nets [count_ports $block $::env(ENGINE_NORTH_PINS)]
 set south_nets [count_ports $block $::env(ENGINE_SOUTH_PINS)]
 
-set in_band_y [dict create]
-foreach inst $band_y { dict set in_band_y [$inst getName] 1 }
 set middle_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set sides {}
     foreach iterm [$net getITerms] {
-        set side [dict exists $in_band_y [[$iterm getInst] getName]]
+        set side [dict get $band [[$iterm getInst] getName]]
         if {$side ni $sides} { lappend sides $side }
     }
     if {[llength $sides] == 2} { incr middle_nets }
@@ -98,9 +130,17 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 
 # Half the nets of the worst cut go down each side, on two vertical layers
-# whose tracks are usable to the share CHANNEL_TRACK_USE; the macro keep-out
-# comes on top.
-set worst_cut [tcl::mathfunc::max $north_nets $middle_nets $south_nets]
+# whose tracks are usable to the share CHANNEL_TRACK_USE (0.6 follows from the
+# global router's reductions of 0.65 on Metal2 and 0.15 on Metal4); the macro
+# keep-out comes on top.
+# The middle cut is taken as measured after global placement (MIDDLE_CUT_NETS)
+# when the settings give it, since the placer splits the loose logic between
+# the bands better than the estimate above.
+set middle_sized $middle_nets
+if {[info exists ::env(MIDDLE_CUT_NETS)] && $::env(MIDDLE_CUT_NETS) ne ""} {
+    set middle_sized $::env(MIDDLE_CUT_NETS)
+}
+set worst_cut [tcl::mathfunc::max $north_nets $middle_sized $south_nets]
 set track_pitch 0.48
 set channel [expr {$worst_cut / 2.0 * $track_pitch / (2 * $::env(CHANNEL_TRACK_USE)) + $::env(MACRO_KEEPOUT_X)}]
 set channel [expr {ceil($channel / $site_width) * $site_width}]
@@ -121,7 +161,8 @@ puts $report "placed_area_um2 [format %.0f $placed_area]"
 puts $report "macro_area_um2 [format %.0f $macro_area]"
 puts $report "band_y_cell_area_um2 [format %.0f $band_y_area]"
 puts $report "north_cut_nets $north_nets"
-puts $report "middle_cut_nets $middle_nets"
+puts $report "middle_cut_nets_estimated $middle_nets"
+puts $report "middle_cut_nets_sized $middle_sized"
 puts $report "south_cut_nets $south_nets"
 puts $report "side_channel_um [format %.2f $channel]"
 puts $report "core_um [format %.2f $core_width] x [format %.2f $core_height]"
