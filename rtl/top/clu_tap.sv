@@ -93,12 +93,15 @@ module clu_tap (
 
     // STATUS COPY
     // done and running come through synchronizers. The fail bits are taken
-    // once, after done has been seen, and done_copy rises with them so that a
-    // capture never sees done without its fail bits.
+    // once, after done has been seen, and done_copy rises with them. Only
+    // done_copy is cleared at once by rst_n, and the fail bits are read
+    // through it, so a capture racing rst_n sees the old result or zeros but
+    // never done without its fail bits.
     logic        done_sync;
     logic        running_sync;
     logic        done_copy;
     logic [17:0] fail_copy;
+    logic [17:0] fail_shown;
 
     sync_2ff u_sync_done (
         .clk   (tck),
@@ -117,16 +120,20 @@ module clu_tap (
     always_ff @(posedge tck or negedge status_rst_n) begin
         if (!status_rst_n) begin
             done_copy <= 1'b0;
-            fail_copy <= 18'd0;
         end else begin
             done_copy <= done_sync;
-            if (!done_sync) begin
-                fail_copy <= 18'd0;
-            end else if (!done_copy) begin
-                fail_copy <= bist_fail;
-            end
         end
     end
+
+    always_ff @(posedge tck) begin
+        if (!done_sync) begin
+            fail_copy <= 18'd0;
+        end else if (!done_copy) begin
+            fail_copy <= bist_fail;
+        end
+    end
+
+    assign fail_shown = done_copy ? fail_copy : 18'd0;
 
     // RUN REQUEST
     // Four-phase handshake. The request stays up until the clk side has
@@ -157,7 +164,7 @@ module clu_tap (
     logic [31:0] dr_shift;
     logic [19:0] status_word;
 
-    assign status_word = {fail_copy, running_sync, done_copy};
+    assign status_word = {fail_shown, running_sync, done_copy};
 
     always_ff @(posedge tck or negedge trst_n) begin
         if (!trst_n) begin
