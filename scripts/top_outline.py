@@ -2,7 +2,8 @@
 """Derive the clu_top die and core from the engine abstract.
 
 W = 4 engine widths + 3 channels + 2 side margins, H = 2W/3. Prints DIE_AREA
-or CORE_AREA for the flow, or every figure with --explain.
+or CORE_AREA for the flow, every figure with explain, or with fit the engine
+outline of the same area that leaves a given north strip.
 """
 
 import argparse
@@ -48,7 +49,8 @@ def derive(width, height, channel, side_margin, edge_margin, south_rows):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("lef", help="engine abstract")
-    parser.add_argument("what", choices=("die", "core", "explain"))
+    parser.add_argument("what", choices=("die", "core", "explain", "fit"))
+    parser.add_argument("--north-strip", type=float, default=368.0, help="for fit, in um")
     parser.add_argument("--channel", type=float, required=True)
     parser.add_argument("--side-margin", type=float, required=True)
     parser.add_argument("--edge-margin", type=float, required=True)
@@ -57,8 +59,14 @@ def main():
 
     if args.channel > 40.0:
         sys.exit(f"top_outline: channel {args.channel} um is over 40 um")
-    figures = derive(*engine_size(args.lef), args.channel, args.side_margin,
+    width, height = engine_size(args.lef)
+    if args.what == "fit":
+        fit(width * height, args)
+        return
+    figures = derive(width, height, args.channel, args.side_margin,
                      args.edge_margin, args.south_rows)
+    if args.what == "explain":
+        explain(figures)
     if figures["north_strip"] < 2 * QUEUE_MACRO_HEIGHT:
         sys.exit(f"top_outline: north strip {figures['north_strip']:.1f} um cannot hold the queue")
 
@@ -66,13 +74,30 @@ def main():
         print(f"0 0 {figures['die_width']:.3f} {figures['die_height']:.3f}")
     elif args.what == "core":
         print(" ".join(f"{v:.3f}" for v in figures["core"]))
-    else:
-        for key, value in figures.items():
-            if key == "core":
-                value = " ".join(f"{v:.3f}" for v in value)
-            else:
-                value = f"{value:.3f}"
-            print(f"{key:14s} {value}")
+
+
+def explain(figures):
+    for key, value in figures.items():
+        if key == "core":
+            value = " ".join(f"{v:.3f}" for v in value)
+        else:
+            value = f"{value:.3f}"
+        print(f"{key:14s} {value}")
+
+
+# ENGINE OUTLINE FOR A 3:2 TOP
+# With W = 4 We + k and H = 2W/3 = He + fixed + strip, He = 8 We / 3 + b,
+# and We He = area gives a quadratic in We.
+def fit(area, args):
+    k = 3 * args.channel + 2 * args.side_margin
+    b = 2 * k / 3 - 2 * args.edge_margin - args.south_rows * ROW_HEIGHT - args.north_strip
+    a = 8.0 / 3.0
+    width = (-b + math.sqrt(b * b + 4 * a * area)) / (2 * a)
+    width = math.ceil(width / SITE_WIDTH) * SITE_WIDTH
+    height = area / width
+    print(f"engine_area    {area:.0f}")
+    explain(derive(width, height, args.channel, args.side_margin, args.edge_margin,
+                   args.south_rows))
 
 
 if __name__ == "__main__":

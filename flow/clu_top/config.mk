@@ -34,6 +34,9 @@ OUTLINE = python3 $(PROJECT_DIR)/scripts/top_outline.py $(CLU_ENGINE_LEF) \
     --edge-margin $(CLU_EDGE_MARGIN) --south-rows $(CLU_SOUTH_STRIP_ROWS)
 export DIE_AREA := $(shell $(OUTLINE) die)
 export CORE_AREA := $(shell $(OUTLINE) core)
+ifeq ($(DIE_AREA),)
+$(error no 3:2 outline fits the engine in $(CLU_ENGINE_LEF))
+endif
 
 export MAKE_TRACKS = $(TOP_FLOW_DIR)tracks.tcl
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)fastroute.tcl
