@@ -91,10 +91,10 @@ engine-check:
 abstract-engine:
 	cp $(ENGINE_STAGES)/$(ENGINE_PLACED).odb $(ENGINE_STAGES)/3_9_abstract.odb
 	grep -v '^set_driving_cell' $(ENGINE_STAGES)/3_place.sdc > $(ENGINE_STAGES)/3_9_abstract.sdc
-	for corner in fast slow; do \
+	for corner in fast typ slow; do \
 	    $(ENGINE_FLOW) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=3_9_abstract || exit 1; \
 	done
-	ls -l $(ENGINE_STAGES)/clu_engine.lef $(ENGINE_STAGES)/clu_engine_slow.lib $(ENGINE_STAGES)/clu_engine_fast.lib
+	ls -l $(ENGINE_STAGES)/clu_engine.lef $(ENGINE_STAGES)/clu_engine_slow.lib $(ENGINE_STAGES)/clu_engine_typ.lib $(ENGINE_STAGES)/clu_engine_fast.lib
 
 # PLACED PATHS
 # Worst functional paths of the placed engine at the slow corner.
@@ -116,11 +116,11 @@ check-floorplan-engine:
 # EARLY SIGN-OFF
 # Constraints and taps of each level before routing: the engine on its
 # placed DEF, the top on its synthesized netlist.
-TOP_EARLY_INPUT ?= $(CLU_TOP_NETLIST)
+TOP_EARLY_INPUT ?= build/clu_top/synth/netlist.v
 early:
 	signoff run signoff/clu_engine.toml --early $(ENGINE_STAGES)/$(ENGINE_PLACED).def --out build/signoff/clu_engine.early -j $(NUM_CORES)
-	test -n "$(TOP_EARLY_INPUT)" || { echo "early: no top netlist is defined"; exit 1; }
-	$(MAKE) --no-print-directory $(TOP_EARLY_INPUT)
+	$(MAKE) --no-print-directory synth-top
+	test -f $(TOP_EARLY_INPUT) || { echo "early: no top netlist at $(TOP_EARLY_INPUT)"; exit 1; }
 	signoff run signoff/clu_top.toml --early $(TOP_EARLY_INPUT) --out build/signoff/clu_top.early -j $(NUM_CORES)
 
 clean-engine:
