@@ -25,6 +25,8 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8
+set_keep_hierarchy -all -across
+set_flatten_separator .
 
 read_rtl -top clu_top -blackbox clu_engine {*}$sources
 link_design clu_top
@@ -34,5 +36,5 @@ read_sdc -read_dir /opt/signoff -read_dir [file dirname $sdc] $sdc
 synthesize -stages $out/stages
 report_results
 report_design_area
-write_netlist $out/netlist.v
+write_netlist -flat -paths $out/netlist.v
 write_register_record $out/registers.tsv
