@@ -1,4 +1,4 @@
-# Queries shared by the floorplan, macro, pin and grid hooks
+# Queries used by the floorplan, macro, pin and grid hooks
 
 proc um {value} {
     return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
