@@ -35,28 +35,34 @@ the finished records until the fitter takes them at ``cluster_data``.
      - Content
    * - engine
      - input FIFO
-     - 8 lane words in flops, ``hit_ready`` from a register
+     - 8 lane words in flops, ``hit_ready`` from a register, the hold before
+       event e+2
    * - engine
      - decode
-     - word kind, configuration staging, stream and charge filters, column
-       and stream change detection
+     - word decode, engine registers, change detection and the two lost
+       cycles, label bank reads
    * - engine
      - labeler
-     - label bank reads and writes, group flags, shadow registers,
-       forwarding of the last two hits of each stream
+     - group flags, shadows, last hit of each stream, neighbour labels,
+       label bank writes, drop count, event page
    * - engine
      - equivalence table
-     - ``OPEN_LABELS`` entries in flops (root, stream, allocated, touched,
-       closing, page), free list
+     - ``OPEN_LABELS`` entries in flops, free-label search, pending merge,
+       close marks, close batches and candidates
+   * - engine
+     - fold queue
+     - 8 record folds
    * - engine
      - accumulator
-     - record read, update and write-back, fold queue
+     - root resolution and merges, record bank ports, choice of the newest
+       copy of a record
    * - engine
      - closer
-     - close marking and queue, record read, span, ``rec_*`` output register
+     - close pick, record read, span, 4-record output queue, end-of-event
+       words
    * - engine
-     - memory BIST
-     - one March C- generator and comparator beside each macro pair
+     - memory test
+     - two March C- pairs, data path hold
    * - top
      - lane slice (four)
      - register and skid stage, removal of top configuration words, event
@@ -84,109 +90,231 @@ synthesis (section Floorplan).
 Engine pipeline
 ===============
 
-Each engine takes one hit per cycle. A hit's label must reach the next hit of
-its stream in the following cycle, so the labeler forwards the last two hits
-of each stream that are still in the pipeline. The stages are listed below in
-the order a hit passes them.
+Each engine takes one lane word per cycle. The decode stage turns the words
+into slots, one per cycle: a hit, the two lost cycles of a change (CHANGE,
+which carries the close action, and GAP), or the marker's own slot (END).
 
-Input FIFO and decode
----------------------
+* A change is a kept hit whose stream or column differs from the previous kept
+  hit of the same event. It issues CHANGE, GAP and then the hit.
+* A marker issues CHANGE, GAP and END, so an event end costs the same as a
+  change.
+* The first kept hit of an event is no change, because the marker's lost
+  cycles already separate it.
+* A discarded hit (disabled stream or charge below ``CHARGE_MIN``), a
+  configuration word and a reserved word take one cycle each and are no
+  change. A dropped hit has already counted as a change at decode.
 
-The FIFO holds eight words in flops. Its ``hit_ready`` comes from a register,
-so it must fall while the FIFO still has room for the word that the top may
-send in the same cycle. Decode splits the words by kind. An engine
-configuration word is staged and applied when the next event starts on the
-lane. A hit of a disabled stream, or with a charge below ``CHARGE_MIN``, is
-removed here and never reaches the labeler.
+The close action of a CHANGE slot depends on the stream's last column L:
+column L+1 is NEXT, column L is NONE (a return to the stream's own column
+after another stream), and any other column, or the stream's first hit of the
+event, is JUMP. The marker's action is END.
 
-Decode also compares each hit's stream and column with the last ones. A
-change of stream or column costs the engine exactly two cycles, and an event
-end counts as one change. The record banks are free in these cycles, and the
-accumulator uses them for queued folds.
+Stages
+------
+
+Cycles count from the edge E0 at which the FIFO takes a word that reaches its
+head at once.
+
+.. list-table:: Engine pipeline
+   :header-rows: 1
+   :widths: 8 8 84
+
+   * - Stage
+     - Cycle
+     - Work
+   * - F
+     - 0
+     - word written into the FIFO
+   * - D
+     - 1
+     - head decoded, filters applied, change detected, slot issued, label bank
+       reads on port A at E1 (hits only)
+   * - M
+     - 2
+     - macro access, group flags of the two groups read
+   * - L1
+     - 3
+     - label bank data from the wrapper register, neighbour labels, wait or
+       drop decision, new label from the free search, label bank write on port
+       B at E3, flag, shadow and last-hit updates (CHANGE: flag shift or
+       clear)
+   * - L2
+     - 4
+     - roots of the two neighbour labels, survivor and loser, touch and merge
+       registered as pending, fold push (CHANGE: close marks and close batch)
+   * - A0
+     - 5
+     - record bank reads at E5
+   * - A1
+     - 6
+     - macro access, newest holder of each record chosen for the next cycle
+   * - A2
+     - 7
+     - record data, delta = hit contribution plus the loser's record
+   * - A3
+     - 8
+     - accumulator = base + delta, write-back of the previous root's record on
+       port B at E8 when the root changes
+
+A hit's label reaches the next hit of its stream in the following cycle. The
+previous column's rows come from the label banks and the shadow, written at
+least three cycles before (the two lost cycles of the column change make it
+so), and rows r-1 and r of the current column come from the stream's last-hit
+register, updated in L1. Row r covers a repeated pixel, which joins the
+cluster of the pixel it repeats.
 
 Labeler
 -------
 
-A label bank word holds one four-row group of one stream, with one 8-bit entry
-per row (a valid bit and a 7-bit label). Rows r-1, r and r+1 fall in at most
-two neighbouring groups. Even groups are in label bank 0 and odd groups in
-label bank 1, so every hit reads each bank once (port A) and writes the group
-of its own row once with a byte mask (port B).
+A label bank word holds one four-row group of one stream. Even groups are in
+label bank 0 and odd groups in label bank 1, so the rows r-1 to r+1 of a hit
+need at most one read from each bank, and the hit's own group gets one
+byte-masked write.
 
-A hit joins with 8-connectivity: rows r-1, r and r+1 of the previous column,
-and row r-1 of its own column. A hit that repeats the pixel of its stream's
-previous hit joins that hit's cluster, which the forwarding of the last hit
-provides. Entries are only valid when their group was
-written in the current or the previous column of the stream. Four entries fill
-the word, so this column tag is kept beside the banks as two flags per group
-and stream (written in the current column, written in the previous column).
+Each group of each stream has two flags beside the banks, ``cur`` (written in
+the stream's current column) and ``prev`` (written in the column before),
+1,024 flops in all. An entry counts only when its word's flag says it belongs
+to the current or the previous column.
 
-* At a column change of a stream the current flags move to the previous ones
-  and are cleared.
-* A jump of more than one column clears both sets.
-* An event end clears both sets, the shadow registers and the last column of
-  all four streams, so the first hit of every event is treated as a jump.
+* NEXT moves the stream's ``cur`` flags to ``prev`` and clears them.
+* JUMP clears both sets of the stream.
+* END clears every stream's flags, the shadows and the last-hit registers, so
+  the first hit of an event is treated as a jump.
 
-The first write to a group in a new column rewrites the whole word with the
-other three rows invalid. The old word stays in a per-stream shadow register,
-because later hits of the same column still need the previous column's entries
-of that group.
+The first write to a group in a column writes the whole word with the other
+three rows invalid. The word read for that hit, the group's previous-column
+word, goes into the stream's shadow register, and later hits of the column
+take the previous-column rows of that group from there. The flags are read in
+M and patched in L1 with the group written by the slot just ahead.
+
+A hit without a neighbour in the open clusters of its stream needs a label.
+It takes the lowest free label. When none is free and a root is closing
+(marked and not yet sent), the hit waits in L1 and the stages behind it hold.
+When none is free and none is closing, the hit is dropped and counted for the
+event. The marks of a change are made when its CHANGE slot passes L2, before
+the hit reaches L1, so the closes caused by the hit's own column change are
+already pending when it decides.
 
 Equivalence table
 -----------------
 
-The table holds ``OPEN_LABELS`` entries in flops. Each entry holds a root
-pointer, the stream, and the flags allocated, touched in the current column,
-closing, and event page. Every label points straight at its root. A merge of
-roots A and B rewrites every entry that points at B in one cycle.
+The table holds ``OPEN_LABELS`` entries in flops, 15 per entry: root pointer
+(7), stream (2), page, allocated, touched, closing and close batch (2). Every
+label points straight at its root. A hit touches its root, and a merge of the
+loser B into the survivor A rewrites every entry that points at B. Touch and
+merge are applied at the edge after L2 and reach the lookups, the close marks
+and the fold queue through a bypass before that.
 
-A new label is taken from a free list. When no label is free the hit waits
-while closes are pending, because they will free labels. When none is
-pending the hit is dropped, counted for the event trailer, and absent for
-clustering.
+When one of the two roots is the root of the operation issued last (the
+running root), it survives. A root whose newest record is still in A1 to A3 is
+therefore never folded away.
 
-A root marked closing is left out of every later close scan and can't be
-joined. The mark is cleared when its label is freed.
+Close marks are made by CHANGE slots in L2, among the open roots of the
+current page. NEXT marks the stream's roots that were not touched in the
+column just ended and clears the stream's touched bits. JUMP marks all the
+stream's roots, and END all roots. A marked root is closing. It can't be
+joined, is never marked again and is picked exactly once. Every mark takes a
+close batch, which keeps the column of every stream at the mark, and there
+are four batches.
 
 Accumulator
 -----------
 
-Each hit adds its charge, one pixel, charge times row and charge times column
-to the record of its root. The record is read, updated and written back, with
-forwarding between hits that update the same root, and a run of hits on one
-root is written back once. A new label's record is written without a read.
+There is one operation per labeled hit, and one per queued fold in a cycle
+whose L2 slot holds no labeled hit. An operation reads at most one record on
+each port.
 
-At a merge of B into A, a fold of B's record into A's is queued and carried
-out in record bank slots that the hits leave free (both ports can read when
-they do not write, and every change gives two free cycles). A root is closed
-only when no fold into it is pending, so a close reads exactly one record.
+.. list-table:: Record bank ports per operation
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Operation
+     - Port A
+     - Port B
+   * - hit with a new label (record written without a read)
+     - none
+     - none
+   * - hit on the running root, no merge
+     - none
+     - none
+   * - hit on another root, no merge
+     - read root
+     - none
+   * - merge, survivor is the running root
+     - read loser
+     - none
+   * - merge, neither root running, port B free
+     - read survivor
+     - read loser
+   * - merge, neither root running, port B busy
+     - read survivor
+     - none, fold queued
+   * - fold from the queue, survivor running
+     - read loser
+     - none
+   * - fold from the queue, survivor not running
+     - read loser
+     - read survivor (only when port B is free)
+
+Port B also writes the accumulator back at the A3 edge when an operation on
+another root reaches A3, once per run of operations on one root. The write is
+known a cycle ahead, which is how L2 and the fold queue choose their ports.
+Close reads take port A, or else port B, in any cycle that leaves one free.
+
+A read at edge E misses the writes at E and E+1. The newest copy of a record
+is taken from the accumulator register, the write of the last edge, the write
+of the edge before, or the bank, in that order, chosen a cycle ahead from the
+keys. Hits that continue the running root add into the accumulator register
+directly.
 
 Closer
 ------
 
-At a column change of a stream, every root of that stream that was not touched
-in the column just ended is marked closing. At a jump of more than one column
-every root of the stream is marked, and at the end of an event every root of
-the lane. For each marked root the closer reads its one record, adds the
-column span (from the record's first column and the root's last column), and
-sends it on ``rec_*``. It then frees the root and every label that points at
-it. After the last record of an event the closer sends one end-of-event word
-with the event's drop count.
+A root marked at the edge that ends cycle m is a close candidate from cycle
+m+2, when the last hit on it has reached A3. In cycle p the closer picks a
+candidate and reads its record, in p+1 the data arrives, and in p+2 it adds
+the span and pushes the record into its 4-entry output queue, where the root
+and all its labels are freed. ``rec_valid`` is high from p+3. The span is the
+column at the mark, less one for a root not touched in that column, minus the
+record's first column.
 
-When the fold queue or the close queue is full the engine stops taking hits.
-This needs many merges, or many closes, within a few columns while the lane
-runs at full rate. The bench run that provokes it is listed in the Design
-Review document.
+While an end-of-event word is due, only roots of the oldest pending page are
+picked, and the word is sent once no root of that page is closing, after every
+record of the event.
 
-Record pages
-------------
+Queues and back-pressure
+------------------------
+
+* Fold queue (8 entries). A fold is queued by a merge in which neither root is
+  running while port B writes back. The traffic that fills it is a column
+  whose hits each join two clusters of the previous column that no earlier hit
+  of the run touched, for example clusters at rows 4k and 4k+2 of column c-1
+  and hits at rows 4k+1 of column c. Decode issues no hit while the queued
+  folds and the hits in M, L1 and L2 reach 8. Folds leave in cycles without a
+  labeled hit in L2, and no close starts while a fold is queued or in A0 or
+  A1.
+* Close batches (4). Closes are held as marks in the table and need no queue
+  entry, but every change that may close (NEXT, JUMP, END) needs a free
+  batch, and a batch is free once every root it marked has been sent. Output
+  back-pressure, or a run of changes that each close roots faster than one
+  record a cycle, keeps all four busy, and the fifth such change waits in
+  decode.
+* Output queue (4 records). A close read starts only when the queue and the
+  reads in flight leave room.
+
+Events and pages
+----------------
 
 Each label carries the page of its event, and its record is addressed by page
-and label. An event's clusters drain from its page while the next event writes
-the other page. The engine does not take the first word of the event after
-next until its page has been drained. The top adds the run-ahead limit of the
-Speedwell-CLU Interface document, so at most two events are in flight on any
-lane.
+and label. The page bit flips when the END slot passes L1. An event's
+clusters drain from its page while the next event writes the other page. The
+FIFO drops ``hit_ready`` while two markers it has taken still wait for their
+end-of-event words, so the first word of event e+2 waits until the page of
+event e has drained. The drop counts of the two pending events are kept.
+
+Engine configuration registers are staged when their word leaves the FIFO and
+applied when the marker leaves it, so the first word after the marker sees
+the new values.
 
 Memories
 ========
@@ -202,47 +330,65 @@ relies on that (it forwards instead).
 
 .. list-table:: Macros
    :header-rows: 1
-   :widths: 20 30 22 28
+   :widths: 22 30 22 26
 
-   * - Macro
+   * - Macro (instance)
      - Content
      - Address
-     - Port use per cycle
-   * - label bank 0
-     - even four-row groups, four 8-bit entries per word
-     - stream (2 bits), group / 2 (6 bits)
-     - A: one read per hit. B: one byte-masked write per hit
-   * - label bank 1
-     - odd four-row groups, same word
-     - stream, group / 2
-     - A: one read per hit. B: one byte-masked write per hit
-   * - record bank low
-     - bits 31:0 of the stored record
-     - page (1 bit), label (7 bits)
-     - A and B each one read or one write
-   * - record bank high
-     - bits 63:32 of the stored record
-     - page, label
-     - A and B each one read or one write
-   * - queue macro 0 (top)
+     - Ports
+   * - label bank 0 (``u_label_bank0``)
+     - even four-row groups g of one stream
+     - stream[1:0], g[6:1]
+     - A reads, B writes with a byte mask
+   * - label bank 1 (``u_label_bank1``)
+     - odd four-row groups
+     - stream[1:0], g[6:1]
+     - A reads, B writes with a byte mask
+   * - record bank low (``u_record_bank_low``)
+     - bits 31:0 of a root's record
+     - page, label[6:0]
+     - A and B each a read or a write
+   * - record bank high (``u_record_bank_high``)
+     - bits 63:32 of a root's record
+     - page, label[6:0]
+     - A and B each a read or a write
+   * - queue low (``u_queue_low``, top)
      - bits 31:0 of an output record
-     - queue slot (8 bits)
-     - one port writes, the other reads
-   * - queue macro 1 (top)
+     - queue slot
+     - A writes, B reads
+   * - queue high (``u_queue_high``, top)
      - bits 63:32 of an output record
      - queue slot
-     - one port writes, the other reads
+     - A writes, B reads
 
-The stored record of a root has the layout of the engine's record word
-(Speedwell-CLU Interface, section Engine record word), except that the span
-field holds the first column until the closer replaces it with the span. Both
-record banks are always accessed together at one address, so a record is read
-or written whole in one cycle.
+In a label bank word, byte k holds row 4g+k as a valid bit (bit 7) and a
+7-bit label. The two record banks are always accessed at the same address
+with the same enables, so a record is read or written whole.
 
-A hit uses one read and one write of its root's record. With forwarding, a
-run of hits on one root needs one read at its start and one write at its end.
-Folds and closes take the slots that remain, and the two lost cycles of every
-change are always free.
+.. list-table:: Stored record
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Field
+   * - 63:54
+     - charge, saturating at 1023
+   * - 53:48
+     - pixel count, saturating at 63
+   * - 47:29
+     - sum of charge times row, saturating at 2^19 - 1
+   * - 28:10
+     - sum of charge times column, saturating at 2^19 - 1
+   * - 9:1
+     - first column
+   * - 0
+     - saturation flag (true count above 63 or true charge above 1023)
+
+The engine's record word has the same layout with the span in place of the
+first column (Speedwell-CLU Interface, section Engine record word). Folding
+two partial records adds the sums with saturation, keeps the smaller first
+column and ORs the flags, so the result doesn't depend on the order of hits
+and folds.
 
 Words and records
 =================
@@ -271,48 +417,56 @@ lane. The bit layouts are in the Speedwell-CLU Interface document.
 Throughput and latency
 ======================
 
-An engine takes one hit per cycle and loses two cycles at each stream or
-column change, so a lane of h hits with k changes in an event (the event end
-counting as one) takes h + 2k cycles. The output takes one record per cycle.
-With four lanes at full occupancy the mean cluster must be larger than four
-pixels, or the output back-pressures the lanes. The workload run (bench run
-``test=workload``) keeps above that and reports the throughput as a share of
-the h + 2k bound.
+An engine takes one lane word per cycle and loses two cycles at each change
+and at each marker. A lane whose event holds w words and k changes (the
+marker counted as one) therefore takes w + 2k cycles. The output takes one
+record per cycle. With four lanes at full occupancy the mean cluster must be
+larger than four pixels, or the output back-pressures the lanes. The workload
+run keeps above that, and its figure is the share of the w + 2k bound that the
+worst lane reaches (section Verification).
 
 A lone cluster reaches ``cluster_valid`` within 20 clk cycles of the edge at
-which the top accepts the lane word that closes it (the first word of the next
-column, a jump or the marker). The budget below is the plan's, and the stage
-counts are confirmed in the RTL by the bench run ``test=merge``, which asserts
-the 20-cycle limit.
+which the top takes the lane word that closes it (the first word of the next
+column, a jump or the marker).
 
-.. list-table:: Latency budget of a lone cluster
+.. list-table:: Latency of a lone cluster
    :header-rows: 1
-   :widths: 60 20
+   :widths: 64 16 20
 
    * - Step
      - Cycles
-   * - lane slice register, FIFO and decode up to the change detection
-     - 4
-   * - closer: mark, one record read, span
-     - 4
-   * - engine output register
+     - Source
+   * - lane slice: capture register and skid register
+     - 2
+     - RTL
+   * - engine: FIFO to ``rec_valid`` (mark in L2 in cycle 4, pick in cycle
+       6, push into the output queue at E8)
+     - 8
+     - RTL
+   * - arbiter output register
      - 1
-   * - arbiter
-     - 1
+     - RTL
    * - dividers
-     - 6
-   * - output queue with its register head
-     - 4
+     - 5
+     - RTL
+   * - output queue, empty, into the output register
+     - 1
+     - RTL
    * - total
-     - 20
+     - 17
+     -
+
+The bench run ``test=merge`` asserts the 20-cycle limit on lone clusters,
+a comb-shaped one included.
 
 Floorplan
 =========
 
-The engine's outline follows from its macros and the nets that must pass them.
-The top's outline follows from the engines. Every size below is derived, and
-the figures that depend on synthesis are planning estimates until the first
-synthesis replaces them (table Measured sizes).
+The engine's outline follows from its macros, the nets that must pass them,
+its utilization and the top's outline. The top's outline follows from the
+engines. Every size below is derived. The figures that depend on synthesis
+were first planning estimates, and the first synthesis and floorplan runs
+have replaced some of them (table Sizes).
 
 Engine
 ------
@@ -325,7 +479,7 @@ north to south:
    label banks
 #. label bank 1, flipped, pins up
 #. record bank low, pins down
-#. band Y: accumulator, BIST of the record banks
+#. band Y: accumulator, fold queue, BIST of the record banks
 #. record bank high along the south edge, flipped, pins up
 
 Over a macro Metal1 to Metal4 are blocked and Metal5 runs horizontally, so
@@ -340,76 +494,55 @@ beside record bank high, BIST on the west and the scan outputs on the east.
 
 .. list-table:: Nets at each macro cut
    :header-rows: 1
-   :widths: 14 16 44 10 16
+   :widths: 12 44 14 30
 
    * - Cut
-     - Side
      - Nets
-     - Count
-     - Source
+     - Planned
+     - Measured
    * - north
-     - west
-     - ``hit_*`` (34), ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,
-       ``scan_in`` (4)
-     - 42
-     - engine ports
-   * - north
-     - east
-     - ``rec_*`` (69)
-     - 69
-     - engine ports
+     - west: ``hit_*`` (34), ``clk``, ``rst_n``, ``scan_en``,
+       ``test_mode``, ``scan_in`` (4). East: ``rec_*`` (69)
+     - 42 and 69
+     - 111 (ports)
    * - middle
-     - both
-     - hits to the accumulator, folds, closes, records to the closer, BIST
-       of the label pair, scan and reset
+     - hits and merges to the accumulator, folds, closes, records to the
+       closer, BIST of the label pair, scan and reset
      - about 110
-     - estimate
+     - 132 after global placement, 147 after repair (engine floorplan run)
    * - south
-     - west
-     - ``bist_start``, ``bist_done``, ``bist_fail`` (4)
-     - 6
-     - engine ports
-   * - south
-     - east
-     - ``scan_out`` (4)
-     - 4
-     - engine ports
+     - west: ``bist_start``, ``bist_done``, ``bist_fail`` (4). East:
+       ``scan_out`` (4)
+     - 6 and 4
+     - 10 (ports)
 
-Each side channel must carry the larger of its side's counts. The engine's
-tracks have a 0.48 um pitch on Metal2 and Metal4, and we count half of them as
-usable (power straps, vias to Metal3 and Metal5, detours), which is one net per
-0.48 um of channel. The macro keep-out of 2 um comes on top. The records at the
-north cut set the width, 69 x 0.48 + 2 = 35.1 um, or 35.52 um on the site grid.
-The middle cut needs about 55 per side, 28.4 um, if its nets split evenly. The
-channels are equal because the macros are centred. The 69 record pins fit in
-the 33.5 um beside the keep-out with room to spare, since each of the two
-layers offers 70 pin positions there.
+Each side channel must carry the larger share of any cut. The engine's tracks
+have a 0.48 um pitch on Metal2 and Metal4, and we count 60% of them as usable
+(power straps, vias to Metal3 and Metal5, detours), so a net needs 0.4 um of
+channel. The macro keep-out of 2 um comes on top. At the planning estimate
+the records at the north cut set the width, 69 x 0.4 + 2 = 29.6 um. The
+floorplan takes 160 nets for the middle cut, above what was measured after
+placement, which is 80 a side and 34.08 um on the site grid. The 69 record
+pins fit beside the keep-out with room to spare, since each of the two layers
+offers about 65 pin positions there.
 
-The core width is the macro width plus two side channels, 702.83 + 2 x 35.52
-= 773.87 um, rounded up to 774.24 um on the 0.48 um site grid. The core height
-follows from 52% utilization counted as standard cells plus macros over the
-core. We take the synthesized cell area, count every flop as a scan flop, and
-add 10% for the clock tree and the repair buffers, so that the finished
-engine lands at 52%:
+The core height follows from 52% utilization counted as standard cells plus
+macros over the core. We take the synthesized cell area, count every flop as
+a scan flop, and add 15% for the clock tree and the repair buffers, so that
+the finished engine lands at 52%. The core area is A = (1.15 x cells + 4 x
+96,266.6 um2) / 0.52, and the height is A over the width, rounded up to whole
+rows of 3.78 um. The engine's die is its core, with its pins on the boundary
+and no power ring. Bands X and Y share the height left by the macros in
+proportion to their cell area.
 
-* macros: 4 x 96,266.6 um2 = 385,067 um2
-* standard cells: 290,000 um2 (estimate, below), 319,000 um2 with the 10%
-* core: (319,000 + 385,067) / 0.52 = 1,354,000 um2
-* height: 1,354,000 / 774.24 = 1,748.8 um, rounded up to 463 rows of 3.78 um,
-  1,750.14 um
-
-The engine's die is its core, 774.24 x 1,750.14 um, with its pins on the
-boundary and no power ring. The four macros take 548 um of the height and
-bands X and Y share the remaining 1,202 um in proportion to their cell area.
-
-The cell area estimate counts 14,000 instances. The flops that the structure
-fixes are the equivalence table (128 x 13 = 1,664), the group flags (2 x 128
-groups x 4 streams = 1,024), the FIFO (256), the shadow registers (128) and
-the wrappers' read registers (256). These 3,328 flops take 211,000 um2 as scan
-flops with reset (63.5 um2 each). The remaining 10,700 instances at 7.4 um2
-(about a two-input NAND) make up the rest of the 290,000 um2. Each label costs
-about 13 flops and its compare and rewrite logic, about 1,000 um2, so
-``OPEN_LABELS`` at 80 saves about 48,000 um2 against 128.
+The planning estimate counted 14,000 instances and 290,000 um2 of cells. The
+flops that the plan fixed were the equivalence table (1,664 at 13 a label),
+the group flags (1,024), the FIFO (256), the shadow registers (128) and the
+wrappers' read registers (256), which take 211,000 um2 as scan flops with
+reset (63.5 um2 each), and the remaining 10,700 instances were taken at 7.4
+um2. The first synthesis found twice that (table Sizes): the table holds 15
+flops a label and about 13,000 cells in all, and the engine has 5,235
+registers.
 
 Top
 ---
@@ -434,29 +567,104 @@ them and the gaps beside it carry the engine's lane and record nets.
 The channels between engines carry only the nets between the two strips: the
 scan inputs on their way to the top segments, the start, done and fail lines
 of the queue BIST, the data path hold and the clock and reset trunks, about 30
-nets over three channels. We make each channel 30.24 um (63 sites). That gives
-144 vertical tracks, far more than these nets need, and leaves room for the
-top's power straps and for rows of repeaters, which need at least 14 um to
-get tap cells. The margins are 20.16 um west and east and three rows (11.34
-um) north and south. The south strip is 16 rows (60.48 um), set by about 80
-horizontal test and BIST nets on Metal3 and Metal5 at half use. The width is
-rounded up to a multiple of three sites, so that 2W/3 stays on the site grid,
-and the east margin takes the rounding.
+nets over three channels. We make each channel C = 30.24 um (63 sites). That
+gives 144 vertical tracks, far more than these nets need, and leaves room for
+the top's power straps and for rows of repeaters, which need at least 14 um
+to get tap cells. The margins are Ms = 20.16 um west and east and Me = 11.34
+um (three rows) north and south. The south strip is S = 60.48 um (16 rows),
+set by about 80 horizontal test and BIST nets on Metal3 and Metal5 at half
+use.
 
-* width: W = 4 x 774.24 + 3 x 30.24 + 2 x 20.16 = 3,227.99 um, rounded up to
-  3,228.48 um
-* height: H = 2W/3 = 2,152.32 um (3:2, long edge north)
-* north strip: 2,152.32 - 2 x 11.34 - 60.48 - 1,750.14 = 319.0 um
+* width: W = 4 We + 3 C + 2 Ms, rounded up to a multiple of three sites so
+  that 2W/3 stays on the site grid (the east margin takes the rounding)
+* height: H = 2W/3 (3:2, long edge north)
+* north strip: N = H - 2 Me - S - He
 
-The top's cells are estimated like the engine's, 14,000 instances at
-290,000 um2 with the same 10% for the clock tree and repair, and about 5% of
-them sit in the south strip. The north strip then holds 303,000 um2 of cells
-and 192,500 um2 of queue macros on 3,187.7 x 319.0 um, which is 49%
-utilization. At 52% the north strip would need 299 um, so the engine may grow
-by only about 20 um in height, which is an engine cell area of about 298,000
-um2, 3% above the estimate. This margin is thin. If the first synthesis
-exceeds it, we lower ``OPEN_LABELS`` (about 1,000 um2 a label) or let the
-north strip run denser than the engines, whose 52% is the requirement.
+The north strip must hold a queue macro, the escape band above it and the
+logic that feeds it, and the floorplan takes two macro heights, 274 um, as its
+floor. The strip's cells need less than that at 52% (about 215 um at the
+first synthesis).
+
+Engine width
+------------
+
+The 3:2 rule ties the engine's aspect ratio to the top. A narrow engine is
+tall, and a tall engine row leaves no room for the north strip, because W and
+therefore H grow only with the engine's width. With He = A / We the condition
+N >= 274 um becomes::
+
+   (8/3) We^2 - (274 - 4.2) We - A >= 0
+
+where 4.2 um is what remains of (2/3)(3 C + 2 Ms) - 2 Me - S. The engine's
+width is therefore the larger of two figures: the macro plus two side
+channels, and the root of this condition. At the planning estimate the two agree
+within 10 um (763 and 772 um). At the first synthesis the condition sets 918.7 um, so the side
+channels become about 108 um wide, far more than the nets need, and the engine
+is 918.72 x 2,177.28 um. The outline of the first engine floorplan run,
+771.36 x 2,593.08 um, came from the channel rule alone and leaves no north
+strip in a 3:2 top.
+
+Lowering ``OPEN_LABELS`` is the other lever. At 80 labels the equivalence
+table shrinks by about 80,000 um2, and the condition sets about 880 um. The
+rule for ``OPEN_LABELS`` is to come nearest 14,000 engine instances within 80
+to 128. The first synthesis at 128 gave 30,032, so the rule points to 80,
+which a synthesis at 80 must confirm.
+
+Sizes
+-----
+
+The floorplan scripts read the synthesized cell area and recompute these
+outlines. Figures marked derived follow from the synthesis figures by the
+rules above and have not been run yet.
+
+.. list-table:: Sizes
+   :header-rows: 1
+   :widths: 30 22 26 22
+
+   * - Figure
+     - Planning estimate
+     - First synthesis (``OPEN_LABELS`` 128)
+     - Run
+   * - engine instances
+     - 14,000
+     - 30,032
+     - engine synthesis
+   * - engine cell area (um2)
+     - 290,000
+     - 492,856, about 569,600 with scan flops
+     - engine synthesis
+   * - engine registers
+     - 3,328 fixed by the plan
+     - 5,235
+     - engine synthesis
+   * - engine core area A (um2)
+     - 1,381,900
+     - 2,000,100
+     - derived
+   * - side channel from the nets (um)
+     - 29.76
+     - 34.08
+     - engine floorplan run
+   * - engine width from the top (um)
+     - 772.32
+     - 918.24
+     - derived
+   * - engine outline (um)
+     - 773.28 x 1,787.94
+     - 918.72 x 2,177.28
+     - derived
+   * - top cells
+     - 14,000, 290,000 um2
+     - 10,371, about 177,000 um2, 2,071 registers
+     - top synthesis
+   * - top outline (um)
+     - 3,224.16 x 2,149.44
+     - 3,805.92 x 2,537.28
+     - derived
+   * - north strip (um)
+     - 278.3
+     - 276.8
+     - derived
 
 Pins
 ----
@@ -472,62 +680,6 @@ pins are on Metal4 at a 0.96 um pitch. The pin order is fixed at RTL freeze.
 Engine pins are on the north edge in the side regions for the lane, records,
 clock, reset and scan inputs, and on the south edge for the scan outputs and
 BIST.
-
-Measured sizes
---------------
-
-The estimates above are replaced by the figures of the named runs as they are
-made. The floorplan scripts read the measured cell area and recompute the
-outlines.
-
-.. list-table:: Measured sizes
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Figure
-     - Estimate
-     - Measured
-     - Run
-   * - engine instances
-     - 14,000
-     - not run yet
-     - engine synthesis
-   * - engine cell area (um2)
-     - 290,000
-     - not run yet
-     - engine synthesis
-   * - engine flops
-     - 3,328 fixed, total not estimated
-     - not run yet
-     - engine synthesis
-   * - nets at the north cut (west, east)
-     - 42, 69
-     - not run yet
-     - engine floorplan run
-   * - nets at the middle cut
-     - about 110
-     - not run yet
-     - engine floorplan run
-   * - side channel width (um)
-     - 35.52
-     - not run yet
-     - engine floorplan run
-   * - engine outline (um)
-     - 774.24 x 1,750.14
-     - not run yet
-     - engine floorplan run
-   * - top cell area (um2)
-     - 290,000
-     - not run yet
-     - top synthesis
-   * - top outline (um)
-     - 3,228.48 x 2,152.32
-     - not run yet
-     - top floorplan run
-   * - north strip utilization
-     - 49%
-     - not run yet
-     - top floorplan run
 
 Routing and power
 -----------------
