@@ -4,11 +4,11 @@ Speedwell-CLU Interface
 
 Speedwell-CLU takes lane words on four valid/ready hit lanes and gives one
 64-bit word per cluster, and one trailer per event, on a valid/ready output.
-Configuration rides the lanes as in-band words. A JTAG test access port starts
-the memory BIST and reads its result. This document gives everything that is
-seen at the ports of the top ``clu_top`` and of the engine partition
-``clu_engine``, fully enough to build a testbench from. Structure, sizes and
-timing budgets are in the Speedwell-CLU Specification.
+Configuration rides the lanes as in-band words. An IEEE 1149.1 test access
+port starts the memory BIST and reads its result. This document gives
+everything that is seen at the ports of the top ``clu_top`` and of the engine
+partition ``clu_engine``, fully enough to build a testbench from. Structure,
+sizes and timing budgets are in the Speedwell-CLU Specification.
 
 Transfers
 =========
@@ -470,7 +470,9 @@ the marker's number plus one, modulo 128.
 When a marker carries another number than the lane expected, the lane sets its
 mismatch bit in that event's trailer and takes the marker's number as the
 number of the event that the marker ends, so it follows the wire again. The
-event's records and trailer carry the marker's number.
+event's records and trailer carry the marker's number, and no trailer is sent
+for the numbers skipped. This holds when all four lanes skip alike. When the
+markers of one event disagree between lanes, the outcome is not specified.
 
 Each record leaves with the number of the event its engine was in, and the top
 counts the end-of-event words of every engine to follow it. The trailer of
@@ -513,9 +515,8 @@ event e has drained.
 Ordering
 ========
 
-* An engine's records, and its end-of-event words, leave at ``cluster_data``
-  in the order in which the engine sent them, less those that MIN_PIXELS
-  removes.
+* An engine's records leave at ``cluster_data`` in the order in which the
+  engine sent them, less those that MIN_PIXELS removes.
 * The order of one engine's records within one event is free.
 * The trailer of event e follows every record of event e.
 * Records of event e+1 may come before the trailer of event e, but only after
