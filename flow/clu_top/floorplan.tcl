@@ -50,3 +50,47 @@ foreach {left right} $edges {
 
 puts [format "engines %.2f x %.2f at y %.2f, x %s, channel %.2f, north strip %.2f" \
     $engine_width $engine_height $engine_y $engine_x $channel $north_strip]
+
+# RESET DISTRIBUTION
+# The engines' reset select also reads test_mode and the BIST hold from the
+# south strip, which pulled it to the south end of a channel, 2 mm from the
+# rst_n pin and from the engines' reset pins. A region beside the rst_n pin
+# holds the select and the reset synchronizer at the north centre.
+proc reset_driver {iterm} {
+    for {set depth 0} {$depth < 20} {incr depth} {
+        set driver {}
+        foreach candidate [[$iterm getNet] getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq ""} { return {} }
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { return $inst }
+        foreach candidate [$inst getITerms] {
+            if {[$candidate isInputSignal]} { set iterm $candidate }
+        }
+    }
+    return {}
+}
+
+set reset_cells {}
+foreach inst $engine_list {
+    set driver [reset_driver [$inst findITerm rst_n]]
+    if {$driver eq ""} {
+        utl::error FLW 912 "no driver found for the reset of [$inst getName]"
+    }
+    if {$driver ni $reset_cells} { lappend reset_cells $driver }
+}
+foreach inst [$block getInsts] {
+    if {[string match u_reset_sync.* [$inst getName]]} { lappend reset_cells $inst }
+}
+
+set centre [expr {([um [$core xMin]] + [um [$core xMax]]) / 2.0}]
+set top [um [$core yMax]]
+set region [odb::dbRegion_create $block reset_north]
+odb::dbBox_create $region [dbu [expr {$centre - 40.0}]] [dbu [expr {$top - 45.36}]] \
+    [dbu [expr {$centre + 40.0}]] [dbu $top]
+set group [odb::dbGroup_create $region reset_north]
+foreach inst $reset_cells {
+    $group addInst $inst
+}
+puts "reset cells held at the north centre: [lmap inst $reset_cells {$inst getName}]"
