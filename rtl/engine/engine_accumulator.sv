@@ -393,7 +393,9 @@ module engine_accumulator
     end
 
     // INVARIANTS
-    always_ff @(posedge clk) begin
+    // Checked at the falling edge, when every register has settled, so that a
+    // reset held from time zero has cleared the state before the first check.
+    always @(negedge clk) begin
         port_b_single : assert (!(acc_write && op_read_b));
         cont_in_acc : assert (!(a3_valid && a3_cont && !(acc_valid && (acc_key == a3_key))));
         close_port_free : assert (!(close_read && (close_port_b ? !port_b_free : !port_a_free)));

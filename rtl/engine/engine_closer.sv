@@ -200,7 +200,9 @@ module engine_closer
     end
 
     // INVARIANTS
-    always_ff @(posedge clk) begin
+    // Checked at the falling edge, when every register has settled, so that a
+    // reset held from time zero has cleared the state before the first check.
+    always @(negedge clk) begin
         one_push : assert (!(span_valid && end_word));
         out_no_overflow : assert (!(out_push && !out_pop && (out_count == 3'(OUT_DEPTH))));
         events_bound : assert (!(event_end && !end_word && (events == 2'd2)));

@@ -70,7 +70,9 @@ module engine_fold_queue
     end
 
     // INVARIANTS
-    always_ff @(posedge clk) begin
+    // Checked at the falling edge, when every register has settled, so that a
+    // reset held from time zero has cleared the state before the first check.
+    always @(negedge clk) begin
         fold_no_overflow : assert (!(push && !pop && (count == 4'(FOLD_DEPTH))));
         fold_pop_valid : assert (!(pop && !head_valid));
     end

@@ -255,7 +255,9 @@ module engine_label_table
     assign drain_busy = |(closing & ~(entry_page ^ {OPEN_LABELS{drain_page}}));
 
     // INVARIANTS
-    always_ff @(posedge clk) begin
+    // Checked at the falling edge, when every register has settled, so that a
+    // reset held from time zero has cleared the state before the first check.
+    always @(negedge clk) begin
         mark_has_batch : assert (!(mark && !batch_found));
         merge_open_root : assert (!(merge && closing[merge_loser]));
         touch_open_root : assert (!(touch && closing[touch_root]));
