@@ -48,7 +48,7 @@ export PDN_TCL = $(TOP_FLOW_DIR)pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)power_sources.tcl
 
 # PLACEMENT
-export MACRO_PLACE_HALO = 4 4
+export MACRO_PLACE_HALO = 0 0
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
