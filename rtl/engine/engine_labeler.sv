@@ -168,19 +168,29 @@ module engine_labeler
     assign same_col = last_valid[l1_stream] && (last_col[l1_stream] == l1_col)
                       && ((last_row[l1_stream] == l1_row) || (last_row[l1_stream] + 9'd1 == l1_row));
 
+    // WAIT HOLD
+    // While a hit waits for a label, the bank output register takes the read
+    // data of the hit behind it. The waiting hit keeps its finding of no
+    // neighbour, and its own group word for the shadow.
+    logic        waiting;
+    logic [31:0] held_word;
+    logic [31:0] own_word;
+
+    assign own_word = waiting ? held_word : bank_dout[own];
+
     always_comb begin
-        u_valid = 1'b1;
+        u_valid = !waiting;
         if (same_col) begin
             u_label = last_label[l1_stream];
         end else if (entry_mid[7]) begin
             u_label = entry_mid[LABEL_BITS-1:0];
         end else begin
             u_label = entry_up[LABEL_BITS-1:0];
-            u_valid = entry_up[7];
+            u_valid = entry_up[7] && !waiting;
         end
     end
 
-    assign v_valid = entry_down[7];
+    assign v_valid = entry_down[7] && !waiting;
     assign v_label = entry_down[LABEL_BITS-1:0];
 
     // LABEL DECISION
@@ -287,6 +297,7 @@ module engine_labeler
     // LABEL STATE
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            waiting    <= 1'b0;
             l2_labeled <= 1'b0;
             f1_valid   <= 1'b0;
             f1_group   <= 7'd0;
@@ -303,6 +314,7 @@ module engine_labeler
                 last_label[s]   <= '0;
             end
         end else begin
+            waiting    <= freeze;
             l2_labeled <= write;
 
             if (advance) begin
@@ -348,9 +360,12 @@ module engine_labeler
 
     // Shadow data needs no reset: it is read only with a valid shadow
     always_ff @(posedge clk) begin
+        if (freeze && !waiting) begin
+            held_word <= bank_dout[own];
+        end
         for (int s = 0; s < STREAMS; s++) begin
             if (write && first && (l1_stream == 2'(s))) begin
-                shadow_word[s] <= bank_dout[own];
+                shadow_word[s] <= own_word;
             end
         end
     end
