@@ -1,4 +1,4 @@
-// Output queue control, with an SRAM body behind a four-entry prefetch stage and the output register.
+// Output queue control, with an SRAM body behind a four-entry prefetch ring and the output register.
 module clu_output_queue (
     input  logic        clk,
     input  logic        rst_n,
@@ -24,6 +24,8 @@ module clu_output_queue (
     // STATE
     logic [3:0][63:0] stage;
     logic [2:0]       stage_count;
+    logic [1:0]       stage_read;
+    logic [1:0]       stage_write;
     logic [8:0]       stored;
     logic [7:0]       write_pointer;
     logic [7:0]       read_pointer;
@@ -37,11 +39,9 @@ module clu_output_queue (
     logic        to_sram;
     logic [2:0]  pending;
     logic        head_free;
-    logic        pop;
     logic        fill;
-    logic        push;
+    logic        take;
     logic [63:0] fill_data;
-    logic [2:0]  push_index;
 
     assign to_flops = in_valid && (stored == 9'd0) && !read_q1 && !read_q2 && (stage_count != 3'd4);
     assign to_sram  = in_valid && !to_flops;
@@ -52,14 +52,15 @@ module clu_output_queue (
     assign read_enable   = (stored != 9'd0) && (pending < 3'd4);
     assign read_address  = read_pointer;
 
-    assign head_free  = !cluster_valid || cluster_ready;
-    assign pop        = head_free && (stage_count != 3'd0);
-    assign fill       = to_flops || read_q2;
-    assign fill_data  = read_q2 ? read_data : in_data;
-    assign push       = fill && !(head_free && (stage_count == 3'd0));
-    assign push_index = stage_count - {2'b00, pop};
+    assign head_free = !cluster_valid || cluster_ready;
+    assign fill      = to_flops || read_q2;
+    assign fill_data = read_q2 ? read_data : in_data;
+    assign take      = head_free && ((stage_count != 3'd0) || fill);
 
     // OUTPUT REGISTER
+    // Every word is written into the ring, and one that finds the ring empty
+    // and the output register free is also taken at once. So cluster_ready
+    // reaches only the output register and the ring's counters.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cluster_valid <= 1'b0;
@@ -69,32 +70,19 @@ module clu_output_queue (
     end
 
     always_ff @(posedge clk) begin
-        if (pop) begin
-            cluster_data <= stage[0];
-        end else if (head_free && fill) begin
-            cluster_data <= fill_data;
+        if (head_free) begin
+            if (stage_count != 3'd0) begin
+                cluster_data <= stage[stage_read];
+            end else begin
+                cluster_data <= fill_data;
+            end
         end
     end
 
     // PREFETCH STAGE
     always_ff @(posedge clk) begin
-        if (push && (push_index == 3'd0)) begin
-            stage[0] <= fill_data;
-        end else if (pop) begin
-            stage[0] <= stage[1];
-        end
-        if (push && (push_index == 3'd1)) begin
-            stage[1] <= fill_data;
-        end else if (pop) begin
-            stage[1] <= stage[2];
-        end
-        if (push && (push_index == 3'd2)) begin
-            stage[2] <= fill_data;
-        end else if (pop) begin
-            stage[2] <= stage[3];
-        end
-        if (push && (push_index == 3'd3)) begin
-            stage[3] <= fill_data;
+        if (fill) begin
+            stage[stage_write] <= fill_data;
         end
     end
 
@@ -102,6 +90,8 @@ module clu_output_queue (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage_count   <= 3'd0;
+            stage_read    <= 2'd0;
+            stage_write   <= 2'd0;
             stored        <= 9'd0;
             write_pointer <= 8'd0;
             read_pointer  <= 8'd0;
@@ -109,7 +99,9 @@ module clu_output_queue (
             read_q2       <= 1'b0;
             released      <= 1'b0;
         end else begin
-            stage_count   <= stage_count + {2'b00, push} - {2'b00, pop};
+            stage_count   <= stage_count + {2'b00, fill} - {2'b00, take};
+            stage_read    <= stage_read + {1'b0, take};
+            stage_write   <= stage_write + {1'b0, fill};
             stored        <= stored + {8'd0, to_sram} - {8'd0, read_enable};
             write_pointer <= write_pointer + {7'd0, to_sram};
             read_pointer  <= read_pointer + {7'd0, read_enable};

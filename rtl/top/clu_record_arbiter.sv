@@ -1,4 +1,4 @@
-// Round-robin record arbiter with event tags, trailers and output credits.
+// Round-robin record arbiter with input buffers, event tags, trailers and output credits.
 module clu_record_arbiter
     import clu_pkg::*;
 (
@@ -53,26 +53,72 @@ module clu_record_arbiter
     assign head_slot = head_event[0];
     assign credit_ok = (credits != 9'd0);
 
+    // INPUT BUFFERS
+    // Each engine's words go straight into a two-entry buffer and rec_ready
+    // comes from a register, so the engine boundary is register to register
+    // in both directions.
+    logic [3:0][REC_BITS-1:0] buffer0;
+    logic [3:0][REC_BITS-1:0] buffer1;
+    logic [3:0][1:0]          buffer_count;
+    logic [3:0][1:0]          buffer_next;
+    logic [3:0]               accept;
+    logic [3:0]               head_valid;
+    logic [3:0]               grant;
+
+    always_comb begin
+        for (int k = 0; k < 4; k++) begin
+            accept[k]      = rec_valid[k] && rec_ready[k];
+            head_valid[k]  = (buffer_count[k] != 2'd0);
+            buffer_next[k] = buffer_count[k] + {1'b0, accept[k]} - {1'b0, grant[k]};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int k = 0; k < 4; k++) begin
+            if (accept[k] && (buffer_count[k] == {1'b0, grant[k]})) begin
+                buffer0[k] <= rec_data[k];
+            end else if (grant[k]) begin
+                buffer0[k] <= buffer1[k];
+            end
+            if (accept[k]) begin
+                buffer1[k] <= rec_data[k];
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            buffer_count <= '0;
+            rec_ready    <= 4'h0;
+        end else begin
+            for (int k = 0; k < 4; k++) begin
+                buffer_count[k] <= buffer_next[k];
+                rec_ready[k]    <= all_aligned && (buffer_next[k] != 2'd2);
+            end
+        end
+    end
+
     // REQUESTS
     // A record of event head_event + 1 waits until every lane has passed its
     // marker of head_event, because a MIN_PIXELS write in head_event on any
     // lane still applies to it.
     logic [3:0] is_end;
     logic [3:0] ahead;
+    logic [3:0] big_enough;
     logic [3:0] request;
 
     assign trailer_issue = all_aligned && (finished[head_slot] == 4'hF) && credit_ok;
 
     always_comb begin
         for (int k = 0; k < 4; k++) begin
-            is_end[k]  = rec_data[k][REC_KIND_BIT];
+            is_end[k]  = buffer0[k][REC_KIND_BIT];
             ahead[k]   = (engine_event[k][0] != head_slot);
-            request[k] = all_aligned && rec_valid[k] && (is_end[k] || (!trailer_issue && credit_ok && (!ahead[k] || (passed[head_slot] == 4'hF))));
+            big_enough[k]   = (buffer0[k][REC_COUNT_LSB +: COUNT_BITS] >= (ahead[k] ? min_pixels_next : min_pixels_head));
+            request[k] = head_valid[k] && (is_end[k] || (!trailer_issue && credit_ok && (!ahead[k] || (passed[head_slot] == 4'hF))));
         end
     end
 
     // ROUND ROBIN
-    logic [3:0] grant;
     logic [1:0] grant_index;
     logic       grant_any;
 
@@ -91,30 +137,22 @@ module clu_record_arbiter
         end
     end
 
-    assign rec_ready = grant;
-
     // SELECTED WORD
     logic [REC_BITS-1:0]    selected;
     logic                   selected_end;
-    logic                   selected_ahead;
     logic [6:0]             selected_event;
     logic                   selected_slot;
-    logic [COUNT_BITS-1:0]  selected_count;
-    logic [5:0]             selected_minimum;
-    logic                   keep;
+    logic                   take_any_record;
     logic                   take_record;
     logic                   take_end;
 
-    assign selected         = rec_data[grant_index];
+    assign selected         = buffer0[grant_index];
     assign selected_end     = selected[REC_KIND_BIT];
-    assign selected_ahead   = ahead[grant_index];
     assign selected_event   = engine_event[grant_index];
     assign selected_slot    = selected_event[0];
-    assign selected_count   = selected[REC_COUNT_LSB +: COUNT_BITS];
-    assign selected_minimum = selected_ahead ? min_pixels_next : min_pixels_head;
-    assign keep             = (selected_count >= selected_minimum);
     assign take_end         = grant_any && selected_end;
-    assign take_record      = grant_any && !selected_end && keep;
+    assign take_any_record  = grant_any && !selected_end;
+    assign take_record      = take_any_record && big_enough[grant_index];
 
     // OUTPUT REGISTER
     // The centroid fields, bits 50:25, are filled in after the dividers.
@@ -132,7 +170,7 @@ module clu_record_arbiter
         record_upper[OUT_STREAM_LSB - UPPER_LSB +: 2]         = selected[REC_STREAM_LSB +: 2];
         record_lower = '0;
         record_lower[OUT_CHARGE_LSB +: CHARGE_BITS] = selected[REC_CHARGE_LSB +: CHARGE_BITS];
-        record_lower[OUT_COUNT_LSB +: COUNT_BITS]   = selected_count;
+        record_lower[OUT_COUNT_LSB +: COUNT_BITS]   = selected[REC_COUNT_LSB +: COUNT_BITS];
         record_lower[OUT_SPAN_LSB +: SPAN_BITS]     = selected[REC_SPAN_LSB +: SPAN_BITS];
     end
 
@@ -171,10 +209,34 @@ module clu_record_arbiter
         end
     end
 
-    // DROP COUNT
+    // END OF EVENT
+    // An end-of-event word is counted a cycle after it is taken, which only
+    // delays the trailer. The engine's event number moves at once, because
+    // its next record may follow in the next cycle.
+    logic        end_taken;
+    logic        end_slot;
+    logic [1:0]  end_engine;
+    logic [15:0] end_dropped;
+    logic        record_refused;   // a record below MIN_PIXELS gives its credit back
     logic [16:0] drop_sum;
 
-    assign drop_sum = {1'b0, dropped[selected_slot]} + {1'b0, selected[DROP_BITS-1:0]};
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            end_taken      <= 1'b0;
+            record_refused <= 1'b0;
+        end else begin
+            end_taken      <= take_end;
+            record_refused <= take_any_record && !big_enough[grant_index];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        end_slot    <= selected_slot;
+        end_engine  <= grant_index;
+        end_dropped <= selected[DROP_BITS-1:0];
+    end
+
+    assign drop_sum = {1'b0, dropped[end_slot]} + {1'b0, end_dropped};
 
     // EVENT BOOKKEEPING
     always_ff @(posedge clk or negedge rst_n) begin
@@ -204,9 +266,12 @@ module clu_record_arbiter
             end
 
             if (take_end) begin
-                engine_event[grant_index]            <= selected_event + 7'd1;
-                finished[selected_slot][grant_index] <= 1'b1;
-                dropped[selected_slot]               <= drop_sum[16] ? 16'hFFFF : drop_sum[15:0];
+                engine_event[grant_index] <= selected_event + 7'd1;
+            end
+
+            if (end_taken) begin
+                finished[end_slot][end_engine] <= 1'b1;
+                dropped[end_slot]              <= drop_sum[16] ? 16'hFFFF : drop_sum[15:0];
             end
 
             for (int k = 0; k < 4; k++) begin
@@ -226,7 +291,7 @@ module clu_record_arbiter
                 queued_event <= queued_event + 7'd1;
             end
 
-            credits <= credits - {8'd0, out_valid_next} + {8'd0, released};
+            credits <= credits - {8'd0, trailer_issue || take_any_record} + {8'd0, released} + {8'd0, record_refused};
         end
     end
 
