@@ -170,13 +170,10 @@ module engine_labeler
 
     // WAIT HOLD
     // While a hit waits for a label, the bank output register takes the read
-    // data of the hit behind it. The waiting hit keeps its finding of no
-    // neighbour, and its own group word for the shadow.
-    logic        waiting;
-    logic [31:0] held_word;
-    logic [31:0] own_word;
-
-    assign own_word = waiting ? held_word : bank_dout[own];
+    // data of the hit behind it, so the waiting hit keeps its finding of no
+    // neighbour. Its shadow word needs no hold: a hit behind it that reads
+    // another word of the same bank is past every row the shadow serves.
+    logic waiting;
 
     always_comb begin
         u_valid = !waiting;
@@ -360,12 +357,9 @@ module engine_labeler
 
     // Shadow data needs no reset: it is read only with a valid shadow
     always_ff @(posedge clk) begin
-        if (freeze && !waiting) begin
-            held_word <= bank_dout[own];
-        end
         for (int s = 0; s < STREAMS; s++) begin
             if (write && first && (l1_stream == 2'(s))) begin
-                shadow_word[s] <= own_word;
+                shadow_word[s] <= bank_dout[own];
             end
         end
     end
