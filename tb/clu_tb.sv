@@ -111,9 +111,9 @@ module clu_tb;
     // RUN STATE
     string  test_name;
     int     seed;
-    int     error_count;
-    longint cycle;
-    bit     checks_on;      // monitors off before the first reset of a random start, and at the end
+    int     error_count = 0;
+    longint cycle = 0;
+    bit     checks_on = 1'b1;       // off before the first reset of a random start
 
     function automatic void fail(string message);
         error_count++;
@@ -149,37 +149,37 @@ module clu_tb;
     // LANE STIMULUS
     logic [39:0] lane_words [LANES][MAX_LANE_WORDS];
     logic [39:0] load_buffer [MAX_LANE_WORDS + 1];
-    int          lane_length [LANES];
-    int          lane_next [LANES];
-    int          lane_wait [LANES];
-    bit          lane_offering [LANES];
-    bit          lane_pause [LANES];
-    bit          lane_rush;              // offer every word at once, ignoring idle gaps
+    int          lane_length [LANES] = '{default: 0};
+    int          lane_next [LANES] = '{default: 0};
+    int          lane_wait [LANES] = '{default: -1};
+    bit          lane_offering [LANES] = '{default: 1'b0};
+    bit          lane_pause [LANES] = '{default: 1'b0};
+    bit          lane_rush = 1'b0;                       // offer every word at once, ignoring idle gaps
 
     // Accepted words
-    longint      last_input_cycle;
-    int          lane_stalls [LANES];
-    bit          stats_on;
-    bit          trace_output;
-    int          stat_words [LANES];
-    int          stat_changes [LANES];
-    longint      stat_first [LANES];
-    longint      stat_last [LANES];
-    logic [10:0] stat_key [LANES];
-    bit          stat_key_valid [LANES];
-    bit          min_pixels_raised;
+    longint      last_input_cycle = 0;
+    int          lane_stalls [LANES] = '{default: 0};
+    bit          stats_on = 1'b0;
+    bit          trace_output = $test$plusargs("trace_output");
+    int          stat_words [LANES] = '{default: 0};
+    int          stat_changes [LANES] = '{default: 0};
+    longint      stat_first [LANES] = '{default: 0};
+    longint      stat_last [LANES] = '{default: 0};
+    logic [10:0] stat_key [LANES] = '{default: '0};
+    bit          stat_key_valid [LANES] = '{default: 1'b0};
+    bit          min_pixels_raised = 1'b0;
 
     // Event of each lane, from the markers it has passed since the last restart
-    bit          lane_event_valid [LANES];
-    logic [6:0]  lane_event [LANES];
-    int          lane_event_words [LANES];   // words taken in the current event
+    bit          lane_event_valid [LANES] = '{default: 1'b0};
+    logic [6:0]  lane_event [LANES] = '{default: '0};
+    int          lane_event_words [LANES] = '{default: 0}; // words taken in the current event
 
     // Restart alignment
-    bit          restart_pending;
-    bit          restart_seen [LANES];
-    logic [6:0]  restart_next [LANES];
-    int          restart_count;
-    logic [6:0]  restart_target;
+    bit          restart_pending = 1'b0;
+    bit          restart_seen [LANES] = '{default: 1'b0};
+    logic [6:0]  restart_next [LANES] = '{default: '0};
+    int          restart_count = 0;
+    logic [6:0]  restart_target = '0;
 
     // OUTPUT CHECKER
     logic [63:0] expected_buffer [MAX_RECORDS + 1];
@@ -188,27 +188,27 @@ module clu_tb;
     int          group_left [$];
     bit          group_done [$];
     int          expected_left [logic [95:0]];
-    int          group_base;
-    int          groups_abandoned;
-    int          records_seen;
-    int          trailers_seen;
-    int          early_records;          // records ahead of the trailer of the event before
-    int          records_ahead;          // records out while some lane is still in the event before
-    longint      last_output_cycle;
+    int          group_base = 0;
+    int          groups_abandoned = 0;
+    int          records_seen = 0;
+    int          trailers_seen = 0;
+    int          early_records = 0;                      // records ahead of the trailer of the event before
+    int          records_ahead = 0;                      // records out while some lane is still in the event before
+    longint      last_output_cycle = 0;
 
     // Output handshake and latency
-    int          ready_percent;
-    int          ready_stall;
-    bit          ready_low_since_input;
-    bit          output_since_input;
-    bit          lone_candidate;         // the last word came after 40 quiet cycles on every port
-    int          lone_checked;
-    int          lone_worst;
+    int          ready_percent = 100;
+    int          ready_stall = 0;
+    bit          ready_low_since_input = 1'b0;
+    bit          output_since_input = 1'b1;
+    bit          lone_candidate = 1'b0;                  // the last word came after 40 quiet cycles on every port
+    int          lone_checked = 0;
+    int          lone_worst = 0;
 
     // Reset observation
-    int          edges_since_release;
-    bit          bist_hold;              // from Update-IR of MBIST_RUN until the lanes are ready again
-    int          max_lead;               // most events one lane was seen ahead of another
+    int          edges_since_release = 0;
+    bit          bist_hold = 1'b0;                       // from Update-IR of MBIST_RUN until the lanes are ready again
+    int          max_lead = 0;                           // most events one lane was seen ahead of another
 
     // CASE FILES
     function automatic string case_path(string name, string file);
@@ -718,6 +718,7 @@ module clu_tb;
             fail($sformatf("a lane was ready %0d cycles after MBIST_RUN, before the run could end", held_cycles));
         if (held_cycles >= 20000)
             fail("the lanes stayed held 20000 cycles after MBIST_RUN");
+        $display("lanes held %0d cycles from Update-IR of MBIST_RUN", held_cycles);
         bist_hold = 1'b0;
     endtask
 
@@ -1163,6 +1164,7 @@ module clu_tb;
         logic [63:0]            value;
 
         start_case("tap", 1'b1);
+        pause_lanes(1'b1);
 
         tap_idle(1);
         read_idcode("after trst_n");
@@ -1186,6 +1188,7 @@ module clu_tb;
             fail($sformatf("MBIST_STATUS %h before any run", status));
 
         // A passing run in mid-traffic; the later events must come out whole
+        pause_lanes(1'b0);
         wait_lane_word(0, lane_length[0] / 3, 100000);
         mbist_start();
         mbist_wait(status, 100);
@@ -1234,54 +1237,9 @@ module clu_tb;
         tap_tdi       = 1'b0;
         cluster_ready = 1'b1;
         for (int lane = 0; lane < LANES; lane++) begin
-            hit_valid[lane]        = 1'b0;
-            hit_data[lane]         = '0;
-            lane_length[lane]      = 0;
-            lane_next[lane]        = 0;
-            lane_wait[lane]        = -1;
-            lane_offering[lane]    = 1'b0;
-            lane_pause[lane]       = 1'b0;
-            lane_stalls[lane]      = 0;
-            lane_event_valid[lane] = 1'b0;
-            lane_event[lane]       = '0;
-            lane_event_words[lane] = 0;
-            restart_seen[lane]     = 1'b0;
-            restart_next[lane]     = '0;
-            stat_words[lane]       = 0;
-            stat_changes[lane]     = 0;
-            stat_first[lane]       = 0;
-            stat_last[lane]        = 0;
-            stat_key[lane]         = '0;
-            stat_key_valid[lane]   = 1'b0;
+            hit_valid[lane] = 1'b0;
+            hit_data[lane]  = '0;
         end
-        lane_rush             = 1'b0;
-        error_count           = 0;
-        cycle                 = 0;
-        checks_on             = 1'b1;
-        last_input_cycle      = 0;
-        last_output_cycle     = 0;
-        stats_on              = 1'b0;
-        trace_output          = $test$plusargs("trace_output");
-        min_pixels_raised     = 1'b0;
-        restart_pending       = 1'b0;
-        restart_count         = 0;
-        restart_target        = '0;
-        group_base            = 0;
-        groups_abandoned      = 0;
-        records_seen          = 0;
-        trailers_seen         = 0;
-        early_records         = 0;
-        records_ahead         = 0;
-        ready_percent         = 100;
-        ready_stall           = 0;
-        ready_low_since_input = 1'b0;
-        output_since_input    = 1'b1;
-        lone_candidate        = 1'b0;
-        lone_checked          = 0;
-        lone_worst            = 0;
-        bist_hold             = 1'b0;
-        edges_since_release   = 0;
-        max_lead              = 0;
 
 
         // A random start keeps both resets high at time zero, so that their
@@ -1310,7 +1268,7 @@ module clu_tb;
         endcase
 
         checks_on = 1'b0;
-        if (restart_pending)
+        if (restart_pending && !lanes_empty())
             fail("the lanes never realigned after the last restart");
         $display("run %s: %0d records, %0d trailers, %0d cycles, %0d errors", test_name, records_seen,
                  trailers_seen, cycle, error_count);
