@@ -1,5 +1,4 @@
-# Worst late paths of a placed database at the slow corner, with laypnr's
-# breakdown of each miss into logic, wire and skew.
+# SLOW CORNER
 set platform $::env(PLATFORM_DIR)
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $::env(SRAM_ROOT)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -8,6 +7,9 @@ read_sdc $::env(PATHS_SDC)
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
+# WORST PATHS
+# report_failing_paths splits each late register's path into logic, wire
+# and skew.
 set out $::env(PATHS_OUT)
 report_failing_paths -format tsv -slack_max 0.3 -max_count 200 -file $out.tsv
 report_clock_min_period -include_port_paths > $out.txt

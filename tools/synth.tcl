@@ -1,4 +1,4 @@
-# Synthesis at the slow corner. Inputs come from the environment, set by tools/tools.mk.
+# INPUTS
 set top        $::env(SYNTH_TOP)
 set out        $::env(SYNTH_OUT)
 set sources    $::env(SYNTH_SOURCES)
