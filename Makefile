@@ -1,5 +1,3 @@
-# Speedwell-CLU build: reference cases, engine synthesis and placement, and
-# the checks that continuous integration runs.
 .DEFAULT_GOAL := ci
 SHELL := /bin/bash
 

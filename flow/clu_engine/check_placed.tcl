@@ -1,9 +1,5 @@
-# PLACED DESIGN CHECKS
-# Fails on an unconstrained endpoint, a constraint that matches nothing, an
-# illegal macro or an unconnected supply, and reports slow-corner timing.
-# Inputs: CHECK_DB (database), CHECK_SDC, CHECK_REPORT (timing report file),
-# CHECK_CUTS (net counts at the macro cuts),
-# and CHECK_LEGAL, 1 once the cells are legalized: before that their rails
+# INPUTS
+# CHECK_LEGAL is 1 once the cells are legalized: before that their rails
 # cannot meet the grid and rows.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
