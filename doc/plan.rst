@@ -443,8 +443,8 @@ column, a jump or the marker).
        6, push into the output queue at E8)
      - 8
      - RTL
-   * - arbiter output register
-     - 1
+   * - arbiter input buffer and output register
+     - 2
      - RTL
    * - dividers
      - 5
@@ -453,7 +453,7 @@ column, a jump or the marker).
      - 1
      - RTL
    * - total
-     - 17
+     - 18
      -
 
 The bench run ``test=merge`` asserts the 20-cycle limit on lone clusters,
@@ -764,26 +764,15 @@ late derate:
        updates the count and the ``hitN_ready`` register, and flags a passed
        marker to the arbiter (0.15 + 1.3 + 0.2 + 0.35 = 2.0 ns). The engine
        drives it from a register, so it needs less than 1 ns inside.
-   * - ``rec_data``
-     -
+   * - ``rec_data``, ``rec_valid``, ``rec_ready``
      - 2.0 ns
-     - The arbiter lies midway along the north strip, up to 1.2 mm from the
-       outer engines. Records pass a select level into its output register
-       (0.6 + 0.3 + 0.2 + 0.35 = 1.45 ns).
-   * - ``rec_valid``
-     -
-     - 3.5 ns
-     - Into the round robin, whose grant selects the record, applies
-       MIN_PIXELS and updates the pointer, the credits and the event
-       bookkeeping (0.6 + 1.0 + 0.5 + 0.4 + 0.5 + 0.2 + 0.35 = 3.55 ns).
-       The engine drives it from a register.
-   * - ``rec_ready``
-     - 3.5 ns
-     -
-     - The grant itself, returned as ready. It depends on all four
-       ``rec_valid`` in the same cycle: the engine's own register (0.7 at
-       the pin), the wire to the arbiter and back (1.2) and the round robin
-       (1.0), with the skew share, 3.25 ns.
+     - 2.0 ns
+     - Each engine's words go straight into a two-entry buffer of the
+       arbiter, and ``rec_ready`` comes from a register of that buffer, so
+       the boundary is register to register. The arbiter lies midway along
+       the north strip, up to 1.2 mm from the outer engines (out: 0.6 + 0.2
+       + 0.35 = 1.15 ns, in: 0.4 + 0.6 + 0.35 = 1.35 ns). Both are rounded up
+       to 2.0 ns for a north strip crowded by the lane drops.
    * - ``rst_n``
      - 2.5 ns
      -
@@ -802,12 +791,9 @@ late derate:
        lockup latches. 40% of the mode's period, 8 ns in ``shift``.
 
 Every budget has a minimum of 0 and the same driver and load as the top's
-ports. The engine keeps at least 3.4 ns of the cycle after the uncertainty on
-every input (``rec_ready`` is the tightest), and its outputs come from
-registers, which need less than 1 ns. The grant is combinational from
-``rec_valid`` back to ``rec_ready``, so the ``rec_ready`` budget includes the
-engine's own output time of ``rec_valid``, and the engine must keep that
-output within 0.7 ns of the clock. The engine times ``rst_n``
+ports. The engine keeps at least 4.4 ns of the cycle after the uncertainty on
+every input, and its outputs come from registers, which need less than 1 ns.
+No path runs from an engine output through the top back into an engine. The engine times ``rst_n``
 as a synchronous input (recovery and removal), because the top releases it on
 ``clk``, while the top treats its own ``rst_n`` pin as asynchronous. The flat
 timing across both levels checks the real arrivals.
