@@ -55,3 +55,7 @@ define placed_paths
 	PATHS_DB=$(1) PATHS_SDC=$(2) PATHS_OUT=$(3) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_ROOT=$(SRAM_DIR) \
 	$(LAYOUT_EXE) -exit -no_init -threads $(TOOL_THREADS) tools/placed_paths.tcl > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
 endef
+
+# The equivalence target under the checker's own name.
+.PHONY: eqcheck-engine
+eqcheck-engine: equivalence-engine
