@@ -28,11 +28,11 @@ GLOBAL_STAGES := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp
 DETAIL_STAGES := 3_4_place_resized 3_5_place_dp
 ENGINE_PLACED := 3_6_place_repair_timing
 
-.PHONY: ci synth-engine place-engine-global place-engine abstract-engine paths-engine eqcheck-engine early check-floorplan-engine clean-engine
+.PHONY: ci synth-engine place-engine-global place-engine abstract-engine paths-engine equivalence-engine early check-floorplan-engine clean-engine
 
 ci:
 	@start=$$(date +%s); \
-	for target in cases synth-engine place-engine abstract-engine eqcheck-engine check-floorplan-engine early; do \
+	for target in cases synth-engine place-engine abstract-engine equivalence-engine check-floorplan-engine early; do \
 	    echo "== $$target"; \
 	    $(MAKE) --no-print-directory $$target || exit 1; \
 	done; \
@@ -102,7 +102,7 @@ paths-engine:
 
 # EQUIVALENCE
 # The last netlist of the placement flow against the RTL, scan held off.
-eqcheck-engine:
+equivalence-engine:
 	printf 'read_db %s\nwrite_verilog %s\n' $(ENGINE_STAGES)/$(ENGINE_PLACED).odb $(ENGINE_BUILD)/$(ENGINE_PLACED).v > $(ENGINE_BUILD)/write_verilog.tcl
 	$(call layout_script,$(ENGINE_BUILD)/write_verilog.tcl,$(ENGINE_BUILD)/write_verilog.log)
 	$(call prove_equal,clu_engine,$(ENGINE_RTL),$(ENGINE_BUILD)/$(ENGINE_PLACED).v,$(ENGINE_SYNTH)/stages,build/eq/clu_engine)
