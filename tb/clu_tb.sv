@@ -451,6 +451,8 @@ module clu_tb;
         logic [10:0] key;
 
         kind = word[31:30];
+        if (!rst_n || edges_since_release < 3)
+            fail($sformatf("lane %0d took %h while in reset", lane, word));
         lone_candidate   = cycle - last_input_cycle >= 40 && cycle - last_output_cycle >= 40;
         last_input_cycle = cycle;
         output_since_input     = 1'b0;
@@ -918,6 +920,39 @@ module clu_tb;
             sram_fault_pkg::access_check = 1'b1;
         end else begin
             start_case(name, 1'b1);
+
+            // One long stall of the output, with every lane offering, fills the
+            // queue and then holds the lanes; the queue then empties in one burst.
+            wait_lane_word(0, lane_length[0] / 4, 100000);
+            ready_stall = 1000000;
+            lane_rush   = 1'b1;
+            begin
+                int     held;
+                int     burst;
+                longint start;
+                held  = 0;
+                start = cycle;
+                while (held < 300 && cycle - start < 60000) begin
+                    @(posedge clk);
+                    if ((hit_valid[0] || hit_valid[1] || hit_valid[2] || hit_valid[3])
+                        && !(hit_valid[0] && hit_ready[0]) && !(hit_valid[1] && hit_ready[1])
+                        && !(hit_valid[2] && hit_ready[2]) && !(hit_valid[3] && hit_ready[3]))
+                        held++;
+                    else
+                        held = 0;
+                end
+                if (held < 300)
+                    fail("the lanes were never held while the output was stalled");
+                burst       = records_seen + trailers_seen;
+                ready_stall = 0;
+                lane_rush   = 1'b0;
+                repeat (1000) @(posedge clk);
+                burst = records_seen + trailers_seen - burst;
+                $display("output stalled %0d cycles until the lanes were held, then %0d words in 1000 cycles",
+                         cycle - start - 1000, burst);
+                if (burst < 256)
+                    fail($sformatf("only %0d words left the output queue after the stall", burst));
+            end
         end
         wait_case(600000);
     endtask
