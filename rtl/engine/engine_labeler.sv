@@ -66,18 +66,20 @@ module engine_labeler
     logic [3:0] m_charge;
 
     logic [6:0] m_group;
-    logic [6:0] m_neighbour;
+    logic [5:0] m_neighbour_word;    // word of group+1 for rows 4g+3, of group-1 for rows 4g
     logic       m_cur [2];
     logic       m_prev [2];
 
     assign m_group     = m_row[8:2];
-    assign m_neighbour = m_row[1] ? (m_group + 7'd1) : (m_group - 7'd1);
+    assign m_neighbour_word = m_group[6:1] + {5'd0, m_row[1] & m_group[0]} - {5'd0, !m_row[1] & !m_group[0]};
 
+    // Each parity reads only groups of that parity, so the low index bit is
+    // a constant and each read selects among 256 flags.
     for (genvar parity = 0; parity < 2; parity++) begin : g_flag_read
-        logic [6:0] flag_group;
-        assign flag_group     = (m_group[0] == parity[0]) ? m_group : m_neighbour;
-        assign m_cur[parity]  = cur_flags[m_stream][flag_group];
-        assign m_prev[parity] = prev_flags[m_stream][flag_group];
+        logic [5:0] flag_word;
+        assign flag_word      = (m_group[0] == parity[0]) ? m_group[6:1] : m_neighbour_word;
+        assign m_cur[parity]  = cur_flags[m_stream][{flag_word, parity[0]}];
+        assign m_prev[parity] = prev_flags[m_stream][{flag_word, parity[0]}];
     end
 
     // LABEL STAGE REGISTERS
