@@ -1005,6 +1005,17 @@ module clu_tb;
             fail($sformatf("MBIST_STATUS %h 200 cycles later %s, expected 0", status, when));
     endtask
 
+    task automatic wait_lanes_apart(int limit_cycles);
+        longint start;
+        start = cycle;
+        while (!(lane_event_valid[0] && lane_event_valid[1] && lane_event[1] == lane_event[0] + 7'd1)
+               && cycle - start < limit_cycles)
+            @(posedge clk);
+        $display("lanes at events %0d %0d %0d %0d", lane_event[0], lane_event[1], lane_event[2], lane_event[3]);
+        if (lane_event[1] != lane_event[0] + 7'd1)
+            fail("lanes 0 and 1 never one event apart");
+    endtask
+
     // Each rst_n alone in mid-traffic, with tck running and stopped, and with
     // the lanes one event apart; every reset ends with words on offer.
     task automatic run_reset_clk();
@@ -1042,17 +1053,7 @@ module clu_tb;
 
         // Lanes one event apart
         wait_lane_word(0, 3 * lane_length[0] / 5, 100000);
-        begin
-            longint start;
-            start = cycle;
-            while (!(lane_event_valid[0] && lane_event_valid[1] && lane_event[1] == lane_event[0] + 7'd1)
-                   && cycle - start < 20000)
-                @(posedge clk);
-            $display("lanes at events %0d %0d %0d %0d at the reset", lane_event[0], lane_event[1],
-                     lane_event[2], lane_event[3]);
-            if (lane_event[1] != lane_event[0] + 7'd1)
-                fail("lanes 0 and 1 never one event apart before the reset");
-        end
+        wait_lanes_apart(20000);
         clk_phase_offset();
         lane_rush = 1'b1;
         pulse_rst_n();
@@ -1159,8 +1160,15 @@ module clu_tb;
         join
         lane_rush = 1'b0;
 
+        // MBIST_RUN with lanes 0 and 1 one event apart restarts them like rst_n
+        wait_lanes_apart(20000);
+        mbist_start();
+        mbist_wait(status, 100);
+        if (status !== 20'b01)
+            fail($sformatf("BIST failed on the design: status %h", status));
+
         // Resets across the MBIST_RUN request, without traffic
-        wait_lane_word(0, 3 * lane_length[0] / 6, 100000);
+        wait_lane_word(0, 4 * lane_length[0] / 6, 100000);
         pause_lanes(1'b1);
         for (int offset = 0; offset < 12; offset++)
             reset_in_request(0, offset);
