@@ -46,6 +46,9 @@ package clu_engine_pkg;
         logic        sat;
     } record_t;
 
+    // Neutral record: nothing to add, and no first column
+    localparam record_t RECORD_EMPTY = '{charge: '0, count: '0, sum_row: '0, sum_col: '0, first_col: '1, sat: 1'b0};
+
     // Newest copy of a record from its source
     function automatic record_t record_pick(fetch_t source, record_t bank, record_t acc, record_t write1, record_t write2);
         record_t result;
@@ -77,6 +80,35 @@ package clu_engine_pkg;
         result.sum_col   = sum_col[19] ? '1 : sum_col[18:0];
         result.first_col = (b.first_col < a.first_col) ? b.first_col : a.first_col;
         result.sat       = a.sat | b.sat | charge[10] | count[6];
+        return result;
+    endfunction
+
+    // Saturating sum of three partial records of one cluster, equal to two
+    // saturating sums in a row because every field is a magnitude
+    function automatic record_t record_add3(record_t a, record_t b, record_t c);
+        record_t     result;
+        logic [11:0] charge;
+        logic [7:0]  count;
+        logic [20:0] sum_row;
+        logic [20:0] sum_col;
+        logic [8:0]  first_col;
+
+        charge  = {2'b0, a.charge} + {2'b0, b.charge} + {2'b0, c.charge};
+        count   = {2'b0, a.count} + {2'b0, b.count} + {2'b0, c.count};
+        sum_row = {2'b0, a.sum_row} + {2'b0, b.sum_row} + {2'b0, c.sum_row};
+        sum_col = {2'b0, a.sum_col} + {2'b0, b.sum_col} + {2'b0, c.sum_col};
+
+        first_col = (b.first_col < a.first_col) ? b.first_col : a.first_col;
+        if (c.first_col < first_col) begin
+            first_col = c.first_col;
+        end
+
+        result.charge    = (charge > 12'd1023) ? '1 : charge[9:0];
+        result.count     = (count > 8'd63) ? '1 : count[5:0];
+        result.sum_row   = (sum_row > 21'h7FFFF) ? '1 : sum_row[18:0];
+        result.sum_col   = (sum_col > 21'h7FFFF) ? '1 : sum_col[18:0];
+        result.first_col = first_col;
+        result.sat       = a.sat | b.sat | c.sat | (charge > 12'd1023) | (count > 8'd63);
         return result;
     endfunction
 

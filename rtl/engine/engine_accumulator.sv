@@ -108,7 +108,7 @@ module engine_accumulator
     logic                  a3_new;
     logic                  a3_cont;
     logic [KEY_BITS-1:0]   a3_key;
-    record_t               a3_base;
+    record_t               a3_full;
     record_t               a3_delta;
 
     // Key of the latest operation issued, which the accumulator will hold
@@ -322,41 +322,38 @@ module engine_accumulator
     // STAGE 2
     record_t fetched_a;
     record_t fetched_b;
-    record_t loser_record;
     record_t delta;
 
     assign fetched_a = record_pick(a2_a_source, port_a_data, acc_data, write1_data, write2_data);
     assign fetched_b = record_pick(a2_b_source, port_b_data, acc_data, write1_data, write2_data);
 
-    assign loser_record = a2_loser_b ? fetched_b : fetched_a;
+    // The sum for a root taken from a read is finished here, so that only a
+    // run on the accumulator's own root adds in stage 3, and its loop holds
+    // one adder and no choice ahead of it.
+    record_t hit_part;
+    record_t loser_part;
+    record_t base_record;
+    record_t full;
 
-    always_comb begin
-        if (a2_hit && a2_loser) begin
-            delta = record_add(a2_hit_record, loser_record);
-        end else if (a2_hit) begin
-            delta = a2_hit_record;
-        end else begin
-            delta = loser_record;
-        end
-    end
+    assign hit_part     = a2_hit ? a2_hit_record : RECORD_EMPTY;
+    assign loser_part   = a2_loser ? (a2_loser_b ? fetched_b : fetched_a) : RECORD_EMPTY;
+    assign base_record  = a2_base_b ? fetched_b : fetched_a;
+    assign delta        = record_add(hit_part, loser_part);
+    assign full         = record_add3(base_record, hit_part, loser_part);
 
     always_ff @(posedge clk) begin
         a3_new   <= a2_new;
         a3_cont  <= a2_cont;
         a3_key   <= a2_key;
-        a3_base  <= a2_base_b ? fetched_b : fetched_a;
+        a3_full  <= full;
         a3_delta <= delta;
     end
 
     // STAGE 3
-    // Both sums are built, and the choice comes after them, to keep the
-    // accumulator loop to one adder.
     record_t acc_next;
     record_t acc_sum;
-    record_t base_sum;
 
-    assign acc_sum  = record_add(acc_data, a3_delta);
-    assign base_sum = record_add(a3_base, a3_delta);
+    assign acc_sum = record_add(acc_data, a3_delta);
 
     always_comb begin
         if (a3_new) begin
@@ -364,7 +361,7 @@ module engine_accumulator
         end else if (a3_cont) begin
             acc_next = acc_sum;
         end else begin
-            acc_next = base_sum;
+            acc_next = a3_full;
         end
     end
 

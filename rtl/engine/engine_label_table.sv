@@ -76,14 +76,41 @@ module engine_label_table
     logic [8:0] snapshot [BATCHES][STREAMS];
 
     // FREE LIST
+    // A new label's entry is written at the edge after the labeler takes it,
+    // which keeps the label decision off the entries. Until then the label
+    // is left out of the search.
+    logic                  new_entry;
+    logic [LABEL_BITS-1:0] new_label;
+    logic [1:0]            new_stream;
+    logic                  new_page;
+    logic [OPEN_LABELS-1:0] taken;
+
+    for (genvar i = 0; i < OPEN_LABELS; i++) begin : g_taken
+        assign taken[i] = allocated[i] || (new_entry && (new_label == LABEL_BITS'(i)));
+    end
+
     engine_first_set #(
         .WIDTH      (OPEN_LABELS),
         .INDEX_BITS (LABEL_BITS)
     ) u_free_label (
-        .bits  (~allocated),
+        .bits  (~taken),
         .found (free_found),
         .index (free_label)
     );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            new_entry  <= 1'b0;
+            new_label  <= '0;
+            new_stream <= 2'd0;
+            new_page   <= 1'b0;
+        end else begin
+            new_entry  <= alloc;
+            new_label  <= free_label;
+            new_stream <= alloc_stream;
+            new_page   <= page;
+        end
+    end
 
     assign any_closing = |closing;
 
@@ -150,7 +177,8 @@ module engine_label_table
     // MARK, MERGE, ALLOCATE, FREE
     // These touch disjoint entries in one cycle: marks only open roots,
     // merges only open roots, allocation only a free entry and a free only
-    // the labels of a closing root.
+    // the labels of a closing root. A new entry is first looked up two
+    // cycles after its allocation, by the hit behind the one that took it.
     logic [OPEN_LABELS-1:0] marked;
     logic [OPEN_LABELS-1:0] untouch;
     logic [OPEN_LABELS-1:0] rewrite;
@@ -185,11 +213,11 @@ module engine_label_table
             end
         end else begin
             for (int i = 0; i < OPEN_LABELS; i++) begin
-                if (alloc && (free_label == LABEL_BITS'(i))) begin
+                if (new_entry && (new_label == LABEL_BITS'(i))) begin
                     allocated[i]  <= 1'b1;
                     root[i]       <= LABEL_BITS'(i);
-                    stream[i]     <= alloc_stream;
-                    entry_page[i] <= page;
+                    stream[i]     <= new_stream;
+                    entry_page[i] <= new_page;
                     touched[i]    <= 1'b1;
                     closing[i]    <= 1'b0;
                 end
