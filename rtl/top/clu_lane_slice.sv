@@ -16,12 +16,15 @@ module clu_lane_slice
     output logic        first_seen,       // first marker since reset taken
     output logic        at_target,        // next event is the target, or running
     output logic [6:0]  lane_event,       // event of the word at the head
+    output logic [6:0]  taken_event,      // event of the next word the port takes
+    input  logic [3:0][6:0] lane_taken,   // taken_event of every lane
     input  logic        target_valid,
     input  logic [6:0]  target,
     input  logic        all_aligned,
     input  logic [6:0]  queued_event,     // oldest event whose trailer is not queued
 
     output logic        marker_pass,
+    output logic [6:0]  marker_value,
     output logic        marker_mismatch,
     output logic        config_write,     // MIN_PIXELS write
     output logic [5:0]  config_data
@@ -129,6 +132,7 @@ module clu_lane_slice
     assign hit_valid       = pass_ok && !is_local;
     assign dequeue         = discarding || (pass_ok && (is_local || hit_ready));
     assign marker_pass     = pass_ok && is_marker && hit_ready;
+    assign marker_value    = marker_number;
     assign marker_mismatch = marker_pass && (marker_number != expected_marker);
     assign config_write    = pass_ok && is_top_config && (entry0[CFG_ADDR_LSB +: 8] == CFG_MIN_PIXELS);
     assign config_data     = entry0[5:0];
@@ -188,12 +192,50 @@ module clu_lane_slice
 
     assign ahead = event_next - queued_event;
 
+    // PORT RUN-AHEAD
+    // At the port no lane takes a word of event e while another lane has not
+    // yet taken its marker of e - 2. Markers are counted from the capture
+    // register on, and ready is decided before the word in flight on the port
+    // is seen, so one word of e can still be taken after the marker of e - 1.
+    logic [1:0] markers_held;
+    logic [1:0] markers_held_next;
+    logic       capture_marker;
+    logic       head_marker_out;
+    logic       lead_ok;
+
+    assign capture_marker    = enqueue && (capture_data[LANE_KIND_MSB -: 2] == KIND_MARKER);
+    assign head_marker_out   = dequeue && is_marker;
+    assign taken_event       = lane_event + {5'd0, markers_held} + {6'd0, capture_marker};
+    assign markers_held_next = markers_held + {1'b0, capture_marker} - {1'b0, head_marker_out};
+
+    always_comb begin
+        lead_ok = 1'b1;
+        for (int j = 0; j < 4; j++) begin
+            if (((taken_event - lane_taken[j]) & 7'h40) == 7'h00 && (taken_event - lane_taken[j]) > 7'd1) begin
+                lead_ok = 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            markers_held <= 2'd0;
+        end else begin
+            markers_held <= markers_held_next;
+        end
+    end
+
     // Ready assumes the word in flight on the port will arrive, so the skid
-    // buffer always has a place for it.
+    // buffer always has a place for it. While the lane discards up to its
+    // restart marker it takes a word only every other cycle and not while a
+    // marker waits in the skid buffer, so it takes nothing past that marker.
     logic ready_next;
+    logic seeking;
     logic holding;
 
-    assign holding    = (state_next == WAIT_TARGET) || (state_next == WAIT_ALIGNED);
+    assign seeking    = (state_next == SEEK) || (state_next == DISCARD);
+    assign holding    = (state_next == WAIT_TARGET) || (state_next == WAIT_ALIGNED) || ((state == RUN) && !lead_ok)
+                        || (seeking && (lane_ready || (markers_held_next != 2'd0)));
     assign ready_next = !holding && (({1'b0, count_next} + {2'b00, lane_ready}) <= 3'd2);
 
     always_ff @(posedge clk or negedge rst_n) begin

@@ -12,11 +12,12 @@ module clu_record_arbiter
     output logic [3:0]               rec_ready,
 
     input  logic [3:0]               marker_pass,
+    input  logic [3:0][6:0]          marker_value,
     input  logic [3:0]               marker_mismatch,
     input  logic [3:0][6:0]          lane_event,
 
-    input  logic [5:0]               min_pixels_head,  // in force for head_event
-    input  logic [5:0]               min_pixels_next,  // in force for head_event + 1
+    input  logic [5:0]               min_pixels_head,  // in force for the oldest open event
+    input  logic [5:0]               min_pixels_next,  // in force for the one after it
     output logic                     head_slot,        // low bit of the oldest event without a trailer
     output logic                     trailer_issue,
 
@@ -38,20 +39,45 @@ module clu_record_arbiter
     localparam int         LOWER_BITS    = OUT_COLUMN_LSB;
 
     // PER-EVENT STATE
-    // Two events can be open at once, head_event and head_event + 1, so the
-    // state is kept in two slots selected by the low event bit.
+    // Events are counted in order of their markers. Two can be open at once,
+    // head_event and head_event + 1, so their state is kept in two slots
+    // selected by the low count bit. The number sent for an event is the
+    // number on its first marker to pass, and until then the number after
+    // the previous event's.
     logic [6:0]       head_event;
     logic [3:0][6:0]  engine_event;
     logic [1:0][3:0]  finished;
     logic [1:0][3:0]  passed;
     logic [1:0][3:0]  mismatch;
+    logic [1:0][6:0]  number;
+    logic [1:0]       number_known;
+    logic [6:0]       last_number;
+    logic [6:0]       head_number;
+    logic [6:0]       next_number;
     logic [1:0][15:0] dropped;
     logic [1:0]       pointer;
     logic [8:0]       credits;
     logic             credit_ok;
 
-    assign head_slot = head_event[0];
-    assign credit_ok = (credits != 9'd0);
+    assign head_slot   = head_event[0];
+    assign credit_ok   = (credits != 9'd0);
+    assign head_number = number_known[head_slot] ? number[head_slot] : last_number + 7'd1;
+    assign next_number = number_known[!head_slot] ? number[!head_slot] : head_number + 7'd1;
+
+    // The lowest lane's marker names the event when several pass at once.
+    logic [1:0]      number_claim;
+    logic [1:0][6:0] number_value;
+
+    always_comb begin
+        number_claim = 2'b00;
+        number_value = '0;
+        for (int k = 3; k >= 0; k--) begin
+            if (marker_pass[k]) begin
+                number_claim[lane_event[k][0]] = 1'b1;
+                number_value[lane_event[k][0]] = marker_value[k];
+            end
+        end
+    end
 
     // INPUT BUFFERS
     // Each engine's words go straight into a two-entry buffer and rec_ready
@@ -99,9 +125,9 @@ module clu_record_arbiter
     end
 
     // REQUESTS
-    // A record of event head_event + 1 waits until every lane has passed its
-    // marker of head_event, because a MIN_PIXELS write in head_event on any
-    // lane still applies to it.
+    // A record of head_event + 1 waits until every lane has passed its marker
+    // of head_event, because a MIN_PIXELS write in head_event on any lane
+    // still applies to it.
     logic [3:0] is_end;
     logic [3:0] ahead;
     logic [3:0] big_enough;
@@ -142,6 +168,7 @@ module clu_record_arbiter
     logic                   selected_end;
     logic [6:0]             selected_event;
     logic                   selected_slot;
+    logic [6:0]             selected_number;
     logic                   take_any_record;
     logic                   take_record;
     logic                   take_end;
@@ -150,6 +177,7 @@ module clu_record_arbiter
     assign selected_end     = selected[REC_KIND_BIT];
     assign selected_event   = engine_event[grant_index];
     assign selected_slot    = selected_event[0];
+    assign selected_number  = ahead[grant_index] ? next_number : head_number;
     assign take_end         = grant_any && selected_end;
     assign take_any_record  = grant_any && !selected_end;
     assign take_record      = take_any_record && big_enough[grant_index];
@@ -164,7 +192,7 @@ module clu_record_arbiter
 
     always_comb begin
         record_upper = '0;
-        record_upper[OUT_EVENT_LSB - UPPER_LSB +: EVENT_BITS] = selected_event;
+        record_upper[OUT_EVENT_LSB - UPPER_LSB +: EVENT_BITS] = selected_number;
         record_upper[OUT_SAT_BIT - UPPER_LSB]                 = selected[REC_SAT_BIT];
         record_upper[OUT_LANE_LSB - UPPER_LSB +: 2]           = grant_index;
         record_upper[OUT_STREAM_LSB - UPPER_LSB +: 2]         = selected[REC_STREAM_LSB +: 2];
@@ -177,7 +205,7 @@ module clu_record_arbiter
     always_comb begin
         trailer_upper = '0;
         trailer_upper[OUT_TRAILER_BIT - UPPER_LSB]             = 1'b1;
-        trailer_upper[OUT_EVENT_LSB - UPPER_LSB +: EVENT_BITS] = head_event;
+        trailer_upper[OUT_EVENT_LSB - UPPER_LSB +: EVENT_BITS] = head_number;
         trailer_upper[TRL_FLAGS_LSB - UPPER_LSB +: 4]          = mismatch[head_slot];
         trailer_lower = '0;
         trailer_lower[DROP_BITS-1:0] = dropped[head_slot];
@@ -246,6 +274,9 @@ module clu_record_arbiter
             queued_event <= 7'd0;
             finished     <= '0;
             passed       <= '0;
+            number       <= '0;
+            number_known <= 2'b00;
+            last_number  <= 7'd0;
             mismatch     <= '0;
             dropped      <= '0;
             pointer      <= 2'd0;
@@ -256,13 +287,16 @@ module clu_record_arbiter
             end
             head_event   <= target;
             queued_event <= target;
+            last_number  <= target - 7'd1;
         end else begin
             if (trailer_issue) begin
-                head_event          <= head_event + 7'd1;
-                finished[head_slot] <= 4'h0;
-                passed[head_slot]   <= 4'h0;
-                mismatch[head_slot] <= 4'h0;
-                dropped[head_slot]  <= 16'd0;
+                head_event              <= head_event + 7'd1;
+                last_number             <= head_number;
+                finished[head_slot]     <= 4'h0;
+                passed[head_slot]       <= 4'h0;
+                number_known[head_slot] <= 1'b0;
+                mismatch[head_slot]     <= 4'h0;
+                dropped[head_slot]      <= 16'd0;
             end
 
             if (take_end) begin
@@ -272,6 +306,13 @@ module clu_record_arbiter
             if (end_taken) begin
                 finished[end_slot][end_engine] <= 1'b1;
                 dropped[end_slot]              <= drop_sum[16] ? 16'hFFFF : drop_sum[15:0];
+            end
+
+            for (int slot = 0; slot < 2; slot++) begin
+                if (number_claim[slot] && !number_known[slot]) begin
+                    number[slot]       <= number_value[slot];
+                    number_known[slot] <= 1'b1;
+                end
             end
 
             for (int k = 0; k < 4; k++) begin

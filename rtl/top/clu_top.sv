@@ -66,7 +66,9 @@ module clu_top
     logic [3:0]       first_seen;
     logic [3:0]       at_target;
     logic [3:0][6:0]  lane_event;
+    logic [3:0][6:0]  taken_event;
     logic [3:0]       marker_pass;
+    logic [3:0][6:0]  marker_value;
     logic [3:0]       marker_mismatch;
     logic [3:0]       config_write;
     logic [3:0][5:0]  config_data;
@@ -87,11 +89,14 @@ module clu_top
         .first_seen      (first_seen[0]),
         .at_target       (at_target[0]),
         .lane_event      (lane_event[0]),
+        .taken_event     (taken_event[0]),
+        .lane_taken      (taken_event),
         .target_valid    (target_valid),
         .target          (target),
         .all_aligned     (all_aligned),
         .queued_event    (queued_event),
         .marker_pass     (marker_pass[0]),
+        .marker_value    (marker_value[0]),
         .marker_mismatch (marker_mismatch[0]),
         .config_write    (config_write[0]),
         .config_data     (config_data[0])
@@ -109,11 +114,14 @@ module clu_top
         .first_seen      (first_seen[1]),
         .at_target       (at_target[1]),
         .lane_event      (lane_event[1]),
+        .taken_event     (taken_event[1]),
+        .lane_taken      (taken_event),
         .target_valid    (target_valid),
         .target          (target),
         .all_aligned     (all_aligned),
         .queued_event    (queued_event),
         .marker_pass     (marker_pass[1]),
+        .marker_value    (marker_value[1]),
         .marker_mismatch (marker_mismatch[1]),
         .config_write    (config_write[1]),
         .config_data     (config_data[1])
@@ -131,11 +139,14 @@ module clu_top
         .first_seen      (first_seen[2]),
         .at_target       (at_target[2]),
         .lane_event      (lane_event[2]),
+        .taken_event     (taken_event[2]),
+        .lane_taken      (taken_event),
         .target_valid    (target_valid),
         .target          (target),
         .all_aligned     (all_aligned),
         .queued_event    (queued_event),
         .marker_pass     (marker_pass[2]),
+        .marker_value    (marker_value[2]),
         .marker_mismatch (marker_mismatch[2]),
         .config_write    (config_write[2]),
         .config_data     (config_data[2])
@@ -153,11 +164,14 @@ module clu_top
         .first_seen      (first_seen[3]),
         .at_target       (at_target[3]),
         .lane_event      (lane_event[3]),
+        .taken_event     (taken_event[3]),
+        .lane_taken      (taken_event),
         .target_valid    (target_valid),
         .target          (target),
         .all_aligned     (all_aligned),
         .queued_event    (queued_event),
         .marker_pass     (marker_pass[3]),
+        .marker_value    (marker_value[3]),
         .marker_mismatch (marker_mismatch[3]),
         .config_write    (config_write[3]),
         .config_data     (config_data[3])
@@ -283,6 +297,7 @@ module clu_top
         .rec_valid       (rec_valid),
         .rec_ready       (rec_ready),
         .marker_pass     (marker_pass),
+        .marker_value    (marker_value),
         .marker_mismatch (marker_mismatch),
         .lane_event      (lane_event),
         .min_pixels_head (min_pixels_head),
