@@ -9,6 +9,7 @@ module clu_tb;
     localparam int MAX_ERRORS     = 300;
     localparam int LONE_LATENCY   = 20;     // clk cycles from the closing word to cluster_valid
     localparam int RUNAHEAD_SLACK = 1;      // words of an event a held lane may still take
+    localparam real INPUT_DELAY_NS = 1.0;
 
     localparam logic [1:0] KIND_HIT    = 2'b00;
     localparam logic [1:0] KIND_CONFIG = 2'b01;
@@ -528,8 +529,8 @@ module clu_tb;
                 else
                     lane_wait[lane]--;
             end
-            hit_valid[lane] <= lane_offering[lane];
-            hit_data[lane]  <= lane_offering[lane] ? lane_words[lane][lane_next[lane]][31:0] : random_next();
+            next_valid[lane] = lane_offering[lane];
+            next_data[lane]  = lane_offering[lane] ? lane_words[lane][lane_next[lane]][31:0] : random_next();
         end
 
         for (int lane = 0; lane < LANES; lane++)
@@ -558,16 +559,44 @@ module clu_tb;
         // Output back-pressure
         if (ready_stall > 0) begin
             ready_stall--;
-            cluster_ready <= 1'b0;
+            next_ready = 1'b0;
         end else if (ready_percent >= 100) begin
-            cluster_ready <= 1'b1;
+            next_ready = 1'b1;
         end else begin
             if (random_below(3000) == 0)
                 ready_stall = 300 + random_below(300);
-            cluster_ready <= random_below(100) < ready_percent;
+            next_ready = random_below(100) < ready_percent;
         end
         if (!cluster_ready)
             ready_low_since_input = 1'b1;
+    end
+
+    // Inputs change 1 ns after the clk edge, so that an output that follows
+    // an input without a register in between shows up between the edges.
+    logic [31:0] next_data [LANES];
+    logic        next_valid [LANES] = '{default: 1'b0};
+    logic        next_ready = 1'b1;
+    realtime     clk_edge_time = 0.0;
+
+    always @(posedge clk) begin
+        clk_edge_time = $realtime;
+        #(INPUT_DELAY_NS);
+        for (int lane = 0; lane < LANES; lane++) begin
+            hit_valid[lane] = next_valid[lane];
+            hit_data[lane]  = next_data[lane];
+        end
+        cluster_ready = next_ready;
+    end
+
+    always @(hit_ready[0] or hit_ready[1] or hit_ready[2] or hit_ready[3] or cluster_valid or cluster_data) begin
+        if (checks_on && cycle > 0 && rst_n && $realtime != clk_edge_time && !bist_hold)
+            fail("hitN_ready or the cluster output changed between clk edges");
+    end
+
+    // TDO changes on the falling edge of tck only.
+    always @(tap_tdo) begin
+        if (checks_on && trst_n && tck === 1'b1)
+            fail("tap_tdo changed while tck was high");
     end
 
     // RESET RULES
