@@ -35,8 +35,8 @@ module clu_tb;
     real  clk_period_ns;
     logic clk;
     logic tck;
-    bit   tck_running;
-    real  tck_stretch_ns;
+    bit   tck_running = 1'b1;
+    int   tck_edges = 0;
 
     initial begin
         clk           = 1'b0;
@@ -45,11 +45,9 @@ module clu_tb;
         forever #(clk_period_ns / 2.0) clk = ~clk;
     end
 
-    // tck is stopped and stretched only in its low phase, as a test controller may do.
+    // tck is stopped only in its low phase, as a test controller may do.
     initial begin
-        tck            = 1'b0;
-        tck_running    = 1'b1;
-        tck_stretch_ns = 0.0;
+        tck = 1'b0;
         #(11.3);
         forever begin
             #(TCK_PERIOD_NS / 2.0);
@@ -57,11 +55,8 @@ module clu_tb;
                 tck = 1'b0;
             end else begin
                 wait (tck_running);
-                if (tck_stretch_ns > 0.0) begin
-                    #(tck_stretch_ns);
-                    tck_stretch_ns = 0.0;
-                end
                 tck = 1'b1;
+                tck_edges++;
             end
         end
     end
@@ -1073,10 +1068,16 @@ module clu_tb;
         wait_lane_word(0, 2 * lane_length[0] / 5, 100000);
         tck_running = 1'b0;
         #(100.0);
-        clk_phase_offset();
-        lane_rush = 1'b1;
-        pulse_rst_n();
-        wait_ready(50);
+        begin
+            int edges;
+            edges = tck_edges;
+            clk_phase_offset();
+            lane_rush = 1'b1;
+            pulse_rst_n();
+            wait_ready(50);
+            if (tck_edges != edges)
+                fail("tck was not stopped around the short rst_n");
+        end
         lane_rush   = 1'b0;
         tck_running = 1'b1;
 
