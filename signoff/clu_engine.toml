@@ -6,6 +6,38 @@ synth = "build/synth/clu_engine/netlist.v"
 def = "build/clu_engine/results/ihp-sg13g2/clu_engine/base/6_final.def"
 gds = "build/clu_engine/results/ihp-sg13g2/clu_engine/base/6_final.gds"
 
+# PORT BUDGETS
+# Derived from the top's logic outside each engine pin (Speedwell-CLU
+# Specification, section Port budgets).
+[[timing.port]]
+name = ["hit_*"]
+input_ns = [0.0, 1.4]
+output_ns = [0.0, 1.4]
+
+[[timing.port]]
+name = ["rec_*"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["rst_n"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["bist_*"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 # MODES
 [[mode]]
 name = "func"

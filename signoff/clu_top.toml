@@ -10,6 +10,14 @@ synth = "build/clu_top/synth/netlist.v"
 def = "$top/6_final.def"
 gds = "$top/6_final.gds"
 
+# PORT BUDGETS
+# Scan ports carry a delay in every mode; the specification's 40% applies
+# to the period of the mode at hand.
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
 # MODES
 [[mode]]
 name = "func"
@@ -35,7 +43,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "clu_engine"
 lef = "$engine/clu_engine.lef"
 gds = "$engine/6_final.gds"
-lib = { slow = "$engine/clu_engine_slow.lib", fast = "$engine/clu_engine_fast.lib" }
+lib = { slow = "$engine/clu_engine_slow.lib", typical = "$engine/clu_engine_typ.lib", fast = "$engine/clu_engine_fast.lib" }
 
 # SCAN
 [[inserted]]
