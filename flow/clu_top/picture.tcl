@@ -1,5 +1,5 @@
-# Picture of a stage DEF: openroad -exit picture.tcl with DEF, LEFS and IMAGE in the
-# environment, and AREA (x0 y0 x1 y1 in um) for a part of it
+# Picture of a stage DEF, in openroad -gui under QT_QPA_PLATFORM=offscreen, with DEF, LEFS and
+# IMAGE in the environment, AREA (x0 y0 x1 y1 in um) for a part, and NO_SUPPLY to hide the grid
 foreach lef $::env(LEFS) {
     read_lef $lef
 }
@@ -13,3 +13,4 @@ if {[info exists ::env(NO_SUPPLY)]} {
     gui::set_display_controls "Nets/Ground" visible false
 }
 save_image -resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 2.0}] {*}$area $::env(IMAGE)
+exit
