@@ -2,7 +2,7 @@
 package clu_engine_pkg;
 
     // SIZES
-    localparam int OPEN_LABELS = 128;
+    localparam int OPEN_LABELS = 80;
     localparam int LABEL_BITS  = 7;
     localparam int KEY_BITS    = LABEL_BITS + 1;   // event page, label
     localparam int STREAMS     = 4;
