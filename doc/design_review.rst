@@ -108,8 +108,8 @@ Bench runs are named by their plusargs.
        The SRAM wrapper holds MEN and BIST_MEN low around each BIST_EN edge.
        The data path restarts empty, and a run discards the events in flight.
      - bench run ``test=tap`` (MBIST_RUN in mid-traffic, then correct
-       clusters) and the netlist BIST simulation (access rule around BIST_EN
-       edges)
+       clusters, with the SRAM model flagging any access next to a BIST_EN
+       edge) and the netlist BIST simulation
    * - R9
      - medium
      - A failed BIST run, then ``rst_n`` alone. The clk-side done and fail

@@ -462,22 +462,28 @@ column sum and Q the charge. When Q is 0 the centroid is 0.
 Event numbering
 ===============
 
-Every lane slice keeps the number of the event that its words belong to. Each
-marker carries the number of the event it ends, and in normal running that
-number must equal the lane's own. After the marker the lane's next event is
-the marker's number plus one, modulo 128.
+Inside the top, events are counted in the order of their markers, starting
+from the restart target T. Each engine's count advances with its end-of-event
+words and each lane's count with the markers it passes to its engine. Every
+marker carries the number of the event it ends, and each lane expects the
+number after its previous marker (T after the restart).
 
-When a marker carries another number than the lane expected, the lane sets its
-mismatch bit in that event's trailer and takes the marker's number as the
-number of the event that the marker ends, so it follows the wire again. The
-event's records and trailer carry the marker's number, and no trailer is sent
-for the numbers skipped. This holds when all four lanes skip alike. When the
-markers of one event disagree between lanes, the outcome is not specified.
+The number sent in an event's records and trailer is the number on the first
+of its markers to pass a lane slice, the lowest lane's when several pass in
+one cycle. A record that leaves before any marker of its event has passed
+carries the number after the previous event's. In normal running these are
+all the same.
 
-Each record leaves with the number of the event its engine was in, and the top
-counts the end-of-event words of every engine to follow it. The trailer of
-event e is issued once all four engines have sent their end-of-event word for
-e.
+A marker with another number than its lane expected sets that lane's bit in
+the mismatch flags of the trailer of the event it ends, and the lane then
+expects the marker's number plus one. When all four lanes skip alike (markers
+carrying 9 where 7 is due), the event is sent as event 9, its trailer flags
+every lane, no trailer is sent for event 7 or 8, and the next event is
+expected as 10. When the markers of one event disagree, the first to pass
+names the event and each lane's flag follows its own expectation.
+
+The trailer of an event is issued once all four engines have sent their
+end-of-event word for it.
 
 Restart alignment
 =================
@@ -489,28 +495,38 @@ different events. They are brought to a common event as follows.
    marker. From that marker (number m) its next event is m+1.
 #. After its first marker a lane holds ``hitN_ready`` low until every lane
    has seen its first marker.
-#. The target T is the latest next event of the four, comparing numbers modulo
-   128 within a window of 64.
+#. The target T is the next event of the lane that no other lane is ahead of
+   by less than 64, comparing numbers modulo 128. When no lane qualifies
+   (a spread of 64 or more), lane 3's next event is taken.
 #. Each lane then takes and discards whole events until its next event is T.
    At each discarded marker its next event becomes that marker's number plus
    one. A lane that is at T holds ``hitN_ready`` low until all four are at T.
-#. Normal running starts with event T on every lane, and the output's event
-   numbering starts at T.
+#. All four lanes start running in the same cycle, with event T, and the
+   output's event numbering starts at T.
 
-Discarded words have no effect, configuration words included. Lanes whose next
-events differ by 64 or more can't be aligned, and the outcome is then
-undefined.
+Discarded words have no effect, configuration words included. While
+discarding, a lane takes a word only every other cycle, and none while a
+marker waits in its skid register, so it never takes a word past the marker
+that ends its discarding. A lane whose marker numbers skip T goes on
+discarding until its numbers wrap round to T.
 
 Run-ahead limit
 ===============
 
-A lane does not take the first word of event e while the trailer of event e-2
-has not yet entered the output queue. So at most two events (e-1 and e) are in
-flight, the 7-bit event numbers can't alias, and the top keeps finished flags
-and drop counts for two events. A lane that is held by this limit has
-``hitN_ready`` low. The engine adds its own rule, which the top's limit always
-covers: it does not take the first word of event e+2 before its record page of
-event e has drained.
+Two rules keep the lanes within one event of each other, so at most two events
+are in flight, the 7-bit event numbers can't alias, and the top keeps finished
+flags and drop counts for two events only.
+
+* At the port, while another lane has not yet taken its marker of event e-2,
+  a lane takes at most one word of event e. Its ``hitN_ready`` is a
+  register, so the one word already on its way when it took the marker of
+  event e-1 is still taken, and a second is not.
+* At the engine, a lane does not pass a word of event e to its engine, nor
+  act on a top configuration word of event e, while the trailer of event e-2
+  has not entered the output queue.
+
+The engine adds its own rule, which the top's always covers: it does not take
+the first word of event e+2 before its record page of event e has drained.
 
 Ordering
 ========
@@ -570,8 +586,14 @@ Requests that meet
        marker, and a top write from the next event of its lane on. Words ahead
        of and behind it in the same event see the old value.
    * - two lanes writing one top register
-     - Writes that apply from the same event resolve in favour of the highest
-       lane. Writes from different events apply in event order.
+     - Of the writes made in one event, the one from the highest lane wins,
+       whatever their order in time, and within one lane the later word
+       wins. Writes made in different events apply in event order, so for
+       event e+2 a write made in event e+1 beats one made in event e.
+   * - markers of one event with different numbers
+     - The first marker to pass names the event (the lowest lane when several
+       pass in one cycle), and each lane's mismatch flag follows its own
+       expectation.
    * - MBIST_RUN against traffic
      - Within four clk cycles of the tck edge that leaves Update-IR, every
        ``hitN_ready`` and ``cluster_valid`` fall and the data path is reset.
@@ -616,7 +638,9 @@ restart with the restart alignment, so every word up to and including each
 lane's first marker is taken and discarded.
 
 ``trst_n`` puts the TAP in Test-Logic-Reset with IDCODE in the instruction
-register and touches nothing on the clk side.
+register and clears the data shift register and ``tap_tdo``. It touches
+neither the clk side, nor the MBIST_RUN request, nor the TAP's copy of the
+status.
 
 TAP
 ===

@@ -540,9 +540,10 @@ flops that the plan fixed were the equivalence table (1,664 at 13 a label),
 the group flags (1,024), the FIFO (256), the shadow registers (128) and the
 wrappers' read registers (256), which take 211,000 um2 as scan flops with
 reset (63.5 um2 each), and the remaining 10,700 instances were taken at 7.4
-um2. The first synthesis found twice that (table Sizes): the table holds 15
-flops a label and about 13,000 cells in all, and the engine has 5,235
-registers.
+um2. Synthesis found about twice that (table Sizes). The table holds 15 flops
+a label and about 11,700 cells, the labeler about 5,800, and the lookups
+between them (two 7-bit root lookups over 128 entries, the closer's lookups,
+four 256-way flag reads) about 6,000.
 
 Top
 ---
@@ -582,7 +583,7 @@ use.
 
 The north strip must hold a queue macro, the escape band above it and the
 logic that feeds it, and the floorplan takes two macro heights, 274 um, as its
-floor. The strip's cells need less than that at 52% (about 215 um at the
+floor. The strip's cells need less than that at 52% (about 240 um at the
 first synthesis).
 
 Engine width
@@ -598,17 +599,16 @@ N >= 274 um becomes::
 where 4.2 um is what remains of (2/3)(3 C + 2 Ms) - 2 Me - S. The engine's
 width is therefore the larger of two figures: the macro plus two side
 channels, and the root of this condition. At the planning estimate the two agree
-within 10 um (763 and 772 um). At the first synthesis the condition sets 918.7 um, so the side
-channels become about 108 um wide, far more than the nets need, and the engine
-is 918.72 x 2,177.28 um. The outline of the first engine floorplan run,
+within 10 um (763 and 772 um). At the first synthesis (128 labels) the condition sets 916 um, so the
+side channels become about 107 um wide, far more than the nets need, and the
+engine is 916.32 x 2,173.50 um. The outline of the first engine floorplan run,
 771.36 x 2,593.08 um, came from the channel rule alone and leaves no north
 strip in a 3:2 top.
 
-Lowering ``OPEN_LABELS`` is the other lever. At 80 labels the equivalence
-table shrinks by about 80,000 um2, and the condition sets about 880 um. The
-rule for ``OPEN_LABELS`` is to come nearest 14,000 engine instances within 80
-to 128. The first synthesis at 128 gave 30,032, so the rule points to 80,
-which a synthesis at 80 must confirm.
+Lowering ``OPEN_LABELS`` is the other lever. At 80 labels the engine has
+about 80,000 um2 less cells, and the condition sets 872 um. The rule for
+``OPEN_LABELS`` is to come nearest 14,000 engine instances within 80 to 128.
+Synthesis gave 29,651 cells at 128 and 24,123 at 80, so the rule sets 80.
 
 Sizes
 -----
@@ -619,52 +619,66 @@ rules above and have not been run yet.
 
 .. list-table:: Sizes
    :header-rows: 1
-   :widths: 30 22 26 22
+   :widths: 28 18 18 18 18
 
    * - Figure
      - Planning estimate
-     - First synthesis (``OPEN_LABELS`` 128)
+     - ``OPEN_LABELS`` 128
+     - ``OPEN_LABELS`` 80
      - Run
-   * - engine instances
+   * - engine cells
      - 14,000
-     - 30,032
-     - engine synthesis
-   * - engine cell area (um2)
-     - 290,000
-     - 492,856, about 569,600 with scan flops
+     - 29,651
+     - 24,123
      - engine synthesis
    * - engine registers
      - 3,328 fixed by the plan
-     - 5,235
+     - 5,247
+     - 4,527
+     - engine synthesis
+   * - engine cell area (um2)
+     - 290,000
+     - 488,903
+     - 409,191
      - engine synthesis
    * - engine core area A (um2)
      - 1,381,900
-     - 2,000,100
+     - 1,990,200
+     - 1,790,800
      - derived
    * - side channel from the nets (um)
      - 29.76
      - 34.08
-     - engine floorplan run
+     - 34.08
+     - engine floorplan run (128)
    * - engine width from the top (um)
      - 772.32
-     - 918.24
+     - 916.32
+     - 871.68
      - derived
    * - engine outline (um)
      - 773.28 x 1,787.94
-     - 918.72 x 2,177.28
+     - 916.32 x 2,173.50
+     - 872.16 x 2,056.32
      - derived
-   * - top cells
-     - 14,000, 290,000 um2
-     - 10,371, about 177,000 um2, 2,071 registers
-     - top synthesis
    * - top outline (um)
      - 3,224.16 x 2,149.44
-     - 3,805.92 x 2,537.28
+     - 3,797.28 x 2,531.52
+     - 3,620.16 x 2,413.44
      - derived
    * - north strip (um)
      - 278.3
-     - 276.8
+     - 274.9
+     - 274.0
      - derived
+
+The engine figures come from the project's synthesis at the slow corner, the
+80-label one from the same RTL with only the package value changed. Both meet
+7.142 ns by the synthesis layout estimate. The top's synthesis, with the
+engines as black boxes, gave 12,730 cells, 2,536 registers and about 217,000
+um2 of cells, against 14,000 instances and 290,000 um2 planned. The engine
+core area counts scan flops (14.5 um2 more per register) and the 15%
+allowance. No engine or top layout at these outlines has been run yet.
 
 Pins
 ----
@@ -960,8 +974,9 @@ falls. BIST_EN is high for 5,128 of them. The sequencer takes the request two
 to three clk cycles after Update-IR, holds the data path from then on, raises
 start three cycles later, and sets done five cycles after the pairs' done. A
 run therefore takes 5,141 clk cycles from the request being taken until done
-(36.7 us at 140 MHz, about 735 tck cycles). The bench run ``test=tap``
-reports the time it measures. The TAP status shows running from
+(36.7 us at 140 MHz, about 735 tck cycles), and the lanes take words again
+one edge later. The bench run ``test=tap`` measured the lanes held for 5,153
+cycles from Update-IR. The TAP status shows running from
 the request until done, then done and the 18 fail bits in the order of the
 Speedwell-CLU Interface document, section TAP.
 
@@ -1005,9 +1020,24 @@ Every file starts with a line that gives its entry count in hex.
        in event order, with the records of an event sorted ascending as 64-bit
        numbers and its trailer last.
 
-The testbench compares the records of each event as a multiset, checks that
-every trailer comes after every record of its event, and checks the order of
-one lane's records only where the model states it.
+Every run checks, besides the output words:
+
+* the records of each event as a multiset, and every trailer after every
+  record of its event, so a record that is missing or sent twice fails
+* the restart alignment, followed from the ports after every reset and BIST
+  run, with every event from T on required whole
+* the reset rules: ``hitN_ready`` and ``cluster_valid`` low while ``rst_n`` is
+  low and at the first three edges after it rises, no word taken in reset, an
+  offered record held until taken except across a data path reset
+* the run-ahead limit at the ports: no second word of event e while a lane has
+  not ended event e-2
+* the latency of lone clusters: a record that is the first output after a
+  lane word which followed 40 quiet cycles on every port must reach
+  ``cluster_valid`` within 20 cycles of that word
+* the macro access rule: the SRAM model reports any access at the edge before
+  or after a BIST_EN change
+
+A case also fails after 5,000 cycles without any transfer.
 
 Bench runs
 ----------
