@@ -2,32 +2,32 @@
 module clu_lane_slice
     import clu_pkg::*;
 (
-    input  logic        clk,
-    input  logic        rst_n,
+    input  logic            clk,
+    input  logic            rst_n,
 
-    input  logic [31:0] lane_data,
-    input  logic        lane_valid,
-    output logic        lane_ready,
+    input  logic [31:0]     lane_data,
+    input  logic            lane_valid,
+    output logic            lane_ready,
 
-    output logic [31:0] hit_data,
-    output logic        hit_valid,
-    input  logic        hit_ready,
+    output logic [31:0]     hit_data,
+    output logic            hit_valid,
+    input  logic            hit_ready,
 
-    output logic        first_seen,       // first marker since reset taken
-    output logic        at_target,        // next event is the target, or running
-    output logic [6:0]  lane_event,       // event of the word at the head
-    output logic [6:0]  taken_event,      // event of the next word the port takes
-    input  logic [3:0][6:0] lane_taken,   // taken_event of every lane
-    input  logic        target_valid,
-    input  logic [6:0]  target,
-    input  logic        all_aligned,
-    input  logic [6:0]  queued_event,     // oldest event whose trailer is not queued
+    output logic            first_seen,     // first marker since reset taken
+    output logic            at_target,      // next event is the target, or running
+    output logic [6:0]      lane_event,     // event of the word at the head
+    output logic [6:0]      taken_event,    // event of the next word the port takes
+    input  logic [3:0][6:0] lane_taken,     // taken_event of every lane
+    input  logic            target_valid,
+    input  logic [6:0]      target,
+    input  logic            all_aligned,
+    input  logic [6:0]      queued_event,   // oldest event whose trailer is not queued
 
-    output logic        marker_pass,
-    output logic [6:0]  marker_value,
-    output logic        marker_mismatch,
-    output logic        config_write,     // MIN_PIXELS write
-    output logic [5:0]  config_data
+    output logic            marker_pass,
+    output logic [6:0]      marker_value,
+    output logic            marker_mismatch,
+    output logic            config_write,   // MIN_PIXELS write
+    output logic [5:0]      config_data
 );
 
     typedef enum logic [2:0] {
@@ -185,9 +185,10 @@ module clu_lane_slice
         endcase
     end
 
-    // Run-ahead limit: at most the events queued_event and queued_event + 1
-    // may pass. queued_event is one cycle old here, which only delays the
-    // opening by a cycle.
+    // ENGINE RUN-AHEAD
+    // Only the events queued_event and queued_event + 1 may pass to the
+    // engine. queued_event is a cycle old here, which only opens the gate a
+    // cycle late.
     logic [6:0] ahead;
 
     assign ahead = event_next - queued_event;
@@ -211,7 +212,9 @@ module clu_lane_slice
     always_comb begin
         lead_ok = 1'b1;
         for (int j = 0; j < 4; j++) begin
-            if (((taken_event - lane_taken[j]) & 7'h40) == 7'h00 && (taken_event - lane_taken[j]) > 7'd1) begin
+            logic [6:0] lead;
+            lead = taken_event - lane_taken[j];
+            if ((lead > 7'd1) && (lead < 7'd64)) begin
                 lead_ok = 1'b0;
             end
         end
