@@ -1207,6 +1207,24 @@ module clu_tb;
         for (int offset = 2; offset < 8; offset++)
             reset_in_request(1, offset);
 
+        // trst_n in the middle of a run lets it finish; rst_n there stops it
+        mbist_start();
+        repeat (1000) @(posedge clk);
+        pulse_trst_n();
+        tap_reset_by_tms();
+        mbist_wait(status, 100);
+        if (status !== 20'b01)
+            fail($sformatf("run with trst_n in its middle ended with %h", status));
+        shift_to_update_ir(IR_MBIST_RUN);
+        begin
+            bit tdo;
+            tap_clock(1'b0, 1'b0, tdo);
+        end
+        repeat (1000) @(posedge clk);
+        pulse_rst_n();
+        repeat (4) @(posedge tck);
+        expect_status_clear("after rst_n in the middle of a run");
+
         // A failing run, then rst_n around Capture-DR of its status
         failing = '0;
         failing[0] = 1'b1;
