@@ -4,6 +4,8 @@ SHELL := /bin/bash
 include tools/tools.mk
 include model/cases.mk
 -include flow/clu_top/top.mk
+-include flow/scan/scan.mk
+-include scripts/checks/checks.mk
 
 NUM_CORES := 4
 
