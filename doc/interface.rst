@@ -315,8 +315,9 @@ lane. A merge frees no label. When all ``OPEN_LABELS`` labels are in use as
 such a hit arrives, after every pending close has finished (those caused by
 the hit's own column change included), the hit is dropped. It is counted in
 the event's drop count and does not exist for clustering, so later hits do not
-join through it. Its column change still counts. ``OPEN_LABELS`` is a parameter of the engine between 80 and 128,
-and its value is in the engine package.
+join through it. Its column change still counts. ``OPEN_LABELS`` is a
+parameter of the engine between 80 and 128, and its value is in the engine
+package.
 
 A cluster closes, and frees its labels, when it can no longer grow:
 

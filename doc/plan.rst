@@ -137,7 +137,8 @@ head at once.
      - label bank data from the wrapper register, neighbour labels, wait or
        drop decision, new label from the free search, label bank write on port
        B at E3, flag, shadow and last-hit updates (CHANGE: flag shift or
-       clear)
+       clear). The new label's table entry is written at E4 and kept out of
+       the free search until then
    * - L2
      - 4
      - roots of the two neighbour labels, survivor and loser, touch and merge
@@ -150,11 +151,13 @@ head at once.
      - macro access, newest holder of each record chosen for the next cycle
    * - A2
      - 7
-     - record data, delta = hit contribution plus the loser's record
+     - record data, delta = hit contribution plus the loser's record, and for
+       a root taken from a read the full sum of base, hit and loser
    * - A3
      - 8
-     - accumulator = base + delta, write-back of the previous root's record on
-       port B at E8 when the root changes
+     - accumulator = accumulator + delta on a run of one root, the full sum
+       otherwise, delta alone for a new label; write-back of the previous
+       root's record on port B at E8 when the root changes
 
 A hit's label reaches the next hit of its stream in the following cycle. The
 previous column's rows come from the label banks and the shadow, written at
@@ -271,7 +274,9 @@ Closer
 ------
 
 A root marked at the edge that ends cycle m is a close candidate from cycle
-m+2, when the last hit on it has reached A3. In cycle p the closer picks a
+m+2, when the last hit on it has reached A3. Picks also wait while a fold is
+queued or in A0 or A1, so a fold into the root has reached A3 before its
+record is read. In cycle p the closer picks a
 candidate and reads its record, in p+1 the data arrives, and in p+2 it adds
 the span and pushes the record into its 4-entry output queue, where the root
 and all its labels are freed. ``rec_valid`` is high from p+3. The span is the
@@ -598,12 +603,12 @@ N >= 274 um becomes::
 
 where 4.2 um is what remains of (2/3)(3 C + 2 Ms) - 2 Me - S. The engine's
 width is therefore the larger of two figures: the macro plus two side
-channels, and the root of this condition. At the planning estimate the two agree
-within 10 um (763 and 772 um). At the first synthesis (128 labels) the condition sets 916 um, so the
-side channels become about 107 um wide, far more than the nets need, and the
-engine is 916.32 x 2,173.50 um. The outline of the first engine floorplan run,
-771.36 x 2,593.08 um, came from the channel rule alone and leaves no north
-strip in a 3:2 top.
+channels, and the root of this condition. At the planning estimate the two
+agree within 10 um (763 and 772 um). At the first synthesis (128 labels) the
+condition sets 916 um, so the side channels become about 107 um wide, far more
+than the nets need, and the engine is 916.32 x 2,173.50 um. The outline of the
+first engine floorplan run, 771.36 x 2,593.08 um, came from the channel rule
+alone and leaves no north strip in a 3:2 top.
 
 Lowering ``OPEN_LABELS`` is the other lever. At 80 labels the engine has
 about 80,000 um2 less cells, and the condition sets 872 um. The rule for
@@ -613,9 +618,11 @@ Synthesis gave 29,651 cells at 128 and 24,123 at 80, so the rule sets 80.
 Sizes
 -----
 
-The floorplan scripts read the synthesized cell area and recompute these
-outlines. Figures marked derived follow from the synthesis figures by the
-rules above and have not been run yet.
+The engine's floorplan script reads the synthesized cell area and derives the
+outline from the channel rule, and the top's script derives the top from the
+engine's abstract. The condition on the engine's width is not yet in the
+engine's script. Figures marked derived follow from the synthesis figures by
+the rules above and have not been run.
 
 .. list-table:: Sizes
    :header-rows: 1
@@ -807,10 +814,10 @@ late derate:
 Every budget has a minimum of 0 and the same driver and load as the top's
 ports. The engine keeps at least 4.4 ns of the cycle after the uncertainty on
 every input, and its outputs come from registers, which need less than 1 ns.
-No path runs from an engine output through the top back into an engine. The engine times ``rst_n``
-as a synchronous input (recovery and removal), because the top releases it on
-``clk``, while the top treats its own ``rst_n`` pin as asynchronous. The flat
-timing across both levels checks the real arrivals.
+No path runs from an engine output through the top back into an engine. The
+engine times ``rst_n`` as a synchronous input (recovery and removal), because
+the top releases it on ``clk``, while the top treats its own ``rst_n`` pin as
+asynchronous. The flat timing across both levels checks the real arrivals.
 
 Clocking
 ========
@@ -1095,4 +1102,5 @@ at least 99.9%.
 
 A failing BIST run comes from the testbench's own behavioural model of the
 SRAM macro, which behaves like the kit's model and takes plusargs naming an
-instance, an address and a stuck bit. The same model serves the netlist BIST simulation.
+instance, an address and a stuck bit. The same model serves the netlist BIST
+simulation.
