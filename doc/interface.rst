@@ -298,8 +298,8 @@ clustering and is not counted as a drop.
 
 A top register write that arrives on lane k while lane k is in event e takes
 effect for every record of event e+1 and later. Records of event e and earlier
-use the old value. When several writes apply from the same event, the one from
-the highest lane wins, and within one lane the later word wins.
+use the old value. The value is compared with the saturated pixel count.
+Writes that meet are resolved as section Requests that meet gives.
 
 Clusters
 ========
