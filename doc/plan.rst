@@ -925,6 +925,12 @@ every exception.
 ``test_mode`` selects the raw ``rst_n`` in place of the synchronized one and
 of the data path hold, so scan controls every reset directly.
 
+The macros' BIST enables carry no timing arcs, so the constraints of ``bist``
+differ from those of ``func`` only in name, and what differs is the activity
+(all 18 macros at once). Placement and routing use a fifth set at the
+functional period with ``scan_en`` and ``test_mode`` free, so that the shift
+paths get hold repair and ``scan_en`` gets a buffer tree.
+
 Scan
 ====
 
