@@ -950,7 +950,11 @@ skew between the trees. The second latch gives ``scan_out`` the same half
 cycle of hold at the pin.
 
 All top segments are equal within one flop, and so are all engine segments,
-so every chain is within two flops of the mean, well within 5%. Flops are
+so every chain is within two flops of the mean, well within 5%. At the first
+synthesis (128 labels) an engine segment holds about 1,310 flops (5,247 over
+four) and a top segment about 155 (the top's 2,536 registers less the TAP's,
+over 16), so a chain is about 1,470 flops long and a full shift takes about
+29 us at 50 MHz. Flops are
 swapped to scan flops after the floorplan and stitched by location after
 global placement, each engine segment ordered from north to south.
 
