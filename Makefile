@@ -8,6 +8,7 @@ include model/cases.mk
 -include scripts/checks/checks.mk
 
 NUM_CORES := 4
+ENGINE_CORES := 6
 
 # ENGINE SOURCES
 RTL_PACKAGES := $(wildcard rtl/*/*_pkg.sv)
@@ -22,7 +23,7 @@ ENGINE_STAGES := $(ENGINE_BUILD)/results/ihp-sg13g2/clu_engine/base
 ENGINE_REPORTS := $(ENGINE_BUILD)/reports/ihp-sg13g2/clu_engine/base
 ENGINE_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/clu_engine/config.mk WORK_HOME=$(ENGINE_BUILD) \
-    NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(LAYOUT_EXE) \
+    NUM_CORES=$(ENGINE_CORES) OPENROAD_EXE=$(LAYOUT_EXE) \
     SYNTH_NETLIST_FILES=$(CURDIR)/$(ENGINE_NETLIST)
 engine_setting = $(shell sed -n 's/^export $(1) *?*= *//p' flow/clu_engine/config.mk)
 FLOORPLAN_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn

@@ -22,6 +22,13 @@ export CORNERS = slow fast
 # FLOORPLAN
 export ENGINE_UTILIZATION = 52
 export LAYOUT_GROWTH = 1.15
+# The top's floorplan settings that fix the engine's width (outline.tcl);
+# the north strip is the plan's 368 um.
+export TOP_CHANNEL = 30.24
+export TOP_SIDE_MARGIN = 20.16
+export TOP_EDGE_MARGIN = 11.34
+export TOP_SOUTH_STRIP = 60.48
+export TOP_NORTH_STRIP = 368
 export CHANNEL_TRACK_USE = 0.6
 # Nets between the bands, as measured across the middle macro pair after
 # global placement of the first synthesis; the netlist estimate is reported

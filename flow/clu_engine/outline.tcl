@@ -1,8 +1,8 @@
 # ENGINE OUTLINE
-# The core is the macro width plus two side channels, and its height gives
-# the target utilization (cells and macros over the core). Cell area is the
-# synthesized netlist's, grown by the scan flops that replace its flip-flops
-# and by an allowance for the clock tree and repair.
+# The core area gives the target utilization (cells and macros over the
+# core). Cell area is the synthesized netlist's, grown by the scan flops that
+# replace its flip-flops and by an allowance for the clock tree and repair.
+# The width is the one at which four engines fill the top's 3:2 outline.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -145,10 +145,25 @@ set track_pitch 0.48
 set channel [expr {$worst_cut / 2.0 * $track_pitch / (2 * $::env(CHANNEL_TRACK_USE)) + $::env(MACRO_KEEPOUT_X)}]
 set channel [expr {ceil($channel / $site_width) * $site_width}]
 
-set core_width [expr {$macro_width + 2 * $channel}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {($placed_area + $macro_area) / ($::env(ENGINE_UTILIZATION) / 100.0) / $core_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set engine_area [expr {($placed_area + $macro_area) / ($::env(ENGINE_UTILIZATION) / 100.0)}]
+
+# WIDTH FROM THE TOP OUTLINE
+# The top is 4 We + 3 channels + 2 side margins wide and two thirds of that
+# high, which must hold He, the north and south strips and the top's own
+# margins. With He = area / We this is (8/3) We^2 + b We - area = 0.
+set top_sides [expr {3 * $::env(TOP_CHANNEL) + 2 * $::env(TOP_SIDE_MARGIN)}]
+set b [expr {2.0 * $top_sides / 3 - 2 * $::env(TOP_EDGE_MARGIN) - $::env(TOP_SOUTH_STRIP) - $::env(TOP_NORTH_STRIP)}]
+set a [expr {8.0 / 3}]
+set core_width [expr {(-$b + sqrt($b * $b + 4 * $a * $engine_area)) / (2 * $a)}]
+set core_width [expr {ceil($core_width / (2 * $site_width)) * 2 * $site_width}]
+set core_height [expr {ceil($engine_area / $core_width / $row_height) * $row_height}]
+
+# The side regions are left free of cells, so every um beyond the macro is
+# channel; the cut count only sets the least width.
+set side_region [expr {($core_width - $macro_width) / 2}]
+if {$side_region < $channel} {
+    error "outline: side regions of [format %.2f $side_region] um are narrower than the [format %.2f $channel] um the cuts need"
+}
 
 set ::env(DIE_AREA) "0 0 $core_width $core_height"
 set ::env(CORE_AREA) "0 0 $core_width $core_height"
@@ -164,6 +179,8 @@ puts $report "north_cut_nets $north_nets"
 puts $report "middle_cut_nets_estimated $middle_nets"
 puts $report "middle_cut_nets_sized $middle_sized"
 puts $report "south_cut_nets $south_nets"
-puts $report "side_channel_um [format %.2f $channel]"
+puts $report "side_channel_needed_um [format %.2f $channel]"
+puts $report "side_channel_um [format %.2f [expr {$side_region - $::env(MACRO_KEEPOUT_X)}]]"
+puts $report "engine_area_um2 [format %.0f $engine_area]"
 puts $report "core_um [format %.2f $core_width] x [format %.2f $core_height]"
 close $report
