@@ -1248,6 +1248,17 @@ module clu_tb;
         $display("reset_tap: %0d restarts, %0d events cut", restart_count, groups_abandoned);
     endtask
 
+    // Instance path of macro INDEX in the order of MBIST_STATUS
+    function automatic string macro_path(int index);
+        string names [4];
+        names = '{"u_label_bank0", "u_label_bank1", "u_record_bank_low", "u_record_bank_high"};
+        if (index == 16)
+            return "u_queue_low.";
+        if (index == 17)
+            return "u_queue_high.";
+        return $sformatf("u_engine%0d.%s.", index / 4, names[index % 4]);
+    endfunction
+
     // IDCODE, BYPASS, a passing run in mid-traffic, and a run that fails on a queue macro.
     task automatic run_tap();
         logic [STATUS_BITS-1:0] status;
@@ -1299,6 +1310,23 @@ module clu_tb;
         read_status(status);
         if (status !== failing)
             fail($sformatf("status %h did not hold after the failing run", status));
+
+        // Five runs, each with stuck cells in the macros whose index plus one has
+        // that bit set, tell every macro's fail bit apart from every other.
+        for (int code_bit = 0; code_bit < 5; code_bit++) begin
+            sram_fault_pkg::set_stuck("no macro", 17, 3, 1'b1);
+            failing = 20'b01;
+            for (int index = 0; index < 18; index++)
+                if (((index + 1) >> code_bit) & 1) begin
+                    sram_fault_pkg::add_stuck(macro_path(index));
+                    failing[2 + index] = 1'b1;
+                end
+            mbist_start();
+            mbist_wait(status, 100);
+            if (status !== failing)
+                fail($sformatf("run with stuck cells for code bit %0d read %h, expected %h", code_bit, status, failing));
+        end
+        sram_fault_pkg::clear_stuck();
     endtask
 
     // WATCHDOG

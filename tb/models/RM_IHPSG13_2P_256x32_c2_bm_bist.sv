@@ -84,8 +84,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     task automatic refresh_fault();
         if (seen_revision != sram_fault_pkg::revision) begin
             seen_revision = sram_fault_pkg::revision;
-            stuck_here = sram_fault_pkg::stuck_bit >= 0
-                      && sram_fault_pkg::path_matches(own_path, sram_fault_pkg::stuck_path);
+            stuck_here = sram_fault_pkg::stuck_bit >= 0 && sram_fault_pkg::is_stuck(own_path);
             if (stuck_here) begin
                 $display("SRAM model %s: bit %0d of word %0d stuck at %0d", own_path,
                          sram_fault_pkg::stuck_bit, sram_fault_pkg::stuck_addr, sram_fault_pkg::stuck_value);

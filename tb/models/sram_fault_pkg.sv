@@ -3,25 +3,39 @@
 // Fault and check settings shared by every instance of the SRAM model.
 package sram_fault_pkg;
 
-    string stuck_path  = "";    // instance path substring, empty for none
+    string stuck_paths [$];     // instance path substrings
     int    stuck_addr  = 0;
     int    stuck_bit   = -1;    // -1 for no stuck bit
     bit    stuck_value = 1'b0;
     int    revision    = 0;     // bumped at every change so instances re-evaluate
     bit    access_check = 1'b1;
 
+    // One stuck cell, at the same word and bit, in every instance whose path holds PATH.
     function automatic void set_stuck(string path, int address, int bit_index, bit value);
-        stuck_path  = path;
+        stuck_paths.delete();
+        stuck_paths.push_back(path);
         stuck_addr  = address;
         stuck_bit   = bit_index;
         stuck_value = value;
         revision++;
     endfunction
 
-    function automatic void clear_stuck();
-        stuck_path = "";
-        stuck_bit  = -1;
+    function automatic void add_stuck(string path);
+        stuck_paths.push_back(path);
         revision++;
+    endfunction
+
+    function automatic void clear_stuck();
+        stuck_paths.delete();
+        stuck_bit = -1;
+        revision++;
+    endfunction
+
+    function automatic bit is_stuck(string path);
+        foreach (stuck_paths[i])
+            if (path_matches(path, stuck_paths[i]))
+                return 1'b1;
+        return 1'b0;
     endfunction
 
     function automatic bit path_matches(string path, string part);
