@@ -97,6 +97,8 @@ module clu_lane_slice
             count <= 2'd0;
         end else begin
             count <= count_next;
+            assert (!(enqueue && !dequeue && (count == 2'd3)));
+            assert (!(hit_valid && ((lane_event - queued_event) > 7'd1)));
         end
     end
 

@@ -108,6 +108,8 @@ module clu_output_queue (
             read_q1       <= read_enable;
             read_q2       <= read_q1;
             released      <= cluster_valid && cluster_ready;
+            assert (!(to_sram && (stored == 9'd256)));
+            assert (!(fill && (stage_count == 3'd4)));
         end
     end
 

@@ -120,6 +120,7 @@ module clu_record_arbiter
             for (int k = 0; k < 4; k++) begin
                 buffer_count[k] <= buffer_next[k];
                 rec_ready[k]    <= all_aligned && (buffer_next[k] != 2'd2);
+                assert (!(accept[k] && (buffer_count[k] == 2'd2)));
             end
         end
     end
@@ -255,6 +256,7 @@ module clu_record_arbiter
         end else begin
             end_taken      <= take_end;
             record_refused <= take_any_record && !big_enough[grant_index];
+            assert (!(end_taken && trailer_issue && (end_slot == head_slot)));
         end
     end
 
