@@ -197,19 +197,113 @@ def workload_size(rng):
     return rng.randint(10, 20)
 
 
+# WORKLOAD BALANCE
+WORKLOAD_COLUMNS = 448     # columns from 449 on are kept for balancing
+BALANCE_MARGIN = 12        # so every lane has a top-up cluster to grow
+
+
+def event_cost(hits, previous=None):
+    """Engine cycles of one lane event as the throughput figure counts them.
+
+    A word costs one cycle, the marker included, and a change two more. A change is a hit whose stream or
+    column differs from the hit before it on the lane (previous is the (stream, column) of the lane's last
+    hit in the event before, None for the first event), and the marker.
+    """
+    changes = 1
+    for stream, column, _, _ in hits:
+        if previous is not None and (stream, column) != previous:
+            changes += 1
+        previous = (stream, column)
+    return len(hits) + 1 + 2 * changes
+
+
+def grow(rng, extras, owners):
+    # A pixel above or below a top-up pixel joins that cluster in a column its stream already has, so it
+    # costs exactly one cycle.
+    streams = [stream for stream, frame in enumerate(extras) if frame.hits]
+    rng.shuffle(streams)
+    for stream in streams:
+        frame, owner = extras[stream], owners[stream]
+        candidates = [(column, row + dr) for _, column, row, _ in frame.hits for dr in (-1, 1)]
+        rng.shuffle(candidates)
+        for column, row in candidates:
+            if not 0 <= row < ROWS or (column, row) in frame.occupied:
+                continue
+            around = {owner.get((column + dc, row + dr)) for dc, dr in NEIGHBOURS
+                      if (column + dc, row + dr) in frame.occupied}
+            if len(around) == 1 and None not in around:
+                owner[(column, row)] = around.pop()
+                frame.add([(column, row)], pixel_charges(rng, [(column, row)]))
+                return True
+    return False
+
+
+def balance(rng, frames, hits, previous, target):
+    """Hits to append to a lane event so that it costs exactly target."""
+    extras = []
+    for frame in frames:
+        extra = Frame(frame.stream)
+        extra.occupied = set(frame.occupied)
+        extras.append(extra)
+    owners = [{} for _ in frames]
+
+    def cost(frames):
+        return event_cost(hits + [hit for frame in frames for hit in frame.sorted_hits()], previous)
+
+    # whole clusters in the kept columns
+    misses = 0
+    while misses < 50 and target - cost(extras) >= 3:
+        stream = rng.randrange(len(extras))
+        trial = Frame(stream)
+        trial.occupied, trial.hits = set(extras[stream].occupied), list(extras[stream].hits)
+        cluster = shape(rng, workload_size(rng))
+        placed = trial.place(rng, cluster, pixel_charges(rng, cluster), columns=(WORKLOAD_COLUMNS + 1, COLUMNS))
+        if placed and cost(extras[:stream] + [trial] + extras[stream + 1:]) <= target:
+            number = len(set(owners[stream].values()))
+            for _, column, row, _ in trial.hits[len(extras[stream].hits):]:
+                owners[stream][(column, row)] = number
+            extras[stream] = trial
+            misses = 0
+        else:
+            misses += 1
+
+    # the rest a pixel at a time
+    while cost(extras) < target:
+        if not grow(rng, extras, owners):
+            raise model.ModelError("workload: no room to balance an event")
+    return [hit for frame in extras for hit in frame.sorted_hits()]
+
+
 # CASES
 def case_workload(rng, open_labels):
     lanes = new_lanes()
+    previous = [None] * model.LANES
+    costs = []
     for event in range(6):
-        for lane in lanes:
+        events = []
+        for lane in range(model.LANES):
             frames = [Frame(stream) for stream in range(model.STREAMS)]
             for frame in frames:
                 for _ in range(rng.randint(25, 33)):
                     cluster = shape(rng, workload_size(rng))
-                    frame.place(rng, cluster, pixel_charges(rng, cluster))
-            lane.hits(interleave(rng, frames))
-            lane.marker()
-    return lanes, {"no_drops": True, "label_limit": 48}
+                    frame.place(rng, cluster, pixel_charges(rng, cluster), columns=(0, WORKLOAD_COLUMNS))
+            events.append((frames, interleave(rng, frames)))
+
+        # Every lane must cost the same, or the run-ahead limit holds the cheaper ones.
+        target = max(event_cost(hits, previous[lane]) for lane, (_, hits) in enumerate(events)) + BALANCE_MARGIN
+        for lane, (frames, hits) in enumerate(events):
+            hits = hits + balance(rng, frames, hits, previous[lane], target)
+
+            # The engine charges no change at the first hit after a marker while the figure does, so that
+            # hit must differ from the lane's last one for the engines to be balanced as well.
+            if event_cost(hits, previous[lane]) != target or event_cost(hits) != target - 2 * (event > 0):
+                raise model.ModelError(f"workload: event {event} on lane {lane} is not balanced")
+            lanes[lane].hits(hits)
+            lanes[lane].marker()
+            previous[lane] = hits[-1][:2]
+        costs.append(target)
+    notes = [f"every lane costs {', '.join(str(cost) for cost in costs)} cycles in events 0 to 5"]
+    return lanes, {"no_drops": True, "label_limit": 48, "notes": notes}
 
 
 def case_edges(rng, open_labels):
