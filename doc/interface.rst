@@ -297,8 +297,12 @@ clustering and is not counted as a drop.
        not counted anywhere. Trailers are always sent.
 
 A top register write that arrives on lane k while lane k is in event e takes
-effect for every record of event e+1 and later. Records of event e and earlier
-use the old value. The value is compared with the saturated pixel count.
+effect for every record of event e+2 and later. Records of events up to e+1
+use the old value. Event e+2 is the first event that no lane can start before
+the trailer of event e has entered the output queue (section Run-ahead limit),
+so the value in force for every record that reaches the arbiter is already
+final, and records of event e+1 never wait for the slowest lane. The value is
+compared with the saturated pixel count.
 Writes that meet are resolved as section Requests that meet gives.
 
 Clusters
@@ -536,10 +540,8 @@ Ordering
   engine sent them, less those that MIN_PIXELS removes.
 * The order of one engine's records within one event is free.
 * The trailer of event e follows every record of event e.
-* Records of event e+1 may come before the trailer of event e, but only after
-  every lane has passed its marker of event e to its engine, because a
-  MIN_PIXELS write anywhere in event e applies to them. Until then they wait
-  in their engines.
+* Records of event e+1 may come before the trailer of event e. They pass the
+  arbiter as they come, whatever the other lanes are doing.
 * The order between records of different lanes is free.
 
 Latency and back-pressure
@@ -584,8 +586,8 @@ Requests that meet
        records of e+1 is free for verification.
    * - a configuration word among traffic
      - An engine write takes effect at the first word after the lane's next
-       marker, and a top write from the next event of its lane on. Words ahead
-       of and behind it in the same event see the old value.
+       marker, and a top write from the event after next of its lane on. Words
+       ahead of and behind it in the same event see the old value.
    * - two lanes writing one top register
      - Of the writes made in one event, the one from the highest lane wins,
        whatever their order in time, and within one lane the later word

@@ -376,9 +376,10 @@ def run(lanes, open_labels=OPEN_LABELS_DEFAULT):
 
     complete = min(len(events) for events in lane_events)
     incomplete = max(len(events) for events in lane_events) - complete
-    min_pixels = MIN_PIXELS_RESET
+    written = []
     events = []
     for sequence in range(complete):
+        min_pixels = written[sequence - 2] if sequence >= 2 else MIN_PIXELS_RESET
         group = [lane_events[lane][sequence] for lane in range(LANES)]
         numbers = {item.number for item in group}
         if len(numbers) != 1:
@@ -396,11 +397,14 @@ def run(lanes, open_labels=OPEN_LABELS_DEFAULT):
         words.append(trailer_word(number, flags, drops))
         events.append(Event(number, words, records, drops, flags, min_pixels))
 
-        # top writes of this event apply from the next one, higher lane last
+        # top writes of this event apply from the event after next, the first
+        # that no lane can start before this event's trailer; higher lane last
+        value = written[-1] if written else MIN_PIXELS_RESET
         for lane, item in enumerate(group):
             for address, data in item.top_writes:
                 if address == ADDR_MIN_PIXELS:
-                    min_pixels = data & 0x3F
+                    value = data & 0x3F
+        written.append(value)
     return Result(events, target, peaks, lane_events, incomplete)
 
 

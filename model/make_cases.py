@@ -588,7 +588,7 @@ def case_config(rng, open_labels):
     def filler(lane, hits, columns=(100, COLUMNS)):
         lane.hits(random_hits(rng, hits, columns=columns))
 
-    # event 0: CHARGE_MIN on lane 0 and MIN_PIXELS on lane 1, each inside a cluster
+    # event 0: CHARGE_MIN on lane 0 and MIN_PIXELS on lane 1 (in force from event 2), each inside a cluster
     lane0.hits([(0, 10, 10, 2), (0, 10, 11, 3)])
     lane0.engine_config(model.ADDR_CHARGE_MIN, 4)
     lane0.hits([(0, 11, 10, 2), (0, 11, 11, 6), (1, 40, 40, 1), (1, 40, 41, 2), (1, 41, 40, 3)])
@@ -602,7 +602,7 @@ def case_config(rng, open_labels):
     filler(lane3, 60)
     lane3.marker()
 
-    # event 1: low charges are discarded on lane 0, clusters of two pixels are suppressed
+    # event 1: low charges are discarded on lane 0, MIN_PIXELS is still 1
     lane0.hits([(0, 20, 10, 8), (0, 21, 11, 2), (0, 22, 12, 9), (0, 30, 30, 1), (0, 30, 31, 3),
                 (1, 20, 10, 4), (1, 20, 11, 5), (1, 21, 12, 4)])
     lane0.engine_config(model.ADDR_STREAM_ENABLE, 0x0)
@@ -619,7 +619,7 @@ def case_config(rng, open_labels):
     filler(lane3, 60)
     lane3.marker()
 
-    # event 2: two lanes write MIN_PIXELS, the lower lane later in time
+    # event 2: clusters of two pixels are suppressed; two lanes write MIN_PIXELS, the lower lane later in time
     filler(lane0, 60)
     lane0.engine_config(0x02, 0x000F)
     lane0.top_config(model.ADDR_MIN_PIXELS, 5, idle=200)

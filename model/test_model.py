@@ -170,13 +170,14 @@ class EventsAndConfiguration(WordCheck):
         lanes[2] += [config_word(1, 0x00, 2)]
         lanes[0] += [config_word(1, 0x00, 5)]
         lanes[1] += [config_word(1, 0x07, 9)]
+        pair = [hit_word(0, 3, 3, 1), hit_word(1, 8, 3, 1), hit_word(1, 8, 4, 1)]
         for words in lanes:
-            words += [hit_word(0, 3, 3, 1), marker_word(0), hit_word(0, 3, 3, 1), hit_word(1, 8, 3, 1),
-                      hit_word(1, 8, 4, 1), marker_word(1)]
+            words += [hit_word(0, 3, 3, 1), marker_word(0), *pair, marker_word(1), *pair, marker_word(2)]
         events = model.run(lanes).events
-        self.assertEqual([event.min_pixels for event in events], [1, 2])
+        self.assertEqual([event.min_pixels for event in events], [1, 1, 2])
         self.assertEqual(len(events[0].words), 5)
-        self.assertEqual(len(events[1].words), 5)
+        self.assertEqual(len(events[1].words), 9)
+        self.assertEqual(len(events[2].words), 5)
 
     def test_marker_mismatch_takes_the_marker_number(self):
         lanes = self.lanes()

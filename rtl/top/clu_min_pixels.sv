@@ -13,51 +13,54 @@ module clu_min_pixels (
 
     localparam logic [5:0] RESET_VALUE = 6'd1;
 
-    // A write in event e applies from e + 1 on. Among writes that apply to
-    // one event, the one from the later event wins, and within an event the
+    // A write in event e applies from e + 2 on, the first event that no lane
+    // can start before the trailer of e, so the value for every record that
+    // can reach the arbiter is already final. Among writes that apply to one
+    // event, the one from the later event wins, and within an event the
     // higher lane.
-    logic [5:0] value_later;       // in force for the events after those two
-    logic       next_written;      // value_next set by a write in the oldest event
-    logic [1:0] next_lane;
-    logic       later_from_head;   // value_later set by a write in the oldest event
-    logic       later_from_next;   // value_later set by a write in the one after it
-    logic [1:0] later_lane;
+    logic [5:0] value_second;      // in force two events after the head
+    logic       second_written;    // value_second set by a write in the head event
+    logic [1:0] second_lane;
+    logic [5:0] value_third;       // in force three events after the head
+    logic       third_from_head;   // value_third set by a write in the head event
+    logic       third_from_next;   // value_third set by a write in the one after it
+    logic [1:0] third_lane;
 
-    logic [5:0] next_value_d;
-    logic       next_written_d;
-    logic [1:0] next_lane_d;
-    logic [5:0] later_value_d;
-    logic       later_from_head_d;
-    logic       later_from_next_d;
-    logic [1:0] later_lane_d;
+    logic [5:0] second_value_d;
+    logic       second_written_d;
+    logic [1:0] second_lane_d;
+    logic [5:0] third_value_d;
+    logic       third_from_head_d;
+    logic       third_from_next_d;
+    logic [1:0] third_lane_d;
 
     // WRITES
     always_comb begin
-        next_value_d      = value_next;
-        next_written_d    = next_written;
-        next_lane_d       = next_lane;
-        later_value_d     = value_later;
-        later_from_head_d = later_from_head;
-        later_from_next_d = later_from_next;
-        later_lane_d      = later_lane;
+        second_value_d    = value_second;
+        second_written_d  = second_written;
+        second_lane_d     = second_lane;
+        third_value_d     = value_third;
+        third_from_head_d = third_from_head;
+        third_from_next_d = third_from_next;
+        third_lane_d      = third_lane;
         for (int k = 0; k < 4; k++) begin
             if (write[k]) begin
                 if (write_slot[k] == head_slot) begin
-                    if (!next_written_d || (2'(k) >= next_lane_d)) begin
-                        next_value_d   = write_data[k];
-                        next_written_d = 1'b1;
-                        next_lane_d    = 2'(k);
+                    if (!second_written_d || (2'(k) >= second_lane_d)) begin
+                        second_value_d   = write_data[k];
+                        second_written_d = 1'b1;
+                        second_lane_d    = 2'(k);
                     end
-                    if (!later_from_next_d && (!later_from_head_d || (2'(k) >= later_lane_d))) begin
-                        later_value_d     = write_data[k];
-                        later_from_head_d = 1'b1;
-                        later_lane_d      = 2'(k);
+                    if (!third_from_next_d && (!third_from_head_d || (2'(k) >= third_lane_d))) begin
+                        third_value_d     = write_data[k];
+                        third_from_head_d = 1'b1;
+                        third_lane_d      = 2'(k);
                     end
                 end else begin
-                    if (!later_from_next_d || (2'(k) >= later_lane_d)) begin
-                        later_value_d     = write_data[k];
-                        later_from_next_d = 1'b1;
-                        later_lane_d      = 2'(k);
+                    if (!third_from_next_d || (2'(k) >= third_lane_d)) begin
+                        third_value_d     = write_data[k];
+                        third_from_next_d = 1'b1;
+                        third_lane_d      = 2'(k);
                     end
                 end
             end
@@ -69,29 +72,31 @@ module clu_min_pixels (
         if (!rst_n) begin
             value_head      <= RESET_VALUE;
             value_next      <= RESET_VALUE;
-            value_later     <= RESET_VALUE;
-            next_written    <= 1'b0;
-            next_lane       <= 2'd0;
-            later_from_head <= 1'b0;
-            later_from_next <= 1'b0;
-            later_lane      <= 2'd0;
+            value_second    <= RESET_VALUE;
+            second_written  <= 1'b0;
+            second_lane     <= 2'd0;
+            value_third     <= RESET_VALUE;
+            third_from_head <= 1'b0;
+            third_from_next <= 1'b0;
+            third_lane      <= 2'd0;
         end else if (advance) begin
-            value_head      <= next_value_d;
-            value_next      <= later_value_d;
-            value_later     <= later_value_d;
-            next_written    <= later_from_next_d;
-            next_lane       <= later_lane_d;
-            later_from_head <= later_from_next_d;
-            later_from_next <= 1'b0;
-            later_lane      <= later_lane_d;
+            value_head      <= value_next;
+            value_next      <= second_value_d;
+            value_second    <= third_value_d;
+            second_written  <= third_from_next_d;
+            second_lane     <= third_lane_d;
+            value_third     <= third_value_d;
+            third_from_head <= third_from_next_d;
+            third_from_next <= 1'b0;
+            third_lane      <= third_lane_d;
         end else begin
-            value_next      <= next_value_d;
-            value_later     <= later_value_d;
-            next_written    <= next_written_d;
-            next_lane       <= next_lane_d;
-            later_from_head <= later_from_head_d;
-            later_from_next <= later_from_next_d;
-            later_lane      <= later_lane_d;
+            value_second    <= second_value_d;
+            second_written  <= second_written_d;
+            second_lane     <= second_lane_d;
+            value_third     <= third_value_d;
+            third_from_head <= third_from_head_d;
+            third_from_next <= third_from_next_d;
+            third_lane      <= third_lane_d;
         end
     end
 

@@ -47,7 +47,6 @@ module clu_record_arbiter
     logic [6:0]       head_event;
     logic [3:0][6:0]  engine_event;
     logic [1:0][3:0]  finished;
-    logic [1:0][3:0]  passed;
     logic [1:0][3:0]  mismatch;
     logic [1:0][6:0]  number;
     logic [1:0]       number_known;
@@ -126,9 +125,6 @@ module clu_record_arbiter
     end
 
     // REQUESTS
-    // A record of head_event + 1 waits until every lane has passed its marker
-    // of head_event, because a MIN_PIXELS write in head_event on any lane
-    // still applies to it.
     logic [3:0] is_end;
     logic [3:0] ahead;
     logic [3:0] big_enough;
@@ -141,7 +137,7 @@ module clu_record_arbiter
             is_end[k]  = buffer0[k][REC_KIND_BIT];
             ahead[k]   = (engine_event[k][0] != head_slot);
             big_enough[k]   = (buffer0[k][REC_COUNT_LSB +: COUNT_BITS] >= (ahead[k] ? min_pixels_next : min_pixels_head));
-            request[k] = head_valid[k] && (is_end[k] || (!trailer_issue && credit_ok && (!ahead[k] || (passed[head_slot] == 4'hF))));
+            request[k] = head_valid[k] && (is_end[k] || (!trailer_issue && credit_ok));
         end
     end
 
@@ -275,7 +271,6 @@ module clu_record_arbiter
             head_event   <= 7'd0;
             queued_event <= 7'd0;
             finished     <= '0;
-            passed       <= '0;
             number       <= '0;
             number_known <= 2'b00;
             last_number  <= 7'd0;
@@ -295,7 +290,6 @@ module clu_record_arbiter
                 head_event              <= head_event + 7'd1;
                 last_number             <= head_number;
                 finished[head_slot]     <= 4'h0;
-                passed[head_slot]       <= 4'h0;
                 number_known[head_slot] <= 1'b0;
                 mismatch[head_slot]     <= 4'h0;
                 dropped[head_slot]      <= 16'd0;
@@ -318,9 +312,6 @@ module clu_record_arbiter
             end
 
             for (int k = 0; k < 4; k++) begin
-                if (marker_pass[k]) begin
-                    passed[lane_event[k][0]][k] <= 1'b1;
-                end
                 if (marker_mismatch[k]) begin
                     mismatch[lane_event[k][0]][k] <= 1'b1;
                 end
