@@ -33,13 +33,12 @@ module clu_tb;
 
     // CLOCKS
     real  clk_period_ns;
-    logic clk;
-    logic tck;
+    logic clk = 1'b0;
+    logic tck = 1'b0;
     bit   tck_running = 1'b1;
     int   tck_edges = 0;
 
     initial begin
-        clk           = 1'b0;
         clk_period_ns = 7.142;
         void'($value$plusargs("period_ns=%f", clk_period_ns));
         forever #(clk_period_ns / 2.0) clk = ~clk;
@@ -47,7 +46,6 @@ module clu_tb;
 
     // tck is stopped only in its low phase, as a test controller may do.
     initial begin
-        tck = 1'b0;
         #(11.3);
         forever begin
             #(TCK_PERIOD_NS / 2.0);
@@ -150,6 +148,10 @@ module clu_tb;
     int          lane_wait [LANES] = '{default: -1};
     bit          lane_offering [LANES] = '{default: 1'b0};
     bit          lane_pause [LANES] = '{default: 1'b0};
+    logic [31:0] next_data [LANES];                      // driven 1 ns after the clk edge
+    logic        next_valid [LANES] = '{default: 1'b0};
+    logic        next_ready = 1'b1;
+    realtime     clk_edge_time = 0.0;
     bit          lane_rush = 1'b0;                       // offer every word at once, ignoring idle gaps
 
     // Accepted words
@@ -568,11 +570,6 @@ module clu_tb;
 
     // Inputs change 1 ns after the clk edge, so that an output that follows
     // an input without a register in between shows up between the edges.
-    logic [31:0] next_data [LANES];
-    logic        next_valid [LANES] = '{default: 1'b0};
-    logic        next_ready = 1'b1;
-    realtime     clk_edge_time = 0.0;
-
     always @(posedge clk) begin
         clk_edge_time = $realtime;
         #(INPUT_DELAY_NS);
