@@ -105,8 +105,48 @@ proc scan_reconnect {iterm net} {
     $iterm connect $net
 }
 
-# Moves an output port onto the net that now drives it. The RTL ties the
-# scan outputs low, so the tie cell and its net go once nothing else uses them.
+# The net that a port's input buffer drives, or the port's own net.
+proc scan_input_net {block name} {
+    set net [scan_port_net $block $name]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] == 1} {
+        set inst [[lindex $loads 0] getInst]
+        if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+            set out [[$inst findITerm X] getNet]
+            if {$out ne "NULL"} {
+                return $out
+            }
+        }
+    }
+    return $net
+}
+
+# Removes a net that is left with nothing but tie cells.
+proc scan_drop_tied {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        return
+    }
+    set ties {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+            return
+        }
+        lappend ties $inst
+    }
+    foreach tie $ties {
+        odb::dbInst_destroy $tie
+    }
+    odb::dbNet_destroy $net
+}
+
+# Drives an output port from a new net. The RTL ties the scan outputs low,
+# so the tie goes; an output buffer on the port stays and takes the new net.
 proc scan_drive_port {block name net} {
     set bterm [$block findBTerm $name]
     if {$bterm eq "NULL"} {
@@ -117,28 +157,20 @@ proc scan_drive_port {block name net} {
         return
     }
     if {$old ne "NULL"} {
+        foreach iterm [$old getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
+                set input [$inst findITerm A]
+                set tied [$input getNet]
+                scan_reconnect $input $net
+                scan_drop_tied $tied
+                return
+            }
+        }
         $bterm disconnect
     }
     $bterm connect $net
-    if {$old eq "NULL" || [llength [$old getBTerms]] > 0} {
-        return
-    }
-    set loads 0
-    set ties {}
-    foreach iterm [$old getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[string match sg13g2_tie* [$master getName]]} {
-            lappend ties [$iterm getInst]
-        } else {
-            incr loads
-        }
-    }
-    if {$loads == 0} {
-        foreach tie $ties {
-            odb::dbInst_destroy $tie
-        }
-        odb::dbNet_destroy $old
-    }
+    scan_drop_tied $old
 }
 
 # SWAP

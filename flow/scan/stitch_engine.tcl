@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] chains.tcl]
 
 set block [ord::get_db_block]
 scan_ensure_placed $block
-set scan_enable [scan_port_net $block scan_en]
+set scan_enable [scan_input_net $block scan_en]
 set exclusions [scan_excluded_patterns]
 
 # SCAN FLOPS
@@ -39,7 +39,7 @@ set row_height [scan_row_height $block]
 set segment 0
 foreach stripe [scan_stripes $flops 4] {
     set order [scan_snake $stripe $row_height north]
-    set input [scan_port_net $block "scan_in\[$segment\]"]
+    set input [scan_input_net $block "scan_in\[$segment\]"]
     set last [scan_link $order $input $scan_enable]
     scan_drive_port $block "scan_out\[$segment\]" $last
     puts [format "scan: segment %d  %4d flops  %s to %s" $segment [llength $order] \
