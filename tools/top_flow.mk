@@ -12,3 +12,9 @@ define synthesize_top
 	$(SYNTHESIS) tools/top_synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 	grep -h "FLOW-040\|PROOF-001" $(1)/synth.log
 endef
+
+# CLOCK TREE
+# The tree builder spends skew on timing unless a limit bounds it; with the
+# flags it replaces, the limit stands here.
+TOP_TREE_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.3
+TOP_TOOL_SETTINGS = CTS_ARGS="$(TOP_TREE_ARGS)"
