@@ -48,12 +48,32 @@ export PDN_TCL = $(TOP_FLOW_DIR)pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)power_sources.tcl
 
 # PLACEMENT
+export CLU_PROJECT_DIR := $(PROJECT_DIR)
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)scan_stitch.tcl
 export MACRO_PLACE_HALO = 0 0
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 0.1
 
+# CLOCK TREE
+# IHP's fanout limit of 8 binds the tree too. The port budgets follow the
+# tree, so timing is repaired only after the constraints are read again.
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLU_LAYOUT_SDC = $(CLU_TOP_SDC)
+export POST_CTS_TCL = $(TOP_FLOW_DIR)post_cts.tcl
+
 # ROUTING
+# TopMetal1 and TopMetal2 carry power alone.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)engine_diodes.tcl
+
+# FINISHING
+# Plain fill cells only, since decap cells break Metal1 spacing (M1.b). The
+# supply drop is judged at sign-off from the grid's feed points, so the
+# flow's own analysis over all straps is left out.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

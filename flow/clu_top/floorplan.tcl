@@ -84,6 +84,56 @@ foreach inst [$block getInsts] {
     if {[string match u_reset_sync.* [$inst getName]]} { lappend reset_cells $inst }
 }
 
+# The data path's select also takes the BIST hold register, whose output
+# would otherwise cross the die twice (south strip to the select and back to
+# the queue's reset pins). Every select that test_mode steers is held, with
+# the gates and registers behind its data inputs.
+proc from_port {iterm port} {
+    for {set depth 0} {$depth < 20} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return 0 }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $port} { return 1 }
+        }
+        set driver [reset_driver $iterm]
+        if {$driver ne ""} { return 0 }
+        set next {}
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set next [$candidate getInst] }
+        }
+        if {$next eq ""} { return 0 }
+        foreach candidate [$next getITerms] {
+            if {[$candidate isInputSignal]} { set iterm $candidate }
+        }
+    }
+    return 0
+}
+
+proc held_inputs {inst depth} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set driver [reset_driver $iterm]
+        if {$driver eq "" || [[$driver getMaster] isBlock]} { continue }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_df* $master]} {
+            lappend found $driver
+        } elseif {$depth > 0 && ![string match sg13g2_tie* $master]} {
+            lappend found $driver {*}[held_inputs $driver [expr {$depth - 1}]]
+        }
+    }
+    return $found
+}
+
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_mux2* [[$inst getMaster] getName]]} { continue }
+    set select [$inst findITerm S]
+    if {$select eq "NULL" || ![from_port $select test_mode]} { continue }
+    foreach cell [list $inst {*}[held_inputs $inst 2]] {
+        if {$cell ni $reset_cells} { lappend reset_cells $cell }
+    }
+}
+
 set centre [expr {([um [$core xMin]] + [um [$core xMax]]) / 2.0}]
 set top [um [$core yMax]]
 set region [odb::dbRegion_create $block reset_north]

@@ -7,7 +7,7 @@ TOP_THREADS = $(TOOL_THREADS)
 # ENGINE VIEWS
 TOP_ENGINE_VIEWS ?= $(TOP_ROOT)/build/clu_engine/results/ihp-sg13g2/clu_engine/base
 CLU_ENGINE_LEF ?= $(TOP_ENGINE_VIEWS)/clu_engine.lef
-CLU_ENGINE_GDS ?=
+CLU_ENGINE_GDS ?= $(TOP_ENGINE_VIEWS)/6_final.gds
 CLU_ENGINE_SLOW_LIB ?= $(TOP_ENGINE_VIEWS)/clu_engine_slow.lib
 CLU_ENGINE_FAST_LIB ?= $(TOP_ENGINE_VIEWS)/clu_engine_fast.lib
 
@@ -26,13 +26,14 @@ TOP_FLOW = $(MAKE) -C $(TOP_ROOT) -f $(FLOW_HOME)/Makefile \
     OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOP_THREADS) \
     CLU_TOP_NETLIST=$(CLU_TOP_NETLIST) CLU_TOP_SDC=$(CLU_TOP_SDC) \
     CLU_ENGINE_LEF=$(CLU_ENGINE_LEF) CLU_ENGINE_GDS=$(CLU_ENGINE_GDS) \
-    CLU_ENGINE_SLOW_LIB=$(CLU_ENGINE_SLOW_LIB) CLU_ENGINE_FAST_LIB=$(CLU_ENGINE_FAST_LIB)
+    CLU_ENGINE_SLOW_LIB=$(CLU_ENGINE_SLOW_LIB) CLU_ENGINE_FAST_LIB=$(CLU_ENGINE_FAST_LIB) \
+    $(TOP_TOOL_SETTINGS)
 TOP_KEEP = -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 TOP_STAGE_DEF = $(TOP_ROOT)/flow/clu_top/stage_def.tcl
 
-.PHONY: synth-top floorplan-top place-top check-floorplan-top check-floorplan-top-selftest
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top finish-top check-floorplan-top check-floorplan-top-selftest
 
-synth-top: $(CLU_TOP_NETLIST)
+synth-top: $(TOP_SYNTH)/netlist.v
 
 $(TOP_SYNTH)/netlist.v: $(TOP_RTL) $(CLU_TOP_SDC) $(CLU_ENGINE_SLOW_LIB) $(CLU_ENGINE_LEF)
 	$(call synthesize_top,$(TOP_SYNTH),$(TOP_RTL),$(CLU_TOP_SDC),$(CLU_ENGINE_SLOW_LIB),$(CLU_ENGINE_LEF))
@@ -44,6 +45,8 @@ $(TOP_RESULTS)/1_2_yosys.v: $(CLU_TOP_NETLIST) $(CLU_TOP_SDC)
 
 TOP_FLOORPLAN_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 2_floorplan
 TOP_PLACE_STAGES = 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place
+TOP_CTS_STAGES = 4_1_cts
+TOP_ROUTE_STAGES = 5_2_route 5_route
 
 # One DEF a stage, for the open tools and the checks
 define top_stage_defs
@@ -60,6 +63,25 @@ place-top: $(TOP_RESULTS)/1_2_yosys.v
 	$(TOP_FLOW) $(TOP_KEEP) place
 	$(call top_stage_defs,$(TOP_FLOORPLAN_STAGES) $(TOP_PLACE_STAGES))
 	grep -A3 "report_[tw]ns" $(TOP_BUILD)/flow/reports/ihp-sg13g2/clu_top/base/3_detailed_place.rpt | grep -E "^(tns|wns)"
+
+# Each later target restarts from the stage before it, so that a changed
+# setting reruns only its own stage and those after it.
+cts-top:
+	$(TOP_FLOW) $(TOP_KEEP) do-cts
+	$(call top_stage_defs,$(TOP_CTS_STAGES))
+
+grt-top:
+	$(TOP_FLOW) $(TOP_KEEP) do-5_1_grt
+	$(call top_stage_defs,5_1_grt)
+
+route-top:
+	$(TOP_FLOW) $(TOP_KEEP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call top_stage_defs,$(TOP_ROUTE_STAGES))
+
+finish-top:
+	$(TOP_FLOW) $(TOP_KEEP) do-finish
+	$(call top_stage_defs,6_final)
+	$(TOP_FLOW) $(TOP_KEEP) do-gds
 
 TOP_SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 CHECK_FLOORPLAN_TOP = python3 $(TOP_ROOT)/scripts/check_floorplan_top.py
