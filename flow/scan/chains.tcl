@@ -208,6 +208,11 @@ proc scan_centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc scan_pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc scan_row_height {block} {
     return [[[lindex [$block getRows] 0] getSite] getHeight]
 }
@@ -229,29 +234,73 @@ proc scan_stripes {insts count} {
     return $stripes
 }
 
-# Snake by placement rows: rows from north to south (or south to north),
-# alternate rows east and west.
-proc scan_snake {insts row_height direction} {
+# Snake through bands of placement rows: bands from north to south (or south
+# to north), alternate bands east and west. A band of several rows takes the
+# flops of a narrow stripe in fewer turns; the height that gives the least
+# wire for flops spread evenly is sqrt(2 * width * height / count).
+proc scan_band_height {insts row_height} {
+    set xs {}
+    set ys {}
+    foreach inst $insts {
+        lassign [scan_centre $inst] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set area [expr {double([lindex $xs end] - [lindex $xs 0]) * ([lindex $ys end] - [lindex $ys 0])}]
+    set rows [expr {round(sqrt(2.0 * $area / max(1, [llength $insts])) / $row_height)}]
+    return [expr {max(1, $rows) * $row_height}]
+}
+
+proc scan_snake {insts band_height direction} {
     set keyed {}
     foreach inst $insts {
         lassign [scan_centre $inst] x y
-        set row [expr {$y / $row_height}]
+        set band [expr {$y / $band_height}]
         if {$direction eq "north"} {
-            set row [expr {-$row}]
+            set band [expr {-$band}]
         }
-        lappend keyed [list $row $x $inst]
+        lappend keyed [list $band $x $inst]
     }
     set keyed [lsort -integer -index 0 $keyed]
-    set rows [lsort -integer -unique [lmap entry $keyed {lindex $entry 0}]]
+    set bands [lsort -integer -unique [lmap entry $keyed {lindex $entry 0}]]
     set order {}
     set east 1
-    foreach row $rows {
-        set members [lsearch -all -inline -integer -index 0 $keyed $row]
+    foreach band $bands {
+        set members [lsearch -all -inline -integer -index 0 $keyed $band]
         set members [lsort -integer -index 1 {*}[expr {$east ? {} : {-decreasing}}] $members]
         foreach entry $members {
             lappend order [lindex $entry 2]
         }
         set east [expr {!$east}]
+    }
+    return $order
+}
+
+# Nearest neighbour path from the instance closest to a point: each step
+# takes the closest instance not yet visited.
+proc scan_nearest_path {insts x y} {
+    set left {}
+    foreach inst $insts {
+        lappend left [list $inst {*}[scan_centre $inst]]
+    }
+    set order {}
+    while {[llength $left] > 0} {
+        set best 0
+        set best_distance -1
+        set i 0
+        foreach entry $left {
+            set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best $i
+                set best_distance $distance
+            }
+            incr i
+        }
+        lassign [lindex $left $best] inst x y
+        lappend order $inst
+        set left [lreplace $left $best $best]
     }
     return $order
 }

@@ -33,16 +33,16 @@ foreach inst [$block getInsts] {
 }
 
 # SEGMENTS
-# Four stripes from west to east, each snaked from the north edge, where
-# scan_in enters, to the south edge, where scan_out leaves.
+# Four stripes from west to east, each snaked by bands of rows from the north
+# edge, where scan_in enters, to the south edge, where scan_out leaves.
 set row_height [scan_row_height $block]
 set segment 0
 foreach stripe [scan_stripes $flops 4] {
-    set order [scan_snake $stripe $row_height north]
+    set band [scan_band_height $stripe $row_height]
+    set order [scan_snake $stripe $band north]
     set input [scan_input_net $block "scan_in\[$segment\]"]
     set last [scan_link $order $input $scan_enable]
     scan_drive_port $block "scan_out\[$segment\]" $last
-    puts [format "scan: segment %d  %4d flops  %s to %s" $segment [llength $order] \
-        [[lindex $order 0] getName] [[lindex $order end] getName]]
+    puts [format "scan: segment %d  %4d flops, bands of %d rows" $segment [llength $order] [expr {$band / $row_height}]]
     incr segment
 }

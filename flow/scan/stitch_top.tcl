@@ -48,34 +48,26 @@ foreach inst [$block getInsts] {
 
 # ENGINES
 set engines {}
-set engine_top 0
 for {set e 0} {$e < 4} {incr e} {
     set engine [$block findInst "u_engine$e"]
     if {$engine eq "NULL"} {
         utl::error SCN 32 "engine u_engine$e is missing"
     }
     lappend engines $engine
-    set engine_top [expr {max($engine_top, [[$engine getBBox] yMax])}]
 }
 
 # TOP SEGMENTS
 # Sixteen stripes from west to east, one a chain, so that chains 4e to 4e+3
-# start above engine e. A stripe climbs through its flops south of the engines'
-# north edge first, then snakes down the north strip and ends beside the
-# engine's scan inputs.
-set row_height [scan_row_height $block]
+# start above engine e. A stripe can hold flops of two lane slices far apart,
+# which a snake by rows would join on every row, so each segment follows its
+# nearest neighbours instead, back from the flop closest to the engine's scan
+# input that it ends at.
+set stripes [scan_stripes $flops 16]
 set segments {}
-foreach stripe [scan_stripes $flops 16] {
-    set south {}
-    set north {}
-    foreach inst $stripe {
-        if {[lindex [scan_centre $inst] 1] < $engine_top} {
-            lappend south $inst
-        } else {
-            lappend north $inst
-        }
-    }
-    lappend segments [concat [scan_snake $south $row_height south] [scan_snake $north $row_height north]]
+for {set chain 0} {$chain < 16} {incr chain} {
+    set engine [lindex $engines [expr {$chain / 4}]]
+    lassign [scan_pin_centre [$engine findITerm "scan_in\[[expr {$chain % 4}]\]"]] x y
+    lappend segments [lreverse [scan_nearest_path [lindex $stripes $chain] $x $y]]
 }
 
 # LOCKUP LATCHES
@@ -102,13 +94,8 @@ proc scan_lockup {block name data clock target_x target_y} {
     return $out
 }
 
-proc scan_pin_centre {iterm} {
-    set box [$iterm getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # CHAINS
-set gap [expr {2 * $row_height}]
+set gap [expr {2 * [scan_row_height $block]}]
 for {set chain 0} {$chain < 16} {incr chain} {
     set engine [lindex $engines [expr {$chain / 4}]]
     set segment [expr {$chain % 4}]

@@ -62,6 +62,18 @@ proc scan_sinks {net inverted} {
     return $sinks
 }
 
+# Centre of a port, an instance pin or an instance, for the length of the hops
+proc scan_point {object} {
+    set box [$object getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc scan_hop {from to} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+
 # CHAINS
 set chains {}
 set failures 0
@@ -69,6 +81,8 @@ set index 0
 while {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {
     set input "scan_in\[$index\]"
     set net [[$block findBTerm $input] getNet]
+    set point [scan_point [$block findBTerm $input]]
+    set wire 0
     set cells {}
     set length 0
     set inverted 0
@@ -88,11 +102,13 @@ while {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {
                 set inst [lindex $sink 1]
                 lappend cells [list flop [$inst getName]]
                 incr length
+                set wire [expr {$wire + [scan_hop $point [set point [scan_point $inst]]]}]
                 set net [[$inst findITerm Q] getNet]
             }
             latch {
                 set inst [lindex $sink 1]
                 lappend cells [list latch [$inst getName]]
+                set wire [expr {$wire + [scan_hop $point [set point [scan_point $inst]]]}]
                 set net [[$inst findITerm Q] getNet]
             }
             block {
@@ -104,10 +120,13 @@ while {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {
                 set segment_length [dict get $block_lengths $master $segment]
                 lappend cells [list block [$inst getName] $master $segment $segment_length]
                 incr length $segment_length
+                set wire [expr {$wire + [scan_hop $point [scan_point [$inst findITerm "scan_in\[$segment\]"]]]}]
+                set point [scan_point [$inst findITerm "scan_out\[$segment\]"]]
                 set net [[$inst findITerm "scan_out\[$segment\]"] getNet]
             }
             port {
                 set output [lindex $sink 1]
+                set wire [expr {$wire + [scan_hop $point [scan_point [$block findBTerm $output]]]}]
             }
         }
     }
@@ -115,7 +134,7 @@ while {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {
         puts "SCAN-FAIL chain $index: no output port reached"
         incr failures
     }
-    lappend chains [list $index $input $output $length $inverted $cells]
+    lappend chains [list $index $input $output $length $inverted $cells [expr {$wire / double([$block getDbUnitsPerMicron])}]]
     incr index
 }
 if {$index == 0} {
@@ -156,9 +175,10 @@ foreach inst [$block getInsts] {
 }
 close $file
 
+# Hops are measured centre to centre at this level; a block's inside is not.
 foreach chain $chains {
-    lassign $chain index input output length
-    puts [format "scan: chain %2d  %-14s to %-14s %5d flops" $index $input $output $length]
+    lassign $chain index input output length inverted cells wire
+    puts [format "scan: chain %2d  %-14s to %-14s %5d flops  %8.0f um of hops" $index $input $output $length $wire]
 }
 if {$failures} {
     utl::error SCN 23 "$failures chains are broken"
