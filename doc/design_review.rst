@@ -96,7 +96,9 @@ Bench runs are named by their plusargs.
        cluster built from words ahead of it closes later and would be
        processed under the new value.
      - Engine settings take effect at the start of the lane's next event, top
-       settings from the event after the one in which they arrived.
+       settings from the second event after the one in which they arrived,
+       which no lane can start before that event's trailer is queued, so no
+       record waits for a slower lane's setting.
      - bench run ``test=config`` (writes in mid-event with clusters
        straddling them, each reported under exactly one setting)
    * - R8

@@ -298,12 +298,11 @@ clustering and is not counted as a drop.
 
 A top register write that arrives on lane k while lane k is in event e takes
 effect for every record of event e+2 and later. Records of events up to e+1
-use the old value. Event e+2 is the first event that no lane can start before
-the trailer of event e has entered the output queue (section Run-ahead limit),
-so the value in force for every record that reaches the arbiter is already
-final, and records of event e+1 never wait for the slowest lane. The value is
-compared with the saturated pixel count.
-Writes that meet are resolved as section Requests that meet gives.
+use the old value. No lane can start event e+2 before the trailer of event e
+has entered the output queue (section Run-ahead limit), so the value for every
+record that reaches the arbiter is already final, and no record waits for a
+slower lane. The value is compared with the saturated pixel count. Writes
+that meet are resolved as section Requests that meet gives.
 
 Clusters
 ========
@@ -586,13 +585,14 @@ Requests that meet
        records of e+1 is free for verification.
    * - a configuration word among traffic
      - An engine write takes effect at the first word after the lane's next
-       marker, and a top write from the event after next of its lane on. Words
-       ahead of and behind it in the same event see the old value.
+       marker, and a top write from the second event after its own on that
+       lane. Words ahead of and behind it in the same event see the old
+       value.
    * - two lanes writing one top register
      - Of the writes made in one event, the one from the highest lane wins,
        whatever their order in time, and within one lane the later word
        wins. Writes made in different events apply in event order, so for
-       event e+2 a write made in event e+1 beats one made in event e.
+       event e+3 a write made in event e+1 beats one made in event e.
    * - markers of one event with different numbers
      - The first marker to pass names the event (the lowest lane when several
        pass in one cycle), and each lane's mismatch flag follows its own

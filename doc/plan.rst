@@ -527,18 +527,17 @@ have a 0.48 um pitch on Metal2 and Metal4, and we count 60% of them as usable
 channel. The macro keep-out of 2 um comes on top. At the planning estimate
 the records at the north cut set the width, 69 x 0.4 + 2 = 29.6 um. The
 floorplan takes 160 nets for the middle cut, above what was measured after
-placement, which is 80 a side and 34.08 um on the site grid. The 69 record
-pins fit beside the keep-out with room to spare, since each of the two layers
-offers about 65 pin positions there.
+placement, which is 80 a side and 34.08 um on the site grid. This is the least
+side channel. The engine's width comes from the top's outline (section Engine
+width), and the side regions take everything beyond the macros.
 
-The core height follows from 52% utilization counted as standard cells plus
+The core area follows from 52% utilization counted as standard cells plus
 macros over the core. We take the synthesized cell area, count every flop as
 a scan flop, and add 15% for the clock tree and the repair buffers, so that
 the finished engine lands at 52%. The core area is A = (1.15 x cells + 4 x
-96,266.6 um2) / 0.52, and the height is A over the width, rounded up to whole
-rows of 3.78 um. The engine's die is its core, with its pins on the boundary
-and no power ring. Bands X and Y share the height left by the macros in
-proportion to their cell area.
+96,266.6 um2) / 0.52. The engine's die is its core, with its pins on the
+boundary and no power ring. Bands X and Y share the height left by the macros
+in proportion to their cell area.
 
 The planning estimate counted 14,000 instances and 290,000 um2 of cells. The
 flops that the plan fixed were the equivalence table (1,664 at 13 a label),
@@ -587,42 +586,43 @@ use.
 * north strip: N = H - 2 Me - S - He
 
 The north strip must hold a queue macro, the escape band above it and the
-logic that feeds it, and the floorplan takes two macro heights, 274 um, as its
-floor. The strip's cells need less than that at 52% (about 240 um at the
-first synthesis).
+logic that feeds it. The top's floorplan stops below two macro heights
+(274 um), and the strip's cells need about 240 um at 52% (first synthesis).
+We keep the 368 um of the planning outline as the target, which leaves the
+strip's cells at about 34% and gives the lane drops and record rises room to
+route.
 
 Engine width
 ------------
 
 The 3:2 rule ties the engine's aspect ratio to the top. A narrow engine is
 tall, and a tall engine row leaves no room for the north strip, because W and
-therefore H grow only with the engine's width. With He = A / We the condition
-N >= 274 um becomes::
+therefore H grow only with the engine's width. With He = A / We the target
+N = 368 um becomes::
 
-   (8/3) We^2 - (274 - 4.2) We - A >= 0
+   (8/3) We^2 - (368 - 4.2) We - A = 0
 
 where 4.2 um is what remains of (2/3)(3 C + 2 Ms) - 2 Me - S. The engine's
-width is therefore the larger of two figures: the macro plus two side
-channels, and the root of this condition. At the planning estimate the two
-agree within 10 um (763 and 772 um). At the first synthesis (128 labels) the
-condition sets 916 um, so the side channels become about 107 um wide, far more
-than the nets need, and the engine is 916.32 x 2,173.50 um. The outline of the
-first engine floorplan run, 771.36 x 2,593.08 um, came from the channel rule
-alone and leaves no north strip in a 3:2 top.
+width is the root of this equation, rounded up to two sites, and the side
+regions take everything beyond the macro width. They are kept free of cells,
+so each is a side channel, and the width that the nets at the cuts need
+(34.08 um) is only a lower bound, which the script checks. The height is A
+over the width, rounded up to whole rows.
 
-Lowering ``OPEN_LABELS`` is the other lever. At 80 labels the engine has
-about 80,000 um2 less cells, and the condition sets 872 um. The rule for
-``OPEN_LABELS`` is to come nearest 14,000 engine instances within 80 to 128.
-Synthesis gave 29,651 cells at 128 and 24,123 at 80, so the rule sets 80.
+The first engine floorplan run took its width from the channels alone (771.36
+x 2,593.08 um at 128 labels) and left no north strip in a 3:2 top, which is
+why the width now comes from the top. ``OPEN_LABELS`` is the other lever. The
+rule is to come nearest 14,000 engine instances within 80 to 128, and
+synthesis gave 29,651 cells at 128 and 24,123 at 80, so the engine package
+sets 80.
 
 Sizes
 -----
 
 The engine's floorplan script reads the synthesized cell area and derives the
-outline from the channel rule, and the top's script derives the top from the
-engine's abstract. The condition on the engine's width is not yet in the
-engine's script. Figures marked derived follow from the synthesis figures by
-the rules above and have not been run.
+engine's outline by the rules above, and the top's script derives the top
+from the engine's abstract. Figures marked derived follow from the synthesis
+figures by the same rules and have not been run.
 
 .. list-table:: Sizes
    :header-rows: 1
@@ -650,33 +650,33 @@ the rules above and have not been run.
      - engine synthesis
    * - engine core area A (um2)
      - 1,381,900
-     - 1,990,200
-     - 1,790,800
-     - derived
-   * - side channel from the nets (um)
+     - 1,990,200 (derived)
+     - 1,791,136
+     - engine floorplan run (80)
+   * - side channel needed by the cuts (um)
      - 29.76
      - 34.08
      - 34.08
-     - engine floorplan run (128)
-   * - engine width from the top (um)
-     - 772.32
-     - 916.32
-     - 871.68
-     - derived
+     - engine floorplan run
    * - engine outline (um)
-     - 773.28 x 1,787.94
-     - 916.32 x 2,173.50
-     - 872.16 x 2,056.32
-     - derived
+     - 792.00 x 1,746.36 (derived)
+     - 935.04 x 2,131.92 (derived)
+     - 890.88 x 2,010.96
+     - engine floorplan run (80)
+   * - side channel taken (um)
+     - 42.6 (derived)
+     - 114.1 (derived)
+     - 92.02
+     - engine floorplan run (80)
    * - top outline (um)
-     - 3,224.16 x 2,149.44
-     - 3,797.28 x 2,531.52
-     - 3,620.16 x 2,413.44
+     - 3,299.04 x 2,199.36
+     - 3,872.16 x 2,581.44
+     - 3,695.04 x 2,463.36
      - derived
    * - north strip (um)
-     - 278.3
-     - 274.9
-     - 274.0
+     - 369.8
+     - 366.4
+     - 369.2
      - derived
 
 The engine figures come from the project's synthesis at the slow corner, the
@@ -685,7 +685,7 @@ The engine figures come from the project's synthesis at the slow corner, the
 engines as black boxes, gave 12,730 cells, 2,536 registers and about 217,000
 um2 of cells, against 14,000 instances and 290,000 um2 planned. The engine
 core area counts scan flops (14.5 um2 more per register) and the 15%
-allowance. No engine or top layout at these outlines has been run yet.
+allowance.
 
 Pins
 ----
