@@ -937,33 +937,42 @@ Scan
 Every clk-domain flop is a scan flop, with the exceptions below. There are 16
 chains, each from ``scan_in[k]`` to ``scan_out[k]``:
 
-#. a top segment in the north strip
-#. a lockup latch in the top
+#. a top segment, the k-th of sixteen stripes of the top's flops from west to
+   east, so that chains 4e to 4e+3 start above engine e
+#. a lockup latch beside the engine's ``scan_in`` pin
 #. segment k mod 4 of engine k / 4, from its north edge to its south edge
-#. a second lockup latch in the top, in the south strip
+#. a lockup latch beside the engine's ``scan_out`` pin, in the south strip
 #. ``scan_out[k]``
 
 A lockup latch sits wherever a chain crosses between the top's and an
-engine's clock tree. It is transparent while ``clk`` is low, so the next
-segment sees the data change half a cycle after the edge, which covers any
-skew between the trees. The second latch gives ``scan_out`` the same half
-cycle of hold at the pin.
+engine's clock tree. The engine's flops are clocked later than the top's, by
+the engine's own tree, so a top flop feeding an engine flop would race it. The
+latch (``sg13g2_dllrq_1``) is transparent while ``clk`` is low and sits on the
+top's clock net, so it closes on the same edge as the top flop that launches
+into it. The hand-over moves to the falling edge and hold gets half a period.
 
 All top segments are equal within one flop, and so are all engine segments,
-so every chain is within two flops of the mean, well within 5%. At the first
-synthesis (128 labels) an engine segment holds about 1,310 flops (5,247 over
-four) and a top segment about 155 (the top's 2,536 registers less the TAP's,
-over 16), so a chain is about 1,470 flops long and a full shift takes about
-29 us at 50 MHz. Flops are
-swapped to scan flops after the floorplan and stitched by location after
-global placement, each engine segment ordered from north to south.
+so every chain is within two flops of the mean, well within 5%. With 80 labels
+an engine segment holds about 1,130 flops (4,527 over four) and a top segment
+about 155 (the top's 2,536 registers less the TAP's, over 16), so a chain is
+about 1,290 flops long and a full shift takes about 26 us at 50 MHz.
+
+Flops are swapped to scan flops after the floorplan and stitched by location
+after global placement, each engine segment from north to south and each top
+segment by nearest neighbours back from the engine's scan input. The chain
+definitions are traced from the stitched databases for the hand-off and
+checked for coverage, balance and lockup latches, and a shift simulation runs
+every chain of the written netlists.
 
 Left out of the chains:
 
-* the TAP's flops, which run on ``tck``, because the TAP must keep its state
-  while scan runs on ``clk``
-* the first stage of every synchronizer, because it samples a signal of the
-  other clock domain whose value a scan test can't predict
+* the TAP's flops, which run on ``tck``: the TAP shifts on its own clock,
+  asynchronous to ``clk``, and a chain through it would need a crossing of
+  its own
+* the first stage of every synchronizer, the reset synchronizers' included:
+  it must drive its second stage alone, because a scan path from it would add
+  a load that the crossing check rejects, and its captured value comes from
+  another clock domain that a scan test can't predict
 * the lockup latches themselves and the macros' contents (the macros are
   tested by BIST)
 
