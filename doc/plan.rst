@@ -830,9 +830,11 @@ corner (1.08 V, 125 C) and hold at the slow and fast corners, with 5% OCV.
 
 The top's clock tree starts at the ``clk`` pin at the centre of the north edge
 and drives the top's registers and the four engine ``clk`` pins. Each engine
-has its own tree from its north ``clk`` pin. The top's tree is built with each
-engine pin's measured insertion delay as that pin's latency, so the registers
-of both levels arrive within 0.7 ns of each other.
+has its own tree from its north ``clk`` pin. The engine's timing views carry
+the insertion delay behind that pin, so the top's tree and its skew report
+count it in and compare the engines' registers with the top's own. The top's
+tree builder is bounded at 0.3 ns of skew, because it otherwise spends skew
+on timing, and the limit of 0.7 ns applies across both levels.
 
 Signals between ``tck`` and ``clk`` cross only in the test logic: the
 MBIST_RUN request from ``tck`` to ``clk`` and the BIST done flag from ``clk``
