@@ -693,10 +693,16 @@ Pins
 All wide interfaces sit on the north edge. The hit lanes run west to east in
 lane order, each centred above its engine's ``hit_data`` pins and moved into
 the gap beside a queue macro where one is in the way. The cluster output sits
-at the east end in the fitter's order, and ``clk`` and ``rst_n`` are at the
-centre. On the south edge the scan pins of chains 4k to 4k+3 sit below engine
-k, and the TAP pins with ``scan_en`` and ``test_mode`` at the centre. Top
-pins are on Metal4 at a 0.96 um pitch. The pin order is fixed at RTL freeze.
+at the east end in the fitter's order. ``clk`` and ``rst_n`` are at the
+centre, above the channel between engines 1 and 2, where the clock trunk
+splits to both halves. The reset synchronizer and the select that drives the
+engines' reset sit in a region of 80 x 45.36 um right under the ``rst_n``
+pin. Its other inputs come from the south strip, and left to the placer it
+went there, so the reset ran about 2 mm down and back up.
+
+On the south edge the scan pins of chains 4k to 4k+3 sit below engine k, and
+the TAP pins with ``scan_en`` and ``test_mode`` at the centre. Top pins are on
+Metal4 at a 0.96 um pitch. The pin order is fixed at RTL freeze.
 
 Engine pins are on the north edge in the side regions for the lane, records,
 clock, reset and scan inputs, and on the south edge for the scan outputs and
