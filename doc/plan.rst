@@ -711,11 +711,21 @@ BIST.
 Routing and power
 -----------------
 
-Engines route Metal1 to Metal5 with a power grid on Metal5 and TopMetal1.
-Metal5 straps cross the macros over their Metal4 supply pins, and the engine's
-supply pins are on TopMetal1. The top routes signals up to Metal5 and adds
-TopMetal1 and TopMetal2 for power. Each rail is fed at five points from the
-chip's TopMetal2 mesh.
+Engines route Metal1 to Metal5. Their grid has Metal1 rails and vertical
+TopMetal1 straps (2.2 um at a 75.6 um pitch), which are the engine's supply
+pins. Over the macros, Metal5 straps (2.2 um at a 20 um pitch) cross the
+macros' upright Metal4 supply pins and meet the TopMetal1 straps above.
+
+The top routes signals up to Metal5 and adds TopMetal1 and TopMetal2 for
+power. TopMetal1 straps (3 um, VDD and VSS 30 um apart, 60 um pitch) run
+through the strips and channels and over the queue macros, never over an
+engine, whose TopMetal1 holds its own pins. Wider straps (6 um at 40 um) took
+a third of the strips' vertical tracks through their vias and overflowed the
+top of a channel in global routing. TopMetal2 straps (10 um, 40 um pitch)
+cross the whole block and join every engine's TopMetal1 straps, and they are
+the block's supply pins. Each rail is fed at five points of the chip's
+TopMetal2 mesh: one at the middle of each engine and one in the middle of the
+north strip.
 
 The static drop limit of 2% per rail at 1.25 times the heavier load is shared
 between the levels, because their drops add. The engine gets 0.75% and the top
