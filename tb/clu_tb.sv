@@ -690,6 +690,53 @@ module clu_tb;
         tap_clock(1'b0, 1'b0, tdo);
     endtask
 
+    // An IR scan and a DR scan that each stop in Pause and come back through
+    // Exit2; the instruction and the IDCODE must arrive whole.
+    task automatic tap_paused_scans();
+        logic [3:0]  captured;
+        logic [31:0] value;
+        bit          tdo;
+
+        tap_clock(1'b1, 1'b0, tdo);
+        tap_clock(1'b1, 1'b0, tdo);
+        tap_clock(1'b0, 1'b0, tdo);
+        tap_clock(1'b0, 1'b0, tdo);
+        for (int i = 0; i < 4; i++) begin
+            tap_clock(i == 1 || i == 3, IR_BYPASS[i], tdo);
+            captured[i] = tdo;
+            if (i == 1) begin
+                tap_clock(1'b0, 1'b0, tdo);
+                tap_clock(1'b0, 1'b0, tdo);
+                tap_clock(1'b1, 1'b0, tdo);
+                tap_clock(1'b0, 1'b0, tdo);
+            end
+        end
+        tap_clock(1'b1, 1'b0, tdo);
+        tap_clock(1'b0, 1'b0, tdo);
+        if (captured !== IR_CAPTURE)
+            fail($sformatf("IR capture %b through Pause-IR, expected %b", captured, IR_CAPTURE));
+
+        tap_instruction(IR_IDCODE);
+        tap_clock(1'b1, 1'b0, tdo);
+        tap_clock(1'b0, 1'b0, tdo);
+        tap_clock(1'b0, 1'b0, tdo);
+        for (int i = 0; i < 32; i++) begin
+            tap_clock(i == 12 || i == 31, 1'b0, tdo);
+            value[i] = tdo;
+            if (i == 12) begin
+                tap_clock(1'b0, 1'b0, tdo);
+                tap_clock(1'b0, 1'b0, tdo);
+                tap_clock(1'b0, 1'b0, tdo);
+                tap_clock(1'b1, 1'b0, tdo);
+                tap_clock(1'b0, 1'b0, tdo);
+            end
+        end
+        tap_clock(1'b1, 1'b0, tdo);
+        tap_clock(1'b0, 1'b0, tdo);
+        if (value !== IDCODE_VALUE)
+            fail($sformatf("IDCODE %h through Pause-DR, expected %h", value, IDCODE_VALUE));
+    endtask
+
     task automatic read_idcode(input string when);
         logic [63:0] value;
         tap_shift_dr(32, 64'h0, value);
@@ -1280,6 +1327,7 @@ module clu_tb;
             fail($sformatf("code 0110 did not select BYPASS: %h", value[15:0]));
         tap_instruction(IR_IDCODE);
         read_idcode("after IDCODE was selected again");
+        tap_paused_scans();
 
         tap_instruction(IR_MBIST_STATUS);
         read_status(status);
