@@ -167,6 +167,8 @@ def check(args):
     for name, cell in sorted(cells.items()):
         if cell["master"].startswith("sg13g2_dl"):
             continue
+        if cell["clock"] == "-":
+            failures.append(f"{name} has a clock that leads to no port")
         wanted = cell["clock"] == args.clock and not any(p.match(name) for p in patterns)
         places = seen.get(name, [])
         if wanted and len(places) != 1:

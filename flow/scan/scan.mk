@@ -56,6 +56,10 @@ scan-check-selftest:
 	        echo "scan check passed on $$name"; exit 1; fi; \
 	    grep -F "$$message" $(SCAN_BUILD)/selftest_$$name.log; \
 	done
+	if python3 scripts/check_chains.py $(SCAN_CASES)/top.chains $(SCAN_CASES)/unclocked.cells.tsv \
+	    --exclusions $(SCAN_CASES)/exclusions.txt --expect 2 --block small_engine=$(SCAN_CASES)/engine.chains \
+	    > $(SCAN_BUILD)/selftest_unclocked.log; then echo "scan check passed on unclocked.cells.tsv"; exit 1; fi
+	grep -F "leads to no port" $(SCAN_BUILD)/selftest_unclocked.log
 
 # SHIFT SIMULATION
 # The netlists written from the stitched databases, with the kit's cell and

@@ -15,8 +15,11 @@ foreach inst [$block getInsts] {
     }
     set name [$inst getName]
     set clock [scan_flop_clock $inst]
+    if {$clock eq ""} {
+        utl::error SCN 11 "the clock of $name leads to no port"
+    }
     if {$clock ne "clk" || [scan_is_excluded $name $exclusions]} {
-        puts "scan: $name stays out of the chains (clock [expr {$clock eq {} ? {unknown} : $clock}])"
+        puts "scan: $name stays out of the chains (clock $clock)"
         continue
     }
     if {![scan_is_scan_flop $inst]} {
