@@ -731,10 +731,30 @@ module clu_tb;
                 tap_clock(1'b0, 1'b0, tdo);
             end
         end
+        tap_clock(1'b0, 1'b0, tdo);
+        tap_clock(1'b1, 1'b0, tdo);
         tap_clock(1'b1, 1'b0, tdo);
         tap_clock(1'b0, 1'b0, tdo);
         if (value !== IDCODE_VALUE)
             fail($sformatf("IDCODE %h through Pause-DR, expected %h", value, IDCODE_VALUE));
+
+        // Scans that leave Capture at once: the DR scan changes nothing, and the
+        // IR takes its capture value 0101, which selects BYPASS.
+        tap_clock(1'b1, 1'b0, tdo);
+        tap_clock(1'b0, 1'b0, tdo);
+        tap_clock(1'b1, 1'b0, tdo);
+        tap_clock(1'b1, 1'b0, tdo);
+        tap_clock(1'b0, 1'b0, tdo);
+        read_idcode("after an empty DR scan");
+        tap_clock(1'b1, 1'b0, tdo);
+        tap_clock(1'b1, 1'b0, tdo);
+        tap_clock(1'b0, 1'b0, tdo);
+        tap_clock(1'b1, 1'b0, tdo);
+        tap_clock(1'b1, 1'b0, tdo);
+        tap_clock(1'b0, 1'b0, tdo);
+        tap_shift_dr(8, 64'h5A, value);
+        if (value[7:0] !== 8'hB4)
+            fail($sformatf("an empty IR scan did not select BYPASS: shifted out %h", value[7:0]));
     endtask
 
     task automatic read_idcode(input string when);
@@ -935,10 +955,98 @@ module clu_tb;
             clk_phase_offset();
             rst_n = 1'b1;
         end
-        load_case(name);
+        if (name == "drops")
+            load_drop_case();
+        else
+            load_case(name);
         begin_restart();
         groups_abandoned  = 0;
         min_pixels_raised = 1'b0;
+    endtask
+
+    // BENCH CASE FOR THE TRAILER'S DROP COUNT
+    // Every lane fills its labels with isolated pixels of one column and then
+    // repeats one further pixel until the four lanes together drop more than
+    // 65535 hits; the next event must count from zero again.
+    localparam int DROP_REPEATS = 16400;
+
+    function automatic logic [39:0] hit_word(int stream, int column, int row, int charge);
+        return {8'h00, 2'b00, 6'b0, 2'(stream), 9'(column), 9'(row), 4'(charge)};
+    endfunction
+
+    function automatic logic [39:0] marker_word(int number);
+        return {8'h00, 2'b10, 23'b0, 7'(number)};
+    endfunction
+
+    function automatic logic [63:0] single_pixel_record(int event_number, int lane, int stream, int column,
+                                                         int row, int charge);
+        logic [63:0] word;
+        word        = '0;
+        word[62:56] = 7'(event_number);
+        word[54:53] = 2'(lane);
+        word[52:51] = 2'(stream);
+        word[50:38] = 13'(row * 16);
+        word[37:25] = 13'(column * 16);
+        word[24:15] = 10'(charge);
+        word[14:9]  = 6'd1;
+        return word;
+    endfunction
+
+    function automatic void expect_word(int group, logic [63:0] word);
+        logic [95:0] key;
+        key = {group[31:0], word};
+        if (expected_left.exists(key))
+            expected_left[key] = expected_left[key] + 1;
+        else
+            expected_left[key] = 1;
+    endfunction
+
+    task automatic load_drop_case();
+        int          count;
+        int          drops;
+        logic [63:0] trailer;
+
+        group_event.delete();
+        group_trailer.delete();
+        group_left.delete();
+        group_done.delete();
+        expected_left.delete();
+        group_base       = 0;
+        groups_abandoned = 0;
+        records_seen     = 0;
+        trailers_seen    = 0;
+        early_records    = 0;
+        records_ahead    = 0;
+
+        for (int lane = 0; lane < LANES; lane++) begin
+            count = 0;
+            lane_words[lane][count++] = marker_word(127);
+            for (int row = 0; row < 256; row += 2)
+                lane_words[lane][count++] = hit_word(0, 0, row, 1);
+            for (int i = 0; i < DROP_REPEATS; i++)
+                lane_words[lane][count++] = hit_word(0, 0, 300, 1);
+            lane_words[lane][count++] = marker_word(0);
+            lane_words[lane][count++] = hit_word(1, 5, 5, 3);
+            lane_words[lane][count++] = marker_word(1);
+            lane_length[lane] = count;
+            lane_next[lane]   = 0;
+            lane_wait[lane]   = -1;
+            for (int label = 0; label < clu_engine_pkg::OPEN_LABELS; label++)
+                expect_word(0, single_pixel_record(0, lane, 0, 0, 2 * label, 1));
+            expect_word(1, single_pixel_record(1, lane, 1, 5, 5, 3));
+        end
+
+        drops   = LANES * (DROP_REPEATS + 128 - clu_engine_pkg::OPEN_LABELS);
+        trailer = {1'b1, 7'd0, 4'b0, 36'b0, 16'(drops > 65535 ? 65535 : drops)};
+        group_event.push_back(7'd0);
+        group_trailer.push_back(trailer);
+        group_left.push_back(LANES * clu_engine_pkg::OPEN_LABELS);
+        group_done.push_back(1'b0);
+        group_event.push_back(7'd1);
+        group_trailer.push_back({1'b1, 7'd1, 56'b0});
+        group_left.push_back(LANES);
+        group_done.push_back(1'b0);
+        $display("case drops: %0d words a lane, %0d hits dropped in event 0", count, drops);
     endtask
 
     // RUNS
@@ -1030,6 +1138,13 @@ module clu_tb;
         wait_case(400000);
         $display("%s: %0d records, %0d trailers, lone-cluster latency worst %0d cycles over %0d records",
                  name, records_seen, trailers_seen, lone_worst, lone_checked);
+    endtask
+
+    // The model's exhaustion case, then the bench's own case that saturates
+    // the trailer's drop count.
+    task automatic run_exhaust();
+        run_plain("exhaust");
+        run_plain("drops");
     endtask
 
     task automatic run_merge();
@@ -1420,7 +1535,7 @@ module clu_tb;
         case (test_name)
             "workload":  run_workload();
             "random":    run_random();
-            "exhaust":   run_plain("exhaust");
+            "exhaust":   run_exhaust();
             "edges":     run_plain("edges");
             "config":    run_plain("config");
             "merge":     run_merge();
