@@ -1453,6 +1453,9 @@ module clu_tb;
         pause_lanes(1'b0);
         wait_lane_word(0, lane_length[0] / 3, 100000);
         mbist_start();
+        tap_shift_dr(8, 64'h3C, value);
+        if (value[7:0] !== 8'h78)
+            fail($sformatf("the MBIST_RUN register shifted out %h, expected a one-bit register capturing 0", value[7:0]));
         mbist_wait(status, 100);
         if (status !== 20'b01)
             fail($sformatf("BIST failed on the design: status %h", status));
