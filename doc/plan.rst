@@ -416,8 +416,9 @@ the lane's drop count.
 The output record carries the event number, lane, stream, the centroid row and
 column (9 integer and 4 fraction bits each), charge, pixel count, span and the
 saturation flag. After all four engines have finished an event, the top sends
-one trailer for it with the drops of all lanes and one marker mismatch flag per
-lane. The bit layouts are in the Speedwell-CLU Interface document.
+one trailer for it with the drops of all lanes and one marker mismatch flag
+per lane. The bit layouts are in the Speedwell-CLU Interface, sections Engine
+record word and Output record and trailer.
 
 Throughput and latency
 ======================
@@ -906,9 +907,9 @@ runs again.
 While ``rst_n`` is asserted and until the synchronizer releases, every
 ``hitN_ready`` and ``cluster_valid`` are low, so no port takes or offers a
 transfer while the logic behind it is in reset. After release every lane
-restarts with the alignment of the Speedwell-CLU Interface document. The
-configuration registers sit in the data path, so both ``rst_n`` and
-MBIST_RUN return them to their reset values.
+restarts with the alignment of the Speedwell-CLU Interface, section Restart
+alignment. The configuration registers sit in the data path, so both ``rst_n``
+and MBIST_RUN return them to their reset values.
 
 Modes
 =====
@@ -976,8 +977,9 @@ about 155 (the top's 2,536 registers less the TAP's, over 16), so a chain is
 about 1,290 flops long and a full shift takes about 26 us at 50 MHz.
 
 Flops are swapped to scan flops after the floorplan and stitched by location
-after global placement, each engine segment from north to south and each top
-segment by nearest neighbours back from the engine's scan input. The chain
+after global placement. Each engine segment snakes through bands of rows from
+north to south, and each top segment follows nearest neighbours back from the
+engine's scan input. The chain
 definitions are traced from the stitched databases for the hand-off and
 checked for coverage, balance and lockup latches, and a shift simulation runs
 every chain of the written netlists.
@@ -1011,18 +1013,18 @@ before the first access and lowers it four cycles after the last compare,
 because the wrapper blocks every access for two cycles after a BIST_EN change
 and a read is compared two cycles after it is issued.
 
-The BIST sequencer in the top starts all six pairs at once. A pair takes
-5,132 clk cycles from the edge at which it sees start until its done: four to
-enter, 5,120 operations, four to drain the compares and four after BIST_EN
-falls. BIST_EN is high for 5,128 of them. The sequencer takes the request two
-to three clk cycles after Update-IR, holds the data path from then on, raises
+The BIST sequencer in the top starts all six pairs at once. A pair takes 5,132
+clk cycles from the edge at which it sees start until its done: four to enter,
+5,120 operations, four to drain the compares and four after BIST_EN falls.
+BIST_EN is high for 5,128 of them. The sequencer takes the request two to
+three clk cycles after Update-IR, holds the data path from then on, raises
 start three cycles later, and sets done five cycles after the pairs' done. A
 run therefore takes 5,141 clk cycles from the request being taken until done
-(36.7 us at 140 MHz, about 735 tck cycles), and the lanes take words again
-one edge later. The bench run ``test=tap`` measured the lanes held for 5,153
-cycles from Update-IR. The TAP status shows running from
-the request until done, then done and the 18 fail bits in the order of the
-Speedwell-CLU Interface document, section TAP.
+(36.7 us at 140 MHz, about 735 tck cycles), and the lanes take words again one
+edge later. The bench run ``test=tap`` measured the lanes held for 5,153
+cycles from Update-IR. The TAP status shows running from the request until
+done, then done and the 18 fail bits in the order of the Speedwell-CLU
+Interface, section TAP.
 
 An MBIST_RUN first drops every ``hitN_ready`` and holds the data path (lane
 slices, engine data paths, arbiter, dividers, queue) in reset. Each level holds
