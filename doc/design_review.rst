@@ -5,7 +5,7 @@ Design Review
 The plan was reviewed against the requirements before design work started.
 The review worked concrete cases through the plan, recomputed its budgets and
 kept only faults that a case shows. Every finding below is fixed in the
-Speedwell-CLU Specification and the Speedwell-CLU Interface document. R12 and
+Speedwell-CLU Specification and the Speedwell-CLU Interface. R12 and
 R13 come from a second review of the fixed plan.
 
 Bench runs are named by their plusargs.
@@ -51,7 +51,7 @@ Bench runs are named by their plusargs.
        record. A full fold or close queue stops the lane, and the
        specification states the traffic that causes it.
      - bench run ``test=merge`` (comb alone with the 20-cycle latency
-       asserted, many merges at full rate, fold queue full) and bench run
+       asserted, many merges at full rate, 68 labels open) and bench run
        ``test=workload`` (throughput unchanged)
    * - R4
      - high
@@ -62,8 +62,9 @@ Bench runs are named by their plusargs.
      - Records pass as they come, tagged with their event number. An event's
        trailer leaves once every engine has delivered that event's records,
        and the next event's records may come before it.
-     - bench run ``test=lanes`` (unequal event lengths, latency of the early
-       lane, position of the trailer)
+     - bench run ``test=lanes`` (unequal event lengths, records of the early
+       lane leaving while another lane is an event behind, position of the
+       trailer)
    * - R5
      - high
      - Vertical buses were to cross the engine's macros on Metal5, which is
@@ -85,9 +86,10 @@ Bench runs are named by their plusargs.
        of a 3:2 outline and the north strip is 250 to 600 um. Side by side,
        the two queue macros would cover the lane drops of engines 2 and 3,
        and the top's Metal5 over them runs the wrong way.
-     - Outline derived from the engines (H = 2W/3). Each queue macro is
-       centred on one engine's column, leaving gaps for that engine's lane and
-       record nets.
+     - Outline derived from the engines (H = 2W/3), and the engine's width
+       chosen so that the four engines leave a 368 um north strip. Each queue
+       macro sits in one engine's column, clear of that engine's pins, leaving
+       gaps for its lane and record nets.
      - top floorplan run (outline, channel widths and pin sides measured by
        the floorplan check, global route of the north strip without overflow)
    * - R7
@@ -145,7 +147,8 @@ Bench runs are named by their plusargs.
        event apart. Markers carried no number, so nothing could bring them
        together again and every later trailer would join different events.
      - Markers carry the 7-bit event number, and the lanes restart with the
-       restart alignment of the Speedwell-CLU Interface document.
+       restart alignment (Speedwell-CLU Interface, section Restart
+       alignment).
      - bench run ``test=reset_clk`` and bench run ``test=tap``
    * - R13
      - high

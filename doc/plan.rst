@@ -1040,7 +1040,7 @@ Verification
 
 A reference model, written from this specification, gives the expected output
 of every case. It reads the four lanes word by word, applies the restart
-alignment and the rules of the Speedwell-CLU Interface document, and refuses
+alignment and the rules of the Speedwell-CLU Interface, and refuses
 input that breaks them (hits out of order within a stream, or lanes whose
 markers give one event different numbers). The self-checking testbench drives
 the top's ports from the same case files, compares the output with the model's
