@@ -178,6 +178,7 @@ module clu_tb;
     logic [6:0]  restart_next [LANES] = '{default: '0};
     int          restart_count = 0;
     logic [6:0]  restart_target = '0;
+    bit          align_pending = 1'b0;                   // target known, not every lane at it yet
 
     // OUTPUT CHECKER
     logic [63:0] expected_buffer [MAX_RECORDS + 1];
@@ -398,6 +399,7 @@ module clu_tb;
                 if (!group_done[g])
                     groups_abandoned++;
         restart_pending = 1'b1;
+        align_pending   = 1'b0;
         restart_count++;
         for (int lane = 0; lane < LANES; lane++) begin
             restart_seen[lane]     = 1'b0;
@@ -421,6 +423,7 @@ module clu_tb;
         end
         restart_target  = target;
         restart_pending = 1'b0;
+        align_pending   = 1'b1;
 
         g = -1;
         for (int i = group_base; i < group_event.size() && g < 0; i++)
@@ -476,6 +479,14 @@ module clu_tb;
 
         if (kind == KIND_MARKER && $test$plusargs("trace_markers"))
             $display("lane %0d marker %0d at cycle %0d, %0d stalled cycles", lane, word[6:0], cycle, lane_stalls[lane]);
+        // Restart alignment: after its first marker a lane takes nothing until
+        // every lane has seen one, and a lane at the target takes nothing until
+        // all four are there; the skid stage may still take one word.
+        if (lane_event_words[lane] >= RUNAHEAD_SLACK
+            && ((restart_pending && restart_seen[lane])
+                || (align_pending && lane_event_valid[lane] && lane_event[lane] == restart_target)))
+            fail($sformatf("lane %0d took %h while the lanes were still aligning", lane, word));
+
         lane_event_words[lane]++;
         if (kind == KIND_MARKER) begin
             lane_event[lane]       = word[6:0] + 7'd1;
@@ -487,6 +498,9 @@ module clu_tb;
                 if (restart_seen[0] && restart_seen[1] && restart_seen[2] && restart_seen[3])
                     complete_restart();
             end
+            if (align_pending && lane_event[0] == restart_target && lane_event[1] == restart_target
+                && lane_event[2] == restart_target && lane_event[3] == restart_target)
+                align_pending = 1'b0;
         end
 
         if (stats_on) begin
