@@ -19,13 +19,22 @@ CLU_TOP_SDC ?= $(TOP_ROOT)/constraints/clu_top/flow.sdc
 TOP_SYNTH ?= $(TOP_BUILD)/synth
 CLU_TOP_NETLIST ?= $(TOP_SYNTH)/netlist.v
 
+# ENGINE ABSTRACT FOR LAYOUT
+# The engine's abstract blocks its own pins, so the layout reads a copy with
+# a window from each signal pin to the engine's edge.
+TOP_ENGINE_LEF = $(TOP_BUILD)/engine/clu_engine.lef
+
+$(TOP_ENGINE_LEF): $(CLU_ENGINE_LEF) $(TOP_ROOT)/scripts/engine_pin_windows.py
+	mkdir -p $(dir $@)
+	python3 $(TOP_ROOT)/scripts/engine_pin_windows.py $(CLU_ENGINE_LEF) $@
+
 # LAYOUT FLOW
 TOP_RESULTS = $(TOP_BUILD)/flow/results/ihp-sg13g2/clu_top/base
 TOP_FLOW = $(MAKE) -C $(TOP_ROOT) -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(TOP_ROOT)/flow/clu_top/config.mk WORK_HOME=$(TOP_BUILD)/flow \
     OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOP_THREADS) \
     CLU_TOP_NETLIST=$(CLU_TOP_NETLIST) CLU_TOP_SDC=$(CLU_TOP_SDC) \
-    CLU_ENGINE_LEF=$(CLU_ENGINE_LEF) CLU_ENGINE_GDS=$(CLU_ENGINE_GDS) \
+    CLU_ENGINE_LEF=$(TOP_ENGINE_LEF) CLU_ENGINE_GDS=$(CLU_ENGINE_GDS) \
     CLU_ENGINE_SLOW_LIB=$(CLU_ENGINE_SLOW_LIB) CLU_ENGINE_FAST_LIB=$(CLU_ENGINE_FAST_LIB) \
     $(TOP_TOOL_SETTINGS)
 TOP_KEEP = -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
@@ -38,7 +47,7 @@ synth-top: $(TOP_SYNTH)/netlist.v
 $(TOP_SYNTH)/netlist.v: $(TOP_RTL) $(CLU_TOP_SDC) $(CLU_ENGINE_SLOW_LIB) $(CLU_ENGINE_LEF)
 	$(call synthesize_top,$(TOP_SYNTH),$(TOP_RTL),$(CLU_TOP_SDC),$(CLU_ENGINE_SLOW_LIB),$(CLU_ENGINE_LEF))
 
-$(TOP_RESULTS)/1_2_yosys.v: $(CLU_TOP_NETLIST) $(CLU_TOP_SDC)
+$(TOP_RESULTS)/1_2_yosys.v: $(CLU_TOP_NETLIST) $(CLU_TOP_SDC) $(TOP_ENGINE_LEF)
 	mkdir -p $(TOP_RESULTS)
 	cp $(CLU_TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(CLU_TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
