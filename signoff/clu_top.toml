@@ -51,3 +51,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
+
+# SUPPLY FEED POINTS
+# Five a rail on the TopMetal2 straps, as the floorplan writes them: one over
+# each engine's middle and one in the middle of the north strip.
+[power]
+sources.VDD = [["TopMetal2", 465.60, 1081.34], ["TopMetal2", 1386.72, 1081.34], ["TopMetal2", 2307.84, 1081.34], ["TopMetal2", 3228.96, 1081.34], ["TopMetal2", 1847.28, 2281.34]]
+sources.VSS = [["TopMetal2", 465.60, 1061.34], ["TopMetal2", 1386.72, 1061.34], ["TopMetal2", 2307.84, 1061.34], ["TopMetal2", 3228.96, 1061.34], ["TopMetal2", 1847.28, 2261.34]]
