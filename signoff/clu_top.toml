@@ -58,3 +58,9 @@ reason = "scan flops are swapped after the floorplan and stitched by location af
 [power]
 sources.VDD = [["TopMetal2", 465.60, 1081.34], ["TopMetal2", 1386.72, 1081.34], ["TopMetal2", 2307.84, 1081.34], ["TopMetal2", 3228.96, 1081.34], ["TopMetal2", 1847.28, 2281.34]]
 sources.VSS = [["TopMetal2", 465.60, 1061.34], ["TopMetal2", 1386.72, 1061.34], ["TopMetal2", 2307.84, 1061.34], ["TopMetal2", 3228.96, 1061.34], ["TopMetal2", 1847.28, 2261.34]]
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where each scan chain enters and leaves an engine; transparent while clk is low, they move the hand-over to the falling edge so that shift hold across the engine's clock tree has half a period"
