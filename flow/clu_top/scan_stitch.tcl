@@ -7,3 +7,15 @@ if {[file exists $stitch]} {
     puts "stitching scan chains with $stitch"
     source $stitch
 }
+
+# SCAN OUTPUT BUFFERS
+# The ports were buffered before the chains reached the scan outputs, so each
+# scan output that is not driven by a buffer gets one now.
+foreach port [get_ports -quiet scan_out*] {
+    set net [get_nets -of_objects $port]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq "" || [string match sg13g2_buf* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        continue
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -buffer_name scan_out_buffer -net_name scan_out_net
+}
