@@ -21,17 +21,21 @@ ENGINE_NETLIST := $(ENGINE_SYNTH)/netlist.v
 ENGINE_BUILD := $(CURDIR)/build/clu_engine
 ENGINE_STAGES := $(ENGINE_BUILD)/results/ihp-sg13g2/clu_engine/base
 ENGINE_REPORTS := $(ENGINE_BUILD)/reports/ihp-sg13g2/clu_engine/base
+ENGINE_LOGS := $(ENGINE_BUILD)/logs/ihp-sg13g2/clu_engine/base
+ENGINE_MARKS := $(ENGINE_BUILD)/marks
+ENGINE_CONFIG := flow/clu_engine/config.mk
 ENGINE_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(CURDIR)/flow/clu_engine/config.mk WORK_HOME=$(ENGINE_BUILD) \
+    DESIGN_CONFIG=$(CURDIR)/$(ENGINE_CONFIG) WORK_HOME=$(ENGINE_BUILD) \
     NUM_CORES=$(ENGINE_CORES) OPENROAD_EXE=$(LAYOUT_EXE) \
     SYNTH_NETLIST_FILES=$(CURDIR)/$(ENGINE_NETLIST)
-engine_setting = $(shell sed -n 's/^export $(1) *?*= *//p' flow/clu_engine/config.mk)
+engine_setting = $(shell sed -n 's/^export $(1) *?*= *//p' $(ENGINE_CONFIG))
 FLOORPLAN_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
 GLOBAL_STAGES := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp
 DETAIL_STAGES := 3_4_place_resized 3_5_place_dp
 ENGINE_PLACED := 3_6_place_repair_timing
 
-.PHONY: ci synth-engine place-engine-global place-engine abstract-engine paths-engine equivalence-engine early check-floorplan-engine clean-engine
+.PHONY: ci synth-engine floorplan-engine place-engine cts-engine grt-engine route-engine final-engine
+.PHONY: abstract-engine paths-engine equivalence-engine early check-floorplan-engine signoff-engine clean-engine
 
 ci:
 	@start=$$(date +%s); \
@@ -41,31 +45,128 @@ ci:
 	done; \
 	echo "ci: $$(( $$(date +%s) - start )) s"
 
+# CONTENT STAMPS
+# A step is redone when the content of its inputs changes, not their dates.
+# Its stamp hashes the stamp of the step before, its own files and its
+# sections of the settings, and is rewritten only when that hash changes.
+engine_section = awk '/^\# [A-Z][A-Z ]*$$/ { section = substr($$0, 3) } section ~ /^($(strip $(1)))$$/' $(ENGINE_CONFIG)
+
+# $(call engine_stamp,STEP,STEP BEFORE,FILES,SECTIONS) with the sections
+# apart by |; an empty name stands for the lines ahead of the first section.
+define engine_stamp
+$(ENGINE_MARKS)/$(1).sha: $(if $(2),$(ENGINE_MARKS)/$(2).sha) $(3) engine-inputs
+	@mkdir -p $(ENGINE_MARKS)
+	@{ $(if $(2),cat $(ENGINE_MARKS)/$(2).sha;) for file in $(3); do echo $$$$file; cat $$$$file; done; $(if $(4),$$(call engine_section,$(4));) } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+.PHONY: engine-inputs
+engine-inputs:
+
+ENGINE_FLOW_DIR := flow/clu_engine
+$(eval $(call engine_stamp,synth,,$(ENGINE_RTL) $(ENGINE_SDC) constraints/clu_engine/budgets.sdc tools/synth.tcl,))
+$(eval $(call engine_stamp,floorplan,,$(ENGINE_NETLIST) $(ENGINE_SDC) constraints/clu_engine/budgets.sdc \
+    $(addprefix $(ENGINE_FLOW_DIR)/,outline.tcl scan_swap.tcl tracks.tcl fastroute.tcl macros.tcl tapcell.tcl pdn.tcl), \
+    |NETLIST AND CONSTRAINTS|MACROS AND CORNERS|FLOORPLAN))
+$(eval $(call engine_stamp,place,floorplan,$(ENGINE_FLOW_DIR)/pins.tcl $(ENGINE_FLOW_DIR)/check_placed.tcl \
+    $(wildcard flow/scan/*.tcl flow/scan/exclusions.txt),PLACEMENT|SCAN CHAINS))
+$(eval $(call engine_stamp,cts,place,$(ENGINE_FLOW_DIR)/post_cts.tcl,CLOCK TREE))
+$(eval $(call engine_stamp,grt,cts,$(ENGINE_FLOW_DIR)/antennas.tcl,GLOBAL ROUTE))
+$(eval $(call engine_stamp,route,grt,,DETAILED ROUTE))
+$(eval $(call engine_stamp,final,route,,FINISH))
+
+# $(call engine_clear,PREFIXES) drops the results of a step and of all
+# steps after it, so that what is left is current.
+engine_clear = cd $(ENGINE_STAGES) && rm -f $(addsuffix *,$(1))
+
+# $(call engine_timing,STAGE,SDC,WIRES,TREE) times a stage at both corners.
+engine_timing = STAGE_DB=$(ENGINE_STAGES)/$(1).odb STAGE_SDC=$(2) STAGE_WIRES=$(3) STAGE_TREE=$(4) \
+    STAGE_REPORT=$(ENGINE_REPORTS)/$(1)_slack \
+    $(call layout_script,$(ENGINE_FLOW_DIR)/stage_timing.tcl,$(ENGINE_REPORTS)/$(1)_slack.log); \
+    cat $(ENGINE_REPORTS)/$(1)_slack.txt
+
 # SYNTHESIS
 synth-engine: $(ENGINE_NETLIST)
 
-$(ENGINE_NETLIST): $(ENGINE_RTL) $(ENGINE_SDC) constraints/clu_engine/budgets.sdc tools/synth.tcl
+$(ENGINE_NETLIST): $(ENGINE_MARKS)/synth.sha
 	$(call synthesize,clu_engine,$(ENGINE_SYNTH),$(ENGINE_RTL),$(ENGINE_SDC))
+
+# FLOORPLAN
+floorplan-engine: $(ENGINE_MARKS)/floorplan.done
+
+$(ENGINE_MARKS)/floorplan.done: $(ENGINE_MARKS)/floorplan.sha
+	rm -rf $(ENGINE_BUILD)/results $(ENGINE_BUILD)/logs $(ENGINE_BUILD)/reports $(ENGINE_BUILD)/objects
+	$(ENGINE_FLOW) synth
+	$(ENGINE_FLOW) do-floorplan
+	$(MAKE) --no-print-directory engine-defs STAGES="$(FLOORPLAN_STAGES)"
+	touch $@
 
 # PLACEMENT
 # Every stage leaves a database and a DEF; the checks after global and
 # detailed placement fail the run on an unconstrained endpoint, a constraint
-# that matches nothing, an illegal macro or an unconnected supply.
-place-engine-global: $(ENGINE_NETLIST)
-	rm -rf $(ENGINE_BUILD)/results $(ENGINE_BUILD)/logs $(ENGINE_BUILD)/reports $(ENGINE_BUILD)/objects
-	$(ENGINE_FLOW) synth
-	$(ENGINE_FLOW) do-floorplan $(addprefix do-,$(GLOBAL_STAGES))
-	$(MAKE) --no-print-directory engine-defs STAGES="$(FLOORPLAN_STAGES) $(GLOBAL_STAGES)"
-	$(MAKE) --no-print-directory engine-check STAGE=3_3_place_gp LEGAL=0
+# that matches nothing, an illegal macro or an unconnected supply. Timing is
+# repaired once after detailed placement, with the flow's own step, and the
+# clock tree starts from that repaired placement (3_place.odb).
+place-engine: $(ENGINE_MARKS)/place.done
 
-# Timing is repaired once after detailed placement, with the flow's own step.
-place-engine: place-engine-global
+$(ENGINE_MARKS)/place.done: $(ENGINE_MARKS)/place.sha $(ENGINE_MARKS)/floorplan.done
+	$(call engine_clear,3_ 4_ 5_ 6_)
+	$(ENGINE_FLOW) $(addprefix do-,$(GLOBAL_STAGES))
+	$(MAKE) --no-print-directory engine-defs STAGES="$(GLOBAL_STAGES)"
+	$(MAKE) --no-print-directory engine-check STAGE=3_3_place_gp LEGAL=0
 	$(ENGINE_FLOW) $(addprefix do-,$(DETAIL_STAGES)) do-3_place do-3_place.sdc
 	$(MAKE) --no-print-directory engine-check STAGE=3_place LEGAL=1
 	$(ENGINE_FLOW) do-$(ENGINE_PLACED)
-	$(MAKE) --no-print-directory engine-defs STAGES="$(DETAIL_STAGES) 3_place $(ENGINE_PLACED)"
+	cp $(ENGINE_STAGES)/$(ENGINE_PLACED).odb $(ENGINE_STAGES)/3_place.odb
+	$(MAKE) --no-print-directory engine-defs STAGES="$(DETAIL_STAGES) $(ENGINE_PLACED) 3_place"
 	$(MAKE) --no-print-directory engine-check STAGE=$(ENGINE_PLACED) LEGAL=1
+	$(call engine_timing,$(ENGINE_PLACED),$(ENGINE_SDC),placement,0)
 	cat $(ENGINE_REPORTS)/engine_outline.txt
+	touch $@
+
+# CLOCK TREE
+cts-engine: $(ENGINE_MARKS)/cts.done
+
+$(ENGINE_MARKS)/cts.done: $(ENGINE_MARKS)/cts.sha $(ENGINE_MARKS)/place.done
+	$(call engine_clear,4_ 5_ 6_)
+	$(ENGINE_FLOW) do-4_1_cts do-4_cts
+	$(MAKE) --no-print-directory engine-defs STAGES="4_1_cts"
+	$(call engine_timing,4_1_cts,$(ENGINE_STAGES)/4_cts.sdc,placement,1)
+	touch $@
+
+# ROUTING
+# Global routing is judged by its overflow, detailed routing by the router's
+# own violations and the antenna check.
+grt-engine: $(ENGINE_MARKS)/grt.done
+
+$(ENGINE_MARKS)/grt.done: $(ENGINE_MARKS)/grt.sha $(ENGINE_MARKS)/cts.done
+	$(call engine_clear,5_ 6_)
+	$(ENGINE_FLOW) do-5_1_grt
+	$(MAKE) --no-print-directory engine-defs STAGES="5_1_grt"
+	$(call engine_timing,5_1_grt,$(ENGINE_STAGES)/5_1_grt.sdc,global_routing,1)
+	grep -h "GRT-0096\|Total.*overflow\|^Total " $(ENGINE_LOGS)/5_1_grt.log | tail -4
+	touch $@
+
+route-engine: $(ENGINE_MARKS)/route.done
+
+$(ENGINE_MARKS)/route.done: $(ENGINE_MARKS)/route.sha $(ENGINE_MARKS)/grt.done
+	$(call engine_clear,5_2 5_3 5_route 6_)
+	$(ENGINE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(MAKE) --no-print-directory engine-defs STAGES="5_2_route 5_3_fillcell"
+	grep -h "violations\|ANT-" $(ENGINE_LOGS)/5_2_route.log | tail -4
+	touch $@
+
+# FINISH
+# The final step writes the database, DEF, netlist and SPEF; the GDS merges
+# the SRAMs' own layout.
+final-engine: $(ENGINE_MARKS)/final.done
+
+$(ENGINE_MARKS)/final.done: $(ENGINE_MARKS)/final.sha $(ENGINE_MARKS)/route.done
+	$(call engine_clear,6_)
+	$(ENGINE_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(call engine_timing,6_final,$(ENGINE_STAGES)/6_final.sdc,$(ENGINE_STAGES)/6_final.spef,1)
+	ls -l $(ENGINE_STAGES)/6_final.def $(ENGINE_STAGES)/6_final.gds $(ENGINE_STAGES)/6_final.v $(ENGINE_STAGES)/6_final.spef
+	touch $@
 
 .PHONY: engine-defs engine-check
 engine-defs:
@@ -85,16 +186,22 @@ engine-check:
 
 # ENGINE VIEWS
 # LEF and one timing view a corner, each from a session of its own, so that
-# the fast view keeps its own clock to output. Until the engine is routed
-# they come from the placed database, with estimated wires. The views' SDC
-# leaves out the ports' driving cell, which would otherwise be counted into
-# every arc of the view.
+# the fast view keeps its own clock to output. They come from the routed
+# database with its extracted parasitics, or, until the engine is routed, from
+# the placed one with estimated wires. The views' SDC leaves out the ports'
+# driving cell, which would otherwise be counted into every arc of the view.
 abstract-engine:
-	cp $(ENGINE_STAGES)/$(ENGINE_PLACED).odb $(ENGINE_STAGES)/3_9_abstract.odb
-	grep -v '^set_driving_cell' $(ENGINE_STAGES)/3_place.sdc > $(ENGINE_STAGES)/3_9_abstract.sdc
+	cd $(ENGINE_STAGES) && if [ -f 6_final.odb ]; then \
+	    cp 6_final.odb 6_9_abstract.odb && cp 6_final.spef 6_9_abstract.spef && \
+	    grep -v '^set_driving_cell' 6_final.sdc > 6_9_abstract.sdc && echo 6_9_abstract > abstract_source.txt; \
+	else \
+	    cp $(ENGINE_PLACED).odb 3_9_abstract.odb && \
+	    grep -v '^set_driving_cell' 3_place.sdc > 3_9_abstract.sdc && echo 3_9_abstract > abstract_source.txt; \
+	fi
 	for corner in fast typ slow; do \
-	    $(ENGINE_FLOW) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=3_9_abstract || exit 1; \
+	    $(ENGINE_FLOW) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=$$(cat $(ENGINE_STAGES)/abstract_source.txt) || exit 1; \
 	done
+	@echo "views from $$(cat $(ENGINE_STAGES)/abstract_source.txt)"
 	ls -l $(ENGINE_STAGES)/clu_engine.lef $(ENGINE_STAGES)/clu_engine_slow.lib $(ENGINE_STAGES)/clu_engine_typ.lib $(ENGINE_STAGES)/clu_engine_fast.lib
 
 # PLACED PATHS
@@ -104,11 +211,14 @@ paths-engine:
 	sed -n 1,12p $(ENGINE_REPORTS)/$(ENGINE_PLACED)_func_paths.txt
 
 # EQUIVALENCE
-# The last netlist of the placement flow against the RTL, scan held off.
+# The routed netlist, or until routing the placed one, against the RTL, scan
+# held off.
 equivalence-engine:
-	printf 'read_db %s\nwrite_verilog %s\n' $(ENGINE_STAGES)/$(ENGINE_PLACED).odb $(ENGINE_BUILD)/$(ENGINE_PLACED).v > $(ENGINE_BUILD)/write_verilog.tcl
+	if [ -f $(ENGINE_STAGES)/6_final.odb ]; then stage=6_final; else stage=$(ENGINE_PLACED); fi; \
+	printf 'read_db %s\nwrite_verilog %s\n' $(ENGINE_STAGES)/$$stage.odb $(ENGINE_BUILD)/layout.v > $(ENGINE_BUILD)/write_verilog.tcl; \
+	echo "equivalence of $$stage"
 	$(call layout_script,$(ENGINE_BUILD)/write_verilog.tcl,$(ENGINE_BUILD)/write_verilog.log)
-	$(call prove_equal,clu_engine,$(ENGINE_RTL),$(ENGINE_BUILD)/$(ENGINE_PLACED).v,$(ENGINE_SYNTH)/stages,build/eq/clu_engine)
+	$(call prove_equal,clu_engine,$(ENGINE_RTL),$(ENGINE_BUILD)/layout.v,$(ENGINE_SYNTH)/stages,build/eq/clu_engine)
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan-engine:
@@ -123,6 +233,10 @@ early:
 	$(MAKE) --no-print-directory synth-top
 	test -f $(TOP_EARLY_INPUT) || { echo "early: no top netlist at $(TOP_EARLY_INPUT)"; exit 1; }
 	signoff run signoff/clu_top.toml --early $(TOP_EARLY_INPUT) --out build/signoff/clu_top.early -j $(NUM_CORES)
+
+# SIGN-OFF
+signoff-engine: $(ENGINE_MARKS)/final.done
+	signoff run signoff/clu_engine.toml --out build/signoff/clu_engine -j 8
 
 clean-engine:
 	rm -rf $(ENGINE_BUILD) $(ENGINE_SYNTH) build/eq/clu_engine

@@ -57,6 +57,35 @@ export PRE_IO_PLACEMENT_TCL = $(ENGINE_FLOW)/pins.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2 Metal4
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
+export HOLD_SLACK_MARGIN = 0.1
+
+# SCAN CHAINS
+# Chains are stitched by location after the first global placement, once the
+# stitching script is there.
+export SCAN_STITCH_TCL = $(wildcard $(PROJECT_ROOT)/flow/scan/stitch_engine.tcl)
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCAN_STITCH_TCL)
+
+# CLOCK TREE
+# The cells' fanout limit of 8 holds on the clock too. Timing is repaired
+# after the tree by the hook, with the port budgets measured on it.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ENGINE_FLOW)/post_cts.tcl
+export ENGINE_TIMING_SDC = $(SDC_FILE)
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/antennas.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# DETAILED ROUTE
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# FINISH
+# Decap cells break the kit's rule M1.b, so only plain fill goes in.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
