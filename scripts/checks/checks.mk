@@ -1,0 +1,266 @@
+include tools/checks_sim.mk
+
+CHECKS_BUILD := build/checks
+CHECKS_CASES := tests/cases/checks
+CHECKS_THREADS := 3
+comma := ,
+
+.PHONY: signoff signoff-checks checks-selftest flat-sessions check-flat-timing check-clock-skew \
+    check-hold-buffers check-floorplan check-ir check-xstate check-bist check-scan-shift
+
+# $(call check_verdict,NAME,STATUS) ends a check's recipe with its verdict
+check_verdict = if [ $(2) -eq 0 ]; then echo "== $(1) PASS"; else echo "== $(1) FAIL"; exit 1; fi
+
+# FINAL VIEWS
+CHECK_ENGINE_RESULTS := build/clu_engine/results/ihp-sg13g2/clu_engine/base
+CHECK_TOP_RESULTS := build/clu_top/flow/results/ihp-sg13g2/clu_top/base
+CHECK_ENGINE_NETLIST ?= $(CHECK_ENGINE_RESULTS)/6_final.v
+CHECK_TOP_NETLIST ?= $(CHECK_TOP_RESULTS)/6_final.v
+CHECK_ENGINE_DEF ?= $(CHECK_ENGINE_RESULTS)/6_final.def
+CHECK_TOP_DEF ?= $(CHECK_TOP_RESULTS)/6_final.def
+CHECK_ENGINE_LEF ?= $(CHECK_ENGINE_RESULTS)/clu_engine.lef
+ENGINE_REPORT ?= build/signoff/clu_engine/report.json
+TOP_REPORT ?= build/signoff/clu_top/report.json
+CHECK_CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+CHECK_SRAM_LEF = $(SRAM_DIR)/lef/$(SRAM_CELL).lef
+
+# SOURCES
+CHECK_RTL := $(wildcard rtl/*/*_pkg.sv) \
+    $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv) $(wildcard rtl/engine/*.sv) $(wildcard rtl/top/*.sv))
+CHECK_SRAM_MODEL := tb/models/sram_fault_pkg.sv tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv
+
+# ALL CHECKS
+# Every check runs, whatever the others give, and the run fails if any fails.
+SCAN_SHIFT_CHECK := $(if $(wildcard flow/scan/scan.mk),check-scan-shift)
+CHECK_TARGETS := check-flat-timing check-clock-skew check-hold-buffers check-floorplan check-ir \
+    check-xstate check-bist $(SCAN_SHIFT_CHECK)
+
+signoff-checks:
+	mkdir -p $(CHECKS_BUILD)
+	$(MAKE) --no-print-directory -k $(CHECK_TARGETS) 2>&1 | tee $(CHECKS_BUILD)/signoff-checks.log; \
+	    status=$${PIPESTATUS[0]}; \
+	    echo "SIGN-OFF CHECKS"; \
+	    grep "^== check-" $(CHECKS_BUILD)/signoff-checks.log; \
+	    test "$$(grep -c '^== check-.* PASS$$' $(CHECKS_BUILD)/signoff-checks.log)" -eq $(words $(CHECK_TARGETS)) \
+	        -a $$status -eq 0
+
+# FLAT TIMING AND SKEW
+# The top and its four engine copies, each with its own level's netlist and
+# parasitics as the sign-off run left them, one OpenSTA session for each mode
+# and corner.
+FLAT_OUT ?= $(CHECKS_BUILD)/flat
+FLAT_MODES ?= func shift capture bist
+FLAT_SDC_DIR ?= constraints/clu_top
+FLAT_SLOW := slow_1p08V_125C
+FLAT_FAST := fast_1p32V_m40C
+FLAT_TOP_NETLIST ?= build/signoff/clu_top/layout/final.v
+FLAT_ENGINE_NETLIST ?= build/signoff/clu_engine/layout/final.v
+FLAT_TOP_PARASITICS ?= build/signoff/clu_top/parasitics
+FLAT_ENGINE_PARASITICS ?= build/signoff/clu_engine/parasitics
+FLAT_INSTANCES ?= u_engine0 u_engine1 u_engine2 u_engine3
+FLAT_TIMEOUT ?= 3600
+SKEW_LIMIT_NS := 0.7
+FLAT_LIBS_$(FLAT_SLOW) = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(SRAM_DIR)/lib/$(SRAM_CELL)_slow_1p08V_125C.lib
+FLAT_LIBS_$(FLAT_FAST) = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(SRAM_DIR)/lib/$(SRAM_CELL)_fast_1p32V_m55C.lib
+FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_SLOW) $(FLAT_FAST),$(FLAT_OUT)/$(mode)_$(corner).txt))
+
+# A session that stops leaves no result, and the verdicts fail on it.
+flat-sessions:
+	rm -rf $(FLAT_OUT) && mkdir -p $(FLAT_OUT)
+	$(MAKE) --no-print-directory -k -j $(CHECKS_THREADS) $(FLAT_SESSIONS) || true
+
+flat_mode = $(firstword $(subst _, ,$(1)))
+flat_corner = $(patsubst $(call flat_mode,$(1))_%,%,$(1))
+
+$(FLAT_OUT)/%.txt:
+	FLAT_MODE=$(call flat_mode,$*) FLAT_CORNER=$(call flat_corner,$*) \
+	FLAT_ROLE=$(if $(filter $(FLAT_SLOW),$(call flat_corner,$*)),slow,fast) \
+	FLAT_OUT=$(FLAT_OUT) FLAT_CLOCK=clk FLAT_LIBS="$(FLAT_LIBS_$(call flat_corner,$*))" FLAT_TOP=clu_top \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BLOCK_NETLIST=$(FLAT_ENGINE_NETLIST) \
+	FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$(call flat_corner,$*).spef \
+	FLAT_BLOCK_SPEF=$(FLAT_ENGINE_PARASITICS)/$(call flat_corner,$*).spef \
+	FLAT_INSTANCES="$(FLAT_INSTANCES)" FLAT_SDC=$(FLAT_SDC_DIR)/$(call flat_mode,$*).sdc FLAT_NOT_REGISTERS='RM_IHPSG13*' \
+	    timeout $(FLAT_TIMEOUT) sta -no_init -exit -threads 1 scripts/checks/flat_timing.tcl > $(FLAT_OUT)/$*.log 2>&1 \
+	    || { echo "flat timing: $* stopped (status $$?), see $(FLAT_OUT)/$*.log"; grep -m 3 "^Error" $(FLAT_OUT)/$*.log; exit 1; }
+
+check-flat-timing: flat-sessions
+	python3 scripts/checks/flat_verdict.py timing $(FLAT_OUT) --modes $(FLAT_MODES) --slow $(FLAT_SLOW) --fast $(FLAT_FAST); \
+	    $(call check_verdict,check-flat-timing,$$?)
+
+check-clock-skew: flat-sessions
+	python3 scripts/checks/flat_verdict.py skew $(FLAT_OUT) --modes $(FLAT_MODES) --slow $(FLAT_SLOW) --fast $(FLAT_FAST) \
+	    --limit $(SKEW_LIMIT_NS); \
+	    $(call check_verdict,check-clock-skew,$$?)
+
+# HOLD BUFFERS
+# Cells that the hold repair inserted (named hold*) and every delay cell,
+# against the standard cells of the level's final DEF.
+HOLD_PATTERN ?= hold*
+
+check-hold-buffers:
+	status=0; \
+	python3 scripts/checks/hold_buffers.py clu_engine $(CHECK_ENGINE_DEF) --pattern '$(HOLD_PATTERN)' \
+	    --lef $(CHECK_CELL_LEF) --lef $(CHECK_SRAM_LEF) || status=1; \
+	python3 scripts/checks/hold_buffers.py clu_top $(CHECK_TOP_DEF) --pattern '$(HOLD_PATTERN)' \
+	    --lef $(CHECK_CELL_LEF) --lef $(CHECK_SRAM_LEF) --lef $(CHECK_ENGINE_LEF) || status=1; \
+	$(call check_verdict,check-hold-buffers,$$status)
+
+# FLOORPLAN
+# Utilization, channels, outline, pin sides and order are held by the
+# floorplan checks of each level, which run here as they are.
+check-floorplan:
+	status=0; \
+	$(MAKE) --no-print-directory check-floorplan-engine || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-top || status=1; \
+	$(call check_verdict,check-floorplan,$$status)
+
+# STATIC IR DROP AT THE HEAVIER LOAD
+# Each level's share of the drop, at the load itself: 0.6% in an engine and
+# 1.0% in the top (Speedwell-CLU Specification, section Routing and power).
+IR_SRAM_LIBERTY = $(SRAM_DIR)/lib/$(SRAM_CELL)_typ_1p20V_25C.lib
+IR_FREQUENCY_MHZ := 140
+
+check-ir:
+	status=0; \
+	python3 scripts/checks/ir_scaled.py clu_engine --report $(ENGINE_REPORT) --macros 4 \
+	    --sram-liberty $(IR_SRAM_LIBERTY) --frequency-mhz $(IR_FREQUENCY_MHZ) --share 0.6 || status=1; \
+	python3 scripts/checks/ir_scaled.py clu_top --report $(TOP_REPORT) --macros 18 \
+	    --blocks 4 --block-report $(ENGINE_REPORT) \
+	    --sram-liberty $(IR_SRAM_LIBERTY) --frequency-mhz $(IR_FREQUENCY_MHZ) --share 1.0 || status=1; \
+	$(call check_verdict,check-ir,$$status)
+
+# FOUR-STATE RESET
+# Both levels' RTL from an unknown start: no control output may be unknown
+# once reset has acted.
+XCHECK_OUT ?= $(CHECKS_BUILD)/xcheck
+XCHECK_TOP_RTL ?= $(CHECK_RTL)
+XCHECK_ENGINE_RTL ?= $(CHECK_RTL)
+
+check-xstate:
+	rm -rf $(XCHECK_OUT) && mkdir -p $(XCHECK_OUT)
+	printf '%s\n' $(XCHECK_TOP_RTL) $(CHECK_SRAM_MODEL) tb/xcheck/xcheck_top_tb.sv > $(XCHECK_OUT)/top.f
+	printf '%s\n' $(XCHECK_ENGINE_RTL) $(CHECK_SRAM_MODEL) tb/xcheck/xcheck_engine_tb.sv > $(XCHECK_OUT)/engine.f
+	status=0; \
+	$(call check_simulate,$(XCHECK_OUT)/top.f,xcheck_top_tb,$(XCHECK_OUT)/top.log); \
+	scripts/checks/sim_verdict.sh "four-state clu_top" $(XCHECK_OUT)/top.log $$? "xcheck_top: no control output" || status=1; \
+	$(call check_simulate,$(XCHECK_OUT)/engine.f,xcheck_engine_tb,$(XCHECK_OUT)/engine.log); \
+	scripts/checks/sim_verdict.sh "four-state clu_engine" $(XCHECK_OUT)/engine.log $$? "xcheck_engine: no control output" || status=1; \
+	$(call check_verdict,check-xstate,$$status)
+
+# MEMORY BIST ON THE NETLISTS
+# Both levels' netlists with the project's SRAM model: one clean run, then one
+# run for each macro with a stuck cell in its model, whose status bit alone
+# must be set. The copy of the cell models gives each flop and latch output
+# 0.1 ns, because with zero delay a flop behind a clock gate or tree buffer
+# samples its neighbour's new value in the same time step.
+BIST_OUT ?= $(CHECKS_BUILD)/bist
+BIST_DESIGN ?= $(CHECK_ENGINE_NETLIST) $(CHECK_TOP_NETLIST)
+BIST_STUCK_MACROS ?= 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19
+BIST_ARGUMENTS ?=
+CHECK_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+check-bist:
+	rm -rf $(BIST_OUT) && mkdir -p $(BIST_OUT)
+	status=0; \
+	for file in $(BIST_DESIGN); do test -f $$file || { echo "FAIL bist: no netlist $$file"; status=1; }; done; \
+	sed -e 's/buf (Q, int_fwire_IQ);/buf #0.1 (Q, int_fwire_IQ);/' -e 's/buf (Q_N, int_fwire_IQN);/buf #0.1 (Q_N, int_fwire_IQN);/' \
+	    $(CHECK_CELL_MODELS)/sg13g2_stdcell.v > $(BIST_OUT)/cells.v; \
+	test "$$(grep -c 'buf #0.1' $(BIST_OUT)/cells.v)" -gt 10 || { echo "FAIL bist: no flop output in the cell models"; status=1; }; \
+	printf '%s\n' $(BIST_OUT)/cells.v $(CHECK_CELL_MODELS)/sg13g2_udp.v $(CHECK_SRAM_MODEL) $(BIST_DESIGN) \
+	    tb/netlist/bist_netlist_tb.sv > $(BIST_OUT)/files.f; \
+	test $$status -eq 0 || $(call check_verdict,check-bist,1)
+	status=0; \
+	for macro in clean $(BIST_STUCK_MACROS); do \
+	    $(call check_simulate_netlist,$(BIST_OUT)/files.f,bist_netlist_tb,$(BIST_OUT)/$$macro.log,$(BIST_ARGUMENTS) \
+	        $$(test $$macro = clean || echo +stuck_macro=$$macro)); \
+	    scripts/checks/sim_verdict.sh "bist $$macro" $(BIST_OUT)/$$macro.log $$? "bist_netlist: MBIST_STATUS" || status=1; \
+	done; \
+	$(call check_verdict,check-bist,$$status)
+
+# SCAN SHIFT
+check-scan-shift:
+	$(MAKE) --no-print-directory scan-sim; \
+	    $(call check_verdict,check-scan-shift,$$?)
+
+# SIGN-OFF FROM A CLEAN BUILD
+# Every level from its RTL to GDS, the sign-off command on each, then the
+# checks above. The levels' final targets are the flows' own; a level whose
+# flow has no final target yet stops the run here.
+SIGNOFF_ENGINE_TARGET ?= $(CHECK_ENGINE_RESULTS)/6_final.gds
+SIGNOFF_TOP_TARGET ?= $(CHECK_TOP_RESULTS)/6_final.gds
+SIGNOFF_CONFIGS ?= signoff/clu_engine.toml signoff/clu_top.toml
+SIGNOFF_CLEAN ?= build/clu_engine build/synth/clu_engine build/clu_top/synth build/clu_top/flow \
+    build/signoff/clu_engine build/signoff/clu_top $(CHECKS_BUILD)
+
+signoff:
+	rm -rf $(SIGNOFF_CLEAN)
+	$(MAKE) --no-print-directory $(SIGNOFF_ENGINE_TARGET)
+	$(MAKE) --no-print-directory $(SIGNOFF_TOP_TARGET)
+	status=0; \
+	for config in $(SIGNOFF_CONFIGS); do signoff run $$config -j $(NUM_CORES) || status=1; done; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	exit $$status
+
+# SELF-TEST ON BAD INPUTS
+# Each check must fail on its bad input, for the reason given, and on a
+# missing one.
+SELFTEST_OUT := $(CHECKS_BUILD)/selftest
+SELFTEST_FLAT := $(CHECKS_CASES)/flat_bad
+SELFTEST_RTL_TOP := $(filter-out rtl/common/reset_sync.sv,$(CHECK_RTL)) $(CHECKS_CASES)/xcheck_reset_sync.sv
+SELFTEST_RTL_ENGINE := $(filter-out rtl/engine/engine_test_hold.sv,$(CHECK_RTL)) $(CHECKS_CASES)/xcheck_test_hold.sv
+SELFTEST_RTL_WRAPPER := $(filter-out rtl/common/sram_2p256x32.sv,$(CHECK_RTL)) $(CHECKS_CASES)/sram_2p256x32_late_bist_en.sv
+
+# $(call must_fail,NAME,LOG,REASON,COMMAND) runs COMMAND into LOG, and fails
+# unless it fails with REASON in its output
+must_fail = if $(4) > $(2) 2>&1; then echo "checks-selftest: $(1) passed on its bad input"; exit 1; fi; \
+    grep -q -e "$(3)" $(2) || { echo "checks-selftest: $(1) failed without '$(3)'; see $(2)"; exit 1; }; \
+    echo "checks-selftest: $(1) fails as it must: $$(grep -m 1 -e "$(3)" $(2))"
+
+checks-selftest:
+	rm -rf $(SELFTEST_OUT) && mkdir -p $(SELFTEST_OUT)/spef/top $(SELFTEST_OUT)/spef/engine
+	for corner in $(FLAT_SLOW) $(FLAT_FAST); do \
+	    cp $(SELFTEST_FLAT)/clu_top.spef $(SELFTEST_OUT)/spef/top/$$corner.spef; \
+	    cp $(SELFTEST_FLAT)/clu_engine.spef $(SELFTEST_OUT)/spef/engine/$$corner.spef; \
+	done
+	$(call must_fail,flat timing,$(SELFTEST_OUT)/flat.log,FAIL  setup func, \
+	    $(MAKE) --no-print-directory check-flat-timing FLAT_OUT=$(SELFTEST_OUT)/flat FLAT_MODES=func \
+	    FLAT_SDC_DIR=$(SELFTEST_FLAT) FLAT_TOP_NETLIST=$(SELFTEST_FLAT)/clu_top.v FLAT_ENGINE_NETLIST=$(SELFTEST_FLAT)/clu_engine.v \
+	    FLAT_TOP_PARASITICS=$(SELFTEST_OUT)/spef/top FLAT_ENGINE_PARASITICS=$(SELFTEST_OUT)/spef/engine FLAT_INSTANCES=u_engine0)
+	grep -q "FAIL  hold func $(FLAT_FAST)" $(SELFTEST_OUT)/flat.log
+	$(call must_fail,clock skew,$(SELFTEST_OUT)/skew.log,FAIL  skew $(FLAT_SLOW), \
+	    python3 scripts/checks/flat_verdict.py skew $(SELFTEST_OUT)/flat --modes func --slow $(FLAT_SLOW) --fast $(FLAT_FAST) \
+	    --limit $(SKEW_LIMIT_NS))
+	$(call must_fail,flat timing without parasitics,$(SELFTEST_OUT)/flat_missing.log,is missing, \
+	    $(MAKE) --no-print-directory check-flat-timing FLAT_OUT=$(SELFTEST_OUT)/flat_missing FLAT_MODES=func \
+	    FLAT_SDC_DIR=$(SELFTEST_FLAT) FLAT_TOP_NETLIST=$(SELFTEST_FLAT)/clu_top.v FLAT_ENGINE_NETLIST=$(SELFTEST_FLAT)/clu_engine.v \
+	    FLAT_TOP_PARASITICS=$(SELFTEST_OUT)/no_spef FLAT_ENGINE_PARASITICS=$(SELFTEST_OUT)/spef/engine FLAT_INSTANCES=u_engine0)
+	$(call must_fail,hold buffers,$(SELFTEST_OUT)/hold.log,FAIL hold buffers clu_engine: 25, \
+	    python3 scripts/checks/hold_buffers.py clu_engine $(CHECKS_CASES)/hold_bad.def --lef $(CHECK_CELL_LEF))
+	$(call must_fail,hold buffers without a DEF,$(SELFTEST_OUT)/hold_missing.log,not found, \
+	    python3 scripts/checks/hold_buffers.py clu_engine $(SELFTEST_OUT)/none.def --lef $(CHECK_CELL_LEF))
+	$(call must_fail,engine floorplan,$(SELFTEST_OUT)/floorplan_engine.log,FLOORPLAN CHECK ERROR, \
+	    python3 scripts/check_floorplan_engine.py $(CHECKS_CASES)/hold_bad.def flow/clu_engine/config.mk)
+	$(MAKE) --no-print-directory check-floorplan-top-selftest > $(SELFTEST_OUT)/floorplan_top.log 2>&1 \
+	    || { echo "checks-selftest: the top floorplan check's own self-test failed"; exit 1; }
+	echo "checks-selftest: top floorplan fails as it must: $$(grep -m 1 '^FAIL' $(SELFTEST_OUT)/floorplan_top.log)"
+	$(call must_fail,ir scaled,$(SELFTEST_OUT)/ir.log,FAIL ir scaled clu_engine: 1.789%, \
+	    python3 scripts/checks/ir_scaled.py clu_engine --report $(CHECKS_CASES)/ir_bad/report.json --macros 4 \
+	    --sram-liberty $(IR_SRAM_LIBERTY) --frequency-mhz $(IR_FREQUENCY_MHZ) --share 0.6)
+	$(call must_fail,ir scaled without a report,$(SELFTEST_OUT)/ir_missing.log,no sign-off run, \
+	    python3 scripts/checks/ir_scaled.py clu_engine --report $(SELFTEST_OUT)/none.json --macros 4 \
+	    --sram-liberty $(IR_SRAM_LIBERTY) --frequency-mhz $(IR_FREQUENCY_MHZ) --share 0.6)
+	$(call must_fail,four-state reset,$(SELFTEST_OUT)/xcheck.log,FAIL four-state clu_top: .*xcheck_top_unknown [1-9], \
+	    $(MAKE) --no-print-directory check-xstate XCHECK_OUT=$(SELFTEST_OUT)/xcheck \
+	    XCHECK_TOP_RTL="$(SELFTEST_RTL_TOP)" XCHECK_ENGINE_RTL="$(SELFTEST_RTL_ENGINE)")
+	grep "^FAIL four-state clu_engine: .*xcheck_engine_unknown [1-9]" $(SELFTEST_OUT)/xcheck.log
+	$(call must_fail,bist with a stuck cell in a clean run,$(SELFTEST_OUT)/bist_stuck.log,MBIST_STATUS 00801$(comma) expected 00001, \
+	    $(MAKE) --no-print-directory check-bist BIST_OUT=$(SELFTEST_OUT)/bist_stuck BIST_DESIGN="$(CHECK_RTL)" \
+	    BIST_STUCK_MACROS= BIST_ARGUMENTS="-f $(CHECKS_CASES)/bist_stuck_cell.args")
+	$(call must_fail,bist access rule,$(SELFTEST_OUT)/bist_access.log,next to a BIST_EN change, \
+	    $(MAKE) --no-print-directory check-bist BIST_OUT=$(SELFTEST_OUT)/bist_access BIST_DESIGN="$(SELFTEST_RTL_WRAPPER)" \
+	    BIST_STUCK_MACROS=)
+	$(call must_fail,bist without a netlist,$(SELFTEST_OUT)/bist_missing.log,^FAIL bist: no netlist, \
+	    $(MAKE) --no-print-directory check-bist BIST_OUT=$(SELFTEST_OUT)/bist_missing BIST_DESIGN=$(SELFTEST_OUT)/none.v \
+	    BIST_STUCK_MACROS=)
