@@ -34,16 +34,29 @@ GLOBAL_STAGES := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp
 DETAIL_STAGES := 3_4_place_resized 3_5_place_dp
 ENGINE_PLACED := 3_6_place_repair_timing
 
-.PHONY: ci synth-engine floorplan-engine place-engine cts-engine grt-engine route-engine final-engine
+.PHONY: ci function synth-engine floorplan-engine place-engine cts-engine grt-engine route-engine final-engine
 .PHONY: abstract-engine paths-engine equivalence-engine early check-floorplan-engine signoff-engine clean-engine
 
+# The function checks run beside the flow, since neither waits for the other.
 ci:
-	@start=$$(date +%s); \
+	@start=$$(date +%s); mkdir -p build/ci; \
+	$(MAKE) --no-print-directory function > build/ci/function.log 2>&1 & function_pid=$$!; \
 	for target in cases synth-engine place-engine abstract-engine equivalence-engine check-floorplan-engine early; do \
 	    echo "== $$target"; \
-	    $(MAKE) --no-print-directory $$target || exit 1; \
+	    $(MAKE) --no-print-directory $$target || { kill $$function_pid; exit 1; }; \
 	done; \
-	echo "ci: $$(( $$(date +%s) - start )) s"
+	echo "== function"; \
+	wait $$function_pid; status=$$?; cat build/ci/function.log; \
+	echo "ci: $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+# FUNCTION
+# Lock, design, bench, coverage and mutants of the top, whose RTL holds the
+# engine's; the engine is tested where it stands in the top's bench.
+FUNCTION_CORES ?= 6
+function:
+	signoff run signoff/clu_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/clu_top.function -j $(FUNCTION_CORES)
+	signoff run signoff/clu_engine.toml --only lock,design,bench --out build/signoff/clu_engine.function -j $(FUNCTION_CORES)
 
 # CONTENT STAMPS
 # A step is redone when the content of its inputs changes, not their dates.
