@@ -21,7 +21,9 @@ export CORNERS = slow fast
 
 # FLOORPLAN
 export ENGINE_UTILIZATION = 52
-export LAYOUT_GROWTH = 1.15
+# Cell area grows from the synthesized netlist with scan flops to the routed
+# engine by the clock tree, repair and diodes (1.114 measured).
+export LAYOUT_GROWTH = 1.11
 # The top's floorplan settings that fix the engine's width (outline.tcl);
 # the north strip is the plan's 368 um.
 export TOP_CHANNEL = 30.24
