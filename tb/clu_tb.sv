@@ -971,6 +971,8 @@ module clu_tb;
         end
         if (name == "drops")
             load_drop_case();
+        else if (name == "min_pixels")
+            load_min_pixels_case();
         else
             load_case(name);
         begin_restart();
@@ -1015,11 +1017,7 @@ module clu_tb;
             expected_left[key] = 1;
     endfunction
 
-    task automatic load_drop_case();
-        int          count;
-        int          drops;
-        logic [63:0] trailer;
-
+    function automatic void clear_expected();
         group_event.delete();
         group_trailer.delete();
         group_left.delete();
@@ -1031,6 +1029,14 @@ module clu_tb;
         trailers_seen    = 0;
         early_records    = 0;
         records_ahead    = 0;
+    endfunction
+
+    task automatic load_drop_case();
+        int          count;
+        int          drops;
+        logic [63:0] trailer;
+
+        clear_expected();
 
         for (int lane = 0; lane < LANES; lane++) begin
             count = 0;
@@ -1152,6 +1158,79 @@ module clu_tb;
         wait_case(400000);
         $display("%s: %0d records, %0d trailers, lone-cluster latency worst %0d cycles over %0d records",
                  name, records_seen, trailers_seen, lone_worst, lone_checked);
+    endtask
+
+    // BENCH CASE FOR MIN_PIXELS ABOVE 15
+    // Every lane sends, in each of six events, vertical lines of 23, 24, 39,
+    // 40, 62 and 63 pixels of charge 1, one line a column. Lane 0 sets
+    // MIN_PIXELS to 40 in event 0, lane 1 to 24 in event 2 and lane 2 to 63 in
+    // event 3, each for the records of the event after next on, so event 3
+    // keeps the value written two events before it.
+    function automatic logic [39:0] config_word(int target, int address, int data);
+        return {8'h00, 2'b01, 1'(target), 5'b0, 8'(address), 16'(data)};
+    endfunction
+
+    function automatic logic [63:0] line_record(int event_number, int lane, int column, int pixels);
+        logic [63:0] word;
+        word        = '0;
+        word[62:56] = 7'(event_number);
+        word[54:53] = 2'(lane);
+        word[50:38] = 13'(8 * (pixels - 1));
+        word[37:25] = 13'(16 * column);
+        word[24:15] = 10'(pixels);
+        word[14:9]  = 6'(pixels);
+        return word;
+    endfunction
+
+    task automatic load_min_pixels_case();
+        int lines [6];
+        int minimum [6];
+        int count;
+
+        lines   = '{23, 24, 39, 40, 62, 63};
+        minimum = '{1, 1, 40, 40, 24, 63};
+        clear_expected();
+        for (int lane = 0; lane < LANES; lane++) begin
+            count = 0;
+            lane_words[lane][count++] = marker_word(127);
+            for (int number = 0; number < 6; number++) begin
+                if (lane == 0 && number == 0)
+                    lane_words[lane][count++] = config_word(1, 0, 40);
+                if (lane == 1 && number == 2)
+                    lane_words[lane][count++] = config_word(1, 0, 24);
+                if (lane == 2 && number == 3)
+                    lane_words[lane][count++] = config_word(1, 0, 63);
+                for (int line = 0; line < 6; line++) begin
+                    for (int row = 0; row < lines[line]; row++)
+                        lane_words[lane][count++] = hit_word(0, 10 * (line + 1), row, 1);
+                    if (lines[line] >= minimum[number])
+                        expect_word(number, line_record(number, lane, 10 * (line + 1), lines[line]));
+                end
+                lane_words[lane][count++] = marker_word(number);
+            end
+            lane_length[lane] = count;
+            lane_next[lane]   = 0;
+            lane_wait[lane]   = -1;
+        end
+        for (int number = 0; number < 6; number++) begin
+            int records;
+            records = 0;
+            for (int line = 0; line < 6; line++)
+                if (lines[line] >= minimum[number])
+                    records += LANES;
+            group_event.push_back(7'(number));
+            group_trailer.push_back({1'b1, 7'(number), 56'b0});
+            group_left.push_back(records);
+            group_done.push_back(1'b0);
+        end
+        $display("case min_pixels: %0d words a lane", count);
+    endtask
+
+    // The model's configuration case, then the bench's own case with
+    // MIN_PIXELS values that use its upper bits.
+    task automatic run_config();
+        run_plain("config");
+        run_plain("min_pixels");
     endtask
 
     // The model's exhaustion case, then the bench's own case that saturates
@@ -1554,7 +1633,7 @@ module clu_tb;
             "random":    run_random();
             "exhaust":   run_exhaust();
             "edges":     run_plain("edges");
-            "config":    run_plain("config");
+            "config":    run_config();
             "merge":     run_merge();
             "lanes":     run_lanes();
             "reset_clk": run_reset_clk();
