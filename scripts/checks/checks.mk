@@ -185,19 +185,19 @@ check-scan-shift:
 	    $(call check_verdict,check-scan-shift,$$?)
 
 # SIGN-OFF FROM A CLEAN BUILD
-# Every level from its RTL to GDS, the sign-off command on each, then the
-# checks above. The levels' final targets are the flows' own; a level whose
-# flow has no final target yet stops the run here.
-SIGNOFF_ENGINE_TARGET ?= $(CHECK_ENGINE_RESULTS)/6_final.gds
-SIGNOFF_TOP_TARGET ?= $(CHECK_TOP_RESULTS)/6_final.gds
+# Every level from its RTL to GDS through the flows' own targets, in order,
+# the sign-off command on each level, then the checks above.
+SIGNOFF_ENGINE_TARGETS ?= final-engine abstract-engine
+SIGNOFF_TOP_TARGETS ?= place-top cts-top grt-top route-top finish-top
 SIGNOFF_CONFIGS ?= signoff/clu_engine.toml signoff/clu_top.toml
 SIGNOFF_CLEAN ?= build/clu_engine build/synth/clu_engine build/clu_top/synth build/clu_top/flow \
     build/signoff/clu_engine build/signoff/clu_top $(CHECKS_BUILD)
 
 signoff:
 	rm -rf $(SIGNOFF_CLEAN)
-	$(MAKE) --no-print-directory $(SIGNOFF_ENGINE_TARGET)
-	$(MAKE) --no-print-directory $(SIGNOFF_TOP_TARGET)
+	for target in $(SIGNOFF_ENGINE_TARGETS) $(SIGNOFF_TOP_TARGETS); do \
+	    $(MAKE) --no-print-directory $$target || exit 1; \
+	done
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do signoff run $$config -j $(NUM_CORES) || status=1; done; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \

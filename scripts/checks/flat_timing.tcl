@@ -25,6 +25,13 @@ foreach instance $::env(FLAT_INSTANCES) {
     read_spef -path $instance $::env(FLAT_BLOCK_SPEF)
 }
 
+# Drivers whose net has no parasitics at all would be timed optimistically
+with_output_to_variable annotation { report_parasitic_annotation }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    error "unparsed parasitic annotation report: $annotation"
+}
+
 # CONSTRAINTS
 # The mode's own SDC, read after the tree is marked built, so that its port
 # budgets count from the mean clock arrival as at sign-off.
@@ -33,7 +40,7 @@ read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
 # SLACK
-set figures {}
+set figures [list "unannotated_drivers $unannotated" "partially_unannotated_drivers $partial"]
 if {$role eq "slow"} {
     report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $out/${mode}_${corner}_setup.rpt
     lappend figures "setup_slack_ns [format %.4f [worst_slack -max]]"

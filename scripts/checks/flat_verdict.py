@@ -37,6 +37,10 @@ def timing(folder, modes, slow, fast):
         for corner, checks in ((slow, ("setup", "hold")), (fast, ("hold",))):
             path = folder / f"{mode}_{corner}.txt"
             figures = read_result(path)
+            unannotated = int(need(figures, "unannotated_drivers", path))
+            partial = int(need(figures, "partially_unannotated_drivers", path))
+            rows.append((f"parasitics {mode} {corner}", unannotated == 0,
+                         f"{unannotated} drivers without parasitics, {partial} partly without"))
             for check in checks:
                 slack = need(figures, f"{check}_slack_ns", path)
                 rows.append((f"{check} {mode} {corner}", slack >= 0.0, f"worst slack {slack:.3f} ns"))
@@ -59,7 +63,26 @@ def skew(folder, modes, slow, fast, limit):
         rows.append((f"skew {corner}", spread <= limit,
                      f"{spread:.3f} ns over {registers} registers ({earliest:.3f} to {latest:.3f} ns, {mode}), "
                      f"limit {limit} ns"))
+        for level, (count, low, high) in by_level(folder / f"{mode}_{corner}_arrival.tsv").items():
+            print(f"      {corner} {level:10s} {count:6d} registers, latest arrival {low:.3f} to {high:.3f} ns")
     return rows
+
+
+def by_level(path):
+    """Registers and their latest clock arrival, by engine copy or top."""
+    levels = {}
+    if not path.is_file():
+        raise CheckError(f"{path} is missing")
+    for number, line in enumerate(path.read_text().splitlines()[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 3:
+            raise CheckError(f"{path}:{number}: unparsed line: {line}")
+        head = fields[0].split("/")[0]
+        level = head if re.fullmatch(r"u_engine\d+", head) and "/" in fields[0][len(head):] else "top"
+        late = float(fields[2])
+        count, low, high = levels.get(level, (0, late, late))
+        levels[level] = (count + 1, min(low, late), max(high, late))
+    return dict(sorted(levels.items()))
 
 
 def main():
@@ -84,7 +107,8 @@ def main():
         print(f"{'PASS' if passed else 'FAIL'}  {label:32s} {detail}")
     failed = sum(1 for _, passed, _ in rows if not passed)
     if args.check == "timing":
-        worst = min(float(re.search(r"-?[\d.]+", detail).group()) for _, _, detail in rows)
+        worst = min(float(re.search(r"-?[\d.]+", detail).group()) for label, _, detail in rows
+                    if not label.startswith("parasitics"))
         figure = f"worst slack {worst:.3f} ns"
     else:
         figure = "; ".join(detail.split(" (")[0] for _, _, detail in rows)
