@@ -77,10 +77,10 @@ def main():
                 side = min(sides, key=sides.get)
                 c = args.clearance
                 hole = {
-                    "south": (x0 - c, -1.0, x1 + c, y1 + c),
-                    "north": (x0 - c, y0 - c, x1 + c, height + 1.0),
-                    "west": (-1.0, y0 - c, x1 + c, y1 + c),
-                    "east": (x0 - c, y0 - c, width + 1.0, y1 + c),
+                    "south": (x0 - c, -2.0, x1 + c, y1 + c),
+                    "north": (x0 - c, y0 - c, x1 + c, height + 2.0),
+                    "west": (-2.0, y0 - c, x1 + c, y1 + c),
+                    "east": (x0 - c, y0 - c, width + 2.0, y1 + c),
                 }[side]
                 windows.setdefault(layer, []).append(hole)
     if not windows:
@@ -104,7 +104,7 @@ def main():
                 fail(f"OBS line not understood: {line.strip()}")
             continue
         x0, y0, x1, y1 = map(float, found.groups()[1:])
-        pieces = [(max(x0, 0.0), max(y0, 0.0), min(x1, width), min(y1, height))]
+        pieces = [(x0, y0, x1, y1)]
         for hole in windows.get(layer, []):
             pieces = [part for piece in pieces for part in subtract(piece, hole)]
         for px0, py0, px1, py1 in pieces:

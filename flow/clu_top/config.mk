@@ -51,7 +51,9 @@ export POST_PDN_TCL = $(TOP_FLOW_DIR)power_sources.tcl
 export CLU_PROJECT_DIR := $(PROJECT_DIR)
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)scan_stitch.tcl
 export MACRO_PLACE_HALO = 0 0
-export PLACE_DENSITY = 0.55
+# At 0.55 the dividers between engine 2 and the low queue macro left two
+# gcell edges over capacity after global routing; 0.45 spreads them clear.
+export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 0.1

@@ -48,6 +48,13 @@ foreach {left right} $edges {
     }
 }
 
+# ENGINE PIN BAND
+# Every engine net leaves through the north edge and turns along it, and
+# cells placed right against that edge left gcells over capacity in the first
+# rows above it. The rows of a band above the engines stay free of cells.
+set band [expr {3 * $row_height}]
+odb::dbBlockage_create $block [$core xMin] [dbu $engine_top] [$core xMax] [dbu [expr {$engine_top + $band}]]
+
 puts [format "engines %.2f x %.2f at y %.2f, x %s, channel %.2f, north strip %.2f" \
     $engine_width $engine_height $engine_y $engine_x $channel $north_strip]
 
