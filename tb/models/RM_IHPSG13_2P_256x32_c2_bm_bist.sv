@@ -51,25 +51,25 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     string own_path;
     int    seen_revision;
     bit    stuck_here;
-    string part;
-    int    address;
-    int    bit_index;
-    int    value;
+    string stuck_part;
+    int    stuck_address;
+    int    stuck_index;
+    int    stuck_level;
 
     initial begin
         own_path      = $sformatf("%m");
         seen_revision = -1;
         stuck_here    = 1'b0;
-        address       = 0;
-        bit_index     = 0;
-        value         = 0;
+        stuck_address = 0;
+        stuck_index   = 0;
+        stuck_level   = 0;
         if ($test$plusargs("sram_list"))
             $display("SRAM model %s", own_path);
-        if ($value$plusargs("sram_stuck=%s", part)) begin
-            void'($value$plusargs("sram_stuck_addr=%d", address));
-            void'($value$plusargs("sram_stuck_bit=%d", bit_index));
-            void'($value$plusargs("sram_stuck_value=%d", value));
-            sram_fault_pkg::set_stuck(part, address, bit_index, value[0]);
+        if ($value$plusargs("sram_stuck=%s", stuck_part)) begin
+            void'($value$plusargs("sram_stuck_addr=%d", stuck_address));
+            void'($value$plusargs("sram_stuck_bit=%d", stuck_index));
+            void'($value$plusargs("sram_stuck_value=%d", stuck_level));
+            sram_fault_pkg::set_stuck(stuck_part, stuck_address, stuck_index, stuck_level[0]);
         end
     end
 
