@@ -25,10 +25,39 @@ foreach instance $::env(FLAT_INSTANCES) {
     read_spef -path $instance $::env(FLAT_BLOCK_SPEF)
 }
 
-# Drivers whose net has no parasitics at all would be timed optimistically
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+# Drivers whose net has no parasitics would be timed optimistically. Tie
+# cells abut their loads and unused input ports drive nothing, so neither
+# has a wire to extract.
+proc port_loads {name} {
+    set net [get_nets -quiet [string map {[ \[ ] \]} $name]]
+    if {$net eq ""} {
+        error "no net of port $name"
+    }
+    llength [get_pins -quiet -of_objects $net -filter "direction == input"]
+}
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set section ""
+set unannotated 0
+set partial 0
+set unwired 0
+foreach line [split $annotation "\n"] {
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> count partly]} {
+        set section [expr {$partly eq "" ? "none" : "partial"}]
+    } elseif {[regexp {^  \S+$} $line] && $section eq "partial"} {
+        continue
+    } elseif {[regexp {^ (\S+)$} $line -> pin] && $section ne ""} {
+        if {[regexp {/L_(LO|HI)$} $pin] || ([string first / $pin] < 0 && ![port_loads $pin])} {
+            incr unwired
+        } elseif {$section eq "none"} {
+            incr unannotated
+        } else {
+            incr partial
+        }
+    } elseif {[string trim $line] ne ""} {
+        error "unparsed line of the parasitic annotation report: $line"
+    }
+}
+if {$section ne "partial"} {
     error "unparsed parasitic annotation report: $annotation"
 }
 
@@ -40,7 +69,7 @@ read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
 # SLACK
-set figures [list "unannotated_drivers $unannotated" "partially_unannotated_drivers $partial"]
+set figures [list "unannotated_drivers $unannotated" "partially_unannotated_drivers $partial" "unwired_drivers $unwired"]
 if {$role eq "slow"} {
     report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $out/${mode}_${corner}_setup.rpt
     lappend figures "setup_slack_ns [format %.4f [worst_slack -max]]"
