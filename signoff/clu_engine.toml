@@ -58,6 +58,9 @@ sdc = ["constraints/clu_engine/bist.sdc"]
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+# The bench's own model behaves as the kit's and can hold one cell stuck,
+# which the BIST runs on netlists need.
+model = ["tb/models/sram_fault_pkg.sv", "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
 # SCAN
 [[inserted]]
