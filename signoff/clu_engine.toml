@@ -12,7 +12,7 @@ gds = "build/clu_engine/results/ihp-sg13g2/clu_engine/base/6_final.gds"
 [[timing.port]]
 name = ["hit_*"]
 input_ns = [0.0, 1.4]
-output_ns = [0.0, 1.4]
+output_ns = [0.0, 2.5]
 
 [[timing.port]]
 name = ["rec_*"]

@@ -19,7 +19,8 @@ set outside [at_mean_arrival clk]
 set lane_in [get_ports {hit_data[*] hit_valid}]
 set_input_delay {*}$outside -max 1.4 $lane_in
 set_input_delay {*}$outside -min 0.0 $lane_in
-set_output_delay {*}$outside -max 1.4 [get_ports hit_ready]
+# hit_ready feeds the lane slice's dequeue logic, which needs more time.
+set_output_delay {*}$outside -max 2.5 [get_ports hit_ready]
 set_output_delay {*}$outside -min 0.0 [get_ports hit_ready]
 
 # Records to the arbiter, which sits mid-way along the north strip.
