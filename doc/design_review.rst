@@ -6,7 +6,8 @@ The plan was reviewed against the requirements before design work started.
 The review worked concrete cases through the plan, recomputed its budgets and
 kept only faults that a case shows. Every finding below is fixed in the
 Speedwell-CLU Specification and the Speedwell-CLU Interface. R12 and
-R13 come from a second review of the fixed plan.
+R13 come from a second review of the fixed plan, and R14 from review of
+the specification while the bench was brought up.
 
 Bench runs are named by their plusargs.
 
@@ -158,6 +159,20 @@ Bench runs are named by their plusargs.
      - Run-ahead limit: a lane does not start event e until the trailer of
        e-2 has entered the output queue, and the top keeps two events.
      - bench run ``test=lanes`` (one lane paused while another runs ahead)
+   * - R14
+     - medium
+     - A top setting written in event e applied from event e+1. When the
+       write comes on a slow lane, a faster lane may already have sent
+       records of e+1, whose MIN_PIXELS value was then not yet known. Holding
+       those records until every lane had passed its marker of e broke R4's
+       fix: in the bench's lanes run the early lane's records waited over
+       2,000 cycles.
+     - A top setting written in event e applies from event e+2, the first
+       event that no lane can start before the trailer of e (R13), so every
+       value the arbiter uses is final and no record waits.
+     - bench run ``test=config`` (MIN_PIXELS writes straddling clusters, two
+       lanes in one event, values using the upper bits) and bench run
+       ``test=lanes``
 
 The budget review also recomputed, and found sound: the pin counts and pitch,
 the 13-bit divider quotient, the label and record bank addressing, the scan
