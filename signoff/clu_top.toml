@@ -59,8 +59,8 @@ reason = "scan flops are swapped after the floorplan and stitched by location af
 # Five a rail on the TopMetal2 straps, as the floorplan writes them: one over
 # each engine's middle and one in the middle of the north strip.
 [power]
-sources.VDD = [["TopMetal2", 465.60, 1081.34], ["TopMetal2", 1386.72, 1081.34], ["TopMetal2", 2307.84, 1081.34], ["TopMetal2", 3228.96, 1081.34], ["TopMetal2", 1847.28, 2281.34]]
-sources.VSS = [["TopMetal2", 465.60, 1061.34], ["TopMetal2", 1386.72, 1061.34], ["TopMetal2", 2307.84, 1061.34], ["TopMetal2", 3228.96, 1061.34], ["TopMetal2", 1847.28, 2261.34]]
+sources.VDD = [["TopMetal2", 461.28, 1081.34], ["TopMetal2", 1373.76, 1081.34], ["TopMetal2", 2286.24, 1081.34], ["TopMetal2", 3198.72, 1081.34], ["TopMetal2", 1830.00, 2241.34]]
+sources.VSS = [["TopMetal2", 461.28, 1061.34], ["TopMetal2", 1373.76, 1061.34], ["TopMetal2", 2286.24, 1061.34], ["TopMetal2", 3198.72, 1061.34], ["TopMetal2", 1830.00, 2261.34]]
 
 # STRUCTURE
 [[allow]]
