@@ -26,12 +26,17 @@ foreach instance $::env(FLAT_INSTANCES) {
 }
 
 # Drivers whose net has no parasitics would be timed optimistically. Tie
-# cells abut their loads and unused input ports drive nothing, so neither
-# has a wire to extract.
-proc port_loads {name} {
-    set net [get_nets -quiet [string map {[ \[ ] \]} $name]]
+# cells abut their loads, and unused input ports and dangling outputs drive
+# nothing, so none of them has a wire to extract.
+proc driver_loads {name} {
+    set pattern [string map {[ \[ ] \]} $name]
+    if {[string first / $name] < 0} {
+        set net [get_nets -quiet $pattern]
+    } else {
+        set net [get_nets -quiet -of_objects [get_pins -quiet $pattern]]
+    }
     if {$net eq ""} {
-        error "no net of port $name"
+        error "no net driven by $name"
     }
     llength [get_pins -quiet -of_objects $net -filter "direction == input"]
 }
@@ -46,7 +51,7 @@ foreach line [split $annotation "\n"] {
     } elseif {[regexp {^  \S+$} $line] && $section eq "partial"} {
         continue
     } elseif {[regexp {^ (\S+)$} $line -> pin] && $section ne ""} {
-        if {[regexp {/L_(LO|HI)$} $pin] || ([string first / $pin] < 0 && ![port_loads $pin])} {
+        if {[regexp {/L_(LO|HI)$} $pin] || ![driver_loads $pin]} {
             incr unwired
         } elseif {$section eq "none"} {
             incr unannotated
