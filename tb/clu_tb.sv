@@ -206,6 +206,7 @@ module clu_tb;
 
     // Reset observation
     int          edges_since_release = 0;
+    bit          reset_acted = 1'b0;          // a clk edge has passed with rst_n low
     bit          bist_hold = 1'b0;                       // from Update-IR of MBIST_RUN until the lanes are ready again
     int          max_lead = 0;                           // most events one lane was seen ahead of another
 
@@ -615,7 +616,15 @@ module clu_tb;
             edges_since_release <= edges_since_release + 1;
     end
 
-    quiet_until_released: assert property (@(posedge clk) disable iff (!checks_on)
+    // A netlist's registers that start in reset see no falling rst_n at time
+    // zero and clear only at the first clk edge, so outputs are judged from
+    // the edge after that.
+    always @(posedge clk) begin
+        if (rst_n === 1'b0)
+            reset_acted <= 1'b1;
+    end
+
+    quiet_until_released: assert property (@(posedge clk) disable iff (!checks_on || !reset_acted)
         edges_since_release < 3 |-> !(hit_ready[0] || hit_ready[1] || hit_ready[2] || hit_ready[3] || cluster_valid))
         else fail($sformatf("ready or cluster_valid high %0d edges after rst_n release", edges_since_release));
 
@@ -625,13 +634,13 @@ module clu_tb;
         else fail("cluster output withdrew or changed a record before it was taken");
 
     always @(hit_ready[0] or hit_ready[1] or hit_ready[2] or hit_ready[3] or cluster_valid) begin
-        if (checks_on && cycle > 0 && rst_n === 1'b0 && (hit_ready[0] || hit_ready[1] || hit_ready[2] || hit_ready[3] || cluster_valid))
+        if (checks_on && reset_acted && rst_n === 1'b0 && (hit_ready[0] || hit_ready[1] || hit_ready[2] || hit_ready[3] || cluster_valid))
             fail("ready or cluster_valid rose while rst_n is low");
     end
 
     always @(negedge rst_n) begin
         #(0.1);
-        if (checks_on && !rst_n && (hit_ready[0] || hit_ready[1] || hit_ready[2] || hit_ready[3] || cluster_valid))
+        if (checks_on && reset_acted && !rst_n && (hit_ready[0] || hit_ready[1] || hit_ready[2] || hit_ready[3] || cluster_valid))
             fail("ready or cluster_valid still high after rst_n fell");
     end
 
@@ -973,6 +982,8 @@ module clu_tb;
             load_drop_case();
         else if (name == "min_pixels")
             load_min_pixels_case();
+        else if (name == "closes")
+            load_close_case();
         else
             load_case(name);
         begin_restart();
@@ -1069,10 +1080,24 @@ module clu_tb;
         $display("case drops: %0d words a lane, %0d hits dropped in event 0", count, drops);
     endtask
 
+    // Share of the bound of one word a cycle plus two lost cycles a change
+    function automatic real lane_figure(int lane);
+        return 100.0 * real'(stat_words[lane] + 2 * stat_changes[lane])
+             / real'(stat_last[lane] - stat_first[lane] + 1);
+    endfunction
+
+    function automatic void clear_stats();
+        for (int lane = 0; lane < LANES; lane++) begin
+            stat_words[lane]     = 0;
+            stat_changes[lane]   = 0;
+            stat_key_valid[lane] = 1'b0;
+        end
+    endfunction
+
     // RUNS
     task automatic run_workload();
         real    worst;
-        real    lane_figure;
+        real    figure;
         longint started;
 
         start_case("workload", 1'b1);
@@ -1083,12 +1108,11 @@ module clu_tb;
 
         worst = 1000.0;
         for (int lane = 0; lane < LANES; lane++) begin
-            lane_figure = 100.0 * real'(stat_words[lane] + 2 * stat_changes[lane])
-                        / real'(stat_last[lane] - stat_first[lane] + 1);
+            figure = lane_figure(lane);
             $display("lane %0d: %0d words, %0d changes, cycles %0d to %0d, %0.2f%%", lane, stat_words[lane],
-                     stat_changes[lane], stat_first[lane], stat_last[lane], lane_figure);
-            if (lane_figure < worst)
-                worst = lane_figure;
+                     stat_changes[lane], stat_first[lane], stat_last[lane], figure);
+            if (figure < worst)
+                worst = figure;
         end
         $display("workload: %0d records left while another lane was in the event before", records_ahead);
         $display("FIGURE throughput_pct %0.2f", worst);
@@ -1161,50 +1185,52 @@ module clu_tb;
     endtask
 
     // BENCH CASE FOR MIN_PIXELS ABOVE 15
-    // Every lane sends, in each of six events, vertical lines of 23, 24, 39,
-    // 40, 62 and 63 pixels of charge 1, one line a column. Lane 0 sets
-    // MIN_PIXELS to 40 in event 0, lane 1 to 24 in event 2 and lane 2 to 63 in
-    // event 3, each for the records of the event after next on, so event 3
-    // keeps the value written two events before it.
+    // Every lane sends, in each of twelve events, vertical lines of 23, 24,
+    // 39, 40, 62 and 63 pixels of charge 1, one line a column. Lanes 0 to 3
+    // set MIN_PIXELS to 40, 56, 63 and 33 in events 0, 2, 4 and 6, and lane 1
+    // to 24 in event 8, each for the records of the event after next on. No
+    // write falls in the event after another, so every value with bit 5 set
+    // also holds for the third event after its write, which it reaches from
+    // each lane through the value staged three events ahead.
     function automatic logic [39:0] config_word(int target, int address, int data);
         return {8'h00, 2'b01, 1'(target), 5'b0, 8'(address), 16'(data)};
     endfunction
 
-    function automatic logic [63:0] line_record(int event_number, int lane, int column, int pixels);
+    function automatic logic [63:0] line_record(int event_number, int lane, int column, int first_row, int pixels);
         logic [63:0] word;
         word        = '0;
         word[62:56] = 7'(event_number);
         word[54:53] = 2'(lane);
-        word[50:38] = 13'(8 * (pixels - 1));
+        word[50:38] = 13'(16 * first_row + 8 * (pixels - 1));
         word[37:25] = 13'(16 * column);
         word[24:15] = 10'(pixels);
         word[14:9]  = 6'(pixels);
         return word;
     endfunction
 
+    localparam int MIN_PIXELS_EVENTS = 12;
+
     task automatic load_min_pixels_case();
         int lines [6];
-        int minimum [6];
+        int minimum [MIN_PIXELS_EVENTS];
         int count;
 
         lines   = '{23, 24, 39, 40, 62, 63};
-        minimum = '{1, 1, 40, 40, 24, 63};
+        minimum = '{1, 1, 40, 40, 56, 56, 63, 63, 33, 33, 24, 24};
         clear_expected();
         for (int lane = 0; lane < LANES; lane++) begin
             count = 0;
             lane_words[lane][count++] = marker_word(127);
-            for (int number = 0; number < 6; number++) begin
-                if (lane == 0 && number == 0)
-                    lane_words[lane][count++] = config_word(1, 0, 40);
-                if (lane == 1 && number == 2)
-                    lane_words[lane][count++] = config_word(1, 0, 24);
-                if (lane == 2 && number == 3)
-                    lane_words[lane][count++] = config_word(1, 0, 63);
+            for (int number = 0; number < MIN_PIXELS_EVENTS; number++) begin
+                if (number == 2 * lane && number < 8)
+                    lane_words[lane][count++] = config_word(1, 0, minimum[number + 2]);
+                if (lane == 1 && number == 8)
+                    lane_words[lane][count++] = config_word(1, 0, minimum[number + 2]);
                 for (int line = 0; line < 6; line++) begin
                     for (int row = 0; row < lines[line]; row++)
                         lane_words[lane][count++] = hit_word(0, 10 * (line + 1), row, 1);
                     if (lines[line] >= minimum[number])
-                        expect_word(number, line_record(number, lane, 10 * (line + 1), lines[line]));
+                        expect_word(number, line_record(number, lane, 10 * (line + 1), 0, lines[line]));
                 end
                 lane_words[lane][count++] = marker_word(number);
             end
@@ -1212,7 +1238,7 @@ module clu_tb;
             lane_next[lane]   = 0;
             lane_wait[lane]   = -1;
         end
-        for (int number = 0; number < 6; number++) begin
+        for (int number = 0; number < MIN_PIXELS_EVENTS; number++) begin
             int records;
             records = 0;
             for (int line = 0; line < 6; line++)
@@ -1240,10 +1266,67 @@ module clu_tb;
         run_plain("drops");
     endtask
 
+    // BENCH CASE FOR CLOSES AT FULL RATE
+    // Lane 0 sends every other column of stream 0, each with three lines of
+    // four pixels, back to back. Every jump closes three roots, far below one
+    // record a cycle, so no close batch or queue may stop the lane and it
+    // must keep to one word a cycle plus two lost cycles a change. The other
+    // lanes send their markers alone.
+    localparam int CLOSE_COLUMNS = 150;
+    localparam int CLOSE_PIXELS  = 4;
+    localparam int CLOSE_MINIMUM = 999;      // per mille of the bound
+
+    task automatic load_close_case();
+        int count;
+        int rows [3];
+
+        rows = '{0, 100, 200};
+        clear_expected();
+        for (int lane = 0; lane < LANES; lane++) begin
+            count = 0;
+            lane_words[lane][count++] = marker_word(127);
+            if (lane == 0) begin
+                for (int column = 0; column < 2 * CLOSE_COLUMNS; column += 2) begin
+                    foreach (rows[line]) begin
+                        for (int row = rows[line]; row < rows[line] + CLOSE_PIXELS; row++)
+                            lane_words[lane][count++] = hit_word(0, column, row, 1);
+                        expect_word(0, line_record(0, lane, column, rows[line], CLOSE_PIXELS));
+                    end
+                end
+            end
+            lane_words[lane][count++] = marker_word(0);
+            lane_length[lane] = count;
+            lane_next[lane]   = 0;
+            lane_wait[lane]   = -1;
+        end
+        group_event.push_back(7'd0);
+        group_trailer.push_back({1'b1, 7'd0, 56'b0});
+        group_left.push_back(3 * CLOSE_COLUMNS);
+        group_done.push_back(1'b0);
+        $display("case closes: %0d words on lane 0", lane_length[0]);
+    endtask
+
+    // The model's merge case, then closes at full rate on one lane.
     task automatic run_merge();
+        real figure;
+
         run_plain("merge");
         if (lone_checked < 2)
             fail($sformatf("%0d lone clusters timed in the merge case, expected the two combs", lone_checked));
+
+        // Counted from the cycle in which the lanes start with event 0
+        start_case("closes", 1'b1);
+        clear_stats();
+        wait (!restart_pending && !align_pending);
+        stats_on = 1'b1;
+        wait_case(400000);
+        stats_on = 1'b0;
+        figure = lane_figure(0);
+        $display("closes: lane 0 took %0d words with %0d changes in %0d cycles, %0.2f%% of the bound",
+                 stat_words[0], stat_changes[0], stat_last[0] - stat_first[0] + 1, figure);
+        if (figure < real'(CLOSE_MINIMUM) / 10.0)
+            fail($sformatf("lane 0 kept %0.2f%% of one word a cycle plus two lost cycles a change, expected %0.1f%%",
+                           figure, real'(CLOSE_MINIMUM) / 10.0));
     endtask
 
     // Unequal event lengths, then one lane held while the others run ahead.
