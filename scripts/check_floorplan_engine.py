@@ -22,7 +22,7 @@ def read_settings(path):
         match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
-    needed = ("ENGINE_UTILIZATION", "LAYOUT_GROWTH", "MACRO_KEEPOUT_X", "MACRO_KEEPOUT_Y",
+    needed = ("ENGINE_UTILIZATION", "LAYOUT_GROWTH", "MACRO_KEEPOUT_X", "MACRO_KEEPOUT_Y", "MACRO_PAIR_GAP",
               "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "ENGINE_MACROS", "ENGINE_NORTH_PINS",
               "ENGINE_SOUTH_PINS")
     missing = [name for name in needed if name not in settings]
@@ -140,8 +140,9 @@ def check(def_path, config_path):
         failures.append("label bank 0 is not on the north edge")
     if abs(ordered[3][2] - core_bottom) > 0.01:
         failures.append("record bank high is not on the south edge")
-    if abs(ordered[1][2] - (ordered[2][2] + ordered[2][4])) > 0.01:
-        failures.append("label bank 1 and record bank low are not back to back")
+    gap = float(settings["MACRO_PAIR_GAP"])
+    if abs(ordered[1][2] - (ordered[2][2] + ordered[2][4]) - gap) > 0.01:
+        failures.append(f"label bank 1 and record bank low are not back to back, {gap} um apart")
     west = min(macro[1] for macro in macros) - core_left
     east = core_right - max(macro[1] + macro[3] for macro in macros)
     figures["side_channels_um"] = f"{west:.2f} {east:.2f}"

@@ -39,6 +39,7 @@ export MIDDLE_CUT_NETS = 160
 export MACRO_KEEPOUT_X = 2.0
 export MACRO_KEEPOUT_Y = 7.56
 export MACRO_PLACE_HALO = $(MACRO_KEEPOUT_X) $(MACRO_KEEPOUT_Y)
+export MACRO_PAIR_GAP = 3.78
 export ENGINE_NORTH_PINS = clk rst_n hit_* rec_* scan_en test_mode scan_in*
 export ENGINE_SOUTH_PINS = scan_out* bist_*
 export ENGINE_MACROS ?= *label_bank0* *label_bank1* *record_bank_low* *record_bank_high*
@@ -62,7 +63,7 @@ export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 export HOLD_SLACK_MARGIN = 0.1
 
 # SCAN CHAINS

@@ -49,12 +49,16 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set bands [expr {$core_top - $core_bottom - 4 * $macro_height}]
+# The back-to-back pair stands MACRO_PAIR_GAP apart: abutted, the two
+# macros' edge metal and n-wells come within 0.06 and 0.01 um of each other,
+# which breaks the kit's M2.b and NW.b1.
+set gap $::env(MACRO_PAIR_GAP)
+set bands [expr {$core_top - $core_bottom - 4 * $macro_height - $gap}]
 set band_y [expr {round($bands * $band_y_area / $cell_area / 3.78) * 3.78}]
 
 set y_record_high $core_bottom
 set y_record_low [expr {$core_bottom + $macro_height + $band_y}]
-set y_label_1 [expr {$y_record_low + $macro_height}]
+set y_label_1 [expr {$y_record_low + $macro_height + $gap}]
 set y_label_0 [expr {$core_top - $macro_height}]
 
 foreach {inst y orientation} [list \
