@@ -35,7 +35,7 @@ DETAIL_STAGES := 3_4_place_resized 3_5_place_dp
 ENGINE_PLACED := 3_6_place_repair_timing
 
 .PHONY: ci function synth-engine floorplan-engine place-engine cts-engine grt-engine route-engine final-engine
-.PHONY: abstract-engine paths-engine equivalence-engine early check-floorplan-engine signoff-engine clean-engine
+.PHONY: abstract-engine paths-engine equivalence-engine early check-floorplan-engine picture-engine signoff-engine clean-engine
 
 # The function checks run beside the flow, since neither waits for the other.
 ci:
@@ -246,6 +246,14 @@ early:
 	$(MAKE) --no-print-directory synth-top
 	test -f $(TOP_EARLY_INPUT) || { echo "early: no top netlist at $(TOP_EARLY_INPUT)"; exit 1; }
 	signoff run signoff/clu_top.toml --early $(TOP_EARLY_INPUT) --out build/signoff/clu_top.early -j $(NUM_CORES)
+
+# LAYOUT PICTURE
+# About 600 pixels high, from the final DEF.
+ENGINE_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM_CELL).lef
+picture-engine: $(ENGINE_MARKS)/final.done
+	QT_QPA_PLATFORM=offscreen DEF=$(ENGINE_STAGES)/6_final.def LEFS="$(ENGINE_LEFS)" IMAGE=$(CURDIR)/doc/engine_layout.png WIDTH=266 \
+	    timeout 600 openroad -no_init -exit $(ENGINE_FLOW_DIR)/picture.tcl > $(ENGINE_BUILD)/picture.log 2>&1 || { tail $(ENGINE_BUILD)/picture.log; exit 1; }
+	test -s doc/engine_layout.png
 
 # SIGN-OFF
 signoff-engine: $(ENGINE_MARKS)/final.done
