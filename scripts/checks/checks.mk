@@ -198,10 +198,12 @@ signoff:
 	for target in $(SIGNOFF_ENGINE_TARGETS) $(SIGNOFF_TOP_TARGETS); do \
 	    $(MAKE) --no-print-directory $$target || exit 1; \
 	done
-	status=0; \
-	for config in $(SIGNOFF_CONFIGS); do signoff run $$config -j $(NUM_CORES) || status=1; done; \
-	$(MAKE) --no-print-directory signoff-checks || status=1; \
-	exit $$status
+	mkdir -p $(CHECKS_BUILD) && rm -f $(CHECKS_BUILD)/signoff_failed.txt
+	for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run $$config -j $(NUM_CORES) || echo $$config >> $(CHECKS_BUILD)/signoff_failed.txt; \
+	done
+	$(MAKE) --no-print-directory signoff-checks || echo signoff-checks >> $(CHECKS_BUILD)/signoff_failed.txt
+	if [ -s $(CHECKS_BUILD)/signoff_failed.txt ]; then echo "signoff: failed in $$(paste -sd' ' $(CHECKS_BUILD)/signoff_failed.txt)"; exit 1; fi
 
 # SELF-TEST ON BAD INPUTS
 # Each check must fail on its bad input, for the reason given, and on a
