@@ -64,4 +64,14 @@ foreach macro [queue_macros] engine $columns {
     set y [expr {$core_y0 + [snap [expr {$y_top - $height - $core_y0}] $row_height]}]
     place_inst -name [$macro getName] -origin [list $x $y] -orientation R0 -status FIXED
     puts [format "%s at (%.2f, %.2f) in the column of %s" [$macro getName] $x $y [$engine getName]]
+
+    # Nets to the pins near a macro's bottom corners climb along its sides,
+    # where a gcell has only part of its tracks; cells stay a gcell clear of
+    # the sides and three rows clear of the bottom edge.
+    set side 7.2
+    set below [expr {3 * $row_height}]
+    foreach {bx0 bx1} [list [expr {$x - $side}] $x [expr {$x + $width}] [expr {$x + $width + $side}]] {
+        odb::dbBlockage_create $block [dbu $bx0] [dbu [expr {$y - $below}]] [dbu $bx1] [dbu [expr {$y + $height}]]
+    }
+    odb::dbBlockage_create $block [dbu $x] [dbu [expr {$y - $below}]] [dbu [expr {$x + $width}]] [dbu $y]
 }
