@@ -68,3 +68,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["hit_data[24]", "hit_data[25]", "hit_data[26]", "hit_data[27]", "hit_data[28]"]
+reason = "reserved bits of the lane word, which the engine ignores (Speedwell-CLU Interface, section Lane word)"
