@@ -1049,7 +1049,7 @@ module clu_tb;
 
         clear_expected();
 
-        for (int lane = 0; lane < LANES; lane++) begin
+        for (int lane = 0; lane < loop_lanes; lane++) begin
             count = 0;
             lane_words[lane][count++] = marker_word(127);
             for (int row = 0; row < 256; row += 2)
@@ -1210,6 +1210,12 @@ module clu_tb;
 
     localparam int MIN_PIXELS_EVENTS = 12;
 
+    // Loop bounds of the bench-built cases are variables, so that the
+    // simulator compiles each loop once instead of unrolling it.
+    int          loop_lanes  = LANES;
+    int          loop_events = MIN_PIXELS_EVENTS;
+    int          loop_lines  = 6;
+
     task automatic load_min_pixels_case();
         int lines [6];
         int minimum [MIN_PIXELS_EVENTS];
@@ -1218,15 +1224,15 @@ module clu_tb;
         lines   = '{23, 24, 39, 40, 62, 63};
         minimum = '{1, 1, 40, 40, 56, 56, 63, 63, 33, 33, 24, 24};
         clear_expected();
-        for (int lane = 0; lane < LANES; lane++) begin
+        for (int lane = 0; lane < loop_lanes; lane++) begin
             count = 0;
             lane_words[lane][count++] = marker_word(127);
-            for (int number = 0; number < MIN_PIXELS_EVENTS; number++) begin
+            for (int number = 0; number < loop_events; number++) begin
                 if (number == 2 * lane && number < 8)
                     lane_words[lane][count++] = config_word(1, 0, minimum[number + 2]);
                 if (lane == 1 && number == 8)
                     lane_words[lane][count++] = config_word(1, 0, minimum[number + 2]);
-                for (int line = 0; line < 6; line++) begin
+                for (int line = 0; line < loop_lines; line++) begin
                     for (int row = 0; row < lines[line]; row++)
                         lane_words[lane][count++] = hit_word(0, 10 * (line + 1), row, 1);
                     if (lines[line] >= minimum[number])
@@ -1238,10 +1244,10 @@ module clu_tb;
             lane_next[lane]   = 0;
             lane_wait[lane]   = -1;
         end
-        for (int number = 0; number < MIN_PIXELS_EVENTS; number++) begin
+        for (int number = 0; number < loop_events; number++) begin
             int records;
             records = 0;
-            for (int line = 0; line < 6; line++)
+            for (int line = 0; line < loop_lines; line++)
                 if (lines[line] >= minimum[number])
                     records += LANES;
             group_event.push_back(7'(number));
@@ -1282,7 +1288,7 @@ module clu_tb;
 
         rows = '{0, 100, 200};
         clear_expected();
-        for (int lane = 0; lane < LANES; lane++) begin
+        for (int lane = 0; lane < loop_lanes; lane++) begin
             count = 0;
             lane_words[lane][count++] = marker_word(127);
             if (lane == 0) begin

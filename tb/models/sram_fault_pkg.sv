@@ -38,11 +38,30 @@ package sram_fault_pkg;
         return 1'b0;
     endfunction
 
+    // Netlists name an instance by its flattened RTL path, with escapes and
+    // an extra "u_" for each level that synthesis folded in, so paths are
+    // compared without instance prefixes, separators and escapes.
+    function automatic string plain_path(string path);
+        string result;
+        result = "";
+        for (int i = 0; i < path.len(); i++) begin
+            if (path[i] == "u" && i + 1 < path.len() && path[i + 1] == "_" && (i == 0 || path[i - 1] inside {".", "_", "\\", " "}))
+                i++;
+            else if (!(path[i] inside {".", "_", "\\", " "}))
+                result = {result, path.substr(i, i)};
+        end
+        return result;
+    endfunction
+
     function automatic bit path_matches(string path, string part);
-        if (part.len() == 0 || part.len() > path.len())
+        string whole;
+        string piece;
+        whole = plain_path(path);
+        piece = plain_path(part);
+        if (piece.len() == 0 || piece.len() > whole.len())
             return 1'b0;
-        for (int i = 0; i + part.len() <= path.len(); i++)
-            if (path.substr(i, i + part.len() - 1) == part)
+        for (int i = 0; i + piece.len() <= whole.len(); i++)
+            if (whole.substr(i, i + piece.len() - 1) == piece)
                 return 1'b1;
         return 1'b0;
     endfunction
