@@ -685,6 +685,12 @@ with its fail bits, so any MBIST_STATUS capture after an IR scan that follows
 Update-IR of MBIST_RUN already shows the new run. Done and the fail bits hold
 until the next MBIST_RUN or ``rst_n``.
 
+The hold of the data path applies only with ``test_mode`` at 0. With
+``test_mode`` at 1 every clk register takes the raw ``rst_n`` as its reset, so
+MBIST_RUN neither drops ``hitN_ready`` nor holds the data path, and the lanes
+go on taking words during the run. Every output word from Update-IR of
+MBIST_RUN until the next ``rst_n`` is then undefined.
+
 .. list-table:: MBIST_STATUS
    :header-rows: 1
    :widths: 16 84
