@@ -23,3 +23,9 @@ set test_outside 0.5
 set_case_analysis 0 [get_ports test_mode]
 
 source constraints/clu_top/budgets.sdc
+
+# QUEUE MACROS
+# Hold into the queue macros read 0.14 ns less at sign-off, on extracted
+# wires at the fast corner, than repair on global routes had left. Their clock
+# pins get more hold uncertainty here, so repair leaves that much more.
+set_clock_uncertainty -hold 0.2 [get_pins -quiet u_queue_*.u_macro/*_CLK]
