@@ -552,7 +552,7 @@ module clu_tb;
                 lane_stalls[lane]++;
 
         // Output handshake
-        if (cluster_valid && cluster_ready && checks_on) begin
+        if (cluster_valid && cluster_ready && checks_on && reset_acted) begin
             if (lone_candidate && !cluster_data[63] && !output_since_input
                 && !ready_low_since_input && !min_pixels_raised && !restart_pending) begin
                 int latency;
