@@ -9,3 +9,10 @@ engine_first_route_2,clu_engine,d3852bb,cts,0.400,0.000,0.100,,,525946
 engine_first_route_2,clu_engine,d3852bb,grt,0.453,0.000,0.100,0,,526247
 engine_first_route_2,clu_engine,d3852bb,final,0.404,0.000,0.069,0,0,526247
 engine_first_route_2,clu_engine,d3852bb,signoff,0.381,,0.050,0,0,526247
+top_testmode_fix,clu_top,7c3b39f,place,-0.120,-0.630,,,,
+top_first_route,clu_top,379b438,place,-2.005,-10.020,,,,
+top_first_route,clu_top,379b438,place_repaired,0.440,0.000,,,,
+top_first_route,clu_top,379b438,cts,0.126,0.000,0.100,,,
+top_first_route,clu_top,379b438,grt,0.340,0.000,,0,,
+top_first_route,clu_top,379b438,final,0.460,0.000,,0,0,316938
+top_first_route,clu_top,379b438,signoff,0.145,,0.055,0,,316938
