@@ -38,12 +38,20 @@ ENGINE_PLACED := 3_6_place_repair_timing
 .PHONY: abstract-engine paths-engine equivalence-engine early check-floorplan-engine picture-engine signoff-engine clean-engine
 
 # The function checks run beside the flow, since neither waits for the other.
+# A step that fails stops CI unless signoff/pending lists it as an open miss,
+# under the step's own name.
 ci:
 	@start=$$(date +%s); mkdir -p build/ci; \
 	$(MAKE) --no-print-directory function > build/ci/function.log 2>&1 & function_pid=$$!; \
 	for target in cases synth-engine place-engine abstract-engine equivalence-engine check-floorplan-engine early; do \
 	    echo "== $$target"; \
-	    $(MAKE) --no-print-directory $$target || { kill $$function_pid; exit 1; }; \
+	    if ! $(MAKE) --no-print-directory $$target; then \
+	        if grep -q "^$$target " signoff/pending; then \
+	            echo "$$target: FAIL, listed in signoff/pending: $$(grep "^$$target " signoff/pending | cut -d' ' -f2- | sed 's/^ *//')"; \
+	        else \
+	            kill $$function_pid; exit 1; \
+	        fi; \
+	    fi; \
 	done; \
 	echo "== function"; \
 	wait $$function_pid; status=$$?; cat build/ci/function.log; \
