@@ -35,7 +35,7 @@ endef
 # equal to the RTL with scan held off. The checker refuses paths through
 # links and inputs in its own folder, so it runs in the real folder with its
 # inputs one level down. Only exit 0 is a pass.
-EQUIVALENCE_WALL_S ?= 900
+EQUIVALENCE_WALL_S ?= 600
 define prove_equal
 	rm -rf $(5) && mkdir -p $(5)/in
 	$(SYNTHESIS) ref --top $(1) --lib $(SLOW_CELLS) --lib $(SLOW_SRAM) --remove-port scan_out \
