@@ -36,6 +36,9 @@ endef
 # links and inputs in its own folder, so it runs in the real folder with its
 # inputs one level down. Only exit 0 is a pass.
 EQUIVALENCE_WALL_S ?= 600
+# The checker's search depends on its thread count: on the placed engine it
+# proved equality in 78 s with 3 threads and ended without an answer with 4.
+EQUIVALENCE_THREADS ?= 3
 define prove_equal
 	rm -rf $(5) && mkdir -p $(5)/in
 	$(SYNTHESIS) ref --top $(1) --lib $(SLOW_CELLS) --lib $(SLOW_SRAM) --remove-port scan_out \
@@ -43,7 +46,7 @@ define prove_equal
 	python3 tools/remove_ports.py $(3) $(5)/in/netlist.v scan_out
 	cp -r $(4) $(5)/in/stages
 	sed -e 's|@TOP@|$(1)|g' -e 's|@CELLS@|$(SLOW_CELLS)|' -e 's|@SRAM@|$(SLOW_SRAM)|' \
-	    -e 's|@THREADS@|$(TOOL_THREADS)|' -e 's|@WALL@|$(EQUIVALENCE_WALL_S)|' tools/equivalence.yaml > $(5)/job.yaml
+	    -e 's|@THREADS@|$(EQUIVALENCE_THREADS)|' -e 's|@WALL@|$(EQUIVALENCE_WALL_S)|' tools/equivalence.yaml > $(5)/job.yaml
 	cd $$(realpath $(5)) && $(EQUIVALENCE) --config job.yaml > check.log 2>&1; status=$$?; \
 	    tail -5 check.log; test $$status -eq 0
 endef
