@@ -7,7 +7,7 @@ abstract of 06:27 (882.24 x 1,992.06 um, timing views written from the
 engine's routed database). The outline is 3,660.48 x 2,440.32 um (3:2), the
 three channels are 30.24 um and the north strip is 365.1 um. Every stage ran
 with 4 threads and left a DEF beside its database. The whole sign-off run of
-this layout is summarized in the table at the end.
+this layout started at 07:33 and is summarized at the end.
 
 Placed setup misses
 ===================
@@ -126,6 +126,40 @@ after the tree and its repair. Sign-off read +0.145 ns setup (worst
 +0.055 ns hold, with 316,940 um2 of standard cells in 17,845 placed cells.
 It read 0.443 ns of clock skew over the top's own registers, 2.587 ns of
 latency and 54 ps of clock slew.
+
+Whole sign-off run
+==================
+
+The run (``signoff run signoff/clu_top.toml``, 6 jobs, from 07:33) read
+the engine's own abstract. By 08:18 the extra DRC rule set 0 was still
+running; every other check had reported.
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - checks
+   * - pass
+     - lock, design, size, structure, placement, antenna, grid, parasitics,
+       electrical, slack, corners, constrained, clocks, exceptions, macros,
+       power, sdc, ir (VDD 0.63%, VSS 0.34%), lvs, mutants
+   * - fail
+     - routing (485 shorts, one at each engine pin), equiv and rtl (16 engine
+       scan inputs), crossings (unlisted in all four modes), bench, coverage
+       and gatesim (the TAP run trips the engine's ``merge_open_root``
+       assertion)
+   * - fail, from the decks' reports
+     - drc: NW.b1, NBL.c and NBL.d, 3,414 markers on the six inner engine
+       sides; the front-end, back-end and extra rule sets 1 to 5 found none
+
+The well markers come from channel rows cut only 1.44 um off the engines'
+sides. The rows are now cut 4.32 um off every macro side. That layout was
+run to GDS separately and not signed off: detailed routing had no violation
+and the flow read +0.23 ns, but global routing again left one gcell edge one
+track over capacity.
+
+The kit's antenna deck in its stricter form (diodes of a higher metal not
+counted) found no marker in the signed-off GDS.
 
 Open points
 ===========
