@@ -131,8 +131,7 @@ Whole sign-off run
 ==================
 
 The run (``signoff run signoff/clu_top.toml``, 6 jobs, from 07:33) read
-the engine's own abstract. By 08:18 the extra DRC rule set 0 was still
-running; every other check had reported.
+the engine's own abstract and ended at 08:26 with 21 checks passed.
 
 .. list-table::
    :header-rows: 1
@@ -148,15 +147,18 @@ running; every other check had reported.
        scan inputs), crossings (unlisted in all four modes), bench, coverage
        and gatesim (the TAP run trips the engine's ``merge_open_root``
        assertion)
-   * - fail, from the decks' reports
+   * - fail, outside the layout
+     - levels (the engine's own run failed), record (no row yet)
+   * - fail
      - drc: NW.b1, NBL.c and NBL.d, 3,414 markers on the six inner engine
-       sides; the front-end, back-end and extra rule sets 1 to 5 found none
+       sides, and no other rule
 
 The well markers come from channel rows cut only 1.44 um off the engines'
 sides. The rows are now cut 4.32 um off every macro side. That layout was
 run to GDS separately and not signed off: detailed routing had no violation
 and the flow read +0.23 ns, but global routing again left one gcell edge one
-track over capacity.
+track over capacity. The well rules on that GDS had not finished when this
+record was written.
 
 The kit's antenna deck in its stricter form (diodes of a higher metal not
 counted) found no marker in the signed-off GDS.
