@@ -44,7 +44,10 @@ model = ["tb/models/sram_fault_pkg.sv", "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bi
 
 [[macro]]
 name = "clu_engine"
-lef = "$engine/clu_engine.lef"
+# The top is laid out against a copy of the engine's abstract with a window
+# from each signal pin out through the edge, since the abstract's own
+# obstruction covers the pins on every layer (scripts/engine_pin_windows.py).
+lef = "build/clu_top/engine/clu_engine.lef"
 gds = "$engine/6_final.gds"
 lib = { slow = "$engine/clu_engine_slow.lib", typical = "$engine/clu_engine_typ.lib", fast = "$engine/clu_engine_fast.lib" }
 
@@ -67,3 +70,31 @@ sources.VSS = [["TopMetal2", 461.28, 1061.34], ["TopMetal2", 1373.76, 1061.34], 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where each scan chain enters and leaves an engine; transparent while clk is low, they move the hand-over to the falling edge so that shift hold across the engine's clock tree has half a period"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "rst_n asserts asynchronously and is released through the two-stage reset synchronizers of clk and of tck"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "with test_mode set every clk register's clear takes rst_n directly, so that the tester controls it; the tester holds rst_n steady while it clocks"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "the IEEE 1149.1 test reset of the TAP alone; it is released with tap_tms high, so the controller stays in Test-Logic-Reset whatever the release timing"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.run_request", "u_bist.run_acknowledge", "u_bist.status_done", "u_bist.status_running"]
+reason = "the MBIST_RUN request and its acknowledge, and the BIST done and running flags, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist.status_fail"]
+reason = "the fail bits hold while done is high, and the TAP copies them only once the synchronized done flag has risen"
