@@ -634,10 +634,10 @@ figures by the same rules and have not been run.
      - ``OPEN_LABELS`` 128
      - ``OPEN_LABELS`` 80
      - Run
-   * - engine cells
+   * - engine cells (without buffers)
      - 14,000
-     - 29,651
-     - 24,123
+     - 29,651 (28,544)
+     - 24,123 (22,715)
      - engine synthesis
    * - engine registers
      - 3,328 fixed by the plan
@@ -662,23 +662,23 @@ figures by the same rules and have not been run.
    * - engine outline (um)
      - 792.00 x 1,746.36 (derived)
      - 935.04 x 2,131.92 (derived)
-     - 890.88 x 2,010.96
-     - engine floorplan run (80)
+     - 882.24 x 1,992.06
+     - engine routed run (80)
    * - side channel taken (um)
      - 42.6 (derived)
      - 114.1 (derived)
-     - 92.02
-     - engine floorplan run (80)
+     - 87.7
+     - engine routed run (80)
    * - top outline (um)
      - 3,299.04 x 2,199.36
      - 3,872.16 x 2,581.44
-     - 3,695.04 x 2,463.36
-     - derived
+     - 3,660.48 x 2,440.32
+     - top routed run
    * - north strip (um)
      - 369.8
      - 366.4
-     - 369.2
-     - derived
+     - 365.1
+     - top routed run
 
 The engine figures come from the project's synthesis at the slow corner, the
 80-label one from the same RTL with only the package value changed. Both meet
