@@ -24,6 +24,7 @@ module clu_tb;
     localparam int          STATUS_BITS     = 20;
     localparam real         TCK_PERIOD_NS   = 50.0;
     localparam int          BIST_CYCLES     = 5132;   // from the pairs' start to done
+    localparam int          TEST_MODE_WORDS = 20;     // least words a lane takes in a run with test_mode at 1
 
     // Macros that get a stuck cell, by instance path, and their status bits
     localparam string STUCK_ENGINE_PATH = "u_engine1.u_record_bank_low";
@@ -72,6 +73,7 @@ module clu_tb;
     logic        tap_tdi;
     logic        tap_tdo;
     logic [15:0] scan_out;
+    logic        test_mode = 1'b0;
 
     clu_top dut (
         .clk           (clk),
@@ -92,7 +94,7 @@ module clu_tb;
         .cluster_valid (cluster_valid),
         .cluster_ready (cluster_ready),
         .scan_en       (1'b0),
-        .test_mode     (1'b0),
+        .test_mode     (test_mode),
         .scan_in       (16'h0000),
         .scan_out      (scan_out),
         .tck           (tck),
@@ -1600,7 +1602,8 @@ module clu_tb;
         return $sformatf("u_engine%0d.%s.", index / 4, names[index % 4]);
     endfunction
 
-    // IDCODE, BYPASS, a passing run in mid-traffic, and a run that fails on a queue macro.
+    // IDCODE, BYPASS, a passing run in mid-traffic, runs that fail on stuck
+    // cells, and a run in mid-traffic with test_mode at 1.
     task automatic run_tap();
         logic [STATUS_BITS-1:0] status;
         logic [STATUS_BITS-1:0] failing;
@@ -1672,6 +1675,89 @@ module clu_tb;
                 fail($sformatf("run with stuck cells for code bit %0d read %h, expected %h", code_bit, status, failing));
         end
         sram_fault_pkg::clear_stuck();
+
+        test_mode_run();
+    endtask
+
+    // With test_mode at 1 the data path runs on the raw rst_n, so MBIST_RUN
+    // must leave the lanes taking words, where a held data path lets through
+    // at most the word in the skid stage. Output words are undefined from
+    // Update-IR until the next rst_n, so the checks are off in between.
+    task automatic test_mode_run();
+        logic [STATUS_BITS-1:0] status;
+        int                     words [LANES];
+        int                     ready_edges [LANES];
+        int                     watched;
+        bit                     tdo;
+
+        wait (!bist_hold);
+        start_case("reset", 1'b0);
+        wait_lane_word(0, lane_length[0] / 4, 100000);
+        test_mode = 1'b1;
+        lane_rush = 1'b1;
+        repeat (10) @(posedge clk);
+
+        // Words taken from 12 cycles after Update-IR until the run can have ended
+        shift_to_update_ir(IR_MBIST_RUN);
+        checks_on = 1'b0;
+        // The data path then runs on what March C- leaves in the record
+        // banks, so the design's own invariant assertions are off as well
+        // until rst_n has cleared that state.
+        $assertoff(0, dut);
+        fork
+            begin
+                tap_clock(1'b0, 1'b0, tdo);
+                tap_instruction(IR_MBIST_STATUS);
+                read_status(status);
+            end
+            begin
+                repeat (12) @(posedge clk);
+                for (int lane = 0; lane < loop_lanes; lane++) begin
+                    words[lane]       = 0;
+                    ready_edges[lane] = 0;
+                end
+                watched = 12;
+                while (watched < BIST_CYCLES) begin
+                    @(posedge clk);
+                    watched++;
+                    for (int lane = 0; lane < loop_lanes; lane++) begin
+                        if (hit_ready[lane])
+                            ready_edges[lane]++;
+                        if (hit_valid[lane] && hit_ready[lane])
+                            words[lane]++;
+                    end
+                end
+            end
+        join
+        $display("test_mode 1: lanes took %0d, %0d, %0d, %0d words and were ready at %0d, %0d, %0d, %0d edges from 12 to %0d cycles after Update-IR of MBIST_RUN",
+                 words[0], words[1], words[2], words[3],
+                 ready_edges[0], ready_edges[1], ready_edges[2], ready_edges[3], BIST_CYCLES);
+        if (status[1] !== 1'b1 || status[0] !== 1'b0)
+            fail($sformatf("MBIST_STATUS %h during MBIST_RUN with test_mode at 1, expected running", status));
+        for (int lane = 0; lane < loop_lanes; lane++) begin
+            if (ready_edges[lane] == 0)
+                fail($sformatf("lane %0d held through MBIST_RUN with test_mode at 1", lane));
+            else if (words[lane] < TEST_MODE_WORDS)
+                fail($sformatf("lane %0d took %0d words during MBIST_RUN with test_mode at 1, expected at least %0d",
+                               lane, words[lane], TEST_MODE_WORDS));
+        end
+
+        // End of the run, then rst_n in functional mode with a fresh case on offer
+        mbist_wait(status, 100);
+        test_mode = 1'b0;
+        lane_rush = 1'b0;
+        checks_on = 1'b1;
+        clk_phase_offset();
+        fork
+            pulse_rst_n();
+            begin
+                #(1.0);
+                clear_traffic();
+                start_case("reset", 1'b0);
+            end
+        join
+        $asserton(0, dut);
+        wait_case(600000);
     endtask
 
     // WATCHDOG
