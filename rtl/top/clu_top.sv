@@ -199,6 +199,14 @@ module clu_top
     logic [3:0][3:0]          engine_scan_out;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // Each engine's scan inputs are held at 0 outside shift. Scan stitching
+    // later puts a top segment and a lockup latch ahead of this gate, so the
+    // engines' inputs stay the same function of the ports and registers in
+    // the RTL and in the stitched netlist whenever scan_en is low.
+    logic [15:0]              engine_scan_in;
+
+    assign engine_scan_in = scan_in & {16{scan_en}};
+
     clu_engine u_engine0 (
         .clk        (clk),
         .rst_n      (core_rst_n),
@@ -213,7 +221,7 @@ module clu_top
         .bist_fail  (engine_fail[0]),
         .scan_en    (scan_en),
         .test_mode  (test_mode),
-        .scan_in    (scan_in[3:0]),
+        .scan_in    (engine_scan_in[3:0]),
         .scan_out   (engine_scan_out[0])
     );
 
@@ -231,7 +239,7 @@ module clu_top
         .bist_fail  (engine_fail[1]),
         .scan_en    (scan_en),
         .test_mode  (test_mode),
-        .scan_in    (scan_in[7:4]),
+        .scan_in    (engine_scan_in[7:4]),
         .scan_out   (engine_scan_out[1])
     );
 
@@ -249,7 +257,7 @@ module clu_top
         .bist_fail  (engine_fail[2]),
         .scan_en    (scan_en),
         .test_mode  (test_mode),
-        .scan_in    (scan_in[11:8]),
+        .scan_in    (engine_scan_in[11:8]),
         .scan_out   (engine_scan_out[2])
     );
 
@@ -267,7 +275,7 @@ module clu_top
         .bist_fail  (engine_fail[3]),
         .scan_en    (scan_en),
         .test_mode  (test_mode),
-        .scan_in    (scan_in[15:12]),
+        .scan_in    (engine_scan_in[15:12]),
         .scan_out   (engine_scan_out[3])
     );
 
