@@ -94,6 +94,39 @@ proc scan_lockup {block name data clock target_x target_y} {
     return $out
 }
 
+# SCAN INPUT GATES
+# The RTL drives each engine scan input through a gate that holds it at 0
+# while scan_en is low. The chain enters the engine through that gate: its
+# input on the scan_in port's net moves to the lockup latch, and the gate
+# stays on the engine pin, so the engine's input keeps its function outside
+# shift.
+proc scan_gate_input {engine_in port_net} {
+    set net [$engine_in getNet]
+    if {$net eq "NULL"} {
+        utl::error SCN 33 "[[$engine_in getInst] getName]/[[$engine_in getMTerm] getName] is unconnected"
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} {
+        utl::error SCN 34 "[$net getName] has no driving cell"
+    }
+    set gate [$driver getInst]
+    set master [[$gate getMaster] getName]
+    if {![string match sg13g2_and2_* $master]} {
+        utl::error SCN 35 "[$gate getName] ($master) that drives [$net getName] is no two-input AND"
+    }
+    foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] eq $port_net} {
+            return $iterm
+        }
+    }
+    utl::error SCN 36 "[$gate getName] that drives [$net getName] takes no input from [$port_net getName]"
+}
+
 # CHAINS
 set gap [expr {2 * [scan_row_height $block]}]
 for {set chain 0} {$chain < 16} {incr chain} {
@@ -105,13 +138,12 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set input [scan_input_net $block "scan_in\[$chain\]"]
     set engine_in [$engine findITerm "scan_in\[$segment\]"]
     set engine_out [$engine findITerm "scan_out\[$segment\]"]
-    foreach iterm [list $engine_in $engine_out] {
-        set old [$iterm getNet]
-        if {$old ne "NULL"} {
-            $iterm disconnect
-            if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-                odb::dbNet_destroy $old
-            }
+    set gate_in [scan_gate_input $engine_in $input]
+    set old [$engine_out getNet]
+    if {$old ne "NULL"} {
+        $engine_out disconnect
+        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+            odb::dbNet_destroy $old
         }
     }
 
@@ -120,7 +152,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
 
     lassign [scan_pin_centre $engine_in] x y
     set into [scan_lockup $block "in_$chain" $last $clock $x [expr {[$box yMax] + $gap}]]
-    $engine_in connect $into
+    scan_reconnect $gate_in $into
 
     set from [odb::dbNet_create $block "scan_engine_out_$chain"]
     $engine_out connect $from

@@ -51,6 +51,12 @@ proc scan_sinks {net inverted} {
             lappend sinks [list flop $inst $inverted]
         } elseif {$pin eq "D" && [string match sg13g2_dllrq_* $name]} {
             lappend sinks [list latch $inst $inverted]
+        } elseif {[regexp {^[AB]$} $pin] && [string match sg13g2_and2_* $name]} {
+            # the gate that holds a block's scan input at 0 outside shift
+            set out [[$inst findITerm X] getNet]
+            if {$out ne "NULL"} {
+                lappend sinks {*}[scan_sinks $out $inverted]
+            }
         } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate|inv)} $name]} {
             set out [[$inst findITerm [expr {[string match sg13g2_inv* $name] ? "Y" : "X"}]] getNet]
             if {$out ne "NULL"} {
