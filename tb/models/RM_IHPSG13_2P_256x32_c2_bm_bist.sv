@@ -127,6 +127,26 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     assign b_data        = B_BIST_EN ? B_BIST_DIN  : B_DIN;
     assign b_mask        = B_BIST_EN ? B_BIST_BM   : B_BM;
 
+    // PORT CONFLICTS
+    // The macro's ports work independently with no conflict handling. A read
+    // of the word that the other port writes at the same edge returns an
+    // undefined word, which the model gives as a random one, so that a design
+    // that used it would fail its checks. Two writes to one word leave the
+    // word undefined, and the model reports them. Both ports run on one clock
+    // in this design, so each edge compares the ports' present inputs.
+    function automatic bit a_writes_word(logic [7:0] address);
+        return a_enable === 1'b1 && a_write === 1'b1 && a_address === address;
+    endfunction
+
+    function automatic bit b_writes_word(logic [7:0] address);
+        return b_enable === 1'b1 && b_write === 1'b1 && b_address === address;
+    endfunction
+
+    always @(posedge a_clock) begin
+        if (sram_fault_pkg::access_check && a_writes_word(b_address) && b_writes_word(a_address))
+            $error("%m: port A and port B write word %0d at one edge", a_address);
+    end
+
     // PORT A
     // A write with the read enable also set returns the newly written word.
     always @(posedge a_clock) begin
@@ -138,7 +158,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
             if (a_read_enable)
                 a_read <= merged;
         end else if (a_enable && a_read_enable) begin
-            a_read <= memory[a_address];
+            a_read <= b_writes_word(a_address) ? $urandom : memory[a_address];
         end
     end
 
@@ -152,7 +172,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
             if (b_read_enable)
                 b_read <= merged;
         end else if (b_enable && b_read_enable) begin
-            b_read <= memory[b_address];
+            b_read <= a_writes_word(b_address) ? $urandom : memory[b_address];
         end
     end
 
