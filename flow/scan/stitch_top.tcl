@@ -99,32 +99,70 @@ proc scan_lockup {block name data clock target_x target_y} {
 # while scan_en is low. The chain enters the engine through that gate: its
 # input on the scan_in port's net moves to the lockup latch, and the gate
 # stays on the engine pin, so the engine's input keeps its function outside
-# shift.
-proc scan_gate_input {engine_in port_net} {
+# shift. Repair may have put buffers or inverter pairs between the gate and
+# the pin; the search goes back through them.
+# The input port that drives a net through buffers alone, or "".
+proc scan_source_port {net} {
+    for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[$iterm isOutputSignal] && [regexp {^sg13g2_(buf|dlygate)} $master]} {
+                set next [[[$iterm getInst] findITerm A] getNet]
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+proc scan_gate_input {engine_in port} {
+    set pin "[[$engine_in getInst] getName]/[[$engine_in getMTerm] getName]"
     set net [$engine_in getNet]
-    if {$net eq "NULL"} {
-        utl::error SCN 33 "[[$engine_in getInst] getName]/[[$engine_in getMTerm] getName] is unconnected"
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
+    set inverted 0
+    for {set depth 0} {$depth < 20} {incr depth} {
+        if {$net eq "NULL"} {
+            utl::error SCN 33 "$pin is unconnected"
         }
-    }
-    if {$driver eq ""} {
-        utl::error SCN 34 "[$net getName] has no driving cell"
-    }
-    set gate [$driver getInst]
-    set master [[$gate getMaster] getName]
-    if {![string match sg13g2_and2_* $master]} {
-        utl::error SCN 35 "[$gate getName] ($master) that drives [$net getName] is no two-input AND"
-    }
-    foreach iterm [$gate getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] eq $port_net} {
-            return $iterm
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
         }
+        if {$driver eq ""} {
+            utl::error SCN 34 "[$net getName] before $pin has no driving cell"
+        }
+        set gate [$driver getInst]
+        set master [[$gate getMaster] getName]
+        if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+            set net [[$gate findITerm A] getNet]
+            continue
+        }
+        if {[string match sg13g2_inv_* $master]} {
+            set inverted [expr {!$inverted}]
+            set net [[$gate findITerm A] getNet]
+            continue
+        }
+        if {![string match sg13g2_and2_* $master]} {
+            utl::error SCN 35 "[$gate getName] ($master) before $pin is no two-input AND"
+        }
+        if {$inverted} {
+            utl::error SCN 37 "an odd number of inverters lies between [$gate getName] and $pin"
+        }
+        foreach iterm [$gate getITerms] {
+            if {[$iterm isInputSignal] && [scan_source_port [$iterm getNet]] eq $port} {
+                return $iterm
+            }
+        }
+        utl::error SCN 36 "[$gate getName] before $pin takes no input from $port"
     }
-    utl::error SCN 36 "[$gate getName] that drives [$net getName] takes no input from [$port_net getName]"
+    utl::error SCN 38 "no gate found within 20 cells before $pin"
 }
 
 # CHAINS
@@ -138,7 +176,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set input [scan_input_net $block "scan_in\[$chain\]"]
     set engine_in [$engine findITerm "scan_in\[$segment\]"]
     set engine_out [$engine findITerm "scan_out\[$segment\]"]
-    set gate_in [scan_gate_input $engine_in $input]
+    set gate_in [scan_gate_input $engine_in "scan_in\[$chain\]"]
     set old [$engine_out getNet]
     if {$old ne "NULL"} {
         $engine_out disconnect
