@@ -267,5 +267,33 @@ picture-engine: $(ENGINE_MARKS)/final.done
 signoff-engine: $(ENGINE_MARKS)/final.done
 	signoff run signoff/clu_engine.toml --out build/signoff/clu_engine -j 8
 
+# HAND-OFF VIEWS
+# GDS, LEF, one Liberty view a corner, netlist, SDC by mode, the sign-off
+# run's SPEF a corner, scan chain definitions and pin order, for each level.
+HANDOFF := build/handoff
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES := func shift capture bist
+
+# $(call handoff_level,NAME,RESULTS)
+define handoff_level
+	rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
+	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(2)/$(1).lef $(HANDOFF)/$(1)/$(1).lef
+	for corner in slow typ fast; do cp $(2)/$(1)_$$$$corner.lib $(HANDOFF)/$(1)/ || exit 1; done
+	for corner in $(HANDOFF_CORNERS); do \
+	    cp build/signoff/$(1)/parasitics/$$$$corner.spef $(HANDOFF)/$(1)/$(1)_$$$$corner.spef || exit 1; \
+	done
+	for mode in $(HANDOFF_MODES); do cp constraints/$(1)/$$$$mode.sdc $(HANDOFF)/$(1)/$(1)_$$$$mode.sdc || exit 1; done
+	cp build/scan/$(1)/chains.txt $(HANDOFF)/$(1)/$(1)_scan_chains.txt
+	python3 scripts/pin_order.py $(2)/6_final.def $(HANDOFF)/$(1)/$(1)_pins.tsv
+endef
+
+.PHONY: handoff
+handoff: abstract-engine abstract-top scan-chains
+	$(call handoff_level,clu_engine,$(ENGINE_STAGES))
+	$(call handoff_level,clu_top,$(TOP_RESULTS))
+	ls $(HANDOFF)/clu_engine $(HANDOFF)/clu_top
+
 clean-engine:
 	rm -rf $(ENGINE_BUILD) $(ENGINE_SYNTH) build/eq/clu_engine

@@ -10,6 +10,7 @@ CLU_ENGINE_LEF ?= $(TOP_ENGINE_VIEWS)/clu_engine.lef
 CLU_ENGINE_GDS ?= $(TOP_ENGINE_VIEWS)/6_final.gds
 CLU_ENGINE_SLOW_LIB ?= $(TOP_ENGINE_VIEWS)/clu_engine_slow.lib
 CLU_ENGINE_FAST_LIB ?= $(TOP_ENGINE_VIEWS)/clu_engine_fast.lib
+CLU_ENGINE_TYP_LIB ?= $(TOP_ENGINE_VIEWS)/clu_engine_typ.lib
 
 # SOURCES AND CONSTRAINTS
 TOP_PACKAGES = $(wildcard $(TOP_ROOT)/rtl/*/*_pkg.sv)
@@ -36,11 +37,12 @@ TOP_FLOW = $(MAKE) -C $(TOP_ROOT) -f $(FLOW_HOME)/Makefile \
     CLU_TOP_NETLIST=$(CLU_TOP_NETLIST) CLU_TOP_SDC=$(CLU_TOP_SDC) \
     CLU_ENGINE_LEF=$(TOP_ENGINE_LEF) CLU_ENGINE_GDS=$(CLU_ENGINE_GDS) \
     CLU_ENGINE_SLOW_LIB=$(CLU_ENGINE_SLOW_LIB) CLU_ENGINE_FAST_LIB=$(CLU_ENGINE_FAST_LIB) \
+    CLU_ENGINE_TYP_LIB=$(CLU_ENGINE_TYP_LIB) \
     $(TOP_TOOL_SETTINGS)
 TOP_KEEP = -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 TOP_STAGE_DEF = $(TOP_ROOT)/flow/clu_top/stage_def.tcl
 
-.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top finish-top check-floorplan-top check-floorplan-top-selftest
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top finish-top abstract-top check-floorplan-top check-floorplan-top-selftest
 
 synth-top: $(TOP_SYNTH)/netlist.v
 
@@ -91,6 +93,17 @@ finish-top:
 	$(TOP_FLOW) $(TOP_KEEP) do-finish
 	$(call top_stage_defs,6_final)
 	$(TOP_FLOW) $(TOP_KEEP) do-gds
+
+# TOP VIEWS
+# LEF and one timing view a corner for chip integration, each from a session
+# of its own, from the routed top and an SDC without the ports' driving cells.
+abstract-top:
+	cd $(TOP_RESULTS) && cp 6_final.odb 6_9_abstract.odb && cp 6_final.spef 6_9_abstract.spef && \
+	    grep -v '^set_driving_cell' 6_final.sdc > 6_9_abstract.sdc
+	for corner in fast typ slow; do \
+	    $(TOP_FLOW) $(TOP_KEEP) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_9_abstract || exit 1; \
+	done
+	ls -l $(TOP_RESULTS)/clu_top.lef $(TOP_RESULTS)/clu_top_slow.lib $(TOP_RESULTS)/clu_top_typ.lib $(TOP_RESULTS)/clu_top_fast.lib
 
 TOP_SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 CHECK_FLOORPLAN_TOP = python3 $(TOP_ROOT)/scripts/check_floorplan_top.py
