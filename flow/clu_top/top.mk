@@ -42,7 +42,7 @@ TOP_FLOW = $(MAKE) -C $(TOP_ROOT) -f $(FLOW_HOME)/Makefile \
 TOP_KEEP = -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 TOP_STAGE_DEF = $(TOP_ROOT)/flow/clu_top/stage_def.tcl
 
-.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top finish-top abstract-top check-floorplan-top check-floorplan-top-selftest
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top finish-top abstract-top picture-top check-floorplan-top check-floorplan-top-selftest
 
 synth-top: $(TOP_SYNTH)/netlist.v
 
@@ -104,6 +104,16 @@ abstract-top:
 	    $(TOP_FLOW) $(TOP_KEEP) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_9_abstract || exit 1; \
 	done
 	ls -l $(TOP_RESULTS)/clu_top.lef $(TOP_RESULTS)/clu_top_slow.lib $(TOP_RESULTS)/clu_top_typ.lib $(TOP_RESULTS)/clu_top_fast.lib
+
+# LAYOUT PICTURE
+# About 420 pixels high, from the final DEF, without the supply straps.
+TOP_PICTURE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(TOP_ENGINE_LEF)
+
+picture-top:
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP_RESULTS)/6_final.def LEFS="$(TOP_PICTURE_LEFS)" IMAGE=$(TOP_ROOT)/doc/top_layout.png WIDTH=632 NO_SUPPLY=1 \
+	    timeout 600 openroad -no_init -exit $(TOP_ROOT)/flow/clu_top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 || { tail $(TOP_BUILD)/picture.log; exit 1; }
+	test -s $(TOP_ROOT)/doc/top_layout.png
 
 TOP_SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 CHECK_FLOORPLAN_TOP = python3 $(TOP_ROOT)/scripts/check_floorplan_top.py
