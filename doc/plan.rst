@@ -617,6 +617,22 @@ rule is to come nearest 14,000 engine instances within 80 to 128, and
 synthesis gave 29,651 cells at 128 and 24,123 at 80, so the engine package
 sets 80.
 
+Die area
+--------
+
+The die area follows from the engine's outline by the rules above. The
+engine's core area at 52% is A = 1,791,136 um2 (engine floorplan run), and
+the root of the width equation, rounded up to two sites, gives We = 882.24
+um and He = 1,992.06 um. Then:
+
+* W = 4 x 882.24 + 3 x 30.24 + 2 x 20.16 = 3,660.00 um, rounded up to a
+  multiple of three sites (1.44 um): 3,660.48 um
+* H = 2W/3 = 2,440.32 um
+* die_area_um2 = W x H = 8,932,742.55 um2 (8.93 mm2)
+
+The top's routed run has exactly this outline, and its sign-off placement
+check reports the same die_area_um2.
+
 Sizes
 -----
 
@@ -1082,6 +1098,10 @@ Every run checks, besides the output words:
   ``cluster_valid`` within 20 cycles of that word
 * the macro access rule: the SRAM model reports any access at the edge before
   or after a BIST_EN change
+* the macros' port conflicts: the SRAM model has no conflict handling, as the
+  macro's datasheet states, so a read of the word that the other port writes
+  at the same edge returns a random word, and two writes to one word at one
+  edge fail the run
 
 A case also fails after 5,000 cycles without any transfer.
 
@@ -1131,7 +1151,11 @@ Each run is selected by plusargs and ends with ``BENCH PASS`` or
        around Capture-DR of MBIST_STATUS after a failing run.
    * - ``+test=tap``
      - IDCODE, BYPASS, a full MBIST_RUN that passes, MBIST_RUN in mid-traffic
-       followed by traffic with correct clusters.
+       followed by traffic with correct clusters, runs that fail on stuck
+       cells, and MBIST_RUN in mid-traffic with ``test_mode`` at 1, in which
+       every lane must keep taking words. In that last run the design's own
+       assertions are off from Update-IR until the next ``rst_n``, because the
+       data path then runs on what March C- leaves in the record banks.
 
 The workload figure is taken per lane as (words + 2 x changes) / cycles, where
 the words are every lane word taken, the changes are the stream or column
@@ -1143,3 +1167,22 @@ A failing BIST run comes from the testbench's own behavioural model of the
 SRAM macro, which behaves like the kit's model and takes plusargs naming an
 instance, an address and a stuck bit. The same model serves the netlist BIST
 simulation.
+
+RTL freeze
+==========
+
+The RTL of both levels is frozen at commit 2c742b5. The last change before
+the freeze came from the top's first whole sign-off run, whose equivalence
+and RTL checks reported "16 of 788 macro inputs differ from the synthesised
+netlist: u_engine3/scan_in[0] ...". The engines' scan inputs now pass a gate
+that holds them at 0 outside shift, and scan stitching enters each engine
+through that gate, so both checks compare equal pins.
+
+From the freeze on:
+
+* every RTL change cites the report line, review finding or failing test
+  that calls for it
+* CI runs the coverage check (90% of lines and of branches) on every
+  landing, beside the bench and the mutants
+* the pin order of both levels is fixed, and ``make handoff`` writes it from
+  the final layouts

@@ -1,0 +1,15 @@
+name,figure,value
+clu_engine,bench_cycles,11219
+clu_engine,bench_throughput_pct,100.18
+clu_engine,cell_area_um2,526247
+clu_engine,core_area_um2,1.75748e+06
+clu_engine,die_area_um2,1.75748e+06
+clu_engine,excepted_endpoints,0
+clu_engine,exceptions,6
+clu_engine,hold_slack_ns,0.049886
+clu_engine,period_ns,7.142
+clu_engine,power_mw,35.2991
+clu_engine,setup_slack_ns,0.381415
+clu_engine,synth_cells,24123
+clu_engine,timed_endpoints,55819
+clu_engine,wire_length_um,2.18218e+06
