@@ -31,7 +31,11 @@ if {![info exists test_outside]} { set test_outside [expr {0.4 * $clk_period}] }
 set test_in [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$clk_outside -max $test_outside $test_in
 set_input_delay {*}$clk_outside -min 0.0 $test_in
-set_output_delay {*}$clk_outside -max $test_outside [get_ports {scan_out[*]}]
+# scan_out keeps the mode's own 40% in layout too: the exit lockup latches
+# launch it at the falling edge of clk, so half a period less is left inside
+# than for the other test pins, and the layout's short test_outside would hide
+# that path from repair.
+set_output_delay {*}$clk_outside -max [expr {0.4 * $clk_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$clk_outside -min 0.0 [get_ports {scan_out[*]}]
 
 # TAP PINS

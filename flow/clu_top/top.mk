@@ -17,6 +17,8 @@ TOP_PACKAGES = $(wildcard $(TOP_ROOT)/rtl/*/*_pkg.sv)
 TOP_RTL = $(TOP_PACKAGES) $(filter-out $(TOP_PACKAGES),$(wildcard $(TOP_ROOT)/rtl/common/*.sv) \
     $(wildcard $(TOP_ROOT)/rtl/engine/*.sv) $(wildcard $(TOP_ROOT)/rtl/top/*.sv))
 CLU_TOP_SDC ?= $(TOP_ROOT)/constraints/clu_top/flow.sdc
+# The layout SDC sources the budgets, so both are its inputs.
+TOP_SDC_SOURCES = $(CLU_TOP_SDC) $(TOP_ROOT)/constraints/clu_top/budgets.sdc
 TOP_SYNTH ?= $(TOP_BUILD)/synth
 CLU_TOP_NETLIST ?= $(TOP_SYNTH)/netlist.v
 
@@ -46,10 +48,10 @@ TOP_STAGE_DEF = $(TOP_ROOT)/flow/clu_top/stage_def.tcl
 
 synth-top: $(TOP_SYNTH)/netlist.v
 
-$(TOP_SYNTH)/netlist.v: $(TOP_RTL) $(CLU_TOP_SDC) $(CLU_ENGINE_SLOW_LIB) $(CLU_ENGINE_LEF)
+$(TOP_SYNTH)/netlist.v: $(TOP_RTL) $(TOP_SDC_SOURCES) $(CLU_ENGINE_SLOW_LIB) $(CLU_ENGINE_LEF)
 	$(call synthesize_top,$(TOP_SYNTH),$(TOP_RTL),$(CLU_TOP_SDC),$(CLU_ENGINE_SLOW_LIB),$(CLU_ENGINE_LEF))
 
-$(TOP_RESULTS)/1_2_yosys.v: $(CLU_TOP_NETLIST) $(CLU_TOP_SDC) $(TOP_ENGINE_LEF)
+$(TOP_RESULTS)/1_2_yosys.v: $(CLU_TOP_NETLIST) $(TOP_SDC_SOURCES) $(TOP_ENGINE_LEF)
 	mkdir -p $(TOP_RESULTS)
 	cp $(CLU_TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(CLU_TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
