@@ -734,11 +734,16 @@ pins. Over the macros, Metal5 straps (2.2 um at a 20 um pitch) cross the
 macros' upright Metal4 supply pins and meet the TopMetal1 straps above.
 
 The top routes signals up to Metal5 and adds TopMetal1 and TopMetal2 for
-power. TopMetal1 straps (3 um, VDD and VSS 30 um apart, 60 um pitch) run
+power. TopMetal1 straps (3 um, at 1/16 of the engine period, 57.03 um) run
 through the strips and channels and over the queue macros, never over an
-engine, whose TopMetal1 holds its own pins. Wider straps (6 um at 40 um) took
-a third of the strips' vertical tracks through their vias and overflowed the
-top of a channel in global routing. TopMetal2 straps (10 um, 40 um pitch)
+engine, whose TopMetal1 holds its own pins. The pitch puts one whole strap of
+each rail in every channel, 7.5 um inside its edges, and these six straps are
+the south strip's only way to the feed points. At a 60 um pitch the channel
+straps were cut at the engines' lower edge and missed the strip's TopMetal2,
+so the strip hung on one strap and dropped 7.3 mV against 3.7 mV at the
+engines. Wider straps (6 um at 40 um) took a third of the strips' vertical
+tracks through their vias and overflowed the top of a channel in global
+routing. TopMetal2 straps (10 um, 40 um pitch)
 cross the whole block and join every engine's TopMetal1 straps, and they are
 the block's supply pins. Each rail is fed at five points of the chip's
 TopMetal2 mesh: one at the middle of each engine and one in the middle of the
@@ -964,7 +969,11 @@ The macros' BIST enables carry no timing arcs, so the constraints of ``bist``
 differ from those of ``func`` only in name, and what differs is the activity
 (all 18 macros at once). Placement and routing use a fifth set at the
 functional period with ``scan_en`` and ``test_mode`` free, so that the shift
-paths get hold repair and ``scan_en`` gets a buffer tree.
+paths get hold repair and ``scan_en`` gets a buffer tree. The test inputs get
+0.5 ns outside in that set. ``scan_out`` keeps its 40%, because the exit
+lockup latches launch it at the falling edge, and every mode times that half
+cycle at its own period. With 0.5 ns, timing repair left ``sg13g2_buf_1`` at four
+of these ports, and sign-off found them 0.019 ns short in ``func``.
 
 Scan
 ====
@@ -1129,7 +1138,10 @@ Each run is selected by plusargs and ends with ``BENCH PASS`` or
        random traffic.
    * - ``+test=exhaust``
      - Label exhaustion and the trailer's drop count, saturation of charge
-       and count, a 64-pixel cluster of low charge.
+       and count, a 64-pixel cluster of low charge, and the ``reuse`` case,
+       one event for each count of labels held open, so that every label is
+       merged, closed and taken again in every stream, also in the cycle that
+       frees the root it last pointed at.
    * - ``+test=edges``
      - Column jumps, first and last rows and columns, single-hit columns with
        closes pending, back-to-back event ends, consecutive events whose
@@ -1138,7 +1150,10 @@ Each run is selected by plusargs and ends with ``BENCH PASS`` or
      - Configuration words in mid-event and the effect of every register.
    * - ``+test=merge``
      - A comb-shaped cluster alone with the 20-cycle latency asserted, many
-       merges at full rate, a full fold queue.
+       merges at full rate, a full fold queue, lone pixels at full rate with
+       every hit writing back on port B (throughput at least 99.9%), and
+       close batches with ``cluster_ready`` low, in which lane 0 must take at
+       least the words up to the fifth closing change plus the 8-word FIFO.
    * - ``+test=lanes``
      - Unequal event lengths across lanes (latency of the early lane and the
        trailer's position) and the run-ahead limit with one lane paused.
@@ -1152,7 +1167,8 @@ Each run is selected by plusargs and ends with ``BENCH PASS`` or
    * - ``+test=tap``
      - IDCODE, BYPASS, a full MBIST_RUN that passes, MBIST_RUN in mid-traffic
        followed by traffic with correct clusters, runs that fail on stuck
-       cells, and MBIST_RUN in mid-traffic with ``test_mode`` at 1, in which
+       cells, runs after earlier runs with a bit stuck on one port's read
+       data only, and MBIST_RUN in mid-traffic with ``test_mode`` at 1, in which
        every lane must keep taking words. In that last run the design's own
        assertions are off from Update-IR until the next ``rst_n``, because the
        data path then runs on what March C- leaves in the record banks.
@@ -1165,8 +1181,8 @@ at least 99.9%.
 
 A failing BIST run comes from the testbench's own behavioural model of the
 SRAM macro, which behaves like the kit's model and takes plusargs naming an
-instance, an address and a stuck bit. The same model serves the netlist BIST
-simulation.
+instance, an address and a stuck bit, either in the cell or on one port's
+read data. The same model serves the netlist BIST simulation.
 
 RTL freeze
 ==========

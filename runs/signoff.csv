@@ -13,3 +13,18 @@ clu_engine,setup_slack_ns,0.381415
 clu_engine,synth_cells,24123
 clu_engine,timed_endpoints,55819
 clu_engine,wire_length_um,2.18218e+06
+clu_top,bench_cycles,11219
+clu_top,bench_throughput_pct,100.18
+clu_top,cell_area_um2,314152
+clu_top,core_area_um2,8.74305e+06
+clu_top,die_area_um2,8.93274e+06
+clu_top,excepted_endpoints,1996
+clu_top,exceptions,14
+clu_top,hold_slack_ns,0.084802
+clu_top,max_delays_ns,27.142
+clu_top,period_ns,7.142
+clu_top,power_mw,168.546
+clu_top,setup_slack_ns,0.067023
+clu_top,synth_cells,13447
+clu_top,timed_endpoints,28796
+clu_top,wire_length_um,1.36225e+06
