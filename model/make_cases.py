@@ -713,6 +713,40 @@ def case_tap(rng, open_labels):
     return lanes, {"no_drops": True, "no_config": True}
 
 
+def case_reuse(rng, open_labels):
+    # Lane k churns labels in stream k while stream k + 2 holds the lowest
+    # labels open, one event for each count of held labels, so that every
+    # label of the table is taken, merged, closed and taken again in every
+    # stream. The merge leaves label held + 1 pointing at root held. That
+    # root closes, its label is taken again by a lone pixel, and the next
+    # lone pixel takes label held + 1 while the new root is being freed, at
+    # one of eight offsets from the change that closes it.
+    lanes = new_lanes()
+    for held in range(open_labels - 2):
+        for number, lane in enumerate(lanes):
+            churn = number
+            holder = (number + 2) % model.STREAMS
+            for index in range(held):
+                lane.hit(holder, 0, 2 * index, rng.randint(1, 15))
+            for offset in range(8):
+                column = 10 + 20 * offset
+                lane.hit(churn, column, 10, rng.randint(1, 15))
+                lane.hit(churn, column + 1, 11, rng.randint(1, 15), idle=10)
+                lane.hits([(churn, column + 1, 13, rng.randint(1, 15)),
+                           (churn, column + 2, 10, rng.randint(1, 15)),
+                           (churn, column + 2, 12, rng.randint(1, 15)),
+                           (churn, column + 4, 100, rng.randint(1, 15))])
+                lane.hit(churn, column + 4, 200, rng.randint(1, 15), idle=12)
+                lane.hits([(churn, column + 5, 101, rng.randint(1, 15)),
+                           (churn, column + 6, 100, rng.randint(1, 15))])
+                lane.hit(churn, column + 6, 300, rng.randint(1, 15), idle=offset)
+            lane.marker()
+            # The output takes one record a cycle from all four lanes, so the
+            # next event waits until every label of this one is free again.
+            lane.wait(4 * (held + 40) + 50)
+    return lanes, {"no_drops": True, "no_config": True}
+
+
 CASES = {
     "workload": (case_workload, 11),
     "random": (case_random, 21),
@@ -723,6 +757,7 @@ CASES = {
     "lanes": (case_lanes, 24),
     "reset": (case_reset, 25),
     "tap": (case_tap, 26),
+    "reuse": (case_reuse, 27),
 }
 
 

@@ -1267,11 +1267,13 @@ module clu_tb;
         run_plain("min_pixels");
     endtask
 
-    // The model's exhaustion case, then the bench's own case that saturates
-    // the trailer's drop count.
+    // The model's exhaustion case, the bench's own case that saturates the
+    // trailer's drop count, and the model's case that takes every label of
+    // the table again while its old root is being freed.
     task automatic run_exhaust();
         run_plain("exhaust");
         run_plain("drops");
+        run_plain("reuse");
     endtask
 
     // BENCH CASE FOR CLOSES AT FULL RATE
