@@ -31,6 +31,7 @@ module clu_tb;
     localparam int    STUCK_ENGINE      = 1;
     localparam int    STUCK_MACRO       = 2;
     localparam string STUCK_QUEUE_PATH  = "u_queue_high";
+    localparam int    READ_FAULT_MACROS [4] = '{11, 8, 17, 2};   // port A, B, A, B in MBIST_STATUS order
 
     // CLOCKS
     real  clk_period_ns;
@@ -1675,6 +1676,24 @@ module clu_tb;
             mbist_wait(status, 100);
             if (status !== failing)
                 fail($sformatf("run with stuck cells for code bit %0d read %h, expected %h", code_bit, status, failing));
+        end
+        sram_fault_pkg::clear_stuck();
+
+        // Every run marches port A and then port B, so a bit stuck on the read
+        // data of one port alone is found in a run that follows another.
+        for (int step = 0; step < 4; step++) begin
+            int    index;
+            string port;
+            index = READ_FAULT_MACROS[step];
+            port  = step % 2 == 0 ? "A" : "B";
+            sram_fault_pkg::set_stuck_read(macro_path(index), port, 40 + 50 * step, 5 + 7 * step, 1'(step / 2));
+            failing = 20'b01;
+            failing[2 + index] = 1'b1;
+            mbist_start();
+            mbist_wait(status, 100);
+            if (status !== failing)
+                fail($sformatf("run with a bit stuck on the read data of port %s of macro %0d read %h, expected %h",
+                               port, index, status, failing));
         end
         sram_fault_pkg::clear_stuck();
 

@@ -47,7 +47,8 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
 
     // STUCK CELL
     // Plusargs: +sram_stuck=PATH_PART +sram_stuck_addr=N +sram_stuck_bit=N
-    // +sram_stuck_value=V, and +sram_list prints every instance path.
+    // +sram_stuck_value=V, and +sram_list prints every instance path. A bit
+    // stuck on the read data of one port alone is set through the package.
     string own_path;
     int    seen_revision;
     bit    stuck_here;
@@ -76,7 +77,15 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     function automatic logic [31:0] apply_fault(logic [7:0] address, logic [31:0] word);
         logic [31:0] result;
         result = word;
-        if (stuck_here && address == sram_fault_pkg::stuck_addr[7:0])
+        if (stuck_here && sram_fault_pkg::stuck_port == "" && address == sram_fault_pkg::stuck_addr[7:0])
+            result[sram_fault_pkg::stuck_bit[4:0]] = sram_fault_pkg::stuck_value;
+        return result;
+    endfunction
+
+    function automatic logic [31:0] read_fault(string port, logic [7:0] address, logic [31:0] word);
+        logic [31:0] result;
+        result = word;
+        if (stuck_here && sram_fault_pkg::stuck_port == port && address == sram_fault_pkg::stuck_addr[7:0])
             result[sram_fault_pkg::stuck_bit[4:0]] = sram_fault_pkg::stuck_value;
         return result;
     endfunction
@@ -86,8 +95,9 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
             seen_revision = sram_fault_pkg::revision;
             stuck_here = sram_fault_pkg::stuck_bit >= 0 && sram_fault_pkg::is_stuck(own_path);
             if (stuck_here) begin
-                $display("SRAM model %s: bit %0d of word %0d stuck at %0d", own_path,
-                         sram_fault_pkg::stuck_bit, sram_fault_pkg::stuck_addr, sram_fault_pkg::stuck_value);
+                $display("SRAM model %s: bit %0d of word %0d stuck at %0d%s", own_path,
+                         sram_fault_pkg::stuck_bit, sram_fault_pkg::stuck_addr, sram_fault_pkg::stuck_value,
+                         sram_fault_pkg::stuck_port == "" ? "" : {" on the read data of port ", sram_fault_pkg::stuck_port});
                 memory[sram_fault_pkg::stuck_addr[7:0]] = apply_fault(sram_fault_pkg::stuck_addr[7:0],
                                                                       memory[sram_fault_pkg::stuck_addr[7:0]]);
             end
@@ -156,9 +166,9 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
             merged = apply_fault(a_address, (memory[a_address] & ~a_mask) | (a_data & a_mask));
             memory[a_address] <= merged;
             if (a_read_enable)
-                a_read <= merged;
+                a_read <= read_fault("A", a_address, merged);
         end else if (a_enable && a_read_enable) begin
-            a_read <= b_writes_word(a_address) ? $urandom : memory[a_address];
+            a_read <= b_writes_word(a_address) ? $urandom : read_fault("A", a_address, memory[a_address]);
         end
     end
 
@@ -170,9 +180,9 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
             merged = apply_fault(b_address, (memory[b_address] & ~b_mask) | (b_data & b_mask));
             memory[b_address] <= merged;
             if (b_read_enable)
-                b_read <= merged;
+                b_read <= read_fault("B", b_address, merged);
         end else if (b_enable && b_read_enable) begin
-            b_read <= a_writes_word(b_address) ? $urandom : memory[b_address];
+            b_read <= a_writes_word(b_address) ? $urandom : read_fault("B", b_address, memory[b_address]);
         end
     end
 

@@ -7,6 +7,7 @@ package sram_fault_pkg;
     int    stuck_addr  = 0;
     int    stuck_bit   = -1;    // -1 for no stuck bit
     bit    stuck_value = 1'b0;
+    string stuck_port  = "";    // "A" or "B": only that port's read data, "" for the cell
     int    revision    = 0;     // bumped at every change so instances re-evaluate
     bit    access_check = 1'b1;
 
@@ -17,7 +18,14 @@ package sram_fault_pkg;
         stuck_addr  = address;
         stuck_bit   = bit_index;
         stuck_value = value;
+        stuck_port  = "";
         revision++;
+    endfunction
+
+    // One stuck bit on the read data of one port, with the cell itself intact.
+    function automatic void set_stuck_read(string path, string port, int address, int bit_index, bit value);
+        set_stuck(path, address, bit_index, value);
+        stuck_port = port;
     endfunction
 
     function automatic void add_stuck(string path);
@@ -27,7 +35,8 @@ package sram_fault_pkg;
 
     function automatic void clear_stuck();
         stuck_paths.delete();
-        stuck_bit = -1;
+        stuck_bit  = -1;
+        stuck_port = "";
         revision++;
     endfunction
 
