@@ -986,7 +986,11 @@ module clu_tb;
         else if (name == "min_pixels")
             load_min_pixels_case();
         else if (name == "closes")
-            load_close_case();
+            load_close_case(3, 4, 100);
+        else if (name == "lone_closes")
+            load_close_case(16, 1, 4);
+        else if (name == "batches")
+            load_batch_case();
         else
             load_case(name);
         begin_restart();
@@ -1277,31 +1281,31 @@ module clu_tb;
         run_plain("reuse");
     endtask
 
-    // BENCH CASE FOR CLOSES AT FULL RATE
-    // Lane 0 sends every other column of stream 0, each with three lines of
-    // four pixels, back to back. Every jump closes three roots, far below one
-    // record a cycle, so no close batch or queue may stop the lane and it
-    // must keep to one word a cycle plus two lost cycles a change. The other
-    // lanes send their markers alone.
+    // BENCH CASES FOR CLOSES AT FULL RATE
+    // Lane 0 sends every other column of stream 0 back to back, each with
+    // the same vertical lines of pixels, so every jump closes one root per
+    // line. Three lines of four pixels leave most cycles without a record
+    // bank access. Sixteen lone pixels write a new root back in every cycle
+    // and leave no read for the closes to wait behind. Either way the closes
+    // stay below one record a cycle, so no close batch or queue may stop the
+    // lane and it must keep to one word a cycle plus two lost cycles a
+    // change. The other lanes send their markers alone.
     localparam int CLOSE_COLUMNS = 150;
-    localparam int CLOSE_PIXELS  = 4;
     localparam int CLOSE_MINIMUM = 999;      // per mille of the bound
 
-    task automatic load_close_case();
+    task automatic load_close_case(int lines, int pixels, int spacing);
         int count;
-        int rows [3];
 
-        rows = '{0, 100, 200};
         clear_expected();
         for (int lane = 0; lane < loop_lanes; lane++) begin
             count = 0;
             lane_words[lane][count++] = marker_word(127);
             if (lane == 0) begin
                 for (int column = 0; column < 2 * CLOSE_COLUMNS; column += 2) begin
-                    foreach (rows[line]) begin
-                        for (int row = rows[line]; row < rows[line] + CLOSE_PIXELS; row++)
+                    for (int line = 0; line < lines; line++) begin
+                        for (int row = spacing * line; row < spacing * line + pixels; row++)
                             lane_words[lane][count++] = hit_word(0, column, row, 1);
-                        expect_word(0, line_record(0, lane, column, rows[line], CLOSE_PIXELS));
+                        expect_word(0, line_record(0, lane, column, spacing * line, pixels));
                     end
                 end
             end
@@ -1312,32 +1316,192 @@ module clu_tb;
         end
         group_event.push_back(7'd0);
         group_trailer.push_back({1'b1, 7'd0, 56'b0});
-        group_left.push_back(3 * CLOSE_COLUMNS);
+        group_left.push_back(lines * CLOSE_COLUMNS);
         group_done.push_back(1'b0);
-        $display("case closes: %0d words on lane 0", lane_length[0]);
+        $display("case closes: %0d lines of %0d pixels, %0d words on lane 0", lines, pixels, lane_length[0]);
     endtask
 
-    // The model's merge case, then closes at full rate on one lane.
-    task automatic run_merge();
+    // Counted from the cycle in which the lanes start with event 0
+    task automatic run_full_rate_closes(string name);
         real figure;
 
-        run_plain("merge");
-        if (lone_checked < 2)
-            fail($sformatf("%0d lone clusters timed in the merge case, expected the two combs", lone_checked));
-
-        // Counted from the cycle in which the lanes start with event 0
-        start_case("closes", 1'b1);
+        start_case(name, 1'b1);
         clear_stats();
         wait (!restart_pending && !align_pending);
         stats_on = 1'b1;
         wait_case(400000);
         stats_on = 1'b0;
         figure = lane_figure(0);
-        $display("closes: lane 0 took %0d words with %0d changes in %0d cycles, %0.2f%% of the bound",
-                 stat_words[0], stat_changes[0], stat_last[0] - stat_first[0] + 1, figure);
+        $display("%s: lane 0 took %0d words with %0d changes in %0d cycles, %0.2f%% of the bound",
+                 name, stat_words[0], stat_changes[0], stat_last[0] - stat_first[0] + 1, figure);
         if (figure < real'(CLOSE_MINIMUM) / 10.0)
-            fail($sformatf("lane 0 kept %0.2f%% of one word a cycle plus two lost cycles a change, expected %0.1f%%",
-                           figure, real'(CLOSE_MINIMUM) / 10.0));
+            fail($sformatf("%s: lane 0 kept %0.2f%% of one word a cycle plus two lost cycles a change, expected %0.1f%%",
+                           name, figure, real'(CLOSE_MINIMUM) / 10.0));
+    endtask
+
+    // BENCH CASE FOR CLOSE BATCHES UNDER BACK-PRESSURE
+    // In each episode the output is stalled and lanes 1 to 3 fill the output
+    // queue with lone pixels. Lane 0 then holds some labels open in stream 1
+    // and sends lone pixels in stream 0: a column of four, whose records fill
+    // the engine's own output queue, then a jump into eight columns of six,
+    // back to back. The changes into columns 3 to 6 each close the column two
+    // before it and keep a close batch busy, so the change into column 7 is
+    // the fifth and waits in decode, with the input FIFO full behind it. Each
+    // episode holds eight more labels open, so that the busy batches hold
+    // roots from every part of the table.
+    localparam int BATCH_EPISODES  = 6;
+    localparam int BATCH_HELD_STEP = 8;
+    localparam int BATCH_COLUMNS   = 8;
+    localparam int BATCH_PIXELS    = 6;
+    localparam int BATCH_FILL      = 150;    // records from each of lanes 1 to 3
+    localparam int FIFO_WORDS      = 8;
+
+    int batch_end [LANES][BATCH_EPISODES];   // lane index after each episode's marker
+    int batch_start [BATCH_EPISODES];        // lane 0's first word of each episode
+    int loop_episodes = BATCH_EPISODES;
+    int loop_fill     = BATCH_FILL;
+    int loop_columns  = BATCH_COLUMNS;
+    int loop_pixels   = BATCH_PIXELS;
+    int loop_filler   = 4;
+
+    task automatic load_batch_case();
+        int count [LANES];
+        int records;
+        int held;
+        int column;
+        int row;
+
+        clear_expected();
+        for (int lane = 0; lane < loop_lanes; lane++) begin
+            count[lane] = 0;
+            lane_words[lane][count[lane]++] = marker_word(127);
+        end
+        for (int episode = 0; episode < loop_episodes; episode++) begin
+            records = 0;
+            held    = BATCH_HELD_STEP * episode;
+
+            // Output queue filler, columns of ten lone pixels with a jump between them
+            for (int lane = 1; lane < loop_lanes; lane++) begin
+                for (int k = 0; k < loop_fill; k++) begin
+                    column = 2 * (k / 10);
+                    row    = 2 * (k % 10);
+                    lane_words[lane][count[lane]++] = hit_word(0, column, row, 1);
+                    expect_word(episode, single_pixel_record(episode, lane, 0, column, row, 1));
+                    records++;
+                end
+            end
+
+            // Held labels, the filler column and the counted columns
+            batch_start[episode] = count[0];
+            for (int k = 0; k < held; k++) begin
+                lane_words[0][count[0]++] = hit_word(1, 0, 2 * k, 1);
+                expect_word(episode, single_pixel_record(episode, 0, 1, 0, 2 * k, 1));
+                records++;
+            end
+            for (int k = 0; k < loop_filler; k++) begin
+                lane_words[0][count[0]++] = hit_word(0, 0, 4 * k, 1);
+                expect_word(episode, single_pixel_record(episode, 0, 0, 0, 4 * k, 1));
+                records++;
+            end
+            for (int index = 1; index <= loop_columns; index++) begin
+                for (int k = 0; k < loop_pixels; k++) begin
+                    column = index + 1;
+                    row    = 4 * k + 2 * (index % 2);
+                    lane_words[0][count[0]++] = hit_word(0, column, row, 1);
+                    expect_word(episode, single_pixel_record(episode, 0, 0, column, row, 1));
+                    records++;
+                end
+            end
+
+            for (int lane = 0; lane < loop_lanes; lane++) begin
+                lane_words[lane][count[lane]++] = marker_word(episode);
+                batch_end[lane][episode] = count[lane];
+            end
+            group_event.push_back(7'(episode));
+            group_trailer.push_back({1'b1, 7'(episode), 56'b0});
+            group_left.push_back(records);
+            group_done.push_back(1'b0);
+        end
+        for (int lane = 0; lane < loop_lanes; lane++) begin
+            lane_length[lane] = count[lane];
+            lane_next[lane]   = 0;
+            lane_wait[lane]   = -1;
+        end
+        $display("case batches: %0d episodes, %0d words on lane 0", BATCH_EPISODES, count[0]);
+    endtask
+
+    // Waits until every lane in MASK has offered a word for 50 cycles without
+    // taking it, or has sent all it may.
+    task automatic wait_held(logic [LANES-1:0] mask, int limit_cycles);
+        int  offered [LANES];
+        bit  held;
+        int  waited;
+
+        for (int lane = 0; lane < LANES; lane++)
+            offered[lane] = 0;
+        waited = 0;
+        do begin
+            @(posedge clk);
+            waited++;
+            held = 1'b1;
+            for (int lane = 0; lane < LANES; lane++) begin
+                if (hit_valid[lane] && !hit_ready[lane])
+                    offered[lane]++;
+                else
+                    offered[lane] = 0;
+                if (mask[lane] && offered[lane] < 50 && lane_next[lane] < lane_length[lane])
+                    held = 1'b0;
+            end
+        end while (!held && waited < limit_cycles);
+        if (!held)
+            fail($sformatf("lanes %b neither held nor done after %0d cycles", mask, limit_cycles));
+    endtask
+
+    task automatic run_batches();
+        int taken;
+        int least;
+        int held;
+
+        start_case("batches", 1'b1);
+        for (int lane = 0; lane < LANES; lane++)
+            lane_length[lane] = 1;
+        wait (!restart_pending && !align_pending);
+
+        for (int episode = 0; episode < loop_episodes; episode++) begin
+            ready_stall = 1000000;
+            for (int lane = 1; lane < LANES; lane++)
+                lane_length[lane] = batch_end[lane][episode];
+            wait_held(4'b1110, 5000);
+
+            lane_length[0] = batch_end[0][episode];
+            wait_held(4'b0001, 5000);
+            held  = BATCH_HELD_STEP * episode;
+            taken = lane_next[0] - batch_start[episode];
+            least = held + 4 + 6 * BATCH_PIXELS + FIFO_WORDS;
+            $display("batches: %0d labels held, lane 0 took %0d words with the output stalled, at least %0d expected",
+                     held, taken, least);
+            if (taken < least)
+                fail($sformatf("with %0d labels held and the output stalled, lane 0 took %0d words, expected at least %0d, since four close batches pass the changes into columns 3 to 6",
+                               held, taken, least));
+
+            ready_stall = 0;
+            for (int waited = 0; waited < 20000 && !group_done[episode]; waited++)
+                @(posedge clk);
+            if (!group_done[episode])
+                fail($sformatf("the trailer of episode %0d did not come within 20000 cycles of the output's release", episode));
+        end
+        wait_case(100000);
+    endtask
+
+    // The model's merge case, closes at full rate on one lane, and close
+    // batches under back-pressure.
+    task automatic run_merge();
+        run_plain("merge");
+        if (lone_checked < 2)
+            fail($sformatf("%0d lone clusters timed in the merge case, expected the two combs", lone_checked));
+        run_full_rate_closes("closes");
+        run_full_rate_closes("lone_closes");
+        run_batches();
     endtask
 
     // Unequal event lengths, then one lane held while the others run ahead.
