@@ -108,9 +108,89 @@ With the new bench merged, both levels were run whole again on commit
 SIGNOFF PASS with the same timing and drop, and the engine's run caught
 every drawn mutant (``mutants`` 2 of 2).
 
+The engine's run on commit 5e2b5f1::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 6 s
+    PASS  structure    7 of 7 items passed, 20 s
+    PASS  equiv        6 of 6 items passed, 85 s
+    PASS  placement    3 of 3 items passed, 122 s
+    PASS  crossings    8 of 8 items passed, 147 s
+    PASS  antenna      1 of 1 items passed, 188 s
+    PASS  grid         7 of 7 items passed, 262 s
+    PASS  routing      6 of 6 items passed, 330 s
+    PASS  bench        14 of 14 items passed, 359 s
+    PASS  macros       7 of 7 items passed, 361 s
+    PASS  power        3 of 3 items passed, 395 s
+    PASS  parasitics   3 of 3 items passed, 412 s
+    PASS  electrical   37 of 37 items passed, 412 s
+    PASS  corners      18 of 18 items passed, 414 s
+    PASS  slack        84 of 84 items passed, 414 s
+    PASS  coverage     3 of 3 items passed, 428 s
+    PASS  rtl          7 of 7 items passed, 517 s
+    PASS  exceptions   3 of 3 items passed, 586 s
+    PASS  constrained  33 of 33 items passed, 586 s
+    PASS  clocks       20 of 20 items passed, 586 s
+    PASS  sdc          38 of 38 items passed, 587 s
+    PASS  lvs          10 of 10 items passed, 649 s
+    PASS  gatesim      22 of 22 items passed, 676 s
+    PASS  ir           2 of 2 items passed, 696 s
+    PASS  mutants      2 of 2 items passed, 814 s
+    PASS  drc          3 of 3 items passed, 3368 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS clu_engine: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+The top's run on commit 5e2b5f1::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 4 s
+    PASS  structure    7 of 7 items passed, 11 s
+    PASS  placement    3 of 3 items passed, 96 s
+    PASS  crossings    13 of 13 items passed, 100 s
+    PASS  antenna      1 of 1 items passed, 115 s
+    PASS  equiv        6 of 6 items passed, 117 s
+    PASS  coverage     3 of 3 items passed, 159 s
+    PASS  grid         7 of 7 items passed, 178 s
+    PASS  bench        15 of 15 items passed, 179 s
+    PASS  parasitics   3 of 3 items passed, 185 s
+    PASS  electrical   37 of 37 items passed, 186 s
+    PASS  slack        96 of 96 items passed, 230 s
+    PASS  corners      18 of 18 items passed, 234 s
+    PASS  rtl          6 of 6 items passed, 265 s
+    PASS  macros       11 of 11 items passed, 266 s
+    PASS  clocks       32 of 32 items passed, 353 s
+    PASS  constrained  33 of 33 items passed, 353 s
+    PASS  exceptions   3 of 3 items passed, 357 s
+    PASS  power        4 of 4 items passed, 360 s
+    PASS  gatesim      22 of 22 items passed, 360 s
+    PASS  routing      6 of 6 items passed, 361 s
+    PASS  sdc          39 of 39 items passed, 364 s
+    PASS  ir           2 of 2 items passed, 485 s
+    PASS  lvs          11 of 11 items passed, 686 s
+    PASS  mutants      2 of 2 items passed, 1135 s
+    PASS  drc          3 of 3 items passed, 2369 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS clu_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
 Not checked
 ===========
 
 The engine was not rebuilt, and its layout and views are those of the second
 pass. ``make signoff`` was not run end to end from a clean checkout in this
-pass; its stages were run one by one on the build folder.
+pass; its stages were run one by one on the build folder. Both final runs
+wrote their figures with ``--record``, so ``record`` was not judged in them.
+The two runs went side by side, the engine's into a folder of its own, so the
+top's ``levels`` and ``lvs`` read the engine's earlier passing report, which
+is on the same GDS and RTL.
