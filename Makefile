@@ -280,11 +280,11 @@ define handoff_level
 	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v
 	cp $(2)/$(1).lef $(HANDOFF)/$(1)/$(1).lef
-	for corner in slow typ fast; do cp $(2)/$(1)_$$$$corner.lib $(HANDOFF)/$(1)/ || exit 1; done
+	for corner in slow typ fast; do cp $(2)/$(1)_$$corner.lib $(HANDOFF)/$(1)/ || exit 1; done
 	for corner in $(HANDOFF_CORNERS); do \
-	    cp build/signoff/$(1)/parasitics/$$$$corner.spef $(HANDOFF)/$(1)/$(1)_$$$$corner.spef || exit 1; \
+	    cp build/signoff/$(1)/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef || exit 1; \
 	done
-	for mode in $(HANDOFF_MODES); do cp constraints/$(1)/$$$$mode.sdc $(HANDOFF)/$(1)/$(1)_$$$$mode.sdc || exit 1; done
+	for mode in $(HANDOFF_MODES); do cp constraints/$(1)/$$mode.sdc $(HANDOFF)/$(1)/$(1)_$$mode.sdc || exit 1; done
 	cp build/scan/$(1)/chains.txt $(HANDOFF)/$(1)/$(1)_scan_chains.txt
 	python3 scripts/pin_order.py $(2)/6_final.def $(HANDOFF)/$(1)/$(1)_pins.tsv
 endef
