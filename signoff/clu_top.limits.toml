@@ -59,3 +59,7 @@ load_ff = 20
 [[goal]]
 figure = "bench_throughput_pct"
 min = 99.9
+
+[[goal]]
+figure = "die_area_um2"
+max = 8932800
