@@ -621,9 +621,14 @@ Die area
 --------
 
 The die area follows from the engine's outline by the rules above. The
-engine's core area at 52% is A = 1,791,136 um2 (engine floorplan run), and
-the root of the width equation, rounded up to two sites, gives We = 882.24
-um and He = 1,992.06 um. Then:
+engine's floorplan run (``engine_outline.txt`` of ``make floorplan-engine``)
+gives 527,321 um2 of placed cells (the synthesized cells with their scan
+twins, times the layout growth of 1.11) and 385,067 um2 of macros, so the
+engine's area at 52% is A = 1,754,592 um2. The root of the width equation is
+882.23 um, rounded up to two sites We = 882.24 um, and A / We rounded up to
+whole rows (3.78 um) gives He = 1,992.06 um. The engine's outline is
+therefore We x He = 1,757,475 um2, which is the engine's die_area_um2. Then
+for the top:
 
 * W = 4 x 882.24 + 3 x 30.24 + 2 x 20.16 = 3,660.00 um, rounded up to a
   multiple of three sites (1.44 um): 3,660.48 um
