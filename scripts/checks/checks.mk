@@ -190,6 +190,8 @@ check-scan-shift:
 SIGNOFF_ENGINE_TARGETS ?= final-engine abstract-engine
 SIGNOFF_TOP_TARGETS ?= place-top cts-top grt-top route-top finish-top
 SIGNOFF_CONFIGS ?= signoff/clu_engine.toml signoff/clu_top.toml
+# --release for the release run, which allows nothing open
+SIGNOFF_FLAGS ?=
 SIGNOFF_CLEAN ?= build/clu_engine build/synth/clu_engine build/clu_top/synth build/clu_top/flow \
     build/signoff/clu_engine build/signoff/clu_top $(CHECKS_BUILD)
 
@@ -200,7 +202,7 @@ signoff:
 	done
 	mkdir -p $(CHECKS_BUILD) && rm -f $(CHECKS_BUILD)/signoff_failed.txt
 	for config in $(SIGNOFF_CONFIGS); do \
-	    signoff run $$config -j $(NUM_CORES) || echo $$config >> $(CHECKS_BUILD)/signoff_failed.txt; \
+	    signoff run $$config -j $(NUM_CORES) $(SIGNOFF_FLAGS) || echo $$config >> $(CHECKS_BUILD)/signoff_failed.txt; \
 	done
 	$(MAKE) --no-print-directory signoff-checks || echo signoff-checks >> $(CHECKS_BUILD)/signoff_failed.txt
 	if [ -s $(CHECKS_BUILD)/signoff_failed.txt ]; then echo "signoff: failed in $$(paste -sd' ' $(CHECKS_BUILD)/signoff_failed.txt)"; exit 1; fi
