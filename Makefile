@@ -89,7 +89,7 @@ $(eval $(call engine_stamp,synth,,$(ENGINE_RTL) $(ENGINE_SDC) constraints/clu_en
 $(eval $(call engine_stamp,floorplan,,$(ENGINE_NETLIST) $(ENGINE_SDC) constraints/clu_engine/budgets.sdc \
     $(addprefix $(ENGINE_FLOW_DIR)/,outline.tcl scan_swap.tcl tracks.tcl fastroute.tcl macros.tcl tapcell.tcl pdn.tcl), \
     |NETLIST AND CONSTRAINTS|MACROS AND CORNERS|FLOORPLAN))
-$(eval $(call engine_stamp,place,floorplan,$(ENGINE_FLOW_DIR)/pins.tcl $(ENGINE_FLOW_DIR)/padding.tcl $(ENGINE_FLOW_DIR)/check_placed.tcl \
+$(eval $(call engine_stamp,place,floorplan,$(ENGINE_FLOW_DIR)/pins.tcl $(ENGINE_FLOW_DIR)/check_placed.tcl \
     $(wildcard flow/scan/*.tcl flow/scan/exclusions.txt),PLACEMENT|SCAN CHAINS))
 $(eval $(call engine_stamp,cts,place,$(ENGINE_FLOW_DIR)/post_cts.tcl,CLOCK TREE))
 $(eval $(call engine_stamp,grt,cts,$(ENGINE_FLOW_DIR)/antennas.tcl,GLOBAL ROUTE))

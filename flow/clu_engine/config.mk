@@ -65,8 +65,6 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 export HOLD_SLACK_MARGIN = 0.1
-export PADDED_CELLS = sg13g2_a22oi_1 sg13g2_a221oi_1 sg13g2_nand4_1 sg13g2_nor4_1
-export PRE_DETAIL_PLACE_TCL = $(ENGINE_FLOW)/padding.tcl
 
 # SCAN CHAINS
 # Chains are stitched by location after the first global placement, once the
