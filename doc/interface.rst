@@ -114,6 +114,66 @@ Top ports
      - south
      - changes on the falling edge of ``tck``
 
+Pin order
+---------
+
+The order of the top's pins along each edge is fixed at RTL freeze. Every
+pin sits on the edge given in table ``clu_top`` ports, and the groups below
+follow each other from west to east. Within a group the pins run west to
+east in the order written, and a bus runs from bit 0 upward. Layer, pitch
+and the positions of the groups are in the Speedwell-CLU Specification,
+section Pins.
+
+.. list-table:: Top pin order, west to east
+   :header-rows: 1
+   :widths: 10 8 82
+
+   * - Edge
+     - Group
+     - Pins
+   * - north
+     - 1
+     - ``hit0_data[0]`` to ``hit0_data[31]``, ``hit0_valid``, ``hit0_ready``
+   * - north
+     - 2
+     - ``hit1_data[0]`` to ``hit1_data[31]``, ``hit1_valid``, ``hit1_ready``
+   * - north
+     - 3
+     - ``clk``, ``rst_n``
+   * - north
+     - 4
+     - ``hit2_data[0]`` to ``hit2_data[31]``, ``hit2_valid``, ``hit2_ready``
+   * - north
+     - 5
+     - ``hit3_data[0]`` to ``hit3_data[31]``, ``hit3_valid``, ``hit3_ready``
+   * - north
+     - 6
+     - ``cluster_data[0]`` to ``cluster_data[63]``, ``cluster_valid``,
+       ``cluster_ready``
+   * - south
+     - 1
+     - ``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]``, ``scan_out[1]``,
+       ``scan_in[2]``, ``scan_out[2]``, ``scan_in[3]``, ``scan_out[3]``
+   * - south
+     - 2
+     - ``scan_in[4]``, ``scan_out[4]``, ``scan_in[5]``, ``scan_out[5]``,
+       ``scan_in[6]``, ``scan_out[6]``, ``scan_in[7]``, ``scan_out[7]``
+   * - south
+     - 3
+     - ``scan_en``, ``test_mode``, ``tck``, ``trst_n``, ``tap_tms``,
+       ``tap_tdi``, ``tap_tdo``
+   * - south
+     - 4
+     - ``scan_in[8]``, ``scan_out[8]``, ``scan_in[9]``, ``scan_out[9]``,
+       ``scan_in[10]``, ``scan_out[10]``, ``scan_in[11]``, ``scan_out[11]``
+   * - south
+     - 5
+     - ``scan_in[12]``, ``scan_out[12]``, ``scan_in[13]``, ``scan_out[13]``,
+       ``scan_in[14]``, ``scan_out[14]``, ``scan_in[15]``, ``scan_out[15]``
+
+The engine's pins have a fixed edge and side region but no fixed order. The
+pin placer sets their order, and the top is laid out against it.
+
 Engine ports
 ============
 
