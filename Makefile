@@ -269,31 +269,82 @@ signoff-engine: $(ENGINE_MARKS)/final.done
 
 # HAND-OFF VIEWS
 # GDS, LEF, one Liberty view a corner, netlist, SDC by mode, the sign-off
-# run's SPEF a corner, scan chain definitions and pin order, for each level.
+# run's SPEF a corner, scan definitions and pin order, for each level, and
+# the documents that chip integration reads.
 HANDOFF := build/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift capture bist
+HANDOFF_DOCS := doc/integration.rst doc/interface.rst doc/plan.rst
+HANDOFF_PIN_LAYER := $(shell sed -n 's/^export CLU_PIN_LAYER *?*= *//p' flow/clu_top/config.mk)
+HANDOFF_TOP_REPORT := build/signoff/clu_top/report.json
 
-# $(call handoff_level,NAME,RESULTS)
+# Every file that the hand-off writes for one level
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .v .lef \
+    $(foreach corner,slow typ fast,_$(corner).lib) $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) \
+    $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) _scan.def _scan_chains.tsv _scan_excluded.tsv _scan_chains.txt _pins.tsv)
+
+# $(call handoff_level,NAME,RESULTS,LEF)
+# The mode SDCs source their level's budgets by a path inside the repository,
+# so the hand-off copy takes that file in at the source line.
 define handoff_level
 	rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
 	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v
-	cp $(2)/$(1).lef $(HANDOFF)/$(1)/$(1).lef
+	cp $(3) $(HANDOFF)/$(1)/$(1).lef
+	python3 scripts/check_pin_access.py $(HANDOFF)/$(1)/$(1).lef --macro $(1)
 	for corner in slow typ fast; do cp $(2)/$(1)_$$corner.lib $(HANDOFF)/$(1)/ || exit 1; done
 	for corner in $(HANDOFF_CORNERS); do \
 	    cp build/signoff/$(1)/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef || exit 1; \
 	done
-	for mode in $(HANDOFF_MODES); do cp constraints/$(1)/$$mode.sdc $(HANDOFF)/$(1)/$(1)_$$mode.sdc || exit 1; done
+	for mode in $(HANDOFF_MODES); do \
+	    awk '$$1 == "source" && $$2 ~ /^constraints\// { while ((getline line < $$2) > 0) print line; next } { print }' \
+	        constraints/$(1)/$$mode.sdc > $(HANDOFF)/$(1)/$(1)_$$mode.sdc || exit 1; \
+	done
 	cp build/scan/$(1)/chains.txt $(HANDOFF)/$(1)/$(1)_scan_chains.txt
+	python3 scripts/scan_def.py build/scan/$(1)/chains.txt build/scan/$(1)/cells.tsv --exclusions flow/scan/exclusions.txt \
+	    --def $(2)/6_final.def --out $(HANDOFF)/$(1)/$(1)
 	python3 scripts/pin_order.py $(2)/6_final.def $(HANDOFF)/$(1)/$(1)_pins.tsv
 endef
 
-.PHONY: handoff
+.PHONY: handoff handoff-views handoff-selftest
 handoff: abstract-engine abstract-top scan-chains
-	$(call handoff_level,clu_engine,$(ENGINE_STAGES))
-	$(call handoff_level,clu_top,$(TOP_RESULTS))
-	ls $(HANDOFF)/clu_engine $(HANDOFF)/clu_top
+	$(MAKE) --no-print-directory handoff-views
+
+# The engine's LEF is the windowed copy that the top was laid out and signed
+# off with. The top's own abstract also covers its pins on every layer, so it
+# gets the same windows.
+handoff-views:
+	$(call handoff_level,clu_engine,$(ENGINE_STAGES),$(TOP_ENGINE_LEF))
+	python3 scripts/engine_pin_windows.py --macro clu_top $(TOP_RESULTS)/clu_top.lef $(TOP_BUILD)/clu_top_windows.lef
+	$(call handoff_level,clu_top,$(TOP_RESULTS),$(TOP_BUILD)/clu_top_windows.lef)
+	python3 scripts/check_pin_order.py $(HANDOFF)/clu_top/clu_top_pins.tsv --spec doc/interface.rst --layer $(HANDOFF_PIN_LAYER)
+	python3 scripts/check_signed_views.py $(HANDOFF_TOP_REPORT) \
+	    $(HANDOFF)/clu_engine/clu_engine.lef=build/clu_top/engine/clu_engine.lef \
+	    $(HANDOFF)/clu_engine/clu_engine.gds=build/clu_engine/results/ihp-sg13g2/clu_engine/base/6_final.gds \
+	    $(foreach corner,slow typ fast,$(HANDOFF)/clu_engine/clu_engine_$(corner).lib=build/clu_engine/results/ihp-sg13g2/clu_engine/base/clu_engine_$(corner).lib) \
+	    $(HANDOFF)/clu_top/clu_top.gds=build/clu_top/flow/results/ihp-sg13g2/clu_top/base/6_final.gds
+	rm -rf $(HANDOFF)/doc && mkdir -p $(HANDOFF)/doc && cp $(HANDOFF_DOCS) $(HANDOFF)/doc/
+	python3 scripts/check_views.py clu_engine $(call handoff_files,clu_engine)
+	python3 scripts/check_views.py clu_top $(call handoff_files,clu_top) $(addprefix $(HANDOFF)/doc/,$(notdir $(HANDOFF_DOCS)))
+
+# Each hand-off check must fail on its bad input
+HANDOFF_CASES := tests/cases/handoff
+HANDOFF_SELFTEST := build/handoff_selftest
+handoff-selftest:
+	rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_SELFTEST)
+	$(call must_fail,hand-off views,$(HANDOFF_SELFTEST)/views.log,empty.lef: empty, \
+	    python3 scripts/check_views.py clu_engine $(HANDOFF_CASES)/empty.lef $(HANDOFF_CASES)/covered.lef)
+	$(call must_fail,hand-off views missing,$(HANDOFF_SELFTEST)/views_missing.log,none.gds: missing, \
+	    python3 scripts/check_views.py clu_engine $(HANDOFF_CASES)/covered.lef $(HANDOFF_SELFTEST)/none.gds)
+	$(call must_fail,pin access,$(HANDOFF_SELFTEST)/access.log,hit_ready on Metal2 to the north edge, \
+	    python3 scripts/check_pin_access.py $(HANDOFF_CASES)/covered.lef --macro clu_engine)
+	$(call must_fail,pin order,$(HANDOFF_SELFTEST)/order.log,north pin 76 is hit2_data\[6\], \
+	    python3 scripts/check_pin_order.py $(HANDOFF_CASES)/pins_swapped.tsv --spec doc/interface.rst --layer $(HANDOFF_PIN_LAYER))
+	$(call must_fail,signed views,$(HANDOFF_SELFTEST)/signed.log,differs from the, \
+	    python3 scripts/check_signed_views.py $(HANDOFF_CASES)/report.json $(HANDOFF_CASES)/covered.lef=build/clu_top/engine/clu_engine.lef)
+	$(call must_fail,scan definitions,$(HANDOFF_SELFTEST)/scan.log,lists 3 bits against its length 4, \
+	    python3 scripts/scan_def.py $(HANDOFF_CASES)/short.chains $(HANDOFF_CASES)/short.cells.tsv \
+	    --exclusions flow/scan/exclusions.txt --out $(HANDOFF_SELFTEST)/short)
 
 clean-engine:
 	rm -rf $(ENGINE_BUILD) $(ENGINE_SYNTH) build/eq/clu_engine

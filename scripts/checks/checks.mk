@@ -266,3 +266,6 @@ checks-selftest:
 	$(call must_fail,bist without a netlist,$(SELFTEST_OUT)/bist_missing.log,^FAIL bist: no netlist, \
 	    $(MAKE) --no-print-directory check-bist BIST_OUT=$(SELFTEST_OUT)/bist_missing BIST_DESIGN=$(SELFTEST_OUT)/none.v \
 	    BIST_STUCK_MACROS=)
+	$(MAKE) --no-print-directory handoff-selftest > $(SELFTEST_OUT)/handoff.log 2>&1 \
+	    || { cat $(SELFTEST_OUT)/handoff.log; echo "checks-selftest: the hand-off checks' self-test failed"; exit 1; }
+	grep "fails as it must" $(SELFTEST_OUT)/handoff.log
