@@ -33,8 +33,8 @@ its row and the tables that cite it are brought up together.
      - ``make signoff-checks`` on the same two layouts (flat timing and skew,
        IR drop at the heavier load)
    * - hand-off
-     - ``make handoff-views`` on the same layouts, which writes and checks
-       the views listed under Views
+     - ``make handoff`` on the same layouts, which writes and checks the
+       views listed under Views
 
 Placement
 =========
@@ -557,6 +557,6 @@ Open items
 * No ATPG protocol file (STIL or similar) is delivered. The protocol above
   and the DEF SCANCHAINS are the whole scan hand-off, and the DEF was not
   read back by an ATPG tool.
-* The top's views of the hand-off were not rebuilt by a whole ``make
-  handoff`` on this commit; the views were written from copies of the
-  sign-off run's layouts, abstracts and chain traces.
+* ``make handoff`` ran on copies of the sign-off runs' layouts, parasitics
+  and reports. It rewrote the timing views, the chain traces and every view
+  from them, but the layouts were not rebuilt from this commit.
