@@ -18,3 +18,7 @@ top_first_route,clu_top,379b438,final,0.460,0.000,,0,0,316938
 top_first_route,clu_top,379b438,signoff,0.145,,0.055,0,,316938
 top_scan_budget,clu_top,9ea6fa6,signoff,0.116,,0.064,0,0,314740
 top_south_grid,clu_top,0cd0569,signoff,0.067,,0.085,0,0,314150
+engine_congestion_base,clu_engine,a72facd,grt,0.453,0.000,0.100,0,,526247
+engine_congestion_pad,clu_engine,67948b7,grt,0.253,0.000,0.100,0,,529315
+engine_congestion_pad,clu_engine,67948b7,final,0.376,0.000,0.059,,0,529331
+engine_congestion_pad,clu_engine,67948b7,signoff_slack,0.109,,0.045,,,529331
