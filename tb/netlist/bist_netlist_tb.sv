@@ -125,7 +125,7 @@ module bist_netlist_tb;
     logic [31:0] value;
     logic [STATUS_BITS-1:0] status;
     logic [STATUS_BITS-1:0] expected;
-    realtime     started;
+    realtime     started = 0.0;
     int          errors = 0;
 
     initial begin
@@ -209,6 +209,35 @@ module bist_netlist_tb;
         if (errors == 0)
             $display("bist_netlist: MBIST_STATUS %05h as expected", status);
         $finish;
+    end
+
+    // ACTIVITY DUMP
+    // With +activity=FILE the design is dumped while the lanes are held for
+    // the BIST run, and the run ends when they are released, so that the dump
+    // spans the BIST run alone. Only the top's own nets and the first engine
+    // are dumped, since all engines run the same sequence. Idle lanes toggle
+    // ready every cycle, so the hold is taken as two clk edges in a row with
+    // every ready low after the MBIST_RUN request.
+    string   activity_file;
+    realtime held;
+    int      held_edges = 0;
+
+    initial begin
+        if ($value$plusargs("activity=%s", activity_file)) begin
+            wait (started > 0.0);
+            while (held_edges < 2) begin
+                @(posedge clk);
+                held_edges = (hit_ready === 4'b0000) ? held_edges + 1 : 0;
+            end
+            held = $realtime;
+            $dumpfile(activity_file);
+            $dumpvars(1, dut);
+            $dumpvars(0, dut.u_engine0);
+            wait (hit_ready === 4'b1111);
+            $dumpflush;
+            $display("FIGURE activity_ns %0.1f", $realtime - held);
+            $finish;
+        end
     end
 
 endmodule
