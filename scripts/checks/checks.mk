@@ -6,7 +6,7 @@ CHECKS_THREADS := 3
 comma := ,
 
 .PHONY: signoff signoff-checks checks-selftest flat-sessions check-flat-timing check-clock-skew \
-    check-hold-buffers check-floorplan check-ir check-xstate check-bist check-scan-shift
+    check-hold-buffers check-floorplan check-ir check-ir-bist check-xstate check-bist check-scan-shift
 
 # $(call check_verdict,NAME,STATUS) ends a check's recipe with its verdict
 check_verdict = if [ $(2) -eq 0 ]; then echo "== $(1) PASS"; else echo "== $(1) FAIL"; exit 1; fi
@@ -19,6 +19,9 @@ CHECK_TOP_NETLIST ?= $(CHECK_TOP_RESULTS)/6_final.v
 CHECK_ENGINE_DEF ?= $(CHECK_ENGINE_RESULTS)/6_final.def
 CHECK_TOP_DEF ?= $(CHECK_TOP_RESULTS)/6_final.def
 CHECK_ENGINE_LEF ?= $(CHECK_ENGINE_RESULTS)/clu_engine.lef
+CHECK_ENGINE_SPEF ?= $(CHECK_ENGINE_RESULTS)/6_final.spef
+CHECK_TOP_SPEF ?= $(CHECK_TOP_RESULTS)/6_final.spef
+CHECK_ENGINE_LIBERTY_TYP ?= $(CHECK_ENGINE_RESULTS)/clu_engine_typ.lib
 ENGINE_REPORT ?= build/signoff/clu_engine/report.json
 TOP_REPORT ?= build/signoff/clu_top/report.json
 CHECK_CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
@@ -32,7 +35,7 @@ CHECK_SRAM_MODEL := tb/models/sram_fault_pkg.sv tb/models/RM_IHPSG13_2P_256x32_c
 # ALL CHECKS
 # Every check runs, whatever the others give, and the run fails if any fails.
 SCAN_SHIFT_CHECK := $(if $(wildcard flow/scan/scan.mk),check-scan-shift)
-CHECK_TARGETS := check-flat-timing check-clock-skew check-hold-buffers check-floorplan check-ir \
+CHECK_TARGETS := check-flat-timing check-clock-skew check-hold-buffers check-floorplan check-ir check-ir-bist \
     check-xstate check-bist $(SCAN_SHIFT_CHECK)
 
 signoff-checks:
@@ -130,6 +133,59 @@ check-ir:
 	    --blocks 4 --block-report $(ENGINE_REPORT) \
 	    --sram-liberty $(IR_SRAM_LIBERTY) --frequency-mhz $(IR_FREQUENCY_MHZ) --share 1.0 || status=1; \
 	$(call check_verdict,check-ir,$$status)
+
+# STATIC IR DROP IN BIST
+# The grid of each level with the BIST run's own currents: every macro at its
+# March C- access rate from the SRAM Liberty, the logic at its activity in a
+# BIST simulation of the final netlists, and each engine in the top at the
+# engine's own BIST power. Power is taken at the typical corner, as sign-off
+# takes it. The verdict is the heavier of this and the sign-off's workload drop.
+IR_BIST_OUT ?= $(CHECKS_BUILD)/ir_bist
+IR_BIST_CELL_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+IR_BIST_MACRO_POWER ?= $(IR_BIST_OUT)/macro_power.txt
+IR_BIST_VCD ?= $(IR_BIST_OUT)/bist.vcd
+IR_BIST_LEVELS ?= clu_engine clu_top
+IR_BIST_TIMEOUT ?= 900
+
+# $(call ir_bist_grid,NAME,LEFS,DEF,SPEF,SDC,LIBS,SCOPE,FIXED,SOURCES)
+# analyses one level's VDD and VSS into $(IR_BIST_OUT)/NAME
+ir_bist_grid = mkdir -p $(IR_BIST_OUT)/$(1); \
+    IR_LEFS="$(strip $(2))" IR_DEF=$(strip $(3)) IR_SPEF=$(strip $(4)) IR_SDC=$(strip $(5)) IR_LIBS="$(strip $(6))" \
+    IR_SCOPE=$(strip $(7)) IR_FIXED_POWER="$(strip $(8))" $(9) \
+    IR_VCD=$(IR_BIST_VCD) IR_CLOCK=clk IR_VOLTS=1.2 IR_OUT=$(IR_BIST_OUT)/$(1) IR_RESULT=$(IR_BIST_OUT)/$(1)/result.txt \
+    timeout $(IR_BIST_TIMEOUT) $(LAYOUT_EXE) -exit -no_init -threads $(CHECKS_THREADS) scripts/checks/ir_bist.tcl \
+    > $(IR_BIST_OUT)/$(1)/grid.log 2>&1 || { echo "FAIL ir bist $(1): grid analysis stopped, see $(IR_BIST_OUT)/$(1)/grid.log"; \
+    grep -m 3 "^Error" $(IR_BIST_OUT)/$(1)/grid.log; true; }
+
+IR_BIST_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(CHECK_CELL_LEF) $(CHECK_SRAM_LEF)
+
+check-ir-bist:
+	rm -rf $(IR_BIST_OUT) && mkdir -p $(IR_BIST_OUT)
+	status=0; \
+	for file in $(BIST_DESIGN); do test -f $$file || { echo "FAIL ir bist: no netlist $$file"; status=1; }; done; \
+	sed -e 's/buf (Q, int_fwire_IQ);/buf #0.1 (Q, int_fwire_IQ);/' -e 's/buf (Q_N, int_fwire_IQN);/buf #0.1 (Q_N, int_fwire_IQN);/' \
+	    $(CHECK_CELL_MODELS)/sg13g2_stdcell.v > $(IR_BIST_OUT)/cells.v; \
+	printf '%s\n' $(IR_BIST_OUT)/cells.v $(CHECK_CELL_MODELS)/sg13g2_udp.v $(CHECK_SRAM_MODEL) $(BIST_DESIGN) \
+	    tb/netlist/bist_netlist_tb.sv > $(IR_BIST_OUT)/files.f; \
+	test $$status -eq 0 || $(call check_verdict,check-ir-bist,1)
+	$(call check_simulate_netlist,$(IR_BIST_OUT)/files.f,bist_netlist_tb,$(IR_BIST_OUT)/activity.log,+activity=$(IR_BIST_OUT)/bist.vcd); \
+	    scripts/checks/sim_verdict.sh "ir bist activity" $(IR_BIST_OUT)/activity.log $$? "FIGURE activity_ns" \
+	    || $(call check_verdict,check-ir-bist,1)
+	python3 scripts/checks/ir_bist.py prepare --liberty $(IR_SRAM_LIBERTY) --macro $(SRAM_CELL) \
+	    --frequency-mhz $(IR_FREQUENCY_MHZ) --config signoff/clu_top.toml --block-lef $(CHECK_ENGINE_LEF) \
+	    --out $(IR_BIST_OUT) || $(call check_verdict,check-ir-bist,1)
+	$(call ir_bist_grid,clu_engine,$(IR_BIST_LEFS),$(CHECK_ENGINE_DEF),$(CHECK_ENGINE_SPEF),constraints/clu_engine/bist.sdc, \
+	    $(IR_BIST_CELL_LIBERTY) $(IR_SRAM_LIBERTY),bist_netlist_tb/dut/u_engine0,$$(cat $(IR_BIST_MACRO_POWER)),)
+	$(if $(filter clu_top,$(IR_BIST_LEVELS)),$(call ir_bist_grid,clu_top,$(IR_BIST_LEFS) $(IR_BIST_OUT)/clu_engine.lef,$(CHECK_TOP_DEF), \
+	    $(CHECK_TOP_SPEF),constraints/clu_top/bist.sdc,$(IR_BIST_CELL_LIBERTY) $(IR_SRAM_LIBERTY) $(CHECK_ENGINE_LIBERTY_TYP), \
+	    bist_netlist_tb/dut,$$(cat $(IR_BIST_MACRO_POWER)) clu_engine $$(awk '$$1 == "total_w" {print $$2}' $(IR_BIST_OUT)/clu_engine/result.txt), \
+	    IR_BLOCKS=clu_engine IR_SOURCES_VDD=$(IR_BIST_OUT)/VDD.vsrc IR_SOURCES_VSS=$(IR_BIST_OUT)/VSS.vsrc))
+	status=0; \
+	$(if $(filter clu_engine,$(IR_BIST_LEVELS)),python3 scripts/checks/ir_bist.py verdict clu_engine --result $(IR_BIST_OUT)/clu_engine/result.txt \
+	    --report $(ENGINE_REPORT) --share 0.6 --frequency-mhz $(IR_FREQUENCY_MHZ) || status=1;) \
+	$(if $(filter clu_top,$(IR_BIST_LEVELS)),python3 scripts/checks/ir_bist.py verdict clu_top --result $(IR_BIST_OUT)/clu_top/result.txt \
+	    --report $(TOP_REPORT) --share 1.0 --frequency-mhz $(IR_FREQUENCY_MHZ) || status=1;) \
+	$(call check_verdict,check-ir-bist,$$status)
 
 # FOUR-STATE RESET
 # Both levels' RTL from an unknown start: no control output may be unknown
@@ -255,6 +311,11 @@ checks-selftest:
 	$(call must_fail,ir scaled without a report,$(SELFTEST_OUT)/ir_missing.log,no sign-off run, \
 	    python3 scripts/checks/ir_scaled.py clu_engine --report $(SELFTEST_OUT)/none.json --macros 4 \
 	    --sram-liberty $(IR_SRAM_LIBERTY) --frequency-mhz $(IR_FREQUENCY_MHZ) --share 0.6)
+	$(call must_fail,ir bist,$(SELFTEST_OUT)/ir_bist.log,FAIL ir bist clu_engine: [0-9.]*% at 1.25 times the BIST load, \
+	    $(MAKE) --no-print-directory check-ir-bist IR_BIST_OUT=$(SELFTEST_OUT)/ir_bist IR_BIST_LEVELS=clu_engine \
+	    IR_BIST_MACRO_POWER=$(CHECKS_CASES)/ir_bist_bad/macro_power.txt)
+	$(call must_fail,ir bist without a netlist,$(SELFTEST_OUT)/ir_bist_missing.log,^FAIL ir bist: no netlist, \
+	    $(MAKE) --no-print-directory check-ir-bist IR_BIST_OUT=$(SELFTEST_OUT)/ir_bist_missing BIST_DESIGN=$(SELFTEST_OUT)/none.v)
 	$(call must_fail,four-state reset,$(SELFTEST_OUT)/xcheck.log,FAIL four-state clu_top: .*xcheck_top_unknown [1-9], \
 	    $(MAKE) --no-print-directory check-xstate XCHECK_OUT=$(SELFTEST_OUT)/xcheck \
 	    XCHECK_TOP_RTL="$(SELFTEST_RTL_TOP)" XCHECK_ENGINE_RTL="$(SELFTEST_RTL_ENGINE)")
