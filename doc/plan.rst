@@ -759,6 +759,12 @@ between the levels, because their drops add. The engine gets 0.75% and the top
 1.25%, which is 0.6% and 1.0% at the load itself. The heavier load is the
 larger of full-occupancy traffic (the workload run's activity) and all-macro
 BIST.
+The workload drop is measured by sign-off. The BIST drop is analysed on each
+level's grid with the BIST run's own currents: every macro at its March C-
+rate (one access a cycle, half reads and half writes, at the typical
+Liberty's energies), the logic at its activity in the BIST simulation of the
+final netlists, and each engine in the top at its own BIST power. Our check
+takes the heavier of the two figures for each level.
 
 Port budgets
 ============
