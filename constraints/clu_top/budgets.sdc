@@ -10,47 +10,33 @@ set_load 0.020 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# HIERARCHY ALLOWANCE
-# Where the engines are read as Liberty views, the mean clock arrival counts
-# the top's own registers only, about one in eight of the block's. The mean
-# over all of them, engines included, lay 0.047 ns earlier at the slow corner
-# and 0.016 ns later at the fast one on the third pass's layout. Every clk port
-# budget is therefore tightened by 0.05 ns in both directions, so that a run
-# of the top alone bounds flat timing. A flat session sees every register and
-# needs none.
-set allowance 0.0
-if {[llength [get_lib_cells -quiet */clu_engine]] > 0} {
-    set allowance 0.05
-}
-set min_delay [expr {-$allowance}]
-
 # HIT LANES
 set clk_outside [at_mean_arrival clk]
 set lane_in [get_ports {hit*_data[*] hit*_valid}]
-set_input_delay {*}$clk_outside -max [expr {3.2 + $allowance}] $lane_in
-set_input_delay {*}$clk_outside -min $min_delay $lane_in
-set_output_delay {*}$clk_outside -max [expr {3.2 + $allowance}] [get_ports hit*_ready]
-set_output_delay {*}$clk_outside -min $min_delay [get_ports hit*_ready]
+set_input_delay {*}$clk_outside -max 3.2 $lane_in
+set_input_delay {*}$clk_outside -min 0.0 $lane_in
+set_output_delay {*}$clk_outside -max 3.2 [get_ports hit*_ready]
+set_output_delay {*}$clk_outside -min 0.0 [get_ports hit*_ready]
 
 # CLUSTER OUTPUT
-set_output_delay {*}$clk_outside -max [expr {3.6 + $allowance}] [get_ports {cluster_data[*] cluster_valid}]
-set_output_delay {*}$clk_outside -min $min_delay [get_ports {cluster_data[*] cluster_valid}]
-set_input_delay {*}$clk_outside -max [expr {3.6 + $allowance}] [get_ports cluster_ready]
-set_input_delay {*}$clk_outside -min $min_delay [get_ports cluster_ready]
+set_output_delay {*}$clk_outside -max 3.6 [get_ports {cluster_data[*] cluster_valid}]
+set_output_delay {*}$clk_outside -min 0.0 [get_ports {cluster_data[*] cluster_valid}]
+set_input_delay {*}$clk_outside -max 3.6 [get_ports cluster_ready]
+set_input_delay {*}$clk_outside -min 0.0 [get_ports cluster_ready]
 
 # SCAN AND TEST PINS
 # Every mode gives them 40% of its own period outside, as the shift mode must,
 # unless the mode file sets test_outside.
 if {![info exists test_outside]} { set test_outside [expr {0.4 * $clk_period}] }
 set test_in [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$clk_outside -max [expr {$test_outside + $allowance}] $test_in
-set_input_delay {*}$clk_outside -min $min_delay $test_in
+set_input_delay {*}$clk_outside -max $test_outside $test_in
+set_input_delay {*}$clk_outside -min 0.0 $test_in
 # scan_out keeps the mode's own 40% in layout too: the exit lockup latches
 # launch it at the falling edge of clk, so half a period less is left inside
 # than for the other test pins, and the layout's short test_outside would hide
 # that path from repair.
-set_output_delay {*}$clk_outside -max [expr {0.4 * $clk_period + $allowance}] [get_ports {scan_out[*]}]
-set_output_delay {*}$clk_outside -min $min_delay [get_ports {scan_out[*]}]
+set_output_delay {*}$clk_outside -max [expr {0.4 * $clk_period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$clk_outside -min 0.0 [get_ports {scan_out[*]}]
 
 # TAP PINS
 # tap_tdo is launched on the falling edge of tck and sampled on the next rising one.
