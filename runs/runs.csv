@@ -18,3 +18,4 @@ top_first_route,clu_top,379b438,final,0.460,0.000,,0,0,316938
 top_first_route,clu_top,379b438,signoff,0.145,,0.055,0,,316938
 top_scan_budget,clu_top,9ea6fa6,signoff,0.116,,0.064,0,0,314740
 top_south_grid,clu_top,0cd0569,signoff,0.067,,0.085,0,0,314150
+flat_gap_allowance,clu_top,35d9322,signoff,-0.033,,0.084,0,,
