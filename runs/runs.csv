@@ -22,3 +22,4 @@ engine_congestion_base,clu_engine,a72facd,grt,0.453,0.000,0.100,0,,526247
 engine_congestion_pad,clu_engine,67948b7,grt,0.253,0.000,0.100,0,,529315
 engine_congestion_pad,clu_engine,67948b7,final,0.376,0.000,0.059,,0,529331
 engine_congestion_pad,clu_engine,67948b7,signoff_slack,0.109,,0.045,,,529331
+flat_gap_allowance,clu_top,35d9322,signoff,-0.033,,0.084,0,,
