@@ -6,6 +6,7 @@ include model/cases.mk
 -include flow/clu_top/top.mk
 -include flow/scan/scan.mk
 -include scripts/checks/checks.mk
+-include scripts/checks/kit_sram.mk
 
 NUM_CORES := 4
 ENGINE_CORES := 6
