@@ -1183,6 +1183,12 @@ A failing BIST run comes from the testbench's own behavioural model of the
 SRAM macro, which behaves like the kit's model and takes plusargs naming an
 instance, an address and a stuck bit, either in the cell or on one port's
 read data. The same model serves the netlist BIST simulation.
+``make kit-sram-runs`` repeats the ``workload`` and ``tap`` runs and the
+netlist BIST simulation with the kit's own model of the macro, to which the
+project binds the same stuck bits and access rule, and compares the read
+data of both models cycle by cycle on a random access stream. Every one of
+these runs, the BIST simulation on the final netlists included, gave the same
+result with both models (run record "SRAM model against the kit's").
 
 RTL freeze
 ==========
