@@ -425,11 +425,31 @@ Throughput and latency
 
 An engine takes one lane word per cycle and loses two cycles at each change
 and at each marker. A lane whose event holds w words and k changes (the
-marker counted as one) therefore takes w + 2k cycles. The output takes one
-record per cycle. With four lanes at full occupancy the mean cluster must be
-larger than four pixels, or the output back-pressures the lanes. The workload
-run keeps above that, and its figure is the share of the w + 2k bound that the
-worst lane reaches (section Verification).
+marker counted as one) therefore takes w + 2k cycles. The first hit of an
+event is no change (section Engine pipeline), and the words that the restart
+alignment discards never reach the engine. The output takes one record per
+cycle. With four lanes at full occupancy the mean cluster must be larger than
+four pixels, or the output back-pressures the lanes.
+
+The throughput figure of a lane is its bound cost over its decode window.
+The bound cost counts every hit and marker from the first word after the
+restart alignment, at one cycle each and two more for each change and each
+marker. The window runs from the first decode slot of that word to the last
+decode slot of the lane's final marker, so a lane whose engine never idles
+reads exactly 100%. The decode stage can't be seen at the ports, so the
+testbench rebuilds the window from them:
+
+* a word reaches the decode stage two cycles after the port takes it
+* a lane that its engine holds has eleven words between its port and the
+  decode stage, and takes a word three cycles after the decode stage has
+  finished the word eleven places ahead of it
+
+The window is therefore t_N - t_0 - 4 + c, where t_0 and t_N are the cycles
+in which the first and the last word are taken and c is the bound cost of the
+last eleven words. It holds only for a lane that is held near its last word,
+and the testbench fails the figure unless the lane was stalled during its last
+eleven takes. Lost cycles among those last words would go unseen. The figure
+of the workload run is that of the worst lane and must be at least 99.9%.
 
 A lone cluster reaches ``cluster_valid`` within 20 clk cycles of the edge at
 which the top takes the lane word that closes it (the first word of the next
@@ -1173,11 +1193,8 @@ Each run is selected by plusargs and ends with ``BENCH PASS`` or
        assertions are off from Update-IR until the next ``rst_n``, because the
        data path then runs on what March C- leaves in the record banks.
 
-The workload figure is taken per lane as (words + 2 x changes) / cycles, where
-the words are every lane word taken, the changes are the stream or column
-changes between hits plus one per marker, and the cycles run from the lane's
-first to its last word taken. The worst lane gives the figure, which must be
-at least 99.9%.
+The throughput figure of the workload and of the lone pixels in
+``test=merge`` is defined in section Throughput and latency.
 
 A failing BIST run comes from the testbench's own behavioural model of the
 SRAM macro, which behaves like the kit's model and takes plusargs naming an

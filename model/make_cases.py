@@ -203,11 +203,12 @@ BALANCE_MARGIN = 12        # so every lane has a top-up cluster to grow
 
 
 def event_cost(hits, previous=None):
-    """Engine cycles of one lane event as the throughput figure counts them.
+    """Cycles of one lane event for balancing.
 
     A word costs one cycle, the marker included, and a change two more. A change is a hit whose stream or
     column differs from the hit before it on the lane (previous is the (stream, column) of the lane's last
-    hit in the event before, None for the first event), and the marker.
+    hit in the event before, None for the first event), and the marker. The engine charges no change at the
+    first hit of an event, so with previous given this is two cycles above the engine's bound.
     """
     changes = 1
     for stream, column, _, _ in hits:

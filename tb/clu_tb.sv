@@ -10,6 +10,9 @@ module clu_tb;
     localparam int LONE_LATENCY   = 20;     // clk cycles from the closing word to cluster_valid
     localparam int RUNAHEAD_SLACK = 1;      // words of an event a held lane may still take
     localparam real INPUT_DELAY_NS = 1.0;
+    localparam int HELD_WORDS     = 11;     // words between a held lane's port and its decode stage
+    localparam int TAKE_TO_DECODE = 2;      // clk cycles from a word's take to its first decode slot
+    localparam int DECODE_TO_TAKE = 3;      // from the decode of a word to the take HELD_WORDS behind it
 
     localparam logic [1:0] KIND_HIT    = 2'b00;
     localparam logic [1:0] KIND_CONFIG = 2'b01;
@@ -164,6 +167,10 @@ module clu_tb;
     bit          trace_output = $test$plusargs("trace_output");
     int          stat_words [LANES] = '{default: 0};
     int          stat_changes [LANES] = '{default: 0};
+    int          stat_cost [LANES] = '{default: 0};
+    int          stat_recent_cost [LANES][HELD_WORDS];
+    longint      stat_recent_cycle [LANES][HELD_WORDS];
+    longint      stat_last_stall [LANES] = '{default: 0};
     longint      stat_first [LANES] = '{default: 0};
     longint      stat_last [LANES] = '{default: 0};
     logic [10:0] stat_key [LANES] = '{default: '0};
@@ -507,20 +514,32 @@ module clu_tb;
                 align_pending = 1'b0;
         end
 
+        // Bound cost of each word: one cycle, and two more for a change or a
+        // marker. The first hit of an event is no change.
         if (stats_on) begin
-            if (stat_words[lane] == 0)
-                stat_first[lane] = cycle;
-            stat_last[lane] = cycle;
-            stat_words[lane]++;
+            int cost;
+            cost = 1;
             if (kind == KIND_HIT) begin
                 key = {word[23:22], word[21:13]};
                 if (stat_key_valid[lane] && key != stat_key[lane])
-                    stat_changes[lane]++;
+                    cost = 3;
                 stat_key[lane]       = key;
                 stat_key_valid[lane] = 1'b1;
             end else if (kind == KIND_MARKER) begin
-                stat_changes[lane]++;
+                cost = 3;
+                stat_key_valid[lane] = 1'b0;
+            end else begin
+                fail($sformatf("lane %0d: the throughput figure takes hits and markers only, not %h", lane, word));
             end
+            if (stat_words[lane] == 0)
+                stat_first[lane] = cycle;
+            stat_last[lane] = cycle;
+            stat_recent_cost[lane][stat_words[lane] % HELD_WORDS]  = cost;
+            stat_recent_cycle[lane][stat_words[lane] % HELD_WORDS] = cycle;
+            stat_words[lane]++;
+            stat_cost[lane] += cost;
+            if (cost == 3)
+                stat_changes[lane]++;
         end
     endfunction
 
@@ -549,8 +568,10 @@ module clu_tb;
         end
 
         for (int lane = 0; lane < LANES; lane++)
-            if (hit_valid[lane] && !hit_ready[lane])
+            if (hit_valid[lane] && !hit_ready[lane]) begin
                 lane_stalls[lane]++;
+                stat_last_stall[lane] = cycle;
+            end
 
         // Output handshake
         if (cluster_valid && cluster_ready && checks_on && reset_acted) begin
@@ -1087,17 +1108,40 @@ module clu_tb;
         $display("case drops: %0d words a lane, %0d hits dropped in event 0", count, drops);
     endtask
 
-    // Share of the bound of one word a cycle plus two lost cycles a change
+    // Share of the bound over the engine's decode window, rebuilt from the
+    // port. The window ends when the decode stage has finished the last word,
+    // which the port can't see: a held lane takes its last word DECODE_TO_TAKE
+    // cycles after the decode of the word HELD_WORDS ahead, so the decode still
+    // has the bound cost of the last HELD_WORDS words to go.
+    function automatic longint lane_window(int lane);
+        int tail;
+        tail = 0;
+        for (int i = 0; i < HELD_WORDS; i++)
+            tail += stat_recent_cost[lane][i];
+        return stat_last[lane] - DECODE_TO_TAKE + tail - (stat_first[lane] + TAKE_TO_DECODE) + 1;
+    endfunction
+
     function automatic real lane_figure(int lane);
-        return 100.0 * real'(stat_words[lane] + 2 * stat_changes[lane])
-             / real'(stat_last[lane] - stat_first[lane] + 1);
+        if (stat_words[lane] < HELD_WORDS)
+            return 0.0;
+        return 100.0 * real'(stat_cost[lane]) / real'(lane_window(lane));
+    endfunction
+
+    // The rebuilt window holds only when the engine held the lane near its
+    // last word, so some stall must fall among its last HELD_WORDS takes.
+    function automatic void check_held(int lane);
+        if (stat_words[lane] < HELD_WORDS
+            || stat_last_stall[lane] <= stat_recent_cycle[lane][stat_words[lane] % HELD_WORDS])
+            fail($sformatf("lane %0d was not held at its last words, so its throughput figure can't be judged", lane));
     endfunction
 
     function automatic void clear_stats();
         for (int lane = 0; lane < LANES; lane++) begin
-            stat_words[lane]     = 0;
-            stat_changes[lane]   = 0;
-            stat_key_valid[lane] = 1'b0;
+            stat_words[lane]      = 0;
+            stat_changes[lane]    = 0;
+            stat_cost[lane]       = 0;
+            stat_key_valid[lane]  = 1'b0;
+            stat_last_stall[lane] = 0;
         end
     endfunction
 
@@ -1108,6 +1152,8 @@ module clu_tb;
         longint started;
 
         start_case("workload", 1'b1);
+        clear_stats();
+        wait (!restart_pending && !align_pending);
         stats_on = 1'b1;
         started  = cycle;
         wait_case(400000);
@@ -1115,9 +1161,11 @@ module clu_tb;
 
         worst = 1000.0;
         for (int lane = 0; lane < LANES; lane++) begin
+            check_held(lane);
             figure = lane_figure(lane);
-            $display("lane %0d: %0d words, %0d changes, cycles %0d to %0d, %0.2f%%", lane, stat_words[lane],
-                     stat_changes[lane], stat_first[lane], stat_last[lane], figure);
+            $display("lane %0d: %0d words, %0d changes or markers, bound %0d cycles, taken in cycles %0d to %0d, decode window %0d cycles, %0.2f%%",
+                     lane, stat_words[lane], stat_changes[lane], stat_cost[lane], stat_first[lane], stat_last[lane],
+                     lane_window(lane), figure);
             if (figure < worst)
                 worst = figure;
         end
@@ -1331,9 +1379,10 @@ module clu_tb;
         stats_on = 1'b1;
         wait_case(400000);
         stats_on = 1'b0;
+        check_held(0);
         figure = lane_figure(0);
-        $display("%s: lane 0 took %0d words with %0d changes in %0d cycles, %0.2f%% of the bound",
-                 name, stat_words[0], stat_changes[0], stat_last[0] - stat_first[0] + 1, figure);
+        $display("%s: lane 0 took %0d words with %0d changes or markers, bound %0d cycles, decode window %0d cycles, %0.2f%% of the bound",
+                 name, stat_words[0], stat_changes[0], stat_cost[0], lane_window(0), figure);
         if (figure < real'(CLOSE_MINIMUM) / 10.0)
             fail($sformatf("%s: lane 0 kept %0.2f%% of one word a cycle plus two lost cycles a change, expected %0.1f%%",
                            name, figure, real'(CLOSE_MINIMUM) / 10.0));
