@@ -608,10 +608,14 @@ Requests that meet
        while the first request is still being acknowledged.
    * - ``rst_n`` against a TAP read
      - The TAP controller, the instruction register and a shift in progress
-       keep their state. A Capture-DR of MBIST_STATUS while or after ``rst_n``
-       clears the status captures either the previous status or all zeros.
-       Zero has done at 0, so a status that is being cleared never reads as a
-       pass.
+       keep their state. ``rst_n`` clears the TAP's copy of the status
+       asynchronously, so a Capture-DR of MBIST_STATUS at a rising ``tck``
+       edge half a ``tck`` period (25 ns) or more after ``rst_n`` falls
+       captures all zeros, running included, and so does every later capture
+       until the clk side takes the next MBIST_RUN. A capture at an edge less
+       than 25 ns after the fall captures either the previous status or all
+       zeros. Zero has done at 0, so a status that is being cleared never
+       reads as a pass.
    * - ``trst_n`` against a BIST run
      - The run goes on, and so does a request that the clk side has not yet
        taken. Done and the fail bits are set as usual. The TAP comes up in

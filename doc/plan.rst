@@ -1182,8 +1182,9 @@ Each run is selected by plusargs and ends with ``BENCH PASS`` or
        first cycle after release, lanes one event apart at the reset.
    * - ``+test=reset_tap``
      - ``trst_n`` alone in mid-traffic, both resets together, resets in each
-       cycle of a transfer between the clocks, and ``rst_n`` at each tck phase
-       around Capture-DR of MBIST_STATUS after a failing run.
+       cycle of a transfer between the clocks, ``rst_n`` at each tck phase
+       around Capture-DR of MBIST_STATUS after a failing run, and ``rst_n``
+       3 to 120 ns before Capture-DR of MBIST_STATUS during a run.
    * - ``+test=tap``
      - IDCODE, BYPASS, a full MBIST_RUN that passes, MBIST_RUN in mid-traffic
        followed by traffic with correct clusters, runs that fail on stuck

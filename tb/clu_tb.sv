@@ -1718,6 +1718,47 @@ module clu_tb;
                            value[STATUS_BITS-1:0], offset_ns, failing));
     endtask
 
+    // rst_n at a set time before Capture-DR of MBIST_STATUS during a run. A
+    // fall at least half a tck period ahead must clear every bit, running
+    // included; a later one may leave the running status.
+    localparam real STATUS_SETTLE_NS = TCK_PERIOD_NS / 2.0;
+    localparam real RESET_CAPTURE_OFFSETS [9] = '{120.0, 70.0, 47.0, 40.0, 30.0, 25.0, 20.0, 10.0, 3.0};
+
+    task automatic reset_before_capture(real offset_ns);
+        logic [STATUS_BITS-1:0] status;
+        logic [STATUS_BITS-1:0] running;
+        logic [63:0]            value;
+        bit                     tdo;
+
+        running    = '0;
+        running[1] = 1'b1;
+        shift_to_update_ir(IR_MBIST_RUN);
+        tap_clock(1'b0, 1'b0, tdo);
+        tap_instruction(IR_MBIST_STATUS);
+        read_status(status);
+        if (status !== running)
+            fail($sformatf("MBIST_STATUS %h after MBIST_RUN, expected the run", status));
+
+        @(posedge tck);
+        fork
+            begin
+                tap_idle(2);
+                tap_shift_dr(STATUS_BITS, 64'h0, value);
+            end
+            begin
+                #(5.0 * TCK_PERIOD_NS - offset_ns);
+                pulse_rst_n();
+            end
+        join
+        if (offset_ns >= STATUS_SETTLE_NS && value[STATUS_BITS-1:0] !== '0)
+            fail($sformatf("MBIST_STATUS captured %h with rst_n %0.1f ns before Capture-DR of a run, expected 0",
+                           value[STATUS_BITS-1:0], offset_ns));
+        if (value[STATUS_BITS-1:0] !== '0 && value[STATUS_BITS-1:0] !== running)
+            fail($sformatf("MBIST_STATUS captured %h with rst_n %0.1f ns before Capture-DR of a run, expected %h or 0",
+                           value[STATUS_BITS-1:0], offset_ns, running));
+        repeat (4) @(posedge tck);
+    endtask
+
     task automatic run_reset_tap();
         logic [STATUS_BITS-1:0] status;
         logic [STATUS_BITS-1:0] failing;
@@ -1783,6 +1824,10 @@ module clu_tb;
         pulse_rst_n();
         repeat (4) @(posedge tck);
         expect_status_clear("after rst_n in the middle of a run");
+
+        // rst_n in the tck cycles before Capture-DR of a running status
+        foreach (RESET_CAPTURE_OFFSETS[i])
+            reset_before_capture(RESET_CAPTURE_OFFSETS[i]);
 
         // A failing run, then rst_n around Capture-DR of its status
         failing = '0;
