@@ -6,8 +6,8 @@ The plan was reviewed against the requirements before design work started.
 The review worked concrete cases through the plan, recomputed its budgets and
 kept only faults that a case shows. Every finding below is fixed in the
 Speedwell-CLU Specification and the Speedwell-CLU Interface. R12 and
-R13 come from a second review of the fixed plan, and R14 from review of
-the specification while the bench was brought up.
+R13 come from a second review of the fixed plan, and R14 and R15 from
+review of the specification while the bench was brought up.
 
 Bench runs are named by their plusargs.
 
@@ -173,6 +173,27 @@ Bench runs are named by their plusargs.
      - bench run ``test=config`` (MIN_PIXELS writes straddling clusters, two
        lanes in one event, values using the upper bits) and bench run
        ``test=lanes``
+
+   * - R15
+     - medium
+     - A root closed by a jump or an event end keeps the column at its mark
+       as its last column, and a root closed by a column change the column
+       before. While ``cluster_ready`` is low the root can wait many cycles,
+       and its stream meanwhile changes column again or starts the next
+       event. If that later change cleared the root's touched bit, or a new
+       close batch reused the column copy of a batch still in use, the span
+       would come out one or more columns short or long. With all four
+       batches busy, a fifth change must wait rather than take a batch.
+     - Every close batch keeps the column of every stream at its mark and
+       stays busy until its last root has been sent. A later change never
+       clears the touched bit of a closing root. A change that finds no
+       free batch waits in decode.
+     - bench run ``test=merge`` (close batches with ``cluster_ready`` low,
+       the fifth change waiting in decode) and every case run that compares
+       spans, ``test=edges`` among them. Only lone pixels (span 0) are
+       closed while all four batches are busy. Roots of more than one column
+       are checked across later changes and event ends, but not with every
+       batch in use.
 
 The budget review also recomputed, and found sound: the pin counts and pitch,
 the 13-bit divider quotient, the label and record bank addressing, the scan
