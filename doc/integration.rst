@@ -24,17 +24,23 @@ its row and the tables that cite it are brought up together.
    * - Run
      - What it is
    * - top sign-off
-     - whole sign-off run of ``clu_top`` on commit 5e2b5f1, top layout of
-       commit 0cd0569, SIGNOFF PASS
+     - whole sign-off run of ``clu_top`` with ``--release`` in ``make
+       signoff`` from a clean checkout of commit 4bc09a6 (release 1.0),
+       SIGNOFF PASS
    * - engine sign-off
-     - whole sign-off run of ``clu_engine`` on commit 5e2b5f1, engine
-       layout of commit a72facd, SIGNOFF PASS
+     - whole sign-off run of ``clu_engine`` in the same ``make signoff``,
+       SIGNOFF PASS
    * - own checks
-     - ``make signoff-checks`` on the same two layouts (flat timing and skew,
-       IR drop at the heavier load)
+     - the project's own checks in the same ``make signoff`` (flat timing
+       and skew, IR drop scaled and with the BIST currents)
    * - hand-off
-     - ``make handoff`` on the same layouts, which writes and checks the
-       views listed under Views
+     - ``make handoff`` on the build of the same run, which writes and
+       checks the views listed under Views
+
+That run rebuilt the layouts of the earlier whole runs (engine layout of
+commit a72facd, top layout of commit 0cd0569) exactly: of the 100 engine and
+114 top figures in the sign-off reports, only the bench's throughput and
+cycle count and the top's mutant score differ.
 
 Placement
 =========
@@ -206,21 +212,30 @@ estimates.
      - 140 mA
      - 28 mA (estimate)
      - top sign-off
-   * - all-macro BIST, estimate
+   * - all-macro BIST from the BIST run (March C- rates, logic from the
+       BIST simulation), estimate
+     - 166.3 mW
+     - 139 mA
+     - 28 mA (estimate)
+     - own checks (check-ir-bist)
+   * - bound for BIST, both ports of every macro in every cycle, estimate
      - 345.9 mW
      - 288 mA
      - 58 mA (estimate)
-     - own checks (IR drop)
-   * - 1.25 times BIST, estimate
+     - own checks (check-ir)
+   * - 1.25 times that bound, estimate
      - 432.3 mW
      - 360 mA
      - 72 mA (estimate)
-     - own checks (IR drop)
+     - own checks (check-ir)
 
-The BIST figure is an estimate. It takes every macro as accessed on both
-ports in every cycle at 140 MHz with the typical-corner access energy of the
-SRAM's Liberty (37.7 pJ a port), and keeps the logic at its workload power,
-although the data path is held in reset during BIST. The workload figure
+Both BIST figures are estimates on the typical-corner access energy of the
+SRAM's Liberty. The BIST run's figure takes each macro at its March C- rate
+(one port at a time, reads and writes in equal share, 4.2 mW a macro) and
+the logic at its activity in the netlist BIST simulation. The bound takes
+every macro as accessed on both ports in every cycle (37.7 pJ a port) and
+keeps the logic at its workload power, although the data path is held in
+reset during BIST. Plan the supply for the bound. The workload figure
 also rests on the SRAM's typical-corner Liberty, and its activity comes from
 a simulation without cell delays, so glitch power is left out.
 
@@ -240,6 +255,10 @@ a simulation without cell delays, so glitch power is left out.
      - 0.90% (estimate)
      - 1.25%
      - own checks
+   * - ``clu_top`` at 1.25 times the BIST run's currents (VDD)
+     - 1.013% (estimate)
+     - 1.25%
+     - own checks (check-ir-bist)
    * - ``clu_engine`` at the workload
      - 0.08%
      - 0.6% at the load
@@ -248,6 +267,10 @@ a simulation without cell delays, so glitch power is left out.
      - 0.21% (estimate)
      - 0.75%
      - own checks
+   * - ``clu_engine`` at 1.25 times the BIST run's currents (VSS)
+     - 0.096% (estimate)
+     - 0.75%
+     - own checks (check-ir-bist)
 
 The specification's 2% per rail is shared between the levels (0.75% to the
 engine, 1.25% to the top), so the chip's mesh up to the feed points gets
@@ -557,6 +580,7 @@ Open items
 * No ATPG protocol file (STIL or similar) is delivered. The protocol above
   and the DEF SCANCHAINS are the whole scan hand-off, and the DEF was not
   read back by an ATPG tool.
-* ``make handoff`` ran on copies of the sign-off runs' layouts, parasitics
-  and reports. It rewrote the timing views, the chain traces and every view
-  from them, but the layouts were not rebuilt from this commit.
+* Each level's own sign-off does not bound flat timing on the exit lockup
+  paths to ``scan_out`` (top run +0.067 ns, flat +0.021 ns). The chip should
+  time the block flat, or keep 0.05 ns of margin on ``scan_out`` when it
+  uses the Liberty view.

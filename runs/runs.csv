@@ -23,3 +23,5 @@ engine_congestion_pad,clu_engine,67948b7,grt,0.253,0.000,0.100,0,,529315
 engine_congestion_pad,clu_engine,67948b7,final,0.376,0.000,0.059,,0,529331
 engine_congestion_pad,clu_engine,67948b7,signoff_slack,0.109,,0.045,,,529331
 flat_gap_allowance,clu_top,35d9322,signoff,-0.033,,0.084,0,,
+closure_release,clu_engine,4bc09a6,signoff,0.381,,0.050,0,0,526247
+closure_release,clu_top,4bc09a6,signoff,0.067,,0.085,0,0,314152
