@@ -65,7 +65,7 @@ rotated, because the pin order below is fixed for that orientation.
 
 The LEF obstructs every layer from Metal1 to TopMetal2 over the whole
 outline, less a window from each signal pin to the edge. No chip wiring may
-cross the block. We ask for no halo beyond the outline, but the chip's own
+cross the block. No halo beyond the outline is needed, but the chip's own
 rules for spacing to a hard block apply.
 
 Pins

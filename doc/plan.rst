@@ -83,7 +83,7 @@ the finished records until the fitter takes them at ``cluster_data``.
        domain synchronizers
 
 The sizing parameter ``OPEN_LABELS`` (in the engine package) sets the number
-of labels per engine. It may lie between 80 and 128, and we plan for 128. It
+of labels per engine. It may lie between 80 and 128, and the plan assumes 128. It
 moves the engine's size more than anything else, and it is set after the first
 synthesis (section Floorplan).
 
@@ -543,7 +543,7 @@ beside record bank high, BIST on the west and the scan outputs on the east.
      - 10 (ports)
 
 Each side channel must carry the larger share of any cut. The engine's tracks
-have a 0.48 um pitch on Metal2 and Metal4, and we count 60% of them as usable
+have a 0.48 um pitch on Metal2 and Metal4, and 60% of them count as usable
 (power straps, vias to Metal3 and Metal5, detours), so a net needs 0.4 um of
 channel. The macro keep-out of 2 um comes on top. At the planning estimate
 the records at the north cut set the width, 69 x 0.4 + 2 = 29.6 um. The
@@ -553,8 +553,8 @@ side channel. The engine's width comes from the top's outline (section Engine
 width), and the side regions take everything beyond the macros.
 
 The core area follows from 52% utilization counted as standard cells plus
-macros over the core. We take the synthesized cell area, count every flop as
-a scan flop, and add 15% for the clock tree and the repair buffers, so that
+macros over the core. The estimate takes the synthesized cell area, counts every flop as
+a scan flop, and adds 15% for the clock tree and the repair buffers, so that
 the finished engine lands at 52%. The core area is A = (1.15 x cells + 4 x
 96,266.6 um2) / 0.52. The engine's die is its core, with its pins on the
 boundary and no power ring. Bands X and Y share the height left by the macros
@@ -593,7 +593,7 @@ them and the gaps beside it carry the engine's lane and record nets.
 The channels between engines carry only the nets between the two strips: the
 scan inputs on their way to the top segments, the start, done and fail lines
 of the queue BIST, the data path hold and the clock and reset trunks, about 30
-nets over three channels. We make each channel C = 30.24 um (63 sites). That
+nets over three channels. Each channel is C = 30.24 um (63 sites). That
 gives 144 vertical tracks, far more than these nets need, and leaves room for
 the top's power straps and for rows of repeaters, which need at least 14 um
 to get tap cells. The margins are Ms = 20.16 um west and east and Me = 11.34
@@ -609,7 +609,7 @@ use.
 The north strip must hold a queue macro, the escape band above it and the
 logic that feeds it. The top's floorplan stops below two macro heights
 (274 um), and the strip's cells need about 240 um at 52% (first synthesis).
-We keep the 368 um of the planning outline as the target, which leaves the
+The 368 um of the planning outline stays the target, which leaves the
 strip's cells at about 34% and gives the lane drops and record rises room to
 route.
 
@@ -783,7 +783,7 @@ The workload drop is measured by sign-off. The BIST drop is analysed on each
 level's grid with the BIST run's own currents: every macro at its March C-
 rate (one access a cycle, half reads and half writes, at the typical
 Liberty's energies), the logic at its activity in the BIST simulation of the
-final netlists, and each engine in the top at its own BIST power. Our check
+final netlists, and each engine in the top at its own BIST power. The check
 takes the heavier of the two figures for each level.
 
 Port budgets
@@ -823,7 +823,7 @@ registers, and ``cluster_ready`` and the lane inputs go straight into
 registers.
 
 The engine's budgets follow from what the top does between each engine pin
-and the top register at its other end. We count, at the slow corner with the
+and the top register at its other end. At the slow corner with the
 late derate:
 
 * 0.4 ns from clock to output of a top register

@@ -14,8 +14,8 @@ The workload run reported a figure above the bound it is a share of::
     lane 3: 5541 words, 2823 changes, cycles 34 to 11200, 100.18%
     FIGURE throughput_pct 100.18
 
-We probed the engines' decode stage in a scratch copy of the bench. Every
-engine issued a slot in every cycle from its first word (cycle 43) to the END
+A probe of the engines' decode stage in a scratch copy of the bench showed
+that every engine issued a slot in every cycle from its first word (cycle 43) to the END
 slot of its last marker (cycle 11216), 11,174 cycles, which is exactly the
 bound of the specification. The figure was high for three reasons:
 
@@ -62,7 +62,7 @@ last eleven takes, because the rebuilt window then does not hold.
 
 ``FIGURE cycles`` now starts at the first word of event 0 and falls from
 11,219 to 11,212. The window's last eleven words are taken on trust: a lost
-cycle among them would not lower the figure. We did not run the figure on a
+cycle among them would not lower the figure. The figure was not run on a
 design that loses cycles, so its failure on a bad input has not been seen.
 
 MBIST_STATUS capture after rst_n
@@ -116,7 +116,7 @@ The Design Review had no row for a root whose last column must survive a
 later change or an event end while the output is stalled. The engine keeps it
 in two places: the close batch's copy of every stream's column at the mark,
 and the touched bit of a closing root, which a later change of the stream must
-not clear. We judged the existing runs by hand-made mutants of the label table
+not clear. The existing runs were judged by hand-made mutants of the label table
 in a scratch build (none is committed or drawn by sign-off):
 
 .. list-table::

@@ -11,8 +11,8 @@ Where and why
 -------------
 
 The gcell lies in band X, about 40 um east of the west side channel and 260
-um above label bank 1. We listed its cells and the global-route guides that
-cross it on 5_1_grt.odb:
+um above label bank 1. Its cells and the global-route guides that cross it
+on 5_1_grt.odb:
 
 * 52 cells with 309 pins: 31 sg13g2_a22oi_1, 5 sg13g2_nand4_1, ten
   nand2/inverter pairs and eight repair inverters

@@ -4,8 +4,8 @@ clu_top: flat timing against the level runs
 
 Flat timing of the third pass's layouts (the top's run is top_south_grid in
 the runs table) read +0.021 ns setup and +0.056 ns hold, while the top's own sign-off run read +0.067 ns setup and
-the engine's +0.381 ns. We looked for the paths behind each figure, timed the
-same paths in each level's own session, and found two separate causes. One of
+the engine's +0.381 ns. The paths behind each figure were found and timed
+in each level's own session, which showed two separate causes. One of
 them was tried as a constraint change, which failed on the rebuilt top and was
 taken back.
 
@@ -13,7 +13,7 @@ How the paths were timed
 ========================
 
 The flat figures are from the flat check's sessions of the third pass. For
-each group of engine ports we timed the worst path through them ourselves, in
+each group of engine ports the worst path through them was timed in
 three sessions a corner, all with the committed mode SDC, propagated clocks
 and sign-off's extracted parasitics:
 
@@ -196,7 +196,7 @@ makes the next buffer 0.19 ns faster. On captures inside the engine (lane
 inputs, ``rec_ready``) the view's setup arc is about 0.1 ns kinder than the
 flat path through the engine's early-derated clock tree. Timing checks of a
 view are not derated by the top's 5% OCV, so this part of the derate is lost.
-We did not establish how much of the clk-to-output gap comes from the views'
+It was not established how much of the clk-to-output gap comes from the views'
 generation and how much from the slew and load at the pin.
 
 The engine's own run does not bound these paths either, because its budgets
@@ -209,7 +209,7 @@ with 20 fF there, against a long wire in the top.
 Change tried
 ============
 
-For gap 1, we tightened every ``clk`` port budget of the top by 0.05 ns (output
+For gap 1, every ``clk`` port budget of the top was tightened by 0.05 ns (output
 ``-max`` up, every ``-min`` down, input ``-max`` up) whenever the engines are
 read as Liberty views, so that the top's own run counts from the whole block's
 mean or earlier. A flat session reads no engine view and took no allowance.

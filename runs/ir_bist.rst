@@ -10,7 +10,7 @@ held in reset while all 18 macros draw at their own supply pins. It also took
 both ports of every macro as accessed in every cycle at the largest energy
 the Liberty gives.
 
-We now analyse each level's grid with the BIST run's own currents
+The check now analyses each level's grid with the BIST run's own currents
 (``make check-ir-bist``). The layouts are the lead build's final ones (engine
 of commit a72facd, top of commit 0cd0569), passed to make through
 ``CHECK_ENGINE_RESULTS``, ``CHECK_TOP_RESULTS``, ``ENGINE_REPORT`` and

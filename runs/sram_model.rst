@@ -4,7 +4,7 @@ SRAM model against the kit's
 
 The bench, the gate-level runs and the netlist BIST check all simulate
 ``RM_IHPSG13_2P_256x32_c2_bm_bist`` with the project's own model, which can
-hold a stuck bit. We ran the bench's ``workload`` and ``tap`` runs and the
+hold a stuck bit. This run repeated the bench's ``workload`` and ``tap`` runs and the
 netlist BIST check again with the kit's own Verilog model of the macro (the
 macro's file and the ideal two-port core that it instantiates, functional
 view, read in place), and compared the two models directly on one random
