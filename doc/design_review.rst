@@ -189,11 +189,15 @@ Bench runs are named by their plusargs.
        clears the touched bit of a closing root. A change that finds no
        free batch waits in decode.
      - bench run ``test=merge`` (close batches with ``cluster_ready`` low,
-       the fifth change waiting in decode) and every case run that compares
-       spans, ``test=edges`` among them. Only lone pixels (span 0) are
-       closed while all four batches are busy. Roots of more than one column
-       are checked across later changes and event ends, but not with every
-       batch in use.
+       the fifth change waiting in decode, first with lone pixels and then
+       with roots of two to four columns, a later change and the marker
+       behind the waiting change, and the next event's changes while the
+       marker's roots are still closing) and every case run that compares
+       spans, ``test=edges`` among them. The case with wide roots fails on
+       a design whose spans all come from close batch 0 and on one that
+       writes the copies of batches 2 and 3 into batches 0 and 1. Only one
+       batch order is exercised with every batch in use (batches 0 to 3 in
+       turn from an idle table).
 
 The budget review also recomputed, and found sound: the pin counts and pitch,
 the 13-bit divider quotient, the label and record bank addressing, the scan

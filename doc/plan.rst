@@ -1185,6 +1185,9 @@ Each run is selected by plusargs and ends with ``BENCH PASS`` or
        every hit writing back on port B (throughput at least 99.9%), and
        close batches with ``cluster_ready`` low, in which lane 0 must take at
        least the words up to the fifth closing change plus the 8-word FIFO.
+       The batches are filled once with lone pixels and once with roots of
+       two to four columns, whose spans must survive the waiting change, the
+       marker and the next event's changes.
    * - ``+test=lanes``
      - Unequal event lengths across lanes (latency of the early lane and the
        trailer's position) and the run-ahead limit with one lane paused.

@@ -990,18 +990,21 @@ module clu_tb;
     endtask
 
     // Starts a case from a clean reset of both domains.
+    task automatic reset_for_case();
+        clear_traffic();
+        @(posedge clk);
+        clk_phase_offset();
+        rst_n  = 1'b0;
+        trst_n = 1'b0;
+        #(200.0);
+        trst_n = 1'b1;
+        clk_phase_offset();
+        rst_n = 1'b1;
+    endtask
+
     task automatic start_case(string name, bit with_reset);
-        if (with_reset) begin
-            clear_traffic();
-            @(posedge clk);
-            clk_phase_offset();
-            rst_n  = 1'b0;
-            trst_n = 1'b0;
-            #(200.0);
-            trst_n = 1'b1;
-            clk_phase_offset();
-            rst_n = 1'b1;
-        end
+        if (with_reset)
+            reset_for_case();
         if (name == "drops")
             load_drop_case();
         else if (name == "min_pixels")
@@ -1542,8 +1545,216 @@ module clu_tb;
         wait_case(100000);
     endtask
 
-    // The model's merge case, closes at full rate on one lane, and close
-    // batches under back-pressure.
+    // BENCH CASE FOR WIDE ROOTS IN BUSY CLOSE BATCHES
+    // As in the case above, the output is stalled and lanes 1 to 3 fill the
+    // output queue. Lane 0 then opens two clusters of two columns in stream 1,
+    // which stay open to the marker, and a column of six lone pixels in
+    // stream 0, whose records fill the engine's output queue and its buffer
+    // in the arbiter. A jump follows into fourteen counted columns of stream
+    // 0, numbered from 0, in which cluster k ends in column k + 2 and is two
+    // to four columns wide, so the change into column k + 4 closes it. The
+    // changes into columns 4 to 7 take all four close batches and the change
+    // into column 8 waits in decode, with further changes and the marker
+    // behind it. The next event's changes in stream 0 come while the
+    // marker's roots are still closing.
+    localparam int WIDE_CLUSTERS = 12;
+    localparam int WIDE_BASE     = 40;       // column of the first counted column
+    localparam int WIDE_FIFTH    = 8;        // counted column whose change is the fifth to close a root
+    localparam int WIDE_FILLER   = 6;        // the engine's output queue and its buffer in the arbiter
+
+    int wide_wait_word;                      // lane 0's first word of the change that must wait
+    int wide_length [LANES];
+    int wide_widths [WIDE_CLUSTERS] = '{3, 2, 4, 3, 4, 2, 3, 2, 4, 3, 2, 4};
+    int loop_wide        = WIDE_CLUSTERS;
+    int loop_wide_filler = WIDE_FILLER;
+    int loop_bands       = 5;
+
+    function automatic int wide_charge(int cluster, int column, int row);
+        return 1 + (3 * cluster + column + row) % 15;
+    endfunction
+
+    function automatic int rounded_centroid(int weighted_sum, int charge);
+        return (32 * weighted_sum + charge) / (2 * charge);
+    endfunction
+
+    // Record of a cluster from its pixels, in the order the lane sends them
+    int          shape_charge;
+    int          shape_count;
+    int          shape_rows;
+    int          shape_columns;
+    int          shape_first;
+    int          shape_last;
+
+    function automatic void shape_clear();
+        shape_charge  = 0;
+        shape_count   = 0;
+        shape_rows    = 0;
+        shape_columns = 0;
+        shape_first   = 511;
+        shape_last    = 0;
+    endfunction
+
+    function automatic logic [39:0] shape_pixel(int stream, int column, int row, int charge);
+        shape_charge  += charge;
+        shape_count   += 1;
+        shape_rows    += charge * row;
+        shape_columns += charge * column;
+        if (column < shape_first)
+            shape_first = column;
+        if (column > shape_last)
+            shape_last = column;
+        return hit_word(stream, column, row, charge);
+    endfunction
+
+    function automatic logic [63:0] shape_record(int event_number, int lane, int stream);
+        logic [63:0] word;
+        word        = '0;
+        word[62:56] = 7'(event_number);
+        word[54:53] = 2'(lane);
+        word[52:51] = 2'(stream);
+        word[50:38] = 13'(rounded_centroid(shape_rows, shape_charge));
+        word[37:25] = 13'(rounded_centroid(shape_columns, shape_charge));
+        word[24:15] = 10'(shape_charge);
+        word[14:9]  = 6'(shape_count);
+        word[8:0]   = 9'(shape_last - shape_first);
+        return word;
+    endfunction
+
+    // Pixels outside the counted columns: stream, column, row, charge and
+    // cluster, in lane order. Clusters 0 and 1 are in event 0, 2 and 3 in event 1.
+    localparam int WIDE_EXTRA = 11;
+    int wide_extra [WIDE_EXTRA][5] = '{
+        '{1, 20, 50, 4, 0}, '{1, 20, 51, 9, 0}, '{1, 21, 50, 2, 0}, '{1, 21, 60, 7, 1},
+        '{1, 22, 60, 1, 1}, '{1, 22, 61, 12, 1},
+        '{0, 0, 5, 3, 2}, '{0, 1, 5, 8, 2}, '{0, 1, 6, 1, 2}, '{0, 2, 20, 6, 3}, '{0, 3, 21, 11, 3}};
+    int loop_extra          = WIDE_EXTRA;
+    int loop_extra_stream1  = 6;
+    int loop_extra_clusters = 4;
+
+    task automatic load_wide_case();
+        int count;
+        int records;
+        int column;
+        int row;
+        int first;
+
+        clear_expected();
+        for (int lane = 0; lane < loop_lanes; lane++) begin
+            count = 0;
+            lane_words[lane][count++] = marker_word(127);
+            if (lane != 0) begin
+                for (int k = 0; k < loop_fill; k++) begin
+                    column = 2 * (k / 10);
+                    row    = 2 * (k % 10);
+                    lane_words[lane][count++] = hit_word(0, column, row, 1);
+                    expect_word(0, single_pixel_record(0, lane, 0, column, row, 1));
+                end
+            end
+            lane_words[lane][count++] = marker_word(0);
+            lane_words[lane][count++] = marker_word(1);
+            wide_length[lane] = count;
+            lane_next[lane]   = 0;
+            lane_wait[lane]   = -1;
+        end
+
+        // Records of the pixels outside the counted columns
+        for (int cluster = 0; cluster < loop_extra_clusters; cluster++) begin
+            shape_clear();
+            for (int i = 0; i < loop_extra; i++)
+                if (wide_extra[i][4] == cluster)
+                    void'(shape_pixel(wide_extra[i][0], wide_extra[i][1], wide_extra[i][2], wide_extra[i][3]));
+            expect_word(cluster / 2, shape_record(cluster / 2, 0, cluster < 2 ? 1 : 0));
+        end
+
+        // Stream 1, the engine's output queue filler and the counted columns
+        count = 1;
+        for (int i = 0; i < loop_extra_stream1; i++)
+            lane_words[0][count++] = hit_word(wide_extra[i][0], wide_extra[i][1], wide_extra[i][2], wide_extra[i][3]);
+        for (int k = 0; k < loop_wide_filler; k++) begin
+            lane_words[0][count++] = hit_word(0, WIDE_BASE - 2, 100 + 4 * k, 1);
+            expect_word(0, single_pixel_record(0, 0, 0, WIDE_BASE - 2, 100 + 4 * k, 1));
+        end
+        for (int relative = 0; relative < loop_wide + 2; relative++) begin
+            if (relative == WIDE_FIFTH)
+                wide_wait_word = count;
+            for (int band = 0; band < loop_bands; band++) begin
+                for (int k = band; k < loop_wide; k += loop_bands) begin
+                    if (relative >= k + 3 - wide_widths[k] && relative <= k + 2) begin
+                        for (row = 8 * band; row <= 8 * band + k % 3; row++) begin
+                            column = WIDE_BASE + relative;
+                            lane_words[0][count++] = hit_word(0, column, row, wide_charge(k, column, row));
+                        end
+                    end
+                end
+            end
+        end
+        for (int k = 0; k < loop_wide; k++) begin
+            shape_clear();
+            first = k + 3 - wide_widths[k];
+            for (int relative = first; relative <= k + 2; relative++)
+                for (row = 8 * (k % loop_bands); row <= 8 * (k % loop_bands) + k % 3; row++)
+                    void'(shape_pixel(0, WIDE_BASE + relative, row, wide_charge(k, WIDE_BASE + relative, row)));
+            expect_word(0, shape_record(0, 0, 0));
+        end
+
+        // Marker, the next event and its marker
+        lane_words[0][count++] = marker_word(0);
+        for (int i = loop_extra_stream1; i < loop_extra; i++)
+            lane_words[0][count++] = hit_word(wide_extra[i][0], wide_extra[i][1], wide_extra[i][2], wide_extra[i][3]);
+        lane_words[0][count++] = marker_word(1);
+        wide_length[0] = count;
+
+        records = (LANES - 1) * loop_fill + 2 + loop_wide_filler + loop_wide;
+        group_event.push_back(7'd0);
+        group_trailer.push_back({1'b1, 7'd0, 56'b0});
+        group_left.push_back(records);
+        group_done.push_back(1'b0);
+        group_event.push_back(7'd1);
+        group_trailer.push_back({1'b1, 7'd1, 56'b0});
+        group_left.push_back(2);
+        group_done.push_back(1'b0);
+        $display("case wide_batches: %0d words on lane 0, the change into column %0d at word %0d",
+                 count, WIDE_BASE + WIDE_FIFTH, wide_wait_word);
+    endtask
+
+    task automatic run_wide_batches();
+        int taken;
+        int expected;
+        int errors;
+
+        errors = error_count;
+        reset_for_case();
+        load_wide_case();
+        begin_restart();
+        groups_abandoned  = 0;
+        min_pixels_raised = 1'b0;
+        for (int lane = 0; lane < LANES; lane++)
+            lane_length[lane] = 1;
+        wait (!restart_pending && !align_pending);
+
+        ready_stall = 1000000;
+        for (int lane = 1; lane < LANES; lane++)
+            lane_length[lane] = wide_length[lane];
+        wait_held(4'b1110, 5000);
+        lane_length[0] = wide_length[0];
+        wait_held(4'b0001, 5000);
+        // Four batches pass the changes into counted columns 4 to 7, and the
+        // fifth change holds the lane with a full path to the decode stage.
+        taken    = lane_next[0];
+        expected = wide_wait_word + HELD_WORDS;
+        $display("wide_batches: lane 0 took %0d of %0d words with the output stalled, %0d expected",
+                 taken, wide_length[0], expected);
+        if (taken != expected)
+            fail($sformatf("with the output stalled lane 0 took %0d words, expected %0d: four close batches pass the changes into columns %0d to %0d and the change into column %0d waits",
+                           taken, expected, WIDE_BASE + 4, WIDE_BASE + 7, WIDE_BASE + WIDE_FIFTH));
+
+        ready_stall = 0;
+        wait_case(100000);
+        $display("wide_batches: %0d records, %0d trailers, %0d errors", records_seen, trailers_seen, error_count - errors);
+    endtask
+
+    // The model's merge case, closes at full rate on one lane, close
+    // batches under back-pressure, and wide roots in busy batches.
     task automatic run_merge();
         run_plain("merge");
         if (lone_checked < 2)
@@ -1551,6 +1762,7 @@ module clu_tb;
         run_full_rate_closes("closes");
         run_full_rate_closes("lone_closes");
         run_batches();
+        run_wide_batches();
     endtask
 
     // Unequal event lengths, then one lane held while the others run ahead.
