@@ -1755,13 +1755,16 @@ module clu_tb;
 
     // The model's merge case, closes at full rate on one lane, close
     // batches under back-pressure, and wide roots in busy batches.
+    // +wide_only runs the last case alone, so that its own errors are printed.
     task automatic run_merge();
-        run_plain("merge");
-        if (lone_checked < 2)
-            fail($sformatf("%0d lone clusters timed in the merge case, expected the two combs", lone_checked));
-        run_full_rate_closes("closes");
-        run_full_rate_closes("lone_closes");
-        run_batches();
+        if (!$test$plusargs("wide_only")) begin
+            run_plain("merge");
+            if (lone_checked < 2)
+                fail($sformatf("%0d lone clusters timed in the merge case, expected the two combs", lone_checked));
+            run_full_rate_closes("closes");
+            run_full_rate_closes("lone_closes");
+            run_batches();
+        end
         run_wide_batches();
     endtask
 
