@@ -7,6 +7,7 @@ include model/cases.mk
 -include flow/scan/scan.mk
 -include scripts/checks/checks.mk
 -include scripts/checks/kit_sram.mk
+-include scripts/checks/bench_faults.mk
 
 NUM_CORES := 4
 ENGINE_CORES := 6

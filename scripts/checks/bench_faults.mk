@@ -1,0 +1,43 @@
+# BENCH ON BROKEN RTL
+# Each case applies a patch from tests/cases/bench_faults to a copy of the
+# RTL, builds the bench on the copy as sign-off builds it, and runs one test,
+# which must show the fault. Outside CI, since every build takes minutes.
+BENCH_FAULTS_OUT ?= build/bench_faults
+BENCH_FAULTS_CASES := tests/cases/bench_faults
+BENCH_FAULTS_TIMEOUT := 120
+
+.PHONY: bench-fault-demo
+
+# $(call bench_fault,NAME,TEST,PLUSARGS) builds the bench on the RTL with
+# NAME.patch applied, into OUT/NAME, and runs TEST there.
+define bench_fault
+	rm -rf $(BENCH_FAULTS_OUT)/$(1) && mkdir -p $(BENCH_FAULTS_OUT)/$(1)
+	cp -r rtl $(BENCH_FAULTS_OUT)/$(1)/rtl
+	patch -s -p1 -d $(BENCH_FAULTS_OUT)/$(1) < $(BENCH_FAULTS_CASES)/$(1).patch
+	$(call bench_build,clu_tb,$(patsubst rtl/%,$(BENCH_FAULTS_OUT)/$(1)/rtl/%,$(shell cat tb/clu_tb.f)),$(BENCH_FAULTS_OUT)/$(1)/bench)
+	timeout $(BENCH_FAULTS_TIMEOUT) $(BENCH_FAULTS_OUT)/$(1)/bench/obj/sim +test=$(2) $(3) +period_ns=7.142 \
+	    > $(BENCH_FAULTS_OUT)/$(1)/$(2).log 2>&1; echo "$(1): test=$(2) ended with status $$?"
+endef
+
+# The span faults must give a wrong record of a wide root on lane 0 in the
+# wide-root case of test=merge, run alone. The lost cycle must bring the
+# workload's figure below the bound.
+bench-fault-demo:
+	$(call bench_fault,span_from_batch0,merge,+wide_only)
+	$(call bench_fault,batch_copies_folded,merge,+wide_only)
+	$(call bench_fault,change_extra_gap,workload,)
+	status=0; \
+	for name in span_from_batch0 batch_copies_folded; do \
+	    log=$(BENCH_FAULTS_OUT)/$$name/merge.log; \
+	    grep -m 4 "^ERROR.*unexpected record.*lane 0 stream 0 .* count [2-9]" $$log; \
+	    if grep -q "^ERROR.*unexpected record.*lane 0 stream 0 .* count [2-9]" $$log && ! grep -q "^BENCH PASS$$" $$log; then \
+	        echo "PASS $$name: $$(grep "^wide_batches: .* errors$$" $$log)"; \
+	    else echo "FAIL $$name: the wide-root case did not fail, see $$log"; status=1; fi; \
+	done; \
+	log=$(BENCH_FAULTS_OUT)/change_extra_gap/workload.log; \
+	grep "^lane [0-9]:\|^FIGURE throughput_pct\|^ERROR" $$log | head -8; \
+	figure=$$(sed -n 's/^FIGURE throughput_pct //p' $$log); \
+	if grep -q "lane [0-9] was not held" $$log || { [ -n "$$figure" ] && awk -v figure=$$figure 'BEGIN { exit !(figure < 100.0) }'; }; then \
+	    echo "PASS change_extra_gap: throughput figure $$figure"; \
+	else echo "FAIL change_extra_gap: the workload run kept its figure ($$figure), see $$log"; status=1; fi; \
+	$(call check_verdict,bench-fault-demo,$$status)
