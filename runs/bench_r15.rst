@@ -95,3 +95,28 @@ What stays weak
   the last eleven words of a lane would not lower the figure.
 * The throughput fault loses a whole cycle at every change. A loss of a few
   cycles over the run, which would keep the figure above 99.9%, was not tried.
+
+Sign-off function checks with the new case
+==========================================
+
+The top's function checks were run on the merged testbench (RTL unchanged
+from the release commit)::
+
+    signoff run signoff/clu_top.toml --only bench,coverage,mutants --out build/signoff/bench_r15 -j 4
+
+    PASS  bench        15 of 15 items passed, 59 s
+    PASS  coverage     3 of 3 items passed, 61 s
+    PASS  mutants      2 of 2 items passed, 328 s
+    figures: bench_throughput_pct=100 bench_cycles=11212
+    SIGNOFF PARTIAL clu_top (not signed off): 3 passed; ...
+
+Line coverage 100%, branch coverage 99.59%, drawn and control mutants 100%.
+The merge run's own lines::
+
+    case wide_batches: 94 words on lane 0, the change into column 48 at word 54
+    wide_batches: lane 0 took 65 of 94 words with the output stalled, 65 expected
+    wide_batches: 472 records, 2 trailers, 0 errors
+    run merge: 472 records, 2 trailers, 15974 cycles, 0 errors
+
+``make bench-fault-demo`` ran on the same tree and printed ``PASS`` for each
+of its three patches (4 min 26 s).
