@@ -82,6 +82,25 @@ markers (2,813 to 2,844 against 2,817 to 2,851), so the rebuilt window follows
 lost cycles one for one. The held-lane check passed on that copy, because the
 engine still holds every lane near its end.
 
+Held-lane check on a slow source
+================================
+
+The workload run judges its figure only where the engine held the lane at
+one of its last eleven words, and fails the run otherwise. A bench input
+``+source_gap=N`` adds N idle cycles before every word that the source
+offers (0 unless given). ``make bench-fault-demo`` runs ``test=workload``
+on the RTL as it is with ``+source_gap=3`` (case ``slow_source``), and the
+check fails on every lane as it must::
+
+    lane 0: 5536 words, 2819 changes or markers, bound 11174 cycles, taken in cycles 43 to 22183, decode window 22159 cycles, 50.43%
+    ERROR at 159441.579 ns (cycle 22324): lane 0 was not held at its last words, so its throughput figure can't be judged
+    (the same for lanes 1 to 3)
+    run workload: 3290 records, 6 trailers, 22324 cycles, 4 errors
+    BENCH FAIL
+
+The whole ``make bench-fault-demo`` with its four cases printed ``PASS`` for
+each (6 min 8 s).
+
 What stays weak
 ===============
 
@@ -91,8 +110,8 @@ What stays weak
   ``test=merge`` fail on them as well. The wide-root case adds a check that
   lone pixels can't make, a last column that differs from the first, but no
   fault was found that only it catches.
-* The held-lane check has still not been seen to fail. A loss confined to
-  the last eleven words of a lane would not lower the figure.
+* A loss confined to the last eleven words of a lane would not lower the
+  figure.
 * The throughput fault loses a whole cycle at every change. A loss of a few
   cycles over the run, which would keep the figure above 99.9%, was not tried.
 

@@ -159,6 +159,7 @@ module clu_tb;
     logic        next_ready = 1'b1;
     realtime     clk_edge_time = 0.0;
     bit          lane_rush = 1'b0;                       // offer every word at once, ignoring idle gaps
+    int          source_gap = 0;                         // +source_gap=N: N more idle cycles before each word (a bad input for the held-lane check)
 
     // Accepted words
     longint      last_input_cycle = 0;
@@ -557,7 +558,7 @@ module clu_tb;
             end
             if (!lane_offering[lane] && !lane_pause[lane] && lane_next[lane] < lane_length[lane]) begin
                 if (lane_wait[lane] < 0)
-                    lane_wait[lane] = lane_rush ? 0 : int'(lane_words[lane][lane_next[lane]][39:32]);
+                    lane_wait[lane] = lane_rush ? 0 : int'(lane_words[lane][lane_next[lane]][39:32]) + source_gap;
                 if (lane_wait[lane] == 0)
                     lane_offering[lane] = 1'b1;
                 else
@@ -2271,6 +2272,7 @@ module clu_tb;
         seed      = 1;
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("source_gap=%d", source_gap));
         random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
         if (random_state == 0)
             random_state = 1;

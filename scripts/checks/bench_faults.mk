@@ -9,11 +9,12 @@ BENCH_FAULTS_TIMEOUT := 120
 .PHONY: bench-fault-demo
 
 # $(call bench_fault,NAME,TEST,PLUSARGS) builds the bench on the RTL with
-# NAME.patch applied, into OUT/NAME, and runs TEST there.
+# NAME.patch applied (the RTL as it is where no such patch exists), into
+# OUT/NAME, and runs TEST there with PLUSARGS.
 define bench_fault
 	rm -rf $(BENCH_FAULTS_OUT)/$(1) && mkdir -p $(BENCH_FAULTS_OUT)/$(1)
 	cp -r rtl $(BENCH_FAULTS_OUT)/$(1)/rtl
-	patch -s -p1 -d $(BENCH_FAULTS_OUT)/$(1) < $(BENCH_FAULTS_CASES)/$(1).patch
+	if [ -f $(BENCH_FAULTS_CASES)/$(1).patch ]; then patch -s -p1 -d $(BENCH_FAULTS_OUT)/$(1) < $(BENCH_FAULTS_CASES)/$(1).patch; fi
 	$(call bench_build,clu_tb,$(patsubst rtl/%,$(BENCH_FAULTS_OUT)/$(1)/rtl/%,$(shell cat tb/clu_tb.f)),$(BENCH_FAULTS_OUT)/$(1)/bench)
 	timeout $(BENCH_FAULTS_TIMEOUT) $(BENCH_FAULTS_OUT)/$(1)/bench/obj/sim +test=$(2) $(3) +period_ns=7.142 \
 	    > $(BENCH_FAULTS_OUT)/$(1)/$(2).log 2>&1; echo "$(1): test=$(2) ended with status $$?"
@@ -21,11 +22,14 @@ endef
 
 # The span faults must give a wrong record of a wide root on lane 0 in the
 # wide-root case of test=merge, run alone. The lost cycle must bring the
-# workload's figure below the bound.
+# workload's figure below the bound. A source that leaves three idle cycles
+# before every word, on the RTL as it is, must fail the workload run's
+# held-lane check, since the engines then never hold a lane.
 bench-fault-demo:
 	$(call bench_fault,span_from_batch0,merge,+wide_only)
 	$(call bench_fault,batch_copies_folded,merge,+wide_only)
 	$(call bench_fault,change_extra_gap,workload,)
+	$(call bench_fault,slow_source,workload,+source_gap=3)
 	status=0; \
 	for name in span_from_batch0 batch_copies_folded; do \
 	    log=$(BENCH_FAULTS_OUT)/$$name/merge.log; \
@@ -40,4 +44,9 @@ bench-fault-demo:
 	if grep -q "lane [0-9] was not held" $$log || { [ -n "$$figure" ] && awk -v figure=$$figure 'BEGIN { exit !(figure < 100.0) }'; }; then \
 	    echo "PASS change_extra_gap: throughput figure $$figure"; \
 	else echo "FAIL change_extra_gap: the workload run kept its figure ($$figure), see $$log"; status=1; fi; \
+	log=$(BENCH_FAULTS_OUT)/slow_source/workload.log; \
+	grep -m 4 "was not held" $$log; \
+	if grep -q "lane [0-9] was not held" $$log && ! grep -q "^BENCH PASS$$" $$log; then \
+	    echo "PASS slow_source: the held-lane check failed"; \
+	else echo "FAIL slow_source: the held-lane check did not fire, see $$log"; status=1; fi; \
 	$(call check_verdict,bench-fault-demo,$$status)
