@@ -25,7 +25,7 @@ its row and the tables that cite it are brought up together.
      - What it is
    * - top sign-off
      - whole sign-off run of ``clu_top`` with ``--release`` in ``make
-       signoff`` from a clean checkout of commit 4bc09a6 (release 1.0),
+       signoff`` from a clean checkout of commit 35fb197 (release 1.0),
        SIGNOFF PASS
    * - engine sign-off
      - whole sign-off run of ``clu_engine`` in the same ``make signoff``,
@@ -36,6 +36,10 @@ its row and the tables that cite it are brought up together.
    * - hand-off
      - ``make handoff`` on the build of the same run, which writes and
        checks the views listed under Views
+   * - plain DRC
+     - the DRC check of each level without ``--release``, so with the kit's
+       extra rules, on layouts equal to those of the release run; PASS at
+       both levels
 
 That run rebuilt the layouts of the earlier whole runs (engine layout of
 commit a72facd, top layout of commit 0cd0569) exactly: of the 100 engine and
@@ -577,6 +581,9 @@ Open items
   connection at the feed points.
 * The current of each feed point is not measured, and the BIST current
   rests on typical-corner SRAM energy. Both are estimates.
+* The GDS of each level holds filler cells but no metal or active fill, and
+  the kit's density rules were run on neither level. The chip's fill and
+  its density check must cover the block's area.
 * No ATPG protocol file (STIL or similar) is delivered. The protocol above
   and the DEF SCANCHAINS are the whole scan hand-off, and the DEF was not
   read back by an ATPG tool.

@@ -25,3 +25,9 @@ engine_congestion_pad,clu_engine,67948b7,signoff_slack,0.109,,0.045,,,529331
 flat_gap_allowance,clu_top,35d9322,signoff,-0.033,,0.084,0,,
 closure_release,clu_engine,4bc09a6,signoff,0.381,,0.050,0,0,526247
 closure_release,clu_top,4bc09a6,signoff,0.067,,0.085,0,0,314152
+closure_repeat,clu_engine,4bc09a6,signoff,0.381,,0.050,0,0,526247
+closure_repeat,clu_top,4bc09a6,signoff,0.067,,0.085,0,0,314152
+closure_release_final,clu_engine,35fb197,signoff,0.381,,0.050,0,0,526247
+closure_release_final,clu_top,35fb197,signoff,0.067,,0.085,0,0,314152
+plain_drc,clu_engine,4bc09a6,drc_extra_rules,,,,,0,
+plain_drc,clu_top,4bc09a6,drc_extra_rules,,,,,0,
