@@ -146,7 +146,7 @@ Gap 1: the port budgets' reference
 
 The worst flat setup path lies wholly in the top. Its data arrival is the
 same in both sessions (6.526 ns). The difference is the register that the
-output delay counts from, which sign-off's helper picks at the mean clock
+output delay counts from, which sign-off's budget procedure picks at the mean clock
 arrival over the registers it can see::
 
     flat:     -2.857  6.547  output external delay   (u_engine3/u_fold_queue.loser[5][4], clock at 2.471 ns)

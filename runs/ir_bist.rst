@@ -11,8 +11,8 @@ both ports of every macro as accessed in every cycle at the largest energy
 the Liberty gives.
 
 The check now analyses each level's grid with the BIST run's own currents
-(``make check-ir-bist``). The layouts are the lead build's final ones (engine
-of commit a72facd, top of commit 0cd0569), passed to make through
+(``make check-ir-bist``). The layouts are the final ones of one build, the
+engine of commit a72facd and the top of commit 0cd0569, passed to make through
 ``CHECK_ENGINE_RESULTS``, ``CHECK_TOP_RESULTS``, ``ENGINE_REPORT`` and
 ``TOP_REPORT``.
 
@@ -62,7 +62,7 @@ their final DEF, which is what sign-off judges.
 Results
 =======
 
-From ``make check-ir-bist`` on the lead build::
+From ``make check-ir-bist`` on that build::
 
     BIST power 35.54 mW: logic 18.67 mW from the dump, macros and blocks 16.87 mW
     VDD: 0.87 mV, 0.072% at the BIST load, 0.090% at 1.25 times it, worst at FILLER_446_534 (256.8, 1689.7)
