@@ -271,8 +271,8 @@ signoff-engine: $(ENGINE_MARKS)/final.done
 
 # HAND-OFF VIEWS
 # GDS, LEF, one Liberty view a corner, netlist, SDC by mode, the sign-off
-# run's SPEF a corner, scan definitions and pin order, for each level, and
-# the documents that chip integration reads.
+# run's SPEF a corner, scan definitions and pin order, for each level, the
+# top's scan test protocol, and the documents that chip integration reads.
 HANDOFF := build/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift capture bist
@@ -320,6 +320,10 @@ handoff-views:
 	python3 scripts/engine_pin_windows.py --macro clu_top $(TOP_RESULTS)/clu_top.lef $(TOP_BUILD)/clu_top_windows.lef
 	$(call handoff_level,clu_top,$(TOP_RESULTS),$(TOP_BUILD)/clu_top_windows.lef)
 	python3 scripts/check_pin_order.py $(HANDOFF)/clu_top/clu_top_pins.tsv --spec doc/interface.rst --layer $(HANDOFF_PIN_LAYER)
+	python3 scripts/write_stil.py build/scan/clu_top/chains.txt --block clu_engine=build/scan/clu_engine/chains.txt \
+	    --def $(TOP_RESULTS)/6_final.def --out $(HANDOFF)/clu_top/clu_top.stil
+	python3 scripts/check_stil.py $(HANDOFF)/clu_top/clu_top.stil $(HANDOFF)/clu_top/clu_top \
+	    --block 'u_engine*=$(HANDOFF)/clu_engine/clu_engine' --expect 16
 	python3 scripts/check_signed_views.py $(HANDOFF_TOP_REPORT) \
 	    $(HANDOFF)/clu_engine/clu_engine.lef=build/clu_top/engine/clu_engine.lef \
 	    $(HANDOFF)/clu_engine/clu_engine.gds=build/clu_engine/results/ihp-sg13g2/clu_engine/base/6_final.gds \
@@ -327,7 +331,8 @@ handoff-views:
 	    $(HANDOFF)/clu_top/clu_top.gds=build/clu_top/flow/results/ihp-sg13g2/clu_top/base/6_final.gds
 	rm -rf $(HANDOFF)/doc && mkdir -p $(HANDOFF)/doc && cp $(HANDOFF_DOCS) $(HANDOFF)/doc/
 	python3 scripts/check_views.py clu_engine $(call handoff_files,clu_engine)
-	python3 scripts/check_views.py clu_top $(call handoff_files,clu_top) $(addprefix $(HANDOFF)/doc/,$(notdir $(HANDOFF_DOCS)))
+	python3 scripts/check_views.py clu_top $(call handoff_files,clu_top) $(HANDOFF)/clu_top/clu_top.stil \
+	    $(addprefix $(HANDOFF)/doc/,$(notdir $(HANDOFF_DOCS)))
 
 # Each hand-off check must fail on its bad input
 HANDOFF_CASES := tests/cases/handoff
@@ -347,6 +352,17 @@ handoff-selftest:
 	$(call must_fail,scan definitions,$(HANDOFF_SELFTEST)/scan.log,lists 3 bits against its length 4, \
 	    python3 scripts/scan_def.py $(HANDOFF_CASES)/short.chains $(HANDOFF_CASES)/short.cells.tsv \
 	    --exclusions flow/scan/exclusions.txt --out $(HANDOFF_SELFTEST)/short)
+	for level in stil_engine stil_top; do \
+	    python3 scripts/scan_def.py $(HANDOFF_CASES)/$$level.chains $(HANDOFF_CASES)/$$level.cells.tsv \
+	        --exclusions flow/scan/exclusions.txt --out $(HANDOFF_SELFTEST)/$$level || exit 1; \
+	done
+	python3 scripts/write_stil.py $(HANDOFF_CASES)/stil_top.chains --block small_engine=$(HANDOFF_CASES)/stil_engine.chains \
+	    --def $(HANDOFF_CASES)/stil_top.def --out $(HANDOFF_SELFTEST)/stil_top.stil
+	python3 scripts/check_stil.py $(HANDOFF_SELFTEST)/stil_top.stil $(HANDOFF_SELFTEST)/stil_top \
+	    --block 'u_engine*=$(HANDOFF_SELFTEST)/stil_engine' --expect 2
+	$(call must_fail,scan protocol,$(HANDOFF_SELFTEST)/stil.log,chain0: cell 5 is u_engine0/u_labeler, \
+	    python3 scripts/check_stil.py $(HANDOFF_CASES)/cells_swapped.stil $(HANDOFF_SELFTEST)/stil_top \
+	    --block 'u_engine*=$(HANDOFF_SELFTEST)/stil_engine' --expect 2)
 
 clean-engine:
 	rm -rf $(ENGINE_BUILD) $(ENGINE_SYNTH) build/eq/clu_engine
