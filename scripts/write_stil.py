@@ -25,15 +25,12 @@ PROCEDURE_PINS = ("clk", "scan_en")
 
 # WAVEFORMS
 # Inputs change at the start of the cycle and outputs are strobed before the
-# rising clk edge. In shift the edge comes 12 ns after the inputs, so that
-# they have the 12 ns inside that the 8 ns budget leaves even at zero clock
-# insertion, and the pulse is 5 ns high, so the lockup latches, which pass
-# data while clk is low, get more than the half period that sign-off timed.
-# The strobe then sees scan_out as the exit latch passed it at the previous
-# falling edge. Capture keeps the 50% duty of its constraints.
+# rising clk edge. The shift pulse is 5 ns high, not 10, so that the lockup
+# latches, which pass data while clk is low, get more than the half period
+# that sign-off timed. Capture keeps the 50% duty of its constraints.
 TIMING = {
     "shift": {"period": "20ns", "strobe": "10ns", "rise": "12ns", "fall": "17ns"},
-    "capture": {"period": "7.142ns", "strobe": "3ns", "rise": "3.5ns", "fall": "7.071ns"},
+    "capture": {"period": "7.142ns", "strobe": "3.25ns", "rise": "3.5ns", "fall": "7.071ns"},
 }
 
 SETUP_RESET_PERIODS = 4

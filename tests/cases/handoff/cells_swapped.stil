@@ -54,7 +54,7 @@ Timing {
         Period '7.142ns';
         Waveforms {
             "all_inputs" { 01N { '0ns' D/U/N; } }
-            "_po" { LHX { '0ns' X; '3ns' L/H/X; } }
+            "_po" { LHX { '0ns' X; '3.25ns' L/H/X; } }
             "clk" { P { '0ns' D; '3.5ns' U; '7.071ns' D; } }
         }
     }
