@@ -474,7 +474,8 @@ are written from the chains traced in the final databases.
      - 1
      - 0
      - stopped
-     - ``rst_n`` high, ``tck`` and ``trst_n`` as the TAP needs
+     - ``rst_n`` low for 80 ns, then high; ``tck`` and ``trst_n`` at 0,
+       ``tap_tms`` and ``tap_tdi`` at 1
    * - shift
      - 1
      - 1
@@ -499,6 +500,129 @@ synchronizer, so the tester controls the resets. ``rst_n`` must then stay
 high and steady while ``clk`` runs. The engines' scan inputs are held at 0
 while ``scan_en`` is low. The SRAM contents and the TAP are not covered by
 scan, and the memory BIST covers the SRAMs.
+
+Scan test protocol
+==================
+
+``make handoff`` writes ``clu_top.stil``, a STIL protocol (IEEE 1450-1999)
+for the 16 chains, from the chains traced in the final databases of both
+levels and the ports of the final DEF. It holds:
+
+* ``Signals`` for the 243 signal ports, with ``ScanIn`` on ``scan_in`` and
+  ``ScanOut`` on ``scan_out``, and the groups ``all_inputs``, ``_pi`` (the
+  inputs that patterns drive: the lanes, ``cluster_ready`` and ``scan_in``),
+  ``_po`` (every output), ``_si`` and ``_so``
+* the waveform tables ``shift`` and ``capture``
+* the procedures ``load_unload``, ``capture`` (no clock pulse),
+  ``capture_clk`` (one pulse) and ``launch_capture_clk`` (two pulses
+  7.142 ns apart), and the macro ``test_setup``
+* ``ScanStructures`` with each chain's ``ScanIn``, ``ScanOut``,
+  ``ScanLength`` and ``ScanCells``, the first cell next to ``scan_in``
+
+An engine's cells are named by the engine instance and the cell's own name,
+divided by ``/`` (``u_engine2/u_labeler...``), and the top's cells by their
+name in ``clu_top.v``. The lockup latches shift no bit, so they are not
+among the ``ScanCells``, whose count equals ``ScanLength``. Each chain names
+its two latches in annotations, with the number of cells before each::
+
+    Ann {* lockup latch scan_lockup_in_0 after cell 172 *}
+    Ann {* lockup latch scan_lockup_out_0 after cell 1304 *}
+
+.. list-table:: Pins in the protocol
+   :header-rows: 1
+   :widths: 24 30 23 23
+
+   * - Pin
+     - ``test_setup``
+     - ``load_unload``
+     - capture procedures
+   * - ``test_mode``
+     - 1
+     - 1
+     - 1
+   * - ``scan_en``
+     - 0
+     - 1
+     - 0
+   * - ``rst_n``
+     - 0 for four 20 ns periods, then 1
+     - 1
+     - 1
+   * - ``clk``
+     - 0
+     - pulsed
+     - pulsed, none in ``capture``
+   * - ``tck``, ``trst_n``
+     - 0
+     - 0
+     - 0
+   * - ``tap_tms``, ``tap_tdi``
+     - 1
+     - 1
+     - 1
+
+In ``test_setup`` the ``rst_n`` pulse clears every ``clk`` register at once,
+because ``test_mode`` is 1, and clears the TAP's copy of the BIST status.
+``trst_n`` stays low, so the TAP stays in Test-Logic-Reset, ``tap_tdo`` is 0
+and no BIST run can be requested. The procedures fix these pins with ``F``
+statements. ``load_unload`` raises ``scan_en`` and every capture procedure
+lowers it in a cycle of the shift timing without a clock pulse, because
+only the ``shift`` constraints time ``scan_en`` to the scan enables. The
+capture cycles that follow run at 7.142 ns.
+
+.. list-table:: Waveform tables, times from the start of the cycle
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Event
+     - ``shift``
+     - ``capture``
+   * - period
+     - 20 ns (50 MHz)
+     - 7.142 ns (140 MHz)
+   * - inputs change
+     - 0 ns
+     - 0 ns
+   * - outputs strobed
+     - 10 ns
+     - 3.25 ns
+   * - ``clk`` rises
+     - 12 ns
+     - 3.5 ns
+   * - ``clk`` falls
+     - 17 ns
+     - 7.071 ns
+
+The times keep to the port budgets under Port budgets and constraints, with
+the clock insertion of 1.055 ns (fast) to 2.398 ns (slow) under Clocks:
+
+* In ``shift`` the rise comes 12 ns after the inputs, which is the time that
+  the 8 ns budget leaves inside even with no insertion, and the inputs next
+  change 8 ns after the rise, beyond the slow insertion. The pulse is 5 ns
+  high, so the lockup latches, which pass data while ``clk`` is low, get
+  15 ns where sign-off timed 10.
+* ``scan_out`` changes after each falling edge. Within its budget it is
+  valid 1.4 ns into the next cycle, so the strobe at 10 ns reads the bit
+  that the chain held before that cycle's shift, in the order of the
+  ``ScanCells``, and the first strobe of an unload reads the last cell's
+  captured value.
+* In ``capture`` the inputs have 3.5 ns plus the insertion, at least
+  4.555 ns, against the 4.285 ns that the test pins' 2.857 ns budget leaves
+  and the 3.942 ns of the lanes. An output launched by the previous capture
+  edge is valid by 2.70 ns (``hitN_ready``) or 3.04 ns (``scan_out``), and
+  none changes before 4.555 ns, so the strobe at 3.25 ns reads every output.
+  The pulse keeps the 50% duty of the ``capture`` constraints.
+
+The protocol holds no patterns, and no ``PatternBurst`` or
+``PatternExec``; the ATPG tool writes them with its patterns. It describes
+no model of the SRAMs, which scan does not reach, nor of the TAP, whose
+flops are in no chain (``clu_top_scan_excluded.tsv``). The engine alone has
+no protocol, because the engines are tested through the top's chains.
+``make handoff-views`` holds the protocol to ``clu_top_scan.def``, the
+engine's ``clu_engine_scan.def`` and both chain tables: the same chains,
+ports, lengths and lockup latches, and the same cells in the same order.
+That check reads the file's block structure, but no ATPG tool or STIL reader
+has read the file.
 
 Memory BIST
 ===========
@@ -558,6 +682,8 @@ slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C).
      - scan definitions, as under Scan test
    * - ``NAME_scan_chains.txt``
      - the chains as traced, one cell a line
+   * - ``clu_top.stil``
+     - scan test protocol, as under Scan test protocol
    * - ``NAME_pins.tsv``
      - every signal pin with its edge, order, layer and position
    * - ``doc/``
@@ -584,9 +710,8 @@ Open items
 * The GDS of each level holds filler cells but no metal or active fill, and
   the kit's density rules were run on neither level. The chip's fill and
   its density check must cover the block's area.
-* No ATPG protocol file (STIL or similar) is delivered. The protocol above
-  and the DEF SCANCHAINS are the whole scan hand-off, and the DEF was not
-  read back by an ATPG tool.
+* Neither the scan protocol nor the DEF SCANCHAINS has been read by an ATPG
+  tool, and no patterns were generated or simulated against the protocol.
 * Each level's own sign-off does not bound flat timing on the exit lockup
   paths to ``scan_out`` (top run +0.067 ns, flat +0.021 ns). The chip should
   time the block flat, or keep 0.05 ns of margin on ``scan_out`` when it
