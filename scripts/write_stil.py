@@ -235,7 +235,7 @@ def write_stil(path, design, sources, ports, chains):
     width = len(chains)
     # scan_en is changed in a shift-timed cycle without a clock pulse, because
     # only the shift constraints time its path to the scan enables.
-    settle = [f"        W \"shift\";", f"        F {{ {held}; }}", f"        V {{ \"scan_en\"=0; \"clk\"=0; {po_off}; }}",
+    settle = ["        W \"shift\";", f"        F {{ {held}; }}", f"        V {{ \"scan_en\"=0; \"clk\"=0; {po_off}; }}",
               "        W \"capture\";"]
     lines += ["Procedures {",
               "    \"load_unload\" {",
