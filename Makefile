@@ -283,33 +283,69 @@ HANDOFF_TOP_REPORT := build/signoff/clu_top/report.json
 # Every file that the hand-off writes for one level
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .v .lef \
     $(foreach corner,slow typ fast,_$(corner).lib) $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) \
-    $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) _scan.def _scan_chains.tsv _scan_excluded.tsv _scan_chains.txt _pins.tsv)
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).sdc)) \
+    _scan.def _scan_chains.tsv _scan_excluded.tsv _scan_chains.txt _pins.tsv)
 
+# The netlist is the one that sign-off timed, which keeps the antenna diodes
+# and their pin load.
 # $(call handoff_level,NAME,RESULTS,LEF)
-# The mode SDCs source their level's budgets by a path inside the repository,
-# so the hand-off copy takes that file in at the source line.
 define handoff_level
 	rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
 	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v
+	cp build/signoff/$(1)/layout/final.v $(HANDOFF)/$(1)/$(1).v
 	cp $(3) $(HANDOFF)/$(1)/$(1).lef
 	python3 scripts/check_pin_access.py $(HANDOFF)/$(1)/$(1).lef --macro $(1)
 	for corner in slow typ fast; do cp $(2)/$(1)_$$corner.lib $(HANDOFF)/$(1)/ || exit 1; done
 	for corner in $(HANDOFF_CORNERS); do \
 	    cp build/signoff/$(1)/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef || exit 1; \
 	done
-	for mode in $(HANDOFF_MODES); do \
-	    awk '$$1 == "source" && $$2 ~ /^constraints\// { while ((getline line < $$2) > 0) print line; next } { print }' \
-	        constraints/$(1)/$$mode.sdc > $(HANDOFF)/$(1)/$(1)_$$mode.sdc || exit 1; \
-	done
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    cp $(HANDOFF_SDC_OUT)/$(1)/$$mode/$$corner.sdc $(HANDOFF)/$(1)/$(1)_$${mode}_$$corner.sdc || exit 1; \
+	done; done
 	cp build/scan/$(1)/chains.txt $(HANDOFF)/$(1)/$(1)_scan_chains.txt
 	python3 scripts/scan_def.py build/scan/$(1)/chains.txt build/scan/$(1)/cells.tsv --exclusions flow/scan/exclusions.txt \
 	    --def $(2)/6_final.def --out $(HANDOFF)/$(1)/$(1)
 	python3 scripts/pin_order.py $(2)/6_final.def $(HANDOFF)/$(1)/$(1)_pins.tsv
 endef
 
-.PHONY: handoff handoff-views handoff-selftest
+# HAND-OFF CONSTRAINTS
+# Each mode's SDC with its port budgets resolved on the final layout, in a
+# session a mode and corner that reads the layout, parasitics and Liberty as
+# sign-off does. The budget procedure's register differs between corners, so
+# each mode gets one SDC a corner.
+HANDOFF_SDC_OUT := build/handoff_sdc
+HANDOFF_HELPER := /opt/signoff/sdc.tcl
+HANDOFF_THREADS := 6
+HANDOFF_LEVELS := clu_engine clu_top
+HANDOFF_LIBS_slow_1p08V_125C = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM_CELL)_slow_1p08V_125C.lib
+HANDOFF_LIBS_typ_1p20V_25C = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM_CELL)_typ_1p20V_25C.lib
+HANDOFF_LIBS_fast_1p32V_m40C = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM_CELL)_fast_1p32V_m55C.lib
+HANDOFF_SDC_FILES = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SDC_OUT)/$(level)/$(mode)/$(corner).sdc)))
+
+# $(call handoff_part,LEVEL/MODE/CORNER,N) and the corner's view (slow, typ, fast)
+handoff_part = $(word $(2),$(subst /, ,$(1)))
+handoff_view = $(firstword $(subst _, ,$(1)))
+handoff_role = $(patsubst typ,typical,$(call handoff_view,$(1)))
+
+handoff-sdc:
+	rm -rf $(HANDOFF_SDC_OUT)
+	$(MAKE) --no-print-directory -j $(HANDOFF_THREADS) $(HANDOFF_SDC_FILES)
+
+$(HANDOFF_SDC_OUT)/%.sdc:
+	mkdir -p $(@D)
+	HANDOFF_MODE_SDC=constraints/$(call handoff_part,$*,1)/$(call handoff_part,$*,2).sdc HANDOFF_MODE=$(call handoff_part,$*,2) \
+	HANDOFF_CORNER=$(call handoff_part,$*,3) HANDOFF_ROLE=$(call handoff_role,$(call handoff_part,$*,3)) \
+	HANDOFF_LIBS="$(HANDOFF_LIBS_$(call handoff_part,$*,3)) $(if $(filter clu_top,$(call handoff_part,$*,1)),$(TOP_ENGINE_VIEWS)/clu_engine_$(call handoff_view,$(call handoff_part,$*,3)).lib)" \
+	HANDOFF_DB=build/signoff/$(call handoff_part,$*,1)/layout/final.odb \
+	HANDOFF_SPEF=build/signoff/$(call handoff_part,$*,1)/parasitics/$(call handoff_part,$*,3).spef \
+	HANDOFF_HELPER=$(HANDOFF_HELPER) HANDOFF_SDC=$@ \
+	    openroad -no_splash -no_init -threads 1 -exit scripts/handoff_sdc.tcl > $(@:.sdc=.log) 2>&1 \
+	    || { tail -5 $(@:.sdc=.log); exit 1; }
+
+.PHONY: handoff handoff-views handoff-selftest handoff-sdc check-handoff-timing
 handoff: abstract-engine abstract-top scan-chains
+	$(MAKE) --no-print-directory handoff-sdc
 	$(MAKE) --no-print-directory handoff-views
 
 # The engine's LEF is the windowed copy that the top was laid out and signed
@@ -328,6 +364,40 @@ handoff-views:
 	rm -rf $(HANDOFF)/doc && mkdir -p $(HANDOFF)/doc && cp $(HANDOFF_DOCS) $(HANDOFF)/doc/
 	python3 scripts/check_views.py clu_engine $(call handoff_files,clu_engine)
 	python3 scripts/check_views.py clu_top $(call handoff_files,clu_top) $(addprefix $(HANDOFF)/doc/,$(notdir $(HANDOFF_DOCS)))
+	$(MAKE) --no-print-directory check-handoff-timing
+
+# HAND-OFF TIMING
+# Each mode of each level at the slow and fast corners, in a plain timing
+# session that reads the hand-off views alone. Worst setup and hold must equal
+# those of the level's sign-off run. A session that stops leaves no result.
+HANDOFF_CHECK_OUT ?= build/handoff_timing
+HANDOFF_CHECK_VIEWS ?= $(HANDOFF)
+HANDOFF_CHECK_REPORTS ?= build/signoff
+HANDOFF_CHECK_LEVELS ?= $(HANDOFF_LEVELS)
+HANDOFF_CHECK_MODES ?= $(HANDOFF_MODES)
+HANDOFF_CHECK_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+HANDOFF_CHECK_SESSIONS = $(foreach level,$(HANDOFF_CHECK_LEVELS),$(foreach mode,$(HANDOFF_CHECK_MODES), \
+    $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_CHECK_OUT)/$(level)/$(mode)/$(corner).txt)))
+
+$(HANDOFF_CHECK_OUT)/%.txt:
+	mkdir -p $(@D)
+	HANDOFF_RESULT=$@ HANDOFF_TOP=$(call handoff_part,$*,1) \
+	HANDOFF_LIBS="$(HANDOFF_LIBS_$(call handoff_part,$*,3)) $(if $(filter clu_top,$(call handoff_part,$*,1)),$(HANDOFF_CHECK_VIEWS)/clu_engine/clu_engine_$(call handoff_view,$(call handoff_part,$*,3)).lib)" \
+	HANDOFF_NETLIST=$(HANDOFF_CHECK_VIEWS)/$(call handoff_part,$*,1)/$(call handoff_part,$*,1).v \
+	HANDOFF_SPEF=$(HANDOFF_CHECK_VIEWS)/$(call handoff_part,$*,1)/$(call handoff_part,$*,1)_$(call handoff_part,$*,3).spef \
+	HANDOFF_SDC=$(HANDOFF_CHECK_VIEWS)/$(call handoff_part,$*,1)/$(subst /,_,$*).sdc \
+	    timeout 1800 sta -no_init -exit -threads 1 scripts/checks/handoff_timing.tcl > $(@:.txt=.log) 2>&1 || true
+
+check-handoff-timing:
+	rm -rf $(HANDOFF_CHECK_OUT) && mkdir -p $(HANDOFF_CHECK_OUT)
+	$(MAKE) --no-print-directory -k -j $(HANDOFF_THREADS) $(HANDOFF_CHECK_SESSIONS) || true
+	status=0; \
+	for level in $(HANDOFF_CHECK_LEVELS); do \
+	    python3 scripts/checks/handoff_timing.py $$level --report $(HANDOFF_CHECK_REPORTS)/$$level/report.json \
+	        --views $(HANDOFF_CHECK_VIEWS)/$$level --results $(HANDOFF_CHECK_OUT)/$$level \
+	        --modes $(HANDOFF_CHECK_MODES) --corners $(HANDOFF_CHECK_CORNERS) --table $(HANDOFF_CHECK_OUT)/$$level.tsv || status=1; \
+	done; \
+	test $$status -eq 0
 
 # Each hand-off check must fail on its bad input
 HANDOFF_CASES := tests/cases/handoff
@@ -347,6 +417,43 @@ handoff-selftest:
 	$(call must_fail,scan definitions,$(HANDOFF_SELFTEST)/scan.log,lists 3 bits against its length 4, \
 	    python3 scripts/scan_def.py $(HANDOFF_CASES)/short.chains $(HANDOFF_CASES)/short.cells.tsv \
 	    --exclusions flow/scan/exclusions.txt --out $(HANDOFF_SELFTEST)/short)
+	$(MAKE) --no-print-directory handoff-timing-selftest
+
+# The hand-off timing check on a small engine of its own, whose views stand
+# in a folder as the hand-off lays them out: one SDC sources a missing file,
+# one sources the budget procedure where it is installed, and one report's
+# figure lies 0.1 ns from what its SDC gives.
+HANDOFF_TIMING_CASES := $(HANDOFF_CASES)/timing
+HANDOFF_TIMING_SELFTEST := $(HANDOFF_SELFTEST)/timing
+
+# $(call handoff_timing_case,NAME,SLOW SDC,REPORT) lays out one case
+handoff_timing_case = rm -rf $(HANDOFF_TIMING_SELFTEST)/$(1) && \
+    mkdir -p $(HANDOFF_TIMING_SELFTEST)/$(1)/views/clu_engine $(HANDOFF_TIMING_SELFTEST)/$(1)/reports/clu_engine && \
+    cp $(HANDOFF_TIMING_CASES)/clu_engine.v $(HANDOFF_TIMING_SELFTEST)/$(1)/views/clu_engine/ && \
+    cp $(HANDOFF_TIMING_CASES)/$(3) $(HANDOFF_TIMING_SELFTEST)/$(1)/reports/clu_engine/report.json && \
+    for corner in $(HANDOFF_CHECK_CORNERS); do \
+        cp $(HANDOFF_TIMING_CASES)/clu_engine.spef $(HANDOFF_TIMING_SELFTEST)/$(1)/views/clu_engine/clu_engine_$$corner.spef; \
+        cp $(HANDOFF_TIMING_CASES)/budgets.sdc $(HANDOFF_TIMING_SELFTEST)/$(1)/views/clu_engine/clu_engine_func_$$corner.sdc; \
+    done && \
+    cp $(HANDOFF_TIMING_CASES)/$(2) $(HANDOFF_TIMING_SELFTEST)/$(1)/views/clu_engine/clu_engine_func_slow_1p08V_125C.sdc
+handoff_timing_run = $(MAKE) --no-print-directory check-handoff-timing HANDOFF_CHECK_OUT=$(HANDOFF_TIMING_SELFTEST)/$(1)/out \
+    HANDOFF_CHECK_VIEWS=$(HANDOFF_TIMING_SELFTEST)/$(1)/views HANDOFF_CHECK_REPORTS=$(HANDOFF_TIMING_SELFTEST)/$(1)/reports \
+    HANDOFF_CHECK_LEVELS=clu_engine HANDOFF_CHECK_MODES=func
+
+.PHONY: handoff-timing-selftest
+handoff-timing-selftest:
+	mkdir -p $(HANDOFF_TIMING_SELFTEST)
+	$(call handoff_timing_case,missing,sources_missing.sdc,report.json)
+	$(call must_fail,hand-off timing on a missing source,$(HANDOFF_TIMING_SELFTEST)/missing.log, \
+	    func slow_1p08V_125C: the timing session stopped.*no_signoff/sdc.tcl,$(call handoff_timing_run,missing))
+	grep -q "^PASS  clu_engine func fast_1p32V_m40C hold" $(HANDOFF_TIMING_SELFTEST)/missing.log
+	$(call handoff_timing_case,installed,sources_installed.sdc,report.json)
+	$(call must_fail,hand-off timing on the installed procedure,$(HANDOFF_TIMING_SELFTEST)/installed.log, \
+	    sources a file: source /opt/signoff/sdc.tcl,$(call handoff_timing_run,installed))
+	$(call handoff_timing_case,apart,budgets.sdc,report_apart.json)
+	$(call must_fail,hand-off timing against other figures,$(HANDOFF_TIMING_SELFTEST)/apart.log, \
+	    clu_engine func slow_1p08V_125C setup: .*differs by -0.100000 ns,$(call handoff_timing_run,apart))
+	test "$$(grep -c '^FAIL' $(HANDOFF_TIMING_SELFTEST)/apart.log)" -eq 1
 
 clean-engine:
 	rm -rf $(ENGINE_BUILD) $(ENGINE_SYNTH) build/eq/clu_engine

@@ -65,9 +65,9 @@ def check_sdc(path, level):
     text = path.read_text(errors="replace")
     if "create_clock" not in text:
         return "no create_clock"
-    local = [line for line in text.splitlines() if re.match(r"\s*source\s+(?!/)", line)]
-    if local:
-        return f"sources a relative path: {local[0].strip()}"
+    sourced = [line for line in text.splitlines() if re.match(r"\s*source\b", line)]
+    if sourced:
+        return f"sources a file: {sourced[0].strip()}"
     return None
 
 
