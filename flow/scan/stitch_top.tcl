@@ -101,19 +101,25 @@ proc scan_lockup {block name data clock target_x target_y} {
 # stays on the engine pin, so the engine's input keeps its function outside
 # shift. Repair may have put buffers or inverter pairs between the gate and
 # the pin; the search goes back through them.
-# The input port that drives a net through buffers alone, or "".
+# The input port that drives a net through buffers and inverter pairs
+# alone, or "". Timing repair in placement can put an inverter pair behind a
+# scan_in port as well.
 proc scan_source_port {net} {
+    set inverted 0
     for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "INPUT"} {
-                return [$bterm getName]
+                return [expr {$inverted ? "" : [$bterm getName]}]
             }
         }
         set next "NULL"
         foreach iterm [$net getITerms] {
             set master [[[$iterm getInst] getMaster] getName]
-            if {[$iterm isOutputSignal] && [regexp {^sg13g2_(buf|dlygate)} $master]} {
+            if {[$iterm isOutputSignal] && [regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
                 set next [[[$iterm getInst] findITerm A] getNet]
+                if {[string match sg13g2_inv* $master]} {
+                    set inverted [expr {!$inverted}]
+                }
             }
         }
         set net $next
