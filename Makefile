@@ -209,10 +209,14 @@ engine-check:
 
 # ENGINE VIEWS
 # LEF and one timing view a corner, each from a session of its own, so that
-# the fast view keeps its own clock to output. They come from the routed
-# database with its extracted parasitics, or, until the engine is routed, from
-# the placed one with estimated wires. The views' SDC leaves out the ports'
+# the fast view keeps its own clock to output. Once the engine's sign-off run
+# has extracted the final layout, each view is written from that run's
+# parasitics of its corner (level-views). Before that, as in make ci, they
+# come from the flow: the routed database with its own nominal extraction,
+# or the placed one with estimated wires. The flow's SDC leaves out the ports'
 # driving cell, which would otherwise be counted into every arc of the view.
+ENGINE_VIEW_SPEF := build/signoff/clu_engine/parasitics/slow_1p08V_125C.spef
+
 abstract-engine:
 	cd $(ENGINE_STAGES) && if [ -f 6_final.odb ]; then \
 	    cp 6_final.odb 6_9_abstract.odb && cp 6_final.spef 6_9_abstract.spef && \
@@ -221,11 +225,41 @@ abstract-engine:
 	    cp $(ENGINE_PLACED).odb 3_9_abstract.odb && \
 	    grep -v '^set_driving_cell' 3_place.sdc > 3_9_abstract.sdc && echo 3_9_abstract > abstract_source.txt; \
 	fi
-	for corner in fast typ slow; do \
-	    $(ENGINE_FLOW) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=$$(cat $(ENGINE_STAGES)/abstract_source.txt) || exit 1; \
-	done
-	@echo "views from $$(cat $(ENGINE_STAGES)/abstract_source.txt)"
+	if [ -f $(ENGINE_STAGES)/6_final.def ] && [ $(ENGINE_VIEW_SPEF) -nt $(ENGINE_STAGES)/6_final.def ]; then \
+	    $(ENGINE_FLOW) do-generate_abstract CORNERS=slow ABSTRACT_SOURCE=$$(cat $(ENGINE_STAGES)/abstract_source.txt) && \
+	    $(MAKE) --no-print-directory level-views VIEW_LEVEL=clu_engine VIEW_RESULTS=$(ENGINE_STAGES) && \
+	    echo "views from the sign-off run's parasitics, $(dir $(ENGINE_VIEW_SPEF))" | tee $(ENGINE_STAGES)/abstract_views.txt; \
+	else \
+	    for corner in fast typ slow; do \
+	        $(ENGINE_FLOW) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=$$(cat $(ENGINE_STAGES)/abstract_source.txt) || exit 1; \
+	    done; \
+	    echo "views from $$(cat $(ENGINE_STAGES)/abstract_source.txt), the flow's own parasitics: no sign-off run of this layout" \
+	        | tee $(ENGINE_STAGES)/abstract_views.txt; \
+	fi
 	ls -l $(ENGINE_STAGES)/clu_engine.lef $(ENGINE_STAGES)/clu_engine_slow.lib $(ENGINE_STAGES)/clu_engine_typ.lib $(ENGINE_STAGES)/clu_engine_fast.lib
+
+# TIMING VIEWS FROM SIGN-OFF PARASITICS
+# One layout session a corner on the netlist that sign-off timed, with the
+# parasitics it extracted for that corner and the level's view constraints,
+# which carry the derates. The view is then widened by fixed guards, which
+# the comparison with flat timing (check-views) shows to be enough.
+VIEW_OUTPUT_GUARD_NS := 0.05
+VIEW_CHECK_GUARD_NS := 0.02
+
+# $(call level_view,NAME,RESULTS,CORNER)
+define level_view
+	VIEW_OUT=$(2)/$(1)_$(call handoff_view,$(3))_unguarded.lib VIEW_TOP=$(1) VIEW_SDC=constraints/$(1)/view.sdc \
+	VIEW_NETLIST=build/signoff/$(1)/layout/final.v VIEW_SPEF=build/signoff/$(1)/parasitics/$(3).spef \
+	VIEW_LIBS="$(HANDOFF_LIBS_$(3)) $(if $(filter clu_top,$(1)),$(TOP_ENGINE_VIEWS)/clu_engine_$(call handoff_view,$(3)).lib)" \
+	    $(call layout_script,scripts/timing_view.tcl,$(2)/$(1)_$(call handoff_view,$(3))_view.log)
+	python3 scripts/view_guard.py $(2)/$(1)_$(call handoff_view,$(3))_unguarded.lib \
+	    --output-ns $(VIEW_OUTPUT_GUARD_NS) --check-ns $(VIEW_CHECK_GUARD_NS) --out $(2)/$(1)_$(call handoff_view,$(3)).lib
+
+endef
+
+.PHONY: level-views
+level-views:
+	$(foreach corner,$(HANDOFF_CORNERS),$(call level_view,$(VIEW_LEVEL),$(VIEW_RESULTS),$(corner)))
 
 # PLACED PATHS
 # Worst functional paths of the placed engine at the slow corner.

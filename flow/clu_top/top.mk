@@ -98,13 +98,24 @@ finish-top:
 
 # TOP VIEWS
 # LEF and one timing view a corner for chip integration, each from a session
-# of its own, from the routed top and an SDC without the ports' driving cells.
+# of its own. Once the top's sign-off run has extracted the final layout, the
+# views are written from its parasitics as the engine's are (level-views);
+# before that from the routed top and an SDC without the ports' driving cells.
+TOP_VIEW_SPEF = $(TOP_ROOT)/build/signoff/clu_top/parasitics/slow_1p08V_125C.spef
+
 abstract-top:
 	cd $(TOP_RESULTS) && cp 6_final.odb 6_9_abstract.odb && cp 6_final.spef 6_9_abstract.spef && \
 	    grep -v '^set_driving_cell' 6_final.sdc > 6_9_abstract.sdc
-	for corner in fast typ slow; do \
-	    $(TOP_FLOW) $(TOP_KEEP) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_9_abstract || exit 1; \
-	done
+	if [ $(TOP_VIEW_SPEF) -nt $(TOP_RESULTS)/6_final.def ]; then \
+	    $(TOP_FLOW) $(TOP_KEEP) do-generate_abstract CORNERS=slow ABSTRACT_SOURCE=6_9_abstract && \
+	    $(MAKE) -C $(TOP_ROOT) --no-print-directory level-views VIEW_LEVEL=clu_top VIEW_RESULTS=$(TOP_RESULTS) && \
+	    echo "views from the sign-off run's parasitics, $(dir $(TOP_VIEW_SPEF))" | tee $(TOP_RESULTS)/abstract_views.txt; \
+	else \
+	    for corner in fast typ slow; do \
+	        $(TOP_FLOW) $(TOP_KEEP) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_9_abstract || exit 1; \
+	    done; \
+	    echo "views from 6_9_abstract, the flow's own parasitics: no sign-off run of this layout" | tee $(TOP_RESULTS)/abstract_views.txt; \
+	fi
 	ls -l $(TOP_RESULTS)/clu_top.lef $(TOP_RESULTS)/clu_top_slow.lib $(TOP_RESULTS)/clu_top_typ.lib $(TOP_RESULTS)/clu_top_fast.lib
 
 # LAYOUT PICTURE
