@@ -5,7 +5,7 @@ CHECKS_CASES := tests/cases/checks
 CHECKS_THREADS := 3
 comma := ,
 
-.PHONY: signoff signoff-checks checks-selftest flat-sessions check-flat-timing check-clock-skew \
+.PHONY: signoff signoff-checks checks-selftest flat-sessions check-flat-timing check-clock-skew check-views \
     check-hold-buffers check-floorplan check-ir check-ir-bist check-xstate check-bist check-scan-shift
 
 # $(call check_verdict,NAME,STATUS) ends a check's recipe with its verdict
@@ -35,7 +35,7 @@ CHECK_SRAM_MODEL := tb/models/sram_fault_pkg.sv tb/models/RM_IHPSG13_2P_256x32_c
 # ALL CHECKS
 # Every check runs, whatever the others give, and the run fails if any fails.
 SCAN_SHIFT_CHECK := $(if $(wildcard flow/scan/scan.mk),check-scan-shift)
-CHECK_TARGETS := check-flat-timing check-clock-skew check-hold-buffers check-floorplan check-ir check-ir-bist \
+CHECK_TARGETS := check-flat-timing check-clock-skew check-views check-hold-buffers check-floorplan check-ir check-ir-bist \
     check-xstate check-bist $(SCAN_SHIFT_CHECK)
 
 signoff-checks:
@@ -96,6 +96,70 @@ check-clock-skew: flat-sessions
 	python3 scripts/checks/flat_verdict.py skew $(FLAT_OUT) --modes $(FLAT_MODES) --slow $(FLAT_SLOW) --fast $(FLAT_FAST) \
 	    --limit $(SKEW_LIMIT_NS); \
 	    $(call check_verdict,check-clock-skew,$$?)
+
+# TIMING VIEWS AGAINST FLAT TIMING
+# Each level's Liberty views against flat timing, in func and shift at the
+# slow and fast corners: for every port group, the worst path through its pins
+# with the view in place and flat. The engine's views stand in the top as it
+# was laid out; the top's stand alone in a netlist of one instance, with the
+# ports' driving cell and load of the mode SDC. Both sessions time the same
+# paths of the level above, so the difference of the slacks is that of the
+# arcs, and a view that is kinder than flat in any group fails. The flat
+# sessions read one SPEF in which every net across an engine's edge is one
+# net (scripts/flat_spef.py).
+VIEWS_OUT ?= $(CHECKS_BUILD)/views
+VIEWS_MODES ?= func shift
+VIEWS_CORNERS ?= $(FLAT_SLOW) $(FLAT_FAST)
+VIEWS_ENGINE_VIEWS ?= $(CHECK_ENGINE_RESULTS)
+VIEWS_TOP_VIEWS ?= $(CHECK_TOP_RESULTS)
+VIEWS_TIMEOUT ?= 1800
+VIEWS_SESSIONS = $(foreach kind,flat clu_engine clu_top,$(foreach mode,$(VIEWS_MODES), \
+    $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/$(kind)/$(mode)_$(corner).tsv)))
+views_view = $(firstword $(subst _, ,$(1)))
+
+$(VIEWS_OUT)/spef/%.spef:
+	mkdir -p $(@D)
+	python3 scripts/flat_spef.py $(FLAT_TOP_PARASITICS)/$*.spef --block $(FLAT_ENGINE_PARASITICS)/$*.spef \
+	    --instances $(FLAT_INSTANCES) --out $@
+
+$(VIEWS_OUT)/context/clu_top.v:
+	mkdir -p $(@D)
+	python3 scripts/view_context.py $(FLAT_TOP_NETLIST) --module clu_top --out $@
+
+# $(call views_session,KIND,MODE,CORNER,SETTINGS) times one session; one that
+# stops leaves no result, and the comparison fails on it
+views_session = mkdir -p $(VIEWS_OUT)/$(1) && $(4) ARCS_SDC=constraints/clu_top/$(2).sdc \
+    ARCS_RESULT=$(VIEWS_OUT)/$(1)/$(2)_$(3).tsv timeout $(VIEWS_TIMEOUT) sta -no_init -exit -threads 1 \
+    scripts/checks/view_arcs.tcl > $(VIEWS_OUT)/$(1)/$(2)_$(3).log 2>&1 || true
+
+$(VIEWS_OUT)/flat/%.tsv:
+	$(call views_session,flat,$(call flat_mode,$*),$(call flat_corner,$*), \
+	    ARCS_LIBS="$(FLAT_LIBS_$(call flat_corner,$*))" ARCS_NETLISTS="$(FLAT_ENGINE_NETLIST) $(FLAT_TOP_NETLIST)" \
+	    ARCS_TOP=clu_top ARCS_SPEF=$(VIEWS_OUT)/spef/$(call flat_corner,$*).spef \
+	    ARCS_INSTANCES="$(FLAT_INSTANCES)" ARCS_PORTS=ports)
+
+$(VIEWS_OUT)/clu_engine/%.tsv:
+	$(call views_session,clu_engine,$(call flat_mode,$*),$(call flat_corner,$*), \
+	    ARCS_LIBS="$(FLAT_LIBS_$(call flat_corner,$*)) $(VIEWS_ENGINE_VIEWS)/clu_engine_$(call views_view,$(call flat_corner,$*)).lib" \
+	    ARCS_NETLISTS=$(FLAT_TOP_NETLIST) ARCS_TOP=clu_top ARCS_SPEF=$(FLAT_TOP_PARASITICS)/$(call flat_corner,$*).spef \
+	    ARCS_INSTANCES="$(FLAT_INSTANCES)" ARCS_PORTS=)
+
+$(VIEWS_OUT)/clu_top/%.tsv:
+	$(call views_session,clu_top,$(call flat_mode,$*),$(call flat_corner,$*), \
+	    ARCS_LIBS="$(FLAT_LIBS_$(call flat_corner,$*)) $(VIEWS_TOP_VIEWS)/clu_top_$(call views_view,$(call flat_corner,$*)).lib" \
+	    ARCS_NETLISTS=$(VIEWS_OUT)/context/clu_top.v ARCS_TOP=clu_top_context ARCS_SPEF= ARCS_INSTANCES= ARCS_PORTS=ports)
+
+check-views:
+	rm -rf $(VIEWS_OUT) && mkdir -p $(VIEWS_OUT)
+	$(MAKE) --no-print-directory -k -j $(CHECKS_THREADS) $(VIEWS_OUT)/context/clu_top.v \
+	    $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/spef/$(corner).spef) || true
+	$(MAKE) --no-print-directory -k -j $(CHECKS_THREADS) $(VIEWS_SESSIONS) || true
+	status=0; \
+	for level in clu_engine clu_top; do \
+	    python3 scripts/checks/view_compare.py $$level --view $(VIEWS_OUT)/$$level --flat $(VIEWS_OUT)/flat \
+	        --modes $(VIEWS_MODES) --corners $(VIEWS_CORNERS) --table $(VIEWS_OUT)/$$level.tsv || status=1; \
+	done; \
+	$(call check_verdict,check-views,$$status)
 
 # HOLD BUFFERS
 # Cells that the hold repair inserted (named hold*) and every delay cell,
@@ -241,25 +305,30 @@ check-scan-shift:
 	    $(call check_verdict,check-scan-shift,$$?)
 
 # SIGN-OFF FROM A CLEAN BUILD
-# Every level from its RTL to GDS through the flows' own targets, in order,
-# the sign-off command on each level, then the checks above.
-SIGNOFF_ENGINE_TARGETS ?= final-engine abstract-engine
+# Every level from its RTL to GDS through the flows' own targets, in order:
+# the engine and its sign-off run, the engine's views from that run's
+# parasitics, the top laid out against them and its sign-off run, the top's
+# views from its own, then the checks above.
+SIGNOFF_ENGINE_TARGETS ?= final-engine
+SIGNOFF_VIEW_TARGETS ?= abstract-engine
 SIGNOFF_TOP_TARGETS ?= place-top cts-top grt-top route-top finish-top
-SIGNOFF_CONFIGS ?= signoff/clu_engine.toml signoff/clu_top.toml
+SIGNOFF_TOP_VIEW_TARGETS ?= abstract-top
 # --release for the release run, which allows nothing open
 SIGNOFF_FLAGS ?=
 SIGNOFF_CLEAN ?= build/clu_engine build/synth/clu_engine build/clu_top/synth build/clu_top/flow \
     build/signoff/clu_engine build/signoff/clu_top $(CHECKS_BUILD)
 
+# $(call signoff_level,CONFIG) runs the sign-off command and notes a failure
+signoff_level = signoff run $(1) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || echo $(1) >> $(CHECKS_BUILD)/signoff_failed.txt
+
 signoff:
 	rm -rf $(SIGNOFF_CLEAN)
-	for target in $(SIGNOFF_ENGINE_TARGETS) $(SIGNOFF_TOP_TARGETS); do \
-	    $(MAKE) --no-print-directory $$target || exit 1; \
-	done
 	mkdir -p $(CHECKS_BUILD) && rm -f $(CHECKS_BUILD)/signoff_failed.txt
-	for config in $(SIGNOFF_CONFIGS); do \
-	    signoff run $$config -j $(NUM_CORES) $(SIGNOFF_FLAGS) || echo $$config >> $(CHECKS_BUILD)/signoff_failed.txt; \
-	done
+	for target in $(SIGNOFF_ENGINE_TARGETS); do $(MAKE) --no-print-directory $$target || exit 1; done
+	$(call signoff_level,signoff/clu_engine.toml)
+	for target in $(SIGNOFF_VIEW_TARGETS) $(SIGNOFF_TOP_TARGETS); do $(MAKE) --no-print-directory $$target || exit 1; done
+	$(call signoff_level,signoff/clu_top.toml)
+	for target in $(SIGNOFF_TOP_VIEW_TARGETS); do $(MAKE) --no-print-directory $$target || exit 1; done
 	$(MAKE) --no-print-directory signoff-checks || echo signoff-checks >> $(CHECKS_BUILD)/signoff_failed.txt
 	if [ -s $(CHECKS_BUILD)/signoff_failed.txt ]; then echo "signoff: failed in $$(paste -sd' ' $(CHECKS_BUILD)/signoff_failed.txt)"; exit 1; fi
 
@@ -329,6 +398,16 @@ checks-selftest:
 	$(call must_fail,bist without a netlist,$(SELFTEST_OUT)/bist_missing.log,^FAIL bist: no netlist, \
 	    $(MAKE) --no-print-directory check-bist BIST_OUT=$(SELFTEST_OUT)/bist_missing BIST_DESIGN=$(SELFTEST_OUT)/none.v \
 	    BIST_STUCK_MACROS=)
+	mkdir -p $(SELFTEST_OUT)/kind_views
+	python3 scripts/view_guard.py $(VIEWS_ENGINE_VIEWS)/clu_engine_slow.lib --pins hit_ready --output-ns -0.1 --check-ns 0 \
+	    --out $(SELFTEST_OUT)/kind_views/clu_engine_slow.lib
+	$(call must_fail,timing views,$(SELFTEST_OUT)/views.log,clu_engine hit_ready $(FLAT_SLOW) func max: .*the view is kinder, \
+	    $(MAKE) --no-print-directory check-views VIEWS_OUT=$(SELFTEST_OUT)/views VIEWS_MODES=func VIEWS_CORNERS=$(FLAT_SLOW) \
+	    VIEWS_ENGINE_VIEWS=$(SELFTEST_OUT)/kind_views)
+	test "$$(grep -c '^FAIL' $(SELFTEST_OUT)/views.log)" -eq 1
+	$(call must_fail,timing views without a view,$(SELFTEST_OUT)/views_missing.log,is missing: the timing session did not finish, \
+	    $(MAKE) --no-print-directory check-views VIEWS_OUT=$(SELFTEST_OUT)/views_missing VIEWS_MODES=func VIEWS_CORNERS=$(FLAT_SLOW) \
+	    VIEWS_ENGINE_VIEWS=$(SELFTEST_OUT)/no_views)
 	$(MAKE) --no-print-directory handoff-selftest > $(SELFTEST_OUT)/handoff.log 2>&1 \
 	    || { cat $(SELFTEST_OUT)/handoff.log; echo "checks-selftest: the hand-off checks' self-test failed"; exit 1; }
 	grep "fails as it must" $(SELFTEST_OUT)/handoff.log
