@@ -253,7 +253,8 @@ define level_view
 	VIEW_LIBS="$(HANDOFF_LIBS_$(3)) $(if $(filter clu_top,$(1)),$(TOP_ENGINE_VIEWS)/clu_engine_$(call handoff_view,$(3)).lib)" \
 	    $(call layout_script,scripts/timing_view.tcl,$(2)/$(1)_$(call handoff_view,$(3))_view.log)
 	python3 scripts/view_guard.py $(2)/$(1)_$(call handoff_view,$(3))_unguarded.lib \
-	    --output-ns $(VIEW_OUTPUT_GUARD_NS) --check-ns $(VIEW_CHECK_GUARD_NS) --out $(2)/$(1)_$(call handoff_view,$(3)).lib
+	    --late-ns $(VIEW_OUTPUT_GUARD_NS) --early-ns $(VIEW_OUTPUT_GUARD_NS) --check-ns $(VIEW_CHECK_GUARD_NS) \
+	    --out $(2)/$(1)_$(call handoff_view,$(3)).lib
 
 endef
 

@@ -27,7 +27,8 @@ def shifted(line, amount):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("view", type=Path)
-    parser.add_argument("--output-ns", type=float, required=True)
+    parser.add_argument("--late-ns", type=float, required=True, help="added to the outputs' late arcs")
+    parser.add_argument("--early-ns", type=float, required=True, help="taken from the outputs' early arcs")
     parser.add_argument("--check-ns", type=float, required=True)
     parser.add_argument("--pins", default="*", help="only the pins that match this pattern")
     parser.add_argument("--out", type=Path, required=True)
@@ -57,7 +58,7 @@ def main():
         elif timing is not None and re.match(r"(cell_rise|cell_fall|rise_constraint|fall_constraint)\s*\(", stripped):
             kind = timing["type"] or ""
             if stripped.startswith("cell_") and kind in DELAYS:
-                table = -arguments.output_ns if timing["early"] else arguments.output_ns
+                table = -arguments.early_ns if timing["early"] else arguments.late_ns
                 counts["early" if timing["early"] else "late"] += 1
             elif stripped.endswith("{") and stripped.startswith(("rise_constraint", "fall_constraint")) \
                     and kind.startswith(CHECKS):
@@ -73,11 +74,14 @@ def main():
         out.append(line)
     if not counts["late"] and not counts["check"]:
         sys.exit(f"view_guard: no delay or check table of {arguments.pins} in {arguments.view}")
-    out.insert(1, f"/* Guards of scripts/view_guard.py on {arguments.pins}: {arguments.output_ns} ns on each output's "
-                  f"arcs, {arguments.check_ns} ns on each check */")
+    if arguments.late_ns == arguments.early_ns:
+        outputs = f"{arguments.late_ns} ns on each output's arcs"
+    else:
+        outputs = f"{arguments.late_ns} ns on each output's late arcs, {arguments.early_ns} ns on its early ones"
+    out.insert(1, f"/* Guards of scripts/view_guard.py on {arguments.pins}: {outputs}, {arguments.check_ns} ns on each check */")
     arguments.out.write_text("\n".join(out) + "\n")
-    print(f"view_guard: {counts['late']} late and {counts['early']} early delay tables by {arguments.output_ns} ns, "
-          f"{counts['check']} check tables by {arguments.check_ns} ns")
+    print(f"view_guard: {counts['late']} late delay tables by {arguments.late_ns:+} ns, {counts['early']} early ones "
+          f"by {-arguments.early_ns:+} ns, {counts['check']} check tables by {arguments.check_ns:+} ns")
 
 
 if __name__ == "__main__":
