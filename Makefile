@@ -242,9 +242,14 @@ abstract-engine:
 # One layout session a corner on the netlist that sign-off timed, with the
 # parasitics it extracted for that corner and the level's view constraints,
 # which carry the derates. The view is then widened by fixed guards, which
-# the comparison with flat timing (check-views) shows to be enough.
+# the comparison with flat timing (check-views) shows to be enough. The top's
+# hold checks get more: a view lumps each input's wire into the pin's
+# capacitance, which slows the chip's driver, and the top's scan inputs run
+# far from their pins (0.034 ns kinder than flat on scan_in[1] unguarded).
 VIEW_OUTPUT_GUARD_NS := 0.05
 VIEW_CHECK_GUARD_NS := 0.02
+VIEW_HOLD_GUARD_NS_clu_engine := 0.02
+VIEW_HOLD_GUARD_NS_clu_top := 0.05
 
 # $(call level_view,NAME,RESULTS,CORNER)
 define level_view
@@ -254,6 +259,7 @@ define level_view
 	    $(call layout_script,scripts/timing_view.tcl,$(2)/$(1)_$(call handoff_view,$(3))_view.log)
 	python3 scripts/view_guard.py $(2)/$(1)_$(call handoff_view,$(3))_unguarded.lib \
 	    --late-ns $(VIEW_OUTPUT_GUARD_NS) --early-ns $(VIEW_OUTPUT_GUARD_NS) --check-ns $(VIEW_CHECK_GUARD_NS) \
+	    --hold-ns $(VIEW_HOLD_GUARD_NS_$(1)) \
 	    --out $(2)/$(1)_$(call handoff_view,$(3)).lib
 
 endef

@@ -29,11 +29,13 @@ def main():
     parser.add_argument("view", type=Path)
     parser.add_argument("--late-ns", type=float, required=True, help="added to the outputs' late arcs")
     parser.add_argument("--early-ns", type=float, required=True, help="taken from the outputs' early arcs")
-    parser.add_argument("--check-ns", type=float, required=True)
+    parser.add_argument("--check-ns", type=float, required=True, help="added to each setup and recovery check")
+    parser.add_argument("--hold-ns", type=float, help="added to each hold and removal check; default --check-ns")
     parser.add_argument("--pins", default="*", help="only the pins that match this pattern")
     parser.add_argument("--out", type=Path, required=True)
     arguments = parser.parse_args()
 
+    hold_ns = arguments.check_ns if arguments.hold_ns is None else arguments.hold_ns
     lines = arguments.view.read_text().splitlines()
     if not lines or not any(re.match(r"\s*library\s*\(", line) for line in lines[:5]):
         sys.exit(f"view_guard: {arguments.view} is no Liberty library")
@@ -62,7 +64,7 @@ def main():
                 counts["early" if timing["early"] else "late"] += 1
             elif stripped.endswith("{") and stripped.startswith(("rise_constraint", "fall_constraint")) \
                     and kind.startswith(CHECKS):
-                table = arguments.check_ns
+                table = hold_ns if kind.startswith(("hold_", "removal_")) else arguments.check_ns
                 counts["check"] += 1
         if table is not None and (stripped.startswith("values(") or stripped.startswith('"')):
             line = shifted(line, table) if stripped.startswith("values(") else line[:len(line) - len(line.lstrip())] + \
@@ -78,10 +80,15 @@ def main():
         outputs = f"{arguments.late_ns} ns on each output's arcs"
     else:
         outputs = f"{arguments.late_ns} ns on each output's late arcs, {arguments.early_ns} ns on its early ones"
-    out.insert(1, f"/* Guards of scripts/view_guard.py on {arguments.pins}: {outputs}, {arguments.check_ns} ns on each check */")
+    if hold_ns == arguments.check_ns:
+        checks = f"{arguments.check_ns} ns on each check"
+    else:
+        checks = f"{arguments.check_ns} ns on each setup check, {hold_ns} ns on each hold check"
+    out.insert(1, f"/* Guards of scripts/view_guard.py on {arguments.pins}: {outputs}, {checks} */")
     arguments.out.write_text("\n".join(out) + "\n")
     print(f"view_guard: {counts['late']} late delay tables by {arguments.late_ns:+} ns, {counts['early']} early ones "
-          f"by {-arguments.early_ns:+} ns, {counts['check']} check tables by {arguments.check_ns:+} ns")
+          f"by {-arguments.early_ns:+} ns, {counts['check']} check tables by {arguments.check_ns:+} ns "
+          f"(hold {hold_ns:+} ns)")
 
 
 if __name__ == "__main__":

@@ -23,7 +23,7 @@ read_sdc $::env(ARCS_SDC)
 set_propagated_clock [all_clocks]
 
 # PORT GROUPS
-# Name, pins, and the checks that paths through them end in or start from
+# Name, ports, and the checks that paths through them end in or start from
 set engine_groups {
     {hit_data, hit_valid}    {hit_data[*] hit_valid}   {setup hold}
     {hit_ready}              {hit_ready}               {max min}
@@ -48,9 +48,10 @@ set top_groups {
     {tap_tdo}                      {tap_tdo}                          {max min}
 }
 
-# WORST PATH THROUGH EACH GROUP
-# One search a group and side, through the group's pins of every instance.
-# A side with no constrained path is written as such.
+# WORST PATH THROUGH EACH PORT
+# One search a port and side, through that port of every instance, so that
+# each arc of the view is compared. A side with no constrained path is
+# written as such.
 proc worst {pins side} {
     set found {}
     foreach end [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
@@ -64,30 +65,35 @@ proc worst {pins side} {
 }
 
 set file [open $result.new w]
-puts $file [join {level group check slack_ns startpoint endpoint} \t]
+puts $file [join {level group port check slack_ns startpoint endpoint} \t]
 foreach {level groups instances} [list clu_engine $engine_groups $::env(ARCS_INSTANCES) clu_top $top_groups $::env(ARCS_PORTS)] {
+    if {![llength $instances]} continue
     foreach {name patterns checks} $groups {
-        set pins {}
+        set ports {}
         foreach instance $instances {
             foreach pattern $patterns {
                 if {$instance eq "ports"} {
-                    lappend pins {*}[get_ports -quiet $pattern]
+                    set found [get_ports -quiet $pattern]
                 } else {
-                    lappend pins {*}[get_pins -quiet $instance/$pattern]
+                    set found [get_pins -quiet $instance/$pattern]
+                }
+                foreach pin $found {
+                    dict lappend ports [lindex [split [get_full_name $pin] /] end] $pin
                 }
             }
         }
-        if {![llength $instances]} continue
-        if {![llength $pins]} {
+        if {![dict size $ports]} {
             error "no pin of $name in $instances"
         }
-        foreach check $checks side {max min} {
-            set path [worst $pins $side]
-            if {$path eq ""} {
-                puts $file [join [list $level $name $check "" "" ""] \t]
-            } else {
-                lassign $path slack start end
-                puts $file [join [list $level $name $check [format %.5f $slack] $start $end] \t]
+        dict for {port pins} $ports {
+            foreach check $checks side {max min} {
+                set path [worst $pins $side]
+                if {$path eq ""} {
+                    puts $file [join [list $level $name $port $check "" "" ""] \t]
+                } else {
+                    lassign $path slack start end
+                    puts $file [join [list $level $name $port $check [format %.5f $slack] $start $end] \t]
+                }
             }
         }
     }
