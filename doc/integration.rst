@@ -40,6 +40,13 @@ its row and the tables that cite it are brought up together.
      - the DRC check of each level without ``--release``, so with the kit's
        extra rules, on layouts equal to those of the release run; PASS at
        both levels
+   * - views run
+     - the engine's views written from its sign-off parasitics (``make
+       abstract-engine``) on the build of commit 056cde3, the top laid out
+       against them (``make place-top cts-top grt-top route-top
+       finish-top``), its whole sign-off run without ``--release`` (every
+       check passed but ``record``, on the moved setup slack and wire length),
+       ``make abstract-top`` and ``make check-views``, on commit 9efa7df
 
 That run rebuilt the layouts of the earlier whole runs (engine layout of
 commit a72facd, top layout of commit 0cd0569) exactly: of the 100 engine and
@@ -369,10 +376,15 @@ While ``rst_n`` is low, and until its synchronizer releases, every
 Port budgets and constraints
 ============================
 
-Each mode has its own SDC in the hand-off (``clu_top_MODE.sdc``), with the
-block's budgets taken in. The budgets are the delay outside the block,
-counted from the mean clock arrival at its registers. Every input is driven
-by ``sg13g2_buf_4`` and every output drives 20 fF.
+The budgets are the delay outside the block, counted from the mean clock
+arrival at its registers. Every input is driven by ``sg13g2_buf_4`` and every
+output drives 20 fF. The hand-off has one SDC for each mode and corner
+(``clu_top_MODE_CORNER.sdc``), which sources no file. In it each budget
+counts from the clock arrival at one register, named by ``-reference_pin``:
+the register nearest the mean arrival at that corner on the final layout.
+The register differs between corners, hence one SDC a corner. A plain
+timing session on the hand-off netlist, Liberty, SPEF and SDC of a corner
+gives the sign-off run's worst setup and hold of each mode exactly.
 
 .. list-table:: Port budgets outside the block
    :header-rows: 1
@@ -427,6 +439,35 @@ scan test, and ``bist`` for the memory test (its constraints are those of
 holds ``scan_en`` and ``test_mode`` at 0, in ``capture`` it holds
 ``scan_en`` at 0 and ``test_mode`` at 1, and in ``shift`` both are left free.
 ``tap_tdo`` changes on the falling edge of ``tck``.
+
+Timing views
+============
+
+The Liberty views ``clu_top_slow.lib``, ``clu_top_typ.lib`` and
+``clu_top_fast.lib`` are written from the sign-off run's parasitics of each
+corner, the slow one at 1.12 times the nominal capacitance and the fast one
+at 0.88. Their check arcs carry the 5% on-chip variation derate. Their delay
+arcs do not, so the chip derates them as it derates its own cells. Each
+output's arcs are widened by 0.05 ns (late arcs later, early arcs earlier),
+each setup check by 0.02 ns and each hold check by 0.05 ns, because a view
+lumps the wire behind each pin into the pin's capacitance.
+
+With those guards the views bound flat timing. For every port, the worst
+path through it with the view in place has no more slack than the same path
+timed flat (both levels' netlists and sign-off parasitics, every port driven
+by ``sg13g2_buf_4`` and loaded with 20 fF), in ``func`` and ``shift`` at the
+slow and fast corners. The closest port is 0.016 ns harsher than flat
+(``scan_in[1]`` hold, slow), and ``scan_out`` at least 0.047 ns (views run).
+The chip therefore needs no margin beyond the views on any port,
+``scan_out`` included.
+
+The port budgets of the SDCs count from one register of the top, which
+each SDC names. The specification counts them from the mean clock arrival
+at all registers of the block, engines included, and on this layout the
+named register's clock arrives 0.147 ns after that of the register nearest
+that mean at the slow corner (2.687 against 2.540 ns). The block meets its budgets by either count: flat
+timing against the mean of all registers gives +0.068 ns on ``scan_out``,
+the top's own run against the named register +0.215 ns.
 
 Scan test
 =========
@@ -547,13 +588,16 @@ slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C).
      - abstract with a window from each signal pin to the edge; the engine's
        is the copy that the top was laid out and signed off with
    * - ``NAME.v``
-     - final netlist with scan stitched
+     - final netlist with scan stitched, as sign-off timed it (antenna
+       diodes included)
    * - ``NAME_slow.lib``, ``NAME_typ.lib``, ``NAME_fast.lib``
-     - timing views, each written in a session of its own corner
+     - timing views, each written in a session of its own corner from the
+       sign-off run's parasitics of that corner, as under Timing views
    * - ``NAME_CORNER.spef``
      - extracted parasitics of the sign-off run, one a corner
-   * - ``NAME_MODE.sdc``
-     - constraints of ``func``, ``shift``, ``capture`` and ``bist``
+   * - ``NAME_MODE_CORNER.sdc``
+     - constraints of ``func``, ``shift``, ``capture`` and ``bist`` at each
+       corner, with every port budget resolved
    * - ``NAME_scan.def``, ``NAME_scan_chains.tsv``, ``NAME_scan_excluded.tsv``
      - scan definitions, as under Scan test
    * - ``NAME_scan_chains.txt``
@@ -570,11 +614,6 @@ signed off.
 Open items
 ==========
 
-* The mode SDCs take the port budgets from the mean clock arrival through a
-  procedure of the sign-off environment, which they source by its installed
-  path. Outside that environment the chip must count the budgets from the
-  insertion delays under Clocks, or time the block from its Liberty views,
-  which carry the clock insertion in their arcs.
 * The LEF obstructions on TopMetal2 overlap the block's own TopMetal2 supply
   straps, and the windows are cut for signal pins only. A chip router that
   honours same-layer obstructions over a pin can refuse the supply
@@ -587,7 +626,3 @@ Open items
 * No ATPG protocol file (STIL or similar) is delivered. The protocol above
   and the DEF SCANCHAINS are the whole scan hand-off, and the DEF was not
   read back by an ATPG tool.
-* Each level's own sign-off does not bound flat timing on the exit lockup
-  paths to ``scan_out`` (top run +0.067 ns, flat +0.021 ns). The chip should
-  time the block flat, or keep 0.05 ns of margin on ``scan_out`` when it
-  uses the Liberty view.

@@ -399,12 +399,13 @@ checks-selftest:
 	    $(MAKE) --no-print-directory check-bist BIST_OUT=$(SELFTEST_OUT)/bist_missing BIST_DESIGN=$(SELFTEST_OUT)/none.v \
 	    BIST_STUCK_MACROS=)
 	mkdir -p $(SELFTEST_OUT)/kind_views
-	python3 scripts/view_guard.py $(VIEWS_ENGINE_VIEWS)/clu_engine_slow.lib --pins 'rec_data*' --late-ns -0.1 --early-ns 0 \
+	python3 scripts/view_guard.py $(VIEWS_ENGINE_VIEWS)/clu_engine_slow.lib --pins rec_valid --late-ns -0.1 --early-ns 0 \
 	    --check-ns 0 --out $(SELFTEST_OUT)/kind_views/clu_engine_slow.lib
-	$(call must_fail,timing views,$(SELFTEST_OUT)/views.log,clu_engine rec_data$(comma) rec_valid $(FLAT_SLOW) func max: .*the view is kinder, \
+	$(call must_fail,timing views,$(SELFTEST_OUT)/views.log,clu_engine rec_data$(comma) rec_valid $(FLAT_SLOW) func max: rec_valid slack .*the view is kinder, \
 	    $(MAKE) --no-print-directory check-views VIEWS_OUT=$(SELFTEST_OUT)/views VIEWS_MODES=func VIEWS_CORNERS=$(FLAT_SLOW) \
 	    VIEWS_ENGINE_VIEWS=$(SELFTEST_OUT)/kind_views)
-	test "$$(grep -c '^FAIL' $(SELFTEST_OUT)/views.log)" -eq 1
+	test "$$(grep -c '^FAIL  clu_engine rec_data, rec_valid $(FLAT_SLOW) func max: ' $(SELFTEST_OUT)/views.log)" -eq 2
+	test "$$(grep -c '^FAIL' $(SELFTEST_OUT)/views.log)" -eq 2
 	$(call must_fail,timing views without a view,$(SELFTEST_OUT)/views_missing.log,is missing: the timing session did not finish, \
 	    $(MAKE) --no-print-directory check-views VIEWS_OUT=$(SELFTEST_OUT)/views_missing VIEWS_MODES=func VIEWS_CORNERS=$(FLAT_SLOW) \
 	    VIEWS_ENGINE_VIEWS=$(SELFTEST_OUT)/no_views)
