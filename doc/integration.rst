@@ -381,7 +381,8 @@ arrival at its registers. Every input is driven by ``sg13g2_buf_4`` and every
 output drives 20 fF. The hand-off has one SDC for each mode and corner
 (``clu_top_MODE_CORNER.sdc``), which sources no file. In it each budget
 counts from the clock arrival at one register, named by ``-reference_pin``:
-the register nearest the mean arrival at that corner on the final layout.
+the top's register nearest the mean arrival at the top's registers at that
+corner on the final layout, as the top's sign-off run finds it.
 The register differs between corners, hence one SDC a corner. A plain
 timing session on the hand-off netlist, Liberty, SPEF and SDC of a corner
 gives the sign-off run's worst setup and hold of each mode exactly.
@@ -462,12 +463,12 @@ The chip therefore needs no margin beyond the views on any port,
 ``scan_out`` included.
 
 The port budgets of the SDCs count from one register of the top, which
-each SDC names. The specification counts them from the mean clock arrival
-at all registers of the block, engines included, and on this layout the
-named register's clock arrives 0.147 ns after that of the register nearest
-that mean at the slow corner (2.687 against 2.540 ns). The block meets its budgets by either count: flat
-timing against the mean of all registers gives +0.068 ns on ``scan_out``,
-the top's own run against the named register +0.215 ns.
+each SDC names. Flat timing counts them from the mean over all registers of
+the block, engines included. On this layout the named register's clock
+arrives 0.147 ns after that of the register nearest the mean over all
+registers at the slow corner (2.687 against 2.540 ns). The block meets its
+budgets by either count: flat timing gives +0.068 ns on ``scan_out``, the
+top's own run against the named register +0.215 ns (views run).
 
 Scan test
 =========

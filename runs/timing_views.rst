@@ -277,9 +277,10 @@ route-top finish-top NUM_CORES=4 TOP_THREADS=4``, which synthesized the top
 again against the new slow view, and ``signoff run signoff/clu_top.toml -j
 4``.
 
-The first placement stopped in scan stitching::
+The first placement stopped in scan stitching, with the stitching script's
+own message::
 
-    [ERROR UKN-0036] _1507_ before u_engine0/scan_in[1] takes no input from scan_in[1]
+    _1507_ before u_engine0/scan_in[1] takes no input from scan_in[1]
 
 Timing repair in global placement had put an inverter pair between the
 ``scan_in[1]`` port and the gate that holds the engine's scan input at 0,
