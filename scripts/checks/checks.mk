@@ -69,9 +69,16 @@ FLAT_LIBS_$(FLAT_FAST) = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib 
     $(SRAM_DIR)/lib/$(SRAM_CELL)_fast_1p32V_m55C.lib
 FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_SLOW) $(FLAT_FAST),$(FLAT_OUT)/$(mode)_$(corner).txt))
 
-# A session that stops leaves no result, and the verdicts fail on it.
+# A session that stops leaves no result, and the verdicts fail on it. Each
+# corner's sessions read one SPEF in which every net across an engine's edge
+# is one net, since an engine's SPEF read under its instance path leaves the
+# driver on one side blind to the wire and pins on the other.
 flat-sessions:
-	rm -rf $(FLAT_OUT) && mkdir -p $(FLAT_OUT)
+	rm -rf $(FLAT_OUT) && mkdir -p $(FLAT_OUT)/spef
+	for corner in $(FLAT_SLOW) $(FLAT_FAST); do \
+	    python3 scripts/flat_spef.py $(FLAT_TOP_PARASITICS)/$$corner.spef --block $(FLAT_ENGINE_PARASITICS)/$$corner.spef \
+	        --instances $(FLAT_INSTANCES) --out $(FLAT_OUT)/spef/$$corner.spef || rm -f $(FLAT_OUT)/spef/$$corner.spef; \
+	done
 	$(MAKE) --no-print-directory -k -j $(CHECKS_THREADS) $(FLAT_SESSIONS) || true
 
 flat_mode = $(firstword $(subst _, ,$(1)))
@@ -82,8 +89,7 @@ $(FLAT_OUT)/%.txt:
 	FLAT_ROLE=$(if $(filter $(FLAT_SLOW),$(call flat_corner,$*)),slow,fast) \
 	FLAT_OUT=$(FLAT_OUT) FLAT_CLOCK=clk FLAT_LIBS="$(FLAT_LIBS_$(call flat_corner,$*))" FLAT_TOP=clu_top \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BLOCK_NETLIST=$(FLAT_ENGINE_NETLIST) \
-	FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$(call flat_corner,$*).spef \
-	FLAT_BLOCK_SPEF=$(FLAT_ENGINE_PARASITICS)/$(call flat_corner,$*).spef \
+	FLAT_SPEF=$(FLAT_OUT)/spef/$(call flat_corner,$*).spef \
 	FLAT_INSTANCES="$(FLAT_INSTANCES)" FLAT_SDC=$(FLAT_SDC_DIR)/$(call flat_mode,$*).sdc FLAT_NOT_REGISTERS='RM_IHPSG13*' \
 	    timeout $(FLAT_TIMEOUT) sta -no_init -exit -threads 1 scripts/checks/flat_timing.tcl > $(FLAT_OUT)/$*.log 2>&1 \
 	    || { echo "flat timing: $* stopped (status $$?), see $(FLAT_OUT)/$*.log"; grep -m 3 "^Error" $(FLAT_OUT)/$*.log; exit 1; }

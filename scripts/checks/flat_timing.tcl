@@ -16,14 +16,12 @@ read_verilog $::env(FLAT_TOP_NETLIST)
 link_design $::env(FLAT_TOP)
 
 # PARASITICS
-# Each engine copy takes the engine's own extraction under its instance path.
-read_spef $::env(FLAT_TOP_SPEF)
 foreach instance $::env(FLAT_INSTANCES) {
     if {[get_cells -quiet $instance] eq ""} {
         error "no instance $instance in $::env(FLAT_TOP)"
     }
-    read_spef -path $instance $::env(FLAT_BLOCK_SPEF)
 }
+read_spef $::env(FLAT_SPEF)
 
 # Drivers whose net has no parasitics would be timed optimistically. Tie
 # cells abut their loads, and unused input ports and dangling outputs drive
