@@ -285,7 +285,7 @@ handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .v .lef \
     $(foreach corner,slow typ fast,_$(corner).lib) $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) \
     $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) _scan.def _scan_chains.tsv _scan_excluded.tsv _scan_chains.txt _pins.tsv)
 
-# $(call handoff_level,NAME,RESULTS,LEF)
+# $(call handoff_level,NAME,RESULTS,LEF,SUPPLY_LAYER)
 # The mode SDCs source their level's budgets by a path inside the repository,
 # so the hand-off copy takes that file in at the source line.
 define handoff_level
@@ -293,7 +293,7 @@ define handoff_level
 	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v
 	cp $(3) $(HANDOFF)/$(1)/$(1).lef
-	python3 scripts/check_pin_access.py $(HANDOFF)/$(1)/$(1).lef --macro $(1)
+	python3 scripts/check_pin_access.py $(HANDOFF)/$(1)/$(1).lef --macro $(1) --supply-layer $(4)
 	for corner in slow typ fast; do cp $(2)/$(1)_$$corner.lib $(HANDOFF)/$(1)/ || exit 1; done
 	for corner in $(HANDOFF_CORNERS); do \
 	    cp build/signoff/$(1)/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef || exit 1; \
@@ -316,9 +316,9 @@ handoff: abstract-engine abstract-top scan-chains
 # off with. The top's own abstract also covers its pins on every layer, so it
 # gets the same windows.
 handoff-views:
-	$(call handoff_level,clu_engine,$(ENGINE_STAGES),$(TOP_ENGINE_LEF))
+	$(call handoff_level,clu_engine,$(ENGINE_STAGES),$(TOP_ENGINE_LEF),TopMetal1)
 	python3 scripts/engine_pin_windows.py --macro clu_top $(TOP_RESULTS)/clu_top.lef $(TOP_BUILD)/clu_top_windows.lef
-	$(call handoff_level,clu_top,$(TOP_RESULTS),$(TOP_BUILD)/clu_top_windows.lef)
+	$(call handoff_level,clu_top,$(TOP_RESULTS),$(TOP_BUILD)/clu_top_windows.lef,TopMetal2)
 	python3 scripts/check_pin_order.py $(HANDOFF)/clu_top/clu_top_pins.tsv --spec doc/interface.rst --layer $(HANDOFF_PIN_LAYER)
 	python3 scripts/check_signed_views.py $(HANDOFF_TOP_REPORT) \
 	    $(HANDOFF)/clu_engine/clu_engine.lef=build/clu_top/engine/clu_engine.lef \
@@ -340,6 +340,8 @@ handoff-selftest:
 	    python3 scripts/check_views.py clu_engine $(HANDOFF_CASES)/covered.lef $(HANDOFF_SELFTEST)/none.gds)
 	$(call must_fail,pin access,$(HANDOFF_SELFTEST)/access.log,hit_ready on Metal2 to the north edge, \
 	    python3 scripts/check_pin_access.py $(HANDOFF_CASES)/covered.lef --macro clu_engine)
+	$(call must_fail,supply pin access,$(HANDOFF_SELFTEST)/supply.log,VSS on TopMetal1: 1 of 1 shapes under, \
+	    python3 scripts/check_pin_access.py $(HANDOFF_CASES)/supply_covered.lef --macro clu_engine --supply-layer TopMetal1)
 	$(call must_fail,pin order,$(HANDOFF_SELFTEST)/order.log,north pin 76 is hit2_data\[6\], \
 	    python3 scripts/check_pin_order.py $(HANDOFF_CASES)/pins_swapped.tsv --spec doc/interface.rst --layer $(HANDOFF_PIN_LAYER))
 	$(call must_fail,signed views,$(HANDOFF_SELFTEST)/signed.log,differs from the, \

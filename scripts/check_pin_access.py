@@ -29,6 +29,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("lef")
     parser.add_argument("--macro", required=True)
+    parser.add_argument("--supply-layer", help="layer on which each supply pin must have shapes")
     args = parser.parse_args()
 
     path = Path(args.lef)
@@ -55,9 +56,12 @@ def main():
     # an obstruction on its layer anywhere along that corridor blocks it.
     pins = 0
     blocked = []
+    supplies = {}
     for pin in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body, re.S | re.M):
         name, pin_body = pin.groups()
-        if re.search(r"USE\s+(POWER|GROUND)\s*;", pin_body):
+        use = re.search(r"USE\s+(POWER|GROUND)\s*;", pin_body)
+        if use:
+            supplies[name] = (use.group(1), list(shapes(pin_body.splitlines())))
             continue
         pins += 1
         for layer, (x0, y0, x1, y1) in shapes(pin_body.splitlines()):
@@ -74,16 +78,44 @@ def main():
                 blocked.append((name, layer, side, hits[0]))
                 break
 
+    # SUPPLY PINS
+    # Every shape of a supply pin must be free of obstructions on its layer,
+    # so that the chip or the top can join it wherever it lies.
+    faults = []
+    uses = {use for use, _ in supplies.values()}
+    for use in ("POWER", "GROUND"):
+        if use not in uses:
+            faults.append(f"no pin with USE {use}")
+    shape_count = 0
+    for name, (use, pin_shapes) in supplies.items():
+        layers = {layer for layer, _ in pin_shapes}
+        if args.supply_layer and args.supply_layer not in layers:
+            faults.append(f"{name} has no shape on {args.supply_layer}")
+        covered = [(layer, rect, hit) for layer, rect in pin_shapes
+                   for hit in obstructions.get(layer, []) if overlap(rect, hit)]
+        shape_count += len(pin_shapes)
+        for layer in sorted({layer for layer, _, _ in covered}):
+            on_layer = [item for item in covered if item[0] == layer]
+            count = len({rect for _, rect, _ in on_layer})
+            total = sum(1 for shape_layer, _ in pin_shapes if shape_layer == layer)
+            rect, hit = on_layer[0][1], on_layer[0][2]
+            faults.append(f"{name} on {layer}: {count} of {total} shapes under obstructions, first "
+                          f"{' '.join(f'{v:.3f}' for v in rect)} under {' '.join(f'{v:.3f}' for v in hit)}")
+
     if not pins:
         print(f"FAIL pin access {args.macro}: no signal pins in {args.lef}")
         return 1
     for name, layer, side, rect in blocked:
         print(f"FAIL  {name} on {layer} to the {side} edge, under obstruction {' '.join(f'{v:.3f}' for v in rect)}")
-    if blocked:
-        print(f"FAIL pin access {args.macro}: {len(blocked)} of {pins} signal pins blocked")
+    for fault in faults:
+        print(f"FAIL  {fault}")
+    if blocked or faults:
+        print(f"FAIL pin access {args.macro}: {len(blocked)} of {pins} signal pins blocked, "
+              f"{len(faults)} supply faults")
         return 1
     layers = ", ".join(sorted(obstructions)) or "none"
-    print(f"PASS pin access {args.macro}: {pins} signal pins reach the edge (obstructions on {layers})")
+    print(f"PASS pin access {args.macro}: {pins} signal pins reach the edge, {len(supplies)} supply pins "
+          f"({shape_count} shapes) are clear (obstructions on {layers})")
     return 0
 
 

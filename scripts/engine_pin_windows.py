@@ -1,11 +1,15 @@
 #!/usr/bin/env python3
-"""Open the obstructions of a block's LEF abstract around its signal pins.
+"""Open the obstructions of a block's LEF abstract around its pins.
 
 The abstract blocks every layer that the block uses over its whole outline,
-its own pins included, so the top's router finds no access to them. Each pin
-gets a window from the pin to the nearest block edge on its own layer, wider
-than the pin by the clearance on either side. Obstructions are also clipped
-to the block's outline. Everything else in the file is copied unchanged.
+its own pins included, so the top's router finds no access to them. Each
+signal pin gets a window from the pin to the nearest block edge on its own
+layer, wider than the pin by the clearance on either side. A supply strap that
+spans most of the block gets a window along its whole length out to both
+edges, so it can be joined from above or continued at either end, and a short
+supply shape gets one to its nearest edge as a signal pin does. Obstructions
+are also clipped to the block's outline. Everything else in the file is copied
+unchanged.
 """
 
 import argparse
@@ -58,10 +62,10 @@ def main():
 
     # WINDOWS
     windows = {}
+    supply_windows = 0
     for pin in re.finditer(r"\n\s*PIN\s+(\S+)(.*?)\n\s*END\s+\1\b", macro.group(1), re.S):
         body = pin.group(2)
-        if re.search(r"USE\s+(POWER|GROUND)\s*;", body):
-            continue
+        supply = bool(re.search(r"USE\s+(POWER|GROUND)\s*;", body))
         layer = None
         for line in body.splitlines():
             found = re.match(r"\s*LAYER\s+(\S+)\s*;", line)
@@ -73,17 +77,25 @@ def main():
                 if layer is None:
                     fail(f"pin {pin.group(1)} has a shape before its layer")
                 x0, y0, x1, y1 = map(float, found.groups())
-                sides = {"south": y0, "north": height - y1, "west": x0, "east": width - x1}
-                side = min(sides, key=sides.get)
                 c = args.clearance
-                hole = {
-                    "south": (x0 - c, -2.0, x1 + c, y1 + c),
-                    "north": (x0 - c, y0 - c, x1 + c, height + 2.0),
-                    "west": (-2.0, y0 - c, x1 + c, y1 + c),
-                    "east": (x0 - c, y0 - c, width + 2.0, y1 + c),
-                }[side]
+                if supply and x1 - x0 > width / 2:
+                    hole = (-2.0, y0 - c, width + 2.0, y1 + c)
+                elif supply and y1 - y0 > height / 2:
+                    hole = (x0 - c, -2.0, x1 + c, height + 2.0)
+                else:
+                    sides = {"south": y0, "north": height - y1, "west": x0, "east": width - x1}
+                    side = min(sides, key=sides.get)
+                    hole = {
+                        "south": (x0 - c, -2.0, x1 + c, y1 + c),
+                        "north": (x0 - c, y0 - c, x1 + c, height + 2.0),
+                        "west": (-2.0, y0 - c, x1 + c, y1 + c),
+                        "east": (x0 - c, y0 - c, width + 2.0, y1 + c),
+                    }[side]
                 windows.setdefault(layer, []).append(hole)
-    if not windows:
+                supply_windows += supply
+    if not supply_windows:
+        fail(f"{args.lef}: {args.macro} has no supply pin shapes")
+    if len([hole for holes in windows.values() for hole in holes]) == supply_windows:
         fail(f"{args.lef}: {args.macro} has no signal pin shapes")
 
     # OBSTRUCTIONS
@@ -115,7 +127,8 @@ def main():
     end = macro.start(1) + obs.end(2)
     Path(args.out).write_text(text[:start] + "\n" + "\n".join(lines) + text[end:])
     count = sum(len(holes) for holes in windows.values())
-    print(f"engine_pin_windows: {count} pin windows on {', '.join(sorted(windows))}")
+    print(f"engine_pin_windows: {count - supply_windows} signal and {supply_windows} supply pin windows"
+          f" on {', '.join(sorted(windows))}")
 
 
 if __name__ == "__main__":
