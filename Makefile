@@ -5,6 +5,7 @@ include tools/tools.mk
 include model/cases.mk
 -include flow/clu_top/top.mk
 -include flow/scan/scan.mk
+-include flow/fill/fill.mk
 -include scripts/checks/checks.mk
 -include scripts/checks/kit_sram.mk
 -include scripts/checks/bench_faults.mk

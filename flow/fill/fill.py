@@ -1,0 +1,186 @@
+#!/usr/bin/env python3
+"""Prepare a final GDS for the kit's fill, and take the fill into its top cell.
+
+The kit's fill script fills only inside the holes of a seal ring (EdgeSeal),
+which a block has none of. So `prepare` writes a run-time copy with a ring on
+EdgeSeal around the die, a margin inside it, and no-fill shapes on the
+Activ and GatPoly no-fill layers over every instance, because fill may add
+no device layer over a cell, and on Metal1 to Metal4 over every SRAM, whose
+abstract blocks them. `finish` takes the kit's output, removes the ring and
+the no-fill shapes again, flattens the kit's fill cells into the top cell,
+and fails unless every instance and every shape of the input is still there.
+"""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+import klayout.db as db
+
+SEAL = (39, 0)
+DEVICE_NOFILL = [(1, 23), (5, 23)]
+MACRO_NOFILL = [(8, 23), (10, 23), (30, 23), (50, 23)]
+FILL_DATATYPE = 22
+FILL_CELL = re.compile(r"_FILL_CELL$")
+
+
+def fail(message):
+    sys.exit(f"fill: {message}")
+
+
+def read(path):
+    if not Path(path).is_file():
+        fail(f"{path}: not found")
+    layout = db.Layout()
+    layout.read(path)
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        fail(f"{path}: {len(tops)} top cells, expected one")
+    return layout, tops[0]
+
+
+def die_area(def_path, dbu):
+    text = Path(def_path).read_text() if Path(def_path).is_file() else fail(f"{def_path}: not found")
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if not (units and die):
+        fail(f"{def_path}: no UNITS or DIEAREA")
+    scale = 1.0 / int(units.group(1)) / dbu
+    x0, y0, x1, y1 = (round(int(v) * scale) for v in die.groups())
+    return db.Box(x0, y0, x1, y1)
+
+
+def shapes_on(layout, cell, layer):
+    index = layout.find_layer(*layer)
+    return 0 if index is None else cell.shapes(index).size()
+
+
+def census(layout, top):
+    """Instances and shapes of the top cell, by cell and by layer, fill aside."""
+    instances = {}
+    for inst in top.each_inst():
+        name = inst.cell.name
+        instances[name] = instances.get(name, 0) + inst.size()
+    shapes = {}
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.datatype == FILL_DATATYPE:
+            continue
+        count = top.shapes(index).size()
+        if count:
+            shapes[(info.layer, info.datatype)] = count
+    return instances, shapes
+
+
+def prepare(args):
+    layout, top = read(args.input)
+    um = 1.0 / layout.dbu
+    die = die_area(args.def_file, layout.dbu)
+
+    for layer in [SEAL] + DEVICE_NOFILL + MACRO_NOFILL:
+        if shapes_on(layout, top, layer):
+            fail(f"{args.input}: {top.name} already has shapes on {layer[0]}/{layer[1]}")
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.datatype == FILL_DATATYPE and not top.begin_shapes_rec(index).at_end():
+            fail(f"{args.input}: already has fill on {info.layer}/{info.datatype}")
+
+    # SEAL RING AROUND THE DIE
+    ring = db.Polygon(die.enlarged(round(10 * um), round(10 * um)))
+    ring.insert_hole(die.enlarged(-round(args.margin * um), -round(args.margin * um)))
+    top.shapes(layout.layer(*SEAL)).insert(ring)
+
+    # NO DEVICE FILL OVER A CELL
+    cells = db.Region()
+    for inst in top.each_inst():
+        cells.insert(inst.bbox())
+    cells.merge()
+    for layer in DEVICE_NOFILL:
+        top.shapes(layout.layer(*layer)).insert(cells)
+
+    # NO LOWER METAL FILL OVER AN SRAM
+    macros = db.Region()
+    found = 0
+    iterator = top.begin_instances_rec()
+    while not iterator.at_end():
+        cell = iterator.inst_cell()
+        if re.fullmatch(args.macro, cell.name):
+            macros.insert((iterator.trans() * iterator.inst_trans()) * cell.bbox())
+            found += 1
+        iterator.next()
+    if not found:
+        fail(f"{args.input}: no instance of {args.macro}")
+    macros.merge()
+    for layer in MACRO_NOFILL:
+        top.shapes(layout.layer(*layer)).insert(macros)
+
+    layout.write(args.output)
+    free = die.area() - cells.area()
+    print(f"fill prepare {top.name}: die {die.width() / um:.2f} x {die.height() / um:.2f} um, "
+          f"{100 * free / die.area():.2f}% outside cells, {found} SRAMs kept free of Metal1 to Metal4 fill")
+
+
+def finish(args):
+    before, before_top = read(args.input)
+    layout, top = read(args.kit)
+    if top.name != before_top.name:
+        fail(f"{args.kit}: top cell {top.name}, expected {before_top.name}")
+
+    # RING AND NO-FILL SHAPES OUT
+    for layer in [SEAL] + DEVICE_NOFILL + MACRO_NOFILL:
+        index = layout.find_layer(*layer)
+        if index is not None:
+            top.shapes(index).clear()
+
+    # FILL CELLS FLATTENED INTO THE TOP CELL
+    # The design has no shapes on the fill datatype, so every shape there
+    # comes from the kit's fill cells.
+    fill_cells = [cell.cell_index() for cell in layout.each_cell() if FILL_CELL.search(cell.name)]
+    if not fill_cells:
+        fail(f"{args.kit}: the kit's fill placed no fill cell")
+    fill = {}
+    for index in layout.layer_indexes():
+        if layout.get_info(index).datatype == FILL_DATATYPE:
+            fill[index] = db.Region()
+            fill[index].insert(top.begin_shapes_rec(index))
+    for index in fill_cells:
+        layout.delete_cell(index)
+    for index, region in fill.items():
+        top.shapes(index).insert(region)
+
+    # NOTHING OF THE DESIGN LOST OR MOVED
+    if census(before, before_top) != census(layout, top):
+        fail(f"{args.kit}: the design's instances or shapes differ from {args.input}")
+    if top.bbox() != before_top.bbox():
+        fail(f"{args.kit}: fill lies outside the design's extent")
+
+    counts = []
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        count = top.shapes(index).size()
+        if info.datatype == FILL_DATATYPE and count:
+            counts.append(f"{info.layer}/{info.datatype} {count}")
+    layout.write(args.output)
+    print(f"fill finish {top.name}: fill shapes by layer: {', '.join(counts)}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    steps = parser.add_subparsers(dest="step", required=True)
+    first = steps.add_parser("prepare")
+    first.add_argument("input")
+    first.add_argument("output")
+    first.add_argument("--def", dest="def_file", required=True, help="final DEF, for the die area")
+    first.add_argument("--margin", type=float, default=1.0, help="um kept free inside the die edge")
+    first.add_argument("--macro", default="RM_IHPSG13_2P_256x32_c2_bm_bist", help="SRAM cell name")
+    last = steps.add_parser("finish")
+    last.add_argument("input", help="the final GDS before fill")
+    last.add_argument("kit", help="the kit's output")
+    last.add_argument("output")
+    args = parser.parse_args()
+    prepare(args) if args.step == "prepare" else finish(args)
+
+
+if __name__ == "__main__":
+    main()
