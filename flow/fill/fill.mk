@@ -4,7 +4,7 @@ FILL_TOP_RESULTS := build/clu_top/flow/results/ihp-sg13g2/clu_top/base
 FILL_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 FILL_FLAGS ?=
 
-.PHONY: fill fill-engine fill-top signoff-filled
+.PHONY: fill fill-engine fill-top signoff-filled fill-selftest
 
 # METAL AND ACTIVE FILL
 # $(call fill_level,NAME,RESULTS) runs the kit's fill on a level's final GDS.
@@ -37,3 +37,13 @@ signoff-filled:
 	signoff run signoff/clu_top_filled.toml --only drc,lvs --out build/signoff/clu_top_filled -j 2; top=$$?; \
 	wait $$engine; engine=$$?; \
 	test $$engine -eq 0 -a $$top -eq 0
+
+# The fill step must fail on a block that already holds fill, and on a fill
+# output that lost one of the block's shapes
+FILL_SELFTEST := build/fill_selftest
+fill-selftest:
+	rm -rf $(FILL_SELFTEST) && python3 tests/cases/fill/bad_layouts.py $(FILL_SELFTEST)
+	$(call must_fail,fill on a filled block,$(FILL_SELFTEST)/prefilled.log,already has fill on 1/22, \
+	    python3 flow/fill/fill.py prepare $(FILL_SELFTEST)/prefilled.gds $(FILL_SELFTEST)/out.gds --def $(FILL_SELFTEST)/block.def)
+	$(call must_fail,fill that lost a shape,$(FILL_SELFTEST)/lost.log,instances or shapes differ, \
+	    python3 flow/fill/fill.py finish $(FILL_SELFTEST)/block.gds $(FILL_SELFTEST)/lost_wire.gds $(FILL_SELFTEST)/out.gds)
