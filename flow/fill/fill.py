@@ -6,9 +6,9 @@ which a block has none of. So `prepare` writes a run-time copy with a ring on
 EdgeSeal around the die, a margin inside it, and no-fill shapes on the
 Activ and GatPoly no-fill layers over every instance, because fill may add
 no device layer over a cell, and on Metal1 to Metal4 over every SRAM, whose
-abstract blocks them. `finish` takes the kit's output, removes the ring and
-the no-fill shapes again, flattens the kit's fill cells into the top cell,
-and fails unless every instance and every shape of the input is still there.
+abstract blocks them. `finish` takes the output of each kit run, fails
+unless every instance and every shape of the input is still there, and
+puts the fill flat into the input's top cell.
 """
 
 import argparse
@@ -121,11 +121,12 @@ def prepare(args):
           f"{100 * free / die.area():.2f}% outside cells, {found} SRAMs kept free of Metal1 to Metal4 fill")
 
 
-def finish(args):
-    before, before_top = read(args.input)
-    layout, top = read(args.kit)
+def kit_fill(path, before, before_top):
+    """The fill of one kit run, flat by layer, after holding the run's
+    layout to the design."""
+    layout, top = read(path)
     if top.name != before_top.name:
-        fail(f"{args.kit}: top cell {top.name}, expected {before_top.name}")
+        fail(f"{path}: top cell {top.name}, expected {before_top.name}")
 
     # RING AND NO-FILL SHAPES OUT
     for layer in [SEAL] + DEVICE_NOFILL + MACRO_NOFILL:
@@ -133,35 +134,46 @@ def finish(args):
         if index is not None:
             top.shapes(index).clear()
 
-    # FILL CELLS FLATTENED INTO THE TOP CELL
     # The design has no shapes on the fill datatype, so every shape there
     # comes from the kit's fill cells.
     fill_cells = [cell.cell_index() for cell in layout.each_cell() if FILL_CELL.search(cell.name)]
     if not fill_cells:
-        fail(f"{args.kit}: the kit's fill placed no fill cell")
+        fail(f"{path}: the kit's fill placed no fill cell")
     fill = {}
     for index in layout.layer_indexes():
-        if layout.get_info(index).datatype == FILL_DATATYPE:
-            fill[index] = db.Region()
-            fill[index].insert(top.begin_shapes_rec(index))
+        info = layout.get_info(index)
+        if info.datatype == FILL_DATATYPE:
+            region = db.Region()
+            region.insert(top.begin_shapes_rec(index))
+            if not region.is_empty():
+                fill[(info.layer, info.datatype)] = region
     for index in fill_cells:
         layout.delete_cell(index)
-    for index, region in fill.items():
-        top.shapes(index).insert(region)
 
     # NOTHING OF THE DESIGN LOST OR MOVED
     if census(before, before_top) != census(layout, top):
-        fail(f"{args.kit}: the design's instances or shapes differ from {args.input}")
-    if top.bbox() != before_top.bbox():
-        fail(f"{args.kit}: fill lies outside the design's extent")
+        fail(f"{path}: the design's instances or shapes differ from the final GDS")
+    return fill
 
-    counts = []
-    for index in layout.layer_indexes():
-        info = layout.get_info(index)
-        count = top.shapes(index).size()
-        if info.datatype == FILL_DATATYPE and count:
-            counts.append(f"{info.layer}/{info.datatype} {count}")
+
+def finish(args):
+    layout, top = read(args.input)
+
+    # FILL OF EVERY KIT RUN FLAT INTO THE TOP CELL
+    fill = {}
+    for path in args.kit:
+        for layer, region in kit_fill(path, layout, top).items():
+            if layer in fill:
+                fail(f"{path}: fill on {layer[0]}/{layer[1]} also comes from another run")
+            fill[layer] = region
+    extent = top.bbox()
+    for layer, region in fill.items():
+        if not region.bbox().inside(extent):
+            fail(f"fill on {layer[0]}/{layer[1]} lies outside the design's extent")
+        top.shapes(layout.layer(*layer)).insert(region)
+
     layout.write(args.output)
+    counts = [f"{layer[0]}/{layer[1]} {region.count()}" for layer, region in sorted(fill.items())]
     print(f"fill finish {top.name}: fill shapes by layer: {', '.join(counts)}")
 
 
@@ -176,8 +188,8 @@ def main():
     first.add_argument("--macro", default="RM_IHPSG13_2P_256x32_c2_bm_bist", help="SRAM cell name")
     last = steps.add_parser("finish")
     last.add_argument("input", help="the final GDS before fill")
-    last.add_argument("kit", help="the kit's output")
     last.add_argument("output")
+    last.add_argument("kit", nargs="+", help="the output of each kit run")
     args = parser.parse_args()
     prepare(args) if args.step == "prepare" else finish(args)
 
