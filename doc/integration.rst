@@ -68,8 +68,9 @@ rotated, because the pin order below is fixed for that orientation.
      - 3,619.68 x 2,415.42 um
 
 The LEF obstructs every layer from Metal1 to TopMetal2 over the whole
-outline, less a window from each signal pin to the edge. No chip wiring may
-cross the block. No halo beyond the outline is needed, but the chip's own
+outline, less a window from each signal pin to the edge and a window along
+each TopMetal2 supply strap (section Power). No chip wiring may cross the
+block. No halo beyond the outline is needed, but the chip's own
 rules for spacing to a hard block apply.
 
 Pins
@@ -168,11 +169,31 @@ No layer is free over the block. Chip signals must route around it.
 Power
 =====
 
-The block has one supply pair, VDD and VSS, at 1.2 V nominal. Each rail is fed
-at five points of the chip's TopMetal2 mesh, one over the middle of each
-engine and one in the middle of the north strip. The block's drop
-figures take a 10 x 10 um source at each of these points and nowhere else,
-so the chip's mesh should join the straps there with at least that area.
+The block has one supply pair, VDD and VSS, at 1.2 V nominal. Its supply
+pins are the TopMetal2 straps: 10 um wide at a 40 um pitch, running east to
+west from x = 20.16 um to x = 3,639.84 um, with VDD and VSS alternating and
+10 um apart. The LEF gives them as ``VDD`` (``USE POWER``, 60 straps) and
+``VSS`` (``USE GROUND``, 61 straps), and its TopMetal2 obstruction covers
+only the 10 um gaps between the straps (less 0.3 um beside each) and the
+margins to the north and south, so every strap is open from above over its
+whole length and through both side edges.
+
+Each rail is fed at five points, one over the middle of each engine and one
+in the middle of the north strip. The chip's TopMetal2 mesh stops at the
+block's outline, because TopMetal2 is the kit's top metal and the straps
+fill it across the block. It can meet the straps in two ways:
+
+* At the five feed points of each rail, from above: an opening in the
+  passivation (a pad or a bump) of at least 10 x 10 um, centred on the point
+  in the table below and lying wholly on the strap of that rail, fed from
+  the package or the chip's bump network. This is the connection that the
+  block's drop figures assume, with a 10 x 10 um source at each point and
+  nowhere else. The block's GDS has no passivation opening, so the chip
+  draws it.
+* Through the west and east edges, by continuing each strap on TopMetal2 at
+  its own height and width, which the LEF allows. The drop for current that
+  enters at the strap ends alone has not been analysed, and the figures
+  below do not hold for it.
 
 .. list-table:: Feed points, centre of a 10 x 10 um source on TopMetal2
    :header-rows: 1
@@ -544,8 +565,11 @@ slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C).
      - final layout, the SRAMs' and, for the top, the engines' layout merged
        in
    * - ``NAME.lef``
-     - abstract with a window from each signal pin to the edge; the engine's
-       is the copy that the top was laid out and signed off with
+     - abstract with its supply pins (the engine's on TopMetal1, the top's on
+       TopMetal2), a window from each signal pin to the edge and one along
+       each supply strap, so that no pin shape lies under an obstruction of
+       its layer; the engine's is the copy that the top was laid out and
+       signed off with
    * - ``NAME.v``
      - final netlist with scan stitched
    * - ``NAME_slow.lib``, ``NAME_typ.lib``, ``NAME_fast.lib``
@@ -575,10 +599,6 @@ Open items
   path. Outside that environment the chip must count the budgets from the
   insertion delays under Clocks, or time the block from its Liberty views,
   which carry the clock insertion in their arcs.
-* The LEF obstructions on TopMetal2 overlap the block's own TopMetal2 supply
-  straps, and the windows are cut for signal pins only. A chip router that
-  honours same-layer obstructions over a pin can refuse the supply
-  connection at the feed points.
 * The current of each feed point is not measured, and the BIST current
   rests on typical-corner SRAM energy. Both are estimates.
 * The GDS of each level holds filler cells but no metal or active fill, and
