@@ -548,6 +548,103 @@ Speedwell-CLU Interface. The bench run ``test=tap`` measured the lanes held
 for 5,153 ``clk`` cycles from Update-IR, and the BIST simulation of the final
 netlists names each macro with a stuck cell.
 
+Fill and density
+================
+
+``make fill`` writes a filled copy of each level's final GDS,
+``build/fill/NAME/NAME_filled.gds``, with the kit's fill flat in the design's
+top cell and no other change. Active and poly fill lie outside every cell
+(standard cells, SRAMs and, in the top, the engines), because the rows are
+closed with filler cells. Metal1 to Metal5 fill keeps 0.42 um between fill
+shapes and stays off the SRAMs on Metal1 to Metal4. TopMetal1 and TopMetal2
+fill follow the kit's own settings. In the top the metal fill also covers
+the engines' area, in the top's own cell, while the engines' cells inside
+stay the unfilled ones that their sign-off passed. The run record "Fill and
+density" gives the method and the runs.
+
+.. list-table:: Density after fill, in % of the die (DRC with the density rules on the filled GDS)
+   :header-rows: 1
+   :widths: 20 16 22 22 20
+
+   * - Layer
+     - Limit
+     - ``clu_engine``, ``make fill``
+     - ``clu_top``, kit's batch settings
+     - Rule
+   * - Activ
+     - 35 to 55
+     - 32.88
+     - 30.59
+     - AFil.g
+   * - GatPoly
+     - 15 or more
+     - 19.84
+     - 20.15
+     - GFil.g
+   * - Metal1
+     - 35 to 60
+     - 32.90
+     - 25.35
+     - M1.j
+   * - Metal2
+     - 35 to 60
+     - 33.07
+     - 22.94
+     - M2.j
+   * - Metal3
+     - 35 to 60
+     - 35.72
+     - 24.10
+     - M3.j
+   * - Metal4
+     - 35 to 60
+     - 35.79
+     - 23.10
+     - M4.j
+   * - Metal5
+     - 35 to 60
+     - 44.84
+     - 22.03
+     - M5.j
+   * - TopMetal1
+     - 25 to 70
+     - 32.33
+     - 31.88
+     - TM1.c
+   * - TopMetal2
+     - 25 to 70
+     - 46.34
+     - 49.24
+     - TM2.c
+
+The engine's figures are those of ``make fill``. The top's are those of the
+kit's fill at its batch settings (1.5 and 2 um between metal fill shapes),
+which the run record "Fill and density" also gives for the engine. Both
+levels fail the global minimum densities of Activ (AFil.g), Metal1 (M1.j)
+and Metal2 (M2.j), and the top at its batch settings also Metal3 to Metal5
+and 176 windows of 800 um (M1Fil.h to M5Fil.h). In the engine every other
+density rule passes after ``make fill``, every window included. Active fill
+can only go where no cell stands, which is 7.2% of the engine's die and 3.4%
+of the top's, because the rows are closed with filler cells, and metal fill
+can't reach 35% between the signal wires of Metal1 and Metal2. The global
+rules are the chip's, judged over its whole die, so the chip's fill around
+the block must make up the block's shortfall. LVS passed on both levels'
+layouts filled at the kit's batch settings.
+
+Because the density check fails, the filled GDS is not a hand-off view. The
+hand-off GDS carries no fill, and the chip's own fill and density check must
+cover the block.
+
+The fill changes no instance, wire or via, but its floating metal adds
+coupling capacitance to the signal wires next to it and above and below it,
+which slows them. This was not extracted: the sign-off parasitics, the
+hand-off SPEF and the Liberty views all come from the unfilled layout, and
+no timing run has seen the fill. Setup slack at the slow corner is then
+smaller than the figures under Runs behind the figures (engine sign-off
++0.381 ns, top sign-off +0.067 ns, flat across both levels +0.021 ns) by an
+amount that was not estimated. Hold slack can move either way, since the
+clock nets are slowed as well.
+
 Views
 =====
 
@@ -601,9 +698,10 @@ Open items
   which carry the clock insertion in their arcs.
 * The current of each feed point is not measured, and the BIST current
   rests on typical-corner SRAM energy. Both are estimates.
-* The GDS of each level holds filler cells but no metal or active fill, and
-  the kit's density rules were run on neither level. The chip's fill and
-  its density check must cover the block's area.
+* The GDS of each level holds filler cells but no metal or active fill. The
+  kit's fill leaves both levels under the global minimum densities of
+  Activ, Metal1 and Metal2 (section Fill and density), and its effect on
+  timing was not extracted.
 * No ATPG protocol file (STIL or similar) is delivered. The protocol above
   and the DEF SCANCHAINS are the whole scan hand-off, and the DEF was not
   read back by an ATPG tool.

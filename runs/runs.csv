@@ -31,3 +31,6 @@ closure_release_final,clu_engine,35fb197,signoff,0.381,,0.050,0,0,526247
 closure_release_final,clu_top,35fb197,signoff,0.067,,0.085,0,0,314152
 plain_drc,clu_engine,4bc09a6,drc_extra_rules,,,,,0,
 plain_drc,clu_top,4bc09a6,drc_extra_rules,,,,,0,
+fill_batch,clu_engine,3d92505,drc_density_filled,,,,,29,
+fill_batch,clu_top,3d92505,drc_density_filled,,,,,182,
+fill_metal_042,clu_engine,4ad72e2,drc_density_filled,,,,,3,
