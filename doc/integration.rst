@@ -75,8 +75,9 @@ rotated, because the pin order below is fixed for that orientation.
      - 3,619.68 x 2,415.42 um
 
 The LEF obstructs every layer from Metal1 to TopMetal2 over the whole
-outline, less a window from each signal pin to the edge. No chip wiring may
-cross the block. No halo beyond the outline is needed, but the chip's own
+outline, less a window from each signal pin to the edge and a window along
+each TopMetal2 supply strap (section Power). No chip wiring may cross the
+block. No halo beyond the outline is needed, but the chip's own
 rules for spacing to a hard block apply.
 
 Pins
@@ -175,11 +176,31 @@ No layer is free over the block. Chip signals must route around it.
 Power
 =====
 
-The block has one supply pair, VDD and VSS, at 1.2 V nominal. Each rail is fed
-at five points of the chip's TopMetal2 mesh, one over the middle of each
-engine and one in the middle of the north strip. The block's drop
-figures take a 10 x 10 um source at each of these points and nowhere else,
-so the chip's mesh should join the straps there with at least that area.
+The block has one supply pair, VDD and VSS, at 1.2 V nominal. Its supply
+pins are the TopMetal2 straps: 10 um wide at a 40 um pitch, running east to
+west from x = 20.16 um to x = 3,639.84 um, with VDD and VSS alternating and
+10 um apart. The LEF gives them as ``VDD`` (``USE POWER``, 60 straps) and
+``VSS`` (``USE GROUND``, 61 straps), and its TopMetal2 obstruction covers
+only the 10 um gaps between the straps (less 0.3 um beside each) and the
+margins to the north and south, so every strap is open from above over its
+whole length and through both side edges.
+
+Each rail is fed at five points, one over the middle of each engine and one
+in the middle of the north strip. The chip's TopMetal2 mesh stops at the
+block's outline, because TopMetal2 is the kit's top metal and the straps
+fill it across the block. It can meet the straps in two ways:
+
+* At the five feed points of each rail, from above: an opening in the
+  passivation (a pad or a bump) of at least 10 x 10 um, centred on the point
+  in the table below and lying wholly on the strap of that rail, fed from
+  the package or the chip's bump network. This is the connection that the
+  block's drop figures assume, with a 10 x 10 um source at each point and
+  nowhere else. The block's GDS has no passivation opening, so the chip
+  draws it.
+* Through the west and east edges, by continuing each strap on TopMetal2 at
+  its own height and width, which the LEF allows. The drop for current that
+  enters at the strap ends alone has not been analysed, and the figures
+  below do not hold for it.
 
 .. list-table:: Feed points, centre of a 10 x 10 um source on TopMetal2
    :header-rows: 1
@@ -693,6 +714,103 @@ Speedwell-CLU Interface. The bench run ``test=tap`` measured the lanes held
 for 5,153 ``clk`` cycles from Update-IR, and the BIST simulation of the final
 netlists names each macro with a stuck cell.
 
+Fill and density
+================
+
+``make fill`` writes a filled copy of each level's final GDS,
+``build/fill/NAME/NAME_filled.gds``, with the kit's fill flat in the design's
+top cell and no other change. Active and poly fill lie outside every cell
+(standard cells, SRAMs and, in the top, the engines), because the rows are
+closed with filler cells. Metal1 to Metal5 fill keeps 0.42 um between fill
+shapes and stays off the SRAMs on Metal1 to Metal4. TopMetal1 and TopMetal2
+fill follow the kit's own settings. In the top the metal fill also covers
+the engines' area, in the top's own cell, while the engines' cells inside
+stay the unfilled ones that their sign-off passed. The run record "Fill and
+density" gives the method and the runs.
+
+.. list-table:: Density after fill, in % of the die (DRC with the density rules on the filled GDS)
+   :header-rows: 1
+   :widths: 20 16 22 22 20
+
+   * - Layer
+     - Limit
+     - ``clu_engine``, ``make fill``
+     - ``clu_top``, kit's batch settings
+     - Rule
+   * - Activ
+     - 35 to 55
+     - 32.88
+     - 30.59
+     - AFil.g
+   * - GatPoly
+     - 15 or more
+     - 19.84
+     - 20.15
+     - GFil.g
+   * - Metal1
+     - 35 to 60
+     - 32.90
+     - 25.35
+     - M1.j
+   * - Metal2
+     - 35 to 60
+     - 33.07
+     - 22.94
+     - M2.j
+   * - Metal3
+     - 35 to 60
+     - 35.72
+     - 24.10
+     - M3.j
+   * - Metal4
+     - 35 to 60
+     - 35.79
+     - 23.10
+     - M4.j
+   * - Metal5
+     - 35 to 60
+     - 44.84
+     - 22.03
+     - M5.j
+   * - TopMetal1
+     - 25 to 70
+     - 32.33
+     - 31.88
+     - TM1.c
+   * - TopMetal2
+     - 25 to 70
+     - 46.34
+     - 49.24
+     - TM2.c
+
+The engine's figures are those of ``make fill``. The top's are those of the
+kit's fill at its batch settings (1.5 and 2 um between metal fill shapes),
+which the run record "Fill and density" also gives for the engine. Both
+levels fail the global minimum densities of Activ (AFil.g), Metal1 (M1.j)
+and Metal2 (M2.j), and the top at its batch settings also Metal3 to Metal5
+and 176 windows of 800 um (M1Fil.h to M5Fil.h). In the engine every other
+density rule passes after ``make fill``, every window included. Active fill
+can only go where no cell stands, which is 7.2% of the engine's die and 3.4%
+of the top's, because the rows are closed with filler cells, and metal fill
+can't reach 35% between the signal wires of Metal1 and Metal2. The global
+rules are the chip's, judged over its whole die, so the chip's fill around
+the block must make up the block's shortfall. LVS passed on both levels'
+layouts filled at the kit's batch settings.
+
+Because the density check fails, the filled GDS is not a hand-off view. The
+hand-off GDS carries no fill, and the chip's own fill and density check must
+cover the block.
+
+The fill changes no instance, wire or via, but its floating metal adds
+coupling capacitance to the signal wires next to it and above and below it,
+which slows them. This was not extracted: the sign-off parasitics, the
+hand-off SPEF and the Liberty views all come from the unfilled layout, and
+no timing run has seen the fill. Setup slack at the slow corner is then
+smaller than the figures under Runs behind the figures (engine sign-off
++0.381 ns, top sign-off +0.067 ns, flat across both levels +0.021 ns) by an
+amount that was not estimated. Hold slack can move either way, since the
+clock nets are slowed as well.
+
 Views
 =====
 
@@ -710,8 +828,11 @@ slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C).
      - final layout, the SRAMs' and, for the top, the engines' layout merged
        in
    * - ``NAME.lef``
-     - abstract with a window from each signal pin to the edge; the engine's
-       is the copy that the top was laid out and signed off with
+     - abstract with its supply pins (the engine's on TopMetal1, the top's on
+       TopMetal2), a window from each signal pin to the edge and one along
+       each supply strap, so that no pin shape lies under an obstruction of
+       its layer; the engine's is the copy that the top was laid out and
+       signed off with
    * - ``NAME.v``
      - final netlist with scan stitched, as sign-off timed it (antenna
        diodes included)
@@ -741,14 +862,11 @@ signed off.
 Open items
 ==========
 
-* The LEF obstructions on TopMetal2 overlap the block's own TopMetal2 supply
-  straps, and the windows are cut for signal pins only. A chip router that
-  honours same-layer obstructions over a pin can refuse the supply
-  connection at the feed points.
 * The current of each feed point is not measured, and the BIST current
   rests on typical-corner SRAM energy. Both are estimates.
-* The GDS of each level holds filler cells but no metal or active fill, and
-  the kit's density rules were run on neither level. The chip's fill and
-  its density check must cover the block's area.
+* The GDS of each level holds filler cells but no metal or active fill. The
+  kit's fill leaves both levels under the global minimum densities of
+  Activ, Metal1 and Metal2 (section Fill and density), and its effect on
+  timing was not extracted.
 * Neither the scan protocol nor the DEF SCANCHAINS has been read by an ATPG
   tool, and no patterns were generated or simulated against the protocol.
