@@ -7,6 +7,7 @@
     "rtl/common/reset_sync.sv",
     "rtl/common/sram_2p256x32.sv",
     "rtl/common/sync_2ff.sv",
+    "rtl/common/tie_cell.sv",
     "rtl/engine/clu_engine.sv",
     "rtl/engine/engine_accumulator.sv",
     "rtl/engine/engine_closer.sv",

@@ -39,6 +39,27 @@ module clu_tap (
     localparam logic [3:0]  IR_CAPTURE      = 4'b0101;
     localparam logic [31:0] IDCODE          = 32'h1C1D_0001;
 
+    // VERSION
+    // Each version bit of the IDCODE comes from a tie cell of its own, so
+    // that a revision made in metal alone can carry its own number.
+    logic [3:0] version;
+
+    tie_cell #(.VALUE(IDCODE[28])) u_version_0 (
+        .value (version[0])
+    );
+
+    tie_cell #(.VALUE(IDCODE[29])) u_version_1 (
+        .value (version[1])
+    );
+
+    tie_cell #(.VALUE(IDCODE[30])) u_version_2 (
+        .value (version[2])
+    );
+
+    tie_cell #(.VALUE(IDCODE[31])) u_version_3 (
+        .value (version[3])
+    );
+
     // CONTROLLER
     tap_state_t state;
     tap_state_t state_next;
@@ -171,7 +192,7 @@ module clu_tap (
             dr_shift <= 32'd0;
         end else if (state == CAPTURE_DR) begin
             case (instruction)
-                IR_IDCODE:       dr_shift <= IDCODE;
+                IR_IDCODE:       dr_shift <= {version, IDCODE[27:0]};
                 IR_MBIST_STATUS: dr_shift <= {12'd0, status_word};
                 default:         dr_shift <= 32'd0;
             endcase

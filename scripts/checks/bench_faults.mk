@@ -15,7 +15,7 @@ define bench_fault
 	rm -rf $(BENCH_FAULTS_OUT)/$(1) && mkdir -p $(BENCH_FAULTS_OUT)/$(1)
 	cp -r rtl $(BENCH_FAULTS_OUT)/$(1)/rtl
 	if [ -f $(BENCH_FAULTS_CASES)/$(1).patch ]; then patch -s -p1 -d $(BENCH_FAULTS_OUT)/$(1) < $(BENCH_FAULTS_CASES)/$(1).patch; fi
-	$(call bench_build,clu_tb,$(patsubst rtl/%,$(BENCH_FAULTS_OUT)/$(1)/rtl/%,$(shell cat tb/clu_tb.f)),$(BENCH_FAULTS_OUT)/$(1)/bench)
+	$(call bench_build,clu_tb,$(CHECK_TIE_MODEL) $(patsubst rtl/%,$(BENCH_FAULTS_OUT)/$(1)/rtl/%,$(shell cat tb/clu_tb.f)),$(BENCH_FAULTS_OUT)/$(1)/bench)
 	timeout $(BENCH_FAULTS_TIMEOUT) $(BENCH_FAULTS_OUT)/$(1)/bench/obj/sim +test=$(2) $(3) +period_ns=7.142 \
 	    > $(BENCH_FAULTS_OUT)/$(1)/$(2).log 2>&1; echo "$(1): test=$(2) ended with status $$?"
 endef
@@ -25,7 +25,7 @@ endef
 # workload's figure below the bound. A source that leaves three idle cycles
 # before every word, on the RTL as it is, must fail the workload run's
 # held-lane check, since the engines then never hold a lane.
-bench-fault-demo:
+bench-fault-demo: $(CHECK_TIE_MODEL)
 	$(call bench_fault,span_from_batch0,merge,+wide_only)
 	$(call bench_fault,batch_copies_folded,merge,+wide_only)
 	$(call bench_fault,change_extra_gap,workload,)

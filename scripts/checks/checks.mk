@@ -31,6 +31,17 @@ CHECK_SRAM_LEF = $(SRAM_DIR)/lef/$(SRAM_CELL).lef
 CHECK_RTL := $(wildcard rtl/*/*_pkg.sv) \
     $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv) $(wildcard rtl/engine/*.sv) $(wildcard rtl/top/*.sv))
 CHECK_SRAM_MODEL := tb/models/sram_fault_pkg.sv tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv
+CHECK_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+# KIT CELLS IN THE RTL
+# The IDCODE's version bits come from the kit's tie cells, so every
+# simulation of the RTL reads their models, taken from the kit's cell file.
+CHECK_TIE_MODEL := $(CHECKS_BUILD)/tie_cells.v
+
+$(CHECK_TIE_MODEL): $(CHECK_CELL_MODELS)/sg13g2_stdcell.v
+	mkdir -p $(dir $@)
+	awk '/^module sg13g2_tie(hi|lo) /, /^endmodule/' $< > $@
+	test "$$(grep -c '^module sg13g2_tie' $@)" -eq 2
 
 # ALL CHECKS
 # Every check runs, whatever the others give, and the run fails if any fails.
@@ -194,10 +205,10 @@ XCHECK_OUT ?= $(CHECKS_BUILD)/xcheck
 XCHECK_TOP_RTL ?= $(CHECK_RTL)
 XCHECK_ENGINE_RTL ?= $(CHECK_RTL)
 
-check-xstate:
+check-xstate: $(CHECK_TIE_MODEL)
 	rm -rf $(XCHECK_OUT) && mkdir -p $(XCHECK_OUT)
-	printf '%s\n' $(XCHECK_TOP_RTL) $(CHECK_SRAM_MODEL) tb/xcheck/xcheck_top_tb.sv > $(XCHECK_OUT)/top.f
-	printf '%s\n' $(XCHECK_ENGINE_RTL) $(CHECK_SRAM_MODEL) tb/xcheck/xcheck_engine_tb.sv > $(XCHECK_OUT)/engine.f
+	printf '%s\n' $(CHECK_TIE_MODEL) $(XCHECK_TOP_RTL) $(CHECK_SRAM_MODEL) tb/xcheck/xcheck_top_tb.sv > $(XCHECK_OUT)/top.f
+	printf '%s\n' $(CHECK_TIE_MODEL) $(XCHECK_ENGINE_RTL) $(CHECK_SRAM_MODEL) tb/xcheck/xcheck_engine_tb.sv > $(XCHECK_OUT)/engine.f
 	status=0; \
 	$(call check_simulate,$(XCHECK_OUT)/top.f,xcheck_top_tb,$(XCHECK_OUT)/top.log); \
 	scripts/checks/sim_verdict.sh "four-state clu_top" $(XCHECK_OUT)/top.log $$? "xcheck_top: no control output" || status=1; \
@@ -215,7 +226,6 @@ BIST_OUT ?= $(CHECKS_BUILD)/bist
 BIST_DESIGN ?= $(CHECK_ENGINE_NETLIST) $(CHECK_TOP_NETLIST)
 BIST_STUCK_MACROS ?= 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19
 BIST_ARGUMENTS ?=
-CHECK_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 check-bist:
 	rm -rf $(BIST_OUT) && mkdir -p $(BIST_OUT)

@@ -23,9 +23,9 @@ kit-sram-runs:
 
 # BENCH
 # A run passes when it ends with BENCH PASS and reports no error.
-KIT_BENCH_FILES := $(filter rtl/%,$(shell cat tb/clu_tb.f)) $(KIT_SRAM_MODEL) tb/clu_tb.sv
+KIT_BENCH_FILES := $(CHECK_TIE_MODEL) $(filter rtl/%,$(shell cat tb/clu_tb.f)) $(KIT_SRAM_MODEL) tb/clu_tb.sv
 
-kit-sram-bench:
+kit-sram-bench: $(CHECK_TIE_MODEL)
 	$(call bench_build,clu_tb,$(KIT_BENCH_FILES),$(KIT_SRAM_OUT)/bench)
 	status=0; \
 	for run in $(KIT_BENCH_RUNS); do \
