@@ -35,6 +35,7 @@
   "bench": {
     "top": "clu_tb",
     "files": [
+      "rtl/common/tie_cell.sv",
       "rtl/top/clu_bist_sequencer.sv",
       "rtl/top/clu_centroid_divider.sv",
       "rtl/top/clu_centroid_stage.sv",
