@@ -39,6 +39,7 @@ ifeq ($(DIE_AREA),)
 $(error no 3:2 outline fits the engine in $(CLU_ENGINE_LEF))
 endif
 
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)keep_ties.tcl
 export MAKE_TRACKS = $(TOP_FLOW_DIR)tracks.tcl
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)fastroute.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)floorplan.tcl
@@ -51,6 +52,7 @@ export POST_PDN_TCL = $(TOP_FLOW_DIR)power_sources.tcl
 # PLACEMENT
 export CLU_PROJECT_DIR := $(PROJECT_DIR)
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)place_ties.tcl
 export MACRO_PLACE_HALO = 0 0
 # At 0.55 the dividers between engine 2 and the low queue macro left two
 # gcell edges over capacity after global routing; 0.45 spreads them clear.
