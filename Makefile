@@ -93,7 +93,7 @@ $(eval $(call engine_stamp,floorplan,,$(ENGINE_NETLIST) $(ENGINE_SDC) constraint
     |NETLIST AND CONSTRAINTS|MACROS AND CORNERS|FLOORPLAN))
 $(eval $(call engine_stamp,place,floorplan,$(ENGINE_FLOW_DIR)/pins.tcl $(ENGINE_FLOW_DIR)/check_placed.tcl \
     $(wildcard flow/scan/*.tcl flow/scan/exclusions.txt),PLACEMENT|SCAN CHAINS))
-$(eval $(call engine_stamp,cts,place,$(ENGINE_FLOW_DIR)/post_cts.tcl,CLOCK TREE))
+$(eval $(call engine_stamp,cts,place,$(ENGINE_FLOW_DIR)/post_cts.tcl flow/spares/place_spares.tcl,SPARE CELLS|CLOCK TREE))
 $(eval $(call engine_stamp,grt,cts,$(ENGINE_FLOW_DIR)/antennas.tcl,GLOBAL ROUTE))
 $(eval $(call engine_stamp,route,grt,,DETAILED ROUTE))
 $(eval $(call engine_stamp,final,route,,FINISH))
@@ -154,6 +154,7 @@ $(ENGINE_MARKS)/cts.done: $(ENGINE_MARKS)/cts.sha $(ENGINE_MARKS)/place.done
 	$(call engine_clear,4_ 5_ 6_)
 	$(ENGINE_FLOW) do-4_1_cts do-4_cts
 	$(MAKE) --no-print-directory engine-defs STAGES="4_1_cts"
+	python3 scripts/spare_table.py $(ENGINE_STAGES)/4_1_cts.def --level clu_engine --config $(ENGINE_CONFIG) --lef $(SPARE_SRAM_LEF)
 	$(call engine_timing,4_1_cts,$(ENGINE_STAGES)/4_cts.sdc,placement,1)
 	touch $@
 
@@ -283,9 +284,14 @@ HANDOFF_TOP_REPORT := build/signoff/clu_top/report.json
 # Every file that the hand-off writes for one level
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .v .lef \
     $(foreach corner,slow typ fast,_$(corner).lib) $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) \
-    $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) _scan.def _scan_chains.tsv _scan_excluded.tsv _scan_chains.txt _pins.tsv)
+    $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) _scan.def _scan_chains.tsv _scan_excluded.tsv _scan_chains.txt _pins.tsv \
+    _spares.tsv)
 
-# $(call handoff_level,NAME,RESULTS,LEF)
+# The spare groups of a level, from its final DEF, held to the count and
+# distance that its settings state
+SPARE_SRAM_LEF := $(SRAM_DIR)/lef/$(SRAM_CELL).lef
+
+# $(call handoff_level,NAME,RESULTS,LEF,SETTINGS)
 # The mode SDCs source their level's budgets by a path inside the repository,
 # so the hand-off copy takes that file in at the source line.
 define handoff_level
@@ -306,6 +312,8 @@ define handoff_level
 	python3 scripts/scan_def.py build/scan/$(1)/chains.txt build/scan/$(1)/cells.tsv --exclusions flow/scan/exclusions.txt \
 	    --def $(2)/6_final.def --out $(HANDOFF)/$(1)/$(1)
 	python3 scripts/pin_order.py $(2)/6_final.def $(HANDOFF)/$(1)/$(1)_pins.tsv
+	python3 scripts/spare_table.py $(2)/6_final.def --level $(1) --config $(4) --lef $(SPARE_SRAM_LEF) --lef $(TOP_ENGINE_LEF) \
+	    --out $(HANDOFF)/$(1)/$(1)_spares.tsv
 endef
 
 .PHONY: handoff handoff-views handoff-selftest
@@ -316,9 +324,9 @@ handoff: abstract-engine abstract-top scan-chains
 # off with. The top's own abstract also covers its pins on every layer, so it
 # gets the same windows.
 handoff-views:
-	$(call handoff_level,clu_engine,$(ENGINE_STAGES),$(TOP_ENGINE_LEF))
+	$(call handoff_level,clu_engine,$(ENGINE_STAGES),$(TOP_ENGINE_LEF),$(ENGINE_CONFIG))
 	python3 scripts/engine_pin_windows.py --macro clu_top $(TOP_RESULTS)/clu_top.lef $(TOP_BUILD)/clu_top_windows.lef
-	$(call handoff_level,clu_top,$(TOP_RESULTS),$(TOP_BUILD)/clu_top_windows.lef)
+	$(call handoff_level,clu_top,$(TOP_RESULTS),$(TOP_BUILD)/clu_top_windows.lef,flow/clu_top/config.mk)
 	python3 scripts/check_pin_order.py $(HANDOFF)/clu_top/clu_top_pins.tsv --spec doc/interface.rst --layer $(HANDOFF_PIN_LAYER)
 	python3 scripts/check_signed_views.py $(HANDOFF_TOP_REPORT) \
 	    $(HANDOFF)/clu_engine/clu_engine.lef=build/clu_top/engine/clu_engine.lef \
@@ -344,6 +352,11 @@ handoff-selftest:
 	    python3 scripts/check_pin_order.py $(HANDOFF_CASES)/pins_swapped.tsv --spec doc/interface.rst --layer $(HANDOFF_PIN_LAYER))
 	$(call must_fail,signed views,$(HANDOFF_SELFTEST)/signed.log,differs from the, \
 	    python3 scripts/check_signed_views.py $(HANDOFF_CASES)/report.json $(HANDOFF_CASES)/covered.lef=build/clu_top/engine/clu_engine.lef)
+	$(call must_fail,spare table,$(HANDOFF_SELFTEST)/spares.log,2 spare groups in the DEF$(comma) 3 stated, \
+	    python3 scripts/spare_table.py $(HANDOFF_CASES)/spares_short.def --level clu_engine --config $(HANDOFF_CASES)/spares.mk \
+	    --out $(HANDOFF_SELFTEST)/spares.tsv)
+	$(call must_fail,spare distance,$(HANDOFF_SELFTEST)/spares_far.log,lies 200.0 um from the nearest spare group, \
+	    python3 scripts/spare_table.py $(HANDOFF_CASES)/spares_far.def --level clu_engine --config $(HANDOFF_CASES)/spares.mk)
 	$(call must_fail,scan definitions,$(HANDOFF_SELFTEST)/scan.log,lists 3 bits against its length 4, \
 	    python3 scripts/scan_def.py $(HANDOFF_CASES)/short.chains $(HANDOFF_CASES)/short.cells.tsv \
 	    --exclusions flow/scan/exclusions.txt --out $(HANDOFF_SELFTEST)/short)

@@ -786,6 +786,109 @@ Liberty's energies), the logic at its activity in the BIST simulation of the
 final netlists, and each engine in the top at its own BIST power. The check
 takes the heavier of the two figures for each level.
 
+Spare cells
+-----------
+
+Both levels carry spare groups, so that a fix after tapeout can be made in
+metal alone. A group holds eleven cells, 35.04 um of row in all: two
+inverters (``inv_1``), ``nand2_1``, ``nor2_1``, ``a22oi_1``, ``mux2_1``,
+``buf_1``, a flip-flop with reset (``dfrbpq_1``) and three tie cells. Its
+area is 35.04 x 3.78 = 132.45 um2. Every input is tied, the data inputs low
+through two tie-low cells (at most eight pins each, the kit's fanout limit)
+and the flop's reset high, and every output is open. The flop's clock joins
+the nearest leaf of the ``clk`` tree that passes no clock gate and has fewer
+than eight sinks, so it is a timed register and the timing checks see no
+unclocked pin.
+
+The groups stand on a grid over the whole core. The core is cut into as many
+whole cells as come nearest a pitch of 144 um (300 sites) by 139.86 um (37
+rows), and each cell's centre is a grid point. A group takes the free row
+stretch nearest its point, counted in x plus y, within half a pitch. Where
+no stretch holds the whole group, each cell takes the nearest free sites on
+its own. Macros and their row cuts, placement blockages, fence regions and
+keep-outs are never free, and a point that cannot hold every cell within its
+reach gets no group. Within a full grid every point of the core lies within
+half a pitch in x plus half a pitch in y of a group's centre. The stated
+distance adds room for groups that the free sites or the obstacles moved off
+their points.
+
+.. list-table:: Spare groups
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - ``clu_engine``
+     - ``clu_top``
+   * - grid cells (um)
+     - 6 x 14 of 147.04 x 142.29
+     - 25 x 17 of 144.79 x 142.08
+   * - bound within a full grid (um)
+     - 73.52 + 71.15 = 144.7
+     - 72.40 + 71.04 = 143.4
+   * - groups (``SPARE_GROUPS``)
+     - 70
+     - 100
+   * - stated distance (``SPARE_DISTANCE``, um)
+     - 175
+     - 175
+   * - spare area (um2)
+     - 9,271.6
+     - 13,245.1
+   * - utilization added
+     - 0.53 points of the 1,757,475 um2 core
+     - not a target of the top
+
+In the engine the 14 grid points that fall inside the macro strips find no
+row within their reach, which leaves 70 groups. In the top only the north
+and south strips hold groups: the engines, the channels between them and the
+pin band above them are blocked. The engine's utilization target of 52%
+carries the groups inside it, and the floorplan check's band of 44.9% to 54%
+is unchanged.
+
+A group must stay out of the label table's read multiplexer, whose tightest
+gcell is at 99% of the routing that global routing may use (run record
+"Engine congestion at global route"). The engine keeps groups out of that
+gcell, (129.6, 950.4) to (158.4, 979.2) um, widened by two gcells of 28.8 um
+on every side, so the keep-out is (72.0, 892.8) to (216.0, 1036.8) um.
+
+The distance of a net is that from its nearest cell to the centre of the
+nearest group, in x plus y. Every net with a cell in the standard-cell area
+must lie within the stated distance. Cells inside placement blockages
+(repeaters in the top's channels and port buffers beside the engine's end
+macros) stand where no group may, and are not judged. A net moved onto a
+spare gate gains at most twice the distance of wire, 350 um or about 60 fF
+on Metal2 to Metal4, which slows an ``inv_1`` from 0.10 ns to about 0.4 ns at
+the slow corner. A fix must leave room for that.
+
+The groups are placed once the clock tree and the repair after it stand,
+into free sites only, so no cell moves and neither the tree builder nor that
+repair sees them. Groups set down after global placement displaced cells and
+reshaped the tree, and cost the engine's finished layout 0.47 ns of setup
+slack (run record "Spare cells and the metal-programmable version"). Every
+spare gate and tie cell, and each tie net, is dont_touch, so no later repair
+sizes, buffers or removes it. The spare flops are left free, since a
+dont_touch flop would stop the tree builder in any later run, and they have
+no data path to repair. Every spare cell is named ``spare_NNN_ROLE`` (group
+number, then role such as ``nand2`` or ``flop``), the scan exclusions list
+``spare_*``, and the groups are placed with a fixed status, so no later step
+moves them.
+
+Metal-programmable version
+--------------------------
+
+Each of the four version bits of the IDCODE (bits 31 to 28) comes from a
+tie cell of its own, behind the wrapper ``tie_cell``. The wrapper holds both a
+tie-high and a tie-low cell, ``u_high`` and ``u_low``, and its ``VALUE``
+parameter chooses which one drives the bit, while the other stays
+unconnected beside it. Both cells are kept by a dont_touch attribute in
+synthesis and by dont_touch in layout, set before the floorplan's dead-logic
+sweep and tie fanout repair, so both keep their names
+(``u_tap.u_version_K.u_high`` and ``u_low``). The open cell, which no net
+pulls anywhere, is set on its twin's place before detailed placement, so
+the two stand side by side. The capture logic reads each bit as a signal,
+so a later revision changes its version by rerouting one net per bit in
+metal, from one tie cell to the other. The value stays 1 in this release.
+
 Port budgets
 ============
 

@@ -195,9 +195,11 @@ def check(def_path, config_path):
         failures.append("signal routing must run from Metal2 to Metal5")
 
     # SCAN
-    plain = sum(1 for cell in design["cells"] if cell[1] in PLAIN_FLOPS)
+    # Spare flops stay plain, since they join no chain.
+    plain = sum(1 for cell in design["cells"] if cell[1] in PLAIN_FLOPS and not cell[0].startswith("spare_"))
     scan = sum(1 for cell in design["cells"] if cell[1] in SCAN_FLOPS)
     figures["scan_flops"] = scan
+    figures["spare_flops"] = sum(1 for cell in design["cells"] if cell[1] in PLAIN_FLOPS and cell[0].startswith("spare_"))
     if plain or not scan:
         failures.append(f"{plain} flops without scan, {scan} scan flops")
     return figures, failures

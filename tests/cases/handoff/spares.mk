@@ -1,0 +1,2 @@
+export SPARE_GROUPS = 3
+export SPARE_DISTANCE = 160
