@@ -560,12 +560,32 @@ slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C).
      - the chains as traced, one cell a line
    * - ``NAME_pins.tsv``
      - every signal pin with its edge, order, layer and position
+   * - ``NAME_spares.tsv``
+     - every spare cell with its group, cell, instance, place (lower left,
+       um) and level
    * - ``doc/``
      - these notes, the Speedwell-CLU Interface and the Specification
 
 The hand-off also proves that the engine's LEF, GDS and timing views are the
 files that the top's sign-off run read, and that the top's GDS is the one it
 signed off.
+
+Metal changes
+=============
+
+Each level carries spare groups for a fix in metal alone, 70 in the engine
+and 100 in the top, so that every net lies within 175 um (x plus y) of a
+group. A group holds two ``inv_1``, ``nand2_1``, ``nor2_1``, ``a22oi_1``,
+``mux2_1``, ``buf_1`` and ``dfrbpq_1``, with every input tied through its
+own tie cells and every output open. The spare flops are clocked by ``clk``
+from the nearest leaf of the tree and held out of reset, so a flop taken
+into use needs only its data and reset rewired. The Specification, section
+Spare cells, gives the grid and the rules, and ``NAME_spares.tsv`` the places.
+
+The IDCODE version (bits 31 to 28, now 1) can also change in metal alone.
+Each bit is driven by ``u_tap.u_version_K.u_high`` or ``u_low``, a tie-high
+and a tie-low cell side by side, and a new revision moves the bit's net from
+one to the other.
 
 Open items
 ==========
