@@ -101,7 +101,8 @@ proc scan_lockup {block name data clock target_x target_y} {
 # stays on the engine pin, so the engine's input keeps its function outside
 # shift. Repair may have put buffers or inverter pairs between the gate and
 # the pin; the search goes back through them.
-# The input port that drives a net through buffers alone, or "".
+# The input port that drives a net through buffers and inverters alone, or
+# "". Timing-driven placement can put an inverter pair behind the port.
 proc scan_source_port {net} {
     for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
@@ -112,7 +113,7 @@ proc scan_source_port {net} {
         set next "NULL"
         foreach iterm [$net getITerms] {
             set master [[[$iterm getInst] getMaster] getName]
-            if {[$iterm isOutputSignal] && [regexp {^sg13g2_(buf|dlygate)} $master]} {
+            if {[$iterm isOutputSignal] && [regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
                 set next [[[$iterm getInst] findITerm A] getNet]
             }
         }
