@@ -5,7 +5,8 @@ import os
 import re
 import sys
 
-ROLES = ("tielo0", "tielo1", "tiehi", "inv0", "inv1", "nand2", "nor2", "buf", "a22oi", "mux2", "flop")
+ROLES = ("tielo0", "tielo1", "tiehi", "inv0", "inv1", "nand2", "nor2", "buf", "a22oi", "mux2", "flop", "clock")
+CLOCKED = ("flop", "clock")
 NAME = re.compile(r"^spare_(\d+)_(\w+)$")
 
 
@@ -19,10 +20,10 @@ def read_settings(path):
         match = re.match(r"\s*export\s+(SPARE_\w+)\s*\??=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
-    for name in ("SPARE_GROUPS", "SPARE_DISTANCE"):
+    for name in ("SPARE_GROUPS", "SPARE_FLOPS", "SPARE_DISTANCE"):
         if name not in settings:
             raise TableError(f"{path} does not set {name}")
-    return int(settings["SPARE_GROUPS"]), float(settings["SPARE_DISTANCE"])
+    return int(settings["SPARE_GROUPS"]), int(settings["SPARE_FLOPS"]), float(settings["SPARE_DISTANCE"])
 
 
 def read_sizes(paths):
@@ -95,7 +96,7 @@ def centre(cell, sizes):
 
 
 def check(def_path, level, config, lefs, out):
-    stated, limit = read_settings(config)
+    stated, flops_stated, limit = read_settings(config)
     sizes = read_sizes(lefs)
     cells, nets, blocked = read_def(def_path, sizes)
     groups = groups_of(cells)
@@ -104,8 +105,13 @@ def check(def_path, level, config, lefs, out):
         raise TableError(f"{def_path} holds no spare group")
     if len(groups) != stated:
         failures.append(f"{len(groups)} spare groups in the DEF, {stated} stated")
+    # A group far from the clock tree holds no flop and no clock buffer.
+    flops = sum(1 for members in groups.values() if "flop" in members)
+    if flops != flops_stated:
+        failures.append(f"{flops} spare flops in the DEF, {flops_stated} stated")
     for index, members in sorted(groups.items()):
-        missing = [role for role in ROLES if role not in members]
+        needed = ROLES if "flop" in members or "clock" in members else [role for role in ROLES if role not in CLOCKED]
+        missing = [role for role in needed if role not in members]
         extra = [role for role in members if role not in ROLES]
         if missing or extra:
             failures.append(f"group {index} lacks {' '.join(missing) or '-'} and has {' '.join(extra) or '-'} besides")
@@ -116,9 +122,10 @@ def check(def_path, level, config, lefs, out):
     # inside placement blockages (repeaters in the top's channels, port
     # buffers beside the engine's end macros) stand where no group may, and
     # are not judged.
+    # A group's clock buffer may stand by the clock tree, away from the group.
     centres = []
     for members in groups.values():
-        points = [centre(cell[1:], sizes) for cell in members.values()]
+        points = [centre(cell[1:], sizes) for role, cell in members.items() if role != "clock"]
         xs = [point[0] for point in points]
         centres.append(((min(xs) + max(xs)) / 2, sum(point[1] for point in points) / len(points)))
     nearest = {}
@@ -147,7 +154,7 @@ def check(def_path, level, config, lefs, out):
         judged += 1
         if best > worst[0]:
             worst = (best, name)
-    print(f"spares {level}: {len(groups)} groups of {len(ROLES)} cells ({stated} stated)")
+    print(f"spares {level}: {len(groups)} groups ({stated} stated), {flops} with a flop ({flops_stated} stated)")
     print(f"spares {level}: {judged} nets judged, farthest {worst[0]:.1f} um from a group ({worst[1]}), limit {limit:.1f} um")
     if worst[0] > limit:
         failures.append(f"net {worst[1]} lies {worst[0]:.1f} um from the nearest spare group, over {limit:.1f} um")
@@ -168,7 +175,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_path")
     parser.add_argument("--level", required=True)
-    parser.add_argument("--config", required=True, help="the level's flow settings, with SPARE_GROUPS and SPARE_DISTANCE")
+    parser.add_argument("--config", required=True, help="the level's flow settings, with SPARE_GROUPS, SPARE_FLOPS and SPARE_DISTANCE")
     parser.add_argument("--lef", action="append", default=[], help="cell LEF files (the kit's cells are read by default)")
     parser.add_argument("--out", help="the hand-off table to write")
     arguments = parser.parse_args()

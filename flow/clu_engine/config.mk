@@ -82,6 +82,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCAN_STITCH_TCL)
 # widened by two gcells.
 export SPARE_PITCH = 144 139.86
 export SPARE_GROUPS = 70
+export SPARE_FLOPS = 70
 export SPARE_DISTANCE = 175
 export SPARE_KEEPOUT = 72.0 892.8 216.0 1036.8
 export SPARE_CELLS_TCL = $(PROJECT_ROOT)/flow/spares/place_spares.tcl

@@ -1,2 +1,3 @@
 export SPARE_GROUPS = 3
-export SPARE_DISTANCE = 160
+export SPARE_FLOPS = 3
+export SPARE_DISTANCE = 175
