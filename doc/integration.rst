@@ -580,7 +580,7 @@ group. A group holds two ``inv_1``, ``nand2_1``, ``nor2_1``, ``a22oi_1``,
 through its own tie cells and every output open. Each spare flop is clocked
 by ``clk`` from a leaf of the tree, either directly or through its group's
 ``buf_4``, and held out of reset, so a flop taken into use needs only its
-data and reset rewired. In the top 26 groups far from an ungated leaf of
+data and reset rewired. In the top 22 groups far from an ungated leaf of
 ``clk``, most of them in the south strip, carry no flop. The Specification, section Spare cells, gives the
 grid and the rules, and ``NAME_spares.tsv`` the places.
 

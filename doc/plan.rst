@@ -827,7 +827,7 @@ their points.
      - 100
    * - groups with a flop (``SPARE_FLOPS``)
      - 70
-     - 74
+     - 78
    * - stated distance (``SPARE_DISTANCE``, um)
      - 175
      - 175
@@ -872,11 +872,11 @@ unclocked register, and its clock must not disturb the tree:
   nearest such leaf, or net one level above one, that has room, and stands
   beside that net's driver, so that the wire to the flop hangs on the spare
   buffer and not on the tree
-* a group more than 250 um from any such net carries no flop and no
+* a group more than 320 um from any such net carries no flop and no
   ``buf_4``, because the wire would break the clock slew limit of 150 ps
 
-In the top 26 groups carry no flop: 18 of the 25 in the south strip, where
-``clk`` reaches only the TAP and BIST corner at its middle, and 8 at the west
+In the top 22 groups carry no flop: 17 of the 25 in the south strip, where
+``clk`` reaches only the TAP and BIST corner at its middle, and 5 at the west
 end of the north strip, where no ungated leaf or net above one had room
 within reach. Flops in the south strip, on wires of up to 1.4 mm, arrived
 with 499 ps of slew. The count of flops follows the tree, so it is stated

@@ -67,7 +67,7 @@ export HOLD_SLACK_MARGIN = 0.1
 # channels and the pin band get none. The hook after the tree places them.
 export SPARE_PITCH = 144 139.86
 export SPARE_GROUPS = 100
-export SPARE_FLOPS = 74
+export SPARE_FLOPS = 78
 export SPARE_DISTANCE = 175
 export SPARE_CELLS_TCL = $(PROJECT_DIR)/flow/spares/place_spares.tcl
 

@@ -63,8 +63,9 @@ set leaf_reach [expr {round(60 * $dbu)}]
 
 # A group farther than clock_reach from any such net gets no flop: the wire
 # would break the clock slew limit (a spare flop 1.4 mm from the tree in the
-# top's south strip saw 499 ps against 150 ps).
-set clock_reach [expr {round(250 * $dbu)}]
+# top's south strip saw 499 ps against 150 ps, one at 310 um in the engine
+# passed).
+set clock_reach [expr {round(320 * $dbu)}]
 set clock_port [$block findBTerm clk]
 if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
     utl::error FLW 921 "no clk net for the spare flops"
