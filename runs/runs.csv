@@ -31,3 +31,6 @@ closure_release_final,clu_engine,35fb197,signoff,0.381,,0.050,0,0,526247
 closure_release_final,clu_top,35fb197,signoff,0.067,,0.085,0,0,314152
 plain_drc,clu_engine,4bc09a6,drc_extra_rules,,,,,0,
 plain_drc,clu_top,4bc09a6,drc_extra_rules,,,,,0,
+spares_after_tree_any_net,clu_engine,6fcf9da,signoff,0.362,,0.032,0,0,535912
+spares_final,clu_engine,ad8e447,final,0.437,0.000,0.063,0,0,
+spares_final,clu_top,ad8e447,signoff_timing_logic_layout,0.023,,0.053,0,,327933
