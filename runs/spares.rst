@@ -178,7 +178,7 @@ Results
      - +0.042
      - +0.085
      - +0.053
-   * - clock skew (ns)
+   * - clock skew, engine by report_clock_skew, top by sign-off (ns)
      - 0.403
      - 0.460
      - 0.238
