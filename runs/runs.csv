@@ -34,3 +34,6 @@ plain_drc,clu_top,4bc09a6,drc_extra_rules,,,,,0,
 fill_batch,clu_engine,3d92505,drc_density_filled,,,,,29,
 fill_batch,clu_top,3d92505,drc_density_filled,,,,,182,
 fill_metal_042,clu_engine,4ad72e2,drc_density_filled,,,,,3,
+spares_after_tree_any_net,clu_engine,6fcf9da,signoff,0.362,,0.032,0,0,535912
+spares_final,clu_engine,ad8e447,final,0.437,0.000,0.063,0,0,
+spares_final,clu_top,ad8e447,signoff_timing_logic_layout,0.023,,0.053,0,,327933
