@@ -63,7 +63,11 @@ Runs
 
 The kit's fill took 6 min on the engine and 38 min 41 s on the top with its
 batch settings, nearly all of the top's in the active and poly step. With the
-two runs side by side, ``make fill-engine`` took 5 min 6 s.
+two runs side by side, ``make fill-engine`` took 5 min 6 s and ``make
+fill-top FILL_BUILD=build/fill_new`` 52 min 34 s, of which the top's metal fill at 0.42 um took 52 min
+and its active fill 30 min. The top's GDS from ``make fill`` (318 MB) holds
+4,787 active and poly fill shapes, 3.70 million Metal1 to Metal5 fill
+shapes and 45,424 on the top metals, but no DRC or LVS has read it yet.
 
 Densities
 =========
@@ -226,5 +230,7 @@ Not checked
 
 The fill's effect on timing: no extraction read the filled layout, so every
 timing figure rests on the unfilled one. The deck's other rules on the
-filled GDS, and LVS on the GDS of ``make fill``, had not finished when this
-record was written. No chip-level density check has seen the block.
+filled GDS, and LVS on the engine's GDS of ``make fill``, had not finished
+when this record was written. The top's GDS of ``make fill`` has had no DRC
+and no LVS (``make signoff-filled`` runs both levels). No chip-level density
+check has seen the block.
