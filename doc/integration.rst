@@ -628,8 +628,10 @@ can only go where no cell stands, which is 7.2% of the engine's die and 3.4%
 of the top's, because the rows are closed with filler cells, and metal fill
 can't reach 35% between the signal wires of Metal1 and Metal2. The global
 rules are the chip's, judged over its whole die, so the chip's fill around
-the block must make up the block's shortfall. LVS passed on both levels'
-layouts filled at the kit's batch settings.
+the block must make up the block's shortfall. On the top filled at the
+kit's batch settings the whole deck ran, its extra rules included, and only
+density rules failed. LVS passed on both levels' layouts filled at the kit's
+batch settings.
 
 Because the density check fails, the filled GDS is not a hand-off view. The
 hand-off GDS carries no fill, and the chip's own fill and density check must

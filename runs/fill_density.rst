@@ -56,7 +56,8 @@ Runs
    * - filled, batch settings
      - ``signoff run signoff/NAME_filled.toml --only drc,lvs`` on the GDS
        filled with the kit's batch settings (engine: density and LVS, the
-       deck stopped by hand once the second fill was ready; top: whole)
+       rest of the deck stopped by hand once the second fill was ready; top:
+       whole, 99 min 47 s)
    * - filled, metal at 0.42 um
      - the same on the engine's GDS of ``make fill`` at commit 4ad72e2
        (``build/signoff/clu_engine_filled2``)
@@ -206,6 +207,23 @@ of the top's), since the rows are closed with filler cells, and the 1 um
 metal fill squares, with 0.42 um to each wire, seldom fit between the signal
 wires of Metal1 and Metal2.
 
+On the top filled at the batch settings the whole deck ran, the kit's extra
+rules included, in 5,984 s, and the density rules were the only ones to fail
+(the sign-off run's lines, one a rule)::
+
+    FAIL  drc          3 of 14 items passed, 5984 s
+            fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.' at (1830.24, 1220.16) in clu_top
+            fail rule/M1.j: 1 of '5.16. M1.j: Min. global Metal1 density [%]: 35.00.' at (1830.24, 1220.16) in clu_top
+            fail rule/M1Fil.h: 19 of '5.18. M1Fil.h: Min. Metal1 and Metal1:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' ...
+            fail rule/M2.j: 1 ...
+            fail rule/M2Fil.h: 37 ...
+            fail rule/M3.j: 1 ...
+            fail rule/M3Fil.h: 34 ...
+            fail rule/M4.j: 1 ...
+            fail rule/M4Fil.h: 37 ...
+            fail rule/M5.j: 1 ...
+            fail rule/M5Fil.h: 49 ...
+
 LVS passed on both layouts filled at the batch settings (engine 10 of 10
 items in 603 s, top 11 of 11 in 2,564 s)::
 
@@ -229,8 +247,9 @@ Not checked
 ===========
 
 The fill's effect on timing: no extraction read the filled layout, so every
-timing figure rests on the unfilled one. The deck's other rules on the
-filled GDS, and LVS on the engine's GDS of ``make fill``, had not finished
-when this record was written. The top's GDS of ``make fill`` has had no DRC
+timing figure rests on the unfilled one. The deck's rules other than
+density on the engine's GDS of ``make fill``, and LVS on it, had not finished
+when this record was written, nor had those on the engine filled at the
+batch settings, whose deck was stopped by hand. The top's GDS of ``make fill`` has had no DRC
 and no LVS (``make signoff-filled`` runs both levels). No chip-level density
 check has seen the block.
