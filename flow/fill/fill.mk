@@ -2,7 +2,6 @@ FILL_BUILD := build/fill
 FILL_ENGINE_RESULTS := build/clu_engine/results/ihp-sg13g2/clu_engine/base
 FILL_TOP_RESULTS := build/clu_top/flow/results/ihp-sg13g2/clu_top/base
 FILL_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-FILL_FLAGS ?=
 
 .PHONY: fill fill-engine fill-top signoff-filled fill-selftest
 
