@@ -428,3 +428,6 @@ checks-selftest:
 	$(MAKE) --no-print-directory handoff-selftest > $(SELFTEST_OUT)/handoff.log 2>&1 \
 	    || { cat $(SELFTEST_OUT)/handoff.log; echo "checks-selftest: the hand-off checks' self-test failed"; exit 1; }
 	grep "fails as it must" $(SELFTEST_OUT)/handoff.log
+	$(MAKE) --no-print-directory fill-selftest > $(SELFTEST_OUT)/fill.log 2>&1 \
+	    || { cat $(SELFTEST_OUT)/fill.log; echo "checks-selftest: the fill step's self-test failed"; exit 1; }
+	grep "fails as it must" $(SELFTEST_OUT)/fill.log
