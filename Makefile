@@ -473,7 +473,7 @@ handoff-selftest:
 	$(call must_fail,spare table,$(HANDOFF_SELFTEST)/spares.log,2 spare groups in the DEF$(comma) 3 stated, \
 	    python3 scripts/spare_table.py $(HANDOFF_CASES)/spares_short.def --level clu_engine --config $(HANDOFF_CASES)/spares.mk \
 	    --out $(HANDOFF_SELFTEST)/spares.tsv)
-	$(call must_fail,spare distance,$(HANDOFF_SELFTEST)/spares_far.log,lies 200.0 um from the nearest spare group, \
+	$(call must_fail,spare distance,$(HANDOFF_SELFTEST)/spares_far.log,lies 195.8 um from the nearest spare group, \
 	    python3 scripts/spare_table.py $(HANDOFF_CASES)/spares_far.def --level clu_engine --config $(HANDOFF_CASES)/spares.mk)
 	$(call must_fail,scan definitions,$(HANDOFF_SELFTEST)/scan.log,lists 3 bits against its length 4, \
 	    python3 scripts/scan_def.py $(HANDOFF_CASES)/short.chains $(HANDOFF_CASES)/short.cells.tsv \

@@ -5,8 +5,7 @@ import os
 import re
 import sys
 
-ROLES = ("tielo0", "tielo1", "tiehi", "inv0", "inv1", "nand2", "nor2", "buf", "a22oi", "mux2", "flop", "clock")
-CLOCKED = ("flop", "clock")
+ROLES = ("tielo0", "tielo1", "tiehi", "inv0", "inv1", "nand2", "nor2", "buf", "a22oi", "mux2", "flop", "buf4")
 NAME = re.compile(r"^spare_(\d+)_(\w+)$")
 
 
@@ -105,13 +104,11 @@ def check(def_path, level, config, lefs, out):
         raise TableError(f"{def_path} holds no spare group")
     if len(groups) != stated:
         failures.append(f"{len(groups)} spare groups in the DEF, {stated} stated")
-    # A group far from the clock tree holds no flop and no clock buffer.
     flops = sum(1 for members in groups.values() if "flop" in members)
     if flops != flops_stated:
         failures.append(f"{flops} spare flops in the DEF, {flops_stated} stated")
     for index, members in sorted(groups.items()):
-        needed = ROLES if "flop" in members or "clock" in members else [role for role in ROLES if role not in CLOCKED]
-        missing = [role for role in needed if role not in members]
+        missing = [role for role in ROLES if role not in members]
         extra = [role for role in members if role not in ROLES]
         if missing or extra:
             failures.append(f"group {index} lacks {' '.join(missing) or '-'} and has {' '.join(extra) or '-'} besides")
@@ -122,10 +119,9 @@ def check(def_path, level, config, lefs, out):
     # inside placement blockages (repeaters in the top's channels, port
     # buffers beside the engine's end macros) stand where no group may, and
     # are not judged.
-    # A group's clock buffer may stand by the clock tree, away from the group.
     centres = []
     for members in groups.values():
-        points = [centre(cell[1:], sizes) for role, cell in members.items() if role != "clock"]
+        points = [centre(cell[1:], sizes) for role, cell in members.items()]
         xs = [point[0] for point in points]
         centres.append(((min(xs) + max(xs)) / 2, sum(point[1] for point in points) / len(points)))
     nearest = {}

@@ -73,11 +73,10 @@ export SCAN_STITCH_TCL = $(wildcard $(PROJECT_ROOT)/flow/scan/stitch_engine.tcl)
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCAN_STITCH_TCL)
 
 # SPARE CELLS
-# Spare groups go on a grid into the free sites of the placement once the
-# clock tree stands, so that no cell moves and the tree is built as without
-# them; the hook after the tree places them. Groups set down after global
-# placement displaced cells and, with their flops in the tree, cost the
-# finished engine 0.47 ns of setup slack. The keep-out is the label table's
+# Spare groups go on a grid into the free sites of the repaired placement
+# ahead of the clock tree, so that no cell moves and the tree builder clocks
+# each spare flop. Groups set down after global placement displaced cells and
+# cost the finished engine 0.47 ns of setup slack. The keep-out is the label table's
 # tightest gcell after global routing, (129.6, 950.4) to (158.4, 979.2),
 # widened by two gcells.
 export SPARE_PITCH = 144 139.86
@@ -85,7 +84,7 @@ export SPARE_GROUPS = 70
 export SPARE_FLOPS = 70
 export SPARE_DISTANCE = 175
 export SPARE_KEEPOUT = 72.0 892.8 216.0 1036.8
-export SPARE_CELLS_TCL = $(PROJECT_ROOT)/flow/spares/place_spares.tcl
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/spares/place_spares.tcl
 
 # CLOCK TREE
 # The cells' fanout limit of 8 holds on the clock too. Timing is repaired

@@ -11,8 +11,3 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-
-# SPARE CELLS
-# The groups go into the free sites only once the tree and its repair
-# stand, so that neither sees them.
-source $::env(SPARE_CELLS_TCL)

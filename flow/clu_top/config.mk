@@ -63,13 +63,13 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # SPARE CELLS
 # Spare groups go on a grid into the free sites of the north and south
-# strips once the clock tree stands, so that no cell moves; the engines, the
-# channels and the pin band get none. The hook after the tree places them.
+# strips ahead of the clock tree, so that no cell moves and the tree builder
+# clocks each spare flop; the engines, the channels and the pin band get none.
 export SPARE_PITCH = 144 139.86
 export SPARE_GROUPS = 100
-export SPARE_FLOPS = 78
+export SPARE_FLOPS = 100
 export SPARE_DISTANCE = 175
-export SPARE_CELLS_TCL = $(PROJECT_DIR)/flow/spares/place_spares.tcl
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/spares/place_spares.tcl
 
 # CLOCK TREE
 # IHP's fanout limit of 8 binds the tree too. The port budgets follow the

@@ -20,8 +20,3 @@ estimate_parasitics -placement
 report_clock_skew -clock clk -include_internal_latency -digits 3
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-
-# SPARE CELLS
-# The groups go into the free sites only once the tree and its repair
-# stand, so that neither sees them.
-source $::env(SPARE_CELLS_TCL)

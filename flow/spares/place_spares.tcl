@@ -16,8 +16,7 @@ if {[info exists ::env(SPARE_KEEPOUT)]} {
 
 # GROUP
 # Cells in their order along a row, each with its pins and the nets that they
-# join. The flop gets a leaf buffer of its own on the clock tree, so that it
-# is timed as any register.
+# join. The flop sits on clk like any register, so the tree builder clocks it.
 set group_cells {
     tielo0 sg13g2_tielo     {}
     tielo1 sg13g2_tielo     {}
@@ -30,7 +29,7 @@ set group_cells {
     a22oi  sg13g2_a22oi_1   {A1 low1 A2 low1 B1 low1 B2 low1}
     mux2   sg13g2_mux2_1    {A0 low1 A1 low1 S low1}
     flop   sg13g2_dfrbpq_1  {D low0 RESET_B high CLK clock}
-    clock  sg13g2_buf_4     {A parent X clock}
+    buf4   sg13g2_buf_4     {A low1}
 }
 set tie_drivers {low0 {tielo0 L_LO} low1 {tielo1 L_LO} high {tiehi L_HI}}
 
@@ -43,117 +42,28 @@ foreach {role master_name pins} $group_cells {
     dict set masters $role $master
     incr group_width [$master getWidth]
 }
-set clock_width [[dict get $masters clock] getWidth]
 set first_row [lindex [$block getRows] 0]
 set row_height [[$first_row getSite] getHeight]
 set site_width [$first_row getSpacing]
 
-# CLOCK LEAVES
-# The groups join after the clock tree, so that the tree is built as without
-# them. A spare flop joins a leaf of clk that passes no clock gate, lies
-# within leaf_reach of it and has room under the fanout limit. Where there is
-# none, the group's own buffer becomes a leaf for the flop. It is driven from
-# the nearest such leaf, or net one level above one, that has room, and set
-# down beside that net's driver, so that the long wire to a far flop hangs on
-# the spare buffer and not on the tree. A buffer in the group, with those
-# stubs on the tree, delayed its neighbours' leaves by 0.4 ns in the top. The
-# buffer is otherwise one more spare.
-set fanout_limit 8
-set leaf_reach [expr {round(60 * $dbu)}]
-
-# A group farther than clock_reach from any such net gets no flop: the wire
-# would break the clock slew limit (a spare flop 1.4 mm from the tree in the
-# top's south strip saw 499 ps against 150 ps, one at 310 um in the engine
-# passed).
-set clock_reach [expr {round(320 * $dbu)}]
+# CLOCK
+# The groups go in after placement and its repair, ahead of the clock tree,
+# so that the tree builder takes each spare flop as one more sink and
+# balances it with the rest. Flops hung on the finished tree instead loaded
+# its nets and left the top's registers 0.35 ns later than the engines'.
 set clock_port [$block findBTerm clk]
 if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
     utl::error FLW 921 "no clk net for the spare flops"
 }
-set root_net [$clock_port getNet]
-
-proc spare_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
-proc spare_input {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-            return [$iterm getNet]
-        }
-    }
-    return "NULL"
-}
-
-# 1 if the net reaches the clk port through buffers and inverters alone
-proc spare_ungated {net root} {
-    for {set depth 0} {$depth < 40} {incr depth} {
-        if {$net eq $root} {
-            return 1
-        }
-        set driver [spare_driver $net]
-        if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
-            return 0
-        }
-        set net [spare_input [$driver getInst]]
-        if {$net eq "NULL"} {
-            return 0
-        }
-    }
-    return 0
-}
-
-# A leaf drives flop clock pins and nothing else
-proc spare_is_leaf {net} {
-    set flops 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set master [[$iterm getInst] getMaster]
-        if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {^sg13g2_s?df} [$master getName]]} {
-            return 0
-        }
-        incr flops
-    }
-    return [expr {$flops > 0}]
-}
-
-set parents {}
-set leaves {}
-set net_loads [dict create]
-set seen [dict create]
-foreach inst [$block getInsts] {
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [string match spare_* [$inst getName]]} {
-        continue
-    }
-    set net [$clock_pin getNet]
-    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
-        continue
-    }
-    dict set seen [$net getName] 1
-    set driver [spare_driver $net]
-    if {$net eq $root_net || $driver eq "" || ![spare_is_leaf $net] || ![spare_ungated $net $root_net]} {
-        continue
-    }
-    lassign [[$driver getInst] getLocation] x y
-    dict set net_loads [$net getName] [expr {[llength [$net getITerms]] - 1}]
-    lappend leaves [list $net $x $y]
-    set parent [spare_input [$driver getInst]]
-    if {![dict exists $net_loads [$parent getName]]} {
-        dict set net_loads [$parent getName] [expr {[llength [$parent getITerms]] - 1}]
-        lassign [[[spare_driver $parent] getInst] getLocation] x y
-        lappend parents [list $parent $x $y]
+set clock_net [$clock_port getNet]
+set clock_sinks 0
+foreach iterm [$clock_net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+        incr clock_sinks
     }
 }
-if {![llength $parents]} {
-    utl::error FLW 921 "clk has no tree yet, so the spare flops have no leaf to join"
+if {!$clock_sinks} {
+    utl::error FLW 921 "clk drives no register yet, or has a tree already"
 }
 
 # FREE SITES
@@ -293,7 +203,7 @@ set lines [expr {max(1, round([$core dy] / ($pitch_y * $dbu)))}]
 set step_x [expr {[$core dx] / $columns}]
 set step_y [expr {[$core dy] / $lines}]
 
-set order {flop mux2 clock a22oi nand2 nor2 buf tielo0 tielo1 tiehi inv0 inv1}
+set order {flop mux2 buf4 a22oi nand2 nor2 buf tielo0 tielo1 tiehi inv0 inv1}
 set places {}
 set split 0
 for {set line 0} {$line < $lines} {incr line} {
@@ -372,95 +282,19 @@ for {set line 0} {$line < $lines} {incr line} {
 
 # CELLS
 # Every gate, tie cell and tie net is dont_touch, so that no repair sizes,
-# buffers or removes it. The flop and its clock buffer are left free like the
-# rest of the tree; the flop has no data path to repair.
+# buffers or removes it. The flop is left free, since a dont_touch flop stops
+# the tree builder, and it has no data path to repair.
 set index 0
-set joined 0
-set flops 0
 foreach place $places {
     set prefix [format "spare_%03d" $index]
-    lassign [dict get $place flop] flop_x flop_y
-    set leaf ""
-    foreach candidate $leaves {
-        lassign $candidate net x y
-        set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
-        if {$distance > $leaf_reach || [dict get $net_loads [$net getName]] >= $fanout_limit} {
-            continue
-        }
-        if {$leaf eq "" || $distance < $leaf_distance} {
-            set leaf $net
-            set leaf_distance $distance
-        }
-    }
-    set nets [dict create]
+    set nets [dict create clock $clock_net]
     foreach tie {low0 low1 high} {
         dict set nets $tie [odb::dbNet_create $block "${prefix}_$tie"]
     }
-    if {$leaf ne ""} {
-        set skip {}
-        dict incr net_loads [$leaf getName]
-        dict set nets clock $leaf
-        set pins [dict create clock {A low1}]
-        incr joined
-    } else {
-        set best ""
-        set best_distance 0
-        foreach candidate [concat $parents $leaves] {
-            lassign $candidate parent x y
-            if {[dict get $net_loads [$parent getName]] >= $fanout_limit} {
-                continue
-            }
-            set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $parent
-                set best_distance $distance
-                set best_x $x
-                set best_y $y
-            }
-        }
-        if {$best eq ""} {
-            utl::error FLW 924 "no leaf of clk, nor net above one, has room for another buffer"
-        }
-    }
-    if {$leaf eq "" && $best_distance > $clock_reach} {
-        set skip {flop clock}
-        set pins [dict create]
-    } elseif {$leaf eq ""} {
-        set skip {}
-        dict incr net_loads [$best getName]
-        dict set nets parent $best
-
-        # the buffer stands by the driving net, and its own wire runs to the flop
-        set spot ""
-        foreach y $row_ys {
-            set fit [spare_fit [dict get $gaps $y] $best_x $clock_width $site_width]
-            if {$fit eq ""} {
-                continue
-            }
-            set cost [expr {[lindex $fit 0] + abs($y - $best_y)}]
-            if {$spot eq "" || $cost < [lindex $spot 0]} {
-                set spot [list $cost [lindex $fit 1] $y]
-            }
-        }
-        if {$spot eq ""} {
-            utl::error FLW 925 "no free site near [$best getName] for a spare flop's clock buffer"
-        }
-        lassign $spot cost x y
-        dict set gaps $y [spare_take [dict get $gaps $y] $x $clock_width]
-        dict set place clock [list $x $y]
-        dict set nets clock [odb::dbNet_create $block "${prefix}_leaf"]
-        set pins [dict create]
-    }
     set cells [dict create]
     foreach {role master_name role_pins} $group_cells {
-        if {$role in $skip} {
-            continue
-        }
         lassign [dict get $place $role] x y
         set inst [odb::dbInst_create $block [dict get $masters $role] "${prefix}_$role"]
-        if {[dict exists $pins $role]} {
-            set role_pins [dict get $pins $role]
-        }
         foreach {pin net} $role_pins {
             [$inst findITerm $pin] connect [dict get $nets $net]
         }
@@ -475,12 +309,9 @@ foreach place $places {
         [dict get $nets $tie] setDoNotTouch 1
     }
     dict for {role inst} $cells {
-        if {$role ne "flop" && ($role ne "clock" || $leaf ne "")} {
+        if {$role ne "flop"} {
             $inst setDoNotTouch 1
         }
-    }
-    if {[dict exists $cells flop]} {
-        incr flops
     }
     incr index
 }
@@ -489,10 +320,8 @@ global_connect
 set group_area [expr {$group_width * double($row_height) / ($dbu * $dbu)}]
 puts [format "spares: grid of %d x %d cells of %.2f x %.2f um, %d groups on %d points, %d of them split" \
     $columns $lines [expr {$step_x / double($dbu)}] [expr {$step_y / double($dbu)}] $index [expr {$columns * $lines}] $split]
-puts [format "spares: %d flops on leaves of the tree, %d on leaf buffers of their own, %d groups without a flop" \
-    $joined [expr {$flops - $joined}] [expr {$index - $flops}]]
-puts [format "spares: %d cells a group, %.2f um2 each, %.2f um2 in all" \
-    [expr {[llength $group_cells] / 3}] $group_area [expr {$index * $group_area}]]
-if {$index != $groups_stated || $flops != $flops_stated} {
-    utl::error FLW 922 "the grid gives $index spare groups and $flops spare flops, the settings state $groups_stated and $flops_stated"
+puts [format "spares: %d cells a group, %.2f um2 each, %.2f um2 in all, %d flops on clk ahead of the tree" \
+    [expr {[llength $group_cells] / 3}] $group_area [expr {$index * $group_area}] $index]
+if {$index != $groups_stated || $index != $flops_stated} {
+    utl::error FLW 922 "the grid gives $index spare groups with a flop each, the settings state $groups_stated groups and $flops_stated flops"
 }

@@ -16,7 +16,7 @@ COMPONENTS 37 ;
     - spare_000_a22oi sg13g2_a22oi_1 + FIXED ( 14400 0 ) N ;
     - spare_000_mux2 sg13g2_mux2_1 + FIXED ( 17280 0 ) N ;
     - spare_000_flop sg13g2_dfrbpq_1 + FIXED ( 22080 0 ) N ;
-    - spare_000_clock sg13g2_buf_4 + FIXED ( 35040 0 ) N ;
+    - spare_000_buf4 sg13g2_buf_4 + FIXED ( 35040 0 ) N ;
     - spare_001_tielo0 sg13g2_tielo + FIXED ( 1000000 1000000 ) N ;
     - spare_001_tielo1 sg13g2_tielo + FIXED ( 1001920 1000000 ) N ;
     - spare_001_tiehi sg13g2_tiehi + FIXED ( 1003840 1000000 ) N ;
@@ -28,7 +28,7 @@ COMPONENTS 37 ;
     - spare_001_a22oi sg13g2_a22oi_1 + FIXED ( 1014400 1000000 ) N ;
     - spare_001_mux2 sg13g2_mux2_1 + FIXED ( 1017280 1000000 ) N ;
     - spare_001_flop sg13g2_dfrbpq_1 + FIXED ( 1022080 1000000 ) N ;
-    - spare_001_clock sg13g2_buf_4 + FIXED ( 1035040 1000000 ) N ;
+    - spare_001_buf4 sg13g2_buf_4 + FIXED ( 1035040 1000000 ) N ;
     - spare_002_tielo0 sg13g2_tielo + FIXED ( 2000000 2000000 ) N ;
     - spare_002_tielo1 sg13g2_tielo + FIXED ( 2001920 2000000 ) N ;
     - spare_002_tiehi sg13g2_tiehi + FIXED ( 2003840 2000000 ) N ;
@@ -40,7 +40,7 @@ COMPONENTS 37 ;
     - spare_002_a22oi sg13g2_a22oi_1 + FIXED ( 2014400 2000000 ) N ;
     - spare_002_mux2 sg13g2_mux2_1 + FIXED ( 2017280 2000000 ) N ;
     - spare_002_flop sg13g2_dfrbpq_1 + FIXED ( 2022080 2000000 ) N ;
-    - spare_002_clock sg13g2_buf_4 + FIXED ( 2035040 2000000 ) N ;
+    - spare_002_buf4 sg13g2_buf_4 + FIXED ( 2035040 2000000 ) N ;
     - _1_ sg13g2_inv_1 + PLACED ( 214040 0 ) N ;
 END COMPONENTS
 NETS 4 ;

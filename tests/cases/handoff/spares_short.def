@@ -16,7 +16,7 @@ COMPONENTS 25 ;
     - spare_000_a22oi sg13g2_a22oi_1 + FIXED ( 14400 0 ) N ;
     - spare_000_mux2 sg13g2_mux2_1 + FIXED ( 17280 0 ) N ;
     - spare_000_flop sg13g2_dfrbpq_1 + FIXED ( 22080 0 ) N ;
-    - spare_000_clock sg13g2_buf_4 + FIXED ( 35040 0 ) N ;
+    - spare_000_buf4 sg13g2_buf_4 + FIXED ( 35040 0 ) N ;
     - spare_001_tielo0 sg13g2_tielo + FIXED ( 400000 0 ) N ;
     - spare_001_tielo1 sg13g2_tielo + FIXED ( 401920 0 ) N ;
     - spare_001_tiehi sg13g2_tiehi + FIXED ( 403840 0 ) N ;
@@ -28,7 +28,7 @@ COMPONENTS 25 ;
     - spare_001_a22oi sg13g2_a22oi_1 + FIXED ( 414400 0 ) N ;
     - spare_001_mux2 sg13g2_mux2_1 + FIXED ( 417280 0 ) N ;
     - spare_001_flop sg13g2_dfrbpq_1 + FIXED ( 422080 0 ) N ;
-    - spare_001_clock sg13g2_buf_4 + FIXED ( 435040 0 ) N ;
+    - spare_001_buf4 sg13g2_buf_4 + FIXED ( 435040 0 ) N ;
     - _1_ sg13g2_inv_1 + PLACED ( 20000 10000 ) N ;
 END COMPONENTS
 NETS 3 ;
