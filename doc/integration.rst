@@ -871,11 +871,10 @@ Each level carries spare groups for a fix in metal alone, 70 in the engine
 and 100 in the top, so that every net lies within 175 um (x plus y) of a
 group. A group holds two ``inv_1``, ``nand2_1``, ``nor2_1``, ``a22oi_1``,
 ``mux2_1``, ``buf_1``, ``dfrbpq_1`` and a ``buf_4``, with every input tied
-through its own tie cells and every output open. Each spare flop is clocked
-by ``clk`` from a leaf of the tree, either directly or through its group's
-``buf_4``, and held out of reset, so a flop taken into use needs only its
-data and reset rewired. In the top 22 groups far from an ungated leaf of
-``clk``, most of them in the south strip, carry no flop. The Specification, section Spare cells, gives the
+through its own tie cells and every output open. Each spare flop is a sink
+of the clock tree, built with it, and is held out of reset, so a flop taken
+into use needs only its data and reset rewired. The Specification, section
+Spare cells, gives the
 grid and the rules, and ``NAME_spares.tsv`` the places.
 
 The IDCODE version (bits 31 to 28, now 1) can also change in metal alone.

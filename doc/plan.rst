@@ -792,7 +792,7 @@ Spare cells
 Both levels carry spare groups, so that a fix after tapeout can be made in
 metal alone. A group holds two inverters (``inv_1``), ``nand2_1``,
 ``nor2_1``, ``a22oi_1``, ``mux2_1``, ``buf_1``, a flip-flop with reset
-(``dfrbpq_1``), a ``buf_4`` for the flop's clock and three tie cells, 38.88
+(``dfrbpq_1``), a ``buf_4`` and three tie cells, 38.88
 um of row and 38.88 x 3.78 = 146.97 um2 in all. Every input is tied, the
 data inputs low through two tie-low cells (at most eight pins each, the
 kit's fanout limit) and the flop's reset high, and every output is open.
@@ -827,7 +827,7 @@ their points.
      - 100
    * - groups with a flop (``SPARE_FLOPS``)
      - 70
-     - 78
+     - 100
    * - stated distance (``SPARE_DISTANCE``, um)
      - 175
      - 175
@@ -852,7 +852,7 @@ gcell, (129.6, 950.4) to (158.4, 979.2) um, widened by two gcells of 28.8 um
 on every side, so the keep-out is (72.0, 892.8) to (216.0, 1036.8) um.
 
 The distance of a net is that from its nearest cell to the centre of the
-nearest group, in x plus y, the clock buffer left out. Every net with a cell
+nearest group, in x plus y. Every net with a cell
 in the standard-cell area must lie within the stated distance. Cells inside
 placement blockages (repeaters in the top's channels and port buffers beside
 the engine's end macros) stand where no group may, and are not judged. A
@@ -860,37 +860,22 @@ net moved onto a spare gate gains at most twice the distance of wire, 350 um
 or about 60 fF on Metal2 to Metal4, which slows an ``inv_1`` from 0.10 ns to
 about 0.4 ns at the slow corner. A fix must leave room for that.
 
-The groups are placed once the clock tree and the repair after it stand,
-into free sites only, so no cell moves and neither the tree builder nor that
-repair sees them. A spare flop must be clocked, or the timing checks find an
-unclocked register, and its clock must not disturb the tree:
-
-* a flop within 60 um of a leaf of ``clk`` that passes no clock gate and has
-  fewer than eight sinks joins that leaf, and its group's ``buf_4`` is one
-  more spare
-* otherwise the ``buf_4`` becomes the flop's own leaf. It is driven from the
-  nearest such leaf, or net one level above one, that has room, and stands
-  beside that net's driver, so that the wire to the flop hangs on the spare
-  buffer and not on the tree
-* a group more than 320 um from any such net carries no flop and no
-  ``buf_4``, because the wire would break the clock slew limit of 150 ps
-
-In the top 22 groups carry no flop: 17 of the 25 in the south strip, where
-``clk`` reaches only the TAP and BIST corner at its middle, and 5 at the west
-end of the north strip, where no ungated leaf or net above one had room
-within reach. Flops in the south strip, on wires of up to 1.4 mm, arrived
-with 499 ps of slew. The count of flops follows the tree, so it is stated
-and checked like the count of groups. Groups set down after global placement instead, with
-their flops in the tree, displaced cells and cost the engine's finished
+The groups are placed after placement and its timing repair, ahead of the
+clock tree, into free sites only, so no cell moves. Each spare flop's clock
+pin joins ``clk`` there, as the other registers' do, so the tree builder
+takes it as one more sink and balances it, and no timing check finds an
+unclocked register. Flops hung on the finished tree instead loaded its nets:
+the top's registers then arrived 0.35 ns later than the engines', and flat
+timing failed on the exit lockup paths to ``scan_out``. Groups set down
+after global placement displaced cells and cost the engine's finished
 layout 0.47 ns of setup slack (run record "Spare cells and the
 metal-programmable version").
 
 Every spare gate and tie cell, and each tie net, is dont_touch, so no later
-repair sizes, buffers or removes it. A spare flop and a ``buf_4`` that
-clocks one are left free like the rest of the tree, since a dont_touch flop
-would stop the tree builder in any later run, and they have no data path to
-repair. Every spare cell is named ``spare_NNN_ROLE`` (group number, then
-role such as ``nand2``, ``flop`` or ``clock``), the scan exclusions list
+repair sizes, buffers or removes it. A spare flop is left free, since a
+dont_touch flop stops the tree builder, and it has no data path to repair.
+Every spare cell is named ``spare_NNN_ROLE`` (group number, then role such
+as ``nand2``, ``flop`` or ``buf4``), the scan exclusions list
 ``spare_*``, and the cells are placed with a fixed status, so no later step
 moves them.
 
