@@ -874,8 +874,8 @@ group. A group holds two ``inv_1``, ``nand2_1``, ``nor2_1``, ``a22oi_1``,
 through its own tie cells and every output open. Each spare flop is a sink
 of the clock tree, built with it, and is held out of reset, so a flop taken
 into use needs only its data and reset rewired. The Specification, section
-Spare cells, gives the
-grid and the rules, and ``NAME_spares.tsv`` the places.
+Spare cells, gives the grid and the rules, and ``NAME_spares.tsv`` the
+places.
 
 The IDCODE version (bits 31 to 28, now 1) can also change in metal alone.
 Each bit is driven by ``u_tap.u_version_K.u_high`` or ``u_low``, a tie-high
