@@ -18,9 +18,11 @@ report_clock_latency -clock clk -include_internal_latency -digits 3
 # ahead of a budget that counts from the mean arrival over every register of
 # the flat design, engines included. The tree reaches the south strip late,
 # through chains of small buffers, so the latches of each leaf get a buffer
-# of their own, driven from the net three buffers above the leaf, which
-# clocks them about 0.2 ns ahead of the leaf. Only buffers are climbed, so
-# the latches keep their edge, and a net at the fanout limit is passed over.
+# of their own, driven from the net two buffers above the leaf, which clocks
+# them about 0.3 ns ahead of the leaf. Three buffers up took them 0.54 ns
+# ahead of the mean, past the 0.5 ns that sign-off allows a port register.
+# Only buffers are climbed, so the latches keep their edge, and a net at the
+# fanout limit is passed over.
 set block [ord::get_db_block]
 set exit_leaves [dict create]
 foreach inst [$block getInsts] {
@@ -53,7 +55,7 @@ set exit_index 0
 dict for {leaf latches} $exit_leaves {
     set chain {}
     set net $leaf
-    while {[llength $chain] < 3} {
+    while {[llength $chain] < 2} {
         set driver [exit_driver $net]
         if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
             break
