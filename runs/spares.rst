@@ -251,6 +251,70 @@ on this layout. Its cause was not isolated: the top's tree was rebuilt from
 a resynthesized netlist, and spare buffers hang on nets one level above its
 leaves.
 
+Groups ahead of the tree
+========================
+
+Merged with the timing views from sign-off parasitics, the layout above
+(``make signoff NUM_CORES=6 SIGNOFF_FLAGS=--release`` on a clean clone of
+commit e9f640f) read flat setup -0.202 ns and flat skew 0.695 ns, with the
+top's registers at 2.712 to 3.128 ns against the engines' 2.433 to
+2.828 ns. The spare flops' leaf buffers and wires, hung on the finished tree,
+had delayed whole subtrees of the top. The groups therefore go in after
+placement and its timing repair, ahead of the tree (``PRE_CTS_TCL``), into
+free sites only, and each spare flop joins ``clk`` as one more sink for the
+tree builder. Every group now carries its flop, the ``buf_4`` is a plain
+spare, and the stated flop count equals the group count (commit 5d8349b).
+
+That cured the skew but not the exit lockup paths. The top's tree reaches
+the south strip through chains of small buffers, and the latches there
+arrived later than the mean of the flat design's registers, which the
+``scan_out`` budget counts from. The top's flow now gives the latches of
+each leaf a ``buf_8`` of their own on a net further up the tree (commit
+56489dd). Three buffers up took some latches 0.54 ns ahead of the mean of
+the port registers, over sign-off's 0.5 ns, so two buffers up stands.
+
+.. list-table:: Trials on the merged design, flat check and sign-off figures
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - Layout
+     - top setup (sign-off)
+     - flat setup
+     - flat hold
+     - flat skew
+     - port skew
+   * - flops hung on the finished tree (e9f640f)
+     - +0.009
+     - -0.202
+     - -0.018
+     - 0.695
+     - pass
+   * - groups ahead of the tree (5d8349b)
+     - +0.087
+     - -0.092
+     - +0.025
+     - 0.435
+     - pass
+   * - and exit lockup buffers three buffers up
+     - pass
+     - -0.074
+     -
+     -
+     - 0.536, fail
+   * - and two buffers up (56489dd)
+     - +0.129
+     - -0.057
+     - +0.025
+     - 0.456
+     - pass
+
+With the groups ahead of the tree the engine's sign-off setup slack is
++0.158 ns (was +0.381 ns without spares): the tree builder clusters the
+spare flops with the rest, and repair after the tree then builds the label
+table's ``page`` fanout differently. Hold is +0.064 ns. The top's flat setup
+still fails on ``scan_out[0]`` to ``scan_out[3]``, whose latches sit below
+engine 0, and the release runs' record gives the final figures.
+
 Not checked
 ===========
 
@@ -258,9 +322,6 @@ Not checked
   top. Both levels' cell areas moved past the record's 2% (engine +2.3%,
   top +4.4%), the cost of the groups, so whole runs need ``--record``.
 * The flat timing check fails on the exit lockup paths, as above.
-* The ``SPARE_FLOPS`` count follows the clock tree: a change that rebuilds
-  the tree can move it, and the flow then stops until the count is stated
-  again.
 * No spare was used in a trial metal change, and no version change was
   routed; both rest on the cells being present and named in the final
   netlist and DEF.
