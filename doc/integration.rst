@@ -47,6 +47,16 @@ its row and the tables that cite it are brought up together.
        finish-top``), its whole sign-off run without ``--release`` (every
        check passed but ``record``, on the moved setup slack and wire length),
        ``make abstract-top`` and ``make check-views``, on commit 9efa7df
+   * - release 1.1 run
+     - ``make signoff`` with ``--release`` and ``make handoff`` from a clean
+       checkout of commit 4b1d6d0 (release 1.1): SIGNOFF PASS at both
+       levels, flat timing and the timing views check failing (run record
+       "Release 1.1 runs")
+
+The sections Timing views, Metal changes and Open items give the figures
+of the release 1.1 run. Other figures in these notes come from the release
+1.0 runs and were not brought up to the release 1.1 layouts, which add the
+spare groups; the run record "Release 1.1 runs" compares the main ones.
 
 That run rebuilt the layouts of the earlier whole runs (engine layout of
 commit a72facd, top layout of commit 0cd0569) exactly: of the 100 engine and
@@ -474,22 +484,26 @@ output's arcs are widened by 0.05 ns (late arcs later, early arcs earlier),
 each setup check by 0.02 ns and each hold check by 0.05 ns, because a view
 lumps the wire behind each pin into the pin's capacitance.
 
-With those guards the views bound flat timing. For every port, the worst
-path through it with the view in place has no more slack than the same path
-timed flat (both levels' netlists and sign-off parasitics, every port driven
-by ``sg13g2_buf_4`` and loaded with 20 fF), in ``func`` and ``shift`` at the
-slow and fast corners. The closest port is 0.016 ns harsher than flat
-(``scan_in[1]`` hold, slow), and ``scan_out`` at least 0.047 ns (views run).
-The chip therefore needs no margin beyond the views on any port,
-``scan_out`` included.
+With those guards the views bound flat timing on every port but one. For
+every port, the worst path through it with the view in place is compared
+with the same path timed flat (both levels' netlists and sign-off
+parasitics, every port driven by ``sg13g2_buf_4`` and loaded with 20 fF), in
+``func`` and ``shift`` at the slow and fast corners. On the release 1.1
+layouts every engine port is at least 0.017 ns harsher than flat
+(``bist_start`` setup, slow) and the top's ``scan_out`` at least 0.046 ns.
+The exception is the hold check of the top's ``scan_in[13]`` at the slow
+corner, where the view is 0.011 ns kinder than flat timing. Where the chip
+times the block from its views, it should keep that much hold margin on
+``scan_in[13]`` (run record "Release 1.1 runs").
 
 The port budgets of the SDCs count from one register of the top, which
 each SDC names. Flat timing counts them from the mean over all registers of
-the block, engines included. On this layout the named register's clock
-arrives 0.147 ns after that of the register nearest the mean over all
-registers at the slow corner (2.687 against 2.540 ns). The block meets its
-budgets by either count: flat timing gives +0.068 ns on ``scan_out``, the
-top's own run against the named register +0.215 ns (views run).
+the block, engines included. The top's own run meets every budget (setup
++0.129 ns), but counted flat the exit lockup paths to ``scan_out[0]`` to
+``scan_out[3]`` miss theirs by 0.057 ns at the slow corner in ``func``,
+``capture`` and ``bist``, where ``clk`` runs at 7.142 ns. In ``shift`` they
+pass with 1.229 ns. Scan unload runs in ``shift``, so the miss concerns only
+a chip that times ``scan_out`` at the functional period.
 
 Scan test
 =========
@@ -893,3 +907,9 @@ Open items
   timing was not extracted.
 * Neither the scan protocol nor the DEF SCANCHAINS has been read by an ATPG
   tool, and no patterns were generated or simulated against the protocol.
+* Flat timing misses the ``scan_out[0]`` to ``scan_out[3]`` budget by
+  0.057 ns at the functional period, and the top's slow view is 0.011 ns
+  kinder than flat on the hold check of ``scan_in[13]`` (section Timing
+  views).
+* No spare was used in a trial metal change, and no version change was
+  routed.

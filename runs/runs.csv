@@ -37,3 +37,11 @@ fill_metal_042,clu_engine,4ad72e2,drc_density_filled,,,,,3,
 spares_after_tree_any_net,clu_engine,6fcf9da,signoff,0.362,,0.032,0,0,535912
 spares_final,clu_engine,ad8e447,final,0.437,0.000,0.063,0,0,
 spares_final,clu_top,ad8e447,signoff_timing_logic_layout,0.023,,0.053,0,,327933
+merge_flops_on_tree,clu_top,e9f640f,flat_check,-0.202,,-0.018,,,
+spares_ahead_of_tree,clu_top,5d8349b,signoff,0.087,,0.085,0,0,
+spares_ahead_of_tree,clu_top,5d8349b,flat_check,-0.092,,0.052,,,
+exit_lockup_three_up,clu_top,08f497a,flat_check,-0.074,,,,,
+exit_lockup_two_up,clu_top,56489dd,flat_check,-0.057,,0.025,,,
+release_1_1,clu_engine,4b1d6d0,signoff,0.158,,0.064,0,0,542126
+release_1_1,clu_top,4b1d6d0,signoff,0.129,,0.072,0,0,331798
+release_1_1,flat,4b1d6d0,flat_check,-0.057,,0.025,,,

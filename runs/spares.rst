@@ -292,7 +292,7 @@ the port registers, over sign-off's 0.5 ns, so two buffers up stands.
    * - groups ahead of the tree (5d8349b)
      - +0.087
      - -0.092
-     - +0.025
+     - +0.052
      - 0.435
      - pass
    * - and exit lockup buffers three buffers up

@@ -1,0 +1,162 @@
+=====================================================
+Release 1.1 runs: make signoff on 4b1d6d0, both forms
+=====================================================
+
+Release 1.1 adds to release 1.0 the hand-off SDCs with resolved port
+budgets, timing views written from the sign-off parasitics and checked
+against flat timing, supply pins in both LEFs, a STIL protocol for the 16
+chains, spare groups at both levels, IDCODE version bits on tie cells of
+their own, and the kit's fill with its density and LVS runs (run records
+"Hand-off SDCs with resolved budgets", "Timing views that bound flat
+timing", "Supply pins in the LEF", "Spare cells and the metal-programmable version" and "Fill and
+density"). Two clean clones of commit 4b1d6d0, each with an empty build
+folder, ran side by side::
+
+    make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release    06:45 to 07:16
+    make signoff NUM_CORES=6                            06:45 to RELEASE_PLAIN_END
+
+``make signoff`` now runs the engine's sign-off before the engine's views
+are written from its parasitics and before the top is laid out against
+them, then the top's sign-off, the top's views from its own parasitics and
+the own checks. ``make handoff`` followed on the release run's build
+(07:16 to 07:17) and passed. Commit 4b1d6d0 differs from the layouts of the
+``--record`` runs on commit 56489dd only in ``runs/signoff.csv``.
+
+Verdicts
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Check
+     - ``--release``
+     - plain (the kit's extra DRC rules)
+   * - sign-off ``clu_engine``
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks
+   * - sign-off ``clu_top``
+     - SIGNOFF PASS, 31 checks
+     - PLAIN_TOP
+   * - own checks
+     - 10 of 12 pass; flat timing and timing views fail
+     - PLAIN_CHECKS
+   * - ``make handoff``
+     - pass (27 engine and 28 top views)
+     - not run
+
+Both sign-off runs of the release form judged ``goals`` and ``record``
+(``record`` 16 of 16 and 17 of 17 items) against the figures written by the
+``--record`` runs. Those figures had moved past the record since 1.0, and
+the commit that wrote them (4b1d6d0) gives each cause: the spare groups and
+version ties in the cell area (engine +3.0%, top +5.6%), the spare flops in
+the engine's tree (setup +0.158 ns from +0.381 ns), the top laid out against
+the views from sign-off parasitics (setup +0.129 ns from +0.067 ns), and the
+corrected throughput count in the bench figures.
+
+::
+
+    SIGNOFF PASS clu_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS clu_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Figures
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 1.0 (35fb197)
+     - 1.1 (4b1d6d0)
+     - limit
+   * - engine setup / hold, sign-off (ns)
+     - +0.381 / +0.050
+     - +0.158 / +0.064
+     - >= 0
+   * - top setup / hold, sign-off (ns)
+     - +0.067 / +0.085
+     - +0.129 / +0.072
+     - >= 0
+   * - flat setup / hold (ns)
+     - +0.021 / +0.056
+     - **-0.057** / +0.025
+     - >= 0
+   * - flat skew slow / fast (ns)
+     - 0.304 / 0.180
+     - 0.456 / 0.168
+     - <= 0.7
+   * - hold buffers engine / top
+     - 0.47% / 1.76%
+     - 0.49% / 1.82%
+     - < 10%
+   * - IR scaled engine / top, at 1.25 times the heavier load
+     - 0.210% / 0.904%
+     - 0.169% / 0.987%
+     - 0.75% / 1.25%
+   * - IR with BIST currents engine / top, at 1.25 times (estimate)
+     - 0.096% / 1.013%
+     - 0.090% / 1.059%
+     - 0.75% / 1.25%
+   * - engine utilization (sign-off placement)
+     - 51.85%
+     - 52.76%
+     - 52%, band 44.9 to 54
+   * - cell area engine / top (um2)
+     - 526,247 / 314,152
+     - 542,126 / 331,798
+     -
+   * - netlist BIST
+     - clean 00001, 18 stuck bits named
+     - clean 00001, 18 stuck bits named
+     -
+   * - scan shift
+     - 4 + 16 chains
+     - 4 + 16 chains
+     -
+
+Own checks that fail
+====================
+
+Flat timing fails on the exit lockup paths to ``scan_out[0]`` to
+``scan_out[3]``, whose latches sit below engine 0, in ``func``, ``capture``
+and ``bist`` at the slow corner::
+
+    FAIL  setup func slow_1p08V_125C       worst slack -0.057 ns
+    PASS  hold func fast_1p32V_m40C        worst slack 0.025 ns
+    PASS  skew slow_1p08V_125C             0.456 ns over 21242 registers (2.370 to 2.825 ns, func), limit 0.7 ns
+
+The latch launches on the falling edge and the ``scan_out`` budget of
+2.857 ns counts from the mean clock arrival, over the top's registers in the
+top's own run (+0.129 ns there) and over every register of the flat design
+here. In the flat session the reference is an engine register at 2.554 ns
+and the latch arrives at 2.568 ns. The top's tree reaches the south strip
+through chains of small buffers since the spare flops became its sinks, and
+the exit lockup buffers of the top's flow gained only 0.034 ns for these
+four latches, whose source net two buffers up is driven by a ``buf_1``.
+Three buffers up took other latches past sign-off's 0.5 ns port skew (run
+record "Spare cells and the metal-programmable version", section Groups
+ahead of the tree). No further attempt fitted in this release.
+
+The timing views check fails on one port of the top's slow view::
+
+    FAIL  clu_top scan_in slow_1p08V_125C func hold: scan_in[13] slack -1.7939 ns through the view, -1.8045 ns flat, the view is kinder by 0.0106 ns (flat scan_in[13] to u_queue.stage[137]$_DFFE_PP_/SCD)
+
+The view's hold guard of 0.05 ns falls 0.011 ns short on that input, in
+``func`` and ``shift``. Its cause was not isolated. Every other port group
+of both levels, at both corners and in both modes, is bound by its view
+(66 of the top's 70 comparisons and all 72 of the engine's pass; the four
+that fail are this port in two modes, each printed twice).
+
+Both misses stand in ``signoff/pending``.
+
+Not run or not checked
+======================
+
+* ``make handoff`` ran on the release form's build only.
+* The fill (``make fill``) and its DRC with density rules were not rerun on
+  these layouts; the run record "Fill and density" covers the layouts of
+  commit 056cde3.
+* No spare was used in a trial metal change, and no version change was
+  routed.
