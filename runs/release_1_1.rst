@@ -13,7 +13,7 @@ density"). Two clean clones of commit 4b1d6d0, each with an empty build
 folder, ran side by side::
 
     make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release    06:45 to 07:16
-    make signoff NUM_CORES=6                            06:45 to RELEASE_PLAIN_END
+    make signoff NUM_CORES=6                            06:45 to 07:49
 
 ``make signoff`` now runs the engine's sign-off before the engine's views
 are written from its parasitics and before the top is laid out against
@@ -37,13 +37,17 @@ Verdicts
      - SIGNOFF PASS, 30 checks
    * - sign-off ``clu_top``
      - SIGNOFF PASS, 31 checks
-     - PLAIN_TOP
+     - SIGNOFF PASS, 31 checks
    * - own checks
      - 10 of 12 pass; flat timing and timing views fail
-     - PLAIN_CHECKS
+     - the same: flat timing and timing views fail with the same
+       figures
    * - ``make handoff``
      - pass (27 engine and 28 top views)
      - not run
+
+The plain form's DRC, with the kit's extra rules, passed in 1,802 s on the
+engine and 1,298 s on the top.
 
 Both sign-off runs of the release form judged ``goals`` and ``record``
 (``record`` 16 of 16 and 17 of 17 items) against the figures written by the
@@ -155,6 +159,10 @@ Not run or not checked
 ======================
 
 * ``make handoff`` ran on the release form's build only.
+* ``make checks-selftest`` passed on the release form's build (66 bad
+  inputs fail as they must) once the timing views' bad input counted only
+  the engine's failures: its first form also counted the top's real miss on
+  ``scan_in[13]`` and stopped.
 * The fill (``make fill``) and its DRC with density rules were not rerun on
   these layouts; the run record "Fill and density" covers the layouts of
   commit 056cde3.

@@ -45,3 +45,5 @@ exit_lockup_two_up,clu_top,56489dd,flat_check,-0.057,,0.025,,,
 release_1_1,clu_engine,4b1d6d0,signoff,0.158,,0.064,0,0,542126
 release_1_1,clu_top,4b1d6d0,signoff,0.129,,0.072,0,0,331798
 release_1_1,flat,4b1d6d0,flat_check,-0.057,,0.025,,,
+release_1_1_plain,clu_engine,4b1d6d0,signoff,0.158,,0.064,0,0,542126
+release_1_1_plain,clu_top,4b1d6d0,signoff,0.129,,0.072,0,0,331798

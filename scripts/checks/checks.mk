@@ -421,7 +421,7 @@ checks-selftest:
 	    $(MAKE) --no-print-directory check-views VIEWS_OUT=$(SELFTEST_OUT)/views VIEWS_MODES=func VIEWS_CORNERS=$(FLAT_SLOW) \
 	    VIEWS_ENGINE_VIEWS=$(SELFTEST_OUT)/kind_views)
 	test "$$(grep -c '^FAIL  clu_engine rec_data, rec_valid $(FLAT_SLOW) func max: ' $(SELFTEST_OUT)/views.log)" -eq 2
-	test "$$(grep -c '^FAIL' $(SELFTEST_OUT)/views.log)" -eq 2
+	test "$$(grep -c '^FAIL  clu_engine' $(SELFTEST_OUT)/views.log)" -eq 2
 	$(call must_fail,timing views without a view,$(SELFTEST_OUT)/views_missing.log,is missing: the timing session did not finish, \
 	    $(MAKE) --no-print-directory check-views VIEWS_OUT=$(SELFTEST_OUT)/views_missing VIEWS_MODES=func VIEWS_CORNERS=$(FLAT_SLOW) \
 	    VIEWS_ENGINE_VIEWS=$(SELFTEST_OUT)/no_views)
