@@ -246,8 +246,10 @@ abstract-engine:
 # which carry the derates. The view is then widened by fixed guards, which
 # the comparison with flat timing (check-views) shows to be enough. The top's
 # hold checks get more: a view lumps each input's wire into the pin's
-# capacitance, which slows the chip's driver, and the top's scan inputs run
-# far from their pins (0.034 ns kinder than flat on scan_in[1] unguarded).
+# capacitance, which slows the chip's driver. The top's inputs once ran up to
+# 1.7 mm from their pins to the first gate, and the slow view read scan_in[13]
+# 0.061 ns kinder than flat unguarded; each input's buffer now stands at its
+# pin (flow/clu_top/port_buffers.tcl), and the guard stays.
 VIEW_OUTPUT_GUARD_NS := 0.05
 VIEW_CHECK_GUARD_NS := 0.02
 VIEW_HOLD_GUARD_NS_clu_engine := 0.02

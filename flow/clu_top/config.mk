@@ -52,6 +52,8 @@ export POST_PDN_TCL = $(TOP_FLOW_DIR)power_sources.tcl
 # PLACEMENT
 export CLU_PROJECT_DIR := $(PROJECT_DIR)
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)scan_stitch.tcl
+# Each input's buffer stands at its pin, ahead of the resizer.
+export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)port_buffers.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)place_ties.tcl
 export MACRO_PLACE_HALO = 0 0
 # At 0.55 the dividers between engine 2 and the low queue macro left two
