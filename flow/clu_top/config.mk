@@ -62,6 +62,10 @@ export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 0.1
+# Repair keeps setup margin in hand: with none, a path of the queue that
+# global routing read at +0.08 ns came out at -0.054 ns from sign-off's
+# extraction (a trial of the input buffers at the pins).
+export SETUP_SLACK_MARGIN = 0.15
 
 # SPARE CELLS
 # Spare groups go on a grid into the free sites of the north and south
