@@ -23,45 +23,33 @@ its row and the tables that cite it are brought up together.
 
    * - Run
      - What it is
-   * - top sign-off
-     - whole sign-off run of ``clu_top`` with ``--release`` in ``make
-       signoff`` from a clean checkout of commit 35fb197 (release 1.0),
-       SIGNOFF PASS
-   * - engine sign-off
-     - whole sign-off run of ``clu_engine`` in the same ``make signoff``,
-       SIGNOFF PASS
-   * - own checks
-     - the project's own checks in the same ``make signoff`` (flat timing
-       and skew, IR drop scaled and with the BIST currents)
-   * - hand-off
-     - ``make handoff`` on the build of the same run, which writes and
-       checks the views listed under Views
-   * - plain DRC
-     - the DRC check of each level without ``--release``, so with the kit's
-       extra rules, on layouts equal to those of the release run; PASS at
-       both levels
-   * - views run
-     - the engine's views written from its sign-off parasitics (``make
-       abstract-engine``) on the build of commit 056cde3, the top laid out
-       against them (``make place-top cts-top grt-top route-top
-       finish-top``), its whole sign-off run without ``--release`` (every
-       check passed but ``record``, on the moved setup slack and wire length),
-       ``make abstract-top`` and ``make check-views``, on commit 9efa7df
    * - release 1.1 run
-     - ``make signoff`` with ``--release`` and ``make handoff`` from a clean
-       checkout of commit 4b1d6d0 (release 1.1): SIGNOFF PASS at both
-       levels, flat timing and the timing views check failing (run record
-       "Release 1.1 runs")
+     - ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` and then ``make
+       handoff`` from a clean checkout of commit 36c945f (release 1.1):
+       SIGNOFF PASS at both levels, and every one of the ten own checks and
+       the hand-off passing (run record "Release 1.1 runs")
+   * - top sign-off
+     - the sign-off run of ``clu_top`` with ``--release`` in the release
+       1.1 run
+   * - engine sign-off
+     - the sign-off run of ``clu_engine`` with ``--release`` in the release
+       1.1 run
+   * - own checks
+     - the project's own checks in the release 1.1 run (flat timing and
+       skew, timing views, IR drop scaled and with the BIST currents)
+   * - hand-off
+     - ``make handoff`` on the build of the release 1.1 run, which writes
+       and checks the views listed under Views
+   * - fill runs
+     - ``make fill`` and the kit's fill at its batch settings on the final
+       layouts of commit 056cde3, with the DRC density rules and LVS on the
+       filled GDS (run record "Fill and density")
 
-The sections Timing views, Metal changes and Open items give the figures
-of the release 1.1 run. Other figures in these notes come from the release
-1.0 runs and were not brought up to the release 1.1 layouts, which add the
-spare groups; the run record "Release 1.1 runs" compares the main ones.
-
-That run rebuilt the layouts of the earlier whole runs (engine layout of
-commit a72facd, top layout of commit 0cd0569) exactly: of the 100 engine and
-114 top figures in the sign-off reports, only the bench's throughput and
-cycle count and the top's mutant score differ.
+Every figure in these notes comes from the release 1.1 run, except the
+density table and the fill figures of section Fill and density, which come
+from the fill runs on the layouts of commit 056cde3. Those layouts predate
+the spare groups, and the fill was not run again on the release 1.1
+layouts.
 
 Placement
 =========
@@ -171,7 +159,7 @@ Routing layers
      - cell rails
      - obstructed
    * - Metal2 to Metal5
-     - signals, 1.36 m of wire in the top alone
+     - signals, 1.41 m of wire in the top alone
      - obstructed, except the pin windows on Metal4
    * - TopMetal1
      - supply straps of the top and the engines
@@ -250,25 +238,25 @@ estimates.
      - Per point
      - Run
    * - full-occupancy workload (bench ``test=workload``), typical corner
-     - 168.5 mW
-     - 140 mA
+     - 170.8 mW
+     - 142 mA
      - 28 mA (estimate)
      - top sign-off
    * - all-macro BIST from the BIST run (March C- rates, logic from the
        BIST simulation), estimate
-     - 166.3 mW
+     - 166.8 mW
      - 139 mA
      - 28 mA (estimate)
      - own checks (check-ir-bist)
    * - bound for BIST, both ports of every macro in every cycle, estimate
-     - 345.9 mW
-     - 288 mA
+     - 348.1 mW
+     - 290 mA
      - 58 mA (estimate)
      - own checks (check-ir)
    * - 1.25 times that bound, estimate
-     - 432.3 mW
-     - 360 mA
-     - 72 mA (estimate)
+     - 435.1 mW
+     - 363 mA
+     - 73 mA (estimate)
      - own checks (check-ir)
 
 Both BIST figures are estimates on the typical-corner access energy of the
@@ -289,28 +277,28 @@ a simulation without cell delays, so glitch power is left out.
      - Drop
      - Share of the limit
      - Run
-   * - ``clu_top`` at the workload, worst rail (VSS)
-     - 0.35% (4.23 mV)
+   * - ``clu_top`` at the workload, worst rail (VDD)
+     - 0.40% (4.79 mV)
      - 1.0% at the load
      - top sign-off
    * - ``clu_top`` at 1.25 times BIST, scaled linearly
-     - 0.90% (estimate)
+     - 1.02% (estimate)
      - 1.25%
      - own checks
    * - ``clu_top`` at 1.25 times the BIST run's currents (VDD)
-     - 1.013% (estimate)
+     - 1.076% (estimate)
      - 1.25%
      - own checks (check-ir-bist)
    * - ``clu_engine`` at the workload
-     - 0.08%
+     - 0.06%
      - 0.6% at the load
      - engine sign-off
    * - ``clu_engine`` at 1.25 times BIST, scaled linearly
-     - 0.21% (estimate)
+     - 0.17% (estimate)
      - 0.75%
      - own checks
-   * - ``clu_engine`` at 1.25 times the BIST run's currents (VSS)
-     - 0.096% (estimate)
+   * - ``clu_engine`` at 1.25 times the BIST run's currents (VDD)
+     - 0.090% (estimate)
      - 0.75%
      - own checks (check-ir-bist)
 
@@ -339,29 +327,29 @@ the block's registers.
      - fast 1.32 V -40 C
      - Run
    * - ``clk`` mean arrival at the top's registers
-     - 2.398 ns
-     - 1.537 ns
-     - 1.055 ns
+     - 2.618 ns
+     - 1.667 ns
+     - 1.131 ns
      - top sign-off
    * - ``clk`` spread at the top's port registers
-     - 0.159 ns
-     - 0.096 ns
-     - 0.065 ns
+     - 0.335 ns
+     - 0.217 ns
+     - 0.160 ns
      - top sign-off
    * - ``clk`` skew across both levels
-     - 0.304 ns
+     - 0.329 ns
      -
-     - 0.180 ns
+     - 0.142 ns
      - own checks (flat)
    * - ``tck`` mean arrival at the TAP
-     - 0.613 ns
-     - 0.380 ns
-     - 0.248 ns
+     - 0.563 ns
+     - 0.355 ns
+     - 0.234 ns
      - top sign-off
    * - ``tck`` spread at the TAP's port registers
-     - 0.010 ns
-     - 0.010 ns
-     - 0.006 ns
+     - 0.009 ns
+     - 0.011 ns
+     - 0.008 ns
      - top sign-off
 
 Signals cross between ``tck`` and ``clk`` only inside the block: the
@@ -484,26 +472,24 @@ output's arcs are widened by 0.05 ns (late arcs later, early arcs earlier),
 each setup check by 0.02 ns and each hold check by 0.05 ns, because a view
 lumps the wire behind each pin into the pin's capacitance.
 
-With those guards the views bound flat timing on every port but one. For
-every port, the worst path through it with the view in place is compared
-with the same path timed flat (both levels' netlists and sign-off
-parasitics, every port driven by ``sg13g2_buf_4`` and loaded with 20 fF), in
-``func`` and ``shift`` at the slow and fast corners. On the release 1.1
-layouts every engine port is at least 0.017 ns harsher than flat
-(``bist_start`` setup, slow) and the top's ``scan_out`` at least 0.046 ns.
-The exception is the hold check of the top's ``scan_in[13]`` at the slow
-corner, where the view is 0.011 ns kinder than flat timing. Where the chip
-times the block from its views, it should keep that much hold margin on
-``scan_in[13]`` (run record "Release 1.1 runs").
+With those guards the views bound flat timing on every port. For every
+port, the worst path through it with the view in place is compared with the
+same path timed flat (both levels' netlists and sign-off parasitics, every
+port driven by ``sg13g2_buf_4`` and loaded with 20 fF), in ``func`` and
+``shift`` at the slow and fast corners. Every engine port is at least
+0.015 ns harsher than flat (``bist_start`` setup, slow) and every top port
+at least 0.012 ns (``tap_tms`` setup, slow). The hold checks of the top's
+``scan_in`` ports are at least 0.051 ns harsher than flat.
 
 The port budgets of the SDCs count from one register of the top, which
 each SDC names. Flat timing counts them from the mean over all registers of
-the block, engines included. The top's own run meets every budget (setup
-+0.129 ns), but counted flat the exit lockup paths to ``scan_out[0]`` to
-``scan_out[3]`` miss theirs by 0.057 ns at the slow corner in ``func``,
-``capture`` and ``bist``, where ``clk`` runs at 7.142 ns. In ``shift`` they
-pass with 1.229 ns. Scan unload runs in ``shift``, so the miss concerns only
-a chip that times ``scan_out`` at the functional period.
+the block, engines included. Each engine's ``clk`` pin is delayed so that
+the engines' registers meet the mean arrival of the top's registers, so the
+top's own run bounds flat timing on the paths through the engines as well.
+The top's own run meets every budget (setup +0.183 ns), and flat timing
+passes in every mode: setup +0.087 ns at the slow corner in ``func``,
+``capture`` and ``bist``, where ``clk`` runs at 7.142 ns, and hold
++0.050 ns at the fast corner.
 
 Scan test
 =========
@@ -532,9 +518,10 @@ are written from the chains traced in the final databases.
      - ``scan_lockup_in_k`` and ``scan_lockup_out_k`` (``sg13g2_dllrq_1``,
        transparent while ``clk`` is low)
    * - left out
-     - 73 flops on ``tck`` (the TAP) and 2 first stages of ``clk``
-       synchronizers, in ``clu_top_scan_excluded.tsv``; the engines leave
-       none out
+     - 73 flops on ``tck`` (the TAP), 2 first stages of ``clk``
+       synchronizers and the 100 spare flops, in
+       ``clu_top_scan_excluded.tsv``; each engine leaves out its 70 spare
+       flops
    * - full load or unload
      - 1,304 shift cycles, 26.1 us at 50 MHz
 
@@ -671,7 +658,7 @@ capture cycles that follow run at 7.142 ns.
      - 7.071 ns
 
 The times keep to the port budgets under Port budgets and constraints, with
-the clock insertion of 1.055 ns (fast) to 2.398 ns (slow) under Clocks:
+the clock insertion of 1.131 ns (fast) to 2.618 ns (slow) under Clocks:
 
 * In ``shift`` the rise comes 12 ns after the inputs, which is the time that
   the 8 ns budget leaves inside even with no insertion, and the inputs next
@@ -679,15 +666,17 @@ the clock insertion of 1.055 ns (fast) to 2.398 ns (slow) under Clocks:
   high, so the lockup latches, which pass data while ``clk`` is low, get
   15 ns where sign-off timed 10.
 * ``scan_out`` changes after each falling edge. Within its budget it is
-  valid 1.4 ns into the next cycle, so the strobe at 10 ns reads the bit
+  valid 1.6 ns into the next cycle, so the strobe at 10 ns reads the bit
   that the chain held before that cycle's shift, in the order of the
   ``ScanCells``, and the first strobe of an unload reads the last cell's
   captured value.
 * In ``capture`` the inputs have 3.5 ns plus the insertion, at least
-  4.555 ns, against the 4.285 ns that the test pins' 2.857 ns budget leaves
+  4.631 ns, against the 4.285 ns that the test pins' 2.857 ns budget leaves
   and the 3.942 ns of the lanes. An output launched by the previous capture
-  edge is valid by 2.70 ns (``hitN_ready``) or 3.04 ns (``scan_out``), and
-  none changes before 4.555 ns, so the strobe at 3.25 ns reads every output.
+  edge is valid by 2.92 ns (``hitN_ready``) or 3.26 ns (``scan_out``), and
+  none changes before 4.631 ns. The strobe at 3.25 ns reads ``hitN_ready``
+  and the cluster outputs within their budgets, but it falls 0.01 ns inside
+  the budget of ``scan_out``, which the slow insertion now places later.
   The pulse keeps the 50% duty of the ``capture`` constraints.
 
 The protocol holds no patterns, and no ``PatternBurst`` or
@@ -822,8 +811,8 @@ coupling capacitance to the signal wires next to it and above and below it,
 which slows them. This was not extracted: the sign-off parasitics, the
 hand-off SPEF and the Liberty views all come from the unfilled layout, and
 no timing run has seen the fill. Setup slack at the slow corner is then
-smaller than the figures under Runs behind the figures (engine sign-off
-+0.381 ns, top sign-off +0.067 ns, flat across both levels +0.021 ns) by an
+smaller than the figures of the release 1.1 run (engine sign-off
++0.158 ns, top sign-off +0.183 ns, flat across both levels +0.087 ns) by an
 amount that was not estimated. Hold slack can move either way, since the
 clock nets are slowed as well.
 
@@ -907,9 +896,8 @@ Open items
   timing was not extracted.
 * Neither the scan protocol nor the DEF SCANCHAINS has been read by an ATPG
   tool, and no patterns were generated or simulated against the protocol.
-* Flat timing misses the ``scan_out[0]`` to ``scan_out[3]`` budget by
-  0.057 ns at the functional period, and the top's slow view is 0.011 ns
-  kinder than flat on the hold check of ``scan_in[13]`` (section Timing
-  views).
+* The ``capture`` strobe of the scan protocol at 3.25 ns lies 0.01 ns
+  inside the ``scan_out`` budget at the slow insertion of 2.618 ns (section
+  Scan test protocol).
 * No spare was used in a trial metal change, and no version change was
   routed.
