@@ -1,5 +1,5 @@
 =====================================================
-Release 1.1 runs: make signoff on 4b1d6d0, both forms
+Release 1.1 runs: make signoff on 36c945f, both forms
 =====================================================
 
 Release 1.1 adds to release 1.0 the hand-off SDCs with resolved port
@@ -8,19 +8,22 @@ against flat timing, supply pins in both LEFs, a STIL protocol for the 16
 chains, spare groups at both levels, IDCODE version bits on tie cells of
 their own, and the kit's fill with its density and LVS runs (run records
 "Hand-off SDCs with resolved budgets", "Timing views that bound flat
-timing", "Supply pins in the LEF", "Spare cells and the metal-programmable version" and "Fill and
-density"). Two clean clones of commit 4b1d6d0, each with an empty build
-folder, ran side by side::
+timing", "Supply pins in the LEF", "Spare cells and the metal-programmable
+version" and "Fill and density").
 
-    make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release    06:45 to 07:16
-    make signoff NUM_CORES=6                            06:45 to 07:49
+Its first build, commit 4b1d6d0, signed off at both levels but failed two
+own checks (section First build, below). Commit 36c945f sets each input's
+buffer at its pin and delays the engines' clock pins to the top's mean
+arrival (run record "Engine branches, input buffers and the two own-check
+misses"). Two clean clones of 36c945f, each with an empty build folder, then
+ran side by side::
 
-``make signoff`` now runs the engine's sign-off before the engine's views
-are written from its parasitics and before the top is laid out against
-them, then the top's sign-off, the top's views from its own parasitics and
-the own checks. ``make handoff`` followed on the release run's build
-(07:16 to 07:17) and passed. Commit 4b1d6d0 differs from the layouts of the
-``--record`` runs on commit 56489dd only in ``runs/signoff.csv``.
+    make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release    10:34 to 11:07, then make handoff to 11:08
+    make signoff NUM_CORES=6                            10:34 to 11:49
+
+``make signoff`` runs the engine's sign-off, writes the engine's views from
+its parasitics, lays out the top against them, runs the top's sign-off,
+writes the top's views from its own parasitics and runs the own checks.
 
 Verdicts
 ========
@@ -39,89 +42,134 @@ Verdicts
      - SIGNOFF PASS, 31 checks
      - SIGNOFF PASS, 31 checks
    * - own checks
-     - 10 of 12 pass; flat timing and timing views fail
-     - the same: flat timing and timing views fail with the same
-       figures
+     - all 10 pass
+     - all 10 pass
    * - ``make handoff``
      - pass (27 engine and 28 top views)
      - not run
+   * - ``make checks-selftest``
+     - pass, 66 bad inputs fail as they must (355 s)
+     - not run
 
-The plain form's DRC, with the kit's extra rules, passed in 1,802 s on the
-engine and 1,298 s on the top.
+The plain form's DRC, with the kit's extra rules, passed in 2,094 s on the
+engine and 1,501 s on the top.
 
 Both sign-off runs of the release form judged ``goals`` and ``record``
-(``record`` 16 of 16 and 17 of 17 items) against the figures written by the
-``--record`` runs. Those figures had moved past the record since 1.0, and
-the commit that wrote them (4b1d6d0) gives each cause: the spare groups and
-version ties in the cell area (engine +3.0%, top +5.6%), the spare flops in
-the engine's tree (setup +0.158 ns from +0.381 ns), the top laid out against
-the views from sign-off parasitics (setup +0.129 ns from +0.067 ns), and the
-corrected throughput count in the bench figures.
+(``record`` 16 of 16 and 17 of 17 items) against the figures recorded on
+commit 4b1d6d0. The engine's layout is that of the first build, figure for
+figure. The top's setup slack moved from +0.129 to +0.183 ns, within the
+record's band, so nothing was recorded again.
 
 ::
 
     SIGNOFF PASS clu_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS clu_top: 31 passed; not applicable: frozen, rebuilt, faults
+    PASS flat timing: worst slack 0.050 ns, 0 of 20 items fail
+    PASS clock skew: 0.329 ns over 21242 registers; 0.142 ns over 21242 registers, 0 of 2 items fail
+    == check-views PASS
 
 Figures
 =======
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 20 20 20 20
 
    * - Figure
      - 1.0 (35fb197)
-     - 1.1 (4b1d6d0)
+     - 1.1 first build (4b1d6d0)
+     - 1.1 (36c945f)
      - limit
    * - engine setup / hold, sign-off (ns)
      - +0.381 / +0.050
+     - +0.158 / +0.064
      - +0.158 / +0.064
      - >= 0
    * - top setup / hold, sign-off (ns)
      - +0.067 / +0.085
      - +0.129 / +0.072
+     - +0.183 / +0.073
      - >= 0
    * - flat setup / hold (ns)
      - +0.021 / +0.056
      - **-0.057** / +0.025
+     - +0.050 / +0.050
      - >= 0
    * - flat skew slow / fast (ns)
      - 0.304 / 0.180
      - 0.456 / 0.168
+     - 0.329 / 0.142
      - <= 0.7
+   * - timing views against flat
+     -
+     - top slow view 0.011 ns kind on ``scan_in[13]``
+     - every view at least as pessimistic as flat
+     - not kinder
    * - hold buffers engine / top
      - 0.47% / 1.76%
      - 0.49% / 1.82%
+     - 0.49% / 1.81%
      - < 10%
    * - IR scaled engine / top, at 1.25 times the heavier load
      - 0.210% / 0.904%
      - 0.169% / 0.987%
+     - 0.169% / 1.018%
      - 0.75% / 1.25%
    * - IR with BIST currents engine / top, at 1.25 times (estimate)
      - 0.096% / 1.013%
      - 0.090% / 1.059%
+     - 0.090% / 1.076%
      - 0.75% / 1.25%
    * - engine utilization (sign-off placement)
      - 51.85%
+     - 52.76%
      - 52.76%
      - 52%, band 44.9 to 54
    * - cell area engine / top (um2)
      - 526,247 / 314,152
      - 542,126 / 331,798
+     - 542,126 / 331,407
      -
    * - netlist BIST
+     - clean 00001, 18 stuck bits named
      - clean 00001, 18 stuck bits named
      - clean 00001, 18 stuck bits named
      -
    * - scan shift
      - 4 + 16 chains
      - 4 + 16 chains
+     - 4 + 16 chains
      -
 
-Own checks that fail
-====================
+The flat worst setup path is the reset from ``u_reset_sync`` into the
+engines and the BIST sequencer (recovery checks), no longer the exit
+lockups. In the top's flow, engine 2's pin got one buffer, and the other
+three engines' pins came within half a buffer of the top's mean without
+one::
+
+    engine branches: mean arrival of 2827 top registers 2.672 ns, engine insertion 1.910 ns
+    engine branches: u_engine2 clk at 0.770 ns after 1 buffers, registers 2.681 ns on the view, 0.008 ns from the top's mean
+    port buffers: 153 moved to their pins, 2 inserted there
+
+The top's own run now bounds flat timing on the paths through the engines:
+flat timing passes with the budgets counted from the mean over every
+register, and every port group's view is at least as pessimistic as flat
+at both corners and in both modes.
+
+First build (4b1d6d0)
+=====================
+
+Two clean clones of commit 4b1d6d0 ran the same two forms from 06:45
+(release form to 07:16, plain form to 07:49 with the kit's extra DRC rules
+passing in 1,802 s on the engine and 1,298 s on the top). Both gave SIGNOFF
+PASS at both levels with ``goals`` and ``record`` judged. The figures that
+had moved past the record since 1.0 were recorded on that commit, each with
+its cause: the spare groups and version ties in the cell area (engine
++3.0%, top +5.6%), the spare flops in the engine's tree (setup +0.158 ns
+from +0.381 ns), the top laid out against the views from sign-off
+parasitics (setup +0.129 ns from +0.067 ns), and the corrected throughput
+count in the bench figures. Two own checks failed.
 
 Flat timing fails on the exit lockup paths to ``scan_out[0]`` to
 ``scan_out[3]``, whose latches sit below engine 0, in ``func``, ``capture``
@@ -141,30 +189,32 @@ the exit lockup buffers of the top's flow gained only 0.034 ns for these
 four latches, whose source net two buffers up is driven by a ``buf_1``.
 Three buffers up took other latches past sign-off's 0.5 ns port skew (run
 record "Spare cells and the metal-programmable version", section Groups
-ahead of the tree). No further attempt fitted in this release.
+ahead of the tree).
 
 The timing views check fails on one port of the top's slow view::
 
     FAIL  clu_top scan_in slow_1p08V_125C func hold: scan_in[13] slack -1.7939 ns through the view, -1.8045 ns flat, the view is kinder by 0.0106 ns (flat scan_in[13] to u_queue.stage[137]$_DFFE_PP_/SCD)
 
 The view's hold guard of 0.05 ns falls 0.011 ns short on that input, in
-``func`` and ``shift``. Its cause was not isolated. Every other port group
+``func`` and ``shift``. Its cause, found afterwards, was the input's wire
+of 1,659 um ahead of its first gate (run record "Engine branches, input
+buffers and the two own-check misses"). Every other port group
 of both levels, at both corners and in both modes, is bound by its view
 (66 of the top's 70 comparisons and all 72 of the engine's pass; the four
 that fail are this port in two modes, each printed twice).
 
-Both misses stand in ``signoff/pending``.
+Both misses stood in ``signoff/pending`` until commit 36c945f fixed them.
 
 Not run or not checked
 ======================
 
-* ``make handoff`` ran on the release form's build only.
-* ``make checks-selftest`` passed on the release form's build (66 bad
-  inputs fail as they must) once the timing views' bad input counted only
-  the engine's failures: its first form also counted the top's real miss on
-  ``scan_in[13]`` and stopped.
-* The fill (``make fill``) and its DRC with density rules were not rerun on
-  these layouts; the run record "Fill and density" covers the layouts of
-  commit 056cde3.
+* ``make handoff`` and ``make checks-selftest`` ran on the release form's
+  build only.
+* ``make fill`` (4,244 s) and ``make signoff-filled`` ran on the release
+  form's layouts afterwards. The DRC with density rules failed as on the
+  056cde3 layouts: AFil.g and M1.j at the top (one marker each), AFil.g,
+  M1.j and M2.j at the engine. The LVS results and the density figures of
+  this run were not read, and the run record "Fill and density" still gives
+  those of 056cde3.
 * No spare was used in a trial metal change, and no version change was
   routed.

@@ -47,3 +47,8 @@ release_1_1,clu_top,4b1d6d0,signoff,0.129,,0.072,0,0,331798
 release_1_1,flat,4b1d6d0,flat_check,-0.057,,0.025,,,
 release_1_1_plain,clu_engine,4b1d6d0,signoff,0.158,,0.064,0,0,542126
 release_1_1_plain,clu_top,4b1d6d0,signoff,0.129,,0.072,0,0,331798
+release_1_1b,clu_engine,36c945f,signoff,0.158,,0.064,0,0,542126
+release_1_1b,clu_top,36c945f,signoff,0.183,,0.073,0,0,331407
+release_1_1b,flat,36c945f,flat_check,0.050,,0.050,,,
+release_1_1b_plain,clu_engine,36c945f,signoff,0.158,,0.064,0,0,542126
+release_1_1b_plain,clu_top,36c945f,signoff,0.183,,0.073,0,0,331407
