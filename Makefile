@@ -421,6 +421,7 @@ handoff-views:
 	python3 scripts/check_views.py clu_top $(call handoff_files,clu_top) $(HANDOFF)/clu_top/clu_top.stil \
 	    $(addprefix $(HANDOFF)/doc/,$(notdir $(HANDOFF_DOCS)))
 	$(MAKE) --no-print-directory check-handoff-timing
+	$(MAKE) --no-print-directory check-strobe
 
 # HAND-OFF TIMING
 # Each mode of each level at the slow and fast corners, in a plain timing
@@ -454,6 +455,30 @@ check-handoff-timing:
 	        --modes $(HANDOFF_CHECK_MODES) --corners $(HANDOFF_CHECK_CORNERS) --table $(HANDOFF_CHECK_OUT)/$$level.tsv || status=1; \
 	done; \
 	test $$status -eq 0
+
+# SCAN PROTOCOL STROBES
+# Each waveform table of the protocol against the worst paths to the outputs
+# that the hand-off timing sessions of its mode reported: the strobe must
+# stand STROBE_MARGIN_NS after every output is held valid and before any can
+# change, at the slow and fast corners. tck is held still by the protocol.
+STROBE_MARGIN_NS := 0.2
+STROBE_STIL ?= $(HANDOFF)/clu_top/clu_top.stil
+STROBE_REPORTS ?= $(HANDOFF_CHECK_OUT)/clu_top
+.PHONY: check-strobe
+check-strobe:
+	python3 scripts/check_strobe.py $(STROBE_STIL) --mode shift=$(STROBE_REPORTS)/shift --mode capture=$(STROBE_REPORTS)/capture \
+	    --corners $(HANDOFF_CHECK_CORNERS) --held-clock tck --margin-ns $(STROBE_MARGIN_NS) --table $(HANDOFF_CHECK_OUT)/clu_top_strobes.tsv
+
+# The self-test's short reports: the paths to the small top's outputs, cut
+# from the top's hand-off timing sessions of a full build.
+STROBE_CASE_PORTS := hit0_ready cluster_data[0] cluster_valid scan_out[0] scan_out[1] tap_tdo
+.PHONY: strobe-cases
+strobe-cases:
+	for mode in shift capture; do for corner in $(HANDOFF_CHECK_CORNERS); do for kind in max min; do \
+	    mkdir -p $(HANDOFF_CASES)/strobe/$$mode && \
+	    python3 scripts/path_excerpt.py $(HANDOFF_CHECK_OUT)/clu_top/$$mode/$$corner.txt.outputs_$$kind.rpt \
+	        --ports $(STROBE_CASE_PORTS) --out $(HANDOFF_CASES)/strobe/$$mode/$$corner.txt.outputs_$$kind.rpt || exit 1; \
+	done; done; done
 
 # Each hand-off check must fail on its bad input
 HANDOFF_CASES := tests/cases/handoff
@@ -491,6 +516,11 @@ handoff-selftest:
 	$(call must_fail,scan protocol,$(HANDOFF_SELFTEST)/stil.log,chain0: cell 5 is u_engine0/u_labeler, \
 	    python3 scripts/check_stil.py $(HANDOFF_CASES)/cells_swapped.stil $(HANDOFF_SELFTEST)/stil_top \
 	    --block 'u_engine*=$(HANDOFF_SELFTEST)/stil_engine' --expect 2)
+	$(MAKE) --no-print-directory check-strobe STROBE_STIL=$(HANDOFF_SELFTEST)/stil_top.stil \
+	    STROBE_REPORTS=$(HANDOFF_CASES)/strobe HANDOFF_CHECK_OUT=$(HANDOFF_SELFTEST)
+	$(call must_fail,scan protocol strobe,$(HANDOFF_SELFTEST)/strobe.log,capture slow_1p08V_125C: strobe at 3.25 ns lies 0.0683 ns after scan_out\[0\], \
+	    $(MAKE) --no-print-directory check-strobe STROBE_STIL=$(HANDOFF_CASES)/strobe_early.stil \
+	    STROBE_REPORTS=$(HANDOFF_CASES)/strobe HANDOFF_CHECK_OUT=$(HANDOFF_SELFTEST)/strobe_early)
 	$(MAKE) --no-print-directory handoff-timing-selftest
 
 # The hand-off timing check on a small engine of its own, whose views stand

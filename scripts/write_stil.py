@@ -27,10 +27,15 @@ PROCEDURE_PINS = ("clk", "scan_en")
 # Inputs change at the start of the cycle and outputs are strobed before the
 # rising clk edge. The shift pulse is 5 ns high, not 10, so that the lockup
 # latches, which pass data while clk is low, get more than the half period
-# that sign-off timed. Capture keeps the 50% duty of its constraints.
+# that sign-off timed. Capture keeps the 50% duty of its constraints. Its
+# strobe stands 0.05 ns ahead of the rise: the output budgets, counted from
+# the reference register's late clock, hold scan_out valid only from about
+# 0.3 ns ahead of the rise at the slow corner, while the clock's insertion
+# keeps every output from moving until about 1.1 ns after it.
+# scripts/check_strobe.py holds both tables to the hand-off timing.
 TIMING = {
     "shift": {"period": "20ns", "strobe": "10ns", "rise": "12ns", "fall": "17ns"},
-    "capture": {"period": "7.142ns", "strobe": "3.25ns", "rise": "3.5ns", "fall": "7.071ns"},
+    "capture": {"period": "7.142ns", "strobe": "3.45ns", "rise": "3.5ns", "fall": "7.071ns"},
 }
 
 SETUP_RESET_PERIODS = 4
