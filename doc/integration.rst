@@ -25,9 +25,10 @@ its row and the tables that cite it are brought up together.
      - What it is
    * - release 1.1 run
      - ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` and then ``make
-       handoff`` from a clean checkout of commit 36c945f (release 1.1):
+       handoff`` from a clean checkout of commit 73996d9 (release 1.1):
        SIGNOFF PASS at both levels, and every one of the ten own checks and
-       the hand-off passing (run record "Release 1.1 runs")
+       the hand-off passing (run record "Release 1.1 runs"). The build of
+       commit 36c945f gave the same layouts and figures.
    * - top sign-off
      - the sign-off run of ``clu_top`` with ``--release`` in the release
        1.1 run
@@ -649,7 +650,7 @@ capture cycles that follow run at 7.142 ns.
      - 0 ns
    * - outputs strobed
      - 10 ns
-     - 3.25 ns
+     - 3.45 ns
    * - ``clk`` rises
      - 12 ns
      - 3.5 ns
@@ -665,19 +666,65 @@ the clock insertion of 1.131 ns (fast) to 2.618 ns (slow) under Clocks:
   change 8 ns after the rise, beyond the slow insertion. The pulse is 5 ns
   high, so the lockup latches, which pass data while ``clk`` is low, get
   15 ns where sign-off timed 10.
-* ``scan_out`` changes after each falling edge. Within its budget it is
-  valid 1.6 ns into the next cycle, so the strobe at 10 ns reads the bit
+* ``scan_out`` changes after each falling edge and is held valid by
+  6.54 ns into the next cycle at the slow corner, so the strobe at 10 ns reads the bit
   that the chain held before that cycle's shift, in the order of the
   ``ScanCells``, and the first strobe of an unload reads the last cell's
   captured value.
 * In ``capture`` the inputs have 3.5 ns plus the insertion, at least
   4.631 ns, against the 4.285 ns that the test pins' 2.857 ns budget leaves
-  and the 3.942 ns of the lanes. An output launched by the previous capture
-  edge is valid by 2.92 ns (``hitN_ready``) or 3.26 ns (``scan_out``), and
-  none changes before 4.631 ns. The strobe at 3.25 ns reads ``hitN_ready``
-  and the cluster outputs within their budgets, but it falls 0.01 ns inside
-  the budget of ``scan_out``, which the slow insertion now places later.
-  The pulse keeps the 50% duty of the ``capture`` constraints.
+  and the 3.942 ns of the lanes. The pulse keeps the 50% duty of the
+  ``capture`` constraints.
+
+An output that the second pulse of ``launch_capture_clk`` reads was
+launched by the first, one period earlier, and the strobe must fall after it
+settles and before the next edge can move it. ``make handoff`` holds both
+tables to the worst late and early path to every strobed output that the
+hand-off timing sessions of ``shift`` and ``capture`` report at the slow and
+fast corners. A late path counts as settled at its required time, so at the
+latest that the output budget, the reference register's derated clock and
+the setup uncertainty allow, and the strobe must come at least 0.2 ns after
+it and 0.2 ns before the earliest early arrival or hold requirement. In
+times from the start of the ``capture`` cycle:
+
+.. list-table:: Outputs against the ``capture`` strobe at 3.45 ns
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Outputs
+     - settled, slow
+     - held valid, slow
+     - can change, fast
+     - can change, slow
+   * - ``hitN_ready``
+     - 1.029 ns
+     - 2.838 ns
+     - 4.625 ns
+     - 6.037 ns
+   * - ``cluster_data``, ``cluster_valid``
+     - 0.542 ns
+     - 2.438 ns
+     - 4.625 ns
+     - 6.037 ns
+   * - ``scan_out``
+     - 2.999 ns
+     - 3.182 ns
+     - 8.153 ns
+     - 9.619 ns
+
+``scan_out`` is the tightest because its exit lockup latch launches it at
+the falling edge, and at the slow corner the budget holds it valid only
+0.32 ns ahead of the rise. The strobe therefore stands 0.05 ns ahead of the
+rise, 0.27 ns after ``scan_out`` is held valid and 1.17 ns before the first
+output can change at the fast corner. A strobe ahead of the rise also lets a
+zero-delay pattern read the value that the part shows. In ``shift`` the
+strobe at 10 ns comes 3.46 ns after ``scan_out`` is held valid and 8.08 ns
+before it can change. ``tap_tdo`` is clocked by ``tck``, which the protocol
+holds at 0, and is not judged. The figures are from the hand-off of the
+release 1.1 build (commit 73996d9, ``clu_top_strobes.tsv`` beside the
+hand-off timing results). The first protocol of release 1.1 strobed at
+3.25 ns, 0.07 ns after ``scan_out`` was held valid, and the check fails on
+that protocol.
 
 The protocol holds no patterns, and no ``PatternBurst`` or
 ``PatternExec``; the ATPG tool writes them with its patterns. It describes
@@ -731,49 +778,49 @@ the engines' area, in the top's own cell, while the engines' cells inside
 stay the unfilled ones that their sign-off passed. The run record "Fill and
 density" gives the method and the runs.
 
-.. list-table:: Density after fill, in % of the die (DRC with the density rules on the filled GDS)
+.. list-table:: Density after ``make fill``, in % of the die (DRC with the density rules on the filled GDS)
    :header-rows: 1
    :widths: 20 16 22 22 20
 
    * - Layer
      - Limit
-     - ``clu_engine``, ``make fill``
-     - ``clu_top``, kit's batch settings
+     - ``clu_engine``
+     - ``clu_top``
      - Rule
    * - Activ
      - 35 to 55
-     - 32.88
-     - 30.59
+     - 33.06
+     - 30.77
      - AFil.g
    * - GatPoly
      - 15 or more
-     - 19.84
-     - 20.15
+     - 19.74
+     - 20.04
      - GFil.g
    * - Metal1
      - 35 to 60
-     - 32.90
-     - 25.35
+     - 33.00
+     - 32.94
      - M1.j
    * - Metal2
      - 35 to 60
-     - 33.07
-     - 22.94
+     - 32.79
+     - 36.15
      - M2.j
    * - Metal3
      - 35 to 60
-     - 35.72
-     - 24.10
+     - 35.39
+     - 37.98
      - M3.j
    * - Metal4
      - 35 to 60
-     - 35.79
-     - 23.10
+     - 35.24
+     - 38.74
      - M4.j
    * - Metal5
      - 35 to 60
-     - 44.84
-     - 22.03
+     - 44.55
+     - 45.65
      - M5.j
    * - TopMetal1
      - 25 to 70
@@ -786,21 +833,20 @@ density" gives the method and the runs.
      - 49.24
      - TM2.c
 
-The engine's figures are those of ``make fill``. The top's are those of the
-kit's fill at its batch settings (1.5 and 2 um between metal fill shapes),
-which the run record "Fill and density" also gives for the engine. Both
-levels fail the global minimum densities of Activ (AFil.g), Metal1 (M1.j)
-and Metal2 (M2.j), and the top at its batch settings also Metal3 to Metal5
-and 176 windows of 800 um (M1Fil.h to M5Fil.h). In the engine every other
-density rule passes after ``make fill``, every window included. Active fill
-can only go where no cell stands, which is 7.2% of the engine's die and 3.4%
-of the top's, because the rows are closed with filler cells, and metal fill
-can't reach 35% between the signal wires of Metal1 and Metal2. The global
-rules are the chip's, judged over its whole die, so the chip's fill around
-the block must make up the block's shortfall. On the top filled at the
-kit's batch settings the whole deck ran, its extra rules included, and only
-density rules failed. LVS passed on both levels' layouts filled at the kit's
-batch settings.
+The figures are those of ``make fill`` and ``make signoff-filled`` on the
+layouts of the build of commit 36c945f, whose final DEF the release 1.1
+build of commit 73996d9 repeats byte for byte. The whole deck ran on both
+filled layouts, its density rules included, and only the global minimum
+densities failed: Activ (AFil.g), Metal1 (M1.j) and, in the engine, Metal2
+(M2.j), one marker each. Every 800 um window passes at both levels. Active
+fill can only go where no cell stands, which is 7.2% of the engine's die and
+3.4% of the top's, because the rows are closed with filler cells, and metal
+fill can't reach 35% between the signal wires of Metal1, nor those of the
+engine's Metal2. The
+global rules are the chip's, judged over its whole die, so the chip's fill
+around the block must make up the block's shortfall of up to 4.2 points of
+Activ and 2.2 of Metal1 and Metal2. LVS passed on both filled layouts
+(engine 228,578 instances, top 102,931).
 
 Because the density check fails, the filled GDS is not a hand-off view. The
 hand-off GDS carries no fill, and the chip's own fill and density check must
@@ -892,12 +938,9 @@ Open items
   rests on typical-corner SRAM energy. Both are estimates.
 * The GDS of each level holds filler cells but no metal or active fill. The
   kit's fill leaves both levels under the global minimum densities of
-  Activ, Metal1 and Metal2 (section Fill and density), and its effect on
-  timing was not extracted.
+  Activ and Metal1, and the engine also under that of Metal2 (section Fill
+  and density), and its effect on timing was not extracted.
 * Neither the scan protocol nor the DEF SCANCHAINS has been read by an ATPG
   tool, and no patterns were generated or simulated against the protocol.
-* The ``capture`` strobe of the scan protocol at 3.25 ns lies 0.01 ns
-  inside the ``scan_out`` budget at the slow insertion of 2.618 ns (section
-  Scan test protocol).
 * No spare was used in a trial metal change, and no version change was
   routed.

@@ -231,6 +231,86 @@ items in 603 s, top 11 of 11 in 2,564 s)::
     PASS  lvs          11 of 11 items passed, 2564 s
             note: black boxes, not checked inside: clu_engine (passed in build/signoff/clu_engine/report.json)
 
+Release 1.1 layouts
+===================
+
+``make fill`` and then ``make signoff-filled`` ran on the layouts of the
+release 1.1 build of commit 36c945f (clean clone, ``make signoff
+NUM_CORES=8 SIGNOFF_FLAGS=--release``). ``make fill`` took 4,244 s for both
+levels. The whole deck, density rules included, and LVS ran on each filled
+GDS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 16 14 40
+
+   * - Level
+     - DRC
+     - failing rules
+     - LVS
+     - Markers
+   * - ``clu_engine``
+     - 4,243 s
+     - 3
+     - pass, 610 s
+     - AFil.g, M1.j, M2.j, one each
+   * - ``clu_top``
+     - 3,504 s
+     - 2
+     - pass, 2,297 s
+     - AFil.g, M1.j, one each
+
+.. list-table:: Density in % of the die (``drc/density.log``)
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - Layer
+     - Limit
+     - ``clu_engine``
+     - ``clu_top``
+   * - Activ
+     - 35 to 55
+     - 33.06
+     - 30.77
+   * - GatPoly
+     - 15 or more
+     - 19.74
+     - 20.04
+   * - Metal1
+     - 35 to 60
+     - 33.00
+     - 32.94
+   * - Metal2
+     - 35 to 60
+     - 32.79
+     - 36.15
+   * - Metal3
+     - 35 to 60
+     - 35.39
+     - 37.98
+   * - Metal4
+     - 35 to 60
+     - 35.24
+     - 38.74
+   * - Metal5
+     - 35 to 60
+     - 44.55
+     - 45.65
+   * - TopMetal1
+     - 25 to 70
+     - 32.33
+     - 31.88
+   * - TopMetal2
+     - 25 to 70
+     - 46.34
+     - 49.24
+
+With metal at 0.42 um the top now fills Metal2 to Metal5 past the global
+minimum and every 800 um window, which the batch settings had left short.
+The engine's figures moved by up to 0.3 points from the 056cde3 layout, with
+its spare groups and repairs. No other rule failed, and the window rules
+(MnFil.h) passed at both levels.
+
 What would close the rest
 =========================
 
@@ -250,6 +330,7 @@ The fill's effect on timing: no extraction read the filled layout, so every
 timing figure rests on the unfilled one. The deck's rules other than
 density on the engine's GDS of ``make fill``, and LVS on it, had not finished
 when this record was written, nor had those on the engine filled at the
-batch settings, whose deck was stopped by hand. The top's GDS of ``make fill`` has had no DRC
-and no LVS (``make signoff-filled`` runs both levels). No chip-level density
-check has seen the block.
+batch settings, whose deck was stopped by hand. The top's GDS of ``make
+fill`` on the 056cde3 layout had no DRC and no LVS, while those of the
+36c945f layouts had both (section Release 1.1 layouts). No chip-level
+density check has seen the block.

@@ -1,6 +1,6 @@
-=====================================================
-Release 1.1 runs: make signoff on 36c945f, both forms
-=====================================================
+=================
+Release 1.1 runs
+=================
 
 Release 1.1 adds to release 1.0 the hand-off SDCs with resolved port
 budgets, timing views written from the sign-off parasitics and checked
@@ -15,8 +15,84 @@ Its first build, commit 4b1d6d0, signed off at both levels but failed two
 own checks (section First build, below). Commit 36c945f sets each input's
 buffer at its pin and delays the engines' clock pins to the top's mean
 arrival (run record "Engine branches, input buffers and the two own-check
-misses"). Two clean clones of 36c945f, each with an empty build folder, then
-ran side by side::
+misses"). Its build passed everything, but the protocol's ``capture``
+strobe at 3.25 ns fell 0.07 ns after ``scan_out`` is held valid at the slow
+corner (section Release commit, below). The release commit 73996d9 moves
+that strobe and adds the strobe check, and changes nothing that the layout
+or sign-off reads.
+
+Release commit (73996d9)
+========================
+
+Two clean clones of 73996d9, each with an empty build folder, ran side by
+side::
+
+    make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release    14:53 to 15:27 (2,054 s), then make handoff (85 s)
+    make signoff NUM_CORES=6                            14:53 to PLAIN_END
+
+``make checks-selftest`` then ran on the release form's build (390 s).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Check
+     - ``--release``
+     - plain (the kit's extra DRC rules)
+   * - sign-off ``clu_engine``
+     - SIGNOFF PASS, 30 checks
+     - PLAIN_ENGINE
+   * - sign-off ``clu_top``
+     - SIGNOFF PASS, 31 checks
+     - PLAIN_TOP
+   * - own checks
+     - all 10 pass
+     - PLAIN_OWN
+   * - ``make handoff``
+     - pass, strobe check included
+     - not run
+   * - ``make checks-selftest``
+     - pass, 33 bad inputs fail as they must
+     - not run
+
+Both release-form sign-off runs judged ``goals`` and ``record`` (16 of 16
+and 17 of 17 items). The final DEF of the top, both levels' hand-off
+netlists and Liberty views are byte for byte those of the 36c945f build,
+every sign-off figure of both levels is equal, and the own checks' log
+differs only in the order of two lines written side by side. Every figure
+of section Figures therefore holds for 73996d9 as well.
+
+The strobe check (``make check-strobe``, run by ``make handoff``) reads the
+worst late and early path to each output that the hand-off timing sessions
+of ``shift`` and ``capture`` report, and places them on the protocol's
+waveforms::
+
+    capture slow_1p08V_125C: strobe 3.45 ns, tightest scan_out[0]: 0.2683 ns after valid, 6.1713 ns before change
+    capture fast_1p32V_m40C: strobe 3.45 ns, tightest cluster_data[0]: 2.5721 ns after valid, 1.1748 ns before change
+    check_strobe: PASS (204 outputs and corners, margin 0.2 ns)
+
+``scan_out`` is held valid at 3.182 ns of the ``capture`` cycle: the exit
+lockup latch launches it at the previous fall, and its required time counts
+the reference register's derated slow clock (2.749 ns), the 2.857 ns budget
+and the 0.21 ns setup uncertainty. The earlier estimate of 3.26 ns had used
+the insertion of 2.618 ns without its derate and left the uncertainty out. On the
+36c945f protocol the same check fails::
+
+    FAIL  capture slow_1p08V_125C: strobe at 3.25 ns lies 0.0683 ns after scan_out[0] is held valid (3.1817 ns), under the margin of 0.2 ns
+
+``make checks-selftest`` on the 36c945f build saw 32 bad inputs fail. This
+record first gave 66, a count that took in the echoed commands as well.
+73996d9 adds the strobe case.
+
+The kit's antenna deck in its stricter form (a diode counted only when
+drawn in the net, as ``signoff help closing`` gives it) ran on the top's
+final GDS of this build, which holds the four engines, and found TOP_ANTENNA.
+
+Build of 36c945f
+================
+
+Two clean clones of 36c945f, each with an empty build folder, ran side by
+side::
 
     make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release    10:34 to 11:07, then make handoff to 11:08
     make signoff NUM_CORES=6                            10:34 to 11:49
@@ -26,7 +102,7 @@ its parasitics, lays out the top against them, runs the top's sign-off,
 writes the top's views from its own parasitics and runs the own checks.
 
 Verdicts
-========
+--------
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +124,7 @@ Verdicts
      - pass (27 engine and 28 top views)
      - not run
    * - ``make checks-selftest``
-     - pass, 66 bad inputs fail as they must (355 s)
+     - pass, 32 bad inputs fail as they must (355 s)
      - not run
 
 The plain form's DRC, with the kit's extra rules, passed in 2,094 s on the
@@ -70,7 +146,7 @@ record's band, so nothing was recorded again.
     == check-views PASS
 
 Figures
-=======
+-------
 
 .. list-table::
    :header-rows: 1
@@ -210,11 +286,13 @@ Not run or not checked
 
 * ``make handoff`` and ``make checks-selftest`` ran on the release form's
   build only.
-* ``make fill`` (4,244 s) and ``make signoff-filled`` ran on the release
-  form's layouts afterwards. The DRC with density rules failed as on the
-  056cde3 layouts: AFil.g and M1.j at the top (one marker each), AFil.g,
-  M1.j and M2.j at the engine. The LVS results and the density figures of
-  this run were not read, and the run record "Fill and density" still gives
-  those of 056cde3.
+* ``make fill`` (4,244 s) and ``make signoff-filled`` ran on the 36c945f
+  release form's layouts, which 73996d9 repeats, and not again on
+  73996d9. The DRC with density rules failed only on the global minima:
+  AFil.g and M1.j at the top, AFil.g, M1.j and M2.j at the engine, one
+  marker each. LVS passed on both filled layouts (run record "Fill and
+  density", section Release 1.1 layouts).
+* No ATPG tool has read the STIL protocol, and no pattern has been
+  simulated against its waveforms.
 * No spare was used in a trial metal change, and no version change was
   routed.
