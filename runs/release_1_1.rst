@@ -84,9 +84,11 @@ the insertion of 2.618 ns without its derate and left the uncertainty out. On th
 record first gave 66, a count that took in the echoed commands as well.
 73996d9 adds the strobe case.
 
-The kit's antenna deck in its stricter form (a diode counted only when
-drawn in the net, as ``signoff help closing`` gives it) ran on the top's
-final GDS of this build, which holds the four engines, and found TOP_ANTENNA.
+The kit's antenna deck in a stricter run-time form, in which a diode
+counts for a gate only when the net, as joined up to the metal being
+checked, already reaches it, ran on the top's final GDS of this build, which holds the four
+engines (``klayout -b -r`` on one core, 16 min 40 s). Its 31 rules found no
+marker. That form was not run on a layout with a known antenna fault.
 
 Build of 36c945f
 ================
