@@ -4,6 +4,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include model/cases.mk
 -include flow/clu_top/top.mk
+-include flow/clu_top/eco.mk
 -include flow/scan/scan.mk
 -include flow/fill/fill.mk
 -include scripts/checks/checks.mk
