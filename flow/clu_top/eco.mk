@@ -9,8 +9,9 @@ ECO_RESULTS = $(TOP_BUILD)/flow/results/ihp-sg13g2/clu_top/$(ECO_VARIANT)
 ECO_REPORTS = $(TOP_BUILD)/flow/reports/ihp-sg13g2/clu_top/$(ECO_VARIANT)
 ECO_LOGS = $(TOP_BUILD)/flow/logs/ihp-sg13g2/clu_top/$(ECO_VARIANT)
 ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT) -o $(ECO_RESULTS)/1_2_yosys.v -o $(ECO_RESULTS)/1_2_yosys.sdc
+ECO_CHECK_OUT = $(TOP_BUILD)/eco/$(ECO_VARIANT)
 
-.PHONY: eco-version
+.PHONY: eco-version check-metal-change check-metal-change-selftest
 
 # The variant's finish is the flow's own: its report stage writes the
 # database, DEF, netlist and parasitics, and the GDS is merged as for the
@@ -27,3 +28,38 @@ eco-version:
 	cd $(ECO_RESULTS) && STAGE=6_final $(LAYOUT_EXE) -exit -no_init $(TOP_STAGE_DEF) > 6_final.def.log 2>&1 \
 	    || { tail 6_final.def.log; exit 1; }
 	ls -l $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.gds
+
+# METAL ALONE
+# The changed GDS against the base, layer by layer, and the DEF's components
+# and ports against the base's.
+KIT_LAYERS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+CHECK_METAL_CHANGE = $(PYTHON_EXE) $(TOP_ROOT)/scripts/check_metal_change.py --layers $(KIT_LAYERS)
+
+check-metal-change:
+	mkdir -p $(ECO_CHECK_OUT)
+	$(CHECK_METAL_CHANGE) $(ECO_BASE)/6_final.gds $(ECO_RESULTS)/6_final.gds \
+	    --def $(ECO_BASE)/6_final.def $(ECO_RESULTS)/6_final.def | tee $(ECO_CHECK_OUT)/metal_change.txt; \
+	    test $${PIPESTATUS[0]} -eq 0
+
+# The check must pass a small change in metal alone, and fail on Activ or
+# Cont shapes, a moved instance or component, a missing GDS, and on the
+# changed top with one Activ shape more.
+ECO_SELFTEST = $(TOP_BUILD)/eco/selftest
+check-metal-change-selftest:
+	rm -rf $(ECO_SELFTEST) && mkdir -p $(ECO_SELFTEST)
+	$(PYTHON_EXE) $(TOP_ROOT)/tests/cases/metal_change/bad_layouts.py $(ECO_SELFTEST) $(ECO_RESULTS)/6_final.gds
+	$(CHECK_METAL_CHANGE) $(ECO_SELFTEST)/block.gds $(ECO_SELFTEST)/rewired.gds \
+	    --def $(ECO_SELFTEST)/block.def $(ECO_SELFTEST)/block.def > $(ECO_SELFTEST)/rewired.log 2>&1 \
+	    || { cat $(ECO_SELFTEST)/rewired.log; echo "check-metal-change-selftest: failed on a change in metal alone"; exit 1; }
+	$(call must_fail,metal change with Activ,$(ECO_SELFTEST)/activ.log,FAIL  Activ.drawing (1/0) differs, \
+	    $(CHECK_METAL_CHANGE) $(ECO_SELFTEST)/block.gds $(ECO_SELFTEST)/activ.gds --def $(ECO_SELFTEST)/block.def $(ECO_SELFTEST)/block.def)
+	$(call must_fail,metal change with Cont,$(ECO_SELFTEST)/cont.log,FAIL  Cont.drawing (6/0) differs, \
+	    $(CHECK_METAL_CHANGE) $(ECO_SELFTEST)/block.gds $(ECO_SELFTEST)/cont.gds --def $(ECO_SELFTEST)/block.def $(ECO_SELFTEST)/block.def)
+	$(call must_fail,metal change with a moved instance,$(ECO_SELFTEST)/moved_gds.log,FAIL  GatPoly.drawing (5/0) differs, \
+	    $(CHECK_METAL_CHANGE) $(ECO_SELFTEST)/block.gds $(ECO_SELFTEST)/moved.gds --def $(ECO_SELFTEST)/block.def $(ECO_SELFTEST)/block.def)
+	$(call must_fail,metal change with a moved component,$(ECO_SELFTEST)/moved_def.log,FAIL  instance u_second, \
+	    $(CHECK_METAL_CHANGE) $(ECO_SELFTEST)/block.gds $(ECO_SELFTEST)/rewired.gds --def $(ECO_SELFTEST)/block.def $(ECO_SELFTEST)/moved.def)
+	$(call must_fail,metal change without a GDS,$(ECO_SELFTEST)/missing.log,cannot be read, \
+	    $(CHECK_METAL_CHANGE) $(ECO_SELFTEST)/block.gds $(ECO_SELFTEST)/none.gds --def $(ECO_SELFTEST)/block.def $(ECO_SELFTEST)/block.def)
+	$(call must_fail,changed top with Activ,$(ECO_SELFTEST)/real_activ.log,FAIL  Activ.drawing (1/0) differs, \
+	    $(CHECK_METAL_CHANGE) $(ECO_BASE)/6_final.gds $(ECO_SELFTEST)/real_activ.gds --def $(ECO_BASE)/6_final.def $(ECO_RESULTS)/6_final.def)
