@@ -11,7 +11,7 @@ ECO_LOGS = $(TOP_BUILD)/flow/logs/ihp-sg13g2/clu_top/$(ECO_VARIANT)
 ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT) -o $(ECO_RESULTS)/1_2_yosys.v -o $(ECO_RESULTS)/1_2_yosys.sdc
 ECO_CHECK_OUT = $(TOP_BUILD)/eco/$(ECO_VARIANT)
 
-.PHONY: eco-version check-metal-change check-metal-change-selftest
+.PHONY: eco-version check-metal-change check-metal-change-selftest check-eco-idcode check-eco-idcode-selftest
 
 # The variant's finish is the flow's own: its report stage writes the
 # database, DEF, netlist and parasitics, and the GDS is merged as for the
@@ -63,3 +63,36 @@ check-metal-change-selftest:
 	    $(CHECK_METAL_CHANGE) $(ECO_SELFTEST)/block.gds $(ECO_SELFTEST)/none.gds --def $(ECO_SELFTEST)/block.def $(ECO_SELFTEST)/block.def)
 	$(call must_fail,changed top with Activ,$(ECO_SELFTEST)/real_activ.log,FAIL  Activ.drawing (1/0) differs, \
 	    $(CHECK_METAL_CHANGE) $(ECO_BASE)/6_final.gds $(ECO_SELFTEST)/real_activ.gds --def $(ECO_BASE)/6_final.def $(ECO_RESULTS)/6_final.def)
+
+# IDCODE ON THE CHANGED NETLIST
+# The IDCODE is read through the TAP of the variant's netlist, with the
+# engines' final netlist and the kit's cell models, and must carry the new
+# version over the base's other 28 bits.
+ECO_IDCODE = $(shell printf '%X%07X' $(ECO_VERSION) $$((0x1C1D0001 & 0xFFFFFFF)))
+ECO_IDCODE_OUT ?= $(ECO_CHECK_OUT)/idcode
+ECO_IDCODE_NETLIST ?= $(ECO_RESULTS)/6_final.v
+ECO_IDCODE_ARGUMENTS ?= +idcode=$(ECO_IDCODE)
+
+check-eco-idcode:
+	rm -rf $(ECO_IDCODE_OUT) && mkdir -p $(ECO_IDCODE_OUT)
+	status=0; \
+	for file in $(CHECK_ENGINE_NETLIST) $(ECO_IDCODE_NETLIST); do test -f $$file || { echo "FAIL eco idcode: no netlist $$file"; status=1; }; done; \
+	sed -e 's/buf (Q, int_fwire_IQ);/buf #0.1 (Q, int_fwire_IQ);/' -e 's/buf (Q_N, int_fwire_IQN);/buf #0.1 (Q_N, int_fwire_IQN);/' \
+	    $(CHECK_CELL_MODELS)/sg13g2_stdcell.v > $(ECO_IDCODE_OUT)/cells.v; \
+	printf '%s\n' $(ECO_IDCODE_OUT)/cells.v $(CHECK_CELL_MODELS)/sg13g2_udp.v $(CHECK_SRAM_MODEL) $(CHECK_ENGINE_NETLIST) \
+	    $(ECO_IDCODE_NETLIST) tb/netlist/idcode_netlist_tb.sv > $(ECO_IDCODE_OUT)/files.f; \
+	test $$status -eq 0 || $(call check_verdict,check-eco-idcode,1)
+	$(call check_simulate_netlist,$(ECO_IDCODE_OUT)/files.f,idcode_netlist_tb,$(ECO_IDCODE_OUT)/idcode.log,$(ECO_IDCODE_ARGUMENTS)); \
+	    scripts/checks/sim_verdict.sh "eco idcode $(ECO_IDCODE)" $(ECO_IDCODE_OUT)/idcode.log $$? "idcode_netlist: IDCODE"; \
+	    $(call check_verdict,check-eco-idcode,$$?)
+
+# The read must fail on the base netlist, which still carries version 1, and
+# without a netlist.
+check-eco-idcode-selftest:
+	mkdir -p $(ECO_SELFTEST)
+	$(call must_fail,idcode on the base netlist,$(ECO_SELFTEST)/idcode_base.log,IDCODE after reset read 1c1d0001$(comma) expected 2c1d0001, \
+	    $(MAKE) --no-print-directory check-eco-idcode ECO_IDCODE_OUT=$(ECO_SELFTEST)/idcode_base \
+	    ECO_IDCODE_NETLIST=$(ECO_BASE)/6_final.v ECO_IDCODE_ARGUMENTS="-f $(TOP_ROOT)/tests/cases/metal_change/idcode_version_2.args")
+	$(call must_fail,idcode without a netlist,$(ECO_SELFTEST)/idcode_missing.log,^FAIL eco idcode: no netlist, \
+	    $(MAKE) --no-print-directory check-eco-idcode ECO_IDCODE_OUT=$(ECO_SELFTEST)/idcode_missing \
+	    ECO_IDCODE_NETLIST=$(ECO_SELFTEST)/none.v)
