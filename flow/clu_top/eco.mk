@@ -11,7 +11,7 @@ ECO_LOGS = $(TOP_BUILD)/flow/logs/ihp-sg13g2/clu_top/$(ECO_VARIANT)
 ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT) -o $(ECO_RESULTS)/1_2_yosys.v -o $(ECO_RESULTS)/1_2_yosys.sdc
 ECO_CHECK_OUT = $(TOP_BUILD)/eco/$(ECO_VARIANT)
 
-.PHONY: eco-version check-metal-change check-metal-change-selftest check-eco-idcode check-eco-idcode-selftest
+.PHONY: eco-version check-metal-change check-metal-change-selftest check-eco-idcode check-eco-idcode-selftest signoff-eco-version
 
 # The variant's finish is the flow's own: its report stage writes the
 # database, DEF, netlist and parasitics, and the GDS is merged as for the
@@ -96,3 +96,34 @@ check-eco-idcode-selftest:
 	$(call must_fail,idcode without a netlist,$(ECO_SELFTEST)/idcode_missing.log,^FAIL eco idcode: no netlist, \
 	    $(MAKE) --no-print-directory check-eco-idcode ECO_IDCODE_OUT=$(ECO_SELFTEST)/idcode_missing \
 	    ECO_IDCODE_NETLIST=$(ECO_SELFTEST)/none.v)
+
+# SIGN-OFF OF THE CHANGED TOP
+# The layout, deck and timing checks run from the committed configuration,
+# pointed at the variant. The RTL check and the frozen start need settings
+# that it lacks, so they run from a run-time copy of it, whose design reads a
+# run-time copy of the TAP with the new IDCODE, and whose start is the base
+# layout. Each run has its own folder.
+ECO_SIGNOFF = $(TOP_ROOT)/build/signoff/clu_top.$(ECO_VARIANT)
+ECO_CONFIG = $(ECO_CHECK_OUT)/config
+ECO_SIGNOFF_JOBS ?= 4
+ECO_TOP_VAR = $(patsubst $(TOP_ROOT)/%,%,$(ECO_RESULTS))
+ECO_BASE_VAR = $(patsubst $(TOP_ROOT)/%,%,$(ECO_BASE))
+ECO_CONFIG_VAR = $(patsubst $(TOP_ROOT)/%,%,$(ECO_CONFIG))
+
+signoff-eco-version:
+	rm -rf $(ECO_CONFIG) && mkdir -p $(ECO_CONFIG)
+	sed "s/32'h1C1D_0001/32'h$(ECO_IDCODE)/" $(TOP_ROOT)/rtl/top/clu_tap.sv > $(ECO_CONFIG)/clu_tap.sv
+	test "$$(grep -c "32'h$(ECO_IDCODE);" $(ECO_CONFIG)/clu_tap.sv)" -eq 1
+	sed 's|"rtl/top/clu_tap.sv"|"$(ECO_CONFIG_VAR)/clu_tap.sv"|' $(TOP_ROOT)/design.json > $(ECO_CONFIG)/design.json
+	test "$$(grep -c '"$(ECO_CONFIG_VAR)/clu_tap.sv"' $(ECO_CONFIG)/design.json)" -eq 1
+	sed -e 's|^design = "design.json"$$|design = "$(ECO_CONFIG_VAR)/design.json"|' \
+	    -e 's|^top = ".*"$$|top = "$(ECO_TOP_VAR)"|' $(TOP_ROOT)/signoff/clu_top.toml > $(ECO_CONFIG)/clu_top.toml
+	printf '%s\n' '' '[frozen]' 'start = "$(ECO_BASE_VAR)/6_final.def"' \
+	    'keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]' \
+	    'reason = "a change of the IDCODE version in metal alone"' >> $(ECO_CONFIG)/clu_top.toml
+	signoff validate $(ECO_CONFIG)/clu_top.toml
+	cd $(TOP_ROOT) && signoff run signoff/clu_top.toml -D top=$(ECO_TOP_VAR) --only layout,decks,timing \
+	    --out $(ECO_SIGNOFF) -j $(ECO_SIGNOFF_JOBS) | tee $(ECO_CHECK_OUT)/signoff.log; status=$${PIPESTATUS[0]}; \
+	cd $(TOP_ROOT) && signoff run $(ECO_CONFIG)/clu_top.toml --only frozen,rtl \
+	    --out $(ECO_SIGNOFF).function -j $(ECO_SIGNOFF_JOBS) | tee $(ECO_CHECK_OUT)/signoff_function.log; \
+	    test $$status -eq 0 -a $${PIPESTATUS[0]} -eq 0
