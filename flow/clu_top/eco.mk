@@ -20,7 +20,7 @@ eco-version:
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS) && mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	ECO_BASE=$(ECO_BASE) ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) ECO_VERSION=$(ECO_VERSION) \
 	    $(call layout_script,$(TOP_ROOT)/flow/clu_top/eco_version.tcl,$(ECO_LOGS)/6_0_eco_version.log)
-	grep -E "^(version bit|nets rerouted|cells unchanged)|DRT-0199|ANT-0002|^Total (wire length|number of vias) =" \
+	grep -E "^(version bit|nets rerouted|cells unchanged|Total (wire length|number of vias) =)" \
 	    $(ECO_LOGS)/6_0_eco_version.log
 	cp $(ECO_BASE)/6_1_fill.sdc $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/
 	$(ECO_FLOW) do-6_report
