@@ -885,6 +885,20 @@ Each bit is driven by ``u_tap.u_version_K.u_high`` or ``u_low``, a tie-high
 and a tie-low cell side by side, and a new revision moves the bit's net from
 one to the other.
 
+``make eco-version ECO_VERSION=N`` makes that change on the signed-off top.
+It moves the net of each bit that changes to the other tie cell, routes
+only those nets again, keeps every cell in its place, and writes the flow
+variant ``eco_version`` with its GDS, DEF and netlist beside the base.
+``make check-metal-change`` then fails on any difference from the base
+outside Metal1 to TopMetal2 and their vias (Cont included) and on any moved
+component, ``make check-eco-idcode`` reads the new IDCODE through the
+changed netlist, and ``make signoff-eco-version`` runs the layout, deck and
+timing checks of sign-off on the variant, and the RTL check against a
+run-time copy of the TAP with the new IDCODE. For version 2 on the release
+1.1 top, two nets were routed again with 17.3 um more wire and four more
+vias, and only Metal1 to Metal3, Via1 and Via2 differ (run record "Trial
+metal change: IDCODE version 1 to 2").
+
 Open items
 ==========
 
@@ -899,5 +913,6 @@ Open items
 * The ``capture`` strobe of the scan protocol at 3.25 ns lies 0.01 ns
   inside the ``scan_out`` budget at the slow insertion of 2.618 ns (section
   Scan test protocol).
-* No spare was used in a trial metal change, and no version change was
-  routed.
+* No spare was used in a trial metal change. The trial change of the
+  version passed the layout, deck, timing and RTL checks of sign-off, but
+  the variant had no whole sign-off run.
