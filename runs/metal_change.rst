@@ -241,8 +241,8 @@ Not checked
   variant, so it has no SIGNOFF PASS, only SIGNOFF PARTIAL on the checks
   named above.
 * The DRC ran without the kit's extra rules and without density. The fill
-  was not run on the variant, and the stricter antenna deck of the closing
-  notes was not run.
+  was not run on the variant, and the stricter antenna deck (run record
+  "Release 1.1 runs") was not run on it.
 * The own checks (flat timing, views, IR with the BIST load and the others)
   and the hand-off views (LEF, Liberty, SDC, STIL) were not rebuilt for the
   variant. Both nets are constants, so no timing arc changed.

@@ -28,7 +28,7 @@ Two clean clones of 73996d9, each with an empty build folder, ran side by
 side::
 
     make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release    14:53 to 15:27 (2,054 s), then make handoff (85 s)
-    make signoff NUM_CORES=6                            14:53 to PLAIN_END
+    make signoff NUM_CORES=6                            14:53 to 16:07 (4,486 s)
 
 ``make checks-selftest`` then ran on the release form's build (390 s).
 
@@ -41,13 +41,13 @@ side::
      - plain (the kit's extra DRC rules)
    * - sign-off ``clu_engine``
      - SIGNOFF PASS, 30 checks
-     - PLAIN_ENGINE
+     - SIGNOFF PASS, 30 checks
    * - sign-off ``clu_top``
      - SIGNOFF PASS, 31 checks
-     - PLAIN_TOP
+     - SIGNOFF PASS, 31 checks
    * - own checks
      - all 10 pass
-     - PLAIN_OWN
+     - all 10 pass
    * - ``make handoff``
      - pass, strobe check included
      - not run
@@ -55,8 +55,10 @@ side::
      - pass, 33 bad inputs fail as they must
      - not run
 
-Both release-form sign-off runs judged ``goals`` and ``record`` (16 of 16
-and 17 of 17 items). The final DEF of the top, both levels' hand-off
+The plain form's DRC, with the kit's extra rules, passed in 2,233 s on the
+engine and 1,437 s on the top. All four sign-off runs judged ``goals`` and
+``record`` (16 of 16 and 17 of 17 items), and both forms gave the same
+figures. The final DEF of the top, both levels' hand-off
 netlists and Liberty views are byte for byte those of the 36c945f build,
 every sign-off figure of both levels is equal, and the own checks' log
 differs only in the order of two lines written side by side. Every figure
@@ -296,5 +298,7 @@ Not run or not checked
   density", section Release 1.1 layouts).
 * No ATPG tool has read the STIL protocol, and no pattern has been
   simulated against its waveforms.
-* No spare was used in a trial metal change, and no version change was
-  routed.
+* No spare was used in a trial metal change. A change of the IDCODE
+  version from 1 to 2 was routed on the 36c945f top and checked, but not
+  signed off whole (run record "Trial metal change: IDCODE version 1 to
+  2").

@@ -55,4 +55,6 @@ release_1_1b_plain,clu_top,36c945f,signoff,0.183,,0.073,0,0,331407
 release_1_1c,clu_engine,73996d9,signoff,0.158,,0.064,0,0,542126
 release_1_1c,clu_top,73996d9,signoff,0.183,,0.073,0,0,331407
 release_1_1c,flat,73996d9,flat_check,0.050,,0.050,,,
+release_1_1c_plain,clu_engine,73996d9,signoff,0.158,,0.064,0,0,542126
+release_1_1c_plain,clu_top,73996d9,signoff,0.183,,0.073,0,0,331407
 metal_change_v2,clu_top,30e051c,signoff,0.183,,0.073,0,0,331407
