@@ -222,8 +222,12 @@ module clu_tb;
     int          max_lead = 0;                           // most events one lane was seen ahead of another
 
     // CASE FILES
+    // +cases=DIR reads the cases of another model, such as those that a
+    // patched copy of the design regenerates in the build folder.
+    string       case_root = "tests/cases";
+
     function automatic string case_path(string name, string file);
-        return {"tests/cases/", name, "/", file};
+        return {case_root, "/", name, "/", file};
     endfunction
 
     task automatic load_lane(int lane, string name);
@@ -2273,6 +2277,7 @@ module clu_tb;
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("source_gap=%d", source_gap));
+        void'($value$plusargs("cases=%s", case_root));
         random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
         if (random_state == 0)
             random_state = 1;
