@@ -41,12 +41,13 @@ ENGINE_PLACED := 3_6_place_repair_timing
 .PHONY: ci function synth-engine floorplan-engine place-engine cts-engine grt-engine route-engine final-engine
 .PHONY: abstract-engine paths-engine equivalence-engine early check-floorplan-engine picture-engine signoff-engine clean-engine
 
-# The function checks run beside the flow, since neither waits for the other.
+# The function checks, of the frozen design and then of revision B's patched
+# copy, run beside the flow, since neither waits for the other.
 # A step that fails stops CI unless signoff/pending lists it as an open miss,
 # under the step's own name.
 ci:
 	@start=$$(date +%s); mkdir -p build/ci; \
-	$(MAKE) --no-print-directory function > build/ci/function.log 2>&1 & function_pid=$$!; \
+	{ $(MAKE) --no-print-directory function && $(MAKE) --no-print-directory revb-function; } > build/ci/function.log 2>&1 & function_pid=$$!; \
 	for target in cases synth-engine place-engine abstract-engine equivalence-engine check-floorplan-engine early; do \
 	    echo "== $$target"; \
 	    if ! $(MAKE) --no-print-directory $$target; then \
@@ -259,7 +260,7 @@ VIEW_HOLD_GUARD_NS_clu_top := 0.05
 # $(call level_view,NAME,RESULTS,CORNER)
 define level_view
 	VIEW_OUT=$(2)/$(1)_$(call handoff_view,$(3))_unguarded.lib VIEW_TOP=$(1) VIEW_SDC=constraints/$(1)/view.sdc \
-	VIEW_NETLIST=build/signoff/$(1)/layout/final.v VIEW_SPEF=build/signoff/$(1)/parasitics/$(3).spef \
+	VIEW_NETLIST=$(or $(VIEW_SIGNOFF),build/signoff/$(1))/layout/final.v VIEW_SPEF=$(or $(VIEW_SIGNOFF),build/signoff/$(1))/parasitics/$(3).spef \
 	VIEW_LIBS="$(HANDOFF_LIBS_$(3)) $(if $(filter clu_top,$(1)),$(TOP_ENGINE_VIEWS)/clu_engine_$(call handoff_view,$(3)).lib)" \
 	    $(call layout_script,scripts/timing_view.tcl,$(2)/$(1)_$(call handoff_view,$(3))_view.log)
 	python3 scripts/view_guard.py $(2)/$(1)_$(call handoff_view,$(3))_unguarded.lib \
@@ -562,3 +563,6 @@ handoff-timing-selftest:
 
 clean-engine:
 	rm -rf $(ENGINE_BUILD) $(ENGINE_SYNTH) build/eq/clu_engine
+
+# Revision B, made on the databases above
+include eco/eco.mk

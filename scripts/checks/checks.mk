@@ -28,9 +28,12 @@ CHECK_CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 CHECK_SRAM_LEF = $(SRAM_DIR)/lef/$(SRAM_CELL).lef
 
 # SOURCES
+# CHECK_TB is the testbench folder, which a patched copy of the design
+# brings with it.
+CHECK_TB ?= tb
 CHECK_RTL := $(wildcard rtl/*/*_pkg.sv) \
     $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv) $(wildcard rtl/engine/*.sv) $(wildcard rtl/top/*.sv))
-CHECK_SRAM_MODEL := tb/models/sram_fault_pkg.sv tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv
+CHECK_SRAM_MODEL = $(CHECK_TB)/models/sram_fault_pkg.sv $(CHECK_TB)/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv
 CHECK_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 # KIT CELLS IN THE RTL
@@ -247,7 +250,7 @@ check-ir-bist:
 	sed -e 's/buf (Q, int_fwire_IQ);/buf #0.1 (Q, int_fwire_IQ);/' -e 's/buf (Q_N, int_fwire_IQN);/buf #0.1 (Q_N, int_fwire_IQN);/' \
 	    $(CHECK_CELL_MODELS)/sg13g2_stdcell.v > $(IR_BIST_OUT)/cells.v; \
 	printf '%s\n' $(IR_BIST_OUT)/cells.v $(CHECK_CELL_MODELS)/sg13g2_udp.v $(CHECK_SRAM_MODEL) $(BIST_DESIGN) \
-	    tb/netlist/bist_netlist_tb.sv > $(IR_BIST_OUT)/files.f; \
+	    $(CHECK_TB)/netlist/bist_netlist_tb.sv > $(IR_BIST_OUT)/files.f; \
 	test $$status -eq 0 || $(call check_verdict,check-ir-bist,1)
 	$(call check_simulate_netlist,$(IR_BIST_OUT)/files.f,bist_netlist_tb,$(IR_BIST_OUT)/activity.log,+activity=$(IR_BIST_OUT)/bist.vcd); \
 	    scripts/checks/sim_verdict.sh "ir bist activity" $(IR_BIST_OUT)/activity.log $$? "FIGURE activity_ns" \
@@ -277,8 +280,8 @@ XCHECK_ENGINE_RTL ?= $(CHECK_RTL)
 
 check-xstate: $(CHECK_TIE_MODEL)
 	rm -rf $(XCHECK_OUT) && mkdir -p $(XCHECK_OUT)
-	printf '%s\n' $(CHECK_TIE_MODEL) $(XCHECK_TOP_RTL) $(CHECK_SRAM_MODEL) tb/xcheck/xcheck_top_tb.sv > $(XCHECK_OUT)/top.f
-	printf '%s\n' $(CHECK_TIE_MODEL) $(XCHECK_ENGINE_RTL) $(CHECK_SRAM_MODEL) tb/xcheck/xcheck_engine_tb.sv > $(XCHECK_OUT)/engine.f
+	printf '%s\n' $(CHECK_TIE_MODEL) $(XCHECK_TOP_RTL) $(CHECK_SRAM_MODEL) $(CHECK_TB)/xcheck/xcheck_top_tb.sv > $(XCHECK_OUT)/top.f
+	printf '%s\n' $(CHECK_TIE_MODEL) $(XCHECK_ENGINE_RTL) $(CHECK_SRAM_MODEL) $(CHECK_TB)/xcheck/xcheck_engine_tb.sv > $(XCHECK_OUT)/engine.f
 	status=0; \
 	$(call check_simulate,$(XCHECK_OUT)/top.f,xcheck_top_tb,$(XCHECK_OUT)/top.log); \
 	scripts/checks/sim_verdict.sh "four-state clu_top" $(XCHECK_OUT)/top.log $$? "xcheck_top: no control output" || status=1; \
@@ -305,7 +308,7 @@ check-bist:
 	    $(CHECK_CELL_MODELS)/sg13g2_stdcell.v > $(BIST_OUT)/cells.v; \
 	test "$$(grep -c 'buf #0.1' $(BIST_OUT)/cells.v)" -gt 10 || { echo "FAIL bist: no flop output in the cell models"; status=1; }; \
 	printf '%s\n' $(BIST_OUT)/cells.v $(CHECK_CELL_MODELS)/sg13g2_udp.v $(CHECK_SRAM_MODEL) $(BIST_DESIGN) \
-	    tb/netlist/bist_netlist_tb.sv > $(BIST_OUT)/files.f; \
+	    $(CHECK_TB)/netlist/bist_netlist_tb.sv > $(BIST_OUT)/files.f; \
 	test $$status -eq 0 || $(call check_verdict,check-bist,1)
 	status=0; \
 	for macro in clean $(BIST_STUCK_MACROS); do \
@@ -324,7 +327,8 @@ check-scan-shift:
 # Every level from its RTL to GDS through the flows' own targets, in order:
 # the engine and its sign-off run, the engine's views from that run's
 # parasitics, the top laid out against them and its sign-off run, the top's
-# views from its own, then the checks above.
+# views from its own, then the checks above. Revision B is then made on these
+# databases and signed off with its own checks (eco/eco.mk).
 SIGNOFF_ENGINE_TARGETS ?= final-engine
 SIGNOFF_VIEW_TARGETS ?= abstract-engine
 SIGNOFF_TOP_TARGETS ?= place-top cts-top grt-top route-top finish-top
@@ -332,7 +336,8 @@ SIGNOFF_TOP_VIEW_TARGETS ?= abstract-top
 # --release for the release run, which allows nothing open
 SIGNOFF_FLAGS ?=
 SIGNOFF_CLEAN ?= build/clu_engine build/synth/clu_engine build/clu_top/synth build/clu_top/flow \
-    build/signoff/clu_engine build/signoff/clu_top $(CHECKS_BUILD)
+    build/signoff/clu_engine build/signoff/clu_top $(CHECKS_BUILD) \
+    build/eco build/signoff/clu_engine_revb build/signoff/clu_top_revb build/checks_revb build/scan_revb
 
 # $(call signoff_level,CONFIG) runs the sign-off command and notes a failure
 signoff_level = signoff run $(1) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || echo $(1) >> $(CHECKS_BUILD)/signoff_failed.txt
@@ -346,6 +351,7 @@ signoff:
 	$(call signoff_level,signoff/clu_top.toml)
 	for target in $(SIGNOFF_TOP_VIEW_TARGETS); do $(MAKE) --no-print-directory $$target || exit 1; done
 	$(MAKE) --no-print-directory signoff-checks || echo signoff-checks >> $(CHECKS_BUILD)/signoff_failed.txt
+	$(MAKE) --no-print-directory revb-signoff || echo revb-signoff >> $(CHECKS_BUILD)/signoff_failed.txt
 	if [ -s $(CHECKS_BUILD)/signoff_failed.txt ]; then echo "signoff: failed in $$(paste -sd' ' $(CHECKS_BUILD)/signoff_failed.txt)"; exit 1; fi
 
 # SELF-TEST ON BAD INPUTS
