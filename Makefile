@@ -323,9 +323,12 @@ signoff-engine: $(ENGINE_MARKS)/final.done
 HANDOFF := build/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift capture bist
-HANDOFF_DOCS := doc/integration.rst doc/interface.rst doc/plan.rst
+HANDOFF_DOCS := doc/integration.rst doc/interface.rst doc/plan.rst doc/revision_b.rst
 HANDOFF_PIN_LAYER := $(shell sed -n 's/^export CLU_PIN_LAYER *?*= *//p' flow/clu_top/config.mk)
-HANDOFF_TOP_REPORT := build/signoff/clu_top/report.json
+# A revision's sign-off runs stand in build/signoff/LEVEL$(HANDOFF_SUFFIX), and
+# its scan chains in $(SCAN_BUILD).
+HANDOFF_SUFFIX ?=
+HANDOFF_TOP_REPORT = build/signoff/clu_top$(HANDOFF_SUFFIX)/report.json
 
 # Every file that the hand-off writes for one level
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .v .lef \
@@ -343,18 +346,18 @@ SPARE_SRAM_LEF := $(SRAM_DIR)/lef/$(SRAM_CELL).lef
 define handoff_level
 	rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
 	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp build/signoff/$(1)/layout/final.v $(HANDOFF)/$(1)/$(1).v
+	cp build/signoff/$(1)$(HANDOFF_SUFFIX)/layout/final.v $(HANDOFF)/$(1)/$(1).v
 	cp $(3) $(HANDOFF)/$(1)/$(1).lef
 	python3 scripts/check_pin_access.py $(HANDOFF)/$(1)/$(1).lef --macro $(1) --supply-layer $(4)
 	for corner in slow typ fast; do cp $(2)/$(1)_$$corner.lib $(HANDOFF)/$(1)/ || exit 1; done
 	for corner in $(HANDOFF_CORNERS); do \
-	    cp build/signoff/$(1)/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef || exit 1; \
+	    cp build/signoff/$(1)$(HANDOFF_SUFFIX)/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef || exit 1; \
 	done
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	    cp $(HANDOFF_SDC_OUT)/$(1)/$$mode/$$corner.sdc $(HANDOFF)/$(1)/$(1)_$${mode}_$$corner.sdc || exit 1; \
 	done; done
-	cp build/scan/$(1)/chains.txt $(HANDOFF)/$(1)/$(1)_scan_chains.txt
-	python3 scripts/scan_def.py build/scan/$(1)/chains.txt build/scan/$(1)/cells.tsv --exclusions flow/scan/exclusions.txt \
+	cp $(SCAN_BUILD)/$(1)/chains.txt $(HANDOFF)/$(1)/$(1)_scan_chains.txt
+	python3 scripts/scan_def.py $(SCAN_BUILD)/$(1)/chains.txt $(SCAN_BUILD)/$(1)/cells.tsv --exclusions flow/scan/exclusions.txt \
 	    --def $(2)/6_final.def --out $(HANDOFF)/$(1)/$(1)
 	python3 scripts/pin_order.py $(2)/6_final.def $(HANDOFF)/$(1)/$(1)_pins.tsv
 	python3 scripts/spare_table.py $(2)/6_final.def --level $(1) --config $(5) --lef $(SPARE_SRAM_LEF) --lef $(TOP_ENGINE_LEF) \
@@ -390,8 +393,8 @@ $(HANDOFF_SDC_OUT)/%.sdc:
 	HANDOFF_MODE_SDC=constraints/$(call handoff_part,$*,1)/$(call handoff_part,$*,2).sdc HANDOFF_MODE=$(call handoff_part,$*,2) \
 	HANDOFF_CORNER=$(call handoff_part,$*,3) HANDOFF_ROLE=$(call handoff_role,$(call handoff_part,$*,3)) \
 	HANDOFF_LIBS="$(HANDOFF_LIBS_$(call handoff_part,$*,3)) $(if $(filter clu_top,$(call handoff_part,$*,1)),$(TOP_ENGINE_VIEWS)/clu_engine_$(call handoff_view,$(call handoff_part,$*,3)).lib)" \
-	HANDOFF_DB=build/signoff/$(call handoff_part,$*,1)/layout/final.odb \
-	HANDOFF_SPEF=build/signoff/$(call handoff_part,$*,1)/parasitics/$(call handoff_part,$*,3).spef \
+	HANDOFF_DB=build/signoff/$(call handoff_part,$*,1)$(HANDOFF_SUFFIX)/layout/final.odb \
+	HANDOFF_SPEF=build/signoff/$(call handoff_part,$*,1)$(HANDOFF_SUFFIX)/parasitics/$(call handoff_part,$*,3).spef \
 	HANDOFF_HELPER=$(HANDOFF_HELPER) HANDOFF_SDC=$@ \
 	    openroad -no_splash -no_init -threads 1 -exit scripts/handoff_sdc.tcl > $(@:.sdc=.log) 2>&1 \
 	    || { tail -5 $(@:.sdc=.log); exit 1; }
@@ -400,6 +403,12 @@ $(HANDOFF_SDC_OUT)/%.sdc:
 handoff: abstract-engine abstract-top scan-chains
 	$(MAKE) --no-print-directory handoff-sdc
 	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory revb-engine-views
+	$(MAKE) --no-print-directory revb-top-views
+	$(MAKE) --no-print-directory revb-handoff
+
+# Sign-off names its inputs by their paths from the project's root
+from_root = $(patsubst $(CURDIR)/%,%,$(1))
 
 # The engine's LEF is the windowed copy that the top was laid out and signed
 # off with. The top's own abstract also covers its pins on every layer, so it
@@ -409,15 +418,15 @@ handoff-views:
 	python3 scripts/engine_pin_windows.py --macro clu_top $(TOP_RESULTS)/clu_top.lef $(TOP_BUILD)/clu_top_windows.lef
 	$(call handoff_level,clu_top,$(TOP_RESULTS),$(TOP_BUILD)/clu_top_windows.lef,TopMetal2,flow/clu_top/config.mk)
 	python3 scripts/check_pin_order.py $(HANDOFF)/clu_top/clu_top_pins.tsv --spec doc/interface.rst --layer $(HANDOFF_PIN_LAYER)
-	python3 scripts/write_stil.py build/scan/clu_top/chains.txt --block clu_engine=build/scan/clu_engine/chains.txt \
+	python3 scripts/write_stil.py $(SCAN_BUILD)/clu_top/chains.txt --block clu_engine=$(SCAN_BUILD)/clu_engine/chains.txt \
 	    --def $(TOP_RESULTS)/6_final.def --out $(HANDOFF)/clu_top/clu_top.stil
 	python3 scripts/check_stil.py $(HANDOFF)/clu_top/clu_top.stil $(HANDOFF)/clu_top/clu_top \
 	    --block 'u_engine*=$(HANDOFF)/clu_engine/clu_engine' --expect 16
 	python3 scripts/check_signed_views.py $(HANDOFF_TOP_REPORT) \
 	    $(HANDOFF)/clu_engine/clu_engine.lef=build/clu_top/engine/clu_engine.lef \
-	    $(HANDOFF)/clu_engine/clu_engine.gds=build/clu_engine/results/ihp-sg13g2/clu_engine/base/6_final.gds \
-	    $(foreach corner,slow typ fast,$(HANDOFF)/clu_engine/clu_engine_$(corner).lib=build/clu_engine/results/ihp-sg13g2/clu_engine/base/clu_engine_$(corner).lib) \
-	    $(HANDOFF)/clu_top/clu_top.gds=build/clu_top/flow/results/ihp-sg13g2/clu_top/base/6_final.gds
+	    $(HANDOFF)/clu_engine/clu_engine.gds=$(call from_root,$(ENGINE_STAGES))/6_final.gds \
+	    $(foreach corner,slow typ fast,$(HANDOFF)/clu_engine/clu_engine_$(corner).lib=$(call from_root,$(ENGINE_STAGES))/clu_engine_$(corner).lib) \
+	    $(HANDOFF)/clu_top/clu_top.gds=$(call from_root,$(TOP_RESULTS))/6_final.gds
 	rm -rf $(HANDOFF)/doc && mkdir -p $(HANDOFF)/doc && cp $(HANDOFF_DOCS) $(HANDOFF)/doc/
 	python3 scripts/check_views.py clu_engine $(call handoff_files,clu_engine)
 	python3 scripts/check_views.py clu_top $(call handoff_files,clu_top) $(HANDOFF)/clu_top/clu_top.stil \
@@ -452,7 +461,7 @@ check-handoff-timing:
 	$(MAKE) --no-print-directory -k -j $(HANDOFF_THREADS) $(HANDOFF_CHECK_SESSIONS) || true
 	status=0; \
 	for level in $(HANDOFF_CHECK_LEVELS); do \
-	    python3 scripts/checks/handoff_timing.py $$level --report $(HANDOFF_CHECK_REPORTS)/$$level/report.json \
+	    python3 scripts/checks/handoff_timing.py $$level --report $(HANDOFF_CHECK_REPORTS)/$$level$(HANDOFF_SUFFIX)/report.json \
 	        --views $(HANDOFF_CHECK_VIEWS)/$$level --results $(HANDOFF_CHECK_OUT)/$$level \
 	        --modes $(HANDOFF_CHECK_MODES) --corners $(HANDOFF_CHECK_CORNERS) --table $(HANDOFF_CHECK_OUT)/$$level.tsv || status=1; \
 	done; \

@@ -9,7 +9,9 @@ chip's TopMetal2 mesh and drives its test pins from the test controller.
 These notes give what the chip needs to place, connect, time and test the
 block. What is seen at the ports is specified in the Speedwell-CLU Interface,
 and the floorplan, clocking and test structure in the Speedwell-CLU
-Specification.
+Specification. Revision B, made from revision A (release 1.1) in metal
+alone, is described in the Speedwell-CLU Revision B document, and what it
+changes for the chip is under Revision B below.
 
 Runs behind the figures
 =======================
@@ -742,8 +744,9 @@ Memory BIST
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Its
 instruction codes, data register lengths and capture values, the IDCODE
-(0x1C1D0001) and the MBIST_STATUS bit order are in the Speedwell-CLU
-Interface, section TAP, and the hand-off carries that document.
+(0x1C1D0001 in revision A, 0x2C1D0001 in revision B) and the MBIST_STATUS
+bit order are in the Speedwell-CLU Interface, section TAP, and the hand-off
+carries that document.
 
 A run goes as follows:
 
@@ -926,7 +929,8 @@ into use needs only its data and reset rewired. The Specification, section
 Spare cells, gives the grid and the rules, and ``NAME_spares.tsv`` the
 places.
 
-The IDCODE version (bits 31 to 28, now 1) can also change in metal alone.
+The IDCODE version (bits 31 to 28, 1 in revision A and 2 in revision B)
+can also change in metal alone.
 Each bit is driven by ``u_tap.u_version_K.u_high`` or ``u_low``, a tie-high
 and a tie-low cell side by side, and a new revision moves the bit's net from
 one to the other.
@@ -944,6 +948,60 @@ run-time copy of the TAP with the new IDCODE. For version 2 on the release
 1.1 top, two nets were routed again with 17.3 um more wire and four more
 vias, and only Metal1 to Metal3, Via1 and Via2 differ (run record "Trial
 metal change: IDCODE version 1 to 2").
+
+Revision B
+==========
+
+Revision B is revision A with two values changed in metal alone. Every
+engine's ``CHARGE_MIN`` resets to 0x1 in place of 0x0, and the IDCODE reads
+0x2C1D0001 (version 2) in place of 0x1C1D0001 (version 1). The
+Speedwell-CLU Revision B document, sections Metal change of the engine and
+Metal change of the top, gives the change. Revision B keeps every cell,
+place and pin of revision A, its outline and its power grid, so the block is
+placed, fed and connected as before.
+
+.. list-table:: Views of revision B (NAME is ``clu_top`` or ``clu_engine``)
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Against revision A
+   * - ``NAME.gds``
+     - changed in metal alone, the engine on Metal1 to Metal4 and Via1 to
+       Via3 and the top on Metal1 to Metal3, Via1 and Via2. The top's GDS
+       holds revision B's engines.
+   * - ``NAME.v``
+     - changed, with three spare inverters in use in the engine and two
+       version bits moved to their other tie cells in the top
+   * - ``NAME_CORNER.spef``
+     - extracted again from revision B's layouts
+   * - ``NAME_slow.lib``, ``NAME_typ.lib``, ``NAME_fast.lib``
+     - written again from the parasitics of revision B's own sign-off runs
+   * - ``clu_engine.lef``
+     - equal to revision A's
+
+The scan chains keep their cells, order and lengths, because no scan
+connection moves. Revision A's scan patterns are not valid on revision B,
+however. In every engine the two flops that hold ``CHARGE_MIN`` bit 0 now
+hold its complement, so they, and the flops behind the charge comparison,
+capture other values than revision A's netlist predicts. Patterns for
+revision B must be generated and simulated on revision B's hand-off
+netlists.
+
+The spare inverters ``spare_045_inv0``, ``spare_045_inv1`` and
+``spare_051_inv0`` of the engine are in use in revision B and no longer free
+for a later change.
+
+The IDCODE tells the revisions apart. It is selected after ``trst_n`` and
+reads 0x1C1D0001 on revision A and 0x2C1D0001 on revision B.
+
+Revision B discards every hit of charge 0 until ``CHARGE_MIN`` is written.
+A system that needs those hits must write ``CHARGE_MIN`` 0 within the first
+event after every ``rst_n`` and every MBIST_RUN (event T of the restart
+alignment), and keeps them from the event after it. A write that comes
+before a lane's first marker after the restart is discarded with the other
+words of the restart alignment, and event T discards its hits of charge 0
+in any case (Speedwell-CLU Interface, section Configuration registers).
 
 Open items
 ==========

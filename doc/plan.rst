@@ -14,7 +14,9 @@ the lane slices, the record arbiter, two dividers, the output queue, the TAP,
 the BIST sequencer and the reset synchronizer. Everything seen at the ports,
 every register and every word format is given in the Speedwell-CLU Interface
 document. This document gives the structure, the sizes and the reasons for
-them.
+them. Revision B, made from revision A (release 1.1) in metal alone, differs
+only in the reset value of ``CHARGE_MIN`` and in the IDCODE version, as the
+Speedwell-CLU Revision B document, section What differs, gives.
 
 Units
 =====
@@ -103,6 +105,10 @@ which carries the close action, and GAP), or the marker's own slot (END).
 * A discarded hit (disabled stream or charge below ``CHARGE_MIN``), a
   configuration word and a reserved word take one cycle each and are no
   change. A dropped hit has already counted as a change at decode.
+* A hit of charge 0 is kept while ``CHARGE_MIN`` is 0, its reset value in
+  revision A, and then follows the rules of a kept hit above. Revision B
+  resets ``CHARGE_MIN`` to 1, so such a hit is discarded until
+  ``CHARGE_MIN`` is written.
 
 The close action of a CHANGE slot depends on the stream's last column L:
 column L+1 is NEXT, column L is NONE (a return to the stream's own column
@@ -893,7 +899,10 @@ sweep and tie fanout repair, so both keep their names
 pulls anywhere, is set on its twin's place before detailed placement, so
 the two stand side by side. The capture logic reads each bit as a signal,
 so a later revision changes its version by rerouting one net per bit in
-metal, from one tie cell to the other. The value stays 1 in this release.
+metal, from one tie cell to the other. The version is 1 in revision A
+(release 1.1, IDCODE 0x1C1D0001) and 2 in revision B (IDCODE 0x2C1D0001),
+where bits 28 and 29 have moved to their other tie cells (Speedwell-CLU
+Revision B, section Metal change of the top).
 
 Port budgets
 ============
@@ -1070,7 +1079,8 @@ While ``rst_n`` is asserted and until the synchronizer releases, every
 transfer while the logic behind it is in reset. After release every lane
 restarts with the alignment of the Speedwell-CLU Interface, section Restart
 alignment. The configuration registers sit in the data path, so both ``rst_n``
-and MBIST_RUN return them to their reset values.
+and MBIST_RUN return them to their reset values (``CHARGE_MIN`` to 0x0 in
+revision A and 0x1 in revision B).
 
 Modes
 =====

@@ -46,8 +46,8 @@ REVB_TOP_RTL = $(REVB_PACKAGES) $(filter-out $(REVB_PACKAGES),$(wildcard $(REVB_
     $(wildcard $(REVB_SOURCE)/rtl/engine/*.sv) $(wildcard $(REVB_SOURCE)/rtl/top/*.sv))
 
 revb-synth:
-	$(call synthesize,clu_engine,$(REVB_SOURCE)/synth/clu_engine,$(REVB_ENGINE_RTL),$(ENGINE_SDC))
-	$(call synthesize_top,$(REVB_SOURCE)/synth/clu_top,$(REVB_TOP_RTL),$(CLU_TOP_SDC),$(CLU_ENGINE_SLOW_LIB),$(CLU_ENGINE_LEF))
+	$(call synthesize,clu_engine,build/eco/synth_$(REVB)/clu_engine,$(REVB_ENGINE_RTL),$(ENGINE_SDC))
+	$(call synthesize_top,build/eco/synth_$(REVB)/clu_top,$(REVB_TOP_RTL),$(CLU_TOP_SDC),$(CLU_ENGINE_SLOW_LIB),$(CLU_ENGINE_LEF))
 
 # FUNCTION OF REVISION B
 # Lock, design, bench, coverage and mutants of the patched copy.
@@ -156,3 +156,55 @@ revb-signoff:
 	$(MAKE) --no-print-directory revb-signoff-top
 	$(MAKE) --no-print-directory revb-top-views
 	$(MAKE) --no-print-directory revb-checks
+
+# HAND-OFF OF REVISION B
+# The views of both levels as for revision A, from revision B's layouts and
+# sign-off runs, into a folder of their own, with the change's own records:
+# the change script's report, the nets whose pins or wires differ from
+# revision A's, and the spare table, which marks the cells in use.
+REVB_HANDOFF := build/handoff/$(REVB)
+REVB_HANDOFF_SETTINGS = HANDOFF=$(REVB_HANDOFF) HANDOFF_SDC_OUT=build/handoff_sdc_$(REVB) HANDOFF_CHECK_OUT=build/handoff_timing_$(REVB) \
+    HANDOFF_SUFFIX=_$(REVB) ENGINE_STAGES=$(CURDIR)/$(REVB_ENGINE_RESULTS) TOP_RESULTS=$(CURDIR)/$(REVB_TOP_RESULTS) \
+    TOP_ENGINE_VIEWS=$(CURDIR)/$(REVB_ENGINE_RESULTS) SCAN_BUILD=build/scan_$(REVB)
+
+.PHONY: revb-handoff
+revb-handoff:
+	$(MAKE) --no-print-directory scan-chains SCAN_BUILD=build/scan_$(REVB) \
+	    SCAN_ENGINE_RESULTS=$(REVB_ENGINE_RESULTS) SCAN_TOP_RESULTS=$(REVB_TOP_RESULTS)
+	$(MAKE) --no-print-directory handoff-sdc $(REVB_HANDOFF_SETTINGS)
+	$(MAKE) --no-print-directory handoff-views $(REVB_HANDOFF_SETTINGS)
+	$(MAKE) --no-print-directory revb-metal-change
+	mkdir -p $(REVB_HANDOFF)/eco
+	cp $(REVB_ENGINE_REPORTS)/eco_plan.txt $(REVB_HANDOFF)/eco/clu_engine_change.txt
+	grep -E "^(version bit|nets rerouted|cells unchanged)" $(TOP_BUILD)/flow/logs/ihp-sg13g2/clu_top/$(REVB)/6_0_eco_version.log \
+	    > $(REVB_HANDOFF)/eco/clu_top_change.txt
+	cp $(REVB_CHECKS)/metal_change_engine.txt $(REVB_HANDOFF)/eco/clu_engine_metal_change.txt
+	cp $(REVB_CHECKS)/metal_change_top.txt $(REVB_HANDOFF)/eco/clu_top_metal_change.txt
+	grep -h "in use" $(REVB_HANDOFF)/eco/*.txt || true
+	awk -F'\t' '$$7 == "used"' $(REVB_HANDOFF)/clu_engine/clu_engine_spares.tsv $(REVB_HANDOFF)/clu_top/clu_top_spares.tsv
+
+# PATHS OF THE CHANGE
+# The worst setup and hold slack through the engine's changed pins, on the
+# hand-off views of each revision, in func at the slow and fast corners. The
+# pins are the loads that the change script moved; in revision A they read
+# the registers directly.
+REVB_PATHS_OUT := $(REVB_CHECKS)/paths
+REVB_PATHS_PINS = $(shell sed -n 's/^spare [^ ]*: [^ ]* into //p' $(REVB_ENGINE_REPORTS)/eco_plan.txt)
+
+# $(call revb_path_session,NAME,VIEWS,CORNER) times one revision at one corner
+define revb_path_session
+	PATHS_LIBS="$(HANDOFF_LIBS_$(3))" PATHS_NETLIST=$(2)/clu_engine/clu_engine.v PATHS_TOP=clu_engine \
+	PATHS_SDC=$(2)/clu_engine/clu_engine_func_$(3).sdc PATHS_SPEF=$(2)/clu_engine/clu_engine_$(3).spef \
+	PATHS_PINS='$(REVB_PATHS_PINS)' PATHS_RESULT=$(REVB_PATHS_OUT)/$(1)_$(3).tsv \
+	    sta -no_init -exit -threads 1 scripts/checks/eco_paths.tcl > $(REVB_PATHS_OUT)/$(1)_$(3).log 2>&1 \
+	    || { tail -5 $(REVB_PATHS_OUT)/$(1)_$(3).log; exit 1; }
+	echo "$(1) $(3)" && cat $(REVB_PATHS_OUT)/$(1)_$(3).tsv
+
+endef
+
+.PHONY: revb-paths
+revb-paths:
+	rm -rf $(REVB_PATHS_OUT) && mkdir -p $(REVB_PATHS_OUT)
+	test -n "$(REVB_PATHS_PINS)"
+	$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(call revb_path_session,base,$(HANDOFF),$(corner)))
+	$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(call revb_path_session,$(REVB),$(REVB_HANDOFF),$(corner)))

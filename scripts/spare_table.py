@@ -75,7 +75,7 @@ def read_def(path, sizes):
         members = re.findall(r"\( (\S+) (\S+) \)", head)
         name = head.split()[1] if len(head.split()) > 1 else ""
         if members:
-            nets.append((name.replace("\\", ""), [member.replace("\\", "") for member, _ in members]))
+            nets.append((name.replace("\\", ""), [(member.replace("\\", ""), pin) for member, pin in members]))
     return cells, nets, blocked
 
 
@@ -127,9 +127,9 @@ def check(def_path, level, config, lefs, out):
     nearest = {}
     worst = (0.0, "")
     judged = 0
-    for name, members in nets:
+    for name, pins in nets:
         best = None
-        for member in members:
+        for member in sorted({member for member, _ in pins}):
             if NAME.match(member) or member not in cells:
                 continue
             master = cells[member][0]
@@ -155,14 +155,30 @@ def check(def_path, level, config, lefs, out):
     if worst[0] > limit:
         failures.append(f"net {worst[1]} lies {worst[0]:.1f} um from the nearest spare group, over {limit:.1f} um")
 
+    # USE
+    # A spare cell is in use once a net of the design reaches it; a free one
+    # sits on its own group's tie nets alone, and a free flop on the clock.
+    used = {}
+    for name, pins in nets:
+        if NAME.match(name):
+            continue
+        for member, pin in pins:
+            if NAME.match(member) and pin != "CLK":
+                used.setdefault(member, []).append(name)
+    if used:
+        for member in sorted(used):
+            print(f"spares {level}: {member} in use on {', '.join(sorted(used[member]))}")
+    print(f"spares {level}: {len(used)} spare cells in use")
+
     if out:
         with open(out, "w") as table:
-            table.write("group\tcell\tinstance\tx_um\ty_um\tlevel\n")
+            table.write("group\tcell\tinstance\tx_um\ty_um\tlevel\tstate\tnets\n")
             for index, members in sorted(groups.items()):
                 for role in ROLES:
                     if role in members:
                         name, master, x, y, _ = members[role]
-                        table.write(f"{index}\t{master}\t{name}\t{x:.2f}\t{y:.2f}\t{level}\n")
+                        state = "used" if name in used else "free"
+                        table.write(f"{index}\t{master}\t{name}\t{x:.2f}\t{y:.2f}\t{level}\t{state}\t{','.join(sorted(used.get(name, []))) or '-'}\n")
         print(f"spares {level}: {sum(len(members) for members in groups.values())} cells listed in {out}")
     return failures
 

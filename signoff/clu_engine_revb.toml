@@ -5,7 +5,7 @@ design = "build/eco/revb/designs/clu_engine.json"
 # Revision B of the engine, made in metal alone on revision A's final layout
 # (eco/eco.mk). Its design is the patched copy in the build folder.
 [files]
-synth = "build/eco/revb/synth/clu_engine/netlist.v"
+synth = "build/eco/synth_revb/clu_engine/netlist.v"
 def = "build/clu_engine/results/ihp-sg13g2/clu_engine/revb/6_final.def"
 gds = "build/clu_engine/results/ihp-sg13g2/clu_engine/revb/6_final.gds"
 

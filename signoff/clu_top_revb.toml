@@ -10,7 +10,7 @@ engine = "build/clu_engine/results/ihp-sg13g2/clu_engine/revb"
 top = "build/clu_top/flow/results/ihp-sg13g2/clu_top/revb"
 
 [files]
-synth = "build/eco/revb/synth/clu_top/netlist.v"
+synth = "build/eco/synth_revb/clu_top/netlist.v"
 def = "$top/6_final.def"
 gds = "$top/6_final.gds"
 
