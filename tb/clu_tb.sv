@@ -209,6 +209,7 @@ module clu_tb;
     // Output handshake and latency
     int          ready_percent = 100;
     int          ready_stall = 0;
+    int          ready_grants = 0;                       // single cycles of cluster_ready within a stall
     bit          ready_low_since_input = 1'b0;
     bit          output_since_input = 1'b1;
     bit          lone_candidate = 1'b0;                  // the last word came after 40 quiet cycles on every port
@@ -600,7 +601,9 @@ module clu_tb;
         // Output back-pressure
         if (ready_stall > 0) begin
             ready_stall--;
-            next_ready = 1'b0;
+            next_ready = ready_grants > 0;
+            if (ready_grants > 0)
+                ready_grants--;
         end else if (ready_percent >= 100) begin
             next_ready = 1'b1;
         end else begin
@@ -1636,7 +1639,7 @@ module clu_tb;
     int loop_extra_stream1  = 6;
     int loop_extra_clusters = 4;
 
-    task automatic load_wide_case();
+    task automatic load_wide_case(string name);
         int count;
         int records;
         int column;
@@ -1684,7 +1687,7 @@ module clu_tb;
                 wide_wait_word = count;
             for (int band = 0; band < loop_bands; band++) begin
                 for (int k = band; k < loop_wide; k += loop_bands) begin
-                    if (relative >= k + 3 - wide_widths[k] && relative <= k + 2) begin
+                    if (relative >= k + 3 - wide_widths[k % WIDE_CLUSTERS] && relative <= k + 2) begin
                         for (row = 8 * band; row <= 8 * band + k % 3; row++) begin
                             column = WIDE_BASE + relative;
                             lane_words[0][count++] = hit_word(0, column, row, wide_charge(k, column, row));
@@ -1695,7 +1698,7 @@ module clu_tb;
         end
         for (int k = 0; k < loop_wide; k++) begin
             shape_clear();
-            first = k + 3 - wide_widths[k];
+            first = k + 3 - wide_widths[k % WIDE_CLUSTERS];
             for (int relative = first; relative <= k + 2; relative++)
                 for (row = 8 * (k % loop_bands); row <= 8 * (k % loop_bands) + k % 3; row++)
                     void'(shape_pixel(0, WIDE_BASE + relative, row, wide_charge(k, WIDE_BASE + relative, row)));
@@ -1718,18 +1721,15 @@ module clu_tb;
         group_trailer.push_back({1'b1, 7'd1, 56'b0});
         group_left.push_back(2);
         group_done.push_back(1'b0);
-        $display("case wide_batches: %0d words on lane 0, the change into column %0d at word %0d",
-                 count, WIDE_BASE + WIDE_FIFTH, wide_wait_word);
+        $display("case %s: %0d words on lane 0, the change into column %0d at word %0d",
+                 name, count, WIDE_BASE + WIDE_FIFTH, wide_wait_word);
     endtask
 
-    task automatic run_wide_batches();
-        int taken;
-        int expected;
-        int errors;
-
-        errors = error_count;
+    // Stalls the output, lets lanes 1 to 3 fill it and then lane 0 send
+    // until a change waits for a close batch.
+    task automatic fill_wide_batches(string name);
         reset_for_case();
-        load_wide_case();
+        load_wide_case(name);
         begin_restart();
         groups_abandoned  = 0;
         min_pixels_raised = 1'b0;
@@ -1743,6 +1743,15 @@ module clu_tb;
         wait_held(4'b1110, 5000);
         lane_length[0] = wide_length[0];
         wait_held(4'b0001, 5000);
+    endtask
+
+    task automatic run_wide_batches();
+        int taken;
+        int expected;
+        int errors;
+
+        errors = error_count;
+        fill_wide_batches("wide_batches");
         // Four batches pass the changes into counted columns 4 to 7, and the
         // fifth change holds the lane with a full path to the decode stage.
         taken    = lane_next[0];
@@ -1758,11 +1767,70 @@ module clu_tb;
         $display("wide_batches: %0d records, %0d trailers, %0d errors", records_seen, trailers_seen, error_count - errors);
     endtask
 
+    // BENCH CASE FOR WIDE ROOTS IN BATCHES TAKEN OUT OF ORDER
+    // The wide-root case again, with 24 counted clusters and no filler, so
+    // that the first roots leave at once and reuse their labels. Once a
+    // change waits, the output is let go for single cycles until lane 0
+    // takes a word, and is then stalled until the lane waits again. Each
+    // step thus sends one more root of lane 0 and frees the batch it was in,
+    // and the waiting change takes that batch while the other three stay
+    // busy. The engine sends the waiting roots in its own order, not in the
+    // order of their changes, so the batches are taken again out of turn,
+    // batch 0 among them while batches 1 to 3 are busy, and each wide root
+    // waits in its batch while later changes take the others.
+    localparam int WIDE_STEP_WAIT      = 30;     // cycles for one record slot to reach lane 0's decode stage
+    localparam int WIDE_ORDER_CLUSTERS = 24;
+    localparam int WIDE_ORDER_STEPS    = 4;      // least steps, one for each batch
+
+    task automatic run_wide_orders();
+        int errors;
+        int steps;
+        int grants;
+        int taken;
+
+        errors           = error_count;
+        loop_wide        = WIDE_ORDER_CLUSTERS;
+        loop_wide_filler = 0;
+        fill_wide_batches("wide_orders");
+        loop_wide        = WIDE_CLUSTERS;
+        loop_wide_filler = WIDE_FILLER;
+
+        steps  = 0;
+        grants = 0;
+        while (lane_next[0] < wide_length[0] && grants < 500) begin
+            taken = lane_next[0];
+            while (lane_next[0] == taken && grants < 500) begin
+                ready_grants = 1;
+                grants++;
+                repeat (WIDE_STEP_WAIT) @(posedge clk);
+            end
+            steps++;
+            wait_held(4'b0001, 5000);
+        end
+        $display("wide_orders: lane 0 sent its %0d words in %0d steps, %0d single cycles of cluster_ready",
+                 wide_length[0], steps, grants);
+        if (lane_next[0] < wide_length[0])
+            fail($sformatf("wide_orders: lane 0 stopped at word %0d of %0d with the output let go one cycle at a time",
+                           lane_next[0], wide_length[0]));
+        if (steps < WIDE_ORDER_STEPS)
+            fail($sformatf("wide_orders: lane 0 was held %0d times with every batch busy, expected at least %0d",
+                           steps, WIDE_ORDER_STEPS));
+
+        ready_stall = 0;
+        wait_case(100000);
+        $display("wide_orders: %0d records, %0d trailers, %0d errors", records_seen, trailers_seen, error_count - errors);
+    endtask
+
     // The model's merge case, closes at full rate on one lane, close
-    // batches under back-pressure, and wide roots in busy batches.
-    // +wide_only runs the last case alone, so that its own errors are printed.
+    // batches under back-pressure, and wide roots in busy batches, taken in
+    // turn and out of order. +wide_only and +orders_only run one of the last
+    // two cases alone, so that its own errors are printed.
     task automatic run_merge();
-        if (!$test$plusargs("wide_only")) begin
+        bit wide_only;
+        bit orders_only;
+        wide_only   = $test$plusargs("wide_only");
+        orders_only = $test$plusargs("orders_only");
+        if (!wide_only && !orders_only) begin
             run_plain("merge");
             if (lone_checked < 2)
                 fail($sformatf("%0d lone clusters timed in the merge case, expected the two combs", lone_checked));
@@ -1770,7 +1838,10 @@ module clu_tb;
             run_full_rate_closes("lone_closes");
             run_batches();
         end
-        run_wide_batches();
+        if (!orders_only)
+            run_wide_batches();
+        if (!wide_only)
+            run_wide_orders();
     endtask
 
     // Unequal event lengths, then one lane held while the others run ahead.

@@ -16,18 +16,28 @@ define bench_fault
 	cp -r rtl $(BENCH_FAULTS_OUT)/$(1)/rtl
 	if [ -f $(BENCH_FAULTS_CASES)/$(1).patch ]; then patch -s -p1 -d $(BENCH_FAULTS_OUT)/$(1) < $(BENCH_FAULTS_CASES)/$(1).patch; fi
 	$(call bench_build,clu_tb,$(CHECK_TIE_MODEL) $(patsubst rtl/%,$(BENCH_FAULTS_OUT)/$(1)/rtl/%,$(shell cat tb/clu_tb.f)),$(BENCH_FAULTS_OUT)/$(1)/bench)
+	$(call bench_fault_run,$(1),$(2),$(3),$(2))
+endef
+
+# $(call bench_fault_run,NAME,TEST,PLUSARGS,LOG) runs TEST again on the bench
+# built for NAME, into OUT/NAME/LOG.log.
+define bench_fault_run
 	timeout $(BENCH_FAULTS_TIMEOUT) $(BENCH_FAULTS_OUT)/$(1)/bench/obj/sim +test=$(2) $(3) +period_ns=7.142 \
-	    > $(BENCH_FAULTS_OUT)/$(1)/$(2).log 2>&1; echo "$(1): test=$(2) ended with status $$?"
+	    > $(BENCH_FAULTS_OUT)/$(1)/$(4).log 2>&1; echo "$(1): test=$(2) $(3) ended with status $$?"
 endef
 
 # The span faults must give a wrong record of a wide root on lane 0 in the
-# wide-root case of test=merge, run alone. The lost cycle must bring the
+# wide-root case of test=merge, run alone. The batch fault must pass that
+# case and give a wrong record of a wide root in the case that takes the
+# batches out of order. The lost cycle must bring the
 # workload's figure below the bound. A source that leaves three idle cycles
 # before every word, on the RTL as it is, must fail the workload run's
 # held-lane check, since the engines then never hold a lane.
 bench-fault-demo: $(CHECK_TIE_MODEL)
 	$(call bench_fault,span_from_batch0,merge,+wide_only)
 	$(call bench_fault,batch_copies_folded,merge,+wide_only)
+	$(call bench_fault,batch0_only_idle,merge,+wide_only)
+	$(call bench_fault_run,batch0_only_idle,merge,+orders_only,orders)
 	$(call bench_fault,change_extra_gap,workload,)
 	$(call bench_fault,slow_source,workload,+source_gap=3)
 	status=0; \
@@ -38,6 +48,14 @@ bench-fault-demo: $(CHECK_TIE_MODEL)
 	        echo "PASS $$name: $$(grep "^wide_batches: .* errors$$" $$log)"; \
 	    else echo "FAIL $$name: the wide-root case did not fail, see $$log"; status=1; fi; \
 	done; \
+	log=$(BENCH_FAULTS_OUT)/batch0_only_idle/merge.log; \
+	orders=$(BENCH_FAULTS_OUT)/batch0_only_idle/orders.log; \
+	grep "^wide_batches: .* errors$$" $$log; \
+	grep -m 4 "^ERROR.*unexpected record.*lane 0 stream 0 .* count [2-9]" $$orders; \
+	if grep -q "^BENCH PASS$$" $$log && grep -q "^ERROR.*unexpected record.*lane 0 stream 0 .* count [2-9]" $$orders \
+	    && ! grep -q "^BENCH PASS$$" $$orders; then \
+	    echo "PASS batch0_only_idle: $$(grep "^wide_orders: .* errors$$" $$orders)"; \
+	else echo "FAIL batch0_only_idle: the wide-root case failed or the out-of-order case passed, see $$log and $$orders"; status=1; fi; \
 	log=$(BENCH_FAULTS_OUT)/change_extra_gap/workload.log; \
 	grep "^lane [0-9]:\|^FIGURE throughput_pct\|^ERROR" $$log | head -8; \
 	figure=$$(sed -n 's/^FIGURE throughput_pct //p' $$log); \
