@@ -1399,6 +1399,102 @@ module clu_tb;
                            name, figure, real'(CLOSE_MINIMUM) / 10.0));
     endtask
 
+    // BENCH CASE FOR THE DECODE TIMING OF A LANE'S LAST WORDS
+    // The throughput figure can't see the last eleven words of a lane, which
+    // the engine decodes after the lane's last take. Here lane 0 sends lone
+    // pixels of stream 0 in every other column, back to back, so that every
+    // word is a jump that closes the pixel before it and the marker closes
+    // the last. The other lanes send their markers alone. Nothing competes
+    // for the output, so each record leaves a fixed time after the first
+    // decode slot of the word that closes it. For the last eleven words that
+    // slot follows from the last take and the bound cost of the words ahead
+    // of it, as the end of the figure's window does, so a lost cycle among
+    // them makes a record late.
+    localparam int TAIL_PIXELS = 40;
+    localparam int LONE_CYCLES = 18;         // take of the closing word to cluster_valid, nothing competing
+
+    longint tail_output [TAIL_PIXELS];
+    bit     tail_watch = 1'b0;
+
+    // Output cycle of each pixel's record, read after the edge has been counted
+    always @(posedge clk) begin
+        bit          taken;
+        logic [63:0] word;
+        taken = tail_watch && cluster_valid && cluster_ready;
+        word  = cluster_data;
+        #(0.1);
+        if (taken && !word[63] && word[37:29] < 9'(2 * TAIL_PIXELS))
+            tail_output[word[37:29] / 2] = cycle;
+    end
+
+    task automatic load_tail_case();
+        int count;
+
+        clear_expected();
+        for (int lane = 0; lane < LANES; lane++) begin
+            count = 0;
+            lane_words[lane][count++] = marker_word(127);
+            if (lane == 0) begin
+                for (int pixel = 0; pixel < TAIL_PIXELS; pixel++) begin
+                    lane_words[lane][count++] = hit_word(0, 2 * pixel, 100 + pixel, 1 + pixel % 15);
+                    expect_word(0, single_pixel_record(0, 0, 0, 2 * pixel, 100 + pixel, 1 + pixel % 15));
+                end
+            end
+            lane_words[lane][count++] = marker_word(0);
+            lane_length[lane] = count;
+            lane_next[lane]   = 0;
+            lane_wait[lane]   = -1;
+        end
+        group_event.push_back(7'd0);
+        group_trailer.push_back({1'b1, 7'd0, 56'b0});
+        group_left.push_back(TAIL_PIXELS);
+        group_done.push_back(1'b0);
+        $display("case tail: %0d lone pixels in every other column, %0d words on lane 0", TAIL_PIXELS, lane_length[0]);
+    endtask
+
+    task automatic run_tail();
+        int     errors;
+        int     first;
+        int     late;
+        longint slot;
+        longint expected;
+
+        errors = error_count;
+        reset_for_case();
+        load_tail_case();
+        begin_restart();
+        groups_abandoned  = 0;
+        min_pixels_raised = 1'b0;
+        for (int pixel = 0; pixel < TAIL_PIXELS; pixel++)
+            tail_output[pixel] = 0;
+        clear_stats();
+        wait (!restart_pending && !align_pending);
+        stats_on   = 1'b1;
+        tail_watch = 1'b1;
+        wait_case(100000);
+        stats_on   = 1'b0;
+        tail_watch = 1'b0;
+        check_held(0);
+
+        // Word i of the lane is pixel i, or the marker after the last, and
+        // closes pixel i - 1. The decode finished the word HELD_WORDS ahead
+        // of the last one DECODE_TO_TAKE cycles before the last take.
+        late  = 0;
+        first = stat_words[0] - HELD_WORDS;
+        slot  = stat_last[0] - DECODE_TO_TAKE + 1;
+        for (int i = first; i < stat_words[0]; i++) begin
+            expected = slot + LONE_CYCLES - TAKE_TO_DECODE + 1;
+            if (i >= 1 && i <= TAIL_PIXELS && tail_output[i - 1] != expected) begin
+                late++;
+                fail($sformatf("tail: the record of pixel %0d, closed by word %0d of %0d, left in cycle %0d, expected %0d from the last take in cycle %0d",
+                               i - 1, i, stat_words[0], tail_output[i - 1], expected, stat_last[0]));
+            end
+            slot += stat_recent_cost[0][i % HELD_WORDS];
+        end
+        $display("tail: lane 0 took %0d words, the last in cycle %0d, and %0d records closed by its last %0d words left off time, %0d errors",
+                 stat_words[0], stat_last[0], late, HELD_WORDS, error_count - errors);
+    endtask
+
     // BENCH CASE FOR CLOSE BATCHES UNDER BACK-PRESSURE
     // In each episode the output is stalled and lanes 1 to 3 fill the output
     // queue with lone pixels. Lane 0 then holds some labels open in stream 1
@@ -1830,12 +1926,17 @@ module clu_tb;
         bit orders_only;
         wide_only   = $test$plusargs("wide_only");
         orders_only = $test$plusargs("orders_only");
+        if ($test$plusargs("tail_only")) begin
+            run_tail();
+            return;
+        end
         if (!wide_only && !orders_only) begin
             run_plain("merge");
             if (lone_checked < 2)
                 fail($sformatf("%0d lone clusters timed in the merge case, expected the two combs", lone_checked));
             run_full_rate_closes("closes");
             run_full_rate_closes("lone_closes");
+            run_tail();
             run_batches();
         end
         if (!orders_only)

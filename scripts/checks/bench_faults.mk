@@ -32,7 +32,10 @@ endef
 # batches out of order. The lost cycle must bring the
 # workload's figure below the bound. A source that leaves three idle cycles
 # before every word, on the RTL as it is, must fail the workload run's
-# held-lane check, since the engines then never hold a lane.
+# held-lane check, since the engines then never hold a lane. A cycle lost
+# only where the input FIFO runs dry must leave the workload run passing at
+# its figure and make a record late in the case that times a lane's last
+# words.
 bench-fault-demo: $(CHECK_TIE_MODEL)
 	$(call bench_fault,span_from_batch0,merge,+wide_only)
 	$(call bench_fault,batch_copies_folded,merge,+wide_only)
@@ -40,6 +43,8 @@ bench-fault-demo: $(CHECK_TIE_MODEL)
 	$(call bench_fault_run,batch0_only_idle,merge,+orders_only,orders)
 	$(call bench_fault,change_extra_gap,workload,)
 	$(call bench_fault,slow_source,workload,+source_gap=3)
+	$(call bench_fault,change_gap_nearly_empty,workload,)
+	$(call bench_fault_run,change_gap_nearly_empty,merge,+tail_only,tail)
 	status=0; \
 	for name in span_from_batch0 batch_copies_folded; do \
 	    log=$(BENCH_FAULTS_OUT)/$$name/merge.log; \
@@ -67,4 +72,11 @@ bench-fault-demo: $(CHECK_TIE_MODEL)
 	if grep -q "lane [0-9] was not held" $$log && ! grep -q "^BENCH PASS$$" $$log; then \
 	    echo "PASS slow_source: the held-lane check failed"; \
 	else echo "FAIL slow_source: the held-lane check did not fire, see $$log"; status=1; fi; \
+	log=$(BENCH_FAULTS_OUT)/change_gap_nearly_empty/workload.log; \
+	tail=$(BENCH_FAULTS_OUT)/change_gap_nearly_empty/tail.log; \
+	grep "^FIGURE throughput_pct" $$log; \
+	grep -m 4 "^ERROR.*tail: the record of pixel" $$tail; \
+	if grep -q "^BENCH PASS$$" $$log && grep -q "^ERROR.*tail: the record of pixel" $$tail && ! grep -q "^BENCH PASS$$" $$tail; then \
+	    echo "PASS change_gap_nearly_empty: $$(grep "^tail: .* errors$$" $$tail)"; \
+	else echo "FAIL change_gap_nearly_empty: the workload run failed or the tail case passed, see $$log and $$tail"; status=1; fi; \
 	$(call check_verdict,bench-fault-demo,$$status)
