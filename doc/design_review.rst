@@ -195,9 +195,10 @@ Bench runs are named by their plusargs.
        marker's roots are still closing) and every case run that compares
        spans, ``test=edges`` among them. The case with wide roots fails on
        a design whose spans all come from close batch 0 and on one that
-       writes the copies of batches 2 and 3 into batches 0 and 1. Only one
-       batch order is exercised with every batch in use (batches 0 to 3 in
-       turn from an idle table).
+       writes the copies of batches 2 and 3 into batches 0 and 1. A second
+       case with wide roots takes the batches again out of turn, each freed
+       batch while the other three are busy, and fails on a design whose
+       column change takes busy batch 3 when batch 0 alone is free.
 
 The budget review also recomputed, and found sound: the pin counts and pitch,
 the 13-bit divider quotient, the label and record bank addressing, the scan

@@ -448,8 +448,13 @@ The window is therefore t_N - t_0 - 4 + c, where t_0 and t_N are the cycles
 in which the first and the last word are taken and c is the bound cost of the
 last eleven words. It holds only for a lane that is held near its last word,
 and the testbench fails the figure unless the lane was stalled during its last
-eleven takes. Lost cycles among those last words would go unseen. The figure
-of the workload run is that of the worst lane and must be at least 99.9%.
+eleven takes. Lost cycles among those last words don't reach the figure, so
+the testbench times them in a case of their own: a held lane of lone pixels,
+each word a jump that closes the pixel before it, in which the record closed
+by each of the last eleven words must leave a fixed time after that word's
+first decode slot, the latency of a lone cluster less the two cycles from the
+take to the decode stage. The figure of the workload run is that of the worst
+lane and must be at least 99.9%.
 
 A lone cluster reaches ``cluster_valid`` within 20 clk cycles of the edge at
 which the top takes the lane word that closes it (the first word of the next
@@ -1296,7 +1301,11 @@ Each run is selected by plusargs and ends with ``BENCH PASS`` or
        least the words up to the fifth closing change plus the 8-word FIFO.
        The batches are filled once with lone pixels and once with roots of
        two to four columns, whose spans must survive the waiting change, the
-       marker and the next event's changes.
+       marker and the next event's changes. The wide roots then fill the
+       batches again out of turn, with the output let go for one cycle at a
+       time, so that each freed batch is taken while the other three are
+       busy. The decode timing of a held lane's last eleven words is checked
+       through the records that they close.
    * - ``+test=lanes``
      - Unequal event lengths across lanes (latency of the early lane and the
        trailer's position) and the run-ahead limit with one lane paused.
