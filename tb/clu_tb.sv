@@ -209,6 +209,7 @@ module clu_tb;
     // Output handshake and latency
     int          ready_percent = 100;
     int          ready_stall = 0;
+    int          ready_grants = 0;                       // single cycles of cluster_ready within a stall
     bit          ready_low_since_input = 1'b0;
     bit          output_since_input = 1'b1;
     bit          lone_candidate = 1'b0;                  // the last word came after 40 quiet cycles on every port
@@ -600,7 +601,9 @@ module clu_tb;
         // Output back-pressure
         if (ready_stall > 0) begin
             ready_stall--;
-            next_ready = 1'b0;
+            next_ready = ready_grants > 0;
+            if (ready_grants > 0)
+                ready_grants--;
         end else if (ready_percent >= 100) begin
             next_ready = 1'b1;
         end else begin
@@ -1396,6 +1399,102 @@ module clu_tb;
                            name, figure, real'(CLOSE_MINIMUM) / 10.0));
     endtask
 
+    // BENCH CASE FOR THE DECODE TIMING OF A LANE'S LAST WORDS
+    // The throughput figure can't see the last eleven words of a lane, which
+    // the engine decodes after the lane's last take. Here lane 0 sends lone
+    // pixels of stream 0 in every other column, back to back, so that every
+    // word is a jump that closes the pixel before it and the marker closes
+    // the last. The other lanes send their markers alone. Nothing competes
+    // for the output, so each record leaves a fixed time after the first
+    // decode slot of the word that closes it. For the last eleven words that
+    // slot follows from the last take and the bound cost of the words ahead
+    // of it, as the end of the figure's window does, so a lost cycle among
+    // them makes a record late.
+    localparam int TAIL_PIXELS = 40;
+    localparam int LONE_CYCLES = 18;         // take of the closing word to cluster_valid, nothing competing
+
+    longint tail_output [TAIL_PIXELS];
+    bit     tail_watch = 1'b0;
+
+    // Output cycle of each pixel's record, read after the edge has been counted
+    always @(posedge clk) begin
+        bit          taken;
+        logic [63:0] word;
+        taken = tail_watch && cluster_valid && cluster_ready;
+        word  = cluster_data;
+        #(0.1);
+        if (taken && !word[63] && word[37:29] < 9'(2 * TAIL_PIXELS))
+            tail_output[word[37:29] / 2] = cycle;
+    end
+
+    task automatic load_tail_case();
+        int count;
+
+        clear_expected();
+        for (int lane = 0; lane < LANES; lane++) begin
+            count = 0;
+            lane_words[lane][count++] = marker_word(127);
+            if (lane == 0) begin
+                for (int pixel = 0; pixel < TAIL_PIXELS; pixel++) begin
+                    lane_words[lane][count++] = hit_word(0, 2 * pixel, 100 + pixel, 1 + pixel % 15);
+                    expect_word(0, single_pixel_record(0, 0, 0, 2 * pixel, 100 + pixel, 1 + pixel % 15));
+                end
+            end
+            lane_words[lane][count++] = marker_word(0);
+            lane_length[lane] = count;
+            lane_next[lane]   = 0;
+            lane_wait[lane]   = -1;
+        end
+        group_event.push_back(7'd0);
+        group_trailer.push_back({1'b1, 7'd0, 56'b0});
+        group_left.push_back(TAIL_PIXELS);
+        group_done.push_back(1'b0);
+        $display("case tail: %0d lone pixels in every other column, %0d words on lane 0", TAIL_PIXELS, lane_length[0]);
+    endtask
+
+    task automatic run_tail();
+        int     errors;
+        int     first;
+        int     late;
+        longint slot;
+        longint expected;
+
+        errors = error_count;
+        reset_for_case();
+        load_tail_case();
+        begin_restart();
+        groups_abandoned  = 0;
+        min_pixels_raised = 1'b0;
+        for (int pixel = 0; pixel < TAIL_PIXELS; pixel++)
+            tail_output[pixel] = 0;
+        clear_stats();
+        wait (!restart_pending && !align_pending);
+        stats_on   = 1'b1;
+        tail_watch = 1'b1;
+        wait_case(100000);
+        stats_on   = 1'b0;
+        tail_watch = 1'b0;
+        check_held(0);
+
+        // Word i of the lane is pixel i, or the marker after the last, and
+        // closes pixel i - 1. The decode finished the word HELD_WORDS ahead
+        // of the last one DECODE_TO_TAKE cycles before the last take.
+        late  = 0;
+        first = stat_words[0] - HELD_WORDS;
+        slot  = stat_last[0] - DECODE_TO_TAKE + 1;
+        for (int i = first; i < stat_words[0]; i++) begin
+            expected = slot + LONE_CYCLES - TAKE_TO_DECODE + 1;
+            if (i >= 1 && i <= TAIL_PIXELS && tail_output[i - 1] != expected) begin
+                late++;
+                fail($sformatf("tail: the record of pixel %0d, closed by word %0d of %0d, left in cycle %0d, expected %0d from the last take in cycle %0d",
+                               i - 1, i, stat_words[0], tail_output[i - 1], expected, stat_last[0]));
+            end
+            slot += stat_recent_cost[0][i % HELD_WORDS];
+        end
+        $display("tail: lane 0 took %0d words, the last in cycle %0d, and %0d records closed by its last %0d words left off time, %0d errors",
+                 stat_words[0], stat_last[0], late, HELD_WORDS, error_count - errors);
+    endtask
+
     // BENCH CASE FOR CLOSE BATCHES UNDER BACK-PRESSURE
     // In each episode the output is stalled and lanes 1 to 3 fill the output
     // queue with lone pixels. Lane 0 then holds some labels open in stream 1
@@ -1636,7 +1735,7 @@ module clu_tb;
     int loop_extra_stream1  = 6;
     int loop_extra_clusters = 4;
 
-    task automatic load_wide_case();
+    task automatic load_wide_case(string name);
         int count;
         int records;
         int column;
@@ -1684,7 +1783,7 @@ module clu_tb;
                 wide_wait_word = count;
             for (int band = 0; band < loop_bands; band++) begin
                 for (int k = band; k < loop_wide; k += loop_bands) begin
-                    if (relative >= k + 3 - wide_widths[k] && relative <= k + 2) begin
+                    if (relative >= k + 3 - wide_widths[k % WIDE_CLUSTERS] && relative <= k + 2) begin
                         for (row = 8 * band; row <= 8 * band + k % 3; row++) begin
                             column = WIDE_BASE + relative;
                             lane_words[0][count++] = hit_word(0, column, row, wide_charge(k, column, row));
@@ -1695,7 +1794,7 @@ module clu_tb;
         end
         for (int k = 0; k < loop_wide; k++) begin
             shape_clear();
-            first = k + 3 - wide_widths[k];
+            first = k + 3 - wide_widths[k % WIDE_CLUSTERS];
             for (int relative = first; relative <= k + 2; relative++)
                 for (row = 8 * (k % loop_bands); row <= 8 * (k % loop_bands) + k % 3; row++)
                     void'(shape_pixel(0, WIDE_BASE + relative, row, wide_charge(k, WIDE_BASE + relative, row)));
@@ -1718,18 +1817,15 @@ module clu_tb;
         group_trailer.push_back({1'b1, 7'd1, 56'b0});
         group_left.push_back(2);
         group_done.push_back(1'b0);
-        $display("case wide_batches: %0d words on lane 0, the change into column %0d at word %0d",
-                 count, WIDE_BASE + WIDE_FIFTH, wide_wait_word);
+        $display("case %s: %0d words on lane 0, the change into column %0d at word %0d",
+                 name, count, WIDE_BASE + WIDE_FIFTH, wide_wait_word);
     endtask
 
-    task automatic run_wide_batches();
-        int taken;
-        int expected;
-        int errors;
-
-        errors = error_count;
+    // Stalls the output, lets lanes 1 to 3 fill it and then lane 0 send
+    // until a change waits for a close batch.
+    task automatic fill_wide_batches(string name);
         reset_for_case();
-        load_wide_case();
+        load_wide_case(name);
         begin_restart();
         groups_abandoned  = 0;
         min_pixels_raised = 1'b0;
@@ -1743,6 +1839,15 @@ module clu_tb;
         wait_held(4'b1110, 5000);
         lane_length[0] = wide_length[0];
         wait_held(4'b0001, 5000);
+    endtask
+
+    task automatic run_wide_batches();
+        int taken;
+        int expected;
+        int errors;
+
+        errors = error_count;
+        fill_wide_batches("wide_batches");
         // Four batches pass the changes into counted columns 4 to 7, and the
         // fifth change holds the lane with a full path to the decode stage.
         taken    = lane_next[0];
@@ -1758,19 +1863,86 @@ module clu_tb;
         $display("wide_batches: %0d records, %0d trailers, %0d errors", records_seen, trailers_seen, error_count - errors);
     endtask
 
+    // BENCH CASE FOR WIDE ROOTS IN BATCHES TAKEN OUT OF ORDER
+    // The wide-root case again, with 24 counted clusters and no filler, so
+    // that the first roots leave at once and reuse their labels. Once a
+    // change waits, the output is let go for single cycles until lane 0
+    // takes a word, and is then stalled until the lane waits again. Each
+    // step thus sends one more root of lane 0 and frees the batch it was in,
+    // and the waiting change takes that batch while the other three stay
+    // busy. The engine sends the waiting roots in its own order, not in the
+    // order of their changes, so the batches are taken again out of turn,
+    // batch 0 among them while batches 1 to 3 are busy, and each wide root
+    // waits in its batch while later changes take the others.
+    localparam int WIDE_STEP_WAIT      = 30;     // cycles for one record slot to reach lane 0's decode stage
+    localparam int WIDE_ORDER_CLUSTERS = 24;
+    localparam int WIDE_ORDER_STEPS    = 4;      // least steps, one for each batch
+
+    task automatic run_wide_orders();
+        int errors;
+        int steps;
+        int grants;
+        int taken;
+
+        errors           = error_count;
+        loop_wide        = WIDE_ORDER_CLUSTERS;
+        loop_wide_filler = 0;
+        fill_wide_batches("wide_orders");
+        loop_wide        = WIDE_CLUSTERS;
+        loop_wide_filler = WIDE_FILLER;
+
+        steps  = 0;
+        grants = 0;
+        while (lane_next[0] < wide_length[0] && grants < 500) begin
+            taken = lane_next[0];
+            while (lane_next[0] == taken && grants < 500) begin
+                ready_grants = 1;
+                grants++;
+                repeat (WIDE_STEP_WAIT) @(posedge clk);
+            end
+            steps++;
+            wait_held(4'b0001, 5000);
+        end
+        $display("wide_orders: lane 0 sent its %0d words in %0d steps, %0d single cycles of cluster_ready",
+                 wide_length[0], steps, grants);
+        if (lane_next[0] < wide_length[0])
+            fail($sformatf("wide_orders: lane 0 stopped at word %0d of %0d with the output let go one cycle at a time",
+                           lane_next[0], wide_length[0]));
+        if (steps < WIDE_ORDER_STEPS)
+            fail($sformatf("wide_orders: lane 0 was held %0d times with every batch busy, expected at least %0d",
+                           steps, WIDE_ORDER_STEPS));
+
+        ready_stall = 0;
+        wait_case(100000);
+        $display("wide_orders: %0d records, %0d trailers, %0d errors", records_seen, trailers_seen, error_count - errors);
+    endtask
+
     // The model's merge case, closes at full rate on one lane, close
-    // batches under back-pressure, and wide roots in busy batches.
-    // +wide_only runs the last case alone, so that its own errors are printed.
+    // batches under back-pressure, and wide roots in busy batches, taken in
+    // turn and out of order. +wide_only and +orders_only run one of the last
+    // two cases alone, so that its own errors are printed.
     task automatic run_merge();
-        if (!$test$plusargs("wide_only")) begin
+        bit wide_only;
+        bit orders_only;
+        wide_only   = $test$plusargs("wide_only");
+        orders_only = $test$plusargs("orders_only");
+        if ($test$plusargs("tail_only")) begin
+            run_tail();
+            return;
+        end
+        if (!wide_only && !orders_only) begin
             run_plain("merge");
             if (lone_checked < 2)
                 fail($sformatf("%0d lone clusters timed in the merge case, expected the two combs", lone_checked));
             run_full_rate_closes("closes");
             run_full_rate_closes("lone_closes");
+            run_tail();
             run_batches();
         end
-        run_wide_batches();
+        if (!orders_only)
+            run_wide_batches();
+        if (!wide_only)
+            run_wide_orders();
     endtask
 
     // Unequal event lengths, then one lane held while the others run ahead.
