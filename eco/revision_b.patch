@@ -97,7 +97,7 @@ index 536a66b..547135b 100644
      // VERSION
      // Each version bit of the IDCODE comes from a tie cell of its own, so
 diff --git a/tb/clu_tb.sv b/tb/clu_tb.sv
-index 4ab9608..ac6f3ec 100644
+index 1a0ec6b..0f1d064 100644
 --- a/tb/clu_tb.sv
 +++ b/tb/clu_tb.sv
 @@ -23,7 +23,7 @@ module clu_tb;
@@ -109,7 +109,7 @@ index 4ab9608..ac6f3ec 100644
      localparam int          STATUS_BITS     = 20;
      localparam real         TCK_PERIOD_NS   = 50.0;
      localparam int          BIST_CYCLES     = 5132;   // from the pairs' start to done
-@@ -1321,11 +1321,338 @@ module clu_tb;
+@@ -1324,11 +1324,338 @@ module clu_tb;
          $display("case min_pixels: %0d words a lane", count);
      endtask
  
@@ -450,7 +450,7 @@ index 4ab9608..ac6f3ec 100644
      endtask
  
      // The model's exhaustion case, the bench's own case that saturates the
-@@ -1820,7 +2147,8 @@ module clu_tb;
+@@ -1992,7 +2319,8 @@ module clu_tb;
      endtask
  
      // Each rst_n alone in mid-traffic, with tck running and stopped, and with
@@ -460,7 +460,7 @@ index 4ab9608..ac6f3ec 100644
      task automatic run_reset_clk();
          logic [STATUS_BITS-1:0] status;
  
-@@ -1871,6 +2199,9 @@ module clu_tb;
+@@ -2043,6 +2371,9 @@ module clu_tb;
  
          wait_case(600000);
          $display("reset_clk: %0d restarts, %0d events cut", restart_count, groups_abandoned);
@@ -470,7 +470,7 @@ index 4ab9608..ac6f3ec 100644
      endtask
  
      // A reset at a set number of clk cycles from the rising tck edge that
-@@ -2083,8 +2414,9 @@ module clu_tb;
+@@ -2255,8 +2586,9 @@ module clu_tb;
          return $sformatf("u_engine%0d.%s.", index / 4, names[index % 4]);
      endfunction
  
@@ -482,7 +482,7 @@ index 4ab9608..ac6f3ec 100644
      task automatic run_tap();
          logic [STATUS_BITS-1:0] status;
          logic [STATUS_BITS-1:0] failing;
-@@ -2127,6 +2459,9 @@ module clu_tb;
+@@ -2299,6 +2631,9 @@ module clu_tb;
              fail($sformatf("BIST failed on the design: status %h", status));
          wait_case(600000);
  
