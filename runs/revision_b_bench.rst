@@ -2,13 +2,14 @@
 Bench: revision B, CHARGE_MIN reset and IDCODE
 =================================================
 
-Revision B changes two values in the RTL of release 1.1 (commit bf09049).
+Revision B changes two values in the RTL of release 1.1.
 Every engine's CHARGE_MIN, staged and active, resets to 1 instead of 0 after
 ``rst_n`` and after MBIST_RUN, so a hit of charge 0 is discarded until
 CHARGE_MIN is written 0. The IDCODE version becomes 2 (0x2C1D0001). The runs
-below were made on the revision B RTL with the model, cases and testbench of
-commits 3faad06 and ea70b47, with the testbench built in the simulator as
-sign-off builds it. No synthesis, layout or netlist step was run.
+below were made in a work tree with the revision B RTL and the model, case
+and testbench changes that ``eco/revision_b.patch`` carries (commit
+b47e52b), before the testbench's wide-order and tail cases were added, with
+the testbench built in the simulator as sign-off builds it. No synthesis, layout or netlist step was run.
 
 Model and cases
 ===============
@@ -183,7 +184,7 @@ Netlist BIST bench
 ==================
 
 The netlist BIST bench reads the IDCODE as well, and revision B's own checks
-run it from the patched copy, so it now expects 0x2C1D0001 (commit 5198d29).
+run it from the patched copy, so it now expects 0x2C1D0001.
 It was run in four states on the RTL in place of a netlist. On revision B it
 passed (``bist_netlist: MBIST_STATUS 00001 as expected``), and on revision
 A's RTL it failed with ``IDCODE read 1c1d0001, expected 2c1d0001``.

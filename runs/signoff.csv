@@ -13,6 +13,20 @@ clu_engine,setup_slack_ns,0.157555
 clu_engine,synth_cells,24123
 clu_engine,timed_endpoints,55819
 clu_engine,wire_length_um,2.20945e+06
+clu_engine_revb,bench_cycles,11212
+clu_engine_revb,bench_throughput_pct,100
+clu_engine_revb,cell_area_um2,542126
+clu_engine_revb,core_area_um2,1.75748e+06
+clu_engine_revb,die_area_um2,1.75748e+06
+clu_engine_revb,excepted_endpoints,0
+clu_engine_revb,exceptions,6
+clu_engine_revb,hold_slack_ns,0.063631
+clu_engine_revb,period_ns,7.142
+clu_engine_revb,power_mw,35.4177
+clu_engine_revb,setup_slack_ns,0.157555
+clu_engine_revb,synth_cells,24114
+clu_engine_revb,timed_endpoints,55819
+clu_engine_revb,wire_length_um,2.20982e+06
 clu_top,bench_cycles,11212
 clu_top,bench_throughput_pct,100
 clu_top,cell_area_um2,331798
