@@ -204,3 +204,109 @@ The budget review also recomputed, and found sound: the pin counts and pitch,
 the 13-bit divider quotient, the label and record bank addressing, the scan
 chain balance, the hold buffers for the SRAM hold time (about 3% of cell
 area), and the split of the IR drop limit.
+
+Revision B
+==========
+
+The metal change of revision B (Speedwell-CLU Revision B) was reviewed before
+its layout was taken further, against the specification's sections on
+configuration and resets, the plan of the change and the change scripts. The
+review worked cases through both resets, the staged and active registers,
+the write path from the lane word, scan capture and shift, equivalence,
+timing of the new wires, antennas and the top's IDCODE swap. Its findings are
+B1 to B8.
+
+.. list-table:: Review findings, revision B
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - B1
+     - high
+     - The patch set the IDCODE to version 2 in the RTL, but the testbench
+       still expected 0x1C1D0001, so ``test=tap`` and ``test=reset_tap``
+       failed with "IDCODE 2c1d0001 after trst_n, expected 1c1d0001", and
+       the netlist BIST bench would fail its first IDCODE read.
+     - The patch carries the testbench's and the netlist BIST bench's
+       IDCODE of 0x2C1D0001.
+     - sign-off's bench and gate simulation of ``clu_top_revb`` and
+       ``clu_engine_revb``; the BIST runs on revision B's netlists
+       (``make revb-checks``); every IDCODE read fails on revision A's TAP.
+   * - B2
+     - medium
+     - The plan described two spare inverters, an inverted write pin and five
+       rerouted nets, while the database had three inverters and eight nets.
+     - The plan describes the change as it stands, with the pins and nets
+       that the change script reports.
+     - ``make revb-engine`` prints the script's report; sign-off's
+       ``frozen`` check of ``clu_engine_revb`` keeps the netlist with those
+       six cells alone excepted, and its goal bounds the rerouted nets at 8.
+   * - B3
+     - medium
+     - The plan said the changed nets keep to Metal2 and Metal3, but the
+       detailed router took Metal4 on four nets, and an earlier form had
+       removed Metal5 and Via4 on the lane word's bit 0. Nothing bounded the
+       layers that change.
+     - The change leaves the lane word's net alone. The plan lists the layers
+       that change, and each level's ``[frozen]`` table holds every layer
+       above them (Via4 up in the engine, Via3 up in the top).
+     - sign-off's ``frozen`` layer items at both levels; the metal-alone
+       check on both GDS files.
+   * - B4
+     - high
+     - Shifting is unchanged, but a capture with a CHARGE_MIN write and lane
+       bit 0 at 0 leaves 1 in the staged flop of revision B where revision
+       A's netlist predicts 0, and flops behind the charge comparison differ
+       too. Revision A's patterns and hand-off would be used on revision B.
+     - Revision B has a hand-off of its own, with its netlists, chains and a
+       spare table that marks the cells in use. The documents state that
+       patterns must be generated from revision B's netlists.
+     - ``make handoff`` (revision B's views and change records). No test
+       pattern was generated or simulated on either revision.
+   * - B5
+     - medium
+     - No bench run wrote CHARGE_MIN 0 before a reset and then sent a hit of
+       charge 0, so a design whose CHARGE_MIN the memory test hold did not
+       clear passed every run.
+     - Bench checks that write 0, show it in force, reset and then send
+       hits of charge 0.
+     - bench runs ``test=reset_clk`` (``rst_n`` alone) and ``test=tap``
+       (MBIST_RUN in mid-traffic) of revision B; they fail on revision A's
+       engine and on a copy whose staged register resets to 0.
+   * - B6
+     - medium
+     - The interface and the specification still gave CHARGE_MIN's reset as
+       0x0 and the IDCODE as 0x1C1D0001.
+     - Both documents and the integration notes give revision B's values
+       beside revision A's.
+     - reading of the documents.
+   * - B7
+     - low
+     - The plan understated what dropping a hit of charge 0 changes: hits
+       (0, 10, 5, 3), (0, 11, 6, 0), (0, 12, 7, 4) give one record in
+       revision A and two in revision B.
+     - Speedwell-CLU Revision B, section Hits of charge 0, states the
+       effects with this case.
+     - model unit tests of the discard after reset and of a zero-charge
+       cluster after a write of 0; bench probe events in ``test=config``.
+   * - B8
+     - low
+     - After every restart the first event runs with CHARGE_MIN at 1, since
+       a write takes effect only after the lane's next marker and a write
+       ahead of the first marker is discarded by the restart alignment.
+     - Speedwell-CLU Revision B, section Configuration after a restart,
+       states it and what a host must do.
+     - bench runs ``test=reset_clk`` and ``test=tap`` (two probe events after
+       each reset).
+
+The review also worked through, and found sound: the write path reads lane
+bit 0 on a net that the change leaves alone; the staged register feeds only
+its own hold gate, the active register and a scan input, and the active
+register only the charge comparison and a scan input; both registers clear
+through the data path reset, so ``rst_n``, the memory test hold and
+``test_mode`` all give 1; shifting is unchanged; every changed path only
+gains delay, so hold can only improve; and the top's swap gives 0x2C1D0001.

@@ -180,7 +180,13 @@ revb-handoff:
 	    > $(REVB_HANDOFF)/eco/clu_top_change.txt
 	cp $(REVB_CHECKS)/metal_change_engine.txt $(REVB_HANDOFF)/eco/clu_engine_metal_change.txt
 	cp $(REVB_CHECKS)/metal_change_top.txt $(REVB_HANDOFF)/eco/clu_top_metal_change.txt
-	grep -h "in use" $(REVB_HANDOFF)/eco/*.txt || true
+	python3 scripts/net_wires.py $(ENGINE_STAGES)/6_final.def $(REVB_ENGINE_RESULTS)/6_final.def \
+	    $$(sed -n 's/^nets rerouted: [0-9]* (\(.*\))$$/\1/p' $(REVB_ENGINE_REPORTS)/eco_plan.txt | sed 's/, / /g; s/\\//g') \
+	    > $(REVB_HANDOFF)/eco/clu_engine_nets.tsv
+	python3 scripts/net_wires.py $(TOP_RESULTS)/6_final.def $(REVB_TOP_RESULTS)/6_final.def \
+	    $$(sed -n 's/^nets rerouted: [0-9]* (\(.*\))$$/\1/p' $(REVB_HANDOFF)/eco/clu_top_change.txt | sed 's/, / /g; s/\\//g') \
+	    > $(REVB_HANDOFF)/eco/clu_top_nets.tsv
+	tail -q -n 1 $(REVB_HANDOFF)/eco/clu_engine_nets.tsv $(REVB_HANDOFF)/eco/clu_top_nets.tsv
 	awk -F'\t' '$$7 == "used"' $(REVB_HANDOFF)/clu_engine/clu_engine_spares.tsv $(REVB_HANDOFF)/clu_top/clu_top_spares.tsv
 
 # PATHS OF THE CHANGE
