@@ -80,7 +80,19 @@ puts "nets rerouted: [llength $moved] ([join $moved {, }])"
 # DETAILED ROUTE
 # The flow's own settings of the detailed route stage
 detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt
-check_antennas -report_file $::env(ECO_REPORTS)/eco_antennas.log
+# ANTENNAS
+# A diode would change the base layers, so a violation on the new wires is
+# mended by a jump to a higher layer alone, and the change fails if any is
+# left.
+set antenna_violations [check_antennas -report_file $::env(ECO_REPORTS)/eco_antennas.log]
+if {$antenna_violations > 0} {
+    repair_antennas sg13g2_antennanp -jumper_only
+    detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_REPORTS)/eco_route_drc_jumpers.rpt
+    set antenna_violations [check_antennas -report_file $::env(ECO_REPORTS)/eco_antennas_jumpers.log]
+}
+if {$antenna_violations > 0} {
+    utl::error FLW 946 "$antenna_violations antenna violations left after jumpers"
+}
 if {![design_is_routed]} {
     utl::error FLW 944 "the design has unrouted nets after the change"
 }
