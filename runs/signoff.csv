@@ -42,3 +42,18 @@ clu_top,setup_slack_ns,0.128767
 clu_top,synth_cells,13505
 clu_top,timed_endpoints,28796
 clu_top,wire_length_um,1.39891e+06
+clu_top_revb,bench_cycles,11212
+clu_top_revb,bench_throughput_pct,100
+clu_top_revb,cell_area_um2,331407
+clu_top_revb,core_area_um2,8.74305e+06
+clu_top_revb,die_area_um2,8.93274e+06
+clu_top_revb,excepted_endpoints,1996
+clu_top_revb,exceptions,14
+clu_top_revb,hold_slack_ns,0.073261
+clu_top_revb,max_delays_ns,27.142
+clu_top_revb,period_ns,7.142
+clu_top_revb,power_mw,170.781
+clu_top_revb,setup_slack_ns,0.182507
+clu_top_revb,synth_cells,13465
+clu_top_revb,timed_endpoints,28796
+clu_top_revb,wire_length_um,1.40966e+06
