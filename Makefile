@@ -10,6 +10,7 @@ include model/cases.mk
 -include scripts/checks/checks.mk
 -include scripts/checks/kit_sram.mk
 -include scripts/checks/bench_faults.mk
+-include scripts/checks/antenna_strict.mk
 
 NUM_CORES := 4
 ENGINE_CORES := 6

@@ -122,7 +122,8 @@ revb-signoff-top:
 
 # Every own check of revision A, on revision B's layouts, sign-off runs and
 # patched copy, in a folder of its own. The floorplan checks read the placed
-# layouts, which the change leaves as they were.
+# layouts, which the change leaves as they were. The antenna decks run on the
+# top's GDS beside them, since they take about 18 minutes on one core each.
 REVB_CHECK_SETTINGS = CHECKS_BUILD=$(REVB_CHECKS) CHECK_TB=$(REVB_SOURCE)/tb CHECK_RTL="$(REVB_TOP_RTL)" \
     CHECK_ENGINE_RESULTS=$(REVB_ENGINE_RESULTS) CHECK_TOP_RESULTS=$(REVB_TOP_RESULTS) \
     ENGINE_REPORT=$(REVB_SIGNOFF_ENGINE)/report.json TOP_REPORT=$(REVB_SIGNOFF_TOP)/report.json \
@@ -136,7 +137,11 @@ REVB_IDCODE_SETTINGS = ECO_VARIANT=$(REVB) ECO_VERSION=$(REVB_VERSION) CHECK_TB=
 
 revb-checks:
 	mkdir -p $(REVB_CHECKS) && rm -f $(REVB_CHECKS)/failed.txt
-	$(MAKE) --no-print-directory signoff-checks $(REVB_CHECK_SETTINGS) || echo signoff-checks >> $(REVB_CHECKS)/failed.txt
+	$(MAKE) --no-print-directory check-antenna-strict ANTENNA_GDS=$(REVB_TOP_RESULTS)/6_final.gds ANTENNA_OUT=$(REVB_CHECKS)/antenna \
+	    > $(REVB_CHECKS)/antenna.log 2>&1 & antenna_job=$$!; \
+	$(MAKE) --no-print-directory signoff-checks $(REVB_CHECK_SETTINGS) || echo signoff-checks >> $(REVB_CHECKS)/failed.txt; \
+	wait $$antenna_job || echo check-antenna-strict >> $(REVB_CHECKS)/failed.txt; \
+	tail -22 $(REVB_CHECKS)/antenna.log
 	$(MAKE) --no-print-directory revb-metal-change || echo revb-metal-change >> $(REVB_CHECKS)/failed.txt
 	$(MAKE) --no-print-directory check-eco-idcode $(REVB_IDCODE_SETTINGS) || echo check-eco-idcode >> $(REVB_CHECKS)/failed.txt
 	if [ -s $(REVB_CHECKS)/failed.txt ]; then echo "revb-checks: failed in $$(paste -sd' ' $(REVB_CHECKS)/failed.txt)"; exit 1; fi
