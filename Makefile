@@ -462,7 +462,7 @@ check-handoff-timing:
 	$(MAKE) --no-print-directory -k -j $(HANDOFF_THREADS) $(HANDOFF_CHECK_SESSIONS) || true
 	status=0; \
 	for level in $(HANDOFF_CHECK_LEVELS); do \
-	    python3 scripts/checks/handoff_timing.py $$level --report $(HANDOFF_CHECK_REPORTS)/$$level$(HANDOFF_SUFFIX)/report.json \
+	    python3 scripts/checks/handoff_timing.py $$level --report $(HANDOFF_CHECK_REPORTS)/$${level}$(HANDOFF_SUFFIX)/report.json \
 	        --views $(HANDOFF_CHECK_VIEWS)/$$level --results $(HANDOFF_CHECK_OUT)/$$level \
 	        --modes $(HANDOFF_CHECK_MODES) --corners $(HANDOFF_CHECK_CORNERS) --table $(HANDOFF_CHECK_OUT)/$$level.tsv || status=1; \
 	done; \
