@@ -980,6 +980,14 @@ placed, fed and connected as before.
    * - ``clu_engine.lef``
      - equal to revision A's
 
+``make handoff`` writes revision B's views into ``build/handoff/revb``,
+with the same checks as revision A's, and its change records into
+``build/handoff/revb/eco``: each level's change report, the nets whose pins
+or wires differ from revision A's with their wire by layer before and
+after, and the metal-alone check's result. ``NAME_spares.tsv`` of revision
+B marks each spare cell as free or in use, with the nets of one in use. The
+top's LEF of revision B also equals revision A's.
+
 The scan chains keep their cells, order and lengths, because no scan
 connection moves. Revision A's scan patterns are not valid on revision B,
 however. In every engine the two flops that hold ``CHARGE_MIN`` bit 0 now
@@ -1014,6 +1022,9 @@ Open items
   and density), and its effect on timing was not extracted.
 * Neither the scan protocol nor the DEF SCANCHAINS has been read by an ATPG
   tool, and no patterns were generated or simulated against the protocol.
-* No spare was used in a trial metal change. The trial change of the
-  version passed the layout, deck, timing and RTL checks of sign-off, but
-  the variant had no whole sign-off run.
+* Revision B uses three spare inverters of the engine, and its scan
+  patterns must be generated from its own netlists. No pattern was
+  generated for either revision.
+* No antenna violation arose on the wires of revision B's change, so the
+  change scripts' repair by metal jumpers has not been used on a real
+  violation.
