@@ -58,3 +58,11 @@ release_1_1c,flat,73996d9,flat_check,0.050,,0.050,,,
 release_1_1c_plain,clu_engine,73996d9,signoff,0.158,,0.064,0,0,542126
 release_1_1c_plain,clu_top,73996d9,signoff,0.183,,0.073,0,0,331407
 metal_change_v2,clu_top,30e051c,signoff,0.183,,0.073,0,0,331407
+revb_trial,clu_engine_revb,5cd0145,signoff,0.158,,0.064,0,0,542126
+revb_trial,clu_top_revb,5cd0145,signoff,0.183,,0.073,0,0,331407
+release_1_2,clu_engine,a872f5f,signoff,0.158,,0.064,0,0,542126
+release_1_2,clu_top,a872f5f,signoff,0.183,,0.073,0,0,331407
+release_1_2,clu_engine_revb,a872f5f,signoff,0.158,,0.064,0,0,542126
+release_1_2,clu_top_revb,a872f5f,signoff,0.183,,0.073,0,0,331407
+release_1_2,flat,a872f5f,flat_check,0.050,,0.050,,,
+release_1_2,flat_revb,a872f5f,flat_check,0.050,,0.050,,,
