@@ -110,6 +110,15 @@ at the slow and fast corners, the strobe check passed on both protocols, and
 revision B lists ``spare_045_inv0``, ``spare_045_inv1`` and
 ``spare_051_inv0`` as in use and every other spare cell as free.
 
+Self-tests and paths
+====================
+
+``make checks-selftest`` on the release clone passed in 7 min 45 s. Each of
+41 bad inputs failed as it must; the eight new ones are the metal-alone
+check's six and the IDCODE read's two, run against revision B's top.
+``make revb-paths`` gave the slack through the changed pins of the run
+record "Revision B: metal change with spare cells" to the last digit.
+
 What failed or went unchecked
 =============================
 
