@@ -217,9 +217,12 @@ Each level has its own sign-off configuration (``clu_engine_revb``,
 ``clu_top_revb``) with the same locked limits, a ``[frozen]`` table whose
 start is revision A's final layout, and goals of no added, removed, resized
 or moved cell and at most the planned number of rerouted nets (8 in the
-engine). The function checks run on the patched copy, and the ``rtl`` check
-compares each level's changed netlist with revision B's RTL.
+engine, 4 in the top). The function checks run on the patched copy, and the
+``rtl`` check proves each level's changed netlist equal to revision B's RTL,
+the two complemented registers included. Both configurations gave SIGNOFF
+PASS in the release 1.2 run (run record "Release 1.2 runs").
 
 The figures of the engine's change (spares, nets, cells and layers) come
 from ``make revb-engine`` on revision A's final engine with the change
-script of commit 46fd785.
+script of commit 46fd785, which later commits left unchanged but for the
+antenna repair by jumpers, which found nothing to mend.
