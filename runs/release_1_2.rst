@@ -8,7 +8,7 @@ spare cells"). Two clean clones of a872f5f, each with an empty build folder
 and an empty HOME, ran side by side from 19:04::
 
     make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release    4,561 s, then make handoff
-    make signoff NUM_CORES=6                            (plain form, the kit's extra DRC rules)
+    make signoff NUM_CORES=6                            9,302 s (plain form, the kit's extra DRC rules)
 
 ``make signoff`` now rebuilds revision A of both levels and signs it off as
 before, then makes the patched copy, synthesizes revision B's RTL, makes the
@@ -29,24 +29,38 @@ Verdicts
      - plain (the kit's extra DRC rules)
    * - sign-off ``clu_engine``
      - SIGNOFF PASS, 30 checks
-     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks, extra-rule DRC 1,939 s
    * - sign-off ``clu_top``
      - SIGNOFF PASS, 31 checks
-     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks, extra-rule DRC 1,601 s
    * - sign-off ``clu_engine_revb``
      - SIGNOFF PASS, 31 checks, ``frozen`` and ``goals`` judged
-     - running when this record was written
+     - SIGNOFF PASS, 31 checks, extra-rule DRC 2,185 s
    * - sign-off ``clu_top_revb``
      - SIGNOFF PASS, 32 checks, ``frozen``, ``goals`` and ``levels`` judged
-     - running when this record was written
+     - SIGNOFF PASS, 32 checks, extra-rule DRC 1,505 s
    * - own checks of revision A (10)
      - all PASS
      - all PASS
    * - own checks of revision B (10, metal alone, IDCODE read, antenna decks)
      - all PASS
-     - running when this record was written
+     - all PASS, antenna decks 979 s, 1,028 s and 961 s
 
-``record`` was judged in every run (16 of 16 at the engines, 17 of 17 at
+The last lines of the plain run's sign-off reports::
+
+    PASS  frozen       13 of 13 items passed, 175 s
+    PASS  drc          3 of 3 items passed, 2185 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS clu_engine_revb: 31 passed; not applicable: rebuilt, levels, faults
+    PASS  frozen       17 of 17 items passed, 141 s
+    PASS  drc          3 of 3 items passed, 1505 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS clu_top_revb: 32 passed; not applicable: rebuilt, faults
+    revb-checks: every check passed on revision B
+
+Both runs ended with exit 0. ``record`` was judged in every run (16 of 16 at the engines, 17 of 17 at
 the tops).
 
 Figures

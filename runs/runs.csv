@@ -66,3 +66,7 @@ release_1_2,clu_engine_revb,a872f5f,signoff,0.158,,0.064,0,0,542126
 release_1_2,clu_top_revb,a872f5f,signoff,0.183,,0.073,0,0,331407
 release_1_2,flat,a872f5f,flat_check,0.050,,0.050,,,
 release_1_2,flat_revb,a872f5f,flat_check,0.050,,0.050,,,
+release_1_2_plain,clu_engine,a872f5f,signoff,0.158,,0.064,0,0,542126
+release_1_2_plain,clu_top,a872f5f,signoff,0.183,,0.073,0,0,331407
+release_1_2_plain,clu_engine_revb,a872f5f,signoff,0.158,,0.064,0,0,542126
+release_1_2_plain,clu_top_revb,a872f5f,signoff,0.183,,0.073,0,0,331407
