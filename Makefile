@@ -99,7 +99,7 @@ $(eval $(call engine_stamp,place,floorplan,$(ENGINE_FLOW_DIR)/pins.tcl $(ENGINE_
     $(wildcard flow/scan/*.tcl flow/scan/exclusions.txt),PLACEMENT|SCAN CHAINS))
 $(eval $(call engine_stamp,cts,place,$(ENGINE_FLOW_DIR)/post_cts.tcl flow/spares/place_spares.tcl,SPARE CELLS|CLOCK TREE))
 $(eval $(call engine_stamp,grt,cts,$(ENGINE_FLOW_DIR)/antennas.tcl,GLOBAL ROUTE))
-$(eval $(call engine_stamp,route,grt,,DETAILED ROUTE))
+$(eval $(call engine_stamp,route,grt,flow/fill/decaps.tcl,DETAILED ROUTE))
 $(eval $(call engine_stamp,final,route,,FINISH))
 
 # $(call engine_clear,PREFIXES) drops the results of a step and of all

@@ -106,7 +106,7 @@ def check(def_path, config_path):
     die_left, die_bottom, die_right, die_top = design["die"]
     core_left, core_bottom, core_right, core_top = die_left, die_bottom, die_right, die_top
     core_area = (core_right - core_left) * (core_top - core_bottom)
-    cell_area = macro_area = 0.0
+    cell_area = macro_area = physical_area = 0.0
     macros = []
     for name, master, x, y, orient in design["cells"]:
         if master not in sizes:
@@ -117,10 +117,14 @@ def check(def_path, config_path):
             macro_area += width * height
         elif not master.startswith(NOT_COUNTED):
             cell_area += width * height
+        else:
+            physical_area += width * height
     utilization = 100.0 * (cell_area + macro_area) / core_area
     target = float(settings["ENGINE_UTILIZATION"])
     least = target / float(settings["LAYOUT_GROWTH"]) - 2.0
     figures["utilization_pct"] = round(utilization, 2)
+    figures["utilization_counts"] = "standard cells, antenna diodes and spares, and macros, over the core"
+    figures["physical_um2_not_counted"] = f"{physical_area:.0f} (fill and decap cells)"
     figures["core_um"] = f"{core_right - core_left:.2f} x {core_top - core_bottom:.2f}"
     if not least <= utilization <= target + 2.0:
         failures.append(f"utilization {utilization:.1f}% is outside {least:.1f} to {target + 2.0:.1f}%")

@@ -4,7 +4,12 @@ design = "designs/clu_engine.json"
 [files]
 synth = "build/synth/clu_engine/netlist.v"
 def = "build/clu_engine/results/ihp-sg13g2/clu_engine/base/6_final.def"
-gds = "build/clu_engine/results/ihp-sg13g2/clu_engine/base/6_final.gds"
+gds = "build/fill/clu_engine/clu_engine_filled.gds"
+
+# The final layout with its fill (flow/fill/fill.mk) is the hand-off GDS, so
+# the kit's density rules are judged on it.
+[decks]
+density = true
 
 # PORT BUDGETS
 # Derived from the top's logic outside each engine pin (Speedwell-CLU

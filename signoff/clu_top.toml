@@ -8,7 +8,12 @@ top = "build/clu_top/flow/results/ihp-sg13g2/clu_top/base"
 [files]
 synth = "build/clu_top/synth/netlist.v"
 def = "$top/6_final.def"
-gds = "$top/6_final.gds"
+gds = "build/fill/clu_top/clu_top_filled.gds"
+
+# The final layout with its fill, over its own area (flow/fill/fill.mk),
+# is the hand-off GDS, so the kit's density rules are judged on it.
+[decks]
+density = true
 
 # PORT BUDGETS
 # Scan ports carry a delay in every mode; the specification's 40% applies
@@ -48,7 +53,11 @@ name = "clu_engine"
 # from each signal pin out through the edge, since the abstract's own
 # obstruction covers the pins on every layer (scripts/engine_pin_windows.py).
 lef = "build/clu_top/engine/clu_engine.lef"
-gds = "$engine/6_final.gds"
+# The engines in the top carry their own fill but for TopMetal2, which is
+# the top's supply mesh; that copy of the engine's GDS passed DRC and LVS in
+# a run of its own (signoff/clu_engine_in_top.toml).
+gds = "build/fill/clu_engine/clu_engine_in_top.gds"
+report = "build/signoff/clu_engine_in_top/report.json"
 lib = { slow = "$engine/clu_engine_slow.lib", typical = "$engine/clu_engine_typ.lib", fast = "$engine/clu_engine_fast.lib" }
 
 # SCAN

@@ -100,9 +100,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/antennas.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # DETAILED ROUTE
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/fill/decaps.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+# The decaps are already in, so only plain fill goes into what they leave.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # FINISH
-# Decap cells break the kit's rule M1.b, so only plain fill goes in.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds

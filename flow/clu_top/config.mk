@@ -90,10 +90,11 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)post_cts.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)engine_diodes.tcl
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)../fill/decaps.tcl
 
 # FINISHING
-# Plain fill cells only, since decap cells break Metal1 spacing (M1.b). The
-# supply drop is judged at sign-off from the grid's feed points, so the
+# The decaps went in before detailed routing, so only plain fill goes into
+# what they leave. The supply drop is judged at sign-off from the grid's feed points, so the
 # flow's own analysis over all straps is left out.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export PWR_NETS_VOLTAGES =

@@ -7,7 +7,8 @@ TOP_THREADS = $(TOOL_THREADS)
 # ENGINE VIEWS
 TOP_ENGINE_VIEWS ?= $(TOP_ROOT)/build/clu_engine/results/ihp-sg13g2/clu_engine/base
 CLU_ENGINE_LEF ?= $(TOP_ENGINE_VIEWS)/clu_engine.lef
-CLU_ENGINE_GDS ?= $(TOP_ENGINE_VIEWS)/6_final.gds
+# The engine with its own fill, as the top merges it (flow/fill/fill.mk)
+CLU_ENGINE_GDS ?= $(TOP_ROOT)/build/fill/clu_engine/clu_engine_in_top.gds
 CLU_ENGINE_SLOW_LIB ?= $(TOP_ENGINE_VIEWS)/clu_engine_slow.lib
 CLU_ENGINE_FAST_LIB ?= $(TOP_ENGINE_VIEWS)/clu_engine_fast.lib
 CLU_ENGINE_TYP_LIB ?= $(TOP_ENGINE_VIEWS)/clu_engine_typ.lib

@@ -6,45 +6,49 @@ FILL_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 .PHONY: fill fill-engine fill-top signoff-filled fill-selftest
 
 # METAL AND ACTIVE FILL
-# $(call fill_level,NAME,RESULTS) runs the kit's fill on a level's final GDS.
-# The kit's script fills only inside a seal ring, so it runs on a prepared
-# copy, and the fill is then taken into the design's top cell. Active, poly
-# and top metal fill run as the kit sets them. Metal1 to Metal5 fill runs
-# from a run-time copy of the kit's script with every distance between fill
-# shapes at 0.42 um, the least that the kit's own dialog accepts (MnFil.b):
-# at its batch defaults of 1.5 and 2 um the engine kept 21 to 24% on Metal2
-# to Metal5, under the 25% that every 800 um window needs (MnFil.h). The two
-# runs fill different layers from the same copy, so they run side by side.
-FILL_KIT_COPY := $(FILL_BUILD)/kit/ihp-sg13g2/libs.tech/klayout/tech/macros
+# Each level's fill goes flat into its final GDS, which is then the level's
+# hand-off GDS. Metal1 to Metal5 fill comes from the own script, shaped to
+# each layer's gaps. Activ, GatPoly, TopMetal1 and TopMetal2 fill comes from
+# the kit's script, which fills only inside a seal ring, so it runs on a
+# prepared copy (fill.py prepare) and the fill is then taken into the
+# design's top cell (fill.py finish). The two runs fill different layers and
+# go side by side.
+FILL_THREADS ?= 5
 FILL_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(FILL_KIT) klayout -n sg13g2 -zz -r $(FILL_KIT)/tech/scripts/filler.py
 
-$(FILL_KIT_COPY)/sg13g2_filler_Metal.lym: $(FILL_KIT)/tech/macros/sg13g2_filler_Metal.lym
-	mkdir -p $(dir $@)
-	sed "s/'distance_m\([1-5]\)' => [0-9.]*/'distance_m\1' => 0.42/" $< > $@
-	test "$$(grep -c "'distance_m[1-5]' => 0.42" $@)" -eq 5 || { echo "fill: distances not found in $<"; exit 1; }
-
+# $(call fill_level,NAME,RESULTS,PREPARE OPTIONS,METAL OPTIONS,FINISH OPTIONS)
 define fill_level
 	rm -rf $(FILL_BUILD)/$(1) && mkdir -p $(FILL_BUILD)/$(1)
-	python3 flow/fill/fill.py prepare $(2)/6_final.gds $(FILL_BUILD)/$(1)/prepared.gds --def $(2)/6_final.def
+	python3 flow/fill/fill.py prepare $(2)/6_final.gds $(FILL_BUILD)/$(1)/prepared.gds --def $(2)/6_final.def $(3)
 	cd $(FILL_BUILD)/$(1) && \
 	    { $(FILL_RUN) -rd output_file=kit_active.gds -rd no_metal prepared.gds > kit_active.log 2>&1 & active=$$!; } && \
-	    PDK_ROOT=$(abspath $(FILL_BUILD)/kit) $(FILL_RUN) -rd output_file=kit_metal.gds -rd no_activ -rd no_topmetal \
-	        prepared.gds > kit_metal.log 2>&1; metal=$$?; wait $$active; active=$$?; \
-	    test $$metal -eq 0 -a $$active -eq 0 || { tail kit_active.log kit_metal.log; exit 1; }
+	    python3 $(CURDIR)/flow/fill/metal_fill.py $(abspath $(2))/6_final.gds metal.gds --def $(abspath $(2))/6_final.def \
+	        --threads $(FILL_THREADS) $(4) > metal.log 2>&1; metal=$$?; wait $$active; active=$$?; \
+	    cat metal.log; test $$metal -eq 0 -a $$active -eq 0 || { tail kit_active.log metal.log; exit 1; }
 	python3 flow/fill/fill.py finish $(2)/6_final.gds $(FILL_BUILD)/$(1)/$(1)_filled.gds \
-	    $(FILL_BUILD)/$(1)/kit_active.gds $(FILL_BUILD)/$(1)/kit_metal.gds
-	rm $(FILL_BUILD)/$(1)/prepared.gds $(FILL_BUILD)/$(1)/kit_active.gds $(FILL_BUILD)/$(1)/kit_metal.gds
+	    $(FILL_BUILD)/$(1)/kit_active.gds --own $(FILL_BUILD)/$(1)/metal.gds $(5)
+	rm $(FILL_BUILD)/$(1)/prepared.gds $(FILL_BUILD)/$(1)/kit_active.gds $(FILL_BUILD)/$(1)/metal.gds
 endef
 
-# The top's active fill alone takes over half an hour: run the two levels
-# with -j 2.
+# The engine keeps its device and metal fill 2 um inside its outline, which
+# the top's fill keeps 3 um outside, so that the kit's distances between fill
+# and a cell's wells, poly and contacts hold across the edge. Its TopMetal1
+# fill keeps 4 um inside, clear of the top's TopMetal1 straps along the
+# channels (TM1Fil.c asks for 3 um). TopMetal2 belongs to the top's supply
+# mesh, which crosses every engine, so the engine's own TopMetal2 fill, which
+# its density alone needs, is taken out of the copy that the top merges.
+FILL_ENGINE_GDS := $(FILL_BUILD)/clu_engine/clu_engine_filled.gds
+FILL_ENGINE_IN_TOP := $(FILL_BUILD)/clu_engine/clu_engine_in_top.gds
+FILL_TOP_GDS := $(FILL_BUILD)/clu_top/clu_top_filled.gds
+
 fill: fill-engine fill-top
 
-fill-engine: $(FILL_KIT_COPY)/sg13g2_filler_Metal.lym
-	$(call fill_level,clu_engine,$(FILL_ENGINE_RESULTS))
+fill-engine:
+	$(call fill_level,clu_engine,$(FILL_ENGINE_RESULTS),--margin 2.0 --edge-nofill TopMetal1:4.0,--margin 2.0,)
+	python3 flow/fill/fill.py strip $(FILL_ENGINE_GDS) $(FILL_ENGINE_IN_TOP) --layer 134/22
 
-fill-top: $(FILL_KIT_COPY)/sg13g2_filler_Metal.lym
-	$(call fill_level,clu_top,$(FILL_TOP_RESULTS))
+fill-top:
+	$(call fill_level,clu_top,$(FILL_TOP_RESULTS),--blackbox clu_engine:3.0,--blackbox clu_engine:3.0,--blackbox clu_engine)
 
 # DENSITY AND LVS ON THE FILLED LAYOUTS
 # Each level's DRC with the kit's density rules, and LVS, on its filled GDS.

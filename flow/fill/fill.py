@@ -21,6 +21,8 @@ import klayout.db as db
 SEAL = (39, 0)
 DEVICE_NOFILL = [(1, 23), (5, 23)]
 MACRO_NOFILL = [(8, 23), (10, 23), (30, 23), (50, 23)]
+BLOCK_NOFILL = [(1, 23), (5, 23), (8, 23), (10, 23), (30, 23), (50, 23), (67, 23), (126, 23)]
+EDGE_NOFILL = {"TopMetal1": (126, 23)}
 FILL_DATATYPE = 22
 FILL_CELL = re.compile(r"_FILL_CELL$")
 
@@ -56,11 +58,13 @@ def shapes_on(layout, cell, layer):
     return 0 if index is None else cell.shapes(index).size()
 
 
-def census(layout, top):
+def census(layout, top, skip=()):
     """Instances and shapes of the top cell, by cell and by layer, fill aside."""
     instances = {}
     for inst in top.each_inst():
         name = inst.cell.name
+        if name in skip:
+            continue
         instances[name] = instances.get(name, 0) + inst.size()
     shapes = {}
     for index in layout.layer_indexes():
@@ -78,7 +82,7 @@ def prepare(args):
     um = 1.0 / layout.dbu
     die = die_area(args.def_file, layout.dbu)
 
-    for layer in [SEAL] + DEVICE_NOFILL + MACRO_NOFILL:
+    for layer in [SEAL] + BLOCK_NOFILL:
         if shapes_on(layout, top, layer):
             fail(f"{args.input}: {top.name} already has shapes on {layer[0]}/{layer[1]}")
     for index in layout.layer_indexes():
@@ -115,13 +119,42 @@ def prepare(args):
     for layer in MACRO_NOFILL:
         top.shapes(layout.layer(*layer)).insert(macros)
 
+    # BLOCKS THAT CARRY THEIR OWN FILL
+    # Each is taken out of the copy, so that the kit's script reads only this
+    # level's own shapes, and no fill of the layers that the block uses goes
+    # within the margin of its outline.
+    blocks = db.Region()
+    for entry in args.blackbox:
+        name, margin = entry.split(":")
+        cell = layout.cell(name)
+        if cell is None:
+            fail(f"{args.input}: no cell {name} to leave out")
+        placed = [inst for inst in top.each_inst() if inst.cell.name == name]
+        if not placed:
+            fail(f"{args.input}: no instance of {name} in {top.name}")
+        for inst in placed:
+            blocks.insert(inst.bbox().enlarged(round(float(margin) * um), round(float(margin) * um)))
+            inst.delete()
+        layout.prune_cell(cell.cell_index(), -1)
+    blocks.merge()
+    for layer in BLOCK_NOFILL:
+        top.shapes(layout.layer(*layer)).insert(blocks)
+
+    # FILL KEPT BACK FROM THE DIE EDGE ON SOME LAYERS
+    for entry in args.edge_nofill:
+        name, width = entry.split(":")
+        if name not in EDGE_NOFILL:
+            fail(f"no edge band for {name}")
+        band = db.Region(die) - db.Region(die.enlarged(-round(float(width) * um), -round(float(width) * um)))
+        top.shapes(layout.layer(*EDGE_NOFILL[name])).insert(band)
+
     layout.write(args.output)
     free = die.area() - cells.area()
     print(f"fill prepare {top.name}: die {die.width() / um:.2f} x {die.height() / um:.2f} um, "
           f"{100 * free / die.area():.2f}% outside cells, {found} SRAMs kept free of Metal1 to Metal4 fill")
 
 
-def kit_fill(path, before, before_top):
+def kit_fill(path, before, before_top, skip):
     """The fill of one kit run, flat by layer, after holding the run's
     layout to the design."""
     layout, top = read(path)
@@ -129,7 +162,7 @@ def kit_fill(path, before, before_top):
         fail(f"{path}: top cell {top.name}, expected {before_top.name}")
 
     # RING AND NO-FILL SHAPES OUT
-    for layer in [SEAL] + DEVICE_NOFILL + MACRO_NOFILL:
+    for layer in [SEAL] + BLOCK_NOFILL:
         index = layout.find_layer(*layer)
         if index is not None:
             top.shapes(index).clear()
@@ -151,8 +184,27 @@ def kit_fill(path, before, before_top):
         layout.delete_cell(index)
 
     # NOTHING OF THE DESIGN LOST OR MOVED
-    if census(before, before_top) != census(layout, top):
+    if census(before, before_top, skip) != census(layout, top):
         fail(f"{path}: the design's instances or shapes differ from the final GDS")
+    return fill
+
+
+def own_fill(path, before_top):
+    """The fill of an own fill run, which holds nothing but fill."""
+    layout, top = read(path)
+    if top.name != before_top.name:
+        fail(f"{path}: top cell {top.name}, expected {before_top.name}")
+    if list(top.each_inst()):
+        fail(f"{path}: holds instances, expected fill alone")
+    fill = {}
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        region = db.Region(top.shapes(index))
+        if region.is_empty():
+            continue
+        if info.datatype != FILL_DATATYPE:
+            fail(f"{path}: shapes on {info.layer}/{info.datatype}, expected fill alone")
+        fill[(info.layer, info.datatype)] = region
     return fill
 
 
@@ -161,8 +213,10 @@ def finish(args):
 
     # FILL OF EVERY KIT RUN FLAT INTO THE TOP CELL
     fill = {}
-    for path in args.kit:
-        for layer, region in kit_fill(path, layout, top).items():
+    runs = [(path, kit_fill(path, layout, top, args.blackbox)) for path in args.kit]
+    runs += [(path, own_fill(path, top)) for path in args.own]
+    for path, run in runs:
+        for layer, region in run.items():
             if layer in fill:
                 fail(f"{path}: fill on {layer[0]}/{layer[1]} also comes from another run")
             fill[layer] = region
@@ -177,6 +231,22 @@ def finish(args):
     print(f"fill finish {top.name}: fill shapes by layer: {', '.join(counts)}")
 
 
+def strip(args):
+    """A copy without the fill of some layers."""
+    layout, top = read(args.input)
+    for entry in args.layer:
+        number, datatype = (int(v) for v in entry.split("/"))
+        if datatype != FILL_DATATYPE:
+            fail(f"{entry}: not a fill layer")
+        index = layout.find_layer(number, datatype)
+        if index is None or top.shapes(index).is_empty():
+            fail(f"{args.input}: no fill on {entry} to take out")
+        count = top.shapes(index).size()
+        top.shapes(index).clear()
+        print(f"fill strip {top.name}: {count} shapes taken off {entry}")
+    layout.write(args.output)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     steps = parser.add_subparsers(dest="step", required=True)
@@ -186,12 +256,22 @@ def main():
     first.add_argument("--def", dest="def_file", required=True, help="final DEF, for the die area")
     first.add_argument("--margin", type=float, default=1.0, help="um kept free inside the die edge")
     first.add_argument("--macro", default="RM_IHPSG13_2P_256x32_c2_bm_bist", help="SRAM cell name")
+    first.add_argument("--blackbox", action="append", default=[],
+                       help="CELL:MARGIN, a block that carries its own fill, left out of the copy")
+    first.add_argument("--edge-nofill", action="append", default=[],
+                       help="LAYER:WIDTH, a band inside the die edge kept free of that layer's fill")
     last = steps.add_parser("finish")
     last.add_argument("input", help="the final GDS before fill")
     last.add_argument("output")
     last.add_argument("kit", nargs="+", help="the output of each kit run")
+    last.add_argument("--own", action="append", default=[], help="the output of an own fill run")
+    last.add_argument("--blackbox", action="append", default=[], help="a cell left out of the kit's copy")
+    cut = steps.add_parser("strip")
+    cut.add_argument("input")
+    cut.add_argument("output")
+    cut.add_argument("--layer", action="append", required=True, help="fill layer to take out, such as 134/22")
     args = parser.parse_args()
-    prepare(args) if args.step == "prepare" else finish(args)
+    {"prepare": prepare, "finish": finish, "strip": strip}[args.step](args)
 
 
 if __name__ == "__main__":
