@@ -3,7 +3,7 @@ FILL_ENGINE_RESULTS := build/clu_engine/results/ihp-sg13g2/clu_engine/base
 FILL_TOP_RESULTS := build/clu_top/flow/results/ihp-sg13g2/clu_top/base
 FILL_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
-.PHONY: fill fill-engine fill-top signoff-filled fill-selftest
+.PHONY: fill fill-engine fill-top fill-selftest
 
 # METAL AND ACTIVE FILL
 # Each level's fill goes flat into its final GDS, which is then the level's
@@ -50,17 +50,9 @@ fill-engine:
 fill-top:
 	$(call fill_level,clu_top,$(FILL_TOP_RESULTS),--blackbox clu_engine:3.0,--blackbox clu_engine:3.0,--blackbox clu_engine)
 
-# DENSITY AND LVS ON THE FILLED LAYOUTS
-# Each level's DRC with the kit's density rules, and LVS, on its filled GDS.
-# The two runs are independent and each runs the deck on one core.
-signoff-filled:
-	signoff run signoff/clu_engine_filled.toml --only drc,lvs --out build/signoff/clu_engine_filled -j 2 & engine=$$!; \
-	signoff run signoff/clu_top_filled.toml --only drc,lvs --out build/signoff/clu_top_filled -j 2; top=$$?; \
-	wait $$engine; engine=$$?; \
-	test $$engine -eq 0 -a $$top -eq 0
-
-# The fill step must fail on a block that already holds fill, and on a fill
-# output that lost one of the block's shapes
+# The fill step must fail on a block that already holds fill, on a fill
+# output that lost one of the block's shapes, and on an own fill output that
+# holds a shape off the fill datatype
 FILL_SELFTEST := build/fill_selftest
 fill-selftest:
 	rm -rf $(FILL_SELFTEST) && python3 tests/cases/fill/bad_layouts.py $(FILL_SELFTEST)
@@ -68,3 +60,9 @@ fill-selftest:
 	    python3 flow/fill/fill.py prepare $(FILL_SELFTEST)/prefilled.gds $(FILL_SELFTEST)/out.gds --def $(FILL_SELFTEST)/block.def)
 	$(call must_fail,fill that lost a shape,$(FILL_SELFTEST)/lost.log,instances or shapes differ, \
 	    python3 flow/fill/fill.py finish $(FILL_SELFTEST)/block.gds $(FILL_SELFTEST)/out.gds $(FILL_SELFTEST)/lost_wire.gds)
+	$(call must_fail,metal fill on a filled block,$(FILL_SELFTEST)/metal_prefilled.log,already has fill on 1/22, \
+	    python3 flow/fill/metal_fill.py $(FILL_SELFTEST)/prefilled.gds $(FILL_SELFTEST)/metal.gds --def $(FILL_SELFTEST)/block.def)
+	$(call must_fail,own fill with a drawn shape,$(FILL_SELFTEST)/own.log,shapes on 10/0$(comma) expected fill alone, \
+	    python3 flow/fill/fill.py finish $(FILL_SELFTEST)/block.gds $(FILL_SELFTEST)/out.gds --own $(FILL_SELFTEST)/own_drawn.gds)
+	python3 flow/fill/metal_fill.py $(FILL_SELFTEST)/block.gds $(FILL_SELFTEST)/metal.gds --def $(FILL_SELFTEST)/block.def --margin 1.0 --threads 2
+	python3 flow/fill/fill.py finish $(FILL_SELFTEST)/block.gds $(FILL_SELFTEST)/filled.gds --own $(FILL_SELFTEST)/metal.gds

@@ -263,7 +263,7 @@ def main():
     last = steps.add_parser("finish")
     last.add_argument("input", help="the final GDS before fill")
     last.add_argument("output")
-    last.add_argument("kit", nargs="+", help="the output of each kit run")
+    last.add_argument("kit", nargs="*", help="the output of each kit run")
     last.add_argument("--own", action="append", default=[], help="the output of an own fill run")
     last.add_argument("--blackbox", action="append", default=[], help="a cell left out of the kit's copy")
     cut = steps.add_parser("strip")

@@ -15,6 +15,7 @@ def block(with_fill=False, lose_wire=False, fill_cell=False):
     gate = layout.create_cell("gate")
     gate.shapes(layout.layer(1, 0)).insert(db.Box(0, 0, 2000, 1000))
     top.insert(db.CellInstArray(gate.cell_index(), db.Trans(db.Vector(4000, 4000))))
+    top.shapes(layout.layer(189, 4)).insert(db.Box(0, 0, 20000, 20000))
     if not lose_wire:
         top.shapes(layout.layer(8, 0)).insert(db.Box(1000, 1000, 19000, 1500))
     if with_fill:
@@ -33,3 +34,11 @@ folder.mkdir(parents=True, exist_ok=True)
 block().write(str(folder / "block.gds"))
 block(with_fill=True).write(str(folder / "prefilled.gds"))
 block(lose_wire=True, fill_cell=True).write(str(folder / "lost_wire.gds"))
+
+# an own fill output that holds a drawn Metal2 shape beside its fill
+drawn = db.Layout()
+drawn.dbu = 0.001
+cell = drawn.create_cell("block")
+cell.shapes(drawn.layer(8, 22)).insert(db.Box(12000, 12000, 13000, 13000))
+cell.shapes(drawn.layer(10, 0)).insert(db.Box(2000, 2000, 3000, 3000))
+drawn.write(str(folder / "own_drawn.gds"))
