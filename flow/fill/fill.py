@@ -85,9 +85,14 @@ def prepare(args):
     for layer in [SEAL] + BLOCK_NOFILL:
         if shapes_on(layout, top, layer):
             fail(f"{args.input}: {top.name} already has shapes on {layer[0]}/{layer[1]}")
+    own_fill = [layout.cell(entry.split(":")[0]) for entry in args.blackbox]
     for index in layout.layer_indexes():
         info = layout.get_info(index)
-        if info.datatype == FILL_DATATYPE and not top.begin_shapes_rec(index).at_end():
+        if info.datatype != FILL_DATATYPE:
+            continue
+        iterator = top.begin_shapes_rec(index)
+        iterator.unselect_cells([cell.cell_index() for cell in own_fill if cell is not None])
+        if not iterator.at_end():
             fail(f"{args.input}: already has fill on {info.layer}/{info.datatype}")
 
     # SEAL RING AROUND THE DIE

@@ -192,11 +192,6 @@ def main():
     if len(tops) != 1:
         fail(f"{args.input}: {len(tops)} top cells, expected one")
     top = tops[0]
-    for index in layout.layer_indexes():
-        info = layout.get_info(index)
-        if info.datatype == FILL_DATATYPE and not top.begin_shapes_rec(index).at_end():
-            fail(f"{args.input}: already has fill on {info.layer}/{info.datatype}")
-
     args.blackbox_names = []
     args.blackbox_boxes = []
     for entry in args.blackbox:
@@ -209,6 +204,15 @@ def main():
             fail(f"{args.input}: no instance of {name} in {top.name}")
         args.blackbox_boxes += [box.enlarged(round(float(margin) / layout.dbu), round(float(margin) / layout.dbu))
                                 for box in boxes]
+    skipped = [layout.cell(name).cell_index() for name in args.blackbox_names]
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.datatype != FILL_DATATYPE:
+            continue
+        iterator = top.begin_shapes_rec(index)
+        iterator.unselect_cells(skipped)
+        if not iterator.at_end():
+            fail(f"{args.input}: already has fill on {info.layer}/{info.datatype}")
     args.keepouts = []
     if args.keepout:
         for number, line in enumerate(Path(args.keepout).read_text().splitlines(), 1):
