@@ -30,7 +30,7 @@ ADDR_CHARGE_MIN = 0x01
 ADDR_MIN_PIXELS = 0x00
 
 STREAM_ENABLE_RESET = 0xF
-CHARGE_MIN_RESET = 0
+CHARGE_MIN_RESET = 1
 MIN_PIXELS_RESET = 1
 
 PACKAGE_PATH = pathlib.Path(__file__).resolve().parent.parent / "rtl" / "engine" / "clu_engine_pkg.sv"

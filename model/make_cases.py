@@ -365,7 +365,7 @@ def case_edges(rng, open_labels):
         lane.hits(hits)
         lane.marker()
 
-    # event 6: repeated pixels
+    # event 6: repeated pixels; the last, of charge 0, is discarded under the reset value of CHARGE_MIN
     for number, lane in enumerate(lanes):
         lane.hits([(0, 50, 50, 3), (0, 50, 50, 4), (0, 50, 50, 5), (0, 50, 51, 6),
                    (1, 60, 10, 7), (1, 60, 10, 8), (1, 62, 10, 9), (1, 62, 10, 0)])
@@ -542,6 +542,7 @@ def case_random(rng, open_labels):
                 if rng.random() < 0.015:
                     stream, column, row, _ = hit
                     lane.put(hit_word(stream, column, row, rng.randint(0, 15)), gap(rng))
+            # every stream again, and hits of charge 0 kept, from the next event
             if rng.random() < 0.5:
                 lane.engine_config(model.ADDR_STREAM_ENABLE, 0xF)
                 lane.engine_config(model.ADDR_CHARGE_MIN, 0)

@@ -68,9 +68,19 @@ class SmallClusters(WordCheck):
         self.assertEqual(model.centroid(19, 32), 10)
         self.assertEqual(model.centroid(18, 32), 9)
 
-    def test_zero_charge(self):
-        got = one_lane([(2, 7, 9, 0), (2, 7, 10, 0)])
-        self.assert_words(got, [cluster_word(0, 0, 2, 0, 0, 0, 2, 0), trailer(0)])
+    def test_zero_charge_discarded_after_reset(self):
+        self.assertEqual(model.Engine().charge_min, 1)
+        got = one_lane([(2, 7, 9, 0), (2, 7, 10, 0), (2, 7, 11, 1)])
+        self.assert_words(got, [cluster_word(0, 0, 2, 11 * 16, 7 * 16, 1, 1, 0), trailer(0)])
+
+    def test_zero_charge_with_charge_min_zero(self):
+        lanes = [[marker_word(127)] for _ in range(4)]
+        lanes[0] += [config_word(0, 0x01, 0), hit_word(2, 7, 9, 0), marker_word(0),
+                     hit_word(2, 7, 9, 0), hit_word(2, 7, 10, 0), marker_word(1)]
+        for words in lanes[1:]:
+            words += [marker_word(0), marker_word(1)]
+        got = model.run(lanes).expected_words()
+        self.assert_words(got, [trailer(0), cluster_word(1, 0, 2, 0, 0, 0, 2, 0), trailer(1)])
 
     def test_saturation(self):
         # 70 pixels of charge 15 in columns 400 to 406, rows 500 to 509
@@ -259,6 +269,8 @@ def flood_fill_records(words):
     for word in words:
         if model.word_kind(word) == model.KIND_HIT:
             stream, column, row, charge = model.hit_fields(word)
+            if charge < model.CHARGE_MIN_RESET:
+                continue
             pixels.setdefault((stream, column, row), []).append(charge)
     records = []
     seen = set()

@@ -68,7 +68,7 @@ check-metal-change-selftest:
 # The IDCODE is read through the TAP of the variant's netlist, with the
 # engines' final netlist and the kit's cell models, and must carry the new
 # version over the base's other 28 bits.
-ECO_IDCODE = $(shell printf '%X%07X' $(ECO_VERSION) $$((0x1C1D0001 & 0xFFFFFFF)))
+ECO_IDCODE = $(shell printf '%X%07X' $(ECO_VERSION) $$((0x3C1D0001 & 0xFFFFFFF)))
 ECO_IDCODE_OUT ?= $(ECO_CHECK_OUT)/idcode
 ECO_IDCODE_NETLIST ?= $(ECO_RESULTS)/6_final.v
 ECO_IDCODE_ARGUMENTS ?= +idcode=$(ECO_IDCODE)
@@ -112,7 +112,7 @@ ECO_CONFIG_VAR = $(patsubst $(TOP_ROOT)/%,%,$(ECO_CONFIG))
 
 signoff-eco-version:
 	rm -rf $(ECO_CONFIG) && mkdir -p $(ECO_CONFIG)
-	sed "s/32'h1C1D_0001/32'h$(ECO_IDCODE)/" $(TOP_ROOT)/rtl/top/clu_tap.sv > $(ECO_CONFIG)/clu_tap.sv
+	sed -E "s/(IDCODE +=) 32'h[0-9A-F_]+;/\1 32'h$(ECO_IDCODE);/" $(TOP_ROOT)/rtl/top/clu_tap.sv > $(ECO_CONFIG)/clu_tap.sv
 	test "$$(grep -c "32'h$(ECO_IDCODE);" $(ECO_CONFIG)/clu_tap.sv)" -eq 1
 	sed 's|"rtl/top/clu_tap.sv"|"$(ECO_CONFIG_VAR)/clu_tap.sv"|' $(TOP_ROOT)/design.json > $(ECO_CONFIG)/design.json
 	test "$$(grep -c '"$(ECO_CONFIG_VAR)/clu_tap.sv"' $(ECO_CONFIG)/design.json)" -eq 1

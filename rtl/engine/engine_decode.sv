@@ -158,8 +158,8 @@ module engine_decode
         if (!rst_n) begin
             enable_staged     <= 4'hF;
             enable_active     <= 4'hF;
-            charge_min_staged <= 4'h0;
-            charge_min_active <= 4'h0;
+            charge_min_staged <= 4'h1;
+            charge_min_active <= 4'h1;
             phase             <= 2'd0;
             last_valid        <= 1'b0;
             last_stream       <= 2'd0;

@@ -37,7 +37,7 @@ module clu_tap (
     localparam logic [3:0]  IR_MBIST_RUN    = 4'b1000;
     localparam logic [3:0]  IR_MBIST_STATUS = 4'b1001;
     localparam logic [3:0]  IR_CAPTURE      = 4'b0101;
-    localparam logic [31:0] IDCODE          = 32'h1C1D_0001;
+    localparam logic [31:0] IDCODE          = 32'h3C1D_0001;
 
     // VERSION
     // Each version bit of the IDCODE comes from a tie cell of its own, so

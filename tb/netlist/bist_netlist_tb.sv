@@ -9,7 +9,7 @@ module bist_netlist_tb;
     localparam logic [3:0] IR_IDCODE       = 4'b0001;
     localparam logic [3:0] IR_MBIST_RUN    = 4'b1000;
     localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
-    localparam logic [31:0] IDCODE_VALUE   = 32'h1C1D_0001;
+    localparam logic [31:0] IDCODE_VALUE   = 32'h3C1D_0001;
 
     // CLOCKS
     logic clk = 1'b0;
