@@ -2,7 +2,7 @@
 # The signed-off top is changed in metal alone into a flow variant of its
 # own, so that the base results stay. ECO_VERSION is the new version field
 # (IDCODE bits 31 to 28).
-ECO_VERSION ?= 2
+ECO_VERSION ?= 4
 ECO_VARIANT ?= eco_version
 ECO_BASE = $(TOP_RESULTS)
 ECO_RESULTS = $(TOP_BUILD)/flow/results/ihp-sg13g2/clu_top/$(ECO_VARIANT)
@@ -12,6 +12,7 @@ ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT) -o $(ECO_RESULTS)/1_2_yosys.v
 ECO_CHECK_OUT = $(TOP_BUILD)/eco/$(ECO_VARIANT)
 
 .PHONY: eco-version check-metal-change check-metal-change-selftest check-eco-idcode check-eco-idcode-selftest signoff-eco-version
+.PHONY: eco-spares eco-selftest
 
 # The variant's finish is the flow's own: its report stage writes the
 # database, DEF, netlist and parasitics, and the GDS is merged as for the
@@ -86,13 +87,13 @@ check-eco-idcode:
 	    scripts/checks/sim_verdict.sh "eco idcode $(ECO_IDCODE)" $(ECO_IDCODE_OUT)/idcode.log $$? "idcode_netlist: IDCODE"; \
 	    $(call check_verdict,check-eco-idcode,$$?)
 
-# The read must fail on the base netlist, which still carries version 1, and
+# The read must fail on the base netlist, which still carries version 3, and
 # without a netlist.
 check-eco-idcode-selftest:
 	mkdir -p $(ECO_SELFTEST)
-	$(call must_fail,idcode on the base netlist,$(ECO_SELFTEST)/idcode_base.log,IDCODE after reset read 1c1d0001$(comma) expected 2c1d0001, \
+	$(call must_fail,idcode on the base netlist,$(ECO_SELFTEST)/idcode_base.log,IDCODE after reset read 3c1d0001$(comma) expected 4c1d0001, \
 	    $(MAKE) --no-print-directory check-eco-idcode ECO_IDCODE_OUT=$(ECO_SELFTEST)/idcode_base \
-	    ECO_IDCODE_NETLIST=$(ECO_BASE)/6_final.v ECO_IDCODE_ARGUMENTS="-f $(TOP_ROOT)/tests/cases/metal_change/idcode_version_2.args")
+	    ECO_IDCODE_NETLIST=$(ECO_BASE)/6_final.v ECO_IDCODE_ARGUMENTS="-f $(TOP_ROOT)/tests/cases/metal_change/idcode_version_4.args")
 	$(call must_fail,idcode without a netlist,$(ECO_SELFTEST)/idcode_missing.log,^FAIL eco idcode: no netlist, \
 	    $(MAKE) --no-print-directory check-eco-idcode ECO_IDCODE_OUT=$(ECO_SELFTEST)/idcode_missing \
 	    ECO_IDCODE_NETLIST=$(ECO_SELFTEST)/none.v)
@@ -127,3 +128,41 @@ signoff-eco-version:
 	cd $(TOP_ROOT) && signoff run $(ECO_CONFIG)/clu_top.toml --only frozen,rtl \
 	    --out $(ECO_SIGNOFF).function -j $(ECO_SIGNOFF_JOBS) | tee $(ECO_CHECK_OUT)/signoff_function.log; \
 	    test $$status -eq 0 -a $${PIPESTATUS[0]} -eq 0
+
+# SPARE QUERY
+# The free spares of one cell in a level's final database, nearest first to
+# the pins in SPARES_NEAR (instance/pin). flow/eco/spares.tcl holds the
+# search, which a change script sources to take a spare into use.
+SPARES_DB ?= $(ENGINE_STAGES)/6_final.odb
+SPARES_CELL ?= sg13g2_inv_1
+SPARES_INPUT ?= A
+SPARES_OUTPUT ?= Y
+SPARES_NEAR ?=
+SPARES_REPORT ?= $(TOP_BUILD)/eco/spares/$(SPARES_CELL).txt
+
+eco-spares:
+	mkdir -p $(dir $(SPARES_REPORT))
+	ECO_SPARES_DB=$(SPARES_DB) ECO_SPARES_CELL='$(SPARES_CELL)' ECO_SPARES_INPUT=$(SPARES_INPUT) ECO_SPARES_OUTPUT=$(SPARES_OUTPUT) \
+	ECO_SPARES_NEAR='$(SPARES_NEAR)' ECO_SPARES_REPORT=$(SPARES_REPORT) \
+	    $(call layout_script,$(TOP_ROOT)/flow/eco/spares.tcl,$(SPARES_REPORT:.txt=.log))
+	head -4 $(SPARES_REPORT)
+
+# SELF-TEST ON THE MAIN BUILD
+# The version swap runs as a trial to version 4 into a variant of its own,
+# which must pass the metal-alone check and read 4C1D0001 through its TAP.
+# The metal-alone check and the IDCODE read then run on their bad inputs,
+# against the trial and the base, and the swap and the spare query on
+# theirs: a version out of range and a cell that no spare group holds.
+ECO_TRIAL_VERSION := 4
+ECO_TRIAL_VARIANT := version_trial
+ECO_TRIAL = ECO_VERSION=$(ECO_TRIAL_VERSION) ECO_VARIANT=$(ECO_TRIAL_VARIANT)
+
+eco-selftest:
+	mkdir -p $(ECO_SELFTEST)
+	$(MAKE) --no-print-directory eco-version $(ECO_TRIAL)
+	$(MAKE) --no-print-directory check-metal-change check-eco-idcode $(ECO_TRIAL)
+	$(MAKE) --no-print-directory check-metal-change-selftest check-eco-idcode-selftest $(ECO_TRIAL)
+	$(call must_fail,version swap to version 16,$(ECO_SELFTEST)/version_16.log,version 16 is not a number from 0 to 15, \
+	    $(MAKE) --no-print-directory eco-version ECO_VERSION=16 ECO_VARIANT=version_bad)
+	$(call must_fail,spare query for a cell without spares,$(ECO_SELFTEST)/spares_none.log,no free spare sg13g2_nand4_1, \
+	    $(MAKE) --no-print-directory eco-spares SPARES_CELL=sg13g2_nand4_1 SPARES_INPUT=A SPARES_REPORT=$(ECO_SELFTEST)/spares_none.txt)

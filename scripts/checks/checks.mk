@@ -437,6 +437,6 @@ checks-selftest:
 	$(MAKE) --no-print-directory fill-selftest > $(SELFTEST_OUT)/fill.log 2>&1 \
 	    || { cat $(SELFTEST_OUT)/fill.log; echo "checks-selftest: the fill step's self-test failed"; exit 1; }
 	grep "fails as it must" $(SELFTEST_OUT)/fill.log
-	$(MAKE) --no-print-directory check-metal-change-selftest check-eco-idcode-selftest ECO_VARIANT=revb > $(SELFTEST_OUT)/metal_change.log 2>&1 \
+	$(MAKE) --no-print-directory eco-selftest > $(SELFTEST_OUT)/metal_change.log 2>&1 \
 	    || { cat $(SELFTEST_OUT)/metal_change.log; echo "checks-selftest: the metal change checks' self-test failed"; exit 1; }
 	grep "fails as it must" $(SELFTEST_OUT)/metal_change.log
