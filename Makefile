@@ -42,13 +42,12 @@ ENGINE_PLACED := 3_6_place_repair_timing
 .PHONY: ci function synth-engine floorplan-engine place-engine cts-engine grt-engine route-engine final-engine
 .PHONY: abstract-engine paths-engine equivalence-engine early check-floorplan-engine picture-engine signoff-engine clean-engine
 
-# The function checks, of the frozen design and then of revision B's patched
-# copy, run beside the flow, since neither waits for the other.
+# The function checks run beside the flow, since neither waits for the other.
 # A step that fails stops CI unless signoff/pending lists it as an open miss,
 # under the step's own name.
 ci:
 	@start=$$(date +%s); mkdir -p build/ci; \
-	{ $(MAKE) --no-print-directory function && $(MAKE) --no-print-directory revb-function; } > build/ci/function.log 2>&1 & function_pid=$$!; \
+	$(MAKE) --no-print-directory function > build/ci/function.log 2>&1 & function_pid=$$!; \
 	for target in cases synth-engine place-engine abstract-engine equivalence-engine check-floorplan-engine early; do \
 	    echo "== $$target"; \
 	    if ! $(MAKE) --no-print-directory $$target; then \
@@ -324,7 +323,7 @@ signoff-engine: $(ENGINE_MARKS)/final.done
 HANDOFF := build/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift capture bist
-HANDOFF_DOCS := doc/integration.rst doc/interface.rst doc/plan.rst doc/revision_b.rst
+HANDOFF_DOCS := doc/integration.rst doc/interface.rst doc/plan.rst
 HANDOFF_PIN_LAYER := $(shell sed -n 's/^export CLU_PIN_LAYER *?*= *//p' flow/clu_top/config.mk)
 # A revision's sign-off runs stand in build/signoff/LEVEL$(HANDOFF_SUFFIX), and
 # its scan chains in $(SCAN_BUILD).
@@ -404,9 +403,6 @@ $(HANDOFF_SDC_OUT)/%.sdc:
 handoff: abstract-engine abstract-top scan-chains
 	$(MAKE) --no-print-directory handoff-sdc
 	$(MAKE) --no-print-directory handoff-views
-	$(MAKE) --no-print-directory revb-engine-views
-	$(MAKE) --no-print-directory revb-top-views
-	$(MAKE) --no-print-directory revb-handoff
 
 # Sign-off names its inputs by their paths from the project's root
 from_root = $(patsubst $(CURDIR)/%,%,$(1))
@@ -573,6 +569,3 @@ handoff-timing-selftest:
 
 clean-engine:
 	rm -rf $(ENGINE_BUILD) $(ENGINE_SYNTH) build/eq/clu_engine
-
-# Revision B, made on the databases above
-include eco/eco.mk

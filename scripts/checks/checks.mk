@@ -327,8 +327,8 @@ check-scan-shift:
 # Every level from its RTL to GDS through the flows' own targets, in order:
 # the engine and its sign-off run, the engine's views from that run's
 # parasitics, the top laid out against them and its sign-off run, the top's
-# views from its own, then the checks above. Revision B is then made on these
-# databases and signed off with its own checks (eco/eco.mk).
+# views from its own, then the checks above, with the antenna decks on the
+# top's GDS beside them, since they take about 18 minutes on one core each.
 SIGNOFF_ENGINE_TARGETS ?= final-engine
 SIGNOFF_VIEW_TARGETS ?= abstract-engine
 SIGNOFF_TOP_TARGETS ?= place-top cts-top grt-top route-top finish-top
@@ -336,8 +336,7 @@ SIGNOFF_TOP_VIEW_TARGETS ?= abstract-top
 # --release for the release run, which allows nothing open
 SIGNOFF_FLAGS ?=
 SIGNOFF_CLEAN ?= build/clu_engine build/synth/clu_engine build/clu_top/synth build/clu_top/flow \
-    build/signoff/clu_engine build/signoff/clu_top $(CHECKS_BUILD) \
-    build/eco build/signoff/clu_engine_revb build/signoff/clu_top_revb build/checks_revb build/scan_revb
+    build/signoff/clu_engine build/signoff/clu_top $(CHECKS_BUILD)
 
 # $(call signoff_level,CONFIG) runs the sign-off command and notes a failure
 signoff_level = signoff run $(1) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || echo $(1) >> $(CHECKS_BUILD)/signoff_failed.txt
@@ -350,8 +349,10 @@ signoff:
 	for target in $(SIGNOFF_VIEW_TARGETS) $(SIGNOFF_TOP_TARGETS); do $(MAKE) --no-print-directory $$target || exit 1; done
 	$(call signoff_level,signoff/clu_top.toml)
 	for target in $(SIGNOFF_TOP_VIEW_TARGETS); do $(MAKE) --no-print-directory $$target || exit 1; done
-	$(MAKE) --no-print-directory signoff-checks || echo signoff-checks >> $(CHECKS_BUILD)/signoff_failed.txt
-	$(MAKE) --no-print-directory revb-signoff || echo revb-signoff >> $(CHECKS_BUILD)/signoff_failed.txt
+	$(MAKE) --no-print-directory check-antenna-strict > $(CHECKS_BUILD)/antenna.log 2>&1 & antenna_job=$$!; \
+	$(MAKE) --no-print-directory signoff-checks || echo signoff-checks >> $(CHECKS_BUILD)/signoff_failed.txt; \
+	wait $$antenna_job || echo check-antenna-strict >> $(CHECKS_BUILD)/signoff_failed.txt; \
+	tail -22 $(CHECKS_BUILD)/antenna.log
 	if [ -s $(CHECKS_BUILD)/signoff_failed.txt ]; then echo "signoff: failed in $$(paste -sd' ' $(CHECKS_BUILD)/signoff_failed.txt)"; exit 1; fi
 
 # SELF-TEST ON BAD INPUTS

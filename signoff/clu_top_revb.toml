@@ -1,139 +1,0 @@
-include = "signoff/clu_top.limits.toml"
-name = "clu_top_revb"
-design = "build/eco/revb/design.json"
-
-# Revision B of the top, made in metal alone on revision A's final layout
-# (eco/eco.mk), with revision B's engines. Its design is the patched copy in
-# the build folder.
-[vars]
-engine = "build/clu_engine/results/ihp-sg13g2/clu_engine/revb"
-top = "build/clu_top/flow/results/ihp-sg13g2/clu_top/revb"
-
-[files]
-synth = "build/eco/synth_revb/clu_top/netlist.v"
-def = "$top/6_final.def"
-gds = "$top/6_final.gds"
-
-# PORT BUDGETS
-# Scan ports carry a delay in every mode; the specification's 40% applies
-# to the period of the mode at hand.
-[[timing.port]]
-name = ["scan_*"]
-input_pct = [0, 40]
-output_pct = [0, 40]
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/clu_top/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/clu_top/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/clu_top/capture.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/clu_top/bist.sdc"]
-
-# MACROS
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-# The bench's own model behaves as the kit's and can hold one cell stuck,
-# which the BIST runs on netlists need.
-model = ["tb/models/sram_fault_pkg.sv", "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
-
-[[macro]]
-name = "clu_engine"
-# The top is laid out against a copy of the engine's abstract with a window
-# from each signal pin out through the edge, since the abstract's own
-# obstruction covers the pins on every layer (scripts/engine_pin_windows.py).
-lef = "build/clu_top/engine/clu_engine.lef"
-gds = "$engine/6_final.gds"
-lib = { slow = "$engine/clu_engine_slow.lib", typical = "$engine/clu_engine_typ.lib", fast = "$engine/clu_engine_fast.lib" }
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
-
-# SUPPLY FEED POINTS
-# Five a rail on the TopMetal2 straps, as the floorplan writes them: one over
-# each engine's middle and one in the middle of the north strip.
-[power]
-sources.VDD = [["TopMetal2", 461.28, 1081.34], ["TopMetal2", 1373.76, 1081.34], ["TopMetal2", 2286.24, 1081.34], ["TopMetal2", 3198.72, 1081.34], ["TopMetal2", 1830.00, 2241.34]]
-sources.VSS = [["TopMetal2", 461.28, 1061.34], ["TopMetal2", 1373.76, 1061.34], ["TopMetal2", 2286.24, 1061.34], ["TopMetal2", 3198.72, 1061.34], ["TopMetal2", 1830.00, 2261.34]]
-
-# STRUCTURE
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where each scan chain enters and leaves an engine; transparent while clk is low, they move the hand-over to the falling edge so that shift hold across the engine's clock tree has half a period"
-
-# CROSSINGS
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func", "bist"]
-reason = "rst_n asserts asynchronously and is released through the two-stage reset synchronizers of clk and of tck"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift", "capture"]
-reason = "with test_mode set every clk register's clear takes rst_n directly, so that the tester controls it; the tester holds rst_n steady while it clocks"
-
-[[crossing]]
-scheme = "other"
-from = ["trst_n"]
-reason = "the IEEE 1149.1 test reset of the TAP alone; it is released with tap_tms high, so the controller stays in Test-Logic-Reset whatever the release timing"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_tap.run_request", "u_bist.run_acknowledge", "u_bist.status_done", "u_bist.status_running"]
-reason = "the MBIST_RUN request and its acknowledge, and the BIST done and running flags, each through a two-stage synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_bist.status_fail"]
-reason = "the fail bits hold while done is high, and the TAP copies them only once the synchronized done flag has risen"
-
-# METAL-ONLY CHANGE
-# Against revision A's final layout. The change may reach Metal1 to Metal3
-# and their vias; the layers above must stay as they were. Version bits 28
-# and 29 of the IDCODE move between the tie cells of their pairs, which keep
-# their places.
-[frozen]
-start = "build/clu_top/flow/results/ihp-sg13g2/clu_top/base/6_final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-# The two gates of the IDCODE capture whose version input moves to the other
-# tie cell of its pair
-except = ["u_tap._345_", "u_tap._347_"]
-reason = "revision B: IDCODE version 2, by the swap of two version bits between their tie cells"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# The plan's nets: two loaded version nets and the two open tie outputs
-[[goal]]
-figure = "nets_rerouted"
-max = 4
