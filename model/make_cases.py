@@ -12,6 +12,8 @@ COLUMNS = 512
 IDLE_MAX = 255
 FILLER = reserved_word(0)
 LEAD_IN_EVENT = 127
+FOLD_RUN_SHORTEST = 4
+FOLD_RUN_LONGEST = 12
 NEIGHBOURS = [(dc, dr) for dc in (-1, 0, 1) for dr in (-1, 0, 1) if (dc, dr) != (0, 0)]
 CASES_DIR = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -375,6 +377,19 @@ def case_edges(rng, open_labels):
     for number, lane in enumerate(lanes):
         lane.hits([(number, 300, 300, 9), (number, 301, 301, 10)])
         lane.marker(lane.event + 2)
+
+    # event 8: a full fold queue. Each hit of a column joins two lone pixels of the column before that no
+    # earlier hit of the run touched, so every merge queues a fold while port B writes back. Runs of 4 to
+    # 12 such merges end in a hit of another stream, so that the queue is full at some hits of the run and at
+    # some changes.
+    for number, lane in enumerate(lanes):
+        stream = (number + 2) % model.STREAMS
+        for index, merges in enumerate(range(FOLD_RUN_SHORTEST, FOLD_RUN_LONGEST + 1)):
+            column = 300 + 4 * index
+            lane.hits([(stream, column, 2 * k, 1 + k % 15) for k in range(2 * merges)])
+            lane.hits([(stream, column + 1, 4 * k + 1, 2) for k in range(merges)])
+            lane.hits([((stream + 1) % model.STREAMS, column, 100, 3)])
+        lane.marker()
     return lanes, {"no_drops": True}
 
 
@@ -516,11 +531,32 @@ def case_exhaust(rng, open_labels):
         lane.hits([(0, 70, 2 * k, 2) for k in range(open_labels)])
         lane.hits([(1, 5, 5, 9), (0, 71, 300, 9), (0, 73, 301, 10), (1, 6, 7, 11)])
         lane.marker()
+
+    # event 4: with every label in use, hits of charge 0 are discarded and not counted, one of charge 1 is
+    # dropped; CHARGE_MIN 0 and a disabled stream follow for the next event
+    for number, lane in enumerate(lanes):
+        stream = number
+        lane.hits([(stream, 80, 2 * k, 3) for k in range(open_labels)])
+        lane.hits([(stream, 80, 300 + 2 * k, 0) for k in range(5)])
+        lane.hits([(stream, 80, 400, 1)])
+        lane.engine_config(model.ADDR_CHARGE_MIN, 0)
+        lane.engine_config(model.ADDR_STREAM_ENABLE, 0xF & ~(1 << ((stream + 1) % model.STREAMS)))
+        lane.marker()
+
+    # event 5: the same hits of charge 0 are now dropped and counted, those of the disabled stream are not
+    for number, lane in enumerate(lanes):
+        stream = number
+        lane.hits([(stream, 80, 2 * k, 3) for k in range(open_labels)])
+        lane.hits([((stream + 1) % model.STREAMS, 90, 2 * k, 4) for k in range(3)])
+        lane.hits([(stream, 80, 300 + 2 * k, 0) for k in range(3 + number)])
+        lane.marker()
     return lanes, {"drops": True}
 
 
 def case_random(rng, open_labels):
     lanes = new_lanes()
+    # bits 28:24 of configuration words come from a generator of their own, which leaves the traffic as it was
+    unused = random.Random(24)
     for event in range(8):
         for number, lane in enumerate(lanes):
             if rng.random() < 0.08:
@@ -535,9 +571,11 @@ def case_random(rng, open_labels):
                     lane.put(reserved_word(rng.getrandbits(30)), gap(rng))
                 elif roll < 0.025:
                     address = rng.choice((0, 1, 1, 2))
-                    lane.put(config_word(model.TARGET_ENGINE, address, rng.choice((0, 1, 2, 0xFFF0))), gap(rng))
+                    lane.put(config_word(model.TARGET_ENGINE, address, rng.choice((0, 1, 2, 0xFFF0)),
+                                         reserved=unused.getrandbits(5)), gap(rng))
                 elif roll < 0.03:
-                    lane.put(config_word(model.TARGET_TOP, rng.choice((0, 0, 3)), rng.randint(0, 3)), gap(rng))
+                    lane.put(config_word(model.TARGET_TOP, rng.choice((0, 0, 3)), rng.randint(0, 3),
+                                         reserved=unused.getrandbits(5)), gap(rng))
                 lane.put(hit_word(*hit, reserved=rng.getrandbits(6) if rng.random() < 0.2 else 0), gap(rng))
                 if rng.random() < 0.015:
                     stream, column, row, _ = hit

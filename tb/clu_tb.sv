@@ -27,6 +27,7 @@ module clu_tb;
     localparam int          STATUS_BITS     = 20;
     localparam real         TCK_PERIOD_NS   = 50.0;
     localparam int          BIST_CYCLES     = 5132;   // from the pairs' start to done
+    localparam int          BIST_HOLD_EXTRA = 100;    // most cycles a run holds the lanes beyond that
     localparam int          TEST_MODE_WORDS = 20;     // least words a lane takes in a run with test_mode at 1
 
     // Macros that get a stuck cell, by instance path, and their status bits
@@ -160,6 +161,8 @@ module clu_tb;
     realtime     clk_edge_time = 0.0;
     bit          lane_rush = 1'b0;                       // offer every word at once, ignoring idle gaps
     int          source_gap = 0;                         // +source_gap=N: N more idle cycles before each word (a bad input for the held-lane check)
+    int          withdraw_percent = 0;                   // chance that a word not taken is withdrawn for one to three cycles
+    int          withdrawn = 0;
 
     // Accepted words
     longint      last_input_cycle = 0;
@@ -429,8 +432,9 @@ module clu_tb;
         bit         latest;
         int         g;
 
-        target = restart_next[0];
-        for (int lane = 0; lane < LANES; lane++) begin
+        // With a spread of 64 or more no lane qualifies, and lane 3's is taken.
+        target = restart_next[3];
+        for (int lane = LANES - 1; lane >= 0; lane--) begin
             latest = 1'b1;
             for (int other = 0; other < LANES; other++)
                 if (7'(restart_next[lane] - restart_next[other]) >= 7'd64)
@@ -464,9 +468,13 @@ module clu_tb;
     endfunction
 
     // ACCEPTED WORD
+    longint      last_take [LANES] = '{default: 0};
+    bit          discard_take [LANES] = '{default: 1'b0};  // the last word taken was discarded by the restart
+
     function automatic void accept_word(int lane, logic [31:0] word);
         logic [1:0]  kind;
         logic [10:0] key;
+        bit          discarding;
 
         kind = word[31:30];
         if (!rst_n || edges_since_release < 3)
@@ -479,10 +487,19 @@ module clu_tb;
         if (kind == KIND_CONFIG && word[29] && word[23:16] == 8'h00 && word[5:0] > 6'd1)
             min_pixels_raised = 1'b1;
 
+        // While discarding, a lane takes a word only every other cycle.
+        discarding = (restart_pending && !restart_seen[lane])
+                     || (align_pending && lane_event_valid[lane] && lane_event[lane] != restart_target);
+        if (discard_take[lane] && last_take[lane] == cycle - 1)
+            fail($sformatf("lane %0d took %h in the cycle after a word it discarded", lane, word));
+        discard_take[lane] = discarding;
+        last_take[lane]    = cycle;
+
         // Run-ahead limit: a word of event e needs the trailer of e-2, so every
         // lane has ended e-2. Because hitN_ready comes from a register, the
-        // first word of e may still be taken into the skid stage; a second may not.
-        if (lane_event_valid[lane]) begin
+        // first word of e may still be taken into the skid stage; a second may
+        // not. Events that the restart alignment discards are left out.
+        if (lane_event_valid[lane] && !restart_pending && !align_pending) begin
             for (int other = 0; other < LANES; other++) begin
                 logic [6:0] lead;
                 lead = lane_event[lane] - lane_event[other];
@@ -560,6 +577,11 @@ module clu_tb;
                 lane_next[lane]++;
                 lane_offering[lane] = 1'b0;
                 lane_wait[lane]     = -1;
+            end else if (hit_valid[lane] && lane_offering[lane] && !lane_rush && withdraw_percent > 0
+                         && random_below(100) < withdraw_percent) begin
+                lane_offering[lane] = 1'b0;
+                lane_wait[lane]     = 1 + random_below(3);
+                withdrawn++;
             end
             if (!lane_offering[lane] && !lane_pause[lane] && lane_next[lane] < lane_length[lane]) begin
                 if (lane_wait[lane] < 0)
@@ -847,6 +869,8 @@ module clu_tb;
 
     // The lanes must drop ready within 12 clk cycles of Update-IR and keep it
     // low, with cluster_valid low, until the run can have ended.
+    int bist_held_cycles;
+
     task automatic watch_bist_hold();
         int held_cycles;
         bist_hold = 1'b1;
@@ -864,7 +888,21 @@ module clu_tb;
         if (held_cycles >= 20000)
             fail("the lanes stayed held 20000 cycles after MBIST_RUN");
         $display("lanes held %0d cycles from Update-IR of MBIST_RUN", held_cycles);
-        bist_hold = 1'b0;
+        bist_held_cycles = held_cycles;
+        bist_hold        = 1'b0;
+    endtask
+
+    // Every hitN_ready and cluster_valid must be low after the fourth clk
+    // edge that follows the tck edge leaving Update-IR.
+    localparam int BIST_DROP_CYCLES = 4;
+
+    task automatic watch_bist_drop();
+        @(posedge tck);
+        repeat (BIST_DROP_CYCLES) @(posedge clk);
+        #(0.1);
+        if (hit_ready[0] || hit_ready[1] || hit_ready[2] || hit_ready[3] || cluster_valid)
+            fail($sformatf("ready %b%b%b%b or cluster_valid %b high %0d clk cycles after the tck edge that left Update-IR of MBIST_RUN",
+                           hit_ready[3], hit_ready[2], hit_ready[1], hit_ready[0], cluster_valid, BIST_DROP_CYCLES));
     endtask
 
     task automatic mbist_start();
@@ -872,6 +910,7 @@ module clu_tb;
         shift_to_update_ir(IR_MBIST_RUN);
         fork
             watch_bist_hold();
+            watch_bist_drop();
         join_none
         tap_clock(1'b0, 1'b0, tdo);
     endtask
@@ -1188,7 +1227,8 @@ module clu_tb;
     task automatic run_random();
         string name;
         name = "random";
-        ready_percent = 70;
+        ready_percent    = 70;
+        withdraw_percent = 20;
         if (seed == 2) begin
             // Random start state: both resets fall together just after time
             // zero and last their minimum length, with words on offer.
@@ -1241,6 +1281,7 @@ module clu_tb;
             end
         end
         wait_case(600000);
+        $display("random: %0d offers withdrawn before they were taken", withdrawn);
     endtask
 
     task automatic run_plain(string name);
@@ -1333,19 +1374,28 @@ module clu_tb;
         run_charge_min_writes();
     endtask
 
-    // BENCH CASES FOR CHARGE_MIN
+    // BENCH CASES FOR THE CONFIGURATION REGISTERS
     // A probe event of lane k sends in stream k a lone pixel of charge 0 as
     // its first hit, then a pixel of charge 0 between pixels of charge 3 and
     // 5 in the rows above and below it, and a lone pixel of charge 1, each
-    // part two or more columns from the last. Under CHARGE_MIN 1 both pixels
+    // part two or more columns from the last, and then a lone pixel of charge
+    // 2 in each of the other three streams. Under CHARGE_MIN 1 both pixels
     // of charge 0 are discarded, so the pair stays apart as two records and
     // the pixel of charge 1 is kept. Under 0 the lone pixel gives a record of
     // charge 0 and the column joins into one record of three pixels.
-    localparam int CHARGE_MIN_RESET   = 1;
-    localparam int CHARGE_MIN_ADDRESS = 8'h01;
-    localparam int PROBE_RECORDS      = 3;
+    // STREAM_ENABLE and MIN_PIXELS then keep or remove each record.
+    localparam int STREAM_ENABLE_RESET   = 4'hF;
+    localparam int CHARGE_MIN_RESET      = 1;
+    localparam int MIN_PIXELS_RESET      = 1;
+    localparam int STREAM_ENABLE_ADDRESS = 8'h00;
+    localparam int CHARGE_MIN_ADDRESS    = 8'h01;
+    localparam int MIN_PIXELS_ADDRESS    = 8'h00;
+    localparam int PROBE_PARTS           = 4;
+    localparam int PROBE_EVENTS          = 8;
 
     int probe_words [LANES];
+    int probe_records [PROBE_EVENTS];        // records expected in each event of a probe case
+    int loop_parts = PROBE_PARTS;
 
     function automatic void probe_put(int lane, logic [39:0] word);
         lane_words[lane][probe_words[lane]] = word;
@@ -1357,7 +1407,8 @@ module clu_tb;
             probe_put(lane, config_word(0, CHARGE_MIN_ADDRESS, value));
     endfunction
 
-    // Part 0 is the lone pixel of charge 0, 1 the column and 2 the pixel of charge 1.
+    // Part 0 is the lone pixel of charge 0, 1 the column, 2 the pixel of
+    // charge 1 and 3 the pixels of the other streams.
     function automatic void probe_part(int lane, int part);
         if (part == 0) begin
             probe_put(lane, hit_word(lane, 5, 5, 0));
@@ -1365,8 +1416,12 @@ module clu_tb;
             probe_put(lane, hit_word(lane, 20, 10, 3));
             probe_put(lane, hit_word(lane, 20, 11, 0));
             probe_put(lane, hit_word(lane, 20, 12, 5));
-        end else begin
+        end else if (part == 2) begin
             probe_put(lane, hit_word(lane, 40, 30, 1));
+        end else begin
+            for (int stream = 0; stream < loop_lanes; stream++)
+                if (stream != lane)
+                    probe_put(lane, hit_word(stream, 60, 40 + stream, 2));
         end
     endfunction
 
@@ -1376,13 +1431,13 @@ module clu_tb;
         return (32 * weighted_sum + charge) / (2 * charge);
     endfunction
 
-    function automatic logic [63:0] probe_record(int event_number, int lane, int charge, int count,
+    function automatic logic [63:0] probe_record(int event_number, int lane, int stream, int charge, int count,
                                                   int row_sum, int column_sum);
         logic [63:0] word;
         word        = '0;
         word[62:56] = 7'(event_number);
         word[54:53] = 2'(lane);
-        word[52:51] = 2'(lane);
+        word[52:51] = 2'(stream);
         word[50:38] = 13'(probe_centroid(row_sum, charge));
         word[37:25] = 13'(probe_centroid(column_sum, charge));
         word[24:15] = 10'(charge);
@@ -1390,22 +1445,50 @@ module clu_tb;
         return word;
     endfunction
 
-    function automatic void probe_expect(int event_number, int lane, int charge_min);
-        if (charge_min == 0) begin
-            expect_word(event_number, probe_record(event_number, lane, 0, 1, 0, 0));
-            expect_word(event_number, probe_record(event_number, lane, 8, 3, 3 * 10 + 5 * 12, 8 * 20));
-        end else begin
-            expect_word(event_number, probe_record(event_number, lane, 3, 1, 3 * 10, 3 * 20));
-            expect_word(event_number, probe_record(event_number, lane, 5, 1, 5 * 12, 5 * 20));
+    // Expects WORD in the group of its event unless MIN_PIXELS removes it
+    function automatic void probe_keep(int event_number, logic [63:0] word, int min_pixels);
+        if (int'(word[14:9]) >= min_pixels) begin
+            expect_word(event_number, word);
+            probe_records[event_number]++;
         end
-        expect_word(event_number, probe_record(event_number, lane, 1, 1, 30, 40));
     endfunction
 
-    function automatic void probe_group(int event_number, int records);
-        group_event.push_back(7'(event_number));
-        group_trailer.push_back({1'b1, 7'(event_number), 56'b0});
-        group_left.push_back(records);
-        group_done.push_back(1'b0);
+    // The records of one lane's probe event under the given register values
+    function automatic void probe_expect(int event_number, int lane, int charge_min, int enable, int min_pixels);
+        if ((enable >> lane) & 1) begin
+            if (charge_min == 0) begin
+                probe_keep(event_number, probe_record(event_number, lane, lane, 0, 1, 0, 0), min_pixels);
+                probe_keep(event_number, probe_record(event_number, lane, lane, 8, 3, 3 * 10 + 5 * 12, 8 * 20),
+                           min_pixels);
+            end else begin
+                probe_keep(event_number, probe_record(event_number, lane, lane, 3, 1, 3 * 10, 3 * 20), min_pixels);
+                probe_keep(event_number, probe_record(event_number, lane, lane, 5, 1, 5 * 12, 5 * 20), min_pixels);
+            end
+            if (charge_min <= 1)
+                probe_keep(event_number, probe_record(event_number, lane, lane, 1, 1, 30, 40), min_pixels);
+        end
+        for (int stream = 0; stream < loop_lanes; stream++)
+            if (stream != lane && ((enable >> stream) & 1) && charge_min <= 2)
+                probe_keep(event_number, probe_record(event_number, lane, stream, 2, 1, 2 * (40 + stream), 2 * 60),
+                           min_pixels);
+    endfunction
+
+    function automatic void probe_clear();
+        clear_expected();
+        for (int number = 0; number < PROBE_EVENTS; number++)
+            probe_records[number] = 0;
+        for (int lane = 0; lane < loop_lanes; lane++)
+            probe_words[lane] = 0;
+    endfunction
+
+    // Groups for events 0 to COUNT - 1, each with the records expected so far
+    function automatic void probe_groups(int count);
+        for (int number = 0; number < count; number++) begin
+            group_event.push_back(7'(number));
+            group_trailer.push_back({1'b1, 7'(number), 56'b0});
+            group_left.push_back(probe_records[number]);
+            group_done.push_back(1'b0);
+        end
     endfunction
 
     function automatic void probe_lengths();
@@ -1427,19 +1510,22 @@ module clu_tb;
     // in event 0 and 1 then 0 in event 3, with a probe part ahead of, between
     // and behind the writes. Event 2 writes 0 alone. The values in force
     // follow the rule that a write is staged and the last one of an event
-    // applies from the next event on.
+    // applies from the next event on. trst_n falls in event 4, while both
+    // registers hold 0, and must leave them as they are.
     localparam int WRITE_EVENTS = 6;
+    localparam int TRST_EVENT   = 4;
     int write_first [WRITE_EVENTS]  = '{0, -1, -1, 1, -1, -1};
     int write_second [WRITE_EVENTS] = '{1, -1, -1, 0, -1, -1};
     int write_last [WRITE_EVENTS]   = '{-1, -1, 0, -1, -1, -1};
     int write_in_force [WRITE_EVENTS];
+    int write_start [WRITE_EVENTS];          // lane 0's first word of each event
     int loop_write_events = WRITE_EVENTS;
 
     task automatic load_charge_min_writes();
         int active;
         int staged;
 
-        clear_expected();
+        probe_clear();
         active = CHARGE_MIN_RESET;
         staged = CHARGE_MIN_RESET;
         for (int number = 0; number < loop_write_events; number++) begin
@@ -1454,22 +1540,23 @@ module clu_tb;
         end
 
         for (int lane = 0; lane < loop_lanes; lane++) begin
-            probe_words[lane] = 0;
             probe_put(lane, marker_word(127));
             for (int number = 0; number < loop_write_events; number++) begin
+                if (lane == 0)
+                    write_start[number] = probe_words[lane];
                 probe_part(lane, 0);
                 probe_write(lane, write_first[number]);
                 probe_part(lane, 1);
                 probe_write(lane, write_second[number]);
                 probe_part(lane, 2);
                 probe_write(lane, write_last[number]);
+                probe_part(lane, 3);
                 probe_put(lane, marker_word(number));
-                probe_expect(number, lane, write_in_force[number]);
+                probe_expect(number, lane, write_in_force[number], STREAM_ENABLE_RESET, MIN_PIXELS_RESET);
             end
         end
         probe_lengths();
-        for (int number = 0; number < loop_write_events; number++)
-            probe_group(number, PROBE_RECORDS * LANES);
+        probe_groups(loop_write_events);
         $display("case charge_min_writes: %0d words a lane, CHARGE_MIN %0d %0d %0d %0d %0d %0d in events 0 to 5",
                  probe_words[0], write_in_force[0], write_in_force[1], write_in_force[2],
                  write_in_force[3], write_in_force[4], write_in_force[5]);
@@ -1479,90 +1566,136 @@ module clu_tb;
         reset_for_case();
         load_charge_min_writes();
         begin_probe_case();
+        wait_lane_word(0, write_start[TRST_EVENT] + 2, 20000);
+        pulse_trst_n();
+        $display("charge_min_writes: trst_n alone with lane 0 at word %0d, in event %0d", lane_next[0], TRST_EVENT);
         wait_case(20000);
         $display("charge_min_writes: %0d records, %0d trailers", records_seen, trailers_seen);
     endtask
 
-    // Traffic ahead of a reset: CHARGE_MIN is written 0 as the first word of
-    // event 0, event 1 is probed under 0, and event 2 is a run of lone pixels
-    // that the reset cuts, with both registers at 0.
+    // Traffic ahead of a reset. Event 0 writes CHARGE_MIN 0 as its first
+    // word, and MIN_PIXELS 2 for event 2. Event 1 is probed under CHARGE_MIN
+    // 0 and writes STREAM_ENABLE to keep streams k and k+1 alone, and
+    // MIN_PIXELS 2 again. Event 2 writes MIN_PIXELS 2 once more, so that
+    // every staged copy holds it, and then sends columns that the reset
+    // cuts: in stream k a pixel of charge 2 above one of charge 0, which
+    // make a record of two pixels, in stream k+1 a lone pixel, which
+    // MIN_PIXELS removes, and in stream k+2 two pixels, which STREAM_ENABLE
+    // discards. Every register then holds another value than its reset
+    // value, staged and in force.
     localparam int RESET_FILL_COLUMNS = 80;
-    int reset_cut_word;
+    localparam int RESET_CUT_RECORDS  = 48;  // records of event 2 out before the cut
+    localparam int RESET_STALL_CYCLES = 40;  // output stalled ahead of the cut
     int loop_fill_columns = RESET_FILL_COLUMNS;
 
-    task automatic load_charge_min_before_reset();
-        clear_expected();
+    function automatic int kept_streams(int lane);
+        return (1 << lane) | (1 << ((lane + 1) % LANES));
+    endfunction
+
+    task automatic load_settings_before_reset();
+        int column;
+
+        probe_clear();
         for (int lane = 0; lane < loop_lanes; lane++) begin
-            probe_words[lane] = 0;
             probe_put(lane, marker_word(127));
             probe_write(lane, 0);
-            for (int number = 0; number < 2; number++) begin
-                for (int part = 0; part < PROBE_RECORDS; part++)
-                    probe_part(lane, part);
-                probe_put(lane, marker_word(number));
-                probe_expect(number, lane, number == 0 ? CHARGE_MIN_RESET : 0);
+            probe_put(lane, config_word(1, MIN_PIXELS_ADDRESS, 2));
+            for (int part = 0; part < loop_parts; part++)
+                probe_part(lane, part);
+            probe_put(lane, marker_word(0));
+            probe_expect(0, lane, CHARGE_MIN_RESET, STREAM_ENABLE_RESET, MIN_PIXELS_RESET);
+
+            for (int part = 0; part < loop_parts; part++)
+                probe_part(lane, part);
+            probe_put(lane, config_word(0, STREAM_ENABLE_ADDRESS, kept_streams(lane)));
+            probe_put(lane, config_word(1, MIN_PIXELS_ADDRESS, 2));
+            probe_put(lane, marker_word(1));
+            probe_expect(1, lane, 0, STREAM_ENABLE_RESET, MIN_PIXELS_RESET);
+
+            probe_put(lane, config_word(1, MIN_PIXELS_ADDRESS, 2));
+            for (int k = 0; k < loop_fill_columns; k++) begin
+                column = 100 + 2 * k;
+                probe_put(lane, hit_word(lane, column, 0, 2));
+                probe_put(lane, hit_word(lane, column, 1, 0));
+                probe_put(lane, hit_word((lane + 1) % LANES, column, 10, 2));
+                probe_put(lane, hit_word((lane + 2) % LANES, column, 20, 2));
+                probe_put(lane, hit_word((lane + 2) % LANES, column, 21, 2));
+                probe_keep(2, probe_record(2, lane, lane, 2, 2, 0, 2 * column), 2);
             end
-            reset_cut_word = probe_words[lane] + RESET_FILL_COLUMNS;
-            for (int k = 0; k < loop_fill_columns; k++)
-                for (int row = 0; row < 16; row += 4) begin
-                    probe_put(lane, hit_word(lane, 100 + 2 * k, row, 2));
-                    expect_word(2, single_pixel_record(2, lane, lane, 100 + 2 * k, row, 2));
-                end
             probe_put(lane, marker_word(2));
         end
         probe_lengths();
-        probe_group(0, PROBE_RECORDS * LANES);
-        probe_group(1, PROBE_RECORDS * LANES);
-        probe_group(2, 4 * RESET_FILL_COLUMNS * LANES);
+        probe_groups(3);
     endtask
 
-    // Traffic behind a reset: a hit of charge 0 as the first word, which the
-    // restart alignment discards, then two probe events under the reset
-    // value, the second after the staged value has been applied once.
-    task automatic load_charge_min_after_reset();
-        clear_expected();
+    // Traffic behind a reset. Lanes 0 to 2 offer a configuration word ahead
+    // of their first marker, which the restart alignment must discard:
+    // CHARGE_MIN 0, STREAM_ENABLE 0 and MIN_PIXELS 63. Lane 3 offers its
+    // marker first. Four probe events follow under the reset values, which
+    // show the registers in force in event 0, the staged engine registers in
+    // event 1, and the MIN_PIXELS values staged for events 2 and 3.
+    localparam int SETTINGS_EVENTS = 4;
+    int probe_first [LANES];                 // each lane's first word of event 0
+    int loop_settings_events = SETTINGS_EVENTS;
+
+    task automatic load_settings_after_reset();
+        probe_clear();
         for (int lane = 0; lane < loop_lanes; lane++) begin
-            probe_words[lane] = 0;
-            probe_put(lane, hit_word(lane, 7, 7, 0));
+            if (lane == 0)
+                probe_put(lane, config_word(0, CHARGE_MIN_ADDRESS, 0));
+            else if (lane == 1)
+                probe_put(lane, config_word(0, STREAM_ENABLE_ADDRESS, 0));
+            else if (lane == 2)
+                probe_put(lane, config_word(1, MIN_PIXELS_ADDRESS, 63));
             probe_put(lane, marker_word(127));
-            for (int number = 0; number < 2; number++) begin
-                for (int part = 0; part < PROBE_RECORDS; part++)
+            probe_first[lane] = probe_words[lane];
+            for (int number = 0; number < loop_settings_events; number++) begin
+                for (int part = 0; part < loop_parts; part++)
                     probe_part(lane, part);
                 probe_put(lane, marker_word(number));
-                probe_expect(number, lane, CHARGE_MIN_RESET);
+                probe_expect(number, lane, CHARGE_MIN_RESET, STREAM_ENABLE_RESET, MIN_PIXELS_RESET);
             end
         end
         probe_lengths();
-        probe_group(0, PROBE_RECORDS * LANES);
-        probe_group(1, PROBE_RECORDS * LANES);
+        probe_groups(loop_settings_events);
     endtask
 
-    task automatic start_before_reset();
+    task automatic start_settings_case();
         reset_for_case();
-        load_charge_min_before_reset();
+        load_settings_before_reset();
         begin_probe_case();
     endtask
 
-    // Event 1 must have come out under 0 before the reset, or the reset
-    // value would be seen against the old one.
-    task automatic cut_before_reset(string reset);
-        wait_lane_word(0, reset_cut_word, 100000);
+    // Event 1 must be out, and enough of event 2 under the new values, before
+    // the cut. The output is then stalled, so that the reset finds records
+    // in the queue and one on offer.
+    task automatic cut_settings(string reset);
+        longint start;
+        start = cycle;
+        while (probe_records[2] - group_left[2] < RESET_CUT_RECORDS && cycle - start < 100000)
+            @(posedge clk);
         if (!group_done[1])
             fail($sformatf("event 1 under CHARGE_MIN 0 not complete when %s cut event 2", reset));
+        if (probe_records[2] - group_left[2] < RESET_CUT_RECORDS)
+            fail($sformatf("%0d records of event 2 out before %s, expected %0d",
+                           probe_records[2] - group_left[2], reset, RESET_CUT_RECORDS));
+        ready_stall = 1000000;
+        repeat (RESET_STALL_CYCLES) @(posedge clk);
+        if (!cluster_valid)
+            fail($sformatf("no record on offer when %s cut the stalled output", reset));
+        $display("settings: %s with %0d records of event 2 out, lane 0 at word %0d of %0d, the output stalled %0d cycles",
+                 reset, probe_records[2] - group_left[2], lane_next[0], lane_length[0], RESET_STALL_CYCLES);
     endtask
-
-    function automatic void report_cut(string reset);
-        $display("charge_min: %s with lane 0 at word %0d of %0d, in event 2", reset, lane_next[0], lane_length[0]);
-    endfunction
 
     task automatic swap_after_reset();
         clear_traffic();
-        load_charge_min_after_reset();
+        load_settings_after_reset();
         begin_probe_case();
+        ready_stall = 0;
     endtask
 
     // Edges from the swap at which each lane takes its first word and the
-    // first hit of event 0, and the edge after which it was first ready.
+    // first word of event 0, and the edge after which it was first ready.
     // The first take is also counted in edges since rst_n rose.
     int first_take [LANES];
     int first_ready [LANES];
@@ -1590,7 +1723,7 @@ module clu_tb;
                     first_take[lane]    = waited;
                     first_release[lane] = edges_since_release;
                 end
-                if (event_take[lane] < 0 && lane_next[lane] > 2)
+                if (event_take[lane] < 0 && lane_next[lane] > probe_first[lane])
                     event_take[lane] = waited;
                 if (first_ready[lane] < 0 && hit_ready[lane])
                     first_ready[lane] = waited;
@@ -1600,7 +1733,7 @@ module clu_tb;
         end
         for (int lane = 0; lane < LANES; lane++) begin
             if (event_take[lane] < 0)
-                fail($sformatf("lane %0d took no hit of event 0 within %0d cycles of the reset", lane, limit_cycles));
+                fail($sformatf("lane %0d took no word of event 0 within %0d cycles of the reset", lane, limit_cycles));
             else if (first_take[lane] != first_ready[lane] + 1)
                 fail($sformatf("lane %0d took its first word %0d edges after it was ready, not at the first", lane,
                                first_take[lane] - first_ready[lane]));
@@ -1609,11 +1742,10 @@ module clu_tb;
 
     // rst_n alone in mid-traffic, with the traffic behind the reset on offer
     // from the moment rst_n falls.
-    task automatic charge_min_after_rst_n();
-        start_before_reset();
-        cut_before_reset("rst_n");
+    task automatic settings_after_rst_n();
+        start_settings_case();
+        cut_settings("rst_n");
         clk_phase_offset();
-        report_cut("rst_n");
         fork
             pulse_rst_n();
             begin
@@ -1622,25 +1754,24 @@ module clu_tb;
                 watch_first_words(200);
             end
         join
-        $display("charge_min after rst_n: lanes took a hit of charge 0 at edges %0d, %0d, %0d, %0d after release",
+        $display("settings after rst_n: lanes took their first word at edges %0d, %0d, %0d, %0d after release",
                  first_release[0], first_release[1], first_release[2], first_release[3]);
-        $display("charge_min after rst_n: and the first hit of event 0, of charge 0, %0d, %0d, %0d, %0d edges later",
+        $display("settings after rst_n: and the first word of event 0 %0d, %0d, %0d, %0d edges later",
                  event_take[0] - first_take[0], event_take[1] - first_take[1],
                  event_take[2] - first_take[2], event_take[3] - first_take[3]);
         wait_case(20000);
-        $display("charge_min after rst_n: %0d records, %0d trailers", records_seen, trailers_seen);
+        $display("settings after rst_n: %0d records, %0d trailers", records_seen, trailers_seen);
     endtask
 
     // MBIST_RUN in mid-traffic, with the traffic behind the run on offer
     // once the lanes have dropped ready.
-    task automatic charge_min_after_mbist();
+    task automatic settings_after_mbist();
         logic [STATUS_BITS-1:0] status;
 
-        start_before_reset();
+        start_settings_case();
         tap_reset_by_tms();
-        cut_before_reset("MBIST_RUN");
+        cut_settings("MBIST_RUN");
         mbist_start();
-        report_cut("Update-IR of MBIST_RUN");
         repeat (20) @(posedge clk);
         swap_after_reset();
         fork
@@ -1649,13 +1780,74 @@ module clu_tb;
         join
         if (status !== 20'b01)
             fail($sformatf("BIST failed on the design: status %h", status));
-        $display("charge_min after MBIST_RUN: lanes took a hit of charge 0 at the first edge with ready, %0d, %0d, %0d, %0d cycles after the swap",
+        $display("settings after MBIST_RUN: lanes took their first word at the first edge with ready, %0d, %0d, %0d, %0d cycles after the swap",
                  first_take[0], first_take[1], first_take[2], first_take[3]);
-        $display("charge_min after MBIST_RUN: and the first hit of event 0, of charge 0, %0d, %0d, %0d, %0d edges later",
+        $display("settings after MBIST_RUN: and the first word of event 0 %0d, %0d, %0d, %0d edges later",
                  event_take[0] - first_take[0], event_take[1] - first_take[1],
                  event_take[2] - first_take[2], event_take[3] - first_take[3]);
         wait_case(20000);
-        $display("charge_min after MBIST_RUN: %0d records, %0d trailers", records_seen, trailers_seen);
+        $display("settings after MBIST_RUN: %0d records, %0d trailers", records_seen, trailers_seen);
+    endtask
+
+    // BENCH CASE FOR A RESTART WITH THE LANES FAR APART
+    // After rst_n the lanes' first markers carry 0, 70, 30 and 100, so every
+    // lane has another ahead of it by less than 64 and lane 3's next event,
+    // 101, is the target. Lanes 0 and 1 discard events up to it. Lane 2
+    // jumps from 90 to 110, past the target, and discards until its numbers
+    // come round to it. Every lane then sends one pixel in event 101.
+    localparam int SPREAD_TARGET = 101;
+    int spread_first [LANES] = '{0, 70, 30, 100};
+
+    task automatic load_spread_case();
+        int count;
+        int number;
+
+        clear_expected();
+        for (int lane = 0; lane < loop_lanes; lane++) begin
+            count = 0;
+            lane_words[lane][count++] = marker_word(spread_first[lane]);
+            number = spread_first[lane] + 1;
+            if (lane == 2) begin
+                while (number <= 90)
+                    lane_words[lane][count++] = marker_word(number++);
+                lane_words[lane][count++] = marker_word(110);
+                number = 111;
+            end
+            while (number != SPREAD_TARGET) begin
+                lane_words[lane][count++] = marker_word(number);
+                number = (number + 1) % 128;
+            end
+            lane_words[lane][count++] = hit_word(lane, 7 + lane, 9, 3);
+            lane_words[lane][count++] = marker_word(SPREAD_TARGET);
+            expect_word(0, single_pixel_record(SPREAD_TARGET, lane, lane, 7 + lane, 9, 3));
+            lane_length[lane] = count;
+            lane_next[lane]   = 0;
+            lane_wait[lane]   = -1;
+        end
+        group_event.push_back(7'(SPREAD_TARGET));
+        group_trailer.push_back({1'b1, 7'(SPREAD_TARGET), 56'b0});
+        group_left.push_back(LANES);
+        group_done.push_back(1'b0);
+    endtask
+
+    task automatic spread_after_rst_n();
+        longint start;
+        clear_traffic();
+        repeat (20) @(posedge clk);
+        clk_phase_offset();
+        fork
+            pulse_rst_n();
+            begin
+                #(1.0);
+                load_spread_case();
+                begin_probe_case();
+            end
+        join
+        start = cycle;
+        wait_case(20000);
+        $display("spread: lanes realigned to event %0d, case done %0d cycles after rst_n", restart_target, cycle - start);
+        if (restart_target != 7'(SPREAD_TARGET))
+            fail($sformatf("lanes realigned to event %0d, expected lane 3's %0d", restart_target, SPREAD_TARGET));
     endtask
 
     // The model's exhaustion case, the bench's own case that saturates the
@@ -2320,7 +2512,8 @@ module clu_tb;
 
     // Each rst_n alone in mid-traffic, with tck running and stopped, and with
     // the lanes one event apart; every reset ends with words on offer. Then
-    // rst_n alone with CHARGE_MIN at 0, which must return to its reset value.
+    // rst_n alone with every configuration register away from its reset
+    // value, and rst_n with the lanes' first markers far apart.
     task automatic run_reset_clk();
         logic [STATUS_BITS-1:0] status;
 
@@ -2372,8 +2565,10 @@ module clu_tb;
         wait_case(600000);
         $display("reset_clk: %0d restarts, %0d events cut", restart_count, groups_abandoned);
 
-        // CHARGE_MIN back at its reset value after rst_n alone
-        charge_min_after_rst_n();
+        // Every register back at its reset value after rst_n alone, and a
+        // restart with the lanes far apart
+        settings_after_rst_n();
+        spread_after_rst_n();
     endtask
 
     // A reset at a set number of clk cycles from the rising tck edge that
@@ -2565,6 +2760,23 @@ module clu_tb;
                 fail($sformatf("failing run read %h, expected %h", status, failing));
             reset_around_capture(-200.0 + 25.0 * real'(step) + 3.0, failing);
         end
+
+        // A failing run, then rst_n alone with tck stopped: the first
+        // capture once tck runs again reads 0
+        sram_fault_pkg::set_stuck(STUCK_ENGINE_PATH, 5, 7, 1'b1);
+        mbist_start();
+        mbist_wait(status, 100);
+        sram_fault_pkg::clear_stuck();
+        if (status !== failing)
+            fail($sformatf("failing run read %h, expected %h", status, failing));
+        tck_running = 1'b0;
+        #(100.0);
+        pulse_rst_n();
+        #(100.0);
+        tck_running = 1'b1;
+        read_status(status);
+        if (status !== '0)
+            fail($sformatf("MBIST_STATUS %h at the first capture after rst_n with tck stopped, expected 0", status));
         tap_instruction(IR_MBIST_STATUS);
         read_status(status);
         if (status !== '0)
@@ -2586,9 +2798,10 @@ module clu_tb;
         return $sformatf("u_engine%0d.%s.", index / 4, names[index % 4]);
     endfunction
 
-    // IDCODE, BYPASS, a passing run in mid-traffic, a second one with
-    // CHARGE_MIN at 0, which must return to its reset value, runs that fail
-    // on stuck cells, and a run in mid-traffic with test_mode at 1.
+    // IDCODE, BYPASS, a passing run in mid-traffic with a second MBIST_RUN
+    // request during it, a run with every configuration register away from
+    // its reset value, runs that fail on stuck cells, and a run in
+    // mid-traffic with test_mode at 1.
     task automatic run_tap();
         logic [STATUS_BITS-1:0] status;
         logic [STATUS_BITS-1:0] failing;
@@ -2626,13 +2839,24 @@ module clu_tb;
         tap_shift_dr(8, 64'h3C, value);
         if (value[7:0] !== 8'h78)
             fail($sformatf("the MBIST_RUN register shifted out %h, expected a one-bit register capturing 0", value[7:0]));
+        // A second request 1000 cycles into the run must be ignored: the
+        // lanes are held for one run, and no run follows it.
+        repeat (1000) @(posedge clk);
+        tap_instruction(IR_MBIST_RUN);
         mbist_wait(status, 100);
         if (status !== 20'b01)
             fail($sformatf("BIST failed on the design: status %h", status));
+        wait (!bist_hold);
+        if (bist_held_cycles > BIST_CYCLES + BIST_HOLD_EXTRA)
+            fail($sformatf("the lanes were held %0d cycles by a run with a second MBIST_RUN in it, expected one run", bist_held_cycles));
+        tap_idle(40);
+        read_status(status);
+        if (status !== 20'b01)
+            fail($sformatf("MBIST_STATUS %h after a run with a second MBIST_RUN in it, expected the first run done", status));
         wait_case(600000);
 
-        // CHARGE_MIN back at its reset value after a passing run
-        charge_min_after_mbist();
+        // Every register back at its reset value after a passing run
+        settings_after_mbist();
 
         // The same run with one stuck cell in queue macro 1
         sram_fault_pkg::set_stuck(STUCK_QUEUE_PATH, 200, 30, 1'b1);
