@@ -9,9 +9,8 @@ chip's TopMetal2 mesh and drives its test pins from the test controller.
 These notes give what the chip needs to place, connect, time and test the
 block. What is seen at the ports is specified in the Speedwell-CLU Interface,
 and the floorplan, clocking and test structure in the Speedwell-CLU
-Specification. Revision B, made from revision A (release 1.1) in metal
-alone, is described in the Speedwell-CLU Revision B document, and what it
-changes for the chip is under Revision B below.
+Specification. These notes are for revision C, and what it changes for the
+chip against earlier revisions is under Revision C below.
 
 Runs behind the figures
 =======================
@@ -52,7 +51,8 @@ Every figure in these notes comes from the release 1.1 run, except the
 density table and the fill figures of section Fill and density, which come
 from the fill runs on the layouts of commit 056cde3. Those layouts predate
 the spare groups, and the fill was not run again on the release 1.1
-layouts.
+layouts. The release 1.1 run built revision A. No layout of revision C has
+been built yet, and its release run will replace these figures.
 
 Placement
 =========
@@ -744,7 +744,7 @@ Memory BIST
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Its
 instruction codes, data register lengths and capture values, the IDCODE
-(0x1C1D0001 in revision A, 0x2C1D0001 in revision B) and the MBIST_STATUS
+(0x3C1D0001) and the MBIST_STATUS
 bit order are in the Speedwell-CLU Interface, section TAP, and the hand-off
 carries that document.
 
@@ -927,84 +927,61 @@ through its own tie cells and every output open. Each spare flop is a sink
 of the clock tree, built with it, and is held out of reset, so a flop taken
 into use needs only its data and reset rewired. The Specification, section
 Spare cells, gives the grid and the rules, and ``NAME_spares.tsv`` the
-places.
+places. Every spare of revision C is free.
 
-The IDCODE version (bits 31 to 28, 1 in revision A and 2 in revision B)
-can also change in metal alone.
-Each bit is driven by ``u_tap.u_version_K.u_high`` or ``u_low``, a tie-high
-and a tie-low cell side by side, and a new revision moves the bit's net from
-one to the other.
+The IDCODE version (bits 31 to 28, 3 in revision C) can also change in
+metal alone. Each bit is driven by ``u_tap.u_version_K.u_high`` or
+``u_low``, a tie-high and a tie-low cell side by side, and a new revision
+moves the bit's net from one to the other.
 
-``make eco-version ECO_VERSION=N`` makes that change on the signed-off top.
-It moves the net of each bit that changes to the other tie cell, routes
-only those nets again, keeps every cell in its place, and writes the flow
-variant ``eco_version`` with its GDS, DEF and netlist beside the base.
-``make check-metal-change`` then fails on any difference from the base
-outside Metal1 to TopMetal2 and their vias (Cont included) and on any moved
-component, ``make check-eco-idcode`` reads the new IDCODE through the
-changed netlist, and ``make signoff-eco-version`` runs the layout, deck and
-timing checks of sign-off on the variant, and the RTL check against a
-run-time copy of the TAP with the new IDCODE. For version 2 on the release
-1.1 top, two nets were routed again with 17.3 um more wire and four more
-vias, and only Metal1 to Metal3, Via1 and Via2 differ (run record "Trial
-metal change: IDCODE version 1 to 2").
+We keep these tools for a metal change of revision C:
 
-Revision B
+* ``make eco-version ECO_VERSION=N`` makes the version change on the
+  signed-off top (``flow/clu_top/eco_version.tcl``). It moves the net of
+  each bit that changes to the other tie cell, routes only those nets again,
+  keeps every cell in its place, and writes the flow variant ``eco_version``
+  with its GDS, DEF and netlist beside the base. An antenna violation on the
+  new wires is mended with metal jumpers alone, because a diode would change
+  the base layers, and the change fails if any is left.
+* ``make eco-spares SPARES_CELL=CELL SPARES_NEAR='INST/PIN ...'`` lists the
+  free spares of one cell in a level's final database (the engine's by
+  default, ``SPARES_DB`` for another), nearest first to the given pins.
+  ``flow/eco/spares.tcl`` holds the search and the step that takes a spare
+  into use, for a change script to source. A spare is free while its data
+  input sits on a tie-low net and its output drives nothing.
+* ``make check-metal-change`` fails on any difference from the base outside
+  Metal1 to TopMetal2 and their vias (Cont included) and on any moved
+  component.
+* ``make check-eco-idcode`` reads the new IDCODE through the changed
+  netlist, and ``make signoff-eco-version`` runs the layout, deck and timing
+  checks of sign-off on the variant, and the RTL check against a run-time
+  copy of the TAP with the new IDCODE.
+
+``make eco-selftest``, which ``make checks-selftest`` runs, swaps the
+version of the main build's final top to 4 into the variant
+``version_trial`` and runs these checks on it and on their bad inputs. The
+version change was first tried on revision A's release 1.1 top, where
+version 2 routed two nets again with 17.3 um more wire and four more vias,
+and only Metal1 to Metal3, Via1 and Via2 differed (run record "Trial metal
+change: IDCODE version 1 to 2"). No change script of revision C has taken
+a spare into use.
+
+Revision C
 ==========
 
-Revision B is revision A with two values changed in metal alone. Every
-engine's ``CHARGE_MIN`` resets to 0x1 in place of 0x0, and the IDCODE reads
-0x2C1D0001 (version 2) in place of 0x1C1D0001 (version 1). The
-Speedwell-CLU Revision B document, sections Metal change of the engine and
-Metal change of the top, gives the change. Revision B keeps every cell,
-place and pin of revision A, its outline and its power grid, so the block is
-placed, fed and connected as before.
+Revision C is a new build of both levels from the RTL, with every layer
+made again. Against revision B it differs for the chip in these points:
 
-.. list-table:: Views of revision B (NAME is ``clu_top`` or ``clu_engine``)
-   :header-rows: 1
-   :widths: 36 64
+* The IDCODE reads 0x3C1D0001 (version 3), which tells it from revision A
+  (0x1C1D0001) and revision B (0x2C1D0001).
+* ``CHARGE_MIN`` resets to 1 as in revision B, now from the RTL, so no
+  register holds a complemented value and every spare cell is free.
+* Every view is new: GDS, LEF, netlists, parasitics, timing views and scan
+  chains. Patterns must be generated and simulated on revision C's
+  hand-off netlists, and those of revisions A and B are not valid on it.
 
-   * - File
-     - Against revision A
-   * - ``NAME.gds``
-     - changed in metal alone, the engine on Metal1 to Metal4 and Via1 to
-       Via3 and the top on Metal1 to Metal3, Via1 and Via2. The top's GDS
-       holds revision B's engines.
-   * - ``NAME.v``
-     - changed, with three spare inverters in use in the engine and two
-       version bits moved to their other tie cells in the top
-   * - ``NAME_CORNER.spef``
-     - extracted again from revision B's layouts
-   * - ``NAME_slow.lib``, ``NAME_typ.lib``, ``NAME_fast.lib``
-     - written again from the parasitics of revision B's own sign-off runs
-   * - ``clu_engine.lef``
-     - equal to revision A's
-
-``make handoff`` writes revision B's views into ``build/handoff/revb``,
-with the same checks as revision A's, and its change records into
-``build/handoff/revb/eco``: each level's change report, the nets whose pins
-or wires differ from revision A's with their wire by layer before and
-after, and the metal-alone check's result. ``NAME_spares.tsv`` of revision
-B marks each spare cell as free or in use, with the nets of one in use. The
-top's LEF of revision B also equals revision A's.
-
-The scan chains keep their cells, order and lengths, because no scan
-connection moves. Revision A's scan patterns are not valid on revision B,
-however. In every engine the two flops that hold ``CHARGE_MIN`` bit 0 now
-hold its complement, so they, and the flops behind the charge comparison,
-capture other values than revision A's netlist predicts. Patterns for
-revision B must be generated and simulated on revision B's hand-off
-netlists.
-
-The spare inverters ``spare_045_inv0``, ``spare_045_inv1`` and
-``spare_051_inv0`` of the engine are in use in revision B and no longer free
-for a later change.
-
-The IDCODE tells the revisions apart. It is selected after ``trst_n`` and
-reads 0x1C1D0001 on revision A and 0x2C1D0001 on revision B.
-
-Revision B discards every hit of charge 0 until ``CHARGE_MIN`` is written.
-A system that needs those hits must write ``CHARGE_MIN`` 0 within the first
+Every engine discards hits of charge 0 until ``CHARGE_MIN`` is written. A
+system that needs those hits must write ``CHARGE_MIN`` 0 within the first
 event after every ``rst_n`` and every MBIST_RUN (event T of the restart
 alignment), and keeps them from the event after it. A write that comes
 before a lane's first marker after the restart is discarded with the other
@@ -1022,9 +999,7 @@ Open items
   and density), and its effect on timing was not extracted.
 * Neither the scan protocol nor the DEF SCANCHAINS has been read by an ATPG
   tool, and no patterns were generated or simulated against the protocol.
-* Revision B uses three spare inverters of the engine, and its scan
-  patterns must be generated from its own netlists. No pattern was
-  generated for either revision.
-* No antenna violation arose on the wires of revision B's change, so the
-  change scripts' repair by metal jumpers has not been used on a real
-  violation.
+* No antenna violation has arisen on the wires of a metal change, so the
+  repair by metal jumpers has not been used on a real violation.
+* The figures in these notes come from revision A's layouts (section Runs
+  behind the figures) until revision C's release run replaces them.

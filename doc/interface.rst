@@ -8,12 +8,9 @@ Configuration rides the lanes as in-band words. An IEEE 1149.1 test access
 port starts the memory BIST and reads its result. This document gives
 everything that is seen at the ports of the top ``clu_top`` and of the engine
 partition ``clu_engine``, fully enough to build a testbench from. Structure,
-sizes and timing budgets are in the Speedwell-CLU Specification.
-
-Revision B, made from revision A (release 1.1) in metal alone, differs in the
-reset value of ``CHARGE_MIN`` and in the IDCODE. Both are given here beside
-revision A's, and the Speedwell-CLU Revision B document, section What
-differs, describes the change.
+sizes and timing budgets are in the Speedwell-CLU Specification. This
+document describes revision C, and the Speedwell-CLU Specification, section
+Revision history, gives what earlier revisions did otherwise.
 
 Transfers
 =========
@@ -336,7 +333,7 @@ values apply after ``rst_n`` and after MBIST_RUN.
    * - 0x01
      - CHARGE_MIN
      - 3:0
-     - 0x0 (revision A), 0x1 (revision B)
+     - 0x1
      - A hit with a charge below CHARGE_MIN is discarded.
 
 An engine register write is staged and takes effect at the first word after
@@ -345,10 +342,12 @@ values in force when the event started. Of two writes to one register within
 one event, the later one is applied. A discarded hit does not exist for
 clustering and is not counted as a drop.
 
-In revision B every hit of charge 0 is therefore discarded until CHARGE_MIN
-is written, and a write of 0 restores revision A's behaviour from the next
-event. ``rst_n`` and MBIST_RUN return both the staged and the applied value
-to the reset value, so a staged write that has not yet taken effect is lost.
+Under the reset value of CHARGE_MIN every hit of charge 0 is discarded. A
+write of 0 keeps such hits from the event after the write. ``rst_n`` and
+MBIST_RUN return both the staged and the applied value of every register to
+its reset value, so a staged write that has not yet taken effect is lost.
+``trst_n`` leaves them as they are.
+
 The first event after a restart (event T of section Restart alignment)
 always runs with the reset values, because a write takes effect only after
 the lane's next marker, and a write placed before the lane's first marker
@@ -387,12 +386,12 @@ A cluster is a maximal 8-connected set of accepted hits of one lane, one
 stream and one event (rows r-1 to r+1 in columns c-1 to c+1). A hit that
 repeats a pixel joins the cluster of that pixel and needs no label.
 
-A hit of charge 0 is accepted only while CHARGE_MIN is 0, the reset value of
-revision A. It then counts as a pixel in every rule below (it can open a
-label, join and bridge clusters, make a column change and be dropped) and
-adds one to the count but nothing to the charge or the sums. Under revision
-B's reset value it is discarded, so it does none of these (Speedwell-CLU
-Revision B, section Hits of charge 0).
+A hit of charge 0 is accepted only while CHARGE_MIN is 0. It then counts as
+a pixel in every rule below (it can open a label, join and bridge clusters,
+make a column change and be dropped) and adds one to the count but nothing
+to the charge or the sums. Under the reset value of CHARGE_MIN it is
+discarded and does none of these. Two clusters that touch only through such
+a hit then stay apart, and a cluster of such hits alone sends no record.
 
 A hit that has no neighbour in the open clusters of its stream needs a new
 label. A cluster holds one label for each of its hits that had no neighbour
@@ -545,8 +544,8 @@ Output record and trailer
 A centroid is computed from the saturated fields with rounding half up:
 centroid = floor((32 S + Q) / (2 Q)), limited to 8191, where S is the row or
 column sum and Q the charge. When Q is 0 the centroid is 0. Such a record
-holds only hits of charge 0, so in revision B it comes only after CHARGE_MIN
-has been written 0.
+holds only hits of charge 0, so it comes only after CHARGE_MIN has been
+written 0.
 
 Event numbering
 ===============
@@ -750,9 +749,8 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
      - Data register
    * - ``0001``
      - IDCODE
-     - 32 bits, 0x1C1D0001 in revision A and 0x2C1D0001 in revision B
-       (version 1 or 2, part 0xC1D0, manufacturer 0, bit 0 at 1). Selected
-       after reset.
+     - 32 bits, 0x3C1D0001 (version 3, part 0xC1D0, manufacturer 0, bit 0
+       at 1). Selected after reset.
    * - ``1000``
      - MBIST_RUN
      - 1 bit, captures 0. The run starts at Update-IR of this instruction.

@@ -14,9 +14,8 @@ the lane slices, the record arbiter, two dividers, the output queue, the TAP,
 the BIST sequencer and the reset synchronizer. Everything seen at the ports,
 every register and every word format is given in the Speedwell-CLU Interface
 document. This document gives the structure, the sizes and the reasons for
-them. Revision B, made from revision A (release 1.1) in metal alone, differs
-only in the reset value of ``CHARGE_MIN`` and in the IDCODE version, as the
-Speedwell-CLU Revision B document, section What differs, gives.
+them. It describes revision C, and section Revision history gives what each
+revision changed.
 
 Units
 =====
@@ -105,10 +104,9 @@ which carries the close action, and GAP), or the marker's own slot (END).
 * A discarded hit (disabled stream or charge below ``CHARGE_MIN``), a
   configuration word and a reserved word take one cycle each and are no
   change. A dropped hit has already counted as a change at decode.
-* A hit of charge 0 is kept while ``CHARGE_MIN`` is 0, its reset value in
-  revision A, and then follows the rules of a kept hit above. Revision B
-  resets ``CHARGE_MIN`` to 1, so such a hit is discarded until
-  ``CHARGE_MIN`` is written.
+* ``CHARGE_MIN`` resets to 1, so a hit of charge 0 is discarded until
+  ``CHARGE_MIN`` is written 0. It is then kept and follows the rules of a
+  kept hit above.
 
 The close action of a CHANGE slot depends on the stream's last column L:
 column L+1 is NEXT, column L is NONE (a return to the stream's own column
@@ -800,8 +798,8 @@ takes the heavier of the two figures for each level.
 Spare cells
 -----------
 
-Both levels carry spare groups, so that a fix after tapeout can be made in
-metal alone. A group holds two inverters (``inv_1``), ``nand2_1``,
+Both levels carry spare groups, so that a later fix can be made in metal
+alone. A group holds two inverters (``inv_1``), ``nand2_1``,
 ``nor2_1``, ``a22oi_1``, ``mux2_1``, ``buf_1``, a flip-flop with reset
 (``dfrbpq_1``), a ``buf_4`` and three tie cells, 38.88
 um of row and 38.88 x 3.78 = 146.97 um2 in all. Every input is tied, the
@@ -904,10 +902,10 @@ sweep and tie fanout repair, so both keep their names
 pulls anywhere, is set on its twin's place before detailed placement, so
 the two stand side by side. The capture logic reads each bit as a signal,
 so a later revision changes its version by rerouting one net per bit in
-metal, from one tie cell to the other. The version is 1 in revision A
-(release 1.1, IDCODE 0x1C1D0001) and 2 in revision B (IDCODE 0x2C1D0001),
-where bits 28 and 29 have moved to their other tie cells (Speedwell-CLU
-Revision B, section Metal change of the top).
+metal, from one tie cell to the other. Revision C sets version 3 (IDCODE
+0x3C1D0001) through the ``VALUE`` parameters, so bits 28 and 29 come from
+their tie-high cells and bits 30 and 31 from their tie-low cells. A metal
+change of revision C would take version 4 next.
 
 Port budgets
 ============
@@ -1084,8 +1082,8 @@ While ``rst_n`` is asserted and until the synchronizer releases, every
 transfer while the logic behind it is in reset. After release every lane
 restarts with the alignment of the Speedwell-CLU Interface, section Restart
 alignment. The configuration registers sit in the data path, so both ``rst_n``
-and MBIST_RUN return them to their reset values (``CHARGE_MIN`` to 0x0 in
-revision A and 0x1 in revision B).
+and MBIST_RUN return them to their reset values, staged and in force
+(Speedwell-CLU Interface, section Configuration registers).
 
 Modes
 =====
@@ -1251,7 +1249,8 @@ Every run checks, besides the output words:
 * the records of each event as a multiset, and every trailer after every
   record of its event, so a record that is missing or sent twice fails
 * the restart alignment, followed from the ports after every reset and BIST
-  run, with every event from T on required whole
+  run, with every event from T on required whole, and no lane taking words
+  in two cycles in a row while it discards
 * the reset rules: ``hitN_ready`` and ``cluster_valid`` low while ``rst_n`` is
   low and at the first three edges after it rises, no word taken in reset, an
   offered record held until taken except across a data path reset
@@ -1287,25 +1286,35 @@ Each run is selected by plusargs and ends with ``BENCH PASS`` or
        ``FIGURE throughput_pct`` and ``FIGURE cycles``, and gives the
        activity for power.
    * - ``+test=random +seed=1``
-     - Random traffic and gaps with random output back-pressure.
+     - Random traffic and gaps with random output back-pressure, and words
+       that the sender withdraws for one to three cycles before they are
+       taken.
    * - ``+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+7``
      - Random start state, then both resets at their minimum length and
-       random traffic.
+       random traffic, with withdrawn words as above.
    * - ``+test=exhaust``
      - Label exhaustion and the trailer's drop count, saturation of charge
        and count, a 64-pixel cluster of low charge, and the ``reuse`` case,
        one event for each count of labels held open, so that every label is
        merged, closed and taken again in every stream, also in the cycle that
-       frees the root it last pointed at.
+       frees the root it last pointed at. With every label in use, hits of
+       charge 0 and hits of a disabled stream are discarded and not counted,
+       and hits of charge 0 are dropped and counted once ``CHARGE_MIN`` is 0.
    * - ``+test=edges``
      - Column jumps, first and last rows and columns, single-hit columns with
        closes pending, back-to-back event ends, consecutive events whose
-       first hits touch the last hits of the one before, a marker mismatch.
+       first hits touch the last hits of the one before, a marker mismatch,
+       and a full fold queue: runs of 4 to 12 hits of a column, each joining
+       two lone pixels of the column before and each run ended by a change,
+       so that decode holds a hit and a change behind the queue.
    * - ``+test=config``
-     - Configuration words in mid-event and the effect of every register.
+     - Configuration words in mid-event and the effect of every register,
+       two writes of ``CHARGE_MIN`` in one event from either value, and
+       ``trst_n`` alone in mid-traffic, which leaves the registers as they
+       are.
    * - ``+test=merge``
      - A comb-shaped cluster alone with the 20-cycle latency asserted, many
-       merges at full rate, a full fold queue, lone pixels at full rate with
+       merges at full rate, lone pixels at full rate with
        every hit writing back on port B (throughput at least 99.9%), and
        close batches with ``cluster_ready`` low, in which lane 0 must take at
        least the words up to the fifth closing change plus the 8-word FIFO.
@@ -1321,15 +1330,27 @@ Each run is selected by plusargs and ends with ``BENCH PASS`` or
        trailer's position) and the run-ahead limit with one lane paused.
    * - ``+test=reset_clk``
      - ``rst_n`` alone in mid-traffic at its minimum length, a transfer in the
-       first cycle after release, lanes one event apart at the reset.
+       first cycle after release, lanes one event apart at the reset. Then
+       ``rst_n`` with every configuration register away from its reset value,
+       staged and in force, and records waiting in the stalled output. Every
+       lane must take a word at its first ready edge, configuration words
+       ahead of the first marker must have no effect, and the four events
+       after it must run with every reset value, ``CHARGE_MIN`` 1 discarding
+       hits of charge 0. Last, a restart whose first markers lie 64 or more
+       events apart, with one lane's markers skipping the target.
    * - ``+test=reset_tap``
      - ``trst_n`` alone in mid-traffic, both resets together, resets in each
        cycle of a transfer between the clocks, ``rst_n`` at each tck phase
        around Capture-DR of MBIST_STATUS after a failing run, and ``rst_n``
-       3 to 120 ns before Capture-DR of MBIST_STATUS during a run.
+       3 to 120 ns before Capture-DR of MBIST_STATUS during a run, and
+       ``rst_n`` with ``tck`` stopped after a failing run.
    * - ``+test=tap``
      - IDCODE, BYPASS, a full MBIST_RUN that passes, MBIST_RUN in mid-traffic
-       followed by traffic with correct clusters, runs that fail on stuck
+       followed by traffic with correct clusters, with every ``hitN_ready``
+       and ``cluster_valid`` low four clk cycles after the tck edge that
+       leaves Update-IR and a second MBIST_RUN during the run ignored,
+       MBIST_RUN with the registers away from their reset values as in
+       ``test=reset_clk``, runs that fail on stuck
        cells, runs after earlier runs with a bit stuck on one port's read
        data only, and MBIST_RUN in mid-traffic with ``test_mode`` at 1, in which
        every lane must keep taking words. In that last run the design's own
@@ -1368,3 +1389,47 @@ From the freeze on:
   landing, beside the bench and the mutants
 * the pin order of both levels is fixed, and ``make handoff`` writes it from
   the final layouts
+
+The RTL has changed twice since the freeze, each time for a new revision and
+not for a failing test:
+
+* Release 1.1 put the four IDCODE version bits on tie cells of their own
+  (section Metal-programmable version), so that a revision can be made in
+  metal alone.
+* Revision C folds revision B's metal change back into the RTL and takes its
+  own version. Every engine's ``CHARGE_MIN`` resets to 1, staged and in
+  force, as revision B made it with spare inverters, and the IDCODE version
+  is 3. Synthesis chooses the cells for the new reset value, so revision C
+  holds no complemented register and uses no spare cell.
+
+Revision history
+================
+
+Revision C is a full-layer revision. Its layouts are built from the RTL in
+``rtl/`` and the flow in ``flow/``. Revisions A and B keep building from the
+commits of their own releases.
+
+.. list-table:: Revisions
+   :header-rows: 1
+   :widths: 10 26 64
+
+   * - Revision
+     - Release
+     - Change
+   * - A
+     - release 1.1, commit 73996d9
+     - RTL frozen at 2c742b5, with the IDCODE version bits on tie cells.
+       ``CHARGE_MIN`` resets to 0, so hits of charge 0 are kept after every
+       reset. IDCODE 0x1C1D0001.
+   * - B
+     - release 1.2, commit a872f5f
+     - Metal-only change on revision A's routed databases. ``CHARGE_MIN``
+       resets to 1, with bit 0 of both registers of every engine held as its
+       complement through three spare inverters. IDCODE 0x2C1D0001, with
+       bits 28 and 29 moved to their other tie cells.
+   * - C
+     - release 1.3
+     - Revision B's function as ordinary RTL: ``CHARGE_MIN`` resets to 1 in
+       the RTL, and every spare cell is free again. IDCODE 0x3C1D0001. The
+       testbench covers the reset value of every configuration register
+       after ``rst_n`` and after MBIST_RUN.
