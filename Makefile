@@ -340,12 +340,16 @@ handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .v .lef \
 # distance that its settings state
 SPARE_SRAM_LEF := $(SRAM_DIR)/lef/$(SRAM_CELL).lef
 
+# Each level's GDS is its filled one, which its sign-off run judged.
+HANDOFF_GDS_clu_engine = $(FILL_ENGINE_GDS)
+HANDOFF_GDS_clu_top = $(FILL_TOP_GDS)
+
 # The netlist is the one that sign-off timed, which keeps the antenna diodes
 # and their pin load.
 # $(call handoff_level,NAME,RESULTS,LEF,SUPPLY_LAYER,SETTINGS)
 define handoff_level
 	rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
-	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(HANDOFF_GDS_$(1)) $(HANDOFF)/$(1)/$(1).gds
 	cp build/signoff/$(1)$(HANDOFF_SUFFIX)/layout/final.v $(HANDOFF)/$(1)/$(1).v
 	cp $(3) $(HANDOFF)/$(1)/$(1).lef
 	python3 scripts/check_pin_access.py $(HANDOFF)/$(1)/$(1).lef --macro $(1) --supply-layer $(4)
@@ -421,9 +425,10 @@ handoff-views:
 	    --block 'u_engine*=$(HANDOFF)/clu_engine/clu_engine' --expect 16
 	python3 scripts/check_signed_views.py $(HANDOFF_TOP_REPORT) \
 	    $(HANDOFF)/clu_engine/clu_engine.lef=build/clu_top/engine/clu_engine.lef \
-	    $(HANDOFF)/clu_engine/clu_engine.gds=$(call from_root,$(ENGINE_STAGES))/6_final.gds \
 	    $(foreach corner,slow typ fast,$(HANDOFF)/clu_engine/clu_engine_$(corner).lib=$(call from_root,$(ENGINE_STAGES))/clu_engine_$(corner).lib) \
-	    $(HANDOFF)/clu_top/clu_top.gds=$(call from_root,$(TOP_RESULTS))/6_final.gds
+	    $(HANDOFF)/clu_top/clu_top.gds=$(FILL_TOP_GDS)
+	python3 scripts/check_signed_views.py build/signoff/clu_engine$(HANDOFF_SUFFIX)/report.json \
+	    $(HANDOFF)/clu_engine/clu_engine.gds=$(FILL_ENGINE_GDS)
 	rm -rf $(HANDOFF)/doc && mkdir -p $(HANDOFF)/doc && cp $(HANDOFF_DOCS) $(HANDOFF)/doc/
 	python3 scripts/check_views.py clu_engine $(call handoff_files,clu_engine)
 	python3 scripts/check_views.py clu_top $(call handoff_files,clu_top) $(HANDOFF)/clu_top/clu_top.stil \

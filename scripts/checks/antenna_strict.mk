@@ -3,7 +3,7 @@
 # layers at which the net already reaches it. It runs on the top's GDS and on
 # a copy with a planted unprotected gate, side by side. The check passes when
 # the design has no marker and the copy is caught at the planted gate alone.
-ANTENNA_GDS ?= build/clu_top/flow/results/ihp-sg13g2/clu_top/base/6_final.gds
+ANTENNA_GDS ?= build/fill/clu_top/clu_top_filled.gds
 ANTENNA_OUT ?= build/antenna_strict
 ANTENNA_TIMEOUT ?= 3600
 ANTENNA_DECK = $(ANTENNA_OUT)/strict_antenna.drc

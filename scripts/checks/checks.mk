@@ -329,24 +329,34 @@ check-scan-shift:
 # parasitics, the top laid out against them and its sign-off run, the top's
 # views from its own, then the checks above, with the antenna decks on the
 # top's GDS beside them, since they take about 18 minutes on one core each.
-SIGNOFF_ENGINE_TARGETS ?= final-engine
+SIGNOFF_ENGINE_TARGETS ?= final-engine fill-engine
 SIGNOFF_VIEW_TARGETS ?= abstract-engine
-SIGNOFF_TOP_TARGETS ?= place-top cts-top grt-top route-top finish-top
+SIGNOFF_TOP_TARGETS ?= place-top cts-top grt-top route-top finish-top fill-top
 SIGNOFF_TOP_VIEW_TARGETS ?= abstract-top
 # --release for the release run, which allows nothing open
 SIGNOFF_FLAGS ?=
-SIGNOFF_CLEAN ?= build/clu_engine build/synth/clu_engine build/clu_top/synth build/clu_top/flow \
-    build/signoff/clu_engine build/signoff/clu_top $(CHECKS_BUILD)
+SIGNOFF_CLEAN ?= build/clu_engine build/synth/clu_engine build/clu_top/synth build/clu_top/flow build/fill \
+    build/signoff/clu_engine build/signoff/clu_engine_in_top build/signoff/clu_top $(CHECKS_BUILD)
 
 # $(call signoff_level,CONFIG) runs the sign-off command and notes a failure
 signoff_level = signoff run $(1) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || echo $(1) >> $(CHECKS_BUILD)/signoff_failed.txt
+
+# The engine as the top merges it gets DRC and LVS in a run of its own, which
+# the top's sign-off reads. It goes beside the engine's sign-off and the
+# top's layout, on a share of the cores. A release run allows no partial
+# run, so this one always runs the kit's extra rules too.
+SIGNOFF_IN_TOP_CORES ?= 2
 
 signoff:
 	rm -rf $(SIGNOFF_CLEAN)
 	mkdir -p $(CHECKS_BUILD) && rm -f $(CHECKS_BUILD)/signoff_failed.txt
 	for target in $(SIGNOFF_ENGINE_TARGETS); do $(MAKE) --no-print-directory $$target || exit 1; done
-	$(call signoff_level,signoff/clu_engine.toml)
-	for target in $(SIGNOFF_VIEW_TARGETS) $(SIGNOFF_TOP_TARGETS); do $(MAKE) --no-print-directory $$target || exit 1; done
+	signoff run signoff/clu_engine_in_top.toml --only drc,lvs --out build/signoff/clu_engine_in_top -j $(SIGNOFF_IN_TOP_CORES) \
+	    > $(CHECKS_BUILD)/engine_in_top.log 2>&1 & in_top_job=$$!; \
+	$(call signoff_level,signoff/clu_engine.toml); \
+	for target in $(SIGNOFF_VIEW_TARGETS) $(SIGNOFF_TOP_TARGETS); do $(MAKE) --no-print-directory $$target || exit 1; done; \
+	wait $$in_top_job || echo signoff/clu_engine_in_top.toml >> $(CHECKS_BUILD)/signoff_failed.txt; \
+	tail -4 $(CHECKS_BUILD)/engine_in_top.log
 	$(call signoff_level,signoff/clu_top.toml)
 	for target in $(SIGNOFF_TOP_VIEW_TARGETS); do $(MAKE) --no-print-directory $$target || exit 1; done
 	$(MAKE) --no-print-directory check-antenna-strict > $(CHECKS_BUILD)/antenna.log 2>&1 & antenna_job=$$!; \
