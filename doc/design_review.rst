@@ -208,9 +208,12 @@ area), and the split of the IR drop limit.
 Revision B
 ==========
 
-The metal change of revision B (Speedwell-CLU Revision B) was reviewed before
-its layout was taken further, against the specification's sections on
-configuration and resets, the plan of the change and the change scripts. The
+The metal change of revision B, release 1.2 (commit a872f5f), was reviewed
+before its layout was taken further, against the specification's sections
+on configuration and resets, the plan of the change and the change scripts.
+The document Speedwell-CLU Revision B, the targets ``revb-*`` and the
+configurations ``clu_*_revb`` that the rows name are those of that commit,
+which still builds them; revision C folds the change back into the RTL. The
 review worked cases through both resets, the staged and active registers,
 the write path from the lane word, scan capture and shift, equivalence,
 timing of the new wires, antennas and the top's IDCODE swap. Its findings are

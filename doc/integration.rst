@@ -71,7 +71,7 @@ rotated, because the pin order below is fixed for that orientation.
    * - ``clu_top`` outline
      - 3,660.48 x 2,440.32 um (8.93 mm2), origin at the lower left corner
    * - ``clu_engine`` outline, inside the block
-     - 882.24 x 1,992.06 um, four copies along the south edge
+     - 882.24 x 1,988.28 um, four copies along the south edge
    * - core inside the outline
      - 3,619.68 x 2,415.42 um
 

@@ -651,13 +651,15 @@ Die area
 
 The die area follows from the engine's outline by the rules above. The
 engine's floorplan run (``engine_outline.txt`` of ``make floorplan-engine``)
-gives 527,321 um2 of placed cells (the synthesized cells with their scan
-twins, times the layout growth of 1.11) and 385,067 um2 of macros, so the
-engine's area at 52% is A = 1,754,592 um2. The root of the width equation is
-882.23 um, rounded up to two sites We = 882.24 um, and A / We rounded up to
-whole rows (3.78 um) gives He = 1,992.06 um. The engine's outline is
-therefore We x He = 1,757,475 um2, which is the engine's die_area_um2. Then
-for the top:
+gives, for revision C, 526,737 um2 of placed cells (the synthesized cells
+with their scan twins, times the layout growth of 1.11) and 385,067 um2 of
+macros, so the engine's area at 52% is A = 1,753,469 um2. The root of the
+width equation, rounded up to two sites, is We = 882.24 um, and A / We
+rounded up to whole rows
+(3.78 um) gives He = 1,988.28 um. The engine's outline is therefore
+We x He = 1,754,140 um2, which is the engine's die_area_um2. Revision A's
+synthesis gave 527,321 um2 of placed cells and one row more (1,992.06 um,
+1,757,475 um2). Then for the top:
 
 * W = 4 x 882.24 + 3 x 30.24 + 2 x 20.16 = 3,660.00 um, rounded up to a
   multiple of three sites (1.44 um): 3,660.48 um
@@ -712,7 +714,7 @@ figures by the same rules and have not been run.
    * - engine outline (um)
      - 792.00 x 1,746.36 (derived)
      - 935.04 x 2,131.92 (derived)
-     - 882.24 x 1,992.06
+     - 882.24 x 1,988.28 (revision A 1,992.06)
      - engine routed run (80)
    * - side channel taken (um)
      - 42.6 (derived)
@@ -727,7 +729,7 @@ figures by the same rules and have not been run.
    * - north strip (um)
      - 369.8
      - 366.4
-     - 365.1
+     - 368.9 (revision A 365.1)
      - top routed run
 
 The engine figures come from the project's synthesis at the slow corner, the
@@ -795,6 +797,56 @@ Liberty's energies), the logic at its activity in the BIST simulation of the
 final netlists, and each engine in the top at its own BIST power. The check
 takes the heavier of the two figures for each level.
 
+Fill and density
+----------------
+
+Each level's hand-off GDS carries its fill, and each level meets the kit's
+density rules on its own: Activ 35 to 55% of the die and 25 to 65% in any
+800 um window, GatPoly at least 15%, Metal1 to Metal5 35 to 60% and 25 to
+75% in any window, TopMetal1 and TopMetal2 25 to 70%. Without fill both
+levels fall short on every layer but GatPoly and the top's TopMetal2 (the
+engine reaches 30.8% Activ, 26.4% Metal1 and 14.3% Metal2), and the kit's
+fill alone leaves Activ, Metal1 and Metal2 short, because a row closed with
+fill cells holds too little Activ and Metal1 and the kit's 1 um squares on a
+fixed raster seldom fit between the routes.
+
+Three parts make up the density:
+
+* Decap cells (``sg13g2_decap_8``, ``sg13g2_decap_4``) take every run of
+  four or more free sites in the rows of both levels after global routing.
+  They are placed before detailed routing, so that the router sees their
+  Metal1; dropped in after it, they break Metal1 spacing (M1.b). Half of a
+  decap's area is Activ and over half is Metal1, against a quarter in a fill
+  cell, so they carry Activ and Metal1 past their minima, and they decouple
+  the supply. Gaps of one to three sites take fill cells.
+* Metal1 to Metal5 fill is cut from each layer's free area: the layer's
+  metal grown by 0.42 um (MnFil.c), the SRAMs on Metal1 to Metal4 and a
+  margin inside the level's edge are taken out, the rest is cut by a grid of
+  0.42 um lines into windows of at most 5 um (MnFil.a2), and each window
+  keeps the part that is at least 1 um wide. Each layer takes the largest
+  window that keeps it under 47%.
+* Activ, GatPoly, TopMetal1 and TopMetal2 fill is the kit's own, outside
+  every cell.
+
+Utilization keeps its definition: standard cells (antenna diodes and spare
+cells included) and macros over the core. Fill and decap cells are physical
+cells and are not counted, neither by the floorplan check nor by sign-off's
+placement figure.
+
+The engine carries its own fill, which stays 2 um inside its outline
+(TopMetal1 4 um, clear of the top's channel straps 7.5 um outside it). The
+top fills only its own area and keeps its fill 3 um outside each engine's
+outline, so fill on the two sides of the edge stands at least 5 um apart and
+the kit's distances from fill to wells, poly and contacts hold across it.
+TopMetal2 over the engines belongs to the top's supply mesh, so the top
+merges a copy of the engine without its TopMetal2 fill, which the engine's
+own density needs. That copy gets DRC and LVS of its own, and the top's
+TopMetal2 fill covers the engines too.
+
+Fill adds capacitance to the wires beside it. Sign-off extracts the
+database, which holds no fill, so the fill's effect is bounded by an own
+check (section Verification).
+
 Spare cells
 -----------
 
@@ -844,7 +896,7 @@ their points.
      - 10,287.7
      - 14,696.6
    * - utilization added
-     - 0.59 points of the 1,757,475 um2 core
+     - 0.59 points of the 1,754,140 um2 core
      - not a target of the top
 
 In the engine the 14 grid points that fall inside the macro strips find no

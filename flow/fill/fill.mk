@@ -64,5 +64,7 @@ fill-selftest:
 	    python3 flow/fill/metal_fill.py $(FILL_SELFTEST)/prefilled.gds $(FILL_SELFTEST)/metal.gds --def $(FILL_SELFTEST)/block.def)
 	$(call must_fail,own fill with a drawn shape,$(FILL_SELFTEST)/own.log,shapes on 10/0$(comma) expected fill alone, \
 	    python3 flow/fill/fill.py finish $(FILL_SELFTEST)/block.gds $(FILL_SELFTEST)/out.gds --own $(FILL_SELFTEST)/own_drawn.gds)
+	$(call must_fail,metal fill over its limit,$(FILL_SELFTEST)/metal_limit.log,with the smallest window$(comma) over the 30.0% allowed, \
+	    python3 flow/fill/metal_fill.py $(FILL_SELFTEST)/block.gds $(FILL_SELFTEST)/metal.gds --def $(FILL_SELFTEST)/block.def --margin 1.0 --limit 30 --threads 2)
 	python3 flow/fill/metal_fill.py $(FILL_SELFTEST)/block.gds $(FILL_SELFTEST)/metal.gds --def $(FILL_SELFTEST)/block.def --margin 1.0 --threads 2
 	python3 flow/fill/fill.py finish $(FILL_SELFTEST)/block.gds $(FILL_SELFTEST)/filled.gds --own $(FILL_SELFTEST)/metal.gds

@@ -162,6 +162,8 @@ def fill_layer(name):
         if density <= args.target:
             break
     size, fill, density = chosen
+    if density > args.limit:
+        return name, None, f"{density:.2f}% with the smallest window, over the {args.limit}% allowed"
     part = db.Layout()
     part.dbu = layout.dbu
     part.create_cell(top.name).shapes(part.layer(layer[0], FILL_DATATYPE)).insert(fill)
@@ -178,6 +180,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF, for the die area")
     parser.add_argument("--margin", type=float, default=2.0, help="um kept free inside the die edge")
     parser.add_argument("--target", type=float, default=47.0, help="density aimed at, in % of the die")
+    parser.add_argument("--limit", type=float, default=58.0,
+                        help="density that no layer may pass, in % of the die, under the kit's 60% (Mn.k)")
     parser.add_argument("--macro", default="RM_IHPSG13_2P_256x32_c2_bm_bist", help="SRAM cell name")
     parser.add_argument("--blackbox", action="append", default=[],
                         help="CELL:MARGIN, a block that carries its own fill; none goes within MARGIN um of it")
@@ -230,6 +234,10 @@ def main():
     # ONE PROCESS A LAYER
     with multiprocessing.get_context("fork").Pool(min(args.threads, len(args.layers))) as pool:
         results = pool.map(fill_layer, args.layers)
+
+    faults = [f"{result[0]}: {result[2]}" for result in results if result[1] is None]
+    if faults:
+        fail("; ".join(faults))
 
     output = db.Layout()
     output.dbu = layout.dbu
