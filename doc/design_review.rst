@@ -313,3 +313,97 @@ register only the charge comparison and a scan input; both registers clear
 through the data path reset, so ``rst_n``, the memory test hold and
 ``test_mode`` all give 1; shifting is unchanged; every changed path only
 gains delay, so hold can only improve; and the top's swap gives 0x2C1D0001.
+
+Revision C
+==========
+
+Before its layout work, the plan of revision C (the fold-back of revision B
+and density by design) was reviewed against the specification's sections on
+resets, configuration, test and the floorplan. The review worked cases
+through the reset-to-1 registers under ``rst_n``, MBIST_RUN and
+``test_mode``, the density sums of both levels, decaps and rule M1.b, fill
+at the engines' edges in the top, the fill's capacitance on the worst paths,
+and LVS and antennas with fill, partly on a trial layout of revision C. Its
+findings are C1 to C6.
+
+.. list-table:: Review findings, revision C
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - high
+     - Nothing held the metal fill to its target: the plan's fill, applied
+       to the trial engine, gave Metal5 65.45% of the die, over the 60%
+       maximum (M5.k), 79.4% over the macros and 68.5% in the worst 800 um
+       window.
+     - Each layer takes the largest fill window that keeps it under 47%,
+       and the fill fails when a layer stays over 58% with its smallest
+       window. The kit's deck judges the global and window limits in
+       sign-off.
+     - sign-off ``drc`` with ``[decks] density`` at both levels; the fill
+       self-test's limit case.
+   * - C2
+     - high
+     - The engine's plan filled Activ to TopMetal1 only, so its own GDS held
+       no TopMetal2 and failed the 25% minimum (TM2.c).
+     - The engine fills TopMetal2 for its own density, and the top merges a
+       copy without it, since TopMetal2 over the engines is the top's supply
+       mesh. The copy gets DRC and LVS of its own. The engine's hand-off GDS
+       is the whole filled one.
+     - sign-off of ``clu_engine`` (TM2.c), ``clu_engine_in_top`` (drc, lvs)
+       and ``clu_top``.
+   * - C3
+     - high
+     - A fill margin of 1 um around each engine was not derived: the
+       engine's TopMetal1 reaches 0.63 um past its outline, and the kit's
+       TopMetal fill on the trial top gave 40 markers of TM1Fil.c (3 um) and
+       19 of TM1.b, the nearest at 1.58 um.
+     - The top's fill keeps 3 um outside each engine's GDS extent, which
+       takes in that overhang; the engine's own fill keeps 2 um inside its
+       outline, and its TopMetal1 fill 4 um, clear of the top's channel
+       straps.
+     - sign-off ``drc`` of ``clu_top`` on the filled GDS.
+   * - C4
+     - medium
+     - Fill taken as grounded bounds each net's capacitance, but not the
+       slack: it also slows the capture clock. On the trial top it raised
+       the clock nets' capacitance from 9.88 to 12.94 pF and moved the
+       engines' clock arrival by 0.03 to 0.10 ns, the size of the flat slack
+       of +0.050 ns.
+     - The fill timing check takes the late paths with the filled
+       parasitics and the early paths with the unfilled ones, so that every
+       net may lie anywhere between the two for setup and for hold.
+     - the fill timing check in ``make signoff``.
+   * - C5
+     - low
+     - The plan said the router's antenna repair after detailed routing
+       found nothing, but with decaps it found 85 violations. Decaps take
+       every gap of four sites or more, so a diode finds few places.
+     - The repair mended all 85 with 91 metal jumpers and no diode. The
+       plan no longer claims it, and gaps of one to three sites stay free of
+       decaps.
+     - sign-off ``antenna`` at both levels; the antenna decks on the top's
+       GDS.
+   * - C6
+     - low
+     - Revision C's engine is one row shorter, 882.24 x 1,988.28 um, while
+       the specification and the integration notes gave revision A's
+       1,992.06 um and 1,757,475 um2.
+     - The documents give revision C's outline beside revision A's.
+     - sign-off ``placement`` (die_area_um2) and the floorplan check.
+
+The review also worked through, and found sound: after ``rst_n`` and after
+MBIST_RUN both ``CHARGE_MIN`` registers hold 1, from a reset flop with
+inverted data, and in ``test_mode`` their reset comes from ``rst_n`` alone,
+so shift and capture leave no unknown; the first event after each reset runs
+with the reset values; each IDCODE version bit keeps its own pair of tie
+cells; no decap breaks Metal1 spacing beside any cell in either
+orientation; utilization keeps the specification's definition; the engines
+carry most of the top's density; the top's wiring inside each engine's
+outline lies on the engine's own metal; and the antenna and LVS decks take
+floating fill as it is.

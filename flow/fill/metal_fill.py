@@ -148,7 +148,7 @@ def fill_layer(name):
             excluded.insert(box)
     inside = db.Region(die.enlarged(-um(args.margin), -um(args.margin)))
     free = inside - excluded
-    half = um(MIN_WIDTH / 2) - 1
+    half = um(MIN_WIDTH / 2)
 
     # LARGEST WINDOW UNDER THE TARGET
     die_area = die.area()
@@ -157,11 +157,20 @@ def fill_layer(name):
     for size in WINDOWS:
         fill = free & windows(die, size)
         fill = fill.sized(-half).sized(half) & free
+        fill.merge()
+
+        # A piece that the cut leaves narrower than the fill's least width
+        # somewhere, or with a notch under the least fill space (MnFil.a1,
+        # MnFil.b), is dropped whole.
+        faults = fill.width_check(um(MIN_WIDTH)).edges() + fill.space_check(um(FILL_SPACE)).edges()
+        fill = fill.not_interacting(faults)
         density = 100.0 * (base + fill.area()) / die_area
         chosen = (size, fill, density)
         if density <= args.target:
             break
     size, fill, density = chosen
+    if fill.width_check(um(MIN_WIDTH)).count() or fill.space_check(um(FILL_SPACE)).count():
+        return name, None, "fill breaks its least width or space"
     if density > args.limit:
         return name, None, f"{density:.2f}% with the smallest window, over the {args.limit}% allowed"
     part = db.Layout()
