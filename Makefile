@@ -8,6 +8,7 @@ include model/cases.mk
 -include flow/scan/scan.mk
 -include flow/fill/fill.mk
 -include scripts/checks/checks.mk
+-include scripts/checks/fill_timing.mk
 -include scripts/checks/kit_sram.mk
 -include scripts/checks/bench_faults.mk
 -include scripts/checks/antenna_strict.mk
