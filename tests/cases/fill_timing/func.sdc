@@ -1,0 +1,6 @@
+create_clock -name clk -period 1.3 [get_ports clk]
+set_clock_uncertainty -setup 0.21 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+set_input_delay -clock clk 0.2 [get_ports {din rst_n}]
+set_output_delay -clock clk 0.2 [get_ports dout]
+set_load 0.020 [all_outputs]
