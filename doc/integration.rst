@@ -770,100 +770,33 @@ netlists names each macro with a stuck cell.
 Fill and density
 ================
 
-``make fill`` writes a filled copy of each level's final GDS,
-``build/fill/NAME/NAME_filled.gds``, with the kit's fill flat in the design's
-top cell and no other change. Active and poly fill lie outside every cell
-(standard cells, SRAMs and, in the top, the engines), because the rows are
-closed with filler cells. Metal1 to Metal5 fill keeps 0.42 um between fill
-shapes and stays off the SRAMs on Metal1 to Metal4. TopMetal1 and TopMetal2
-fill follow the kit's own settings. In the top the metal fill also covers
-the engines' area, in the top's own cell, while the engines' cells inside
-stay the unfilled ones that their sign-off passed. The run record "Fill and
-density" gives the method and the runs.
+Each level's hand-off GDS is its filled GDS, and each level's sign-off run
+judges it with the kit's density rules. ``make fill-engine`` and ``make
+fill-top`` write ``build/fill/NAME/NAME_filled.gds`` from the final GDS with
+the fill flat in the design's top cell and no other change. The
+Specification, section Fill and density, gives the design: decap cells in
+the rows before detailed routing, Metal1 to Metal5 fill cut to each layer's
+gaps, and the kit's own Activ, GatPoly, TopMetal1 and TopMetal2 fill outside
+every cell.
 
-.. list-table:: Density after ``make fill``, in % of the die (DRC with the density rules on the filled GDS)
-   :header-rows: 1
-   :widths: 20 16 22 22 20
+For chip integration:
 
-   * - Layer
-     - Limit
-     - ``clu_engine``
-     - ``clu_top``
-     - Rule
-   * - Activ
-     - 35 to 55
-     - 33.06
-     - 30.77
-     - AFil.g
-   * - GatPoly
-     - 15 or more
-     - 19.74
-     - 20.04
-     - GFil.g
-   * - Metal1
-     - 35 to 60
-     - 33.00
-     - 32.94
-     - M1.j
-   * - Metal2
-     - 35 to 60
-     - 32.79
-     - 36.15
-     - M2.j
-   * - Metal3
-     - 35 to 60
-     - 35.39
-     - 37.98
-     - M3.j
-   * - Metal4
-     - 35 to 60
-     - 35.24
-     - 38.74
-     - M4.j
-   * - Metal5
-     - 35 to 60
-     - 44.55
-     - 45.65
-     - M5.j
-   * - TopMetal1
-     - 25 to 70
-     - 32.33
-     - 31.88
-     - TM1.c
-   * - TopMetal2
-     - 25 to 70
-     - 46.34
-     - 49.24
-     - TM2.c
-
-The figures are those of ``make fill`` and ``make signoff-filled`` on the
-layouts of the build of commit 36c945f, whose final DEF the release 1.1
-build of commit 73996d9 repeats byte for byte. The whole deck ran on both
-filled layouts, its density rules included, and only the global minimum
-densities failed: Activ (AFil.g), Metal1 (M1.j) and, in the engine, Metal2
-(M2.j), one marker each. Every 800 um window passes at both levels. Active
-fill can only go where no cell stands, which is 7.2% of the engine's die and
-3.4% of the top's, because the rows are closed with filler cells, and metal
-fill can't reach 35% between the signal wires of Metal1, nor those of the
-engine's Metal2. The
-global rules are the chip's, judged over its whole die, so the chip's fill
-around the block must make up the block's shortfall of up to 4.2 points of
-Activ and 2.2 of Metal1 and Metal2. LVS passed on both filled layouts
-(engine 228,578 instances, top 102,931).
-
-Because the density check fails, the filled GDS is not a hand-off view. The
-hand-off GDS carries no fill, and the chip's own fill and density check must
-cover the block.
-
-The fill changes no instance, wire or via, but its floating metal adds
-coupling capacitance to the signal wires next to it and above and below it,
-which slows them. This was not extracted: the sign-off parasitics, the
-hand-off SPEF and the Liberty views all come from the unfilled layout, and
-no timing run has seen the fill. Setup slack at the slow corner is then
-smaller than the figures of the release 1.1 run (engine sign-off
-+0.158 ns, top sign-off +0.183 ns, flat across both levels +0.087 ns) by an
-amount that was not estimated. Hold slack can move either way, since the
-clock nets are slowed as well.
+* The engine's fill stays 2 um inside its outline (TopMetal1 4 um), and the
+  top's fill 3 um outside each engine's layout. The block's own fill stays
+  2 um inside the top's outline, so the chip's fill must keep the kit's
+  distances from the block's edge shapes and from that fill.
+* The engines in the top carry their own fill on Activ to TopMetal1. The
+  engine's hand-off GDS also carries TopMetal2 fill, which its own density
+  needs, while the engine inside the top's GDS does not, because the top's
+  TopMetal2 supply mesh crosses it. Use the engine's GDS alone only where a
+  chip places the engine without the top.
+* Decap cells (``sg13g2_decap_8``, ``sg13g2_decap_4``) fill the free sites of
+  both levels, so a change in metal alone can use the spare cells but find
+  no free site for a new cell. They are physical cells and are not counted in
+  utilization.
+* The fill is floating metal. Its effect on timing is bounded by an own check
+  (section Timing with fill); the hand-off SPEF and timing views come from
+  the unfilled database, as sign-off extracts it.
 
 Views
 =====
@@ -993,10 +926,6 @@ Open items
 
 * The current of each feed point is not measured, and the BIST current
   rests on typical-corner SRAM energy. Both are estimates.
-* The GDS of each level holds filler cells but no metal or active fill. The
-  kit's fill leaves both levels under the global minimum densities of
-  Activ and Metal1, and the engine also under that of Metal2 (section Fill
-  and density), and its effect on timing was not extracted.
 * Neither the scan protocol nor the DEF SCANCHAINS has been read by an ATPG
   tool, and no patterns were generated or simulated against the protocol.
 * No antenna violation has arisen on the wires of a metal change, so the

@@ -50,7 +50,7 @@ $(CHECK_TIE_MODEL): $(CHECK_CELL_MODELS)/sg13g2_stdcell.v
 # Every check runs, whatever the others give, and the run fails if any fails.
 SCAN_SHIFT_CHECK := $(if $(wildcard flow/scan/scan.mk),check-scan-shift)
 CHECK_TARGETS := check-flat-timing check-clock-skew check-views check-hold-buffers check-floorplan check-ir check-ir-bist \
-    check-xstate check-bist $(SCAN_SHIFT_CHECK)
+    check-xstate check-bist $(SCAN_SHIFT_CHECK) check-fill-timing
 
 signoff-checks:
 	mkdir -p $(CHECKS_BUILD)
@@ -76,6 +76,8 @@ FLAT_TOP_PARASITICS ?= build/signoff/clu_top/parasitics
 FLAT_ENGINE_PARASITICS ?= build/signoff/clu_engine/parasitics
 FLAT_INSTANCES ?= u_engine0 u_engine1 u_engine2 u_engine3
 FLAT_TIMEOUT ?= 3600
+# Sessions of another run whose parasitics time the early paths
+FLAT_EARLY_OUT ?=
 SKEW_LIMIT_NS := 0.7
 FLAT_LIBS_$(FLAT_SLOW) = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(SRAM_DIR)/lib/$(SRAM_CELL)_slow_1p08V_125C.lib
@@ -104,6 +106,7 @@ $(FLAT_OUT)/%.txt:
 	FLAT_OUT=$(FLAT_OUT) FLAT_CLOCK=clk FLAT_LIBS="$(FLAT_LIBS_$(call flat_corner,$*))" FLAT_TOP=clu_top \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BLOCK_NETLIST=$(FLAT_ENGINE_NETLIST) \
 	FLAT_SPEF=$(FLAT_OUT)/spef/$(call flat_corner,$*).spef \
+	FLAT_EARLY_SPEF=$(if $(FLAT_EARLY_OUT),$(FLAT_EARLY_OUT)/spef/$(call flat_corner,$*).spef) \
 	FLAT_INSTANCES="$(FLAT_INSTANCES)" FLAT_SDC=$(FLAT_SDC_DIR)/$(call flat_mode,$*).sdc FLAT_NOT_REGISTERS='RM_IHPSG13*' \
 	    timeout $(FLAT_TIMEOUT) sta -no_init -exit -threads 1 scripts/checks/flat_timing.tcl > $(FLAT_OUT)/$*.log 2>&1 \
 	    || { echo "flat timing: $* stopped (status $$?), see $(FLAT_OUT)/$*.log"; grep -m 3 "^Error" $(FLAT_OUT)/$*.log; exit 1; }
@@ -448,6 +451,9 @@ checks-selftest:
 	$(MAKE) --no-print-directory fill-selftest > $(SELFTEST_OUT)/fill.log 2>&1 \
 	    || { cat $(SELFTEST_OUT)/fill.log; echo "checks-selftest: the fill step's self-test failed"; exit 1; }
 	grep "fails as it must" $(SELFTEST_OUT)/fill.log
+	$(MAKE) --no-print-directory fill-timing-selftest > $(SELFTEST_OUT)/fill_timing.log 2>&1 \
+	    || { cat $(SELFTEST_OUT)/fill_timing.log; echo "checks-selftest: the fill timing check's self-test failed"; exit 1; }
+	grep "fails as it must" $(SELFTEST_OUT)/fill_timing.log
 	$(MAKE) --no-print-directory eco-selftest > $(SELFTEST_OUT)/metal_change.log 2>&1 \
 	    || { cat $(SELFTEST_OUT)/metal_change.log; echo "checks-selftest: the metal change checks' self-test failed"; exit 1; }
 	grep "fails as it must" $(SELFTEST_OUT)/metal_change.log

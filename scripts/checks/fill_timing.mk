@@ -4,7 +4,10 @@
 # read, as one grounded special net, and is extracted with sign-off's
 # extractor, rules and corner scaling. The whole design is then timed flat in
 # the sessions of check-flat-timing, once with sign-off's parasitics and once
-# with these. Fill taken as grounded bounds fill that floats.
+# with these. Fill taken as grounded bounds fill that floats. The filled
+# sessions time the late paths with the fill and the early ones without it,
+# so that the fill on a capture clock is not counted in setup's favour, nor
+# on a launch clock or data path in hold's.
 FILL_TIMING_OUT ?= $(CHECKS_BUILD)/fill_timing
 FILL_TIMING_LEVELS := clu_engine clu_top
 FILL_GDS_clu_engine ?= $(FILL_BUILD)/clu_engine/clu_engine_filled.gds
@@ -68,7 +71,7 @@ check-fill-timing:
 	        --table $(FILL_TIMING_OUT)/$(level)/capacitance.tsv || touch $(FILL_TIMING_OUT)/failed;) true
 	$(MAKE) --no-print-directory flat-sessions FLAT_OUT=$(FILL_TIMING_OUT)/unfilled \
 	    FLAT_TOP_PARASITICS=$(FILL_SIGNOFF_clu_top) FLAT_ENGINE_PARASITICS=$(FILL_SIGNOFF_clu_engine)
-	$(MAKE) --no-print-directory flat-sessions FLAT_OUT=$(FILL_TIMING_OUT)/filled \
+	$(MAKE) --no-print-directory flat-sessions FLAT_OUT=$(FILL_TIMING_OUT)/filled FLAT_EARLY_OUT=$(FILL_TIMING_OUT)/unfilled \
 	    FLAT_TOP_PARASITICS=$(FILL_TIMING_OUT)/clu_top/filled FLAT_ENGINE_PARASITICS=$(FILL_TIMING_OUT)/clu_engine/filled
 	status=0; \
 	echo "fill timing: flat slack with fill"; \

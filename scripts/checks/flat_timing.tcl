@@ -21,7 +21,14 @@ foreach instance $::env(FLAT_INSTANCES) {
         error "no instance $instance in $::env(FLAT_TOP)"
     }
 }
-read_spef $::env(FLAT_SPEF)
+# With early parasitics given, they time the early paths and FLAT_SPEF the
+# late ones, so that each net may lie anywhere between the two.
+if {[info exists ::env(FLAT_EARLY_SPEF)] && $::env(FLAT_EARLY_SPEF) ne ""} {
+    read_spef -max $::env(FLAT_SPEF)
+    read_spef -min $::env(FLAT_EARLY_SPEF)
+} else {
+    read_spef $::env(FLAT_SPEF)
+}
 
 # Drivers whose net has no parasitics would be timed optimistically. Tie
 # cells abut their loads, and unused input ports and dangling outputs drive
