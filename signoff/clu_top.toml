@@ -54,8 +54,8 @@ name = "clu_engine"
 # obstruction covers the pins on every layer (scripts/engine_pin_windows.py).
 lef = "build/clu_top/engine/clu_engine.lef"
 # The engines in the top carry their own fill but for TopMetal2, which is
-# the top's supply mesh; that copy of the engine's GDS passed DRC and LVS in
-# a run of its own (signoff/clu_engine_in_top.toml).
+# the top's supply mesh; that copy of the engine's GDS is signed off in a run
+# of its own (signoff/clu_engine_in_top.toml), which also gives its power.
 gds = "build/fill/clu_engine/clu_engine_in_top.gds"
 report = "build/signoff/clu_engine_in_top/report.json"
 lib = { slow = "$engine/clu_engine_slow.lib", typical = "$engine/clu_engine_typ.lib", fast = "$engine/clu_engine_fast.lib" }

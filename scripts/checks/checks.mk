@@ -344,17 +344,16 @@ SIGNOFF_CLEAN ?= build/clu_engine build/synth/clu_engine build/clu_top/synth bui
 # $(call signoff_level,CONFIG) runs the sign-off command and notes a failure
 signoff_level = signoff run $(1) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || echo $(1) >> $(CHECKS_BUILD)/signoff_failed.txt
 
-# The engine as the top merges it gets DRC and LVS in a run of its own, which
-# the top's sign-off reads. It goes beside the engine's sign-off and the
-# top's layout, on a share of the cores. A release run allows no partial
-# run, so this one always runs the kit's extra rules too.
-SIGNOFF_IN_TOP_CORES ?= 2
+# The engine as the top merges it gets a sign-off run of its own, which the
+# top's sign-off reads for the engine's layout and power. It goes beside the
+# engine's sign-off and the top's layout, on a share of the cores.
+SIGNOFF_IN_TOP_CORES ?= 4
 
 signoff:
 	rm -rf $(SIGNOFF_CLEAN)
 	mkdir -p $(CHECKS_BUILD) && rm -f $(CHECKS_BUILD)/signoff_failed.txt
 	for target in $(SIGNOFF_ENGINE_TARGETS); do $(MAKE) --no-print-directory $$target || exit 1; done
-	signoff run signoff/clu_engine_in_top.toml --only drc,lvs --out build/signoff/clu_engine_in_top -j $(SIGNOFF_IN_TOP_CORES) \
+	signoff run signoff/clu_engine_in_top.toml -j $(SIGNOFF_IN_TOP_CORES) $(SIGNOFF_FLAGS) \
 	    > $(CHECKS_BUILD)/engine_in_top.log 2>&1 & in_top_job=$$!; \
 	$(call signoff_level,signoff/clu_engine.toml); \
 	for target in $(SIGNOFF_VIEW_TARGETS) $(SIGNOFF_TOP_TARGETS); do $(MAKE) --no-print-directory $$target || exit 1; done; \
