@@ -795,8 +795,21 @@ For chip integration:
   no free site for a new cell. They are physical cells and are not counted in
   utilization.
 * The fill is floating metal. Its effect on timing is bounded by an own check
-  (section Timing with fill); the hand-off SPEF and timing views come from
-  the unfilled database, as sign-off extracts it.
+  (below); the hand-off SPEF and timing views come from the unfilled
+  database, as sign-off extracts it.
+
+Timing with fill
+----------------
+
+``check-fill-timing`` adds each level's metal fill to the layout that
+sign-off read, as one grounded net, extracts it with sign-off's extractor
+and settings, and times the top with four engines flat in every mode, with
+the fill on late paths and without it on early ones. On revision C's trial
+build it fails: setup -0.045 ns and hold -0.058 ns at the slow corner,
+against +0.074 and +0.189 ns unfilled, mostly through fill beside and over
+the clock nets (run record "Revision C: density by design"). Until the fill
+keeps away from those nets, the block is not signed off with its fill, and
+chip integration must not count on the unfilled figures for a filled die.
 
 Views
 =====
@@ -924,6 +937,8 @@ in any case (Speedwell-CLU Interface, section Configuration registers).
 Open items
 ==========
 
+* The fill timing check fails on revision C's trial build (section Timing
+  with fill), so the filled layouts are not signed off.
 * The current of each feed point is not measured, and the BIST current
   rests on typical-corner SRAM energy. Both are estimates.
 * Neither the scan protocol nor the DEF SCANCHAINS has been read by an ATPG

@@ -729,7 +729,7 @@ figures by the same rules and have not been run.
    * - north strip (um)
      - 369.8
      - 366.4
-     - 368.9 (revision A 365.1)
+     - 366.7 (revision C; revision A 365.1)
      - top routed run
 
 The engine figures come from the project's synthesis at the slow corner, the
@@ -1275,6 +1275,13 @@ input that breaks them (hits out of order within a stream, or lanes whose
 markers give one event different numbers). The self-checking testbench drives
 the top's ports from the same case files, compares the output with the model's
 and checks the port rules on its own. Its author is not the author of the RTL.
+
+The layouts are checked by sign-off and by own checks, among them the
+fill timing check: each level's metal fill is extracted as a grounded net
+with sign-off's extractor, and the top with its four engines is timed flat
+with the fill on late paths and without it on early ones, at the slow and
+fast corners in every mode, and must keep setup and hold slack at zero or
+more.
 
 Testbench cases
 ---------------

@@ -70,3 +70,7 @@ release_1_2_plain,clu_engine,a872f5f,signoff,0.158,,0.064,0,0,542126
 release_1_2_plain,clu_top,a872f5f,signoff,0.183,,0.073,0,0,331407
 release_1_2_plain,clu_engine_revb,a872f5f,signoff,0.158,,0.064,0,0,542126
 release_1_2_plain,clu_top_revb,a872f5f,signoff,0.183,,0.073,0,0,331407
+revc_trial,clu_engine,c934a65,signoff,0.317,,0.065,0,0,536554
+revc_trial,clu_top,c934a65,signoff,0.202,,0.076,0,0,329240
+revc_trial,flat,c934a65,flat_check,0.074,,0.072,,,
+revc_trial_fill_timing,flat,c934a65,fill_check,-0.045,,-0.058,,,
