@@ -16,14 +16,24 @@ FILL_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 FILL_THREADS ?= 5
 FILL_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(FILL_KIT) klayout -n sg13g2 -zz -r $(FILL_KIT)/tech/scripts/filler.py
 
+# Metal fill keeps FILL_KEEPOUT_UM from every wire of the clock nets, on the
+# wire's layer and the routing layers above and below, since fill beside and
+# over the clock tree slows its branches unevenly.
+FILL_KEEPOUT_NETS ?= flow/fill/keepout_nets.txt
+FILL_KEEPOUT_UM ?= 2.0
+
 # $(call fill_level,NAME,RESULTS,PREPARE OPTIONS,METAL OPTIONS,FINISH OPTIONS)
 define fill_level
 	rm -rf $(FILL_BUILD)/$(1) && mkdir -p $(FILL_BUILD)/$(1)
+	KEEPOUT_LAYOUT=$(2)/6_final.odb KEEPOUT_DISTANCE=$(FILL_KEEPOUT_UM) KEEPOUT_LAYERS_AROUND=1 \
+	KEEPOUT_NETS=$(FILL_KEEPOUT_NETS) KEEPOUT_OUT=$(FILL_BUILD)/$(1)/keepout.txt \
+	    $(call layout_script,scripts/fill_keepout.tcl,$(FILL_BUILD)/$(1)/keepout.log)
+	grep -c . $(FILL_BUILD)/$(1)/keepout.txt
 	python3 flow/fill/fill.py prepare $(2)/6_final.gds $(FILL_BUILD)/$(1)/prepared.gds --def $(2)/6_final.def $(3)
 	cd $(FILL_BUILD)/$(1) && \
 	    { $(FILL_RUN) -rd output_file=kit_active.gds -rd no_metal prepared.gds > kit_active.log 2>&1 & active=$$!; } && \
 	    python3 $(CURDIR)/flow/fill/metal_fill.py $(abspath $(2))/6_final.gds metal.gds --def $(abspath $(2))/6_final.def \
-	        --threads $(FILL_THREADS) $(4) > metal.log 2>&1; metal=$$?; wait $$active; active=$$?; \
+	        --threads $(FILL_THREADS) --keepout keepout.txt $(4) > metal.log 2>&1; metal=$$?; wait $$active; active=$$?; \
 	    cat metal.log; test $$metal -eq 0 -a $$active -eq 0 || { tail kit_active.log metal.log; exit 1; }
 	python3 flow/fill/fill.py finish $(2)/6_final.gds $(FILL_BUILD)/$(1)/$(1)_filled.gds \
 	    $(FILL_BUILD)/$(1)/kit_active.gds --own $(FILL_BUILD)/$(1)/metal.gds $(5)

@@ -232,8 +232,10 @@ def main():
             fields = line.split()
             if not fields or fields[0].startswith("#"):
                 continue
-            if len(fields) != 5 or fields[0] not in LAYERS:
+            if len(fields) != 5:
                 fail(f"{args.keepout}:{number}: not 'LAYER x1 y1 x2 y2': {line}")
+            if fields[0] not in LAYERS:
+                continue
             x1, y1, x2, y2 = (round(float(v) / layout.dbu) for v in fields[1:])
             args.keepouts.append((fields[0], db.Box(x1, y1, x2, y2)))
     unknown = [name for name in args.layers if name not in LAYERS]
