@@ -63,10 +63,13 @@ set paths [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set step [odb::dbWirePathShape]
 set written 0
+set unrouted 0
 dict for {name net} $nets {
+    # A net whose pins abut has no wire to keep fill from
     set wire [$net getWire]
     if {$wire eq "NULL"} {
-        error "$name has no routed wire"
+        incr unrouted
+        continue
     }
     $paths begin $wire
     while {[$paths getNextPath $path]} {
@@ -108,4 +111,4 @@ dict for {name net} $nets {
 }
 close $out
 file rename -force $result.part $result
-puts "fill keep-out: [dict size $nets] nets, $written rectangles grown by $distance um to $result"
+puts "fill keep-out: [dict size $nets] nets ($unrouted without wire), $written rectangles grown by $distance um to $result"
