@@ -823,8 +823,11 @@ Three parts make up the density:
   metal grown by 0.42 um (MnFil.c), the SRAMs on Metal1 to Metal4 and a
   margin inside the level's edge are taken out, the rest is cut by a grid of
   0.42 um lines into windows of at most 5 um (MnFil.a2), and each window
-  keeps the part that is at least 1 um wide. Each layer takes the largest
-  window that keeps it under 47%.
+  keeps the part that is at least 1 um wide; a piece with a notch under
+  0.42 um is dropped. Each layer takes the largest window that keeps it
+  under 47%. No metal fill goes within 2 um of a clock net's wire, on the
+  wire's layer or the routing layers above and below, since fill beside and
+  over the clock tree slows its branches unevenly.
 * Activ, GatPoly, TopMetal1 and TopMetal2 fill is the kit's own, outside
   every cell.
 
