@@ -378,7 +378,8 @@ findings are C1 to C6.
      - The fill timing check takes the late paths with the filled
        parasitics and the early paths with the unfilled ones, so that every
        net may lie anywhere between the two for setup and for hold.
-     - the fill timing check in ``make signoff``.
+     - the fill timing check in ``make signoff``; it failed on the trial's
+       first fill and passed once the fill kept 2 um from the clock nets.
    * - C5
      - low
      - The plan said the router's antenna repair after detailed routing

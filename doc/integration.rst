@@ -804,12 +804,13 @@ Timing with fill
 ``check-fill-timing`` adds each level's metal fill to the layout that
 sign-off read, as one grounded net, extracts it with sign-off's extractor
 and settings, and times the top with four engines flat in every mode, with
-the fill on late paths and without it on early ones. On revision C's trial
-build it fails: setup -0.045 ns and hold -0.058 ns at the slow corner,
-against +0.074 and +0.189 ns unfilled, mostly through fill beside and over
-the clock nets (run record "Revision C: density by design"). Until the fill
-keeps away from those nets, the block is not signed off with its fill, and
-chip integration must not count on the unfilled figures for a filled die.
+the fill on late paths and without it on early ones. Without a keep-out,
+fill beside and over the clock nets took revision C's trial build to
+-0.045 ns setup and -0.058 ns hold at the slow corner. The metal fill now
+keeps 2 um from every clock net's wires on their layer and those above and
+below, and on the same build the check gives +0.071 ns setup and +0.068 ns
+hold, against +0.074 and +0.072 ns unfilled (run record "Revision C:
+density by design"). No whole ``make signoff`` has yet run it.
 
 Views
 =====
@@ -937,8 +938,8 @@ in any case (Speedwell-CLU Interface, section Configuration registers).
 Open items
 ==========
 
-* The fill timing check fails on revision C's trial build (section Timing
-  with fill), so the filled layouts are not signed off.
+* The filled layouts with the clock keep-out have been timed with fill on
+  a trial build only, and no release run has signed them off.
 * The current of each feed point is not measured, and the BIST current
   rests on typical-corner SRAM energy. Both are estimates.
 * Neither the scan protocol nor the DEF SCANCHAINS has been read by an ATPG

@@ -168,19 +168,33 @@ The worst setup path runs from ``scan_lockup_out_7`` to ``scan_out[7]``,
 the worst hold path from ``hit0_valid`` to ``u_lane0.capture_valid``. Both
 move mainly through the clock tree: the top's ``clknet_2_0_0_clk`` goes from
 272 to 342 fF and the engine's leaf nets gain 10 to 50%. Fill beside and
-over the clock nets is the cause. Keeping fill 2 um from the 80 nets of the
-worst paths on their own layer and the layers above and below brought the
-first form's setup back from +0.026 to +0.197 ns on the kit's fill, a trial
-with a throwaway script; no such keep-out is in the fill yet.
+over the clock nets is the cause.
+
+The metal fill now keeps 2 um from every wire of the clock nets (``clk`` and
+``clknet_*``), on the wire's layer and the routing layers above and below;
+``scripts/fill_keepout.tcl`` writes the keep-out from each level's final
+database (157,262 rectangles in the engine) and ``metal_fill.py`` reads it.
+Both levels were filled again on the trial build and the check run on them
+(``make check-fill-timing``, 12 min)::
+
+    mode     corner           check   unfilled    filled   change
+    func     slow_1p08V_125C  setup      0.074     0.071   -0.003
+    func     slow_1p08V_125C  hold       0.189     0.164   -0.024
+    func     fast_1p32V_m40C  hold       0.072     0.068   -0.004
+    shift    slow_1p08V_125C  setup      1.360     1.357   -0.003
+    == check-fill-timing PASS
+
+The other modes repeat the func figures. ``clknet_2_0_0_clk`` now gains
+6.7 fF instead of 69. The keep-out costs little density: the engine's metal
+fill reaches 43.4, 44.8, 43.4, 41.8 and 39.4% on Metal1 to Metal5 and the
+top's 43.7, 45.7, 46.1, 44.9 and 43.4% (the fill script's own figures).
 
 What failed or went unchecked
 =============================
 
-* ``check-fill-timing`` fails on revision C's layouts and stands in
-  ``signoff/pending``. The next step is a fill keep-out around every clock
-  net and the worst paths' nets, on their layer and those above and below
-  (``scripts/fill_keepout.tcl`` writes it, ``metal_fill.py --keepout``
-  reads it), with the density checked again.
+* The fill with the clock keep-out was made and timed on the trial build
+  outside ``make signoff``: no whole ``make signoff`` has run it, and the
+  kit's extra rules have not read it.
 * No release run has judged the filled layouts with the changes after
   c934a65, and the kit's extra rules have not run on the top's filled GDS.
 * LVS of the filled engine passed in the trial (``clu_engine``, 10 of 10);

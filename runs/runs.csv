@@ -74,3 +74,4 @@ revc_trial,clu_engine,c934a65,signoff,0.317,,0.065,0,0,536554
 revc_trial,clu_top,c934a65,signoff,0.202,,0.076,0,0,329240
 revc_trial,flat,c934a65,flat_check,0.074,,0.072,,,
 revc_trial_fill_timing,flat,c934a65,fill_check,-0.045,,-0.058,,,
+revc_trial_fill_keepout,flat,dc17128,fill_check,0.071,,0.068,,,
