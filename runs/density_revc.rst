@@ -189,6 +189,41 @@ The other modes repeat the func figures. ``clknet_2_0_0_clk`` now gains
 fill reaches 43.4, 44.8, 43.4, 41.8 and 39.4% on Metal1 to Metal5 and the
 top's 43.7, 45.7, 46.1, 44.9 and 43.4% (the fill script's own figures).
 
+Release-form run of 521979d
+===========================
+
+``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` on a clean clone of
+commit 521979d (with the engine-in-top configuration as a whole run, and
+the fill without the clock keep-out), empty HOME, from 01:36 to 03:06, about
+90 minutes on 15 cores that other runs shared::
+
+    SIGNOFF PASS clu_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS clu_engine_in_top: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS clu_top: 31 passed; not applicable: frozen, rebuilt, faults
+    == check-views FAIL
+    == check-fill-timing FAIL
+    == check-antenna-strict PASS
+
+Both levels passed sign-off on their filled GDS with the density rules on,
+``levels`` and ``record`` included: engine setup +0.317 ns, hold +0.065 ns,
+power 35.39 mW; top setup +0.202 ns, hold +0.076 ns, power 170.29 mW. Every
+other own check passed: flat timing +0.074 ns setup and +0.072 ns hold, skew
+0.370 ns slow and 0.194 ns fast, hold buffers, floorplan, IR drop at the
+workload and with the BIST currents, the four-state reset run, the BIST runs
+on the final netlists (with the IDCODE read of 0x3C1D0001), the scan shift
+simulation and the antenna decks on the top's filled GDS (0 markers, the
+planted copy 7, all in its box). Two failed:
+
+* ``check-fill-timing``, on the fill without the keep-out, as in the trial
+  (setup -0.045 ns, hold -0.058 ns). The keep-out came in after this
+  commit.
+* ``check-views``: the engine's slow view gives ``rec_ready``'s hold 0.0006
+  ns more slack than flat timing (2.7062 against 2.7056 ns), beyond the
+  engine's hold guard of 0.02 ns. It stands in ``signoff/pending``. The
+  same fault makes the views case of ``make checks-selftest`` count three
+  faults where it plants two, so that self-test fails on revision C's
+  build too.
+
 What failed or went unchecked
 =============================
 

@@ -75,3 +75,7 @@ revc_trial,clu_top,c934a65,signoff,0.202,,0.076,0,0,329240
 revc_trial,flat,c934a65,flat_check,0.074,,0.072,,,
 revc_trial_fill_timing,flat,c934a65,fill_check,-0.045,,-0.058,,,
 revc_trial_fill_keepout,flat,dc17128,fill_check,0.071,,0.068,,,
+revc_release_form,clu_engine,521979d,signoff,0.317,,0.065,0,0,536554
+revc_release_form,clu_top,521979d,signoff,0.202,,0.076,0,0,329243
+revc_release_form,flat,521979d,flat_check,0.074,,0.072,,,
+revc_release_form,flat,521979d,fill_check,-0.045,,-0.058,,,
