@@ -81,7 +81,8 @@ def main():
                         raise CheckError(f"the session gives no {check} slack")
                     ours, theirs = figures[f"{check}_slack_ns"], report[key]
                     difference = ours - theirs
-                    good = abs(difference) <= TOLERANCE_NS
+                    # The difference of two six-digit figures carries float error
+                    good = abs(difference) <= TOLERANCE_NS * (1 + 1e-6)
                     failed |= not good
                     rows.append((arguments.level, mode, corner, check, ours, theirs, difference))
                     print(f"{'PASS' if good else 'FAIL'}  {arguments.level} {mode} {corner} {check}: "
