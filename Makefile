@@ -252,10 +252,14 @@ abstract-engine:
 # capacitance, which slows the chip's driver. The top's inputs once ran up to
 # 1.7 mm from their pins to the first gate, and the slow view read scan_in[13]
 # 0.061 ns kinder than flat unguarded; each input's buffer now stands at its
-# pin (flow/clu_top/port_buffers.tcl), and the guard stays.
+# pin (flow/clu_top/port_buffers.tcl), and the guard stays. The engine's
+# hold guard was 0.02 ns until revision C's layout, whose slow view read
+# rec_ready's hold 0.0206 ns kinder than flat unguarded (2.7062 against
+# 2.7056 ns guarded, check-views in the release-form run of 521979d); 0.03 ns
+# covers it with 0.009 ns to spare.
 VIEW_OUTPUT_GUARD_NS := 0.05
 VIEW_CHECK_GUARD_NS := 0.02
-VIEW_HOLD_GUARD_NS_clu_engine := 0.02
+VIEW_HOLD_GUARD_NS_clu_engine := 0.03
 VIEW_HOLD_GUARD_NS_clu_top := 0.05
 
 # $(call level_view,NAME,RESULTS,CORNER)
