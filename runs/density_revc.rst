@@ -231,13 +231,39 @@ setup of the top at the fast corner), which the check now takes as equal;
 with that change the timing sessions and the strobe check passed on the
 same build. The layout pictures in ``doc/`` come from this run's final DEFs.
 
+Release runs of 086bb07
+=======================
+
+The engine views' hold guard went from 0.02 to 0.03 ns at commit 086bb07,
+which covers the 0.0206 ns by which the slow view read ``rec_ready``'s hold
+kinder than flat before the guard. The top's layout did not change with it.
+Both forms of ``make signoff`` then ran on clean clones of 086bb07, with the
+clock keep-out in the fill (run record "Release 1.3 runs"). Both gave SIGNOFF
+PASS at all three configurations, density judged, and every own check
+passed. The plain form ran the kit's extra rules on both filled levels, the
+fill width and fill space rules (MnFil.a1, MnFil.b) among them, with no
+marker. From the release run::
+
+    mode     corner           check   unfilled    filled   change
+    func     slow_1p08V_125C  setup      0.074     0.071   -0.003
+    func     slow_1p08V_125C  hold       0.189     0.164   -0.024
+    func     fast_1p32V_m40C  hold       0.072     0.068   -0.004
+    == check-fill-timing PASS
+    == check-views PASS
+
+The densities of both levels equal those of the keep-out fill on the trial
+build: engine Activ 40.76%, Metal1 to Metal5 43.40, 44.74, 43.37, 41.76 and
+39.35%; top Activ 40.07%, Metal1 to Metal5 43.73, 45.71, 46.08, 44.92 and
+43.42%.
+
 What failed or went unchecked
 =============================
 
-* The fill with the clock keep-out was made and timed on the trial build
-  outside ``make signoff``: no whole ``make signoff`` has run it, and the
-  kit's extra rules have not read it.
-* No release run has judged the filled layouts with the changes after
-  c934a65, and the kit's extra rules have not run on the top's filled GDS.
-* LVS of the filled engine passed in the trial (``clu_engine``, 10 of 10);
-  that of the top did not run to an answer, for the reason above.
+* The failures recorded above (the trial's fill width and space, the fill
+  timing without the keep-out, and the engine view's 0.0006 ns on
+  ``rec_ready``) were fixed before commit 086bb07, whose runs passed.
+* The fill's effect on timing is measured with the fill as one grounded
+  net. Fill that floats couples the nets beside it
+  differently, and that was not measured.
+* LVS of the filled top black-boxes the engine, whose filled copy has LVS
+  of its own in ``clu_engine_in_top``.

@@ -79,3 +79,13 @@ revc_release_form,clu_engine,521979d,signoff,0.317,,0.065,0,0,536554
 revc_release_form,clu_top,521979d,signoff,0.202,,0.076,0,0,329243
 revc_release_form,flat,521979d,flat_check,0.074,,0.072,,,
 revc_release_form,flat,521979d,fill_check,-0.045,,-0.058,,,
+release_1_3,clu_engine,086bb07,signoff,0.317,,0.065,0,0,536554
+release_1_3,clu_engine_in_top,086bb07,signoff,0.317,,0.065,0,0,536554
+release_1_3,clu_top,086bb07,signoff,0.202,,0.076,0,0,329243
+release_1_3,flat,086bb07,flat_check,0.074,,0.072,,,
+release_1_3,flat,086bb07,fill_check,0.071,,0.068,,,
+release_1_3_plain,clu_engine,086bb07,signoff,0.317,,0.065,0,0,536554
+release_1_3_plain,clu_engine_in_top,086bb07,signoff,0.317,,0.065,0,0,536554
+release_1_3_plain,clu_top,086bb07,signoff,0.202,,0.076,0,0,329243
+release_1_3_plain,flat,086bb07,flat_check,0.074,,0.072,,,
+release_1_3_plain,flat,086bb07,fill_check,0.071,,0.068,,,
