@@ -1490,7 +1490,7 @@ commits of their own releases.
        complement through three spare inverters. IDCODE 0x2C1D0001, with
        bits 28 and 29 moved to their other tie cells.
    * - C
-     - release 1.3
+     - release 1.3, commit 086bb07
      - Revision B's function as ordinary RTL: ``CHARGE_MIN`` resets to 1 in
        the RTL, and every spare cell is free again. IDCODE 0x3C1D0001. The
        testbench covers the reset value of every configuration register
