@@ -4,8 +4,8 @@ Revision B: metal change with spare cells
 
 Revision B changes the reset value of every engine's ``CHARGE_MIN`` from 0
 to 1 and the IDCODE version from 1 to 2 (Speedwell-CLU Revision B, section
-What differs). It was made in metal alone on the signed-off databases of
-revision A, as it would be after tapeout. This record gives the change, its
+What differs, in release 1.2). It was made in metal alone on the signed-off
+databases of revision A, as a change to a frozen layout is made. This record gives the change, its
 checks and the figures of the trial build. The release runs are in the run
 record "Release 1.2 runs".
 
