@@ -172,10 +172,13 @@ Every density rule of the kit's deck passed at both levels, the window
 rules included, and the extra rules (fill width and space among them) found
 no marker in the plain run.
 
-The engine's workload drop on VDD, 0.160%, is twice revision A's; its VSS
-drop is 0.059%. The worst point is a leaf clock buffer 20 um from the east
-edge. This is within the engine's share of 0.6% and was not looked into
-further.
+The engine's workload drop on VDD, 0.160% (1.92 mV), is about twice
+revision A's, and its VSS drop is 0.059%. The worst point is a leaf clock
+buffer at x = 862 um, 20 um from the east edge. The engine's last VDD strap
+on TopMetal1 stands at x = 807.4 um and its last VSS strap at 845.2 um
+(final DEF), so the strip along the east edge draws its VDD current
+through the lower layers from 55 um or more away. The drop is within the engine's share of
+0.6%, and the grid was left as it is.
 
 Hand-off
 ========
