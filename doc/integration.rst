@@ -24,35 +24,38 @@ its row and the tables that cite it are brought up together.
 
    * - Run
      - What it is
-   * - release 1.1 run
+   * - release 1.3 run
      - ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` and then ``make
-       handoff`` from a clean checkout of commit 73996d9 (release 1.1):
-       SIGNOFF PASS at both levels, and every one of the ten own checks and
-       the hand-off passing (run record "Release 1.1 runs"). The build of
-       commit 36c945f gave the same layouts and figures.
+       handoff`` from a clean checkout of commit 086bb07 (release 1.3,
+       revision C): SIGNOFF PASS at the engine, the engine as the top merges
+       it and the top, each on its filled GDS, and every one of the eleven
+       own checks, the antenna decks and the hand-off passing (run record
+       "Release 1.3 runs"). The plain form of ``make signoff``, with the
+       kit's extra DRC rules, ran on a second clean checkout of the same
+       commit and gave the same layouts and figures.
    * - top sign-off
      - the sign-off run of ``clu_top`` with ``--release`` in the release
-       1.1 run
+       1.3 run, density rules included
    * - engine sign-off
      - the sign-off run of ``clu_engine`` with ``--release`` in the release
-       1.1 run
+       1.3 run, density rules included
+   * - engine-in-top sign-off
+     - the sign-off run of ``clu_engine_in_top``, the engine's GDS as the
+       top merges it, with ``--release`` in the release 1.3 run; the top's
+       sign-off takes the engine's DRC, LVS and power from it
    * - own checks
-     - the project's own checks in the release 1.1 run (flat timing and
-       skew, timing views, IR drop scaled and with the BIST currents)
+     - the project's own checks in the release 1.3 run (flat timing and
+       skew, timing views, IR drop scaled and with the BIST currents, timing
+       with fill)
    * - hand-off
-     - ``make handoff`` on the build of the release 1.1 run, which writes
+     - ``make handoff`` on the build of the release 1.3 run, which writes
        and checks the views listed under Views
-   * - fill runs
-     - ``make fill`` and the kit's fill at its batch settings on the final
-       layouts of commit 056cde3, with the DRC density rules and LVS on the
-       filled GDS (run record "Fill and density")
 
-Every figure in these notes comes from the release 1.1 run, except the
-density table and the fill figures of section Fill and density, which come
-from the fill runs on the layouts of commit 056cde3. Those layouts predate
-the spare groups, and the fill was not run again on the release 1.1
-layouts. The release 1.1 run built revision A. No layout of revision C has
-been built yet, and its release run will replace these figures.
+Every figure in these notes comes from the release 1.3 run, which built
+revision C, unless the text names another run. ``make signoff`` fills both
+levels before their sign-off, so the densities under Fill and density come
+from each level's sign-off DRC and the timing with fill from the own checks
+of the same run.
 
 Placement
 =========
@@ -241,25 +244,25 @@ estimates.
      - Per point
      - Run
    * - full-occupancy workload (bench ``test=workload``), typical corner
-     - 170.8 mW
+     - 170.3 mW
      - 142 mA
      - 28 mA (estimate)
      - top sign-off
    * - all-macro BIST from the BIST run (March C- rates, logic from the
        BIST simulation), estimate
-     - 166.8 mW
+     - 166.6 mW
      - 139 mA
      - 28 mA (estimate)
      - own checks (check-ir-bist)
    * - bound for BIST, both ports of every macro in every cycle, estimate
-     - 348.1 mW
+     - 347.6 mW
      - 290 mA
      - 58 mA (estimate)
      - own checks (check-ir)
    * - 1.25 times that bound, estimate
-     - 435.1 mW
-     - 363 mA
-     - 73 mA (estimate)
+     - 434.5 mW
+     - 362 mA
+     - 72 mA (estimate)
      - own checks (check-ir)
 
 Both BIST figures are estimates on the typical-corner access energy of the
@@ -281,27 +284,27 @@ a simulation without cell delays, so glitch power is left out.
      - Share of the limit
      - Run
    * - ``clu_top`` at the workload, worst rail (VDD)
-     - 0.40% (4.79 mV)
+     - 0.367% (4.40 mV)
      - 1.0% at the load
      - top sign-off
    * - ``clu_top`` at 1.25 times BIST, scaled linearly
-     - 1.02% (estimate)
+     - 0.936% (estimate)
      - 1.25%
      - own checks
    * - ``clu_top`` at 1.25 times the BIST run's currents (VDD)
-     - 1.076% (estimate)
+     - 1.057% (estimate)
      - 1.25%
      - own checks (check-ir-bist)
-   * - ``clu_engine`` at the workload
-     - 0.06%
+   * - ``clu_engine`` at the workload, worst rail (VDD)
+     - 0.160% (1.92 mV), VSS 0.059%
      - 0.6% at the load
      - engine sign-off
    * - ``clu_engine`` at 1.25 times BIST, scaled linearly
-     - 0.17% (estimate)
+     - 0.422% (estimate)
      - 0.75%
      - own checks
-   * - ``clu_engine`` at 1.25 times the BIST run's currents (VDD)
-     - 0.090% (estimate)
+   * - ``clu_engine`` at 1.25 times the BIST run's currents (VSS)
+     - 0.089% (estimate)
      - 0.75%
      - own checks (check-ir-bist)
 
@@ -330,29 +333,29 @@ the block's registers.
      - fast 1.32 V -40 C
      - Run
    * - ``clk`` mean arrival at the top's registers
-     - 2.618 ns
-     - 1.667 ns
-     - 1.131 ns
+     - 2.137 ns
+     - 1.352 ns
+     - 0.909 ns
      - top sign-off
    * - ``clk`` spread at the top's port registers
-     - 0.335 ns
-     - 0.217 ns
-     - 0.160 ns
+     - 0.366 ns
+     - 0.238 ns
+     - 0.168 ns
      - top sign-off
    * - ``clk`` skew across both levels
-     - 0.329 ns
+     - 0.370 ns
      -
-     - 0.142 ns
+     - 0.194 ns
      - own checks (flat)
    * - ``tck`` mean arrival at the TAP
-     - 0.563 ns
-     - 0.355 ns
-     - 0.234 ns
+     - 0.520 ns
+     - 0.325 ns
+     - 0.216 ns
      - top sign-off
    * - ``tck`` spread at the TAP's port registers
-     - 0.009 ns
-     - 0.011 ns
-     - 0.008 ns
+     - 0.029 ns
+     - 0.024 ns
+     - 0.016 ns
      - top sign-off
 
 Signals cross between ``tck`` and ``clk`` only inside the block: the
@@ -407,7 +410,8 @@ the top's register nearest the mean arrival at the top's registers at that
 corner on the final layout, as the top's sign-off run finds it.
 The register differs between corners, hence one SDC a corner. A plain
 timing session on the hand-off netlist, Liberty, SPEF and SDC of a corner
-gives the sign-off run's worst setup and hold of each mode exactly.
+gives the sign-off run's worst setup and hold of each mode to within
+0.000001 ns, the last digit that either run writes.
 
 .. list-table:: Port budgets outside the block
    :header-rows: 1
@@ -473,15 +477,17 @@ at 0.88. Their check arcs carry the 5% on-chip variation derate. Their delay
 arcs do not, so the chip derates them as it derates its own cells. Each
 output's arcs are widened by 0.05 ns (late arcs later, early arcs earlier),
 each setup check by 0.02 ns and each hold check by 0.05 ns, because a view
-lumps the wire behind each pin into the pin's capacitance.
+lumps the wire behind each pin into the pin's capacitance. The engine's
+views, with which the top was laid out and signed off, are written and
+widened the same way, except that each hold check is widened by 0.03 ns.
 
 With those guards the views bound flat timing on every port. For every
 port, the worst path through it with the view in place is compared with the
 same path timed flat (both levels' netlists and sign-off parasitics, every
 port driven by ``sg13g2_buf_4`` and loaded with 20 fF), in ``func`` and
 ``shift`` at the slow and fast corners. Every engine port is at least
-0.015 ns harsher than flat (``bist_start`` setup, slow) and every top port
-at least 0.012 ns (``tap_tms`` setup, slow). The hold checks of the top's
+0.009 ns harsher than flat (``rec_ready`` hold, slow) and every top port
+at least 0.016 ns (``tap_tdi`` setup, slow). The hold checks of the top's
 ``scan_in`` ports are at least 0.051 ns harsher than flat.
 
 The port budgets of the SDCs count from one register of the top, which
@@ -489,10 +495,10 @@ each SDC names. Flat timing counts them from the mean over all registers of
 the block, engines included. Each engine's ``clk`` pin is delayed so that
 the engines' registers meet the mean arrival of the top's registers, so the
 top's own run bounds flat timing on the paths through the engines as well.
-The top's own run meets every budget (setup +0.183 ns), and flat timing
-passes in every mode: setup +0.087 ns at the slow corner in ``func``,
+The top's own run meets every budget (setup +0.202 ns), and flat timing
+passes in every mode: setup +0.074 ns at the slow corner in ``func``,
 ``capture`` and ``bist``, where ``clk`` runs at 7.142 ns, and hold
-+0.050 ns at the fast corner.
++0.072 ns at the fast corner.
 
 Scan test
 =========
@@ -661,7 +667,7 @@ capture cycles that follow run at 7.142 ns.
      - 7.071 ns
 
 The times keep to the port budgets under Port budgets and constraints, with
-the clock insertion of 1.131 ns (fast) to 2.618 ns (slow) under Clocks:
+the clock insertion of 0.909 ns (fast) to 2.137 ns (slow) under Clocks:
 
 * In ``shift`` the rise comes 12 ns after the inputs, which is the time that
   the 8 ns budget leaves inside even with no insertion, and the inputs next
@@ -669,12 +675,12 @@ the clock insertion of 1.131 ns (fast) to 2.618 ns (slow) under Clocks:
   high, so the lockup latches, which pass data while ``clk`` is low, get
   15 ns where sign-off timed 10.
 * ``scan_out`` changes after each falling edge and is held valid by
-  6.54 ns into the next cycle at the slow corner, so the strobe at 10 ns reads the bit
-  that the chain held before that cycle's shift, in the order of the
-  ``ScanCells``, and the first strobe of an unload reads the last cell's
-  captured value.
+  6.03 ns into the next cycle at the slow corner, so the strobe at 10 ns
+  reads the bit that the chain held before that cycle's shift, in the order
+  of the ``ScanCells``, and the first strobe of an unload reads the last
+  cell's captured value.
 * In ``capture`` the inputs have 3.5 ns plus the insertion, at least
-  4.631 ns, against the 4.285 ns that the test pins' 2.857 ns budget leaves
+  4.409 ns, against the 4.285 ns that the test pins' 2.857 ns budget leaves
   and the 3.942 ns of the lanes. The pulse keeps the 50% duty of the
   ``capture`` constraints.
 
@@ -699,34 +705,35 @@ times from the start of the ``capture`` cycle:
      - can change, fast
      - can change, slow
    * - ``hitN_ready``
-     - 1.029 ns
-     - 2.838 ns
-     - 4.625 ns
-     - 6.037 ns
+     - 0.282 ns
+     - 2.334 ns
+     - 4.413 ns
+     - 5.580 ns
    * - ``cluster_data``, ``cluster_valid``
-     - 0.542 ns
-     - 2.438 ns
-     - 4.625 ns
-     - 6.037 ns
+     - 0.343 ns
+     - 1.934 ns
+     - 4.413 ns
+     - 5.580 ns
    * - ``scan_out``
-     - 2.999 ns
-     - 3.182 ns
-     - 8.153 ns
-     - 9.619 ns
+     - 2.475 ns
+     - 2.677 ns
+     - 7.935 ns
+     - 9.136 ns
 
 ``scan_out`` is the tightest because its exit lockup latch launches it at
 the falling edge, and at the slow corner the budget holds it valid only
-0.32 ns ahead of the rise. The strobe therefore stands 0.05 ns ahead of the
-rise, 0.27 ns after ``scan_out`` is held valid and 1.17 ns before the first
-output can change at the fast corner. A strobe ahead of the rise also lets a
-zero-delay pattern read the value that the part shows. In ``shift`` the
-strobe at 10 ns comes 3.46 ns after ``scan_out`` is held valid and 8.08 ns
-before it can change. ``tap_tdo`` is clocked by ``tck``, which the protocol
-holds at 0, and is not judged. The figures are from the hand-off of the
-release 1.1 build (commit 73996d9, ``clu_top_strobes.tsv`` beside the
-hand-off timing results). The first protocol of release 1.1 strobed at
-3.25 ns, 0.07 ns after ``scan_out`` was held valid, and the check fails on
-that protocol.
+0.82 ns ahead of the rise. The strobe stands 0.05 ns ahead of the rise,
+0.77 ns after ``scan_out`` is held valid and 0.96 ns before the first
+output (``hit0_ready`` and ``cluster_data[0]``) can change at the fast
+corner. A strobe ahead of the rise also lets a zero-delay pattern read the
+value that the part shows. In ``shift`` the strobe at 10 ns comes 3.97 ns
+after ``scan_out`` is held valid (slow) and 7.86 ns before it can change
+(fast). ``tap_tdo`` is clocked by ``tck``, which the protocol holds at 0,
+and is not judged. The figures are from the strobe check of the hand-off in
+the release 1.3 run (``clu_top_strobes.tsv`` beside the hand-off timing
+results). On revision A's layout the first protocol of release 1.1 strobed
+at 3.25 ns, 0.07 ns after ``scan_out`` was held valid, and the check failed
+on that protocol (run record "Release 1.1 runs").
 
 The protocol holds no patterns, and no ``PatternBurst`` or
 ``PatternExec``; the ATPG tool writes them with its patterns. It describes
@@ -779,6 +786,67 @@ the rows before detailed routing, Metal1 to Metal5 fill cut to each layer's
 gaps, and the kit's own Activ, GatPoly, TopMetal1 and TopMetal2 fill outside
 every cell.
 
+.. list-table:: Density in % of the die (engine and top sign-off, filled GDS)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Layer
+     - Limit
+     - ``clu_engine``
+     - ``clu_top``
+     - Rules (global)
+   * - Activ
+     - 35 to 55
+     - 40.76
+     - 40.07
+     - AFil.g, AFil.g1
+   * - GatPoly
+     - 15 or more
+     - 25.90
+     - 26.41
+     - GFil.g
+   * - Metal1
+     - 35 to 60
+     - 43.40
+     - 43.73
+     - M1.j, M1.k
+   * - Metal2
+     - 35 to 60
+     - 44.74
+     - 45.71
+     - M2.j, M2.k
+   * - Metal3
+     - 35 to 60
+     - 43.37
+     - 46.08
+     - M3.j, M3.k
+   * - Metal4
+     - 35 to 60
+     - 41.76
+     - 44.92
+     - M4.j, M4.k
+   * - Metal5
+     - 35 to 60
+     - 39.35
+     - 43.42
+     - M5.j, M5.k
+   * - TopMetal1
+     - 25 to 70
+     - 32.38
+     - 31.28
+     - TM1.c, TM1.d
+   * - TopMetal2
+     - 25 to 70
+     - 46.43
+     - 49.24
+     - TM2.c, TM2.d
+
+The density step of both sign-off runs found no marker, so every density
+rule of the kit's deck passed at both levels, its window rules included.
+In the plain form of the run the kit's extra rules, fill width and
+fill-to-fill space among them, found no marker either. The top's figures
+cover its whole die with the four filled engines in it.
+
 For chip integration:
 
 * The engine's fill stays 2 um inside its outline (TopMetal1 4 um), and the
@@ -788,8 +856,10 @@ For chip integration:
 * The engines in the top carry their own fill on Activ to TopMetal1. The
   engine's hand-off GDS also carries TopMetal2 fill, which its own density
   needs, while the engine inside the top's GDS does not, because the top's
-  TopMetal2 supply mesh crosses it. Use the engine's GDS alone only where a
-  chip places the engine without the top.
+  TopMetal2 supply mesh crosses it. The engine-in-top sign-off runs DRC
+  and LVS on that copy, without the density rules, which the top's own run
+  judges over its whole die. Use the engine's GDS alone only where a chip
+  places the engine without the top.
 * Decap cells (``sg13g2_decap_8``, ``sg13g2_decap_4``) fill the free sites of
   both levels, so a change in metal alone can use the spare cells but find
   no free site for a new cell. They are physical cells and are not counted in
@@ -804,13 +874,35 @@ Timing with fill
 ``check-fill-timing`` adds each level's metal fill to the layout that
 sign-off read, as one grounded net, extracts it with sign-off's extractor
 and settings, and times the top with four engines flat in every mode, with
-the fill on late paths and without it on early ones. Without a keep-out,
-fill beside and over the clock nets took revision C's trial build to
--0.045 ns setup and -0.058 ns hold at the slow corner. The metal fill now
-keeps 2 um from every clock net's wires on their layer and those above and
-below, and on the same build the check gives +0.071 ns setup and +0.068 ns
-hold, against +0.074 and +0.072 ns unfilled (run record "Revision C:
-density by design"). No whole ``make signoff`` has yet run it.
+the fill on late paths and without it on early ones. The metal fill keeps
+2 um from every clock net's wires on their layer and those above and below,
+because without that keep-out the fill beside and over the clock nets took
+revision C's trial build to -0.045 ns setup and -0.058 ns hold at the slow
+corner (run record "Revision C: density by design").
+
+.. list-table:: Flat worst slack with fill (own checks, check-fill-timing)
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Check
+     - Corner
+     - Unfilled
+     - Filled
+   * - setup
+     - slow
+     - +0.074 ns
+     - +0.071 ns
+   * - hold
+     - slow
+     - +0.189 ns
+     - +0.164 ns
+   * - hold
+     - fast
+     - +0.072 ns
+     - +0.068 ns
+
+Hold is the same in every mode, and setup in ``func``, ``capture`` and
+``bist``. Setup in ``shift`` goes from +1.360 to +1.357 ns.
 
 Views
 =====
@@ -938,13 +1030,9 @@ in any case (Speedwell-CLU Interface, section Configuration registers).
 Open items
 ==========
 
-* The filled layouts with the clock keep-out have been timed with fill on
-  a trial build only, and no release run has signed them off.
 * The current of each feed point is not measured, and the BIST current
   rests on typical-corner SRAM energy. Both are estimates.
 * Neither the scan protocol nor the DEF SCANCHAINS has been read by an ATPG
   tool, and no patterns were generated or simulated against the protocol.
 * No antenna violation has arisen on the wires of a metal change, so the
   repair by metal jumpers has not been used on a real violation.
-* The figures in these notes come from revision A's layouts (section Runs
-  behind the figures) until revision C's release run replaces them.
