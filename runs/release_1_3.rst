@@ -17,7 +17,14 @@ as a whole run, writes each level's timing views from its sign-off run, and
 runs every own check with the antenna decks on the top's filled GDS. While
 both runs had their engine and engine-in-top sign-off going (8 + 4 and
 6 + 4 threads), more threads ran than the machine has cores. A third clone ran ``.ci/run`` after the release form had ended,
-beside the plain form, and passed in 309 s.
+beside the plain form, and passed in 309 s. Once both had ended, a fourth
+clean clone of 086bb07 ran the plain form alone, from 05:14::
+
+    make signoff NUM_CORES=8                            1:25:02 (5,102 s) (plain form, alone on the machine)
+
+It gave the same verdicts, final DEFs and report figures as the two runs
+above, with extra-rule DRC times of 1,201 s (engine), 1,637 s (engine in
+the top) and 1,630 s (top).
 
 Since commit 521979d, whose release-form run is in the run record
 "Revision C: density by design", three things changed that the build reads:
@@ -211,8 +218,6 @@ What failed or went unchecked
 * The engine's tightest gcell after global routing is at 97% of what
   detailed routing can fill, with no overflow (run record "Engine
   congestion at global route"); the run routed it with no violation.
-* The plain form's time was measured at ``NUM_CORES=6`` beside the release
-  form, not alone at ``NUM_CORES=8``.
 * Releases 1.0 to 1.2 were not signed off again in this release. ``make
   ci`` passed on a clean clone of a872f5f (release 1.2) in 565 s during
   the work on this release.

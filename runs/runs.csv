@@ -89,3 +89,6 @@ release_1_3_plain,clu_engine_in_top,086bb07,signoff,0.317,,0.065,0,0,536554
 release_1_3_plain,clu_top,086bb07,signoff,0.202,,0.076,0,0,329243
 release_1_3_plain,flat,086bb07,flat_check,0.074,,0.072,,,
 release_1_3_plain,flat,086bb07,fill_check,0.071,,0.068,,,
+release_1_3_plain_alone,clu_engine,086bb07,signoff,0.317,,0.065,0,0,536554
+release_1_3_plain_alone,clu_engine_in_top,086bb07,signoff,0.317,,0.065,0,0,536554
+release_1_3_plain_alone,clu_top,086bb07,signoff,0.202,,0.076,0,0,329243
