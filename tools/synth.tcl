@@ -31,7 +31,11 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8
+# At the workload a free-running scan flop drew 6 uW and one behind a gate
+# about 1 uW, against 3.1 uW for the gate itself, and each gate also takes
+# its registers off the clock tree. Two bits on one enable already pay, so
+# sets of two and more get a gate; single bits keep their multiplexer.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 2
 
 # Modules are optimised across their borders but their cells keep the module
 # path in their names, which the floorplan reads to count the nets between
