@@ -285,6 +285,16 @@ paths-engine:
 	$(call placed_paths,$(ENGINE_STAGES)/$(ENGINE_PLACED).odb,constraints/clu_engine/func.sdc,$(ENGINE_REPORTS)/$(ENGINE_PLACED)_func_paths)
 	sed -n 1,12p $(ENGINE_REPORTS)/$(ENGINE_PLACED)_func_paths.txt
 
+# POWER ON THE CLOCK TREE
+# The workload's power of the engine's tree database, with register toggle
+# rates from an earlier sign-off run (POWER_ACTIVITY, its activity file).
+POWER_ACTIVITY ?= build/signoff/clu_engine_in_top/activity/activity.tcl
+power-stage-engine:
+	STAGE_DB=$(ENGINE_STAGES)/4_1_cts.odb STAGE_SDC=constraints/clu_engine/func.sdc STAGE_ACTIVITY=$(POWER_ACTIVITY) \
+	STAGE_REPORT=$(ENGINE_REPORTS)/4_1_cts_power \
+	$(call layout_script,scripts/stage_power.tcl,$(ENGINE_REPORTS)/4_1_cts_power.log)
+	python3 scripts/power_table.py --instances $(ENGINE_REPORTS)/4_1_cts_power.tsv --title "Engine clock tree" --groups-only
+
 # EQUIVALENCE
 # The routed netlist, or until routing the placed one, against the RTL, scan
 # held off.

@@ -408,3 +408,92 @@ orientation; utilization keeps the specification's definition; the engines
 carry most of the top's density; the top's wiring inside each engine's
 outline lies on the engine's own metal; and the antenna and LVS decks take
 floating fill as it is.
+
+Release 1.4: power at the workload
+==================================
+
+Before any RTL change of release 1.4, the power analysis and plan (run
+record "Power at the workload") and the specification's sections on
+clocking, resets, modes, scan and memory BIST were reviewed with the RTL
+that the new enables change. The review worked cases through a gated
+register in the first cycle after ``rst_n`` and after MBIST_RUN, a label
+forwarded to the next hit of its stream, a stalled lane with records
+waiting, shift and capture through every new gate, the BIST run with the
+data path held, the engine's insertion delay against the timing views, and
+the power sums against the goals. It simulated nothing, and took enable
+duties from the workload's lane files. Its findings are P1 to P6.
+
+.. list-table:: Review findings, release 1.4
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - medium
+     - A read flag for the SRAM read data registers that took the engine's
+       data-path reset would stay low for the whole of a BIST run, since
+       MBIST_RUN holds that reset until four cycles after BIST_EN falls.
+       March C- would then compare every read against a stale word and
+       report good macros as failing.
+     - The read flags have no reset. Each is set in the cycle after an
+       access with MEN and REN (and the edge guard open), by the pins that
+       BIST_EN selects.
+     - BIST runs on both final netlists (clean, and each of the 18 stuck
+       cells named); bench ``tap``.
+   * - P2
+     - medium
+     - The plan named the enables by events one cycle ahead of the edge
+       that changes the table: the labeler's ``alloc`` is applied a cycle
+       later as ``new_entry``, and a touch as ``pending_touch``. An
+       ``allocated`` word enabled by ``alloc`` would miss the allocation
+       when the next hit joins an existing root, and the label would be
+       issued twice.
+     - Each enable is written in the terms of the edge at which its bits
+       change: ``new_entry`` or ``release_root`` for ``allocated``; also
+       ``mark`` for ``closing``; ``new_entry``, a mark of the next column,
+       or a pending touch of a root not yet touched for ``touched``; a
+       clear, a shift or a write of the stream for ``cur_flags``. Each next
+       word is the per-bit logic of release 1.3.
+     - equivalence of each level's netlist with the RTL; bench runs
+       ``exhaust``, ``merge``, ``random`` and ``workload``.
+   * - P3
+     - medium
+     - Attempts were to be judged at the engine alone, while about 3,800
+       engine flops move behind gates, each gate adding 0.11 to 0.40 ns of
+       insertion at the slow corner. Release 1.3's flat setup margin was
+       0.074 ns and its flat hold margin 0.072 ns, so a change in the
+       engine's mean arrival could break both without the engine showing it.
+     - The top is built against each attempt's engine views, and the
+       engine insertion per corner, flat timing, skew and the views are
+       recorded with each attempt that reaches the top.
+     - own checks of flat timing, skew and views; the top's sign-off.
+   * - P4
+     - low
+     - The estimates of L2 and L4 took the new gates as nearly always
+       closed. On the workload a stream's flag word loads in about 14% of
+       the cycles, ``touched`` in up to 48%, ``closing`` in 38% and
+       ``allocated`` in 15%, so L2 saves about 3.4 mW and L4 1.2 mW, not
+       3.9 and 1.5.
+     - The estimates carry the duty. Both goals still hold by the
+       estimate (about 23.2 mW an engine, 119.7 mW at the top).
+     - attempt 2's sign-off power run.
+   * - P5
+     - low
+     - The plan's account of L1 (1,086 more bits on 488 more gates) did not
+       follow from the groups it listed, and T1 counted the top's 128 SRAM
+       read data flops that L3 already gates.
+     - The record quotes the trial synthesis's own counts (SEQ-011), and
+       T1 leaves the read data registers to L3.
+     - attempt 1's synthesis and power run.
+   * - P6
+     - low
+     - L5 (the spare flops behind a closed gate) contradicts the
+       specification's Spare cells section, under which every spare flop's
+       clock joins ``clk`` as the other registers' do, and it would need a
+       metal ECO step to open the gate before a spare flop is used.
+     - L5 is dropped. The spare flops stay on ``clk``.
+     - none needed
