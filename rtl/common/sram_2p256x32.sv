@@ -91,10 +91,25 @@ module sram_2p256x32 (
 
     // READ DATA REGISTERS
     // Read data arrives late in the cycle at the slow corner, so it is
-    // registered right at the macro pins.
+    // registered right at the macro pins. The macro's outputs change only at
+    // an edge that reads, so each register loads only in the cycle after a
+    // read of its port, by the pins that BIST_EN selects. The read flags have
+    // no reset: the data-path hold of a BIST run must not keep them low.
+    logic a_read;
+    logic b_read;
+
     always_ff @(posedge clk) begin
-        a_dout <= a_dout_raw;
-        b_dout <= b_dout_raw;
+        a_read <= access_ok && (bist_en_q1 ? (a_bist_men && a_bist_ren) : (a_men && a_ren));
+        b_read <= access_ok && (bist_en_q1 ? (b_bist_men && b_bist_ren) : (b_men && b_ren));
+    end
+
+    always_ff @(posedge clk) begin
+        if (a_read) begin
+            a_dout <= a_dout_raw;
+        end
+        if (b_read) begin
+            b_dout <= b_dout_raw;
+        end
     end
 
 endmodule

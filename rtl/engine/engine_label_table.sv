@@ -200,11 +200,49 @@ module engine_label_table
         assign released[i] = release_root && allocated[i] && (root[i] == release_label);
     end
 
+    // ENTRY FLAGS
+    // Each flag vector loads as one word, so that synthesis gates its clock,
+    // and only in the cycles in which one of its bits can change. A touch of
+    // a root that is already touched changes nothing.
+    logic                   allocated_load;
+    logic                   closing_load;
+    logic                   touched_load;
+    logic [OPEN_LABELS-1:0] allocated_next;
+    logic [OPEN_LABELS-1:0] closing_next;
+    logic [OPEN_LABELS-1:0] touched_next;
+
+    assign allocated_load = new_entry || release_root;
+    assign closing_load   = new_entry || mark || release_root;
+    assign touched_load   = new_entry || (mark && (mark_step == STEP_NEXT)) || (pending_touch && !touched[pending_survivor]);
+
+    for (genvar i = 0; i < OPEN_LABELS; i++) begin : g_entry_flags
+        logic created;
+        assign created = new_entry && (new_label == LABEL_BITS'(i));
+        assign allocated_next[i] = !released[i] && (created || allocated[i]);
+        assign closing_next[i]   = !released[i] && (marked[i] || (!created && closing[i]));
+        assign touched_next[i]   = !untouch[i] && (retouch[i] || created || touched[i]);
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             allocated <= '0;
-            touched   <= '0;
             closing   <= '0;
+            touched   <= '0;
+        end else begin
+            if (allocated_load) begin
+                allocated <= allocated_next;
+            end
+            if (closing_load) begin
+                closing <= closing_next;
+            end
+            if (touched_load) begin
+                touched <= touched_next;
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             for (int i = 0; i < OPEN_LABELS; i++) begin
                 root[i]       <= '0;
                 stream[i]     <= 2'd0;
@@ -214,28 +252,15 @@ module engine_label_table
         end else begin
             for (int i = 0; i < OPEN_LABELS; i++) begin
                 if (new_entry && (new_label == LABEL_BITS'(i))) begin
-                    allocated[i]  <= 1'b1;
                     root[i]       <= LABEL_BITS'(i);
                     stream[i]     <= new_stream;
                     entry_page[i] <= new_page;
-                    touched[i]    <= 1'b1;
-                    closing[i]    <= 1'b0;
                 end
                 if (rewrite[i]) begin
                     root[i] <= pending_survivor;
                 end
-                if (untouch[i]) begin
-                    touched[i] <= 1'b0;
-                end else if (retouch[i]) begin
-                    touched[i] <= 1'b1;
-                end
                 if (marked[i]) begin
-                    closing[i] <= 1'b1;
-                    batch[i]   <= batch_pick;
-                end
-                if (released[i]) begin
-                    allocated[i] <= 1'b0;
-                    closing[i]   <= 1'b0;
+                    batch[i] <= batch_pick;
                 end
             end
         end

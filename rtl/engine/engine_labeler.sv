@@ -303,7 +303,6 @@ module engine_labeler
             page       <= 1'b0;
             drop_count <= 16'd0;
             for (int s = 0; s < STREAMS; s++) begin
-                cur_flags[s]    <= '0;
                 prev_flags[s]   <= '0;
                 shadow_valid[s] <= 1'b0;
                 shadow_group[s] <= 7'd0;
@@ -330,15 +329,12 @@ module engine_labeler
 
             for (int s = 0; s < STREAMS; s++) begin
                 if (clear[s]) begin
-                    cur_flags[s]    <= '0;
                     prev_flags[s]   <= '0;
                     shadow_valid[s] <= 1'b0;
                 end else if (shift[s]) begin
                     prev_flags[s]   <= cur_flags[s];
-                    cur_flags[s]    <= '0;
                     shadow_valid[s] <= 1'b0;
                 end else if (write && (l1_stream == 2'(s))) begin
-                    cur_flags[s][group] <= 1'b1;
                     if (first) begin
                         shadow_valid[s] <= l1_prev[own];
                         shadow_group[s] <= group;
@@ -352,6 +348,32 @@ module engine_labeler
                     last_col[s]   <= l1_col;
                     last_row[s]   <= l1_row;
                     last_label[s] <= label;
+                end
+            end
+        end
+    end
+
+    // CURRENT-COLUMN FLAGS
+    // A stream's flags load as one word, so that synthesis gates its clock.
+    // The word loads only at a clear, a shift or a write of that stream, the
+    // only cycles in which a bit of it changes.
+    logic             flags_load [STREAMS];
+    logic [GROUPS-1:0] flags_next [STREAMS];
+
+    for (genvar s = 0; s < STREAMS; s++) begin : g_flags_next
+        assign flags_load[s] = clear[s] || shift[s] || (write && (l1_stream == 2'(s)));
+        assign flags_next[s] = (clear[s] || shift[s]) ? '0 : (cur_flags[s] | (GROUPS'(1) << group));
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int s = 0; s < STREAMS; s++) begin
+                cur_flags[s] <= '0;
+            end
+        end else begin
+            for (int s = 0; s < STREAMS; s++) begin
+                if (flags_load[s]) begin
+                    cur_flags[s] <= flags_next[s];
                 end
             end
         end
