@@ -1094,6 +1094,73 @@ before its done flag has passed two tck stages (at least 100 ns).
 to the clear pins is bounded (one clk period and 40% of the tck period), and
 they have no hold check, because the synchronizers order their release.
 
+Clock gating and power
+======================
+
+Synthesis turns every set of two or more register bits that share an enable
+into a clock gate (``sg13g2_slgcp_1``), and single bits keep their
+multiplexer. The RTL instantiates no clock gate. Scan insertion ties each
+gate's test enable to ``scan_en``, and the scan check traces the chains
+through the gates. Release 1.4 writes some registers so that they share one
+enable, and gives the SRAM read data registers one. The power goals of
+release 1.4 at the workload are 30.0 mW for an engine and 145 mW for the top,
+with the engines, and both are judged by sign-off.
+
+A gate behaves as follows in each state:
+
+* ``rst_n`` asserted: every gated register with a reset clears
+  asynchronously, whatever its gate. Once the synchronizer releases, a gate
+  takes its enable while ``clk`` is low, from registers that the reset
+  cleared, so the first edge loads a gated register exactly where the RTL's
+  enable is true.
+* MBIST_RUN: the data path is held in reset, so its gated registers stay
+  cleared for the whole run, and the enables of the SRAM read data registers
+  come from read flags that have no reset, so every March C- read reaches
+  its register. After BIST_EN falls the data path restarts empty, as after
+  ``rst_n``.
+* ``test_mode``: it changes the reset selection only, not the gates. With
+  ``scan_en`` high every gate is open, so shift clocks every flop. In capture
+  (``scan_en`` low) a gate follows its functional enable, which comes from
+  scan flops only.
+
+An enable may hold a register only in a cycle where the register would load
+its own value, or where nothing reads it before its next load. The new
+enable groups of release 1.4:
+
+.. list-table:: Enable groups of release 1.4
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Register
+     - Loads when
+     - Why holding it is safe
+   * - labeler ``cur_flags``, one 128-bit word a stream
+     - a clear or a shift of the stream, or a write of a hit of the stream
+     - no bit of the word changes in any other cycle, and the next word is
+       the per-bit logic of release 1.3
+   * - label table ``allocated`` (one word of 80)
+     - ``new_entry`` (an allocation applied) or ``release_root``
+     - a bit changes only when its entry is written or its root released
+   * - label table ``closing``
+     - ``new_entry``, ``mark`` or ``release_root``
+     - a bit changes only at these
+   * - label table ``touched``
+     - ``new_entry``, a mark of the next column, or a pending touch of a
+       root that is not yet touched
+     - a touch of a root that is already touched, with no mark, leaves
+       every bit as it is
+   * - SRAM wrapper ``a_dout``, ``b_dout``
+     - the cycle after an access of the port with MEN and REN, by the pins
+       that BIST_EN selects, while the BIST_EN edge guard is open
+     - the macro's read data changes only at an edge that reads (a write
+       with REN returns the written word), so in any other cycle the
+       register would load its own value
+
+Each enable is written in the terms of the edge at which the bits change:
+the labeler's ``alloc`` reaches the table one cycle later as ``new_entry``,
+and a hit's touch as ``pending_touch``, so an enable named by the earlier
+event would miss the change.
+
 Resets
 ======
 

@@ -35,6 +35,13 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# POWER GOAL
+# Release 1.4's goal at the workload, about 15% under release 1.3's 35.39 mW
+# (run record "Power at the workload").
+[[goal]]
+figure = "power_mw"
+max = 30.0
+
 # MODES
 [[mode]]
 name = "func"

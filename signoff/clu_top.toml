@@ -23,6 +23,13 @@ name = ["scan_*"]
 input_pct = [0, 40]
 output_pct = [0, 40]
 
+# POWER GOAL
+# Release 1.4's goal at the workload, the four engines included, about 15%
+# under release 1.3's 170.29 mW (run record "Power at the workload").
+[[goal]]
+figure = "power_mw"
+max = 145.0
+
 # MODES
 [[mode]]
 name = "func"
