@@ -356,10 +356,9 @@ module engine_labeler
     // CURRENT-COLUMN FLAGS
     // A stream's flags load as one word, so that synthesis gates its clock.
     // The word loads only at a clear, a shift or a write of that stream, the
-    // only cycles in which a bit of it changes. The next word is kept as a
-    // wire: folded into each bit's logic, it left the flags with no enable.
-    logic                         flags_load [STREAMS];
-    (* keep *) logic [GROUPS-1:0] flags_next [STREAMS];
+    // only cycles in which a bit of it changes.
+    logic             flags_load [STREAMS];
+    logic [GROUPS-1:0] flags_next [STREAMS];
 
     for (genvar s = 0; s < STREAMS; s++) begin : g_flags_next
         assign flags_load[s] = clear[s] || shift[s] || (write && (l1_stream == 2'(s)));
