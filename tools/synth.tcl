@@ -50,6 +50,7 @@ read_sdc -read_dir /opt/signoff -read_dir [file dirname $sdc] $sdc
 
 # BUILD
 synthesize -stages $out/stages
+write_hints $out/hints
 report_results
 
 write_netlist -flat -paths $out/netlist.v

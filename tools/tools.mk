@@ -31,24 +31,32 @@ define layout_script
 endef
 
 # EQUIVALENCE
-# $(call prove_equal,TOP,SOURCES,NETLIST,STAGES,WORK) proves a layout netlist
-# equal to the RTL with scan held off. The checker refuses paths through
-# links and inputs in its own folder, so it runs in the real folder with its
-# inputs one level down. Only exit 0 is a pass.
+# $(call prove_equal,TOP,SOURCES,SYNTH_NETLIST,HINTS,LAYOUT_NETLIST,WORK) proves
+# a layout netlist equal to the RTL with scan held off, in two steps: the
+# synthesized netlist against the RTL, guided by synthesis's hints, then the
+# layout netlist against the synthesized one, register by register. With the
+# clock gates of release 1.4 the direct proof ended without an answer after
+# 731 s; each step takes seconds. The checker refuses paths through links and
+# inputs in its own folder, so it runs in the real folder with its inputs one
+# level down. Only exit 0 is a pass.
 EQUIVALENCE_WALL_S ?= 600
-# The checker's search depends on its thread count: on the placed engine it
-# proved equality in 78 s with 3 threads and ended without an answer with 4.
 EQUIVALENCE_THREADS ?= 3
 define prove_equal
-	rm -rf $(5) && mkdir -p $(5)/in
+	rm -rf $(6) && mkdir -p $(6)/rtl/in $(6)/layout/in
 	$(SYNTHESIS) ref --top $(1) --lib $(SLOW_CELLS) --lib $(SLOW_SRAM) --remove-port scan_out \
-	    --threads $(TOOL_THREADS) -o $(5)/in/ref.v $(2) > $(5)/ref.log 2>&1 || { tail -20 $(5)/ref.log; exit 1; }
-	python3 tools/remove_ports.py $(3) $(5)/in/netlist.v scan_out
-	cp -r $(4) $(5)/in/stages
-	sed -e 's|@TOP@|$(1)|g' -e 's|@CELLS@|$(SLOW_CELLS)|' -e 's|@SRAM@|$(SLOW_SRAM)|' \
-	    -e 's|@THREADS@|$(EQUIVALENCE_THREADS)|' -e 's|@WALL@|$(EQUIVALENCE_WALL_S)|' tools/equivalence.yaml > $(5)/job.yaml
-	cd $$(realpath $(5)) && $(EQUIVALENCE) --config job.yaml > check.log 2>&1; status=$$?; \
-	    tail -5 check.log; test $$status -eq 0
+	    --threads $(TOOL_THREADS) -o $(6)/rtl/in/ref.v $(2) > $(6)/ref.log 2>&1 || { tail -20 $(6)/ref.log; exit 1; }
+	python3 tools/remove_ports.py $(3) $(6)/rtl/in/netlist.v scan_out
+	cp -r $(4) $(6)/rtl/in/hints
+	cp $(6)/rtl/in/netlist.v $(6)/layout/in/golden.v
+	cp $(6)/rtl/in/ref.v.boxes $(6)/layout/in/
+	python3 tools/remove_ports.py $(5) $(6)/layout/in/netlist.v scan_out
+	for step in rtl layout; do \
+	    sed -e 's|@TOP@|$(1)|g' -e 's|@CELLS@|$(SLOW_CELLS)|' -e 's|@SRAM@|$(SLOW_SRAM)|' \
+	        -e 's|@THREADS@|$(EQUIVALENCE_THREADS)|' -e 's|@WALL@|$(EQUIVALENCE_WALL_S)|' \
+	        tools/equivalence_$$step.yaml > $(6)/$$step/job.yaml || exit 1; \
+	    (cd $$(realpath $(6)/$$step) && $(EQUIVALENCE) --config job.yaml > check.log 2>&1); status=$$?; \
+	    echo "equivalence, $$step step:"; tail -2 $(6)/$$step/check.log; test $$status -eq 0 || exit 1; \
+	done
 endef
 
 # PLACED PATHS
