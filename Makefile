@@ -303,7 +303,7 @@ equivalence-engine:
 	printf 'read_db %s\nwrite_verilog %s\n' $(ENGINE_STAGES)/$$stage.odb $(ENGINE_BUILD)/layout.v > $(ENGINE_BUILD)/write_verilog.tcl; \
 	echo "equivalence of $$stage"
 	$(call layout_script,$(ENGINE_BUILD)/write_verilog.tcl,$(ENGINE_BUILD)/write_verilog.log)
-	$(call prove_equal,clu_engine,$(ENGINE_RTL),$(ENGINE_BUILD)/layout.v,$(ENGINE_SYNTH)/stages,build/eq/clu_engine)
+	$(call prove_equal,clu_engine,$(ENGINE_RTL),$(ENGINE_NETLIST),$(ENGINE_SYNTH)/hints,$(ENGINE_BUILD)/layout.v,build/eq/clu_engine)
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan-engine:
