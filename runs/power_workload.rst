@@ -254,3 +254,87 @@ The engine's supply straps are placed again in the same release: its last
 TopMetal1 VDD strap stands 75 um from the east edge, and the straps are
 placed so that neither edge stands more than half a pitch from a strap of
 each rail.
+
+Attempts
+========
+
+Attempt 1 (commit af5f6f9) changed only the synthesis setting: sets of two
+bits and more get a gate. It built the engine to routing and ran the
+sign-off power check alone (``signoff run --only power``) on it. Attempt 2
+(commit 2f6279a) added the enables of L2 to L4 and was measured the same
+way. Its TopMetal1 straps had lost their VSS half, so only its power stands;
+the straps were mended in commit 52ffd28. Attempt 2b kept the labeler's next
+flag word as a wire, since synthesis had folded that word's enable into each
+bit and left its 512 flops free. A trial synthesis then gated 3,804 bits
+behind 932 gates, but the engine's cells grew by 2,000 um2 (410,668 against
+408,680), its outline derived for 52% grew to 883.20 x 1,992.06 um
+(1,759,387 um2, over the specification's 1,757,500), and the spare grid held
+69 groups, one short of the 70 that the settings state, so the clock-tree
+step stopped (FLW-0922). It was taken back (commit b0ec029). The release
+build is attempt 2 with the mended straps: a whole ``make signoff`` of commit
+b0ec029 from a clean clone (run record "Release 1.4 runs" gives the times).
+
+Engine, routed, sign-off power at the workload (mW):
+
+=============  =========  =========  ==========  =========
+group          1.3        attempt 1  attempt 2   release
+                                                 build
+=============  =========  =========  ==========  =========
+clock          9.81       10.52      10.17       10.81
+sequential     19.51      13.36      11.31       11.34
+combinational  3.01       2.94       2.98        2.99
+macro          3.05       3.05       3.05        3.05
+total          35.39      29.86      27.51       28.19
+=============  =========  =========  ==========  =========
+
+==========================  =========  =========  ==========  =========
+engine                      1.3        attempt 1  attempt 2   release
+                                                              build
+==========================  =========  =========  ==========  =========
+clock gates                 236        724        828         828
+gated flops                 1,710      2,796      3,292       3,292
+free flops                  2,974      1,908      1,412       1,404
+clock tree repeaters        1,248      1,290      1,854       1,196
+synthesized cells, um2      408,664    404,274    408,680     408,680
+setup, slow (flow), ns      +0.391     +0.693     +0.723      +0.142 (sign-off)
+hold, fast (flow), ns       +0.076     +0.080     +0.070      +0.077 (sign-off)
+utilization at routing, %   52.54      52.47      52.93       52.63 (sign-off)
+==========================  =========  =========  ==========  =========
+
+By unit, the label table fell from 7.60 to 1.26 mW (1,380 of its 1,408
+flops gated), the SRAM wrappers from 4.60 to 3.57 mW together (their read
+data registers now load only after a read), and the fold queue from 0.43 to
+0.18 mW. The labeler (4.98 mW) and the accumulator (4.66 mW) hardly moved:
+the labeler's current-column flags stay free, as above, and the accumulator's
+stage data has no enable (L6). The root of the clock tree grew from 9.23 to
+9.86 mW, since 828 gates are now its sinks in place of the flops they
+took off it, and each gate draws 3.1 uW.
+
+The clock-tree estimate of ``make power-stage-engine`` read 32.67 mW on
+release 1.3's tree database, 29.54 mW on attempt 1's and 28.28 mW on the
+release build's, against 35.39, 29.86 and 28.19 mW at sign-off. It misses
+release 1.3's free flops by about 2.7 mW and takes logic activity by
+propagation, so it ranks ideas but does not stand for the sign-off figure.
+Attempt 2's straps broke before its estimate was run.
+
+The release build's sign-off of the engine passed every check but
+``record`` (its figures of release 1.3), with 28.19 mW against the goal of
+30.0 mW, setup +0.142 ns and hold +0.077 ns. Its static drop at the workload
+is 0.076% on VDD, where release 1.3's was 0.160%: with the straps in pairs,
+the cells at the east edge are 31 um from a VDD strap instead of 75 um.
+
+Mutants of the release build (sign-off, the engine's draw and the top's):
+every drawn mutant was caught or hung the bench. Two of the engine's were
+replaced after a proof that they change no output (bit 18 of
+``last_label`` in its clear, and the BIST arm of port B's read flag in a
+label bank's wrapper, whose port B is never read outside BIST), and one of
+the top's was set aside by rule (``b_men`` of a record bank held high, which
+changes only the idle pins of the RAM). None survived. The placed engine is
+proven equal to the RTL in two steps (tools notes). Each rewritten module
+(labeler, label table) was also proven equal to release 1.3's, one module at
+a time, in both directions: with registers paired by name against a
+synthesis of the other release, where both sides take reads past label 79
+by synthesis's fixed rule, and with registers free against the RTL as
+written. Copies with ``|| release_root`` or ``|| mark`` dropped from a
+load, or ``|| shift[s]`` from the flags' load, failed. These module proofs
+ran once and are not part of the build.
