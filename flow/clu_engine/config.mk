@@ -65,6 +65,13 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 export HOLD_SLACK_MARGIN = 0.1
+# Repair keeps setup margin in hand. With release 1.4's clock gates more
+# paths run from a free branch of the tree to a gated one, and sign-off's
+# slow corner, with 12% more wire capacitance than the flow's extraction,
+# read the worst of them 0.41 ns below the flow (+0.142 against +0.554 ns,
+# new_label to last_label); flat timing with fill then missed by 0.028 ns.
+# With this margin sign-off read +0.646 ns.
+export SETUP_SLACK_MARGIN = 0.6
 
 # SCAN CHAINS
 # Chains are stitched by location after the first global placement, once the
