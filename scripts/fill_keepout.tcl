@@ -26,18 +26,40 @@ if {[info exists ::env(KEEPOUT_LAYERS_AROUND)] && $::env(KEEPOUT_LAYERS_AROUND)}
 # NETS
 # One name or glob pattern a line, or INSTANCE:PIN for the net on a pin. A
 # line that matches no signal net is an error, since its wires would stay
-# open to fill.
+# open to fill. INSTANCE:PIN< also takes the nets before that net through
+# buffers and inverters, up to the first cell of another kind.
 set file [open $::env(KEEPOUT_NETS)]
 set patterns [lsearch -all -inline -not [split [read $file] "\n"] ""]
 close $file
 set nets {}
 foreach pattern $patterns {
     set found {}
-    if {[regexp {^(.+):([^:]+)$} $pattern -> name pin]} {
+    if {[regexp {^(.+):([^:<]+)(<?)$} $pattern -> name pin back]} {
         set inst [$block findInst $name]
         set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
         if {$term ne "NULL" && [$term getNet] ne "NULL"} {
-            lappend found [$term getNet]
+            set net [$term getNet]
+            lappend found $net
+            while {$back ne ""} {
+                set driver NULL
+                foreach candidate [$net getITerms] {
+                    if {[$candidate isOutputSignal]} {
+                        set driver $candidate
+                    }
+                }
+                if {$driver eq "NULL"} break
+                set cell [[$driver getInst] getMaster]
+                if {![regexp {^sg13g2_(buf|inv)_} [$cell getName]]} break
+                set input NULL
+                foreach candidate [[$driver getInst] getITerms] {
+                    if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"} {
+                        set input [$candidate getNet]
+                    }
+                }
+                if {$input eq "NULL"} break
+                set net $input
+                lappend found $net
+            }
         }
     } else {
         foreach net [$block getNets] {

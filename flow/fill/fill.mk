@@ -18,15 +18,19 @@ FILL_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(FILL_KIT) klayout -n sg13g2 -zz -r $(FI
 
 # Metal fill keeps FILL_KEEPOUT_UM from every wire of the clock nets, on the
 # wire's layer and the routing layers above and below, since fill beside and
-# over the clock tree slows its branches unevenly.
-FILL_KEEPOUT_NETS ?= flow/fill/keepout_nets.txt
+# over the clock tree slows its branches unevenly. The top also keeps it from
+# the reset's path from its synchronizer to the engines, whose recovery
+# check at engine 3's flops lost 0.2 ns to the fill in release 1.4's first
+# build.
+FILL_KEEPOUT_NETS_clu_engine ?= flow/fill/keepout_nets.txt
+FILL_KEEPOUT_NETS_clu_top ?= flow/fill/keepout_nets_top.txt
 FILL_KEEPOUT_UM ?= 2.0
 
 # $(call fill_level,NAME,RESULTS,PREPARE OPTIONS,METAL OPTIONS,FINISH OPTIONS)
 define fill_level
 	rm -rf $(FILL_BUILD)/$(1) && mkdir -p $(FILL_BUILD)/$(1)
 	KEEPOUT_LAYOUT=$(2)/6_final.odb KEEPOUT_DISTANCE=$(FILL_KEEPOUT_UM) KEEPOUT_LAYERS_AROUND=1 \
-	KEEPOUT_NETS=$(FILL_KEEPOUT_NETS) KEEPOUT_OUT=$(FILL_BUILD)/$(1)/keepout.txt \
+	KEEPOUT_NETS=$(FILL_KEEPOUT_NETS_$(1)) KEEPOUT_OUT=$(FILL_BUILD)/$(1)/keepout.txt \
 	    $(call layout_script,scripts/fill_keepout.tcl,$(FILL_BUILD)/$(1)/keepout.log)
 	grep -c . $(FILL_BUILD)/$(1)/keepout.txt
 	python3 flow/fill/fill.py prepare $(2)/6_final.gds $(FILL_BUILD)/$(1)/prepared.gds --def $(2)/6_final.def $(3)
