@@ -827,7 +827,11 @@ Three parts make up the density:
   0.42 um is dropped. Each layer takes the largest window that keeps it
   under 47%. No metal fill goes within 2 um of a clock net's wire, on the
   wire's layer or the routing layers above and below, since fill beside and
-  over the clock tree slows its branches unevenly.
+  over the clock tree slows its branches unevenly. In the top the same
+  keep-out covers the reset's path from its synchronizer to each engine's
+  ``rst_n`` (the nets before those pins through buffers and inverters),
+  whose recovery check at the far engine's flops would otherwise lose about
+  0.2 ns to the fill.
 * Activ, GatPoly, TopMetal1 and TopMetal2 fill is the kit's own, outside
   every cell.
 

@@ -270,14 +270,15 @@ behind 932 gates, but the engine's cells grew by 2,000 um2 (410,668 against
 408,680), its outline derived for 52% grew to 883.20 x 1,992.06 um
 (1,759,387 um2, over the specification's 1,757,500), and the spare grid held
 69 groups, one short of the 70 that the settings state, so the clock-tree
-step stopped (FLW-0922). It was taken back (commit b0ec029). The release
-build is attempt 2 with the mended straps: a whole ``make signoff`` of commit
-b0ec029 from a clean clone (run record "Release 1.4 runs" gives the times).
+step stopped (FLW-0922). It was taken back (commit b0ec029), and the revert
+took the paired straps with it, since both had gone into one commit. The
+release build column is a whole ``make signoff`` of b0ec029 from a clean
+clone: attempt 2's RTL with release 1.3's straps.
 
 Engine, routed, sign-off power at the workload (mW):
 
 =============  =========  =========  ==========  =========
-group          1.3        attempt 1  attempt 2   release
+group          1.3        attempt 1  attempt 2   b0ec029
                                                  build
 =============  =========  =========  ==========  =========
 clock          9.81       10.52      10.17       10.81
@@ -288,7 +289,7 @@ total          35.39      29.86      27.51       28.19
 =============  =========  =========  ==========  =========
 
 ==========================  =========  =========  ==========  =========
-engine                      1.3        attempt 1  attempt 2   release
+engine                      1.3        attempt 1  attempt 2   b0ec029
                                                               build
 ==========================  =========  =========  ==========  =========
 clock gates                 236        724        828         828
@@ -312,18 +313,48 @@ took off it, and each gate draws 3.1 uW.
 
 The clock-tree estimate of ``make power-stage-engine`` read 32.67 mW on
 release 1.3's tree database, 29.54 mW on attempt 1's and 28.28 mW on the
-release build's, against 35.39, 29.86 and 28.19 mW at sign-off. It misses
+build of b0ec029's, against 35.39, 29.86 and 28.19 mW at sign-off. It misses
 release 1.3's free flops by about 2.7 mW and takes logic activity by
 propagation, so it ranks ideas but does not stand for the sign-off figure.
 Attempt 2's straps broke before its estimate was run.
 
-The release build's sign-off of the engine passed every check but
-``record`` (its figures of release 1.3), with 28.19 mW against the goal of
-30.0 mW, setup +0.142 ns and hold +0.077 ns. Its static drop at the workload
-is 0.076% on VDD, where release 1.3's was 0.160%: with the straps in pairs,
-the cells at the east edge are 31 um from a VDD strap instead of 75 um.
+The build of b0ec029 passed every sign-off check at the three levels but
+``record`` (release 1.3's figures), with 28.19 mW an engine against the goal
+of 30.0 mW and 141.85 mW at the top against 145 mW, engine setup +0.142 ns
+and hold +0.077 ns, top setup +0.160 ns and hold +0.081 ns. Its engine drop
+at the workload was 0.076% on VDD, with release 1.3's straps: the cells had
+moved, and the worst point stood 19 um from the east edge. Every own check
+passed but one: flat timing with the metal fill counted
+(``check-fill-timing``)::
 
-Mutants of the release build (sign-off, the engine's draw and the top's):
+    func     slow_1p08V_125C  setup      0.045    -0.130   -0.175
+    capture  slow_1p08V_125C  setup      0.045    -0.028   -0.073
+    func     fast_1p32V_m40C  hold       0.057     0.037   -0.019
+
+The func miss was the recovery check from the top's reset synchronizer to
+engine 3's ``root[79][6]``: +0.205 ns without fill. Without fill the top
+took 2.73 ns from the synchronizer to engine 3's ``rst_n``, through a chain
+of 13 ``sg13g2_buf_2`` slew buffers, against 1.59 ns in release 1.3, and the
+fill added 0.20 ns there and 0.10 ns inside the engine. The capture miss was
+inside the engines (``new_label`` to ``last_label``): sign-off read the
+engine's worst setup path 0.41 ns below the flow, since its slow corner
+carries 12% more wire capacitance than the flow's extraction and the path
+runs from a free branch of the tree to a gated one. Fixes:
+
+* The engine's repair keeps 0.6 ns of setup margin (commit fc23ab4). A trial
+  engine with it read +0.646 ns setup and +0.064 ns hold at sign-off, with
+  the same outline and 121 more cells. A margin of 0.8 ns took 1,366 more
+  cells and was not used.
+* The top's fill keeps 2 um from the reset's path to the engines, as from
+  the clock nets (commit 880c799): 25 more nets, 1.7% more keep-out.
+* The paired straps are back (commit c912a7f).
+
+A bound of 2.5 ns from the synchronizer to the engines' ``rst_n`` in the
+top's layout constraints, the engine's input budget, was tried first: the
+flow read -0.58 ns on all four paths, because the reset's buffer tree alone
+takes longer, and repair did not close it, so it was not kept.
+
+Mutants of the build of b0ec029 (sign-off, the engine's draw and the top's):
 every drawn mutant was caught or hung the bench. Two of the engine's were
 replaced after a proof that they change no output (bit 18 of
 ``last_label`` in its clear, and the BIST arm of port B's read flag in a
