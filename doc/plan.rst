@@ -1165,6 +1165,23 @@ the labeler's ``alloc`` reaches the table one cycle later as ``new_entry``,
 and a hit's touch as ``pending_touch``, so an enable named by the earlier
 event would miss the change.
 
+Synthesis folds the current-column flags' enable into each bit's logic, so
+those 512 flops keep no enable and stay free-running. Keeping the next word
+as a wire let synthesis gate them, but grew the engine past its die area,
+and it was not kept (run record "Power at the workload").
+
+The engine's and the top's mutant draws of sign-off, on release 1.4's RTL,
+caught every mutant or hung the bench. Two of the engine's were replaced
+after a proof that they change no output: bit 18 of ``last_label`` in its
+clear, and the BIST arm of port B's read flag in a label bank's wrapper,
+whose port B is never read outside BIST. One of the top's was set aside by
+rule, since it changes only a RAM's idle pins. None survived. The placed
+engine is proven equal to the RTL in two steps, the synthesized netlist
+against the RTL and the placed one against the synthesized one, with each
+clock gate standing for the enable of its registers. The rewritten labeler
+and label table were also proven equal to release 1.3's, module by module
+and in both directions.
+
 Resets
 ======
 
