@@ -92,3 +92,16 @@ release_1_3_plain,flat,086bb07,fill_check,0.071,,0.068,,,
 release_1_3_plain_alone,clu_engine,086bb07,signoff,0.317,,0.065,0,0,536554
 release_1_3_plain_alone,clu_engine_in_top,086bb07,signoff,0.317,,0.065,0,0,536554
 release_1_3_plain_alone,clu_top,086bb07,signoff,0.202,,0.076,0,0,329243
+power_attempt_1,clu_engine,af5f6f9,route,0.693,0.000,0.080,,,531594
+power_attempt_2,clu_engine,2f6279a,route,0.723,0.000,0.070,,,543484
+power_attempt_2b,clu_engine,4c3995a,cts,,,,,,
+power_build_b0ec029,clu_engine,b0ec029,signoff,0.142,,0.077,0,0,538211
+power_build_b0ec029,clu_engine_in_top,b0ec029,signoff,0.142,,0.077,0,0,538211
+power_build_b0ec029,clu_top,b0ec029,signoff,0.160,,0.081,0,0,335900
+power_build_b0ec029,flat,b0ec029,flat_check,0.045,,0.057,,,
+power_build_b0ec029,flat,b0ec029,fill_check,-0.130,,0.037,,,
+power_margin_trial,clu_engine,c912a7f,signoff_slack,0.646,,0.064,,,538135
+release_1_4,clu_engine,8232539,signoff,0.646,,0.064,0,0,538130
+release_1_4,clu_engine_in_top,8232539,signoff,0.646,,0.064,0,0,538130
+release_1_4,clu_top,cd1e89b,signoff,0.165,,0.056,0,0,332170
+release_1_4,flat,8232539,flat_check,0.121,,0.065,,,

@@ -29,7 +29,7 @@ def read_netlist(path):
 
 
 def is_flop(master):
-    return bool(re.match(r"sg13g2_(s?dfr|dfr|sdf|df|dl)", master))
+    return bool(re.match(r"sg13g2_(s?dfr|sdf|df|dl[lh])", master))
 
 
 def is_gate(master):
