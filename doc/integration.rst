@@ -9,8 +9,9 @@ chip's TopMetal2 mesh and drives its test pins from the test controller.
 These notes give what the chip needs to place, connect, time and test the
 block. What is seen at the ports is specified in the Speedwell-CLU Interface,
 and the floorplan, clocking and test structure in the Speedwell-CLU
-Specification. These notes are for revision C, and what it changes for the
-chip against earlier revisions is under Revision C below.
+Specification. These notes are for revision C as release 1.4 builds it, and
+what it changes for the chip against earlier revisions and releases is under
+Revision C below.
 
 Runs behind the figures
 =======================
@@ -24,38 +25,44 @@ its row and the tables that cite it are brought up together.
 
    * - Run
      - What it is
-   * - release 1.3 run
-     - ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` and then ``make
-       handoff`` from a clean checkout of commit 086bb07 (release 1.3,
-       revision C): SIGNOFF PASS at the engine, the engine as the top merges
-       it and the top, each on its filled GDS, and every one of the eleven
-       own checks, the antenna decks and the hand-off passing (run record
-       "Release 1.3 runs"). The plain form of ``make signoff``, with the
-       kit's extra DRC rules, ran on a second clean checkout of the same
-       commit and gave the same layouts and figures.
+   * - release 1.4 run
+     - ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` from a clean
+       checkout of commit 8232539 (release 1.4, revision C): SIGNOFF PASS at
+       the engine and the engine as the top merges it, each on its filled
+       GDS, the antenna decks passing and ten of the eleven own checks
+       passing (run record "Release 1.4 runs"). Flat timing with fill
+       (``check-fill-timing``) failed, as under Timing with fill. The top's
+       sign-off in it failed its record check alone, on the top's wire
+       length against the figure recorded from an earlier build, and gave
+       SIGNOFF PASS when run again on the same build at commit cd1e89b,
+       which changes only the top's rows of that record. The plain form of
+       ``make signoff``, with the kit's extra DRC rules, ran on a second
+       clean checkout of commit 8232539 and gave the same layouts and
+       figures.
    * - top sign-off
-     - the sign-off run of ``clu_top`` with ``--release`` in the release
-       1.3 run, density rules included
+     - the sign-off run of ``clu_top`` with ``--release`` at commit cd1e89b
+       on the build of the release 1.4 run, density rules included
    * - engine sign-off
      - the sign-off run of ``clu_engine`` with ``--release`` in the release
-       1.3 run, density rules included
+       1.4 run, density rules included
    * - engine-in-top sign-off
      - the sign-off run of ``clu_engine_in_top``, the engine's GDS as the
-       top merges it, with ``--release`` in the release 1.3 run; the top's
+       top merges it, with ``--release`` in the release 1.4 run; the top's
        sign-off takes the engine's DRC, LVS and power from it
    * - own checks
-     - the project's own checks in the release 1.3 run (flat timing and
+     - the project's own checks in the release 1.4 run (flat timing and
        skew, timing views, IR drop scaled and with the BIST currents, timing
-       with fill)
+       with fill, scan shift)
    * - hand-off
-     - ``make handoff`` on the build of the release 1.3 run, which writes
-       and checks the views listed under Views
+     - ``make handoff``, which writes and checks the views listed under
+       Views, on the build of the release 1.4 run after the top's re-run
+       (110 s, passed)
 
-Every figure in these notes comes from the release 1.3 run, which built
-revision C, unless the text names another run. ``make signoff`` fills both
-levels before their sign-off, so the densities under Fill and density come
-from each level's sign-off DRC and the timing with fill from the own checks
-of the same run.
+Every figure in these notes comes from the release 1.4 run, which built
+revision C again with clock gating, unless the text names another run.
+``make signoff`` fills both levels before their sign-off, so the densities
+under Fill and density come from each level's sign-off DRC and the timing
+with fill from the own checks of the same run.
 
 Placement
 =========
@@ -95,7 +102,7 @@ Pin order) gives it. The hand-off's ``clu_top_pins.tsv`` lists every pin with
 its edge, order, layer and position, written from the final DEF, and the
 hand-off fails when that order differs from the Interface.
 
-.. list-table:: Pin groups (hand-off, from the final DEF)
+.. list-table:: Pin groups (top sign-off, from the final DEF)
    :header-rows: 1
    :widths: 10 44 22 24
 
@@ -244,25 +251,25 @@ estimates.
      - Per point
      - Run
    * - full-occupancy workload (bench ``test=workload``), typical corner
-     - 170.3 mW
-     - 142 mA
-     - 28 mA (estimate)
+     - 141.4 mW
+     - 118 mA
+     - 24 mA (estimate)
      - top sign-off
    * - all-macro BIST from the BIST run (March C- rates, logic from the
        BIST simulation), estimate
-     - 166.6 mW
-     - 139 mA
-     - 28 mA (estimate)
+     - 152.5 mW
+     - 127 mA
+     - 25 mA (estimate)
      - own checks (check-ir-bist)
    * - bound for BIST, both ports of every macro in every cycle, estimate
-     - 347.6 mW
-     - 290 mA
-     - 58 mA (estimate)
+     - 318.7 mW
+     - 266 mA
+     - 53 mA (estimate)
      - own checks (check-ir)
    * - 1.25 times that bound, estimate
-     - 434.5 mW
-     - 362 mA
-     - 72 mA (estimate)
+     - 398.3 mW
+     - 332 mA
+     - 66 mA (estimate)
      - own checks (check-ir)
 
 Both BIST figures are estimates on the typical-corner access energy of the
@@ -284,27 +291,27 @@ a simulation without cell delays, so glitch power is left out.
      - Share of the limit
      - Run
    * - ``clu_top`` at the workload, worst rail (VDD)
-     - 0.367% (4.40 mV)
+     - 0.340% (4.08 mV)
      - 1.0% at the load
      - top sign-off
    * - ``clu_top`` at 1.25 times BIST, scaled linearly
-     - 0.936% (estimate)
+     - 0.959% (estimate)
      - 1.25%
      - own checks
    * - ``clu_top`` at 1.25 times the BIST run's currents (VDD)
-     - 1.057% (estimate)
+     - 0.928% (estimate)
      - 1.25%
      - own checks (check-ir-bist)
    * - ``clu_engine`` at the workload, worst rail (VDD)
-     - 0.160% (1.92 mV), VSS 0.059%
+     - 0.071% (0.85 mV), VSS 0.065%
      - 0.6% at the load
      - engine sign-off
    * - ``clu_engine`` at 1.25 times BIST, scaled linearly
-     - 0.422% (estimate)
+     - 0.211% (estimate)
      - 0.75%
      - own checks
    * - ``clu_engine`` at 1.25 times the BIST run's currents (VSS)
-     - 0.089% (estimate)
+     - 0.088% (estimate)
      - 0.75%
      - own checks (check-ir-bist)
 
@@ -333,29 +340,29 @@ the block's registers.
      - fast 1.32 V -40 C
      - Run
    * - ``clk`` mean arrival at the top's registers
-     - 2.137 ns
-     - 1.352 ns
-     - 0.909 ns
+     - 2.389 ns
+     - 1.521 ns
+     - 1.038 ns
      - top sign-off
    * - ``clk`` spread at the top's port registers
-     - 0.366 ns
-     - 0.238 ns
-     - 0.168 ns
+     - 0.271 ns
+     - 0.169 ns
+     - 0.130 ns
      - top sign-off
    * - ``clk`` skew across both levels
-     - 0.370 ns
+     - 0.227 ns
      -
-     - 0.194 ns
+     - 0.161 ns
      - own checks (flat)
    * - ``tck`` mean arrival at the TAP
-     - 0.520 ns
-     - 0.325 ns
-     - 0.216 ns
+     - 0.633 ns
+     - 0.400 ns
+     - 0.271 ns
      - top sign-off
    * - ``tck`` spread at the TAP's port registers
-     - 0.029 ns
-     - 0.024 ns
-     - 0.016 ns
+     - 0.006 ns
+     - 0.003 ns
+     - 0.007 ns
      - top sign-off
 
 Signals cross between ``tck`` and ``clk`` only inside the block: the
@@ -408,10 +415,11 @@ output drives 20 fF. The hand-off has one SDC for each mode and corner
 counts from the clock arrival at one register, named by ``-reference_pin``:
 the top's register nearest the mean arrival at the top's registers at that
 corner on the final layout, as the top's sign-off run finds it.
-The register differs between corners, hence one SDC a corner. A plain
-timing session on the hand-off netlist, Liberty, SPEF and SDC of a corner
-gives the sign-off run's worst setup and hold of each mode to within
-0.000001 ns, the last digit that either run writes.
+The register differs between corners, hence one SDC a corner. In the
+hand-off of the release 1.4 run, a plain timing session on the hand-off
+netlist, Liberty, SPEF and SDC of a corner gave the sign-off run's worst
+setup and hold of each mode to within 0.000001 ns, the last digit that
+either run writes.
 
 .. list-table:: Port budgets outside the block
    :header-rows: 1
@@ -486,19 +494,20 @@ port, the worst path through it with the view in place is compared with the
 same path timed flat (both levels' netlists and sign-off parasitics, every
 port driven by ``sg13g2_buf_4`` and loaded with 20 fF), in ``func`` and
 ``shift`` at the slow and fast corners. Every engine port is at least
-0.009 ns harsher than flat (``rec_ready`` hold, slow) and every top port
-at least 0.016 ns (``tap_tdi`` setup, slow). The hold checks of the top's
-``scan_in`` ports are at least 0.051 ns harsher than flat.
+0.016 ns harsher than flat (``hit_data`` setup, slow) and every top port
+at least 0.017 ns (``hit0_data`` and ``tap_tms`` setup, slow). The hold
+checks of the top's ``scan_in`` ports are at least 0.050 ns harsher than
+flat.
 
 The port budgets of the SDCs count from one register of the top, which
 each SDC names. Flat timing counts them from the mean over all registers of
 the block, engines included. Each engine's ``clk`` pin is delayed so that
 the engines' registers meet the mean arrival of the top's registers, so the
 top's own run bounds flat timing on the paths through the engines as well.
-The top's own run meets every budget (setup +0.202 ns), and flat timing
-passes in every mode: setup +0.074 ns at the slow corner in ``func``,
+The top's own run meets every budget (setup +0.165 ns), and flat timing
+passes in every mode: setup +0.121 ns at the slow corner in ``func``,
 ``capture`` and ``bist``, where ``clk`` runs at 7.142 ns, and hold
-+0.072 ns at the fast corner.
++0.065 ns at the fast corner.
 
 Scan test
 =========
@@ -512,15 +521,15 @@ element of its length in bits), ``NAME_scan_chains.tsv`` (one row a chain)
 and ``NAME_scan_excluded.tsv`` (every flop left out, with its reason). All
 are written from the chains traced in the final databases.
 
-.. list-table:: Chains (hand-off)
+.. list-table:: Chains (own checks, scan shift)
    :header-rows: 1
    :widths: 30 70
 
    * - Figure
      - Value
    * - chains
-     - 16, of 1,303 or 1,304 bits (172 top flops, 2 lockup latches and an
-       engine segment of 1,131 or 1,132 bits)
+     - 16, of 1,305 to 1,307 bits (172 or 173 top flops, 2 lockup latches
+       and an engine segment of 1,133 or 1,134 bits)
    * - scan flop
      - data in at ``SCD``, out at ``Q``, enable at ``SCE``, not inverting
    * - lockup latches
@@ -532,7 +541,7 @@ are written from the chains traced in the final databases.
        ``clu_top_scan_excluded.tsv``; each engine leaves out its 70 spare
        flops
    * - full load or unload
-     - 1,304 shift cycles, 26.1 us at 50 MHz
+     - 1,307 shift cycles, 26.1 us at 50 MHz
 
 .. list-table:: Scan protocol
    :header-rows: 1
@@ -598,8 +607,8 @@ name in ``clu_top.v``. The lockup latches shift no bit, so they are not
 among the ``ScanCells``, whose count equals ``ScanLength``. Each chain names
 its two latches in annotations, with the number of cells before each::
 
-    Ann {* lockup latch scan_lockup_in_0 after cell 172 *}
-    Ann {* lockup latch scan_lockup_out_0 after cell 1304 *}
+    Ann {* lockup latch scan_lockup_in_0 after cell 173 *}
+    Ann {* lockup latch scan_lockup_out_0 after cell 1307 *}
 
 .. list-table:: Pins in the protocol
    :header-rows: 1
@@ -667,7 +676,7 @@ capture cycles that follow run at 7.142 ns.
      - 7.071 ns
 
 The times keep to the port budgets under Port budgets and constraints, with
-the clock insertion of 0.909 ns (fast) to 2.137 ns (slow) under Clocks:
+the clock insertion of 1.038 ns (fast) to 2.389 ns (slow) under Clocks:
 
 * In ``shift`` the rise comes 12 ns after the inputs, which is the time that
   the 8 ns budget leaves inside even with no insertion, and the inputs next
@@ -675,12 +684,12 @@ the clock insertion of 0.909 ns (fast) to 2.137 ns (slow) under Clocks:
   high, so the lockup latches, which pass data while ``clk`` is low, get
   15 ns where sign-off timed 10.
 * ``scan_out`` changes after each falling edge and is held valid by
-  6.03 ns into the next cycle at the slow corner, so the strobe at 10 ns
-  reads the bit that the chain held before that cycle's shift, in the order
-  of the ``ScanCells``, and the first strobe of an unload reads the last
-  cell's captured value.
+  6.30 ns into the next cycle at the slow corner (hand-off of the release
+  1.4 run), so the strobe at 10 ns reads the bit that the chain held before
+  that cycle's shift, in the order of the ``ScanCells``, and the first
+  strobe of an unload reads the last cell's captured value.
 * In ``capture`` the inputs have 3.5 ns plus the insertion, at least
-  4.409 ns, against the 4.285 ns that the test pins' 2.857 ns budget leaves
+  4.538 ns, against the 4.285 ns that the test pins' 2.857 ns budget leaves
   and the 3.942 ns of the lanes. The pulse keeps the 50% duty of the
   ``capture`` constraints.
 
@@ -695,7 +704,7 @@ the setup uncertainty allow, and the strobe must come at least 0.2 ns after
 it and 0.2 ns before the earliest early arrival or hold requirement. In
 times from the start of the ``capture`` cycle:
 
-.. list-table:: Outputs against the ``capture`` strobe at 3.45 ns
+.. list-table:: Outputs against the ``capture`` strobe at 3.45 ns (hand-off of the release 1.4 run)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -705,32 +714,31 @@ times from the start of the ``capture`` cycle:
      - can change, fast
      - can change, slow
    * - ``hitN_ready``
-     - 0.282 ns
-     - 2.334 ns
-     - 4.413 ns
-     - 5.580 ns
+     - 0.817 ns
+     - 2.600 ns
+     - 4.536 ns
+     - 5.820 ns
    * - ``cluster_data``, ``cluster_valid``
-     - 0.343 ns
-     - 1.934 ns
-     - 4.413 ns
-     - 5.580 ns
+     - 0.489 ns
+     - 2.200 ns
+     - 4.536 ns
+     - 5.820 ns
    * - ``scan_out``
-     - 2.475 ns
-     - 2.677 ns
-     - 7.935 ns
-     - 9.136 ns
+     - 2.777 ns
+     - 2.942 ns
+     - 8.096 ns
+     - 9.478 ns
 
 ``scan_out`` is the tightest because its exit lockup latch launches it at
 the falling edge, and at the slow corner the budget holds it valid only
-0.82 ns ahead of the rise. The strobe stands 0.05 ns ahead of the rise,
-0.77 ns after ``scan_out`` is held valid and 0.96 ns before the first
-output (``hit0_ready`` and ``cluster_data[0]``) can change at the fast
-corner. A strobe ahead of the rise also lets a zero-delay pattern read the
-value that the part shows. In ``shift`` the strobe at 10 ns comes 3.97 ns
-after ``scan_out`` is held valid (slow) and 7.86 ns before it can change
+0.56 ns ahead of the rise. The strobe stands 0.05 ns ahead of the rise,
+0.51 ns after ``scan_out`` is held valid and 1.09 ns before the first
+output (``cluster_data[0]``) can change at the fast corner. A strobe ahead of the rise also lets a zero-delay pattern read the
+value that the part shows. In ``shift`` the strobe at 10 ns comes 3.70 ns
+after ``scan_out`` is held valid (slow) and 8.02 ns before it can change
 (fast). ``tap_tdo`` is clocked by ``tck``, which the protocol holds at 0,
 and is not judged. The figures are from the strobe check of the hand-off in
-the release 1.3 run (``clu_top_strobes.tsv`` beside the hand-off timing
+the release 1.4 run (``clu_top_strobes.tsv`` beside the hand-off timing
 results). On revision A's layout the first protocol of release 1.1 strobed
 at 3.25 ns, 0.07 ns after ``scan_out`` was held valid, and the check failed
 on that protocol (run record "Release 1.1 runs").
@@ -797,43 +805,43 @@ every cell.
      - Rules (global)
    * - Activ
      - 35 to 55
-     - 40.76
-     - 40.07
+     - 40.80
+     - 40.11
      - AFil.g, AFil.g1
    * - GatPoly
      - 15 or more
-     - 25.90
-     - 26.41
+     - 25.97
+     - 26.46
      - GFil.g
    * - Metal1
      - 35 to 60
-     - 43.40
-     - 43.73
+     - 43.53
+     - 43.82
      - M1.j, M1.k
    * - Metal2
      - 35 to 60
-     - 44.74
-     - 45.71
+     - 45.76
+     - 46.38
      - M2.j, M2.k
    * - Metal3
      - 35 to 60
-     - 43.37
-     - 46.08
+     - 44.31
+     - 46.82
      - M3.j, M3.k
    * - Metal4
      - 35 to 60
-     - 41.76
-     - 44.92
+     - 41.56
+     - 44.73
      - M4.j, M4.k
    * - Metal5
      - 35 to 60
-     - 39.35
-     - 43.42
+     - 39.55
+     - 43.68
      - M5.j, M5.k
    * - TopMetal1
      - 25 to 70
-     - 32.38
-     - 31.28
+     - 38.65
+     - 36.21
      - TM1.c, TM1.d
    * - TopMetal2
      - 25 to 70
@@ -864,9 +872,10 @@ For chip integration:
   both levels, so a change in metal alone can use the spare cells but find
   no free site for a new cell. They are physical cells and are not counted in
   utilization.
-* The fill is floating metal. Its effect on timing is bounded by an own check
-  (below); the hand-off SPEF and timing views come from the unfilled
-  database, as sign-off extracts it.
+* The fill is floating metal. Its effect on timing is measured by an own
+  check (below), which fails on setup at the slow corner in the release 1.4
+  run. The hand-off SPEF and timing views come from the unfilled database,
+  as sign-off extracts it.
 
 Timing with fill
 ----------------
@@ -878,7 +887,9 @@ the fill on late paths and without it on early ones. The metal fill keeps
 2 um from every clock net's wires on their layer and those above and below,
 because without that keep-out the fill beside and over the clock nets took
 revision C's trial build to -0.045 ns setup and -0.058 ns hold at the slow
-corner (run record "Revision C: density by design").
+corner (run record "Revision C: density by design"). In the top the same
+keep-out covers the reset's path from its synchronizer to each engine's
+``rst_n`` (Specification, section Fill and density).
 
 .. list-table:: Flat worst slack with fill (own checks, check-fill-timing)
    :header-rows: 1
@@ -890,19 +901,27 @@ corner (run record "Revision C: density by design").
      - Filled
    * - setup
      - slow
-     - +0.074 ns
-     - +0.071 ns
+     - +0.121 ns
+     - -0.235 ns
    * - hold
      - slow
-     - +0.189 ns
-     - +0.164 ns
+     - +0.173 ns
+     - +0.160 ns
    * - hold
      - fast
-     - +0.072 ns
-     - +0.068 ns
+     - +0.065 ns
+     - +0.041 ns
 
 Hold is the same in every mode, and setup in ``func``, ``capture`` and
-``bist``. Setup in ``shift`` goes from +1.360 to +1.357 ns.
+``bist``. Setup in ``shift`` goes from +1.407 to +1.386 ns.
+
+The check fails in the release 1.4 run, by 0.235 ns of setup at the slow
+corner in ``func``, ``capture`` and ``bist``. The worst path with fill lies
+inside the top's output queue, from ``u_queue.read_q2`` to
+``u_queue.cluster_data[9]``, which the top's sign-off times at +0.214 ns
+without the fill. Its nets gain up to 29 fF from the fill (``net4167``,
+112 to 141 fF, driven by a ``sg13g2_buf_1``). The reset's recovery at the
+engines' flops, which the keep-out protects, has +1.080 ns with the fill.
 
 Views
 =====
@@ -1027,11 +1046,24 @@ before a lane's first marker after the restart is discarded with the other
 words of the restart alignment, and event T discards its hits of charge 0
 in any case (Speedwell-CLU Interface, section Configuration registers).
 
+Release 1.4 builds revision C again with clock gates, which bring the power
+at the workload from 170.3 mW in release 1.3 to 141.4 mW. Its IDCODE, pins,
+outline, the top's supply straps and the feed points are those of release
+1.3; the engine's TopMetal1 straps now run in VSS and VDD pairs, 5 um
+apart, at a pitch of 74.0 um. Every view
+is new again, and the chains hold 1,305 to 1,307 bits where release 1.3's
+held 1,303 or 1,304, so patterns made on release 1.3's netlists are not
+valid on it and must be generated again on release 1.4's hand-off netlists.
+
 Open items
 ==========
 
 * The current of each feed point is not measured, and the BIST current
   rests on typical-corner SRAM energy. Both are estimates.
+* With the metal fill extracted, flat timing at the slow corner fails setup
+  by 0.235 ns in ``func``, ``capture`` and ``bist``, on the output queue's
+  read path (``u_queue.read_q2`` to ``u_queue.cluster_data[9]``), as under
+  Timing with fill.
 * Neither the scan protocol nor the DEF SCANCHAINS has been read by an ATPG
   tool, and no patterns were generated or simulated against the protocol.
 * No antenna violation has arisen on the wires of a metal change, so the
