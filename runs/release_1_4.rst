@@ -10,7 +10,7 @@ cores::
     make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release    1:51:45 (6,705 s)
     make signoff NUM_CORES=6                            2:03:16 (7,396 s) (plain form, the kit's extra DRC rules)
 
-Both built the same layouts. In both, every sign-off run passed but the
+Both built the same layouts (the same figures in every report). In both, every sign-off run passed but the
 top's ``record`` check, which failed on the top's wire length alone
 (1.4085e+06 um against a recorded 1.4475e+06 um, within 2.9e+04): the
 recorded rows of the top came from the build of b0ec029, and the top had
@@ -20,8 +20,8 @@ top's sign-off then ran again whole, at cd1e89b, on the same build, into a
 folder of its own (``build/signoff/clu_top_r2``), since no step of the build
 reads that file::
 
-    signoff run signoff/clu_top.toml -j 8 --release --out build/signoff/clu_top_r2    @R2TIME@
-    signoff run signoff/clu_top.toml -j 6 --out build/signoff/clu_top_r2              @P2TIME@
+    signoff run signoff/clu_top.toml -j 8 --release --out build/signoff/clu_top_r2    38:53 (2,333 s)
+    signoff run signoff/clu_top.toml -j 6 --out build/signoff/clu_top_r2              42:23 (2,543 s)
 
 Verdicts
 ========
@@ -32,8 +32,15 @@ level                  release form                               plain form
 clu_engine             SIGNOFF PASS, 30 checks                    SIGNOFF PASS, 30 checks
 clu_engine_in_top      SIGNOFF PASS, 30 checks                    SIGNOFF PASS, 30 checks
 clu_top (8232539)      SIGNOFF FAIL, record (wire length)         SIGNOFF FAIL, record (wire length)
-clu_top (cd1e89b)      @R2VERDICT@                                @P2VERDICT@
+clu_top (cd1e89b)      SIGNOFF PASS, 31 checks                    SIGNOFF PASS, 31 checks
 =====================  =========================================  ==========================
+
+Both re-runs judged ``goals`` (power 141.36 mW against 145 mW), ``levels``
+and ``record``. On the release form's build, with the re-run's folder in
+place of the first, ``make handoff`` passed in 110 s (hand-off timing equal
+to sign-off's in every mode and corner, strobe check passed) and ``make
+checks-selftest`` passed in 542 s, with each of its 50 bad inputs failing
+as it must.
 
 Own checks of the release form, all on its build: flat timing and skew,
 views, hold buffers, floorplan, IR scaled and with the BIST currents, the
