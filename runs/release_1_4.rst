@@ -61,9 +61,21 @@ The fill around its nets adds 0.355 ns. In the build of
 b0ec029 the worst paths with fill were the reset's recovery to engine 3
 (-0.130 ns, now kept clear of fill) and an engine path in capture
 (-0.028 ns, now +0.646 ns at the engine). This miss stands in
-``signoff/pending``. A fix needs margin for the fill in the top's repair or
-a keep-out around the queue's output nets, and a whole run to confirm it;
-neither was made in this release.
+``signoff/pending``. After the release runs, a trial on a copy of the release
+build ran the top's flow again from the clock tree with 0.5 ns of setup
+margin in its repair (0.15 ns before), filled the top, ran the top's
+sign-off parasitics and slack (``--only parasitics,slack``) and the fill
+timing check::
+
+    mode     corner           check   unfilled    filled   change
+    func     slow_1p08V_125C  setup      0.125     0.114   -0.011
+    func     fast_1p32V_m40C  hold       0.065     0.037   -0.027
+    == check-fill-timing PASS
+
+Its top setup at sign-off read +0.171 ns, and its design area grew by
+1,300 um2. ``flow/clu_top/config.mk`` carries that margin after release
+1.4. No whole sign-off run, power, DRC or own check other than fill timing
+was run on it, so the miss stays in ``signoff/pending`` until one is.
 
 Figures
 =======
