@@ -27,21 +27,19 @@ its row and the tables that cite it are brought up together.
      - What it is
    * - release 1.4 run
      - ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` from a clean
-       checkout of commit 8232539 (release 1.4, revision C): SIGNOFF PASS at
-       the engine and the engine as the top merges it, each on its filled
-       GDS, the antenna decks passing and ten of the eleven own checks
-       passing (run record "Release 1.4 runs"). Flat timing with fill
-       (``check-fill-timing``) failed, as under Timing with fill. The top's
-       sign-off in it failed its record check alone, on the top's wire
-       length against the figure recorded from an earlier build, and gave
-       SIGNOFF PASS when run again on the same build at commit cd1e89b,
-       which changes only the top's rows of that record. The plain form of
-       ``make signoff``, with the kit's extra DRC rules, ran on a second
-       clean checkout of commit 8232539 and gave the same layouts and
-       figures.
+       checkout of commit 955034a (release 1.4, revision C), in 98 min:
+       SIGNOFF PASS at the engine, the engine as the top merges it and the
+       top, each on its filled GDS, and every one of the eleven own checks
+       and the antenna decks passing (run record "Release 1.4 runs"). The
+       plain form of ``make signoff``, with the kit's extra DRC rules, ran
+       on a second clean checkout of the same commit in 103 min and gave
+       the same layouts and figures. The release commit has the build inputs
+       of 955034a and differs from it only in documents, recorded figures
+       and one comment of the top's flow settings. The first build of release 1.4, from commit 8232539, missed
+       flat timing with fill and is superseded by this one.
    * - top sign-off
-     - the sign-off run of ``clu_top`` with ``--release`` at commit cd1e89b
-       on the build of the release 1.4 run, density rules included
+     - the sign-off run of ``clu_top`` with ``--release`` in the release
+       1.4 run, density rules included
    * - engine sign-off
      - the sign-off run of ``clu_engine`` with ``--release`` in the release
        1.4 run, density rules included
@@ -55,8 +53,7 @@ its row and the tables that cite it are brought up together.
        with fill, scan shift)
    * - hand-off
      - ``make handoff``, which writes and checks the views listed under
-       Views, on the build of the release 1.4 run after the top's re-run
-       (110 s, passed)
+       Views, on the build of the release 1.4 run (65 s, passed)
 
 Every figure in these notes comes from the release 1.4 run, which built
 revision C again with clock gating, unless the text names another run.
@@ -172,7 +169,7 @@ Routing layers
      - cell rails
      - obstructed
    * - Metal2 to Metal5
-     - signals, 1.41 m of wire in the top alone
+     - signals, 1.40 m of wire in the top alone
      - obstructed, except the pin windows on Metal4
    * - TopMetal1
      - supply straps of the top and the engines
@@ -251,23 +248,23 @@ estimates.
      - Per point
      - Run
    * - full-occupancy workload (bench ``test=workload``), typical corner
-     - 141.4 mW
+     - 141.2 mW
      - 118 mA
      - 24 mA (estimate)
      - top sign-off
    * - all-macro BIST from the BIST run (March C- rates, logic from the
        BIST simulation), estimate
-     - 152.5 mW
+     - 152.3 mW
      - 127 mA
      - 25 mA (estimate)
      - own checks (check-ir-bist)
    * - bound for BIST, both ports of every macro in every cycle, estimate
-     - 318.7 mW
-     - 266 mA
+     - 318.5 mW
+     - 265 mA
      - 53 mA (estimate)
      - own checks (check-ir)
    * - 1.25 times that bound, estimate
-     - 398.3 mW
+     - 398.1 mW
      - 332 mA
      - 66 mA (estimate)
      - own checks (check-ir)
@@ -291,15 +288,15 @@ a simulation without cell delays, so glitch power is left out.
      - Share of the limit
      - Run
    * - ``clu_top`` at the workload, worst rail (VDD)
-     - 0.340% (4.08 mV)
+     - 0.361% (4.33 mV)
      - 1.0% at the load
      - top sign-off
    * - ``clu_top`` at 1.25 times BIST, scaled linearly
-     - 0.959% (estimate)
+     - 1.017% (estimate)
      - 1.25%
      - own checks
    * - ``clu_top`` at 1.25 times the BIST run's currents (VDD)
-     - 0.928% (estimate)
+     - 0.922% (estimate)
      - 1.25%
      - own checks (check-ir-bist)
    * - ``clu_engine`` at the workload, worst rail (VDD)
@@ -340,29 +337,29 @@ the block's registers.
      - fast 1.32 V -40 C
      - Run
    * - ``clk`` mean arrival at the top's registers
-     - 2.389 ns
-     - 1.521 ns
-     - 1.038 ns
+     - 2.565 ns
+     - 1.644 ns
+     - 1.127 ns
      - top sign-off
    * - ``clk`` spread at the top's port registers
-     - 0.271 ns
-     - 0.169 ns
-     - 0.130 ns
+     - 0.384 ns
+     - 0.225 ns
+     - 0.148 ns
      - top sign-off
    * - ``clk`` skew across both levels
-     - 0.227 ns
+     - 0.371 ns
      -
-     - 0.161 ns
+     - 0.182 ns
      - own checks (flat)
    * - ``tck`` mean arrival at the TAP
-     - 0.633 ns
-     - 0.400 ns
-     - 0.271 ns
+     - 0.596 ns
+     - 0.377 ns
+     - 0.258 ns
      - top sign-off
    * - ``tck`` spread at the TAP's port registers
-     - 0.006 ns
+     - 0.008 ns
+     - 0.004 ns
      - 0.003 ns
-     - 0.007 ns
      - top sign-off
 
 Signals cross between ``tck`` and ``clk`` only inside the block: the
@@ -495,17 +492,16 @@ same path timed flat (both levels' netlists and sign-off parasitics, every
 port driven by ``sg13g2_buf_4`` and loaded with 20 fF), in ``func`` and
 ``shift`` at the slow and fast corners. Every engine port is at least
 0.016 ns harsher than flat (``hit_data`` setup, slow) and every top port
-at least 0.017 ns (``hit0_data`` and ``tap_tms`` setup, slow). The hold
-checks of the top's ``scan_in`` ports are at least 0.050 ns harsher than
-flat.
+at least 0.016 ns (``scan_in`` setup, slow). The hold checks of the top's
+``scan_in`` ports are at least 0.050 ns harsher than flat.
 
 The port budgets of the SDCs count from one register of the top, which
 each SDC names. Flat timing counts them from the mean over all registers of
 the block, engines included. Each engine's ``clk`` pin is delayed so that
 the engines' registers meet the mean arrival of the top's registers, so the
 top's own run bounds flat timing on the paths through the engines as well.
-The top's own run meets every budget (setup +0.165 ns), and flat timing
-passes in every mode: setup +0.121 ns at the slow corner in ``func``,
+The top's own run meets every budget (setup +0.281 ns), and flat timing
+passes in every mode: setup +0.155 ns at the slow corner in ``func``,
 ``capture`` and ``bist``, where ``clk`` runs at 7.142 ns, and hold
 +0.065 ns at the fast corner.
 
@@ -676,7 +672,7 @@ capture cycles that follow run at 7.142 ns.
      - 7.071 ns
 
 The times keep to the port budgets under Port budgets and constraints, with
-the clock insertion of 1.038 ns (fast) to 2.389 ns (slow) under Clocks:
+the clock insertion of 1.127 ns (fast) to 2.565 ns (slow) under Clocks:
 
 * In ``shift`` the rise comes 12 ns after the inputs, which is the time that
   the 8 ns budget leaves inside even with no insertion, and the inputs next
@@ -684,12 +680,12 @@ the clock insertion of 1.038 ns (fast) to 2.389 ns (slow) under Clocks:
   high, so the lockup latches, which pass data while ``clk`` is low, get
   15 ns where sign-off timed 10.
 * ``scan_out`` changes after each falling edge and is held valid by
-  6.30 ns into the next cycle at the slow corner (hand-off of the release
+  6.48 ns into the next cycle at the slow corner (hand-off of the release
   1.4 run), so the strobe at 10 ns reads the bit that the chain held before
   that cycle's shift, in the order of the ``ScanCells``, and the first
   strobe of an unload reads the last cell's captured value.
 * In ``capture`` the inputs have 3.5 ns plus the insertion, at least
-  4.538 ns, against the 4.285 ns that the test pins' 2.857 ns budget leaves
+  4.627 ns, against the 4.285 ns that the test pins' 2.857 ns budget leaves
   and the 3.942 ns of the lanes. The pulse keeps the 50% duty of the
   ``capture`` constraints.
 
@@ -714,28 +710,29 @@ times from the start of the ``capture`` cycle:
      - can change, fast
      - can change, slow
    * - ``hitN_ready``
-     - 0.817 ns
-     - 2.600 ns
-     - 4.536 ns
-     - 5.820 ns
+     - 0.683 ns
+     - 2.784 ns
+     - 4.621 ns
+     - 5.987 ns
    * - ``cluster_data``, ``cluster_valid``
-     - 0.489 ns
-     - 2.200 ns
-     - 4.536 ns
-     - 5.820 ns
+     - 0.888 ns
+     - 2.384 ns
+     - 4.621 ns
+     - 5.987 ns
    * - ``scan_out``
-     - 2.777 ns
-     - 2.942 ns
-     - 8.096 ns
-     - 9.478 ns
+     - 2.846 ns
+     - 3.127 ns
+     - 8.172 ns
+     - 9.550 ns
 
 ``scan_out`` is the tightest because its exit lockup latch launches it at
 the falling edge, and at the slow corner the budget holds it valid only
-0.56 ns ahead of the rise. The strobe stands 0.05 ns ahead of the rise,
-0.51 ns after ``scan_out`` is held valid and 1.09 ns before the first
-output (``cluster_data[0]``) can change at the fast corner. A strobe ahead of the rise also lets a zero-delay pattern read the
-value that the part shows. In ``shift`` the strobe at 10 ns comes 3.70 ns
-after ``scan_out`` is held valid (slow) and 8.02 ns before it can change
+0.37 ns ahead of the rise. The strobe stands 0.05 ns ahead of the rise,
+0.32 ns after ``scan_out`` is held valid and 1.17 ns before the first
+output (``cluster_data[0]``) can change at the fast corner. A strobe ahead
+of the rise also lets a zero-delay pattern read the value that the part
+shows. In ``shift`` the strobe at 10 ns comes 3.52 ns
+after ``scan_out`` is held valid (slow) and 8.10 ns before it can change
 (fast). ``tap_tdo`` is clocked by ``tck``, which the protocol holds at 0,
 and is not judged. The figures are from the strobe check of the hand-off in
 the release 1.4 run (``clu_top_strobes.tsv`` beside the hand-off timing
@@ -816,27 +813,27 @@ every cell.
    * - Metal1
      - 35 to 60
      - 43.53
-     - 43.82
+     - 43.83
      - M1.j, M1.k
    * - Metal2
      - 35 to 60
      - 45.76
-     - 46.38
+     - 46.45
      - M2.j, M2.k
    * - Metal3
      - 35 to 60
      - 44.31
-     - 46.82
+     - 46.79
      - M3.j, M3.k
    * - Metal4
      - 35 to 60
      - 41.56
-     - 44.73
+     - 44.75
      - M4.j, M4.k
    * - Metal5
      - 35 to 60
      - 39.55
-     - 43.68
+     - 43.67
      - M5.j, M5.k
    * - TopMetal1
      - 25 to 70
@@ -873,9 +870,9 @@ For chip integration:
   no free site for a new cell. They are physical cells and are not counted in
   utilization.
 * The fill is floating metal. Its effect on timing is measured by an own
-  check (below), which fails on setup at the slow corner in the release 1.4
-  run. The hand-off SPEF and timing views come from the unfilled database,
-  as sign-off extracts it.
+  check (below), which passes in the release 1.4 run with +0.093 ns of
+  setup at the slow corner. The hand-off SPEF and timing views come from
+  the unfilled database, as sign-off extracts it.
 
 Timing with fill
 ----------------
@@ -893,35 +890,55 @@ keep-out covers the reset's path from its synchronizer to each engine's
 
 .. list-table:: Flat worst slack with fill (own checks, check-fill-timing)
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 12 28 12 16 16 16
 
    * - Check
+     - Modes
      - Corner
      - Unfilled
      - Filled
+     - Change
    * - setup
+     - ``func``, ``capture``, ``bist``
      - slow
-     - +0.121 ns
-     - -0.235 ns
-   * - hold
+     - +0.155 ns
+     - +0.093 ns
+     - -0.062 ns
+   * - setup
+     - ``shift``
      - slow
-     - +0.173 ns
-     - +0.160 ns
+     - +1.441 ns
+     - +1.379 ns
+     - -0.062 ns
    * - hold
+     - every mode
+     - slow
+     - +0.127 ns
+     - +0.056 ns
+     - -0.071 ns
+   * - hold
+     - every mode
      - fast
      - +0.065 ns
-     - +0.041 ns
+     - +0.046 ns
+     - -0.018 ns
 
-Hold is the same in every mode, and setup in ``func``, ``capture`` and
-``bist``. Setup in ``shift`` goes from +1.407 to +1.386 ns.
+The check passes in the release 1.4 run. The worst setup path in ``func``,
+``capture`` and ``bist``, with the fill and without it, runs from the exit
+lockup latch ``scan_lockup_out_14`` to ``scan_out[14]``. The reset's
+recovery at the engines' flops, which the keep-out protects, goes from
++0.797 to +0.479 ns with the fill.
 
-The check fails in the release 1.4 run, by 0.235 ns of setup at the slow
-corner in ``func``, ``capture`` and ``bist``. The worst path with fill lies
-inside the top's output queue, from ``u_queue.read_q2`` to
-``u_queue.cluster_data[9]``, which the top's sign-off times at +0.214 ns
-without the fill. Its nets gain up to 29 fF from the fill (``net4167``,
-112 to 141 fF, driven by a ``sg13g2_buf_1``). The reset's recovery at the
-engines' flops, which the keep-out protects, has +1.080 ns with the fill.
+It passes because the top's repair now keeps 0.5 ns of setup margin, where
+it kept 0.15 ns (``flow/clu_top/config.mk``). The first build of release 1.4
+failed the check by 0.235 ns of setup at the slow corner, on the output
+queue's read path from ``u_queue.read_q2`` to ``u_queue.cluster_data[9]``,
+which the top's sign-off timed at +0.214 ns without the fill. With the wider
+margin the top was laid out again. Its sign-off at
+the slow corner in ``func``, ``capture`` and ``bist`` now gives at least
+0.570 ns of setup slack to every path that ends inside the top, and at least
+0.621 ns to the paths into ``u_queue.cluster_data``. Only the 16
+``scan_out`` paths are nearer, from +0.281 ns.
 
 Views
 =====
@@ -1047,23 +1064,26 @@ words of the restart alignment, and event T discards its hits of charge 0
 in any case (Speedwell-CLU Interface, section Configuration registers).
 
 Release 1.4 builds revision C again with clock gates, which bring the power
-at the workload from 170.3 mW in release 1.3 to 141.4 mW. Its IDCODE, pins,
+at the workload from 170.3 mW in release 1.3 to 141.2 mW. Its IDCODE, pins,
 outline, the top's supply straps and the feed points are those of release
-1.3; the engine's TopMetal1 straps now run in VSS and VDD pairs, 5 um
-apart, at a pitch of 74.0 um. Every view
-is new again, and the chains hold 1,305 to 1,307 bits where release 1.3's
-held 1,303 or 1,304, so patterns made on release 1.3's netlists are not
-valid on it and must be generated again on release 1.4's hand-off netlists.
+1.3. The engine's TopMetal1 straps now run in VSS and VDD pairs, 5 um
+apart, at a pitch of 74.0 um. Every view is new again, and the chains hold
+1,305 to 1,307 bits where release 1.3's held 1,303 or 1,304, so patterns
+made on release 1.3's netlists are not valid on it and must be generated
+again on release 1.4's hand-off netlists.
+
+The views of the first build of release 1.4 (commit 8232539) are superseded
+too. Its engine is that of the release, with the same figures, but the top
+was laid out again, with 0.5 ns of setup margin in its repair. The top's netlist, GDS, parasitics, timing views and SDCs are
+new. Its chains keep their lengths, but the top's flops stand in a
+different order in them, so patterns made on that build's netlists are not
+valid either.
 
 Open items
 ==========
 
 * The current of each feed point is not measured, and the BIST current
   rests on typical-corner SRAM energy. Both are estimates.
-* With the metal fill extracted, flat timing at the slow corner fails setup
-  by 0.235 ns in ``func``, ``capture`` and ``bist``, on the output queue's
-  read path (``u_queue.read_q2`` to ``u_queue.cluster_data[9]``), as under
-  Timing with fill.
 * Neither the scan protocol nor the DEF SCANCHAINS has been read by an ATPG
   tool, and no patterns were generated or simulated against the protocol.
 * No antenna violation has arisen on the wires of a metal change, so the

@@ -358,6 +358,12 @@ at x = 456 um, against 0.160% at x = 862 um in release 1.3 and 0.076% at
 x = 863 um in the build of b0ec029, which still had release 1.3's straps.
 VSS read 0.065%, against 0.059% and 0.056%.
 
+That build missed flat setup with the metal fill by 0.235 ns in the top's
+output queue. The second release build (commit 955034a), whose top repair
+kept 0.5 ns of setup margin, passed it (+0.093 ns) and drew 141.20 mW at
+the top, with the same engine. Its top setup was +0.281 ns and its drop at
+the workload 0.361%.
+
 A bound of 2.5 ns from the synchronizer to the engines' ``rst_n`` in the
 top's layout constraints, the engine's input budget, was tried first: the
 flow read -0.58 ns on all four paths, because the reset's buffer tree alone

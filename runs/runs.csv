@@ -106,3 +106,8 @@ release_1_4,clu_engine_in_top,8232539,signoff,0.646,,0.064,0,0,538130
 release_1_4,clu_top,cd1e89b,signoff,0.165,,0.056,0,0,332170
 release_1_4,flat,8232539,flat_check,0.121,,0.065,,,
 power_fill_trial,flat,9b7f648,fill_check,0.114,,0.037,,,
+release_1_4_b,clu_engine,955034a,signoff,0.646,,0.064,0,0,538130
+release_1_4_b,clu_engine_in_top,955034a,signoff,0.646,,0.064,0,0,538130
+release_1_4_b,clu_top,955034a,signoff,0.281,,0.099,0,0,330794
+release_1_4_b,flat,955034a,flat_check,0.155,,0.065,,,
+release_1_4_b,flat,955034a,fill_check,0.093,,0.046,,,

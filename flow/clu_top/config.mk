@@ -65,9 +65,9 @@ export HOLD_SLACK_MARGIN = 0.1
 # Repair keeps setup margin in hand: with none, a path of the queue that
 # global routing read at +0.08 ns came out at -0.054 ns from sign-off's
 # extraction (a trial of the input buffers at the pins). At 0.15 ns release
-# 1.4's queue output path met +0.121 ns flat and lost 0.355 ns to the metal
-# fill; with 0.5 ns, on the same engine views, flat setup with fill read
-# +0.114 ns, for 1,300 um2 more cell area.
+# 1.4's first build timed the queue's output path at +0.214 ns at sign-off
+# and -0.235 ns flat with the metal fill; with 0.5 ns flat setup with fill
+# read +0.093 ns.
 export SETUP_SLACK_MARGIN = 0.5
 
 # SPARE CELLS
