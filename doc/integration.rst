@@ -33,9 +33,11 @@ its row and the tables that cite it are brought up together.
        and the antenna decks passing (run record "Release 1.4 runs"). The
        plain form of ``make signoff``, with the kit's extra DRC rules, ran
        on a second clean checkout of the same commit in 103 min and gave
-       the same layouts and figures. The release commit has the build inputs
-       of 955034a and differs from it only in documents, recorded figures
-       and one comment of the top's flow settings. The first build of release 1.4, from commit 8232539, missed
+       the same layouts and figures. The release commit 77b9039 has the build
+       inputs of 955034a and differs from it only in documents, recorded
+       figures and one comment of the top's flow settings. Both forms ran
+       again from clean checkouts of 77b9039 and gave the same verdicts and
+       figures. The first build of release 1.4, from commit 8232539, missed
        flat timing with fill and is superseded by this one.
    * - top sign-off
      - the sign-off run of ``clu_top`` with ``--release`` in the release

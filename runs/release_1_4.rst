@@ -11,7 +11,29 @@ commit 9b7f648), and the second build, of commit 955034a, passed every
 sign-off run and every own check in both forms. The release commit differs
 from 955034a only in documents, ``signoff/pending``, the top's recorded
 figures in ``runs/signoff.csv`` and one comment in
-``flow/clu_top/config.mk``.
+``flow/clu_top/config.mk``. Both forms then ran again at the release commit
+77b9039, with the same verdicts and figures.
+
+Release commit 77b9039
+======================
+
+Two more clean clones, of 77b9039, ran side by side from 13:59, each with
+an empty build folder and an empty HOME::
+
+    make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release    1:31:25 (5,485 s)
+    make signoff NUM_CORES=6                            1:37:52 (5,872 s) (plain form, the kit's extra DRC rules)
+
+Both gave SIGNOFF PASS at ``clu_engine`` (30 checks), ``clu_engine_in_top``
+(30) and ``clu_top`` (31, with ``goals``, ``levels`` and ``record``), and
+every own check and the antenna decks passed. Every sign-off figure and
+every summary line of the own checks equals that of the build of 955034a
+in the same form (compared line by line), and the top's DRC ran 590 rules
+in the release form and 862 in the plain form without a marker. On the
+release form's build ``make handoff`` passed in 74 s. ``.ci/run`` passed on
+a clean clone of 77b9039 with an empty HOME in 309 s. ``make
+checks-selftest`` passed on the release form's build of 955034a in 441 s,
+each of its 50 bad inputs failing as it must; no script that it runs
+changed in 77b9039.
 
 Second build, commit 955034a
 ============================

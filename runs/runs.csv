@@ -111,3 +111,8 @@ release_1_4_b,clu_engine_in_top,955034a,signoff,0.646,,0.064,0,0,538130
 release_1_4_b,clu_top,955034a,signoff,0.281,,0.099,0,0,330794
 release_1_4_b,flat,955034a,flat_check,0.155,,0.065,,,
 release_1_4_b,flat,955034a,fill_check,0.093,,0.046,,,
+release_1_4_c,clu_engine,77b9039,signoff,0.646,,0.064,0,0,538130
+release_1_4_c,clu_engine_in_top,77b9039,signoff,0.646,,0.064,0,0,538130
+release_1_4_c,clu_top,77b9039,signoff,0.281,,0.099,0,0,330794
+release_1_4_c,flat,77b9039,flat_check,0.155,,0.065,,,
+release_1_4_c,flat,77b9039,fill_check,0.093,,0.046,,,
