@@ -14,8 +14,8 @@ module clu_bist_sequencer (
 
     output logic            hold_n,            // low holds the data path in reset
 
+    output logic            status_started,    // a run since rst_n
     output logic            status_done,
-    output logic            status_running,
     output logic [17:0]     status_fail
 );
 
@@ -53,7 +53,9 @@ module clu_bist_sequencer (
     end
 
     // SEQUENCE
-    // A request during a run is acknowledged and dropped.
+    // A request during a run is acknowledged and dropped. Each change of the
+    // status moves one of started and done, never both, since the TAP
+    // crosses them separately.
     state_t     state;
     logic [1:0] wait_count;
     logic       all_done;
@@ -66,8 +68,8 @@ module clu_bist_sequencer (
             wait_count     <= 2'd0;
             bist_start     <= 1'b0;
             hold_n         <= 1'b1;
+            status_started <= 1'b0;
             status_done    <= 1'b0;
-            status_running <= 1'b0;
             status_fail    <= 18'd0;
         end else begin
             case (state)
@@ -76,8 +78,8 @@ module clu_bist_sequencer (
                         state          <= ENTER;
                         wait_count     <= ENTER_CYCLES;
                         hold_n         <= 1'b0;
+                        status_started <= 1'b1;
                         status_done    <= 1'b0;
-                        status_running <= 1'b1;
                         status_fail    <= 18'd0;
                     end
                 end
@@ -105,7 +107,6 @@ module clu_bist_sequencer (
                         state          <= IDLE;
                         hold_n         <= 1'b1;
                         status_done    <= 1'b1;
-                        status_running <= 1'b0;
                     end else begin
                         wait_count <= wait_count - 2'd1;
                     end

@@ -232,15 +232,20 @@ module clu_lane_slice
 
     // Ready assumes the word in flight on the port will arrive, so the skid
     // buffer always has a place for it. While the lane discards up to its
-    // restart marker it takes a word only every other cycle and not while a
-    // marker waits in the skid buffer, so it takes nothing past that marker.
+    // restart marker, ready falls for the cycle after each word taken and
+    // stays low while a marker waits in the skid buffer, so the lane takes
+    // nothing past that marker. The port's valid is the one input that
+    // reaches ready without a register; it also goes straight into the
+    // capture register.
     logic ready_next;
     logic seeking;
+    logic taking;
     logic holding;
 
     assign seeking    = (state_next == SEEK) || (state_next == DISCARD);
+    assign taking     = lane_valid && lane_ready;
     assign holding    = (state_next == WAIT_TARGET) || (state_next == WAIT_ALIGNED) || ((state == RUN) && !lead_ok)
-                        || (seeking && (lane_ready || (markers_held_next != 2'd0)));
+                        || (seeking && (taking || (markers_held_next != 2'd0)));
     assign ready_next = !holding && (({1'b0, count_next} + {2'b00, lane_ready}) <= 3'd2);
 
     always_ff @(posedge clk or negedge rst_n) begin

@@ -9,8 +9,8 @@ module clu_tap (
     input  logic        status_rst_n,      // rst_n, synchronized to tck
     output logic        run_request,
     input  logic        run_acknowledge,   // clk domain
+    input  logic        bist_started,      // clk domain
     input  logic        bist_done,         // clk domain
-    input  logic        bist_running,      // clk domain
     input  logic [17:0] bist_fail          // clk domain, stable while bist_done
 );
 
@@ -94,48 +94,57 @@ module clu_tap (
     end
 
     // INSTRUCTION REGISTER
+    // The shifted instruction becomes current at the falling edge in
+    // Update-IR, as IEEE 1149.1 has it.
     logic [3:0] instruction;
     logic [3:0] ir_shift;
 
     always_ff @(posedge tck or negedge trst_n) begin
         if (!trst_n) begin
+            ir_shift <= IR_CAPTURE;
+        end else if (state == CAPTURE_IR) begin
+            ir_shift <= IR_CAPTURE;
+        end else if (state == SHIFT_IR) begin
+            ir_shift <= {tdi, ir_shift[3:1]};
+        end
+    end
+
+    always_ff @(negedge tck or negedge trst_n) begin
+        if (!trst_n) begin
             instruction <= IR_IDCODE;
-            ir_shift    <= IR_CAPTURE;
-        end else begin
-            case (state)
-                TEST_LOGIC_RESET: instruction <= IR_IDCODE;
-                CAPTURE_IR:       ir_shift    <= IR_CAPTURE;
-                SHIFT_IR:         ir_shift    <= {tdi, ir_shift[3:1]};
-                UPDATE_IR:        instruction <= ir_shift;
-                default:          ;
-            endcase
+        end else if (state == TEST_LOGIC_RESET) begin
+            instruction <= IR_IDCODE;
+        end else if (state == UPDATE_IR) begin
+            instruction <= ir_shift;
         end
     end
 
     // STATUS COPY
-    // done and running come through synchronizers. The fail bits are taken
-    // once, after done has been seen, and done_copy rises with them. Only
-    // done_copy is cleared at once by rst_n, and the fail bits are read
+    // The clk side crosses two flags, started (a run since rst_n) and done,
+    // and changes only one of them at a time, so every resolution of the two
+    // synchronizers reads as the old or the new status. The fail bits are
+    // taken once, after done has been seen, and done_copy rises with them.
+    // Only done_copy is cleared at once by rst_n, and the fail bits are read
     // through it, so a capture racing rst_n sees the old result or zeros but
     // never done without its fail bits.
+    logic        started_sync;
     logic        done_sync;
-    logic        running_sync;
     logic        done_copy;
     logic [17:0] fail_copy;
     logic [17:0] fail_shown;
+
+    sync_2ff u_sync_started (
+        .clk   (tck),
+        .rst_n (status_rst_n),
+        .d     (bist_started),
+        .q     (started_sync)
+    );
 
     sync_2ff u_sync_done (
         .clk   (tck),
         .rst_n (status_rst_n),
         .d     (bist_done),
         .q     (done_sync)
-    );
-
-    sync_2ff u_sync_running (
-        .clk   (tck),
-        .rst_n (status_rst_n),
-        .d     (bist_running),
-        .q     (running_sync)
     );
 
     always_ff @(posedge tck or negedge status_rst_n) begin
@@ -154,13 +163,16 @@ module clu_tap (
         end
     end
 
-    assign fail_shown = done_copy ? fail_copy : 18'd0;
-
     // RUN REQUEST
-    // Four-phase handshake. The request stays up until the clk side has
-    // acknowledged it, and an Update-IR while the acknowledge is still up is
-    // ignored, so one Update-IR never starts two runs.
+    // Four-phase handshake. The request is made at the falling edge in
+    // Update-IR, where the instruction becomes current, and stays up until
+    // the clk side has acknowledged it. An Update-IR while the acknowledge is
+    // still up is ignored, so one Update-IR never starts two runs. trst_n
+    // leaves a request that has been made alone.
     logic acknowledge_sync;
+    logic request_made;
+    logic requested;
+    logic run_seen;
 
     sync_2ff u_sync_acknowledge (
         .clk   (tck),
@@ -169,15 +181,39 @@ module clu_tap (
         .q     (acknowledge_sync)
     );
 
-    always_ff @(posedge tck or negedge status_rst_n) begin
+    assign request_made = (state == UPDATE_IR) && (ir_shift == IR_MBIST_RUN) && !acknowledge_sync;
+
+    always_ff @(negedge tck or negedge status_rst_n) begin
         if (!status_rst_n) begin
             run_request <= 1'b0;
         end else if (acknowledge_sync) begin
             run_request <= 1'b0;
-        end else if ((state == UPDATE_IR) && (ir_shift == IR_MBIST_RUN)) begin
+        end else if (request_made) begin
             run_request <= 1'b1;
         end
     end
+
+    // The status shows running from the request until the clk side's run is
+    // seen, which also hides the done of an earlier run.
+    assign run_seen = started_sync && !done_copy;
+
+    always_ff @(negedge tck or negedge status_rst_n) begin
+        if (!status_rst_n) begin
+            requested <= 1'b0;
+        end else if (request_made) begin
+            requested <= 1'b1;
+        end else if (run_seen) begin
+            requested <= 1'b0;
+        end
+    end
+
+    // STATUS WORD
+    logic shown_running;
+    logic shown_done;
+
+    assign shown_running = requested || run_seen;
+    assign shown_done    = done_copy && !requested;
+    assign fail_shown    = shown_done ? fail_copy : 18'd0;
 
     // DATA REGISTERS
     // One shift register serves every instruction. Its length sets where tdi
@@ -185,7 +221,7 @@ module clu_tap (
     logic [31:0] dr_shift;
     logic [19:0] status_word;
 
-    assign status_word = {fail_shown, running_sync, done_copy};
+    assign status_word = {fail_shown, shown_running, shown_done};
 
     always_ff @(posedge tck or negedge trst_n) begin
         if (!trst_n) begin

@@ -499,7 +499,7 @@ module clu_top
     logic        run_request;
     logic        run_acknowledge;
     logic        status_done;
-    logic        status_running;
+    logic        status_started;
     logic [17:0] status_fail;
 
     clu_bist_sequencer u_bist (
@@ -514,7 +514,7 @@ module clu_top
         .queue_fail      (queue_bist_fail),
         .hold_n          (hold_n),
         .status_done     (status_done),
-        .status_running  (status_running),
+        .status_started  (status_started),
         .status_fail     (status_fail)
     );
 
@@ -529,7 +529,7 @@ module clu_top
         .run_request     (run_request),
         .run_acknowledge (run_acknowledge),
         .bist_done       (status_done),
-        .bist_running    (status_running),
+        .bist_started    (status_started),
         .bist_fail       (status_fail)
     );
 
