@@ -103,12 +103,13 @@ reason = "with test_mode set every clk register's clear takes rst_n directly, so
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "the IEEE 1149.1 test reset of the TAP alone; it is released with tap_tms high, so the controller stays in Test-Logic-Reset whatever the release timing"
+to = ["u_tap.state*", "u_tap.ir_shift*", "u_tap.instruction*", "u_tap.dr_shift*", "u_tap.tdo*"]
+reason = "the IEEE 1149.1 test reset of the TAP controller, instruction register and data register alone; it is released with tap_tms high, so the controller stays in Test-Logic-Reset whatever the release timing. Its assertion reaches the MBIST_RUN request only through the controller state: before the falling edge in Update-IR no request is made, since the instruction never became current, and a request once made has no trst_n"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.run_request", "u_bist.run_acknowledge", "u_bist.status_done", "u_bist.status_running"]
-reason = "the MBIST_RUN request and its acknowledge, and the BIST done and running flags, each through a two-stage synchronizer"
+from = ["u_tap.run_request", "u_bist.run_acknowledge", "u_bist.status_started", "u_bist.status_done"]
+reason = "the MBIST_RUN request and its acknowledge, and the BIST started and done flags, each through a two-stage synchronizer; the clk side changes at most one of started and done at an edge, so the TAP reads the status before or after that edge, never a mix"
 
 [[crossing]]
 scheme = "qualified"
