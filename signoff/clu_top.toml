@@ -108,8 +108,8 @@ reason = "the IEEE 1149.1 test reset of the TAP controller, instruction register
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.run_request", "u_bist.run_acknowledge", "u_bist.status_started", "u_bist.status_done"]
-reason = "the MBIST_RUN request and its acknowledge, and the BIST started and done flags, each through a two-stage synchronizer; the clk side changes at most one of started and done at an edge, so the TAP reads the status before or after that edge, never a mix"
+from = ["u_tap.run_request", "u_bist.run_acknowledge", "u_bist.status_done"]
+reason = "the MBIST_RUN request and its acknowledge, and the BIST done flag, each through a two-stage synchronizer; the TAP shows running from its request and reads done only once it has seen the acknowledge, at whose edge the clk side cleared done for the new run, so no resolution of the synchronizers shows a mix"
 
 [[crossing]]
 scheme = "qualified"

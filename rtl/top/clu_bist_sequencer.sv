@@ -14,7 +14,6 @@ module clu_bist_sequencer (
 
     output logic            hold_n,            // low holds the data path in reset
 
-    output logic            status_started,    // a run since rst_n
     output logic            status_done,
     output logic [17:0]     status_fail
 );
@@ -53,9 +52,9 @@ module clu_bist_sequencer (
     end
 
     // SEQUENCE
-    // A request during a run is acknowledged and dropped. Each change of the
-    // status moves one of started and done, never both, since the TAP
-    // crosses them separately.
+    // A request during a run is acknowledged and dropped. A request that
+    // starts a run clears done at the edge that acknowledges it, which the
+    // TAP relies on.
     state_t     state;
     logic [1:0] wait_count;
     logic       all_done;
@@ -68,7 +67,6 @@ module clu_bist_sequencer (
             wait_count     <= 2'd0;
             bist_start     <= 1'b0;
             hold_n         <= 1'b1;
-            status_started <= 1'b0;
             status_done    <= 1'b0;
             status_fail    <= 18'd0;
         end else begin
@@ -78,7 +76,6 @@ module clu_bist_sequencer (
                         state          <= ENTER;
                         wait_count     <= ENTER_CYCLES;
                         hold_n         <= 1'b0;
-                        status_started <= 1'b1;
                         status_done    <= 1'b0;
                         status_fail    <= 18'd0;
                     end

@@ -9,7 +9,6 @@ module clu_tap (
     input  logic        status_rst_n,      // rst_n, synchronized to tck
     output logic        run_request,
     input  logic        run_acknowledge,   // clk domain
-    input  logic        bist_started,      // clk domain
     input  logic        bist_done,         // clk domain
     input  logic [17:0] bist_fail          // clk domain, stable while bist_done
 );
@@ -119,50 +118,6 @@ module clu_tap (
         end
     end
 
-    // STATUS COPY
-    // The clk side crosses two flags, started (a run since rst_n) and done,
-    // and changes only one of them at a time, so every resolution of the two
-    // synchronizers reads as the old or the new status. The fail bits are
-    // taken once, after done has been seen, and done_copy rises with them.
-    // Only done_copy is cleared at once by rst_n, and the fail bits are read
-    // through it, so a capture racing rst_n sees the old result or zeros but
-    // never done without its fail bits.
-    logic        started_sync;
-    logic        done_sync;
-    logic        done_copy;
-    logic [17:0] fail_copy;
-    logic [17:0] fail_shown;
-
-    sync_2ff u_sync_started (
-        .clk   (tck),
-        .rst_n (status_rst_n),
-        .d     (bist_started),
-        .q     (started_sync)
-    );
-
-    sync_2ff u_sync_done (
-        .clk   (tck),
-        .rst_n (status_rst_n),
-        .d     (bist_done),
-        .q     (done_sync)
-    );
-
-    always_ff @(posedge tck or negedge status_rst_n) begin
-        if (!status_rst_n) begin
-            done_copy <= 1'b0;
-        end else begin
-            done_copy <= done_sync;
-        end
-    end
-
-    always_ff @(posedge tck) begin
-        if (!done_sync) begin
-            fail_copy <= 18'd0;
-        end else if (!done_copy) begin
-            fail_copy <= bist_fail;
-        end
-    end
-
     // RUN REQUEST
     // Four-phase handshake. The request is made at the falling edge in
     // Update-IR, where the instruction becomes current, and stays up until
@@ -171,8 +126,6 @@ module clu_tap (
     // leaves a request that has been made alone.
     logic acknowledge_sync;
     logic request_made;
-    logic requested;
-    logic run_seen;
 
     sync_2ff u_sync_acknowledge (
         .clk   (tck),
@@ -193,26 +146,75 @@ module clu_tap (
         end
     end
 
-    // The status shows running from the request until the clk side's run is
-    // seen, which also hides the done of an earlier run.
-    assign run_seen = started_sync && !done_copy;
+    // STATUS COPY
+    // The status follows the TAP's own request: running from the request
+    // until the clk side has taken it and then reported done. The clk side
+    // clears done at the edge at which it acknowledges, so done is read only
+    // once the acknowledge has been seen, and is then the new run's even when
+    // tck stopped through the whole run. The fail bits are taken with it,
+    // while the clk side holds them. rst_n clears done_copy at once, and the
+    // fail bits are read through it, so a capture racing rst_n sees the old
+    // result or zeros but never done without its fail bits.
+    typedef enum logic [1:0] {
+        STATUS_SHOWN,
+        STATUS_REQUESTED,
+        STATUS_TAKEN
+    } status_state_t;
 
-    always_ff @(negedge tck or negedge status_rst_n) begin
+    status_state_t status_state;
+    logic          done_sync;
+    logic          done_copy;
+    logic [17:0]   fail_copy;
+
+    sync_2ff u_sync_done (
+        .clk   (tck),
+        .rst_n (status_rst_n),
+        .d     (bist_done),
+        .q     (done_sync)
+    );
+
+    always_ff @(posedge tck or negedge status_rst_n) begin
         if (!status_rst_n) begin
-            requested <= 1'b0;
-        end else if (request_made) begin
-            requested <= 1'b1;
-        end else if (run_seen) begin
-            requested <= 1'b0;
+            status_state <= STATUS_SHOWN;
+            done_copy    <= 1'b0;
+        end else begin
+            case (status_state)
+                STATUS_SHOWN: begin
+                    if (run_request) begin
+                        status_state <= STATUS_REQUESTED;
+                        done_copy    <= 1'b0;
+                    end
+                end
+
+                STATUS_REQUESTED: begin
+                    if (acknowledge_sync) begin
+                        status_state <= STATUS_TAKEN;
+                    end
+                end
+
+                default: begin
+                    if (done_sync) begin
+                        status_state <= STATUS_SHOWN;
+                        done_copy    <= 1'b1;
+                    end
+                end
+            endcase
+        end
+    end
+
+    always_ff @(posedge tck) begin
+        if ((status_state == STATUS_TAKEN) && done_sync) begin
+            fail_copy <= bist_fail;
         end
     end
 
     // STATUS WORD
-    logic shown_running;
-    logic shown_done;
+    logic        shown_running;
+    logic        shown_done;
+    logic [17:0] fail_shown;
 
-    assign shown_running = requested || run_seen;
-    assign shown_done    = done_copy && !requested;
+    assign shown_running = (status_state != STATUS_SHOWN) || run_request;
+    assign shown_done    = (status_state == STATUS_SHOWN) && done_copy && !run_request;
     assign fail_shown    = shown_done ? fail_copy : 18'd0;
 
     // DATA REGISTERS

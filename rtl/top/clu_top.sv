@@ -499,7 +499,6 @@ module clu_top
     logic        run_request;
     logic        run_acknowledge;
     logic        status_done;
-    logic        status_started;
     logic [17:0] status_fail;
 
     clu_bist_sequencer u_bist (
@@ -514,7 +513,6 @@ module clu_top
         .queue_fail      (queue_bist_fail),
         .hold_n          (hold_n),
         .status_done     (status_done),
-        .status_started  (status_started),
         .status_fail     (status_fail)
     );
 
@@ -529,7 +527,6 @@ module clu_top
         .run_request     (run_request),
         .run_acknowledge (run_acknowledge),
         .bist_done       (status_done),
-        .bist_started    (status_started),
         .bist_fail       (status_fail)
     );
 
