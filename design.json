@@ -77,6 +77,9 @@
       "+test=reset_clk",
       "+test=reset_tap",
       "+test=tap",
+      "+test=lanes_half_rate",
+      "+test=tap_update_edge",
+      "+test=status_sweep",
       "+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+7"
     ],
     "timescale": "1ns/1ps"

@@ -25,6 +25,8 @@ module clu_tb;
     localparam logic [3:0]  IR_CAPTURE      = 4'b0101;
     localparam logic [31:0] IDCODE_VALUE    = 32'h3C1D_0001;
     localparam int          STATUS_BITS     = 20;
+    localparam logic [19:0] STATUS_RUNNING  = 20'h00002;
+    localparam logic [19:0] STATUS_DONE     = 20'h00001;   // clean run
     localparam real         TCK_PERIOD_NS   = 50.0;
     localparam int          BIST_CYCLES     = 5132;   // from the pairs' start to done
     localparam int          BIST_HOLD_EXTRA = 100;    // most cycles a run holds the lanes beyond that
@@ -43,6 +45,7 @@ module clu_tb;
     logic tck = 1'b0;
     bit   tck_running = 1'b1;
     int   tck_edges = 0;
+    real  tck_period_ns = TCK_PERIOD_NS;   // changed only while tck is stopped
 
     initial begin
         clk_period_ns = 7.142;
@@ -54,7 +57,7 @@ module clu_tb;
     initial begin
         #(11.3);
         forever begin
-            #(TCK_PERIOD_NS / 2.0);
+            #(tck_period_ns / 2.0);
             if (tck) begin
                 tck = 1'b0;
             end else begin
@@ -163,6 +166,17 @@ module clu_tb;
     int          source_gap = 0;                         // +source_gap=N: N more idle cycles before each word (a bad input for the held-lane check)
     int          withdraw_percent = 0;                   // chance that a word not taken is withdrawn for one to three cycles
     int          withdrawn = 0;
+    int          lane_cadence [LANES] = '{default: 1};   // valid in one cycle of this many, the word held until taken
+    longint      cadence_origin = 0;
+    longint      cadence_last [LANES] = '{default: -100};
+
+    // A lane with a cadence offers only at its phase from cadence_origin, and
+    // never in two cycles closer than its cadence, also when the origin moves.
+    function automatic bit cadence_open(int lane);
+        if (lane_cadence[lane] <= 1)
+            return 1'b1;
+        return (cycle - cadence_origin) % lane_cadence[lane] == 0 && cycle - cadence_last[lane] >= lane_cadence[lane];
+    endfunction
 
     // Accepted words
     longint      last_input_cycle = 0;
@@ -467,6 +481,11 @@ module clu_tb;
         $display("restart %0d: lanes realigned to event %0d at cycle %0d", restart_count, target, cycle);
     endfunction
 
+    function automatic bit lane_discarding(int lane);
+        return (restart_pending && !restart_seen[lane])
+               || (align_pending && lane_event_valid[lane] && lane_event[lane] != restart_target);
+    endfunction
+
     // ACCEPTED WORD
     longint      last_take [LANES] = '{default: 0};
     bit          discard_take [LANES] = '{default: 1'b0};  // the last word taken was discarded by the restart
@@ -488,8 +507,7 @@ module clu_tb;
             min_pixels_raised = 1'b1;
 
         // While discarding, a lane takes a word only every other cycle.
-        discarding = (restart_pending && !restart_seen[lane])
-                     || (align_pending && lane_event_valid[lane] && lane_event[lane] != restart_target);
+        discarding = lane_discarding(lane);
         if (discard_take[lane] && last_take[lane] == cycle - 1)
             fail($sformatf("lane %0d took %h in the cycle after a word it discarded", lane, word));
         discard_take[lane] = discarding;
@@ -566,9 +584,76 @@ module clu_tb;
         end
     endfunction
 
+    // DISCARDING LANES
+    // While a lane discards after a restart, its ready falls only in the
+    // cycle after it has taken a word, and a word on offer is taken within
+    // SEEK_TAKE_LIMIT cycles of its first offer, whatever the sender's
+    // cadence. Values are those seen at the clk edge, before the lane's own
+    // take at that edge is counted.
+    localparam int SEEK_TAKE_LIMIT = 16;
+
+    bit     seek_watch = 1'b0;
+    bit     seek_ready [LANES] = '{default: 1'b0};          // at the edge before
+    bit     seek_taken [LANES] = '{default: 1'b0};
+    bit     seek_discarding [LANES] = '{default: 1'b0};
+    longint seek_offered [LANES] = '{default: -1};          // edge of the first offer of the word on offer
+    int     seek_worst = 0;                                  // most edges from a first offer to its take
+    int     seek_falls = 0;
+    int     seek_bad_falls [LANES] = '{default: 0};          // falls after no take, since the trial began
+    int     seek_stalls_from = 0;
+
+    // Lane 0 at the first edge with hit0_ready high after a restart
+    bit     first_ready_armed = 1'b0;
+    longint first_ready_cycle = 0;
+    bit     first_ready_valid = 1'b0;
+
+    function automatic void watch_seek_before();
+        bit active;
+        active = seek_watch && rst_n && edges_since_release >= 3 && !bist_hold;
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (active && seek_discarding[lane] && seek_ready[lane] && !hit_ready[lane]) begin
+                seek_falls++;
+                if (!seek_taken[lane]) begin
+                    seek_bad_falls[lane]++;
+                    if (seek_bad_falls[lane] == 1)
+                        fail($sformatf("hit%0d_ready fell while the lane was discarding, in a cycle after no word was taken",
+                                       lane));
+                end
+            end
+            if (active && lane_discarding(lane)) begin
+                if (hit_valid[lane] && seek_offered[lane] < 0)
+                    seek_offered[lane] = cycle;
+                if (hit_valid[lane] && hit_ready[lane]) begin
+                    if (int'(cycle - seek_offered[lane]) > seek_worst)
+                        seek_worst = int'(cycle - seek_offered[lane]);
+                    seek_offered[lane] = -1;
+                end else if (seek_offered[lane] >= 0 && cycle - seek_offered[lane] == SEEK_TAKE_LIMIT) begin
+                    fail($sformatf("lane %0d discarding: the word offered at edge %0d was not taken within %0d edges (valid in 1 of %0d cycles)",
+                                   lane, seek_offered[lane], SEEK_TAKE_LIMIT, lane_cadence[lane]));
+                end
+            end else begin
+                seek_offered[lane] = -1;
+            end
+        end
+        if (first_ready_armed && rst_n && hit_ready[0]) begin
+            first_ready_armed = 1'b0;
+            first_ready_cycle = cycle;
+            first_ready_valid = hit_valid[0];
+        end
+    endfunction
+
+    function automatic void watch_seek_after();
+        for (int lane = 0; lane < LANES; lane++) begin
+            seek_ready[lane]      = hit_ready[lane];
+            seek_taken[lane]      = hit_valid[lane] && hit_ready[lane];
+            seek_discarding[lane] = lane_discarding(lane);
+        end
+    endfunction
+
     // CLOCK EDGE
     always @(posedge clk) begin
         cycle = cycle + 1;
+        watch_seek_before();
 
         // Lane handshakes and drivers
         for (int lane = 0; lane < LANES; lane++) begin
@@ -591,8 +676,10 @@ module clu_tb;
                 else
                     lane_wait[lane]--;
             end
-            next_valid[lane] = lane_offering[lane];
-            next_data[lane]  = lane_offering[lane] ? lane_words[lane][lane_next[lane]][31:0] : random_next();
+            next_valid[lane] = lane_offering[lane] && cadence_open(lane);
+            if (next_valid[lane])
+                cadence_last[lane] = cycle;
+            next_data[lane]  = next_valid[lane] ? lane_words[lane][lane_next[lane]][31:0] : random_next();
         end
 
         for (int lane = 0; lane < LANES; lane++)
@@ -600,6 +687,7 @@ module clu_tb;
                 lane_stalls[lane]++;
                 stat_last_stall[lane] = cycle;
             end
+        watch_seek_after();
 
         // Output handshake
         if (cluster_valid && cluster_ready && checks_on && reset_acted) begin
@@ -753,12 +841,15 @@ module clu_tb;
             fail($sformatf("IR capture %b, expected %b", captured, IR_CAPTURE));
     endtask
 
+    realtime last_capture_time;              // rising tck edge that left Capture-DR
+
     task automatic tap_shift_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
         bit tdo;
         data_out = '0;
         tap_clock(1'b1, 1'b0, tdo);
         tap_clock(1'b0, 1'b0, tdo);
         tap_clock(1'b0, 1'b0, tdo);
+        last_capture_time = $realtime;
         for (int i = 0; i < length; i++) begin
             tap_clock(i == length - 1, data_in[i], tdo);
             data_out[i] = tdo;
@@ -867,42 +958,86 @@ module clu_tb;
             fail($sformatf("IR capture %b, expected %b", captured, IR_CAPTURE));
     endtask
 
-    // The lanes must drop ready within 12 clk cycles of Update-IR and keep it
-    // low, with cluster_valid low, until the run can have ended.
-    int bist_held_cycles;
+    // The request is made at the falling tck edge in Update-IR, where the
+    // instruction becomes current. Every hitN_ready and cluster_valid must be
+    // low after the fourth clk edge that follows it.
+    localparam int BIST_DROP_CYCLES = 4;
+    localparam int BIST_DROP_WATCH  = 12;
+
+    realtime request_time;
+    realtime request_clk_time;               // the last clk edge before the request
+    longint  request_cycle;
+    int      bist_drop_cycles;               // clk edges from the request until all are low
+
+    task automatic watch_bist_drop();
+        int       last_high;
+        bit [4:0] seen;
+        @(negedge tck);
+        request_time     = $realtime;
+        request_cycle    = cycle;
+        request_clk_time = clk_edge_time;
+        last_high = -1;
+        seen      = '0;
+        if (hit_ready[0] || hit_ready[1] || hit_ready[2] || hit_ready[3] || cluster_valid)
+            last_high = 0;
+        for (int edges = 1; edges <= BIST_DROP_WATCH; edges++) begin
+            @(posedge clk);
+            #(0.1);
+            if (hit_ready[0] || hit_ready[1] || hit_ready[2] || hit_ready[3] || cluster_valid) begin
+                last_high = edges;
+                seen      = {cluster_valid, hit_ready[3], hit_ready[2], hit_ready[1], hit_ready[0]};
+            end
+        end
+        bist_drop_cycles = last_high + 1;
+        if (last_high < BIST_DROP_WATCH)
+            $display("MBIST_RUN: every hitN_ready and cluster_valid low from clk edge %0d after the falling tck edge in Update-IR",
+                     bist_drop_cycles);
+        if (last_high >= BIST_DROP_CYCLES)
+            fail($sformatf("ready %b or cluster_valid %b at clk edge %0d after the falling tck edge in Update-IR of MBIST_RUN, expected every one low from edge %0d",
+                           seen[3:0], seen[4], last_high, BIST_DROP_CYCLES));
+    endtask
+
+    // The lanes must stay held, with cluster_valid low, until the run can have
+    // ended. Counted in clk edges from the request. The restart is expected
+    // only once the lanes have been low from edge 12 to 20, so that a design
+    // that never holds them is not also taken to restart.
+    localparam int BIST_HOLD_SEEN = 20;
+
+    int     bist_held_cycles;
+    longint hold_end_cycle;                  // first clk edge after which a lane is ready again
 
     task automatic watch_bist_hold();
         int held_cycles;
         bist_hold = 1'b1;
+        @(negedge tck);
         repeat (12) @(posedge clk);
-        begin_restart();
+        #(0.1);
         held_cycles = 12;
-        while (!(hit_ready[0] || hit_ready[1] || hit_ready[2] || hit_ready[3]) && held_cycles < 20000) begin
-            if (cluster_valid)
-                fail("cluster_valid high while MBIST_RUN holds the data path");
+        while (!(hit_ready[0] || hit_ready[1] || hit_ready[2] || hit_ready[3]) && held_cycles < BIST_HOLD_SEEN) begin
             @(posedge clk);
+            #(0.1);
             held_cycles++;
         end
-        if (held_cycles < BIST_CYCLES)
+        if (hit_ready[0] || hit_ready[1] || hit_ready[2] || hit_ready[3]) begin
             fail($sformatf("a lane was ready %0d cycles after MBIST_RUN, before the run could end", held_cycles));
-        if (held_cycles >= 20000)
-            fail("the lanes stayed held 20000 cycles after MBIST_RUN");
-        $display("lanes held %0d cycles from Update-IR of MBIST_RUN", held_cycles);
+        end else begin
+            begin_restart();
+            while (!(hit_ready[0] || hit_ready[1] || hit_ready[2] || hit_ready[3]) && held_cycles < 20000) begin
+                if (cluster_valid)
+                    fail("cluster_valid high while MBIST_RUN holds the data path");
+                @(posedge clk);
+                #(0.1);
+                held_cycles++;
+            end
+            if (held_cycles < BIST_CYCLES)
+                fail($sformatf("a lane was ready %0d cycles after MBIST_RUN, before the run could end", held_cycles));
+            if (held_cycles >= 20000)
+                fail("the lanes stayed held 20000 cycles after MBIST_RUN");
+            $display("lanes ready again from clk edge %0d after the falling tck edge in Update-IR of MBIST_RUN", held_cycles);
+        end
+        hold_end_cycle   = cycle;
         bist_held_cycles = held_cycles;
         bist_hold        = 1'b0;
-    endtask
-
-    // Every hitN_ready and cluster_valid must be low after the fourth clk
-    // edge that follows the tck edge leaving Update-IR.
-    localparam int BIST_DROP_CYCLES = 4;
-
-    task automatic watch_bist_drop();
-        @(posedge tck);
-        repeat (BIST_DROP_CYCLES) @(posedge clk);
-        #(0.1);
-        if (hit_ready[0] || hit_ready[1] || hit_ready[2] || hit_ready[3] || cluster_valid)
-            fail($sformatf("ready %b%b%b%b or cluster_valid %b high %0d clk cycles after the tck edge that left Update-IR of MBIST_RUN",
-                           hit_ready[3], hit_ready[2], hit_ready[1], hit_ready[0], cluster_valid, BIST_DROP_CYCLES));
     endtask
 
     task automatic mbist_start();
@@ -913,6 +1048,17 @@ module clu_tb;
             watch_bist_drop();
         join_none
         tap_clock(1'b0, 1'b0, tdo);
+    endtask
+
+    // As above, but returns at the falling tck edge in Update-IR, with tap_tms
+    // still high; the caller sets it before the next rising edge.
+    task automatic mbist_request_edge();
+        shift_to_update_ir(IR_MBIST_RUN);
+        fork
+            watch_bist_hold();
+            watch_bist_drop();
+        join_none
+        @(negedge tck);
     endtask
 
     task automatic mbist_wait(output logic [STATUS_BITS-1:0] status, input int limit_us);
@@ -949,8 +1095,8 @@ module clu_tb;
     function automatic real rst_minimum_ns();
         real length;
         length = 4.0 * clk_period_ns;
-        if (tck_running && 3.0 * TCK_PERIOD_NS > length)
-            length = 3.0 * TCK_PERIOD_NS;
+        if (tck_running && 3.0 * tck_period_ns > length)
+            length = 3.0 * tck_period_ns;
         return length;
     endfunction
 
@@ -964,7 +1110,7 @@ module clu_tb;
 
     task automatic pulse_trst_n();
         trst_n = 1'b0;
-        #(TCK_PERIOD_NS);
+        #(tck_period_ns);
         trst_n = 1'b1;
     endtask
 
@@ -2577,13 +2723,16 @@ module clu_tb;
     task automatic reset_in_request(int which, int offset);
         logic [STATUS_BITS-1:0] status;
         bit                     tdo;
-        realtime                update_entry;
+        real                    delay_ns;
+        bit                     after_update;
+        string                  side;
 
         shift_to_update_ir(IR_MBIST_RUN);
-        update_entry = $realtime;
+        delay_ns     = real'(offset) * clk_period_ns + 0.4 + 0.1 * real'(offset);
+        after_update = delay_ns > tck_period_ns / 2.0;
         fork
             begin
-                #(real'(offset) * clk_period_ns + 0.4 + 0.1 * real'(offset));
+                #(delay_ns);
                 if (which == 0)
                     pulse_rst_n();
                 else if (which == 1)
@@ -2596,7 +2745,9 @@ module clu_tb;
         repeat (4) @(posedge tck);
 
         if (which == 1) begin
-            // trst_n alone: the run either never started or runs to a pass
+            // trst_n alone: ahead of the falling edge in Update-IR no run
+            // starts, and from that edge on the request is made and the run
+            // goes on to a pass.
             tap_reset_by_tms();
             tap_instruction(IR_MBIST_STATUS);
             read_status(status);
@@ -2609,7 +2760,16 @@ module clu_tb;
             end else if (status !== '0) begin
                 fail($sformatf("MBIST_STATUS %h after trst_n at offset %0d", status, offset));
             end
-            $display("trst_n %0d cycles into Update-IR: run %s", offset, status[0] ? "completed" : "not started");
+            if (after_update && status === '0)
+                fail($sformatf("no run with trst_n %0.1f ns after the falling tck edge in Update-IR of MBIST_RUN",
+                               delay_ns - tck_period_ns / 2.0));
+            if (!after_update && status !== '0)
+                fail($sformatf("a run with trst_n %0.1f ns before the falling tck edge in Update-IR of MBIST_RUN",
+                               tck_period_ns / 2.0 - delay_ns));
+            side = after_update ? "after" : "before";
+            $display("trst_n %0d cycles into Update-IR, %0.1f ns %s its falling tck edge: run %s", offset,
+                     after_update ? delay_ns - tck_period_ns / 2.0 : tck_period_ns / 2.0 - delay_ns,
+                     side, status[0] ? "completed" : "not started");
             wait_ready(10000);
         end else begin
             expect_status_clear($sformatf("after rst_n %0d cycles into Update-IR of MBIST_RUN", offset));
@@ -2990,6 +3150,426 @@ module clu_tb;
         wait_case(600000);
     endtask
 
+    // RESTART ALIGNMENT WITH A SLOW SENDER
+    // Lane 0 offers each word in one cycle of two, or of six, and holds it
+    // until it is taken, while lanes 1 to 3 keep valid high. The lanes must
+    // realign after rst_n released in either phase of lane 0's offers, and
+    // after MBIST_RUN ended in either phase, with the discarding lanes held
+    // to the watch above. Lane k's own words ahead of its first marker are
+    // hits that would come out as records if they were kept.
+    localparam int SEEK_IDLE_LIMIT = 100;    // cycles without a take while the lanes realign
+    localparam int HALF_RATE_HITS  = 2;      // hits ahead of lane k's first marker, plus k
+
+    function automatic void prepend_hits(int lane, int count);
+        for (int i = lane_length[lane] - 1; i >= 0; i--)
+            lane_words[lane][i + count] = lane_words[lane][i];
+        for (int i = 0; i < count; i++)
+            lane_words[lane][i] = hit_word(i % LANES, 500 - 3 * lane, 20 * i + 7, 1 + i);
+        lane_length[lane] += count;
+    endfunction
+
+    // Fails when no lane takes a word for SEEK_IDLE_LIMIT cycles before the
+    // lanes run again, which is how a sender that never meets ready shows.
+    task automatic wait_realigned(input string when, output bit aligned);
+        longint start;
+        longint idle_from;
+        int     first_word;
+
+        start      = cycle;
+        idle_from  = cycle;
+        first_word = lane_next[0];
+        while ((restart_pending || align_pending) && cycle - idle_from < SEEK_IDLE_LIMIT) begin
+            @(posedge clk);
+            if (last_input_cycle > idle_from)
+                idle_from = last_input_cycle;
+        end
+        aligned = !(restart_pending || align_pending);
+        if (aligned)
+            $display("%s: lanes realigned to event %0d in %0d cycles", when, restart_target, cycle - start);
+        else
+            fail($sformatf("%s: the lanes did not realign, no lane took a word for %0d cycles; lane 0 took %0d words in %0d cycles and was refused at %0d edges with hit0_valid high, hitN_ready %b%b%b%b",
+                           when, SEEK_IDLE_LIMIT, lane_next[0] - first_word, cycle - start,
+                           lane_stalls[0] - seek_stalls_from, hit_ready[3], hit_ready[2], hit_ready[1], hit_ready[0]));
+        for (int lane = 0; lane < LANES; lane++)
+            if (seek_bad_falls[lane] > 1)
+                $display("%s: hit%0d_ready fell %0d times after no take while discarding", when, lane, seek_bad_falls[lane]);
+    endtask
+
+    function automatic void seek_trial_begin();
+        for (int lane = 0; lane < LANES; lane++)
+            seek_bad_falls[lane] = 0;
+        seek_stalls_from = lane_stalls[0];
+    endfunction
+
+    task automatic half_rate_after_rst_n(input int cadence, input int phase, output bit met);
+        string  when;
+        bit     aligned;
+        longint released;
+
+        when = $sformatf("rst_n, lane 0 offering in 1 of %0d cycles at phase %0d", cadence, phase);
+        clear_traffic();
+        @(posedge clk);
+        clk_phase_offset();
+        rst_n = 1'b0;
+        load_case("tap");
+        for (int lane = 0; lane < LANES; lane++)
+            prepend_hits(lane, HALF_RATE_HITS + lane);
+        begin_restart();
+        groups_abandoned  = 0;
+        min_pixels_raised = 1'b0;
+        lane_rush         = 1'b1;
+        lane_cadence[0]   = cadence;
+        #(rst_minimum_ns());
+
+        // Release in the cycle after an edge at the given phase from lane 0's offers
+        @(posedge clk);
+        while ((cycle - cadence_origin) % cadence != phase)
+            @(posedge clk);
+        clk_phase_offset();
+        seek_trial_begin();
+        rst_n             = 1'b1;
+        released          = cycle;
+        first_ready_armed = 1'b1;
+        wait_realigned(when, aligned);
+        met = first_ready_valid;
+        $display("%s: first hit0_ready at clk edge %0d after the release, with hit0_valid %0d",
+                 when, first_ready_cycle - released, first_ready_valid);
+        if (aligned)
+            wait_case(50000);
+        $display("%s: %0d records, %0d trailers", when, records_seen, trailers_seen);
+    endtask
+
+    // Traffic from a reset at full rate, then MBIST_RUN in mid-traffic with
+    // lane 0 at half rate, its phase set from the request edge, until the
+    // run has ended in both phases of lane 0's offers.
+    task automatic half_rate_after_mbist();
+        logic [STATUS_BITS-1:0] status;
+        bit                     seen [2];
+        bit                     aligned;
+        int                     phase;
+        string                  when;
+
+        lane_cadence[0] = 1;
+        start_case("reset", 1'b1);
+        lane_rush = 1'b1;
+        seek_trial_begin();
+        wait_realigned("rst_n, every lane at full rate", aligned);
+        tap_reset_by_tms();
+        lane_cadence[0] = 2;
+        seen  = '{1'b0, 1'b0};
+        phase = 0;
+        for (int trial = 0; trial < 3 && !(seen[0] && seen[1]) && aligned; trial++) begin
+            when = $sformatf("MBIST_RUN, lane 0 offering in 1 of 2 cycles at phase %0d from the request", phase);
+            wait_lane_word(0, lane_length[0] * (trial + 1) / 5, 100000);
+            mbist_request_edge();
+            tap_tms        = 1'b0;
+            cadence_origin = cycle + phase;
+            repeat (12) @(posedge clk);
+            first_ready_armed = 1'b1;
+            wait (!bist_hold);
+            seek_trial_begin();
+            wait_realigned(when, aligned);
+            $display("%s: first hit0_ready at clk edge %0d after the request, with hit0_valid %0d",
+                     when, first_ready_cycle - request_cycle, first_ready_valid);
+            if (aligned)
+                seen[first_ready_valid] = 1'b1;
+            tap_instruction(IR_MBIST_STATUS);
+            read_status(status);
+            if (status !== STATUS_DONE)
+                fail($sformatf("%s: MBIST_STATUS %h after the run, expected %h", when, status, STATUS_DONE));
+            phase = 1 - phase;
+        end
+        if (aligned && !(seen[0] && seen[1]))
+            fail("after MBIST_RUN hit0_valid was seen in one phase only at the first hit0_ready");
+        if (aligned)
+            wait_case(200000);
+        $display("half rate after MBIST_RUN: %0d restarts, %0d events cut, %0d records, %0d trailers",
+                 restart_count, groups_abandoned, records_seen, trailers_seen);
+    endtask
+
+    task automatic run_lanes_half_rate();
+        bit met [2];
+        bit unused;
+
+        seek_watch = 1'b1;
+        for (int phase = 0; phase < 2; phase++)
+            half_rate_after_rst_n(2, phase, met[phase]);
+        if (met[0] == met[1])
+            fail($sformatf("after rst_n hit0_valid was %0d at the first hit0_ready in both phases", met[0]));
+        for (int phase = 0; phase < 2; phase++)
+            half_rate_after_rst_n(6, phase, unused);
+        half_rate_after_mbist();
+        seek_watch      = 1'b0;
+        lane_rush       = 1'b0;
+        lane_cadence[0] = 1;
+        $display("lanes_half_rate: %0d falls of ready while discarding; a discarded word waited at most %0d edges from its first offer",
+                 seek_falls, seek_worst);
+    endtask
+
+    // MBIST_RUN AND trst_n OR A STOPPED tck AFTER THE FALLING EDGE IN UPDATE-IR
+    // The instruction is current from the falling tck edge in Update-IR, so
+    // the run must start there. trst_n from 2 to 22 ns after that edge, for
+    // one tck period across the rising edge that leaves Update-IR and
+    // released with tap_tms high, must leave the request alone, and so must
+    // tck stopped at 0 for 6,000 clk cycles, in which the whole run ends.
+    // tck is stopped once for the first run after rst_n and once after other
+    // runs, and the first trst_n also comes in the first run after rst_n. The
+    // lanes carry traffic at every request, and a fresh copy of the case is
+    // offered once they are held.
+    localparam real UPDATE_TRST_OFFSETS [5] = '{2.0, 7.0, 12.0, 17.0, 22.0};
+    localparam int  UPDATE_STOP_CYCLES      = 6000;
+    localparam int  UPDATE_SWAP_CYCLES      = 20;
+
+    function automatic int words_taken();
+        return lane_next[0] + lane_next[1] + lane_next[2] + lane_next[3];
+    endfunction
+
+    task automatic update_edge_trial(bit stop_tck, real offset_ns);
+        logic [STATUS_BITS-1:0] status;
+        string                  when;
+        longint                 start;
+        realtime                poll_start;
+        int                     edges;
+        int                     words;
+        bit                     held;
+
+        if (stop_tck)
+            when = $sformatf("tck stopped for %0d clk cycles after the falling edge in Update-IR of MBIST_RUN",
+                             UPDATE_STOP_CYCLES);
+        else
+            when = $sformatf("trst_n %0.0f ns after the falling tck edge in Update-IR of MBIST_RUN", offset_ns);
+        wait (!bist_hold);
+        wait_lane_word(0, lane_length[0] / 3, 100000);
+
+        mbist_request_edge();
+        start = cycle;
+        if (stop_tck) begin
+            tap_tms     = 1'b0;
+            tck_running = 1'b0;
+            edges       = tck_edges;
+        end else begin
+            #(offset_ns);
+            tap_tms = 1'b1;
+            trst_n  = 1'b0;
+            #(tck_period_ns);
+            trst_n  = 1'b1;
+        end
+
+        // Held lanes get a fresh copy of the case
+        wait (cycle >= start + BIST_DROP_CYCLES);
+        words = words_taken();
+        wait (cycle >= start + UPDATE_SWAP_CYCLES);
+        held = !(hit_ready[0] || hit_ready[1] || hit_ready[2] || hit_ready[3] || cluster_valid);
+        if (held) begin
+            clear_traffic();
+            start_case("tap", 1'b0);
+        end else begin
+            fail($sformatf("%s: no run, hitN_ready %b%b%b%b at clk edge %0d after the request, and the lanes took %0d words from edge %0d on",
+                           when, hit_ready[3], hit_ready[2], hit_ready[1], hit_ready[0], UPDATE_SWAP_CYCLES,
+                           words_taken() - words, BIST_DROP_CYCLES));
+        end
+
+        if (stop_tck) begin
+            wait (cycle >= start + UPDATE_STOP_CYCLES);
+            if (tck_edges != edges)
+                fail("tck was not stopped after the falling edge in Update-IR");
+            if (held && bist_hold)
+                fail($sformatf("%s: the lanes were still held", when));
+            // A run that comes only now holds the lanes again and restarts them
+            if (!held)
+                fork
+                    watch_bist_hold();
+                join_none
+            tck_running = 1'b1;
+        end else begin
+            tap_idle(1);
+        end
+
+        // The run ended while tck was stopped, and is still running after trst_n
+        tap_instruction(IR_MBIST_STATUS);
+        read_status(status);
+        if (stop_tck && status !== STATUS_DONE)
+            fail($sformatf("%s: MBIST_STATUS %h at the first read after tck ran again, expected %h, a run that ended while tck was stopped",
+                           when, status, STATUS_DONE));
+        if (!stop_tck && status !== STATUS_RUNNING)
+            fail($sformatf("%s: MBIST_STATUS %h at the first read after trst_n, expected running %h",
+                           when, status, STATUS_RUNNING));
+        poll_start = $realtime;
+        while (status === STATUS_RUNNING && $realtime - poll_start < 100000.0) begin
+            tap_idle(40);
+            read_status(status);
+        end
+        if (status !== STATUS_DONE && status !== '0)
+            fail($sformatf("%s: MBIST_STATUS %h, expected %h", when, status, STATUS_DONE));
+        wait (!bist_hold);
+        if (held && bist_held_cycles > BIST_CYCLES + BIST_HOLD_EXTRA)
+            fail($sformatf("%s: the lanes were held %0d cycles, more than one run", when, bist_held_cycles));
+        $display("%s: lanes low from clk edge %0d and ready again from edge %0d after the request, MBIST_STATUS %h",
+                 when, bist_drop_cycles, bist_held_cycles, status);
+    endtask
+
+    task automatic run_tap_update_edge();
+        start_case("tap", 1'b1);
+        lane_rush = 1'b1;
+        tap_reset_by_tms();
+        update_edge_trial(1'b1, 0.0);
+        wait (!bist_hold);
+        wait_case(100000);
+
+        start_case("tap", 1'b1);
+        tap_reset_by_tms();
+        foreach (UPDATE_TRST_OFFSETS[i])
+            update_edge_trial(1'b0, UPDATE_TRST_OFFSETS[i]);
+        update_edge_trial(1'b1, 0.0);
+        wait (!bist_hold);
+        wait_case(100000);
+        lane_rush = 1'b0;
+        $display("tap_update_edge: %0d restarts, %0d records, %0d trailers", restart_count, records_seen, trailers_seen);
+    endtask
+
+    // MBIST_STATUS AROUND THE END OF A RUN
+    // Every Capture-DR of MBIST_STATUS from two tck cycles before the end of
+    // a clean run to four after it reads running or done, at tck periods of
+    // 50, 101 and 151 ns. The end is the clk edge before the lanes are ready
+    // again. The first run at each period finds it in clk edges from the
+    // request; in each later run tck is stopped well before the end and
+    // started again so that its rising edges fall at the point of the sweep
+    // and run freely through the end. Every run also takes the earliest
+    // capture that the TAP allows after Update-IR of MBIST_RUN, which must
+    // read running and not the done of the run before it.
+    localparam int  SWEEP_POINTS      = 12;     // captures a period
+    localparam int  SWEEP_LEAD        = 8;      // free tck cycles from the restart of tck to the capture
+    localparam real SWEEP_MARGIN_NS   = 15.0;   // about two clk cycles on each side of the end
+    localparam real SWEEP_PERIODS [3] = '{50.0, 101.0, 151.0};
+
+    // From the falling tck edge in Update-IR of MBIST_RUN, with tap_tms still
+    // high, straight through an IR scan of MBIST_STATUS to its Capture-DR.
+    task automatic earliest_status(output logic [STATUS_BITS-1:0] status);
+        logic [3:0]  captured;
+        logic [63:0] value;
+        bit          tdo;
+        tap_clock(1'b1, 1'b0, tdo);
+        tap_clock(1'b0, 1'b0, tdo);
+        tap_clock(1'b0, 1'b0, tdo);
+        for (int i = 0; i < 4; i++) begin
+            tap_clock(i == 3, IR_MBIST_STATUS[i], tdo);
+            captured[i] = tdo;
+        end
+        tap_clock(1'b1, 1'b0, tdo);
+        if (captured !== IR_CAPTURE)
+            fail($sformatf("IR capture %b, expected %b", captured, IR_CAPTURE));
+        tap_shift_dr(STATUS_BITS, 64'h0, value);
+        status = value[STATUS_BITS-1:0];
+    endtask
+
+    task automatic set_tck_period(real period_ns);
+        @(negedge tck);
+        tck_running = 1'b0;
+        #(tck_period_ns / 2.0 + 1.0);
+        tck_period_ns = period_ns;
+        tck_running   = 1'b1;
+    endtask
+
+    int sweep_read [3];                         // running, done, other
+    int sweep_side [2];                         // captures before and after the end
+
+    // One run. While end_edges is negative, the run only finds the end in
+    // clk edges from the request, for the runs that follow.
+    task automatic sweep_run(input real point, inout longint end_edges);
+        logic [STATUS_BITS-1:0] status;
+        logic [63:0]            value;
+        longint                 start;
+        realtime                start_edge;
+        realtime                target;
+        realtime                resume;
+        realtime                end_time;
+        real                    offset_ns;
+        real                    early_ns;
+        int                     base;
+
+        wait (!bist_hold);
+        mbist_request_edge();
+        start      = cycle;
+        start_edge = clk_edge_time;
+        earliest_status(status);
+        early_ns = last_capture_time - request_time;
+        if (status !== STATUS_RUNNING)
+            fail($sformatf("MBIST_STATUS %h at the earliest capture after Update-IR of MBIST_RUN, %0.0f ns after its falling tck edge, expected running %h",
+                           status, early_ns, STATUS_RUNNING));
+
+        if (end_edges < 0) begin
+            mbist_wait(status, 100);
+            if (status !== STATUS_DONE)
+                fail($sformatf("BIST failed on the design: status %h", status));
+            wait (!bist_hold);
+            end_edges = hold_end_cycle - 1 - start;
+            $display("status_sweep: tck %0.0f ns, the run ends at clk edge %0d after the request, the earliest capture came %0.0f ns after it",
+                     tck_period_ns, end_edges, early_ns);
+            return;
+        end
+
+        target = start_edge + real'(end_edges) * clk_period_ns + point * tck_period_ns;
+        @(negedge tck);
+        tck_running = 1'b0;
+        resume      = target - real'(SWEEP_LEAD) * tck_period_ns;
+        if (resume < $realtime + tck_period_ns)
+            fail($sformatf("status_sweep: no room to restart tck ahead of the capture at %0.1f ns", target));
+        else
+            #(resume - $realtime);
+        base        = tck_edges;
+        tck_running = 1'b1;
+        wait (tck_edges == base + SWEEP_LEAD - 2);
+        tap_shift_dr(STATUS_BITS, 64'h0, value);
+        status = value[STATUS_BITS-1:0];
+        wait (!bist_hold);
+
+        end_time  = start_edge + real'(hold_end_cycle - 1 - start) * clk_period_ns;
+        offset_ns = last_capture_time - end_time;
+        $display("status_sweep: tck %0.0f ns, capture %0.1f ns (%0.2f tck cycles) from the end of the run: %h",
+                 tck_period_ns, offset_ns, offset_ns / tck_period_ns, status);
+        if (last_capture_time - target > 0.01 || target - last_capture_time > 0.01)
+            fail($sformatf("status_sweep: capture at %0.3f ns, planned at %0.3f ns", last_capture_time, target));
+        if (status === STATUS_RUNNING)
+            sweep_read[0]++;
+        else if (status === STATUS_DONE)
+            sweep_read[1]++;
+        else
+            sweep_read[2]++;
+        if (offset_ns < 0.0)
+            sweep_side[0]++;
+        else
+            sweep_side[1]++;
+        if (status !== STATUS_RUNNING && status !== STATUS_DONE)
+            fail($sformatf("MBIST_STATUS captured %h at tck %0.0f ns, %0.1f ns (%0.2f tck cycles) from the end of the run, expected %h (running) or %h (done)",
+                           status, tck_period_ns, offset_ns, offset_ns / tck_period_ns, STATUS_RUNNING, STATUS_DONE));
+        else if (offset_ns < -SWEEP_MARGIN_NS && status !== STATUS_RUNNING)
+            fail($sformatf("MBIST_STATUS captured %h %0.1f ns before the end of the run, expected running", status, -offset_ns));
+        else if (offset_ns > 3.0 * tck_period_ns + SWEEP_MARGIN_NS && status !== STATUS_DONE)
+            fail($sformatf("MBIST_STATUS captured %h %0.1f ns after the end of the run, more than three tck cycles, expected done",
+                           status, offset_ns));
+    endtask
+
+    task automatic run_status_sweep();
+        longint end_edges;
+
+        reset_for_case();
+        tap_reset_by_tms();
+        foreach (SWEEP_PERIODS[p]) begin
+            set_tck_period(SWEEP_PERIODS[p]);
+            sweep_read = '{0, 0, 0};
+            sweep_side = '{0, 0};
+            end_edges  = -1;
+            sweep_run(0.0, end_edges);
+            for (int k = 0; k < SWEEP_POINTS; k++)
+                sweep_run(-2.0 + 6.0 * real'(k) / real'(SWEEP_POINTS - 1) + 0.3 / tck_period_ns, end_edges);
+            $display("status_sweep: tck %0.0f ns, %0d captures before the end and %0d after, %0d read running, %0d done, %0d neither",
+                     tck_period_ns, sweep_side[0], sweep_side[1], sweep_read[0], sweep_read[1], sweep_read[2]);
+            if (sweep_side[0] == 0 || sweep_side[1] == 0 || sweep_read[0] == 0 || sweep_read[1] == 0)
+                fail($sformatf("status_sweep: tck %0.0f ns, the captures did not reach both sides of the end", tck_period_ns));
+        end
+        set_tck_period(TCK_PERIOD_NS);
+    endtask
+
     // WATCHDOG
     initial begin
         real limit_us;
@@ -3036,17 +3616,20 @@ module clu_tb;
         $display("run %s seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns);
 
         case (test_name)
-            "workload":  run_workload();
-            "random":    run_random();
-            "exhaust":   run_exhaust();
-            "edges":     run_plain("edges");
-            "config":    run_config();
-            "merge":     run_merge();
-            "lanes":     run_lanes();
-            "reset_clk": run_reset_clk();
-            "reset_tap": run_reset_tap();
-            "tap":       run_tap();
-            default:     fail($sformatf("unknown run '%s'", test_name));
+            "workload":        run_workload();
+            "random":          run_random();
+            "exhaust":         run_exhaust();
+            "edges":           run_plain("edges");
+            "config":          run_config();
+            "merge":           run_merge();
+            "lanes":           run_lanes();
+            "reset_clk":       run_reset_clk();
+            "reset_tap":       run_reset_tap();
+            "tap":             run_tap();
+            "lanes_half_rate": run_lanes_half_rate();
+            "tap_update_edge": run_tap_update_edge();
+            "status_sweep":    run_status_sweep();
+            default:           fail($sformatf("unknown run '%s'", test_name));
         endcase
 
         checks_on = 1'b0;
