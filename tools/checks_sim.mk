@@ -32,8 +32,11 @@ BENCH_SIM_OUT ?= build/bench_sim
 BENCH_SIM_THREADS ?= 2
 BENCH_SIM_PERIOD_NS := 7.142
 
+# The tie-cell model is named in scripts/checks/checks.mk, which the Makefile
+# reads after this file, so the prerequisite is expanded a second time.
 .PHONY: bench-sim
-bench-sim: $(CHECK_TIE_MODEL)
+.SECONDEXPANSION:
+bench-sim: $$(CHECK_TIE_MODEL)
 	rm -rf $(BENCH_SIM_OUT) && mkdir -p $(BENCH_SIM_OUT)
 	printf '%s\n' $(CHECK_TIE_MODEL) $$(cat tb/clu_tb.f) > $(BENCH_SIM_OUT)/files.f
 	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_SIM_OUT)/runs.txt
