@@ -3312,20 +3312,39 @@ module clu_tb;
     // one tck period across the rising edge that leaves Update-IR and
     // released with tap_tms high, must leave the request alone, and so must
     // tck stopped at 0 for 6,000 clk cycles, in which the whole run ends.
-    // tck is stopped once for the first run after rst_n and once after other
+    // tck is stopped for the first run after rst_n and again after other
     // runs, and the first trst_n also comes in the first run after rst_n. The
     // lanes carry traffic at every request, and a fresh copy of the case is
     // offered once they are held.
+    // The TAP sees neither edge of done in a run that tck sleeps through, so
+    // two of the stopped runs differ in their fail bits from the run before.
+    // One follows a run with a stuck cell and must read clean, and one has a
+    // stuck cell after a clean run. Both cells sit in label banks, since a
+    // record that leaves before the lanes drop has not read them.
     localparam real UPDATE_TRST_OFFSETS [5] = '{2.0, 7.0, 12.0, 17.0, 22.0};
     localparam int  UPDATE_STOP_CYCLES      = 6000;
     localparam int  UPDATE_SWAP_CYCLES      = 20;
+    localparam int  UPDATE_STUCK_MACROS [2] = '{9, 12};   // engine 2 label bank 1, engine 3 label bank 0
+
+    logic [STATUS_BITS-1:0] update_status_before;       // shown at the end of the last run
 
     function automatic int words_taken();
         return lane_next[0] + lane_next[1] + lane_next[2] + lane_next[3];
     endfunction
 
-    task automatic update_edge_trial(bit stop_tck, real offset_ns);
+    function automatic string status_fault(logic [STATUS_BITS-1:0] status, logic [STATUS_BITS-1:0] expected);
+        if (status[1])
+            return "still running";
+        if (!status[0])
+            return "not done";
+        if (status[STATUS_BITS-1:2] == update_status_before[STATUS_BITS-1:2] && update_status_before !== expected)
+            return "done with the fail bits of the run before";
+        return "done with other fail bits";
+    endfunction
+
+    task automatic update_edge_trial(bit stop_tck, real offset_ns, int stuck_macro);
         logic [STATUS_BITS-1:0] status;
+        logic [STATUS_BITS-1:0] expected;
         string                  when;
         longint                 start;
         realtime                poll_start;
@@ -3338,11 +3357,27 @@ module clu_tb;
                              UPDATE_STOP_CYCLES);
         else
             when = $sformatf("trst_n %0.0f ns after the falling tck edge in Update-IR of MBIST_RUN", offset_ns);
+        expected = STATUS_DONE;
+        if (stuck_macro >= 0) begin
+            when = $sformatf("%s, stuck cell in macro %0d", when, stuck_macro);
+            expected[2 + stuck_macro] = 1'b1;
+        end
         wait (!bist_hold);
         wait_lane_word(0, lane_length[0] / 3, 100000);
 
         mbist_request_edge();
         start = cycle;
+
+        // The cell is stuck for the run alone, away from the lanes' traffic
+        if (stuck_macro >= 0) begin
+            sram_fault_pkg::set_stuck(macro_path(stuck_macro), 77, 12, 1'b1);
+            fork
+                begin
+                    wait (!bist_hold);
+                    sram_fault_pkg::clear_stuck();
+                end
+            join_none
+        end
         if (stop_tck) begin
             tap_tms     = 1'b0;
             tck_running = 1'b0;
@@ -3388,9 +3423,9 @@ module clu_tb;
         // The run ended while tck was stopped, and is still running after trst_n
         tap_instruction(IR_MBIST_STATUS);
         read_status(status);
-        if (stop_tck && status !== STATUS_DONE)
-            fail($sformatf("%s: MBIST_STATUS %h at the first read after tck ran again, expected %h, a run that ended while tck was stopped",
-                           when, status, STATUS_DONE));
+        if (stop_tck && status !== expected)
+            fail($sformatf("%s: MBIST_STATUS %h at the first read after tck ran again, %s, expected %h from the run that ended while tck was stopped, the run before showed %h",
+                           when, status, status_fault(status, expected), expected, update_status_before));
         if (!stop_tck && status !== STATUS_RUNNING)
             fail($sformatf("%s: MBIST_STATUS %h at the first read after trst_n, expected running %h",
                            when, status, STATUS_RUNNING));
@@ -3399,8 +3434,10 @@ module clu_tb;
             tap_idle(40);
             read_status(status);
         end
-        if (status !== STATUS_DONE && status !== '0)
-            fail($sformatf("%s: MBIST_STATUS %h, expected %h", when, status, STATUS_DONE));
+        if (status !== expected)
+            fail($sformatf("%s: MBIST_STATUS %h %0.1f us after the first read, %s, expected %h",
+                           when, status, ($realtime - poll_start) / 1000.0, status_fault(status, expected), expected));
+        update_status_before = status;
         wait (!bist_hold);
         if (held && bist_held_cycles > BIST_CYCLES + BIST_HOLD_EXTRA)
             fail($sformatf("%s: the lanes were held %0d cycles, more than one run", when, bist_held_cycles));
@@ -3410,17 +3447,20 @@ module clu_tb;
 
     task automatic run_tap_update_edge();
         start_case("tap", 1'b1);
+        update_status_before = '0;
         lane_rush = 1'b1;
         tap_reset_by_tms();
-        update_edge_trial(1'b1, 0.0);
+        update_edge_trial(1'b1, 0.0, -1);
+        update_edge_trial(1'b1, 0.0, UPDATE_STUCK_MACROS[1]);
         wait (!bist_hold);
         wait_case(100000);
 
         start_case("tap", 1'b1);
+        update_status_before = '0;
         tap_reset_by_tms();
         foreach (UPDATE_TRST_OFFSETS[i])
-            update_edge_trial(1'b0, UPDATE_TRST_OFFSETS[i]);
-        update_edge_trial(1'b1, 0.0);
+            update_edge_trial(1'b0, UPDATE_TRST_OFFSETS[i], i == $size(UPDATE_TRST_OFFSETS) - 1 ? UPDATE_STUCK_MACROS[0] : -1);
+        update_edge_trial(1'b1, 0.0, -1);
         wait (!bist_hold);
         wait_case(100000);
         lane_rush = 1'b0;
