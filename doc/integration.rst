@@ -364,11 +364,9 @@ the block's registers.
      - 0.003 ns
      - top sign-off
 
-Signals cross between ``tck`` and ``clk`` only inside the block: the
-MBIST_RUN request from ``tck`` to ``clk``, and the BIST done and running
-flags and the acknowledge from ``clk`` to ``tck``, each through a two-stage
-synchronizer, with the fail bits qualified by the synchronized done flag.
-The chip has no timing to close between the two clocks.
+Signals cross between ``tck`` and ``clk`` only inside the block, as the
+Speedwell-CLU Specification, section Clocking, lists them. The chip has no
+timing to close between the two clocks.
 
 Resets
 ======
@@ -756,30 +754,30 @@ has read the file.
 Memory BIST
 ===========
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. Its
-instruction codes, data register lengths and capture values, the IDCODE
-(0x3C1D0001) and the MBIST_STATUS
-bit order are in the Speedwell-CLU Interface, section TAP, and the hand-off
-carries that document.
+The TAP, its instruction codes, data register lengths and capture values,
+the IDCODE (0x3C1D0001) and the MBIST_STATUS bit order are described in the
+Speedwell-CLU Interface, section TAP, and the hand-off carries that document.
 
 A run goes as follows:
 
 #. Hold ``test_mode`` and ``scan_en`` at 0, run ``clk`` at 140 MHz and
    ``tck`` at up to 20 MHz.
-#. Shift instruction ``1000`` (MBIST_RUN). The run starts at Update-IR. The
-   lanes stop taking words, and every event in flight is discarded.
+#. Shift instruction ``1000`` (MBIST_RUN). The run is requested at the
+   falling ``tck`` edge in Update-IR. The lanes stop taking words, and every
+   event in flight is discarded.
 #. Wait at least 5,141 ``clk`` cycles (36.7 us) after the request is taken,
-   which is two to three ``clk`` cycles after Update-IR. At 20 MHz that is
-   about 735 ``tck`` cycles; allow three more for the status to reach the
-   TAP.
+   which is two to three ``clk`` cycles after that falling edge. At 20 MHz
+   that is about 735 ``tck`` cycles; allow four more for the status to
+   reach the TAP. Until then MBIST_STATUS reads running (bit 1).
 #. Shift instruction ``1001`` (MBIST_STATUS) and read its 20 bits, least
    significant first. The run has passed when bit 0 (done) is 1 and bits 2
    to 19 are 0. A failing bit names its macro.
 
 After the run the lanes restart with the restart alignment of the
-Speedwell-CLU Interface. The bench run ``test=tap`` measured the lanes held
-for 5,153 ``clk`` cycles from Update-IR, and the BIST simulation of the final
-netlists names each macro with a stuck cell.
+Speedwell-CLU Interface. In the bench run ``test=tap`` the lanes were held
+from the third to the 5,145th ``clk`` edge after the falling edge in
+Update-IR, and the BIST simulation of the final netlists names each macro
+with a stuck cell.
 
 Fill and density
 ================

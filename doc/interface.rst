@@ -313,8 +313,9 @@ its lane.
 Configuration registers
 =======================
 
-A configuration word writes one register. Unknown addresses are ignored. Reset
-values apply after ``rst_n`` and after MBIST_RUN.
+A configuration word writes one register. Unknown addresses are ignored, and
+so are data bits above a register's bits. Reset values apply after ``rst_n``
+and after MBIST_RUN.
 
 .. list-table:: Engine registers (target 0, written from the engine's own lane)
    :header-rows: 1
@@ -584,7 +585,7 @@ different events. They are brought to a common event as follows.
 #. After its first marker a lane holds ``hitN_ready`` low until every lane
    has seen its first marker.
 #. The target T is the next event of the lane that no other lane is ahead of
-   by less than 64, comparing numbers modulo 128. When no lane qualifies
+   by 1 to 64, comparing numbers modulo 128. When no lane qualifies
    (a spread of 64 or more), lane 3's next event is taken.
 #. Each lane then takes and discards whole events until its next event is T.
    At each discarded marker its next event becomes that marker's number plus
@@ -594,10 +595,13 @@ different events. They are brought to a common event as follows.
 
 Discarded words have no effect, configuration words included, so event T
 runs with the engine registers' reset values (section Configuration
-registers). While discarding, a lane takes a word only every other cycle,
-and none while a marker waits in its skid register, so it never takes a word
-past the marker that ends its discarding. A lane whose marker numbers skip T goes on
-discarding until its numbers wrap round to T.
+registers). While discarding, a lane holds ``hitN_ready`` low in the cycle
+after each word that it takes, and while a marker waits in its skid
+register, so it never takes a word past the marker that ends its
+discarding. Its ready is high in all other cycles while it discards, so a
+word is taken at the first offer that does not fall in the cycle right after
+a take. A lane whose marker numbers skip T goes on discarding until its
+numbers wrap round to T.
 
 Run-ahead limit
 ===============
@@ -631,7 +635,8 @@ Ordering
 Latency and back-pressure
 =========================
 
-A lone cluster (nothing else in flight, ``cluster_ready`` high) reaches
+A lone cluster (no other word in flight, the cluster's own earlier words
+included, and ``cluster_ready`` high) reaches
 ``cluster_valid`` within 20 clk cycles of the edge at which the top takes the
 lane word that closes it. That word is the first word of the next column, a
 jump, or the marker.
@@ -683,11 +688,11 @@ Requests that meet
        pass in one cycle), and each lane's mismatch flag follows its own
        expectation.
    * - MBIST_RUN against traffic
-     - Within four clk cycles of the tck edge that leaves Update-IR, every
-       ``hitN_ready`` and ``cluster_valid`` fall and the data path is reset.
-       Every event in flight is discarded, the records in the output queue
-       included, and an offered record is withdrawn. After the run the lanes
-       restart with the restart alignment.
+     - Within four clk cycles of the falling ``tck`` edge in Update-IR,
+       every ``hitN_ready`` and ``cluster_valid`` fall and the data path is
+       reset. Every event in flight is discarded, the records in the output
+       queue included, and an offered record is withdrawn. After the run the
+       lanes restart with the restart alignment.
    * - MBIST_RUN against a run in progress
      - The second request is ignored, and so is an Update-IR of MBIST_RUN
        while the first request is still being acknowledged.
@@ -697,15 +702,19 @@ Requests that meet
        asynchronously, so a Capture-DR of MBIST_STATUS at a rising ``tck``
        edge half a ``tck`` period (25 ns) or more after ``rst_n`` falls
        captures all zeros, running included, and so does every later capture
-       until the clk side takes the next MBIST_RUN. A capture at an edge less
-       than 25 ns after the fall captures either the previous status or all
-       zeros. Zero has done at 0, so a status that is being cleared never
+       until the next MBIST_RUN. A capture at an edge less than 25 ns after
+       the fall captures either the previous status or all zeros. Zero has done at 0, so a status that is being cleared never
        reads as a pass.
    * - ``trst_n`` against a BIST run
      - The run goes on, and so does a request that the clk side has not yet
        taken. Done and the fail bits are set as usual. The TAP comes up in
        Test-Logic-Reset with IDCODE, and a later MBIST_STATUS read returns the
        run's state.
+   * - ``trst_n`` or a stopped ``tck`` in Update-IR of MBIST_RUN
+     - ``trst_n`` asserted before the falling ``tck`` edge in Update-IR makes
+       no request. After that edge the request stands: ``trst_n`` does not
+       cancel it, and with ``tck`` stopped at 0 the clk side still takes it
+       and runs.
    * - ``rst_n`` against a BIST run
      - The run stops and a request not yet taken is cancelled. Done, running
        and every fail bit read 0. The macros are left in an undefined state,
@@ -727,18 +736,26 @@ the BIST status on both sides and any MBIST_RUN request that the clk side has
 not taken. It does not reset the TAP controller or the instruction register.
 The configuration registers return to their reset values. The lanes then
 restart with the restart alignment, so every word up to and including each
-lane's first marker is taken and discarded.
+lane's first marker is taken and discarded. An MBIST_RUN that enters
+Update-IR while ``rst_n`` is low, or before the second rising ``tck`` edge
+after it rises, is ignored, because the tck side's reset synchronizer holds
+the request until that edge. One that enters Update-IR at the third such
+edge or later is taken.
 
 ``trst_n`` puts the TAP in Test-Logic-Reset with IDCODE in the instruction
 register and clears the data shift register and ``tap_tdo``. It touches
 neither the clk side, nor the MBIST_RUN request, nor the TAP's copy of the
-status.
+status. Test-Logic-Reset reached through ``tap_tms`` does the same.
 
 TAP
 ===
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
-``0101``. Data registers shift least significant bit first.
+The TAP follows the controller, instruction register and data register
+protocol of IEEE 1149.1. It has no boundary-scan register, and no EXTEST or
+SAMPLE/PRELOAD, since the block's ports are not pins of the chip. The 4-bit
+instruction register captures ``0101``, and the shifted instruction becomes
+current at the falling ``tck`` edge in Update-IR. Data registers shift least
+significant bit first.
 
 .. list-table:: Instructions
    :header-rows: 1
@@ -753,7 +770,8 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
        at 1). Selected after reset.
    * - ``1000``
      - MBIST_RUN
-     - 1 bit, captures 0. The run starts at Update-IR of this instruction.
+     - 1 bit, captures 0. The run is requested at the falling ``tck`` edge
+       in Update-IR of this instruction.
    * - ``1001``
      - MBIST_STATUS
      - 20 bits, captured at Capture-DR
@@ -767,18 +785,20 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
 MBIST_RUN drops every ``hitN_ready``, holds the data path (lane slices,
 engine data paths, arbiter, dividers, queue) in reset, runs March C- on all 18
 macros and then restarts the data path empty. The run length is in the
-Speedwell-CLU Specification, section Memory BIST. When the clk side takes the
-request it clears done and the fail bits and sets running. The TAP sees each
-change of the clk-side status within three tck cycles, done always together
-with its fail bits, so any MBIST_STATUS capture after an IR scan that follows
-Update-IR of MBIST_RUN already shows the new run. Done and the fail bits hold
-until the next MBIST_RUN or ``rst_n``.
+Speedwell-CLU Specification, section Memory BIST. MBIST_STATUS shows
+running (0x00002) from the falling ``tck`` edge in Update-IR of MBIST_RUN
+until it shows done, and then done with the run's fail bits (0x00001 on a
+clean part). Every capture in between reads one of the two, and done never
+shows without its fail bits. A capture four ``tck`` cycles or more after the
+clk side's end of the run reads done. Done and the fail bits hold until the next
+MBIST_RUN or ``rst_n``.
 
 The hold of the data path applies only with ``test_mode`` at 0. With
 ``test_mode`` at 1 every clk register takes the raw ``rst_n`` as its reset, so
 MBIST_RUN neither drops ``hitN_ready`` nor holds the data path, and the lanes
-go on taking words during the run. Every output word from Update-IR of
-MBIST_RUN until the next ``rst_n`` is then undefined.
+go on taking words during the run. Every output word from the falling
+``tck`` edge in Update-IR of MBIST_RUN until the next ``rst_n`` is then
+undefined.
 
 .. list-table:: MBIST_STATUS
    :header-rows: 1

@@ -1000,7 +1000,9 @@ budgets are the specification's.
 
 ``hitN_ready``, ``cluster_valid`` and ``cluster_data`` come straight from
 registers, and ``cluster_ready`` and the lane inputs go straight into
-registers.
+registers. ``hitN_valid`` also reaches its lane's ready register through one
+gate, which lowers ready after a take while the lane discards (Speedwell-CLU
+Interface, section Restart alignment), well within the 3.2 ns budget.
 
 The engine's budgets follow from what the top does between each engine pin
 and the top register at its other end. At the slow corner with the
@@ -1085,14 +1087,25 @@ count it in and compare the engines' registers with the top's own. The top's
 tree builder is bounded at 0.3 ns of skew, because it otherwise spends skew
 on timing, and the limit of 0.7 ns applies across both levels.
 
-Signals between ``tck`` and ``clk`` cross only in the test logic: the
-MBIST_RUN request from ``tck`` to ``clk`` and the BIST done flag from ``clk``
-to ``tck``, each through a two-stage synchronizer behind the ``sync_2ff``
-wrapper. The status word is held steady on the clk side while done is high, so
-the TAP samples it only after the synchronized done flag has risen. These are
-the only paths between the clocks. Each is bounded to one clk period (7.142
-ns) with no hold check, which leaves every bit of the status word settled long
-before its done flag has passed two tck stages (at least 100 ns).
+Signals between ``tck`` and ``clk`` cross only in the test logic, each
+single-bit one through a two-stage synchronizer behind the ``sync_2ff``
+wrapper:
+
+* the MBIST_RUN request, from ``tck`` to ``clk``
+* its acknowledge, from ``clk`` to ``tck``
+* the BIST done flag, from ``clk`` to ``tck``
+* the 18 fail bits, from ``clk`` to ``tck``, which the clk side holds steady
+  while done is high and the TAP copies only after the synchronized done
+  flag has risen
+
+The TAP shows running from its own request, so no running flag crosses. The
+clk side clears done at the edge at which it acknowledges a request that
+starts a run, so the TAP reads done only once it has seen the acknowledge,
+and the done that it then reads is the new run's, even when ``tck`` stopped
+through the whole run. These are the only paths between the clocks. Each is
+bounded to one clk period (7.142 ns) with no hold check, which leaves every
+fail bit settled long before its done flag has passed two tck stages (at
+least 100 ns).
 
 ``rst_n`` and ``trst_n`` are asynchronous at the top's pins. Only their delay
 to the clear pins is bounded (one clk period and 40% of the tck period), and
@@ -1201,8 +1214,8 @@ alone.
      - 4 clk cycles, and 3 tck cycles while ``tck`` runs (the longer
        applies)
      - Resets lane slices, engines, arbiter, dividers, queue, BIST sequencer
-       and BIST engines. Aborts a BIST run and clears done, running and the
-       fail bits on the clk side, and through a tck-domain reset synchronizer
+       and BIST engines. Aborts a BIST run and clears the BIST status on
+       the clk side, and through a tck-domain reset synchronizer
        the TAP's copy of the status and an MBIST_RUN request that the clk
        side has not yet taken. Leaves the TAP controller and the instruction
        register alone.
@@ -1264,7 +1277,8 @@ of the data path hold, so scan controls every reset directly.
 The macros' BIST enables carry no timing arcs, so the constraints of ``bist``
 differ from those of ``func`` only in name, and what differs is the activity
 (all 18 macros at once). Placement and routing use a fifth set at the
-functional period with ``scan_en`` and ``test_mode`` free, so that the shift
+functional period with ``scan_en`` free, and ``test_mode`` free in the engine
+and held at 0 in the top, so that the shift
 paths get hold repair and ``scan_en`` gets a buffer tree. The test inputs get
 0.5 ns outside in that set. ``scan_out`` keeps its 40%, because the exit
 lockup latches launch it at the falling edge, and every mode times that half
@@ -1337,15 +1351,17 @@ and a read is compared two cycles after it is issued.
 The BIST sequencer in the top starts all six pairs at once. A pair takes 5,132
 clk cycles from the edge at which it sees start until its done: four to enter,
 5,120 operations, four to drain the compares and four after BIST_EN falls.
-BIST_EN is high for 5,128 of them. The sequencer takes the request two to
-three clk cycles after Update-IR, holds the data path from then on, raises
-start three cycles later, and sets done five cycles after the pairs' done. A
-run therefore takes 5,141 clk cycles from the request being taken until done
+BIST_EN is high for 5,128 of them. The TAP makes the request at the falling
+``tck`` edge in Update-IR of MBIST_RUN. The sequencer takes it two to three
+clk cycles after that edge, holds the data path from then on, raises start
+three cycles later, and sets done five cycles after the pairs' done. A run
+therefore takes 5,141 clk cycles from the request being taken until done
 (36.7 us at 140 MHz, about 735 tck cycles), and the lanes take words again one
-edge later. The bench run ``test=tap`` measured the lanes held for 5,153
-cycles from Update-IR. The TAP status shows running from the request until
-done, then done and the 18 fail bits in the order of the Speedwell-CLU
-Interface, section TAP.
+edge later. In each of the 12 runs of the bench run ``test=tap`` every
+``hitN_ready`` was low from the third clk edge after the falling edge, and
+the lanes were ready again from the 5,145th. The TAP status shows running
+from the request until done, then done and the 18 fail bits in the order of
+the Speedwell-CLU Interface, section TAP.
 
 An MBIST_RUN first drops every ``hitN_ready`` and holds the data path (lane
 slices, engine data paths, arbiter, dividers, queue) in reset. Each level holds
@@ -1492,20 +1508,39 @@ Each run is selected by plusargs and ends with ``BENCH PASS`` or
      - ``trst_n`` alone in mid-traffic, both resets together, resets in each
        cycle of a transfer between the clocks, ``rst_n`` at each tck phase
        around Capture-DR of MBIST_STATUS after a failing run, and ``rst_n``
-       3 to 120 ns before Capture-DR of MBIST_STATUS during a run, and
-       ``rst_n`` with ``tck`` stopped after a failing run.
+       3 to 120 ns before Capture-DR of MBIST_STATUS during a run,
+       ``rst_n`` with ``tck`` stopped after a failing run, and ``trst_n``
+       around the falling tck edge in Update-IR of MBIST_RUN (no run before
+       it, a run after it).
    * - ``+test=tap``
      - IDCODE, BYPASS, a full MBIST_RUN that passes, MBIST_RUN in mid-traffic
        followed by traffic with correct clusters, with every ``hitN_ready``
-       and ``cluster_valid`` low four clk cycles after the tck edge that
-       leaves Update-IR and a second MBIST_RUN during the run ignored,
+       and ``cluster_valid`` low from the fourth clk edge after the falling
+       tck edge in Update-IR and a second MBIST_RUN during the run ignored,
        MBIST_RUN with the registers away from their reset values as in
        ``test=reset_clk``, runs that fail on stuck
        cells, runs after earlier runs with a bit stuck on one port's read
        data only, and MBIST_RUN in mid-traffic with ``test_mode`` at 1, in which
        every lane must keep taking words. In that last run the design's own
-       assertions are off from Update-IR until the next ``rst_n``, because the
-       data path then runs on what March C- leaves in the record banks.
+       assertions are off from the falling edge in Update-IR until the next
+       ``rst_n``, because the data path then runs on what March C- leaves in
+       the record banks.
+   * - ``+test=lanes_half_rate``
+     - The restart alignment with lane 0 offering each word only in
+       alternate cycles, in both phases against the release of ``rst_n`` and
+       against the end of MBIST_RUN, and in one cycle of six after ``rst_n``.
+       While a lane discards, its ready may fall only in the cycle after a
+       take, and an offered word must be taken within 16 edges.
+   * - ``+test=tap_update_edge``
+     - ``trst_n`` for one tck period at 2, 7, 12, 17 and 22 ns after the
+       falling tck edge in Update-IR of MBIST_RUN, and ``tck`` stopped there
+       for 6,000 clk cycles, with traffic on the lanes. Each must give the
+       run, the lanes held for it and a status of done.
+   * - ``+test=status_sweep``
+     - 36 captures of MBIST_STATUS from two tck cycles before to four after
+       the end of a run, at tck periods of 50, 101 and 151 ns, and the
+       earliest capture after each MBIST_RUN. Each must read running or
+       done, and the earliest never the previous run's done.
 
 The throughput figure of the workload and of the lone pixels in
 ``test=merge`` is defined in section Throughput and latency.
