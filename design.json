@@ -77,8 +77,6 @@
       "+test=reset_clk",
       "+test=reset_tap",
       "+test=tap",
-      "+test=lanes_half_rate",
-      "+test=tap_update_edge",
       "+test=status_sweep",
       "+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+7"
     ],

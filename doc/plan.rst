@@ -1494,6 +1494,12 @@ Each run is selected by plusargs and ends with ``BENCH PASS`` or
    * - ``+test=lanes``
      - Unequal event lengths across lanes (latency of the early lane and the
        trailer's position) and the run-ahead limit with one lane paused.
+       Then the restart alignment with lane 0 offering each word only in
+       alternate cycles, in both phases against the release of ``rst_n``
+       and against the end of MBIST_RUN, and in one cycle of six after
+       ``rst_n``. While a lane discards, its ready may fall only in the
+       cycle after a take, and an offered word must be taken within 16
+       edges.
    * - ``+test=reset_clk``
      - ``rst_n`` alone in mid-traffic at its minimum length, a transfer in the
        first cycle after release, lanes one event apart at the reset. Then
@@ -1511,7 +1517,11 @@ Each run is selected by plusargs and ends with ``BENCH PASS`` or
        3 to 120 ns before Capture-DR of MBIST_STATUS during a run,
        ``rst_n`` with ``tck`` stopped after a failing run, and ``trst_n``
        around the falling tck edge in Update-IR of MBIST_RUN (no run before
-       it, a run after it).
+       it, a run after it). Then, with traffic on the lanes, ``trst_n`` for
+       one tck period at 2, 7, 12, 17 and 22 ns after that falling edge, and
+       ``tck`` stopped there for 6,000 clk cycles. Each must give the run,
+       the lanes held for it and a status of done with that run's own fail
+       bits, after a run with a stuck cell and before one.
    * - ``+test=tap``
      - IDCODE, BYPASS, a full MBIST_RUN that passes, MBIST_RUN in mid-traffic
        followed by traffic with correct clusters, with every ``hitN_ready``
@@ -1525,17 +1535,6 @@ Each run is selected by plusargs and ends with ``BENCH PASS`` or
        assertions are off from the falling edge in Update-IR until the next
        ``rst_n``, because the data path then runs on what March C- leaves in
        the record banks.
-   * - ``+test=lanes_half_rate``
-     - The restart alignment with lane 0 offering each word only in
-       alternate cycles, in both phases against the release of ``rst_n`` and
-       against the end of MBIST_RUN, and in one cycle of six after ``rst_n``.
-       While a lane discards, its ready may fall only in the cycle after a
-       take, and an offered word must be taken within 16 edges.
-   * - ``+test=tap_update_edge``
-     - ``trst_n`` for one tck period at 2, 7, 12, 17 and 22 ns after the
-       falling tck edge in Update-IR of MBIST_RUN, and ``tck`` stopped there
-       for 6,000 clk cycles, with traffic on the lanes. Each must give the
-       run, the lanes held for it and a status of done.
    * - ``+test=status_sweep``
      - 36 captures of MBIST_STATUS from two tck cycles before to four after
        the end of a run, at tck periods of 50, 101 and 151 ns, and the

@@ -3662,13 +3662,22 @@ module clu_tb;
             "edges":           run_plain("edges");
             "config":          run_config();
             "merge":           run_merge();
-            "lanes":           run_lanes();
             "reset_clk":       run_reset_clk();
-            "reset_tap":       run_reset_tap();
             "tap":             run_tap();
-            "lanes_half_rate": run_lanes_half_rate();
-            "tap_update_edge": run_tap_update_edge();
             "status_sweep":    run_status_sweep();
+
+            // The bench may have twelve runs, so two checks share a run with
+            // another of their kind.
+            "lanes": begin
+                run_lanes();
+                run_lanes_half_rate();
+            end
+
+            "reset_tap": begin
+                run_reset_tap();
+                run_tap_update_edge();
+            end
+
             default:           fail($sformatf("unknown run '%s'", test_name));
         endcase
 
