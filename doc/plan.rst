@@ -1574,8 +1574,7 @@ From the freeze on:
 * the pin order of both levels is fixed, and ``make handoff`` writes it from
   the final layouts
 
-The RTL has changed twice since the freeze, each time for a new revision and
-not for a failing test:
+The RTL has changed four times since the freeze:
 
 * Release 1.1 put the four IDCODE version bits on tie cells of their own
   (section Metal-programmable version), so that a revision can be made in
@@ -1585,6 +1584,17 @@ not for a failing test:
   force, as revision B made it with spare inverters, and the IDCODE version
   is 3. Synthesis chooses the cells for the new reset value, so revision C
   holds no complemented register and uses no spare cell.
+* Release 1.4 gave one enable to whole words that change seldom (the label
+  table's flags and the labeler's current-column flags) and to the SRAM
+  wrappers' read data, for power (Design Review, P1 to P6).
+* Release 1.5 repairs three defects at the top's ports, each shown by a
+  failing bench run on release 1.4: the ready of a discarding lane
+  (``test=lanes``, "hit0_ready fell while the lane was discarding, in a
+  cycle after no word was taken"), the edge of the MBIST_RUN request
+  (``test=reset_tap``, "no run with trst_n 4.4 ns after the falling tck edge
+  in Update-IR of MBIST_RUN") and the status crossing (``test=status_sweep``,
+  "MBIST_STATUS captured 00000 ... from the end of the run"). Revision C
+  keeps its IDCODE.
 
 Revision history
 ================
@@ -1612,7 +1622,7 @@ commits of their own releases.
        complement through three spare inverters. IDCODE 0x2C1D0001, with
        bits 28 and 29 moved to their other tie cells.
    * - C
-     - release 1.3, commit 086bb07
+     - release 1.3, commit 086bb07; built again in releases 1.4 and 1.5
      - Revision B's function as ordinary RTL: ``CHARGE_MIN`` resets to 1 in
        the RTL, and every spare cell is free again. IDCODE 0x3C1D0001. The
        testbench covers the reset value of every configuration register

@@ -116,3 +116,20 @@ release_1_4_c,clu_engine_in_top,77b9039,signoff,0.646,,0.064,0,0,538130
 release_1_4_c,clu_top,77b9039,signoff,0.281,,0.099,0,0,330794
 release_1_4_c,flat,77b9039,flat_check,0.155,,0.065,,,
 release_1_4_c,flat,77b9039,fill_check,0.093,,0.046,,,
+release_1_5_trial,clu_engine,1bac210,signoff,0.646,,0.064,0,0,538130
+release_1_5_trial,clu_engine_in_top,1bac210,signoff,0.646,,0.064,0,0,538130
+release_1_5_trial,clu_top,1bac210,signoff,0.217,,0.084,0,0,333980
+release_1_5_trial,flat,1bac210,flat_check,0.217,,0.065,,,
+release_1_5_trial,flat,1bac210,fill_check,-0.351,,0.060,,,
+release_1_5_top,clu_top,8b4b86f,signoff_partial,0.092,,0.087,0,,334610
+release_1_5_top,flat,8b4b86f,fill_check,0.117,,0.060,,,
+release_1_5_a,clu_engine,aae95ab,signoff,0.646,,0.064,0,0,538130
+release_1_5_a,clu_engine_in_top,aae95ab,signoff,0.646,,0.064,0,0,538130
+release_1_5_a,clu_top,aae95ab,signoff,0.092,,0.087,0,0,334610
+release_1_5_a,flat,aae95ab,flat_check,0.124,,0.065,,,
+release_1_5_a,flat,aae95ab,fill_check,0.117,,0.060,,,
+release_1_5,clu_engine,9a2e659,signoff,0.646,,0.064,0,0,538130
+release_1_5,clu_engine_in_top,9a2e659,signoff,0.646,,0.064,0,0,538130
+release_1_5,clu_top,9a2e659,signoff,0.092,,0.087,0,0,334610
+release_1_5,flat,9a2e659,flat_check,0.124,,0.065,,,
+release_1_5,flat,9a2e659,fill_check,0.117,,0.060,,,
