@@ -740,12 +740,13 @@ lane's first marker is taken and discarded. An MBIST_RUN that enters
 Update-IR while ``rst_n`` is low, or before the second rising ``tck`` edge
 after it rises, is ignored, because the tck side's reset synchronizer holds
 the request until that edge. One that enters Update-IR at the third such
-edge or later is taken.
+edge or later is taken. At the second, either can happen.
 
 ``trst_n`` puts the TAP in Test-Logic-Reset with IDCODE in the instruction
 register and clears the data shift register and ``tap_tdo``. It touches
 neither the clk side, nor the MBIST_RUN request, nor the TAP's copy of the
-status. Test-Logic-Reset reached through ``tap_tms`` does the same.
+status. Test-Logic-Reset reached through ``tap_tms`` also selects IDCODE, and
+likewise touches neither the clk side, the MBIST_RUN request nor the status.
 
 TAP
 ===

@@ -1356,7 +1356,7 @@ BIST_EN is high for 5,128 of them. The TAP makes the request at the falling
 clk cycles after that edge, holds the data path from then on, raises start
 three cycles later, and sets done five cycles after the pairs' done. A run
 therefore takes 5,141 clk cycles from the request being taken until done
-(36.7 us at 140 MHz, about 735 tck cycles), and the lanes take words again one
+(36.7 us at 140 MHz, about 735 tck cycles), and the lanes are ready again one
 edge later. In each of the 12 runs of the bench run ``test=tap`` every
 ``hitN_ready`` was low from the third clk edge after the falling edge, and
 the lanes were ready again from the 5,145th. The TAP status shows running
