@@ -695,7 +695,10 @@ Requests that meet
        lanes restart with the restart alignment.
    * - MBIST_RUN against a run in progress
      - The second request is ignored, and so is an Update-IR of MBIST_RUN
-       while the first request is still being acknowledged.
+       while the first request is still being acknowledged. MBIST_STATUS
+       then shows running until the run in progress ends, and its done. A
+       request that reaches the clk side after the run has ended starts a
+       new run, and the status shows running until that run's done.
    * - ``rst_n`` against a TAP read
      - The TAP controller, the instruction register and a shift in progress
        keep their state. ``rst_n`` clears the TAP's copy of the status

@@ -1100,9 +1100,15 @@ wrapper:
 
 The TAP shows running from its own request, so no running flag crosses. The
 clk side clears done at the edge at which it acknowledges a request that
-starts a run, so the TAP reads done only once it has seen the acknowledge,
-and the done that it then reads is the new run's, even when ``tck`` stopped
-through the whole run. These are the only paths between the clocks. Each is
+starts a run. The TAP reads done only from one ``tck`` edge after it has seen
+the acknowledge of its latest request, when the done synchronizer has sampled
+done after that clk edge in whichever order the two synchronizers resolved.
+The done that it then reads is that run's, or that of the run in progress
+for which the clk side ignored the request, even when ``tck`` stopped through
+the whole run. A request made while the TAP still waits for an earlier run's
+done sends it back to wait for the new acknowledge, because that done can
+arrive just ahead of the acknowledge. These are the only paths between the
+clocks. Each is
 bounded to one clk period (7.142 ns) with no hold check, which leaves every
 fail bit settled long before its done flag has passed two tck stages (at
 least 100 ns).

@@ -109,7 +109,7 @@ reason = "the IEEE 1149.1 test reset of the TAP controller, instruction register
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tap.run_request", "u_bist.run_acknowledge", "u_bist.status_done"]
-reason = "the MBIST_RUN request and its acknowledge, and the BIST done flag, each through a two-stage synchronizer; the TAP shows running from its request and reads done only once it has seen the acknowledge, at whose edge the clk side cleared done for the new run, so no resolution of the synchronizers shows a mix"
+reason = "the MBIST_RUN request and its acknowledge, and the BIST done flag, each through a two-stage synchronizer; the TAP shows running from its request and reads done only from one tck edge after it has seen the acknowledge of its latest request, at whose edge the clk side cleared done for a new run, and a request made while it waits for an earlier done sends it back to wait for the new acknowledge, so no order in which the synchronizers resolve shows a mix"
 
 [[crossing]]
 scheme = "qualified"

@@ -149,12 +149,17 @@ module clu_tap (
     // STATUS COPY
     // The status follows the TAP's own request: running from the request
     // until the clk side has taken it and then reported done. The clk side
-    // clears done at the edge at which it acknowledges, so done is read only
-    // once the acknowledge has been seen, and is then the new run's even when
-    // tck stopped through the whole run. The fail bits are taken with it,
-    // while the clk side holds them. rst_n clears done_copy at once, and the
-    // fail bits are read through it, so a capture racing rst_n sees the old
-    // result or zeros but never done without its fail bits.
+    // clears done at the edge at which it acknowledges a request that starts
+    // a run. Done is read only in STATUS_TAKEN, from one tck edge after the
+    // acknowledge of the latest request was seen, when the done synchronizer
+    // has sampled done after that clk edge in whichever order the two
+    // synchronizers resolved. The done read is then that run's, even when tck
+    // stopped through the whole run. A request made while STATUS_TAKEN waits
+    // for an earlier run sends the copy back to wait for the new acknowledge,
+    // because the old done can arrive ahead of it. The fail bits are taken
+    // with done, while the clk side holds them. rst_n clears done_copy at
+    // once, and the fail bits are read through it, so a capture racing rst_n
+    // sees the old result or zeros but never done without its fail bits.
     typedef enum logic [1:0] {
         STATUS_SHOWN,
         STATUS_REQUESTED,
@@ -163,6 +168,7 @@ module clu_tap (
 
     status_state_t status_state;
     logic          done_sync;
+    logic          done_taken;
     logic          done_copy;
     logic [17:0]   fail_copy;
 
@@ -193,7 +199,9 @@ module clu_tap (
                 end
 
                 default: begin
-                    if (done_sync) begin
+                    if (run_request) begin
+                        status_state <= STATUS_REQUESTED;
+                    end else if (done_sync) begin
                         status_state <= STATUS_SHOWN;
                         done_copy    <= 1'b1;
                     end
@@ -202,8 +210,10 @@ module clu_tap (
         end
     end
 
+    assign done_taken = (status_state == STATUS_TAKEN) && !run_request && done_sync;
+
     always_ff @(posedge tck) begin
-        if ((status_state == STATUS_TAKEN) && done_sync) begin
+        if (done_taken) begin
             fail_copy <= bist_fail;
         end
     end
