@@ -696,9 +696,11 @@ Requests that meet
    * - MBIST_RUN against a run in progress
      - The second request is ignored, and so is an Update-IR of MBIST_RUN
        while the first request is still being acknowledged. MBIST_STATUS
-       then shows running until the run in progress ends, and its done. A
-       request that reaches the clk side after the run has ended starts a
-       new run, and the status shows running until that run's done.
+       then shows running until the run in progress ends, and its done. The
+       clk side takes a request at the third clk edge after the falling
+       ``tck`` edge in Update-IR. One taken at the edge at which done rises,
+       or earlier, is ignored, and one taken later starts a new run, which
+       the status follows until that run's done.
    * - ``rst_n`` against a TAP read
      - The TAP controller, the instruction register and a shift in progress
        keep their state. ``rst_n`` clears the TAP's copy of the status

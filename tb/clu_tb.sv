@@ -3610,6 +3610,187 @@ module clu_tb;
         set_tck_period(TCK_PERIOD_NS);
     endtask
 
+    // A SECOND MBIST_RUN AT THE END OF A RUN
+    // The falling tck edge in Update-IR of a second MBIST_RUN is placed from
+    // 30 ns before to 110 ns after the clk edge at which the first run sets
+    // done, with tck stopped at 0 in Run-Test/Idle and started again ahead of
+    // it. The clk side takes a request at the third clk edge after that tck
+    // edge and ignores it while a run is in progress, up to and including the
+    // edge that sets done, so a request more than two clk periods ahead of
+    // that edge is ignored and every later one starts a second run.
+    // MBIST_STATUS is read 1,500 clk cycles after the request, where it must
+    // show running through a second run and the first run's result otherwise,
+    // and again four tck cycles after a second run has ended. One of the two
+    // runs of every point has a stuck cell.
+    localparam int  REQUEST_POINTS   = 32;
+    localparam real REQUEST_FIRST_NS = -30.0;
+    localparam real REQUEST_LAST_NS  = 110.0;
+    localparam real REQUEST_LEAD     = 9.5;    // tck cycles from the restart of tck to the request
+    localparam int  REQUEST_READ     = 1500;   // clk cycles from the request to the first read
+
+    function automatic logic [STATUS_BITS-1:0] run_result(int stuck_macro);
+        logic [STATUS_BITS-1:0] status;
+        status = STATUS_DONE;
+        if (stuck_macro >= 0)
+            status[2 + stuck_macro] = 1'b1;
+        return status;
+    endfunction
+
+    // A stuck cell is set at the request of its run and cleared at the next
+    // request, by which time its run has read the cell for the last time.
+    function automatic void request_stuck(int stuck_macro);
+        sram_fault_pkg::clear_stuck();
+        if (stuck_macro >= 0)
+            sram_fault_pkg::set_stuck(macro_path(stuck_macro), 77, 12, 1'b1);
+    endfunction
+
+    // The lanes last seen ready again must be those of the run from START.
+    function automatic void check_run_end(string when, longint start, longint end_edges);
+        if (hold_end_cycle - 1 - start != end_edges)
+            fail($sformatf("request_sweep: %s: the lanes were ready again %0d clk edges after the request of the run, expected %0d",
+                           when, hold_end_cycle - start, end_edges + 1));
+    endfunction
+
+    task automatic read_after_second(longint start, longint end_edges, real offset_ns,
+                                     logic [STATUS_BITS-1:0] expected, logic [STATUS_BITS-1:0] previous);
+        logic [STATUS_BITS-1:0] status;
+        string                  when;
+        when = $sformatf("second MBIST_RUN %0.1f ns from the end of the first run", offset_ns);
+        wait (cycle > start + end_edges);
+        tap_idle(4);
+        check_run_end(when, start, end_edges);
+        read_status(status);
+        update_status_before = previous;
+        $display("request_sweep: %s: MBIST_STATUS %h after the second run", when, status);
+        if (status !== expected)
+            fail($sformatf("request_sweep: %s: MBIST_STATUS %h after the second run, %s, expected %h",
+                           when, status, status_fault(status, expected), expected));
+    endtask
+
+    task automatic run_request_sweep();
+        logic [STATUS_BITS-1:0] status;
+        logic [STATUS_BITS-1:0] first_result;
+        logic [STATUS_BITS-1:0] second_result;
+        longint                 end_edges;
+        longint                 first_start;
+        realtime                first_edge;
+        longint                 second_start;
+        realtime                second_edge;
+        real                    second_offset_ns;
+        bit                     second_open;        // a second run not yet read after its end
+        int                     ignored;
+        int                     started;
+
+        // End of a run in clk edges from its request
+        end_edges = -1;
+        sweep_run(0.0, end_edges);
+
+        ignored     = 0;
+        started     = 0;
+        second_open = 1'b0;
+        for (int i = 0; i < REQUEST_POINTS; i++) begin
+            int      point;
+            real     offset_ns;
+            bit      ignore;
+            int      first_macro;
+            int      second_macro;
+            string   when;
+            realtime target;
+            realtime resume;
+            longint  request;
+
+            // The points alternate from the two ends of the sweep, so that
+            // every ignored request follows a second run, which serves as its
+            // first run.
+            point        = i % 2 == 0 ? REQUEST_POINTS - 1 - i / 2 : i / 2;
+            offset_ns    = REQUEST_FIRST_NS + (REQUEST_LAST_NS - REQUEST_FIRST_NS) * real'(point) / real'(REQUEST_POINTS - 1);
+            ignore       = offset_ns < -2.0 * clk_period_ns;
+            first_macro  = point % 2 == 1 ? point % 18 : -1;
+            second_macro = point % 2 == 0 && !ignore ? point % 18 : -1;
+            when         = $sformatf("second MBIST_RUN %0.1f ns from the end of the first run", offset_ns);
+
+            // First run
+            if (second_open && ignore) begin
+                first_start  = second_start;
+                first_edge   = second_edge;
+                first_result = second_result;
+            end else begin
+                if (second_open)
+                    read_after_second(second_start, end_edges, second_offset_ns, second_result, first_result);
+                wait (!bist_hold);
+                mbist_request_edge();
+                tap_tms      = 1'b0;
+                first_start  = cycle;
+                first_edge   = clk_edge_time;
+                first_result = run_result(first_macro);
+                request_stuck(first_macro);
+            end
+            second_open = 1'b0;
+
+            // Second request
+            // An ignored request gets no watch of the lanes, which would take
+            // it for a run that never held them.
+            target = first_edge + real'(end_edges) * clk_period_ns + offset_ns;
+            @(negedge tck);
+            tck_running = 1'b0;
+            resume      = target - REQUEST_LEAD * tck_period_ns;
+            if (resume < $realtime + tck_period_ns)
+                fail($sformatf("request_sweep: no room to restart tck ahead of the request at %0.1f ns", target));
+            else
+                #(resume - $realtime);
+            tck_running = 1'b1;
+            if (ignore) begin
+                shift_to_update_ir(IR_MBIST_RUN);
+                @(negedge tck);
+            end else begin
+                mbist_request_edge();
+            end
+            tap_tms = 1'b0;
+            request = cycle;
+            request_stuck(second_macro);
+            if ($realtime - target > 0.01 || target - $realtime > 0.01)
+                fail($sformatf("request_sweep: request at %0.3f ns, planned at %0.3f ns", $realtime, target));
+
+            if (ignore) begin
+                wait (cycle >= request + BIST_HOLD_SEEN);
+                check_run_end(when, first_start, end_edges);
+                if (!(hit_ready[0] || hit_ready[1] || hit_ready[2] || hit_ready[3]))
+                    fail($sformatf("request_sweep: %s, which a run in progress ignores: the lanes were held again", when));
+            end else begin
+                second_open      = 1'b1;
+                second_start     = request;
+                second_edge      = clk_edge_time;
+                second_offset_ns = offset_ns;
+                second_result    = run_result(second_macro);
+            end
+
+            // Read during a second run
+            wait (cycle >= request + REQUEST_READ);
+            tap_instruction(IR_MBIST_STATUS);
+            read_status(status);
+            if (ignore) begin
+                ignored++;
+                $display("request_sweep: %s, ignored: MBIST_STATUS %h", when, status);
+                if (status !== first_result)
+                    fail($sformatf("request_sweep: %s, which a run in progress ignores: MBIST_STATUS %h, expected the first run's %h",
+                                   when, status, first_result));
+            end else begin
+                started++;
+                $display("request_sweep: %s, which ends in %h: MBIST_STATUS %h during the second run", when, first_result, status);
+                if (status !== STATUS_RUNNING)
+                    fail($sformatf("request_sweep: %s: MBIST_STATUS %h while the second run holds the lanes, expected running %h",
+                                   when, status, STATUS_RUNNING));
+            end
+        end
+        if (second_open)
+            read_after_second(second_start, end_edges, second_offset_ns, second_result, first_result);
+        sram_fault_pkg::clear_stuck();
+
+        $display("request_sweep: %0d points, %0d requests ignored, %0d second runs", REQUEST_POINTS, ignored, started);
+        if (ignored == 0 || started == 0)
+            fail("request_sweep: the requests did not reach both sides of the end of a run");
+    endtask
+
     // WATCHDOG
     initial begin
         real limit_us;
@@ -3664,9 +3845,8 @@ module clu_tb;
             "merge":           run_merge();
             "reset_clk":       run_reset_clk();
             "tap":             run_tap();
-            "status_sweep":    run_status_sweep();
 
-            // The bench may have twelve runs, so two checks share a run with
+            // The bench may have twelve runs, so some checks share a run with
             // another of their kind.
             "lanes": begin
                 run_lanes();
@@ -3676,6 +3856,11 @@ module clu_tb;
             "reset_tap": begin
                 run_reset_tap();
                 run_tap_update_edge();
+            end
+
+            "status_sweep": begin
+                run_status_sweep();
+                run_request_sweep();
             end
 
             default:           fail($sformatf("unknown run '%s'", test_name));
