@@ -12,6 +12,7 @@ include model/cases.mk
 -include scripts/checks/kit_sram.mk
 -include scripts/checks/bench_faults.mk
 -include scripts/checks/antenna_strict.mk
+-include scripts/checks/status_proof.mk
 
 NUM_CORES := 4
 ENGINE_CORES := 6
@@ -71,6 +72,7 @@ FUNCTION_CORES ?= 6
 function:
 	signoff run signoff/clu_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/clu_top.function -j $(FUNCTION_CORES)
 	signoff run signoff/clu_engine.toml --only lock,design,bench --out build/signoff/clu_engine.function -j $(FUNCTION_CORES)
+	$(MAKE) --no-print-directory check-status-proof
 
 # CONTENT STAMPS
 # A step is redone when the content of its inputs changes, not their dates.

@@ -50,7 +50,7 @@ $(CHECK_TIE_MODEL): $(CHECK_CELL_MODELS)/sg13g2_stdcell.v
 # Every check runs, whatever the others give, and the run fails if any fails.
 SCAN_SHIFT_CHECK := $(if $(wildcard flow/scan/scan.mk),check-scan-shift)
 CHECK_TARGETS := check-flat-timing check-clock-skew check-views check-hold-buffers check-floorplan check-ir check-ir-bist \
-    check-xstate check-bist $(SCAN_SHIFT_CHECK) check-fill-timing
+    check-xstate check-bist $(SCAN_SHIFT_CHECK) check-fill-timing check-status-proof
 
 signoff-checks:
 	mkdir -p $(CHECKS_BUILD)
@@ -444,6 +444,7 @@ checks-selftest:
 	$(call must_fail,timing views without a view,$(SELFTEST_OUT)/views_missing.log,is missing: the timing session did not finish, \
 	    $(MAKE) --no-print-directory check-views VIEWS_OUT=$(SELFTEST_OUT)/views_missing VIEWS_MODES=func VIEWS_CORNERS=$(FLAT_SLOW) \
 	    VIEWS_ENGINE_VIEWS=$(SELFTEST_OUT)/no_views)
+	$(MAKE) --no-print-directory status-proof-selftest
 	$(MAKE) --no-print-directory handoff-selftest > $(SELFTEST_OUT)/handoff.log 2>&1 \
 	    || { cat $(SELFTEST_OUT)/handoff.log; echo "checks-selftest: the hand-off checks' self-test failed"; exit 1; }
 	grep "fails as it must" $(SELFTEST_OUT)/handoff.log
