@@ -35,7 +35,8 @@ endef
 # held-lane check, since the engines then never hold a lane. A cycle lost
 # only where the input FIFO runs dry must leave the workload run passing at
 # its figure and make a record late in the case that times a lane's last
-# words.
+# words. A TAP whose status copy takes the old done after a request made
+# while it waits must read done through a second run of test=status_sweep.
 bench-fault-demo: $(CHECK_TIE_MODEL)
 	$(call bench_fault,span_from_batch0,merge,+wide_only)
 	$(call bench_fault,batch_copies_folded,merge,+wide_only)
@@ -45,6 +46,7 @@ bench-fault-demo: $(CHECK_TIE_MODEL)
 	$(call bench_fault,slow_source,workload,+source_gap=3)
 	$(call bench_fault,change_gap_nearly_empty,workload,)
 	$(call bench_fault_run,change_gap_nearly_empty,merge,+tail_only,tail)
+	$(call bench_fault,status_request_while_taken,status_sweep,)
 	status=0; \
 	for name in span_from_batch0 batch_copies_folded; do \
 	    log=$(BENCH_FAULTS_OUT)/$$name/merge.log; \
@@ -79,4 +81,9 @@ bench-fault-demo: $(CHECK_TIE_MODEL)
 	if grep -q "^BENCH PASS$$" $$log && grep -q "^ERROR.*tail: the record of pixel" $$tail && ! grep -q "^BENCH PASS$$" $$tail; then \
 	    echo "PASS change_gap_nearly_empty: $$(grep "^tail: .* errors$$" $$tail)"; \
 	else echo "FAIL change_gap_nearly_empty: the workload run failed or the tail case passed, see $$log and $$tail"; status=1; fi; \
+	log=$(BENCH_FAULTS_OUT)/status_request_while_taken/status_sweep.log; \
+	grep -m 4 "^ERROR.*request_sweep: .*while the second run holds the lanes" $$log; \
+	if grep -q "^ERROR.*request_sweep: .*while the second run holds the lanes" $$log && ! grep -q "^BENCH PASS$$" $$log; then \
+	    echo "PASS status_request_while_taken: $$(grep -c '^ERROR.*request_sweep: ' $$log) request sweep errors"; \
+	else echo "FAIL status_request_while_taken: the second run's status read did not fail, see $$log"; status=1; fi; \
 	$(call check_verdict,bench-fault-demo,$$status)
