@@ -23,49 +23,87 @@ if {[info exists ::env(KEEPOUT_LAYERS_AROUND)] && $::env(KEEPOUT_LAYERS_AROUND)}
     set around {-1 0 1}
 }
 
+# BUFFER CHAINS
+proc buffer_cell {inst} {
+    return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
+}
+
+proc nets_before {net} {
+    set found {}
+    while {1} {
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq "NULL" || ![buffer_cell [$driver getInst]]} break
+        set input NULL
+        foreach candidate [[$driver getInst] getITerms] {
+            if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"} {
+                set input [$candidate getNet]
+            }
+        }
+        if {$input eq "NULL"} break
+        set net $input
+        lappend found $net
+    }
+    return $found
+}
+
+proc nets_after {net} {
+    set found {}
+    set front [list $net]
+    while {[llength $front] > 0} {
+        set next {}
+        foreach current $front {
+            foreach load [$current getITerms] {
+                if {![$load isInputSignal] || ![buffer_cell [$load getInst]]} continue
+                foreach candidate [[$load getInst] getITerms] {
+                    if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} {
+                        lappend next [$candidate getNet]
+                    }
+                }
+            }
+        }
+        lappend found {*}$next
+        set front $next
+    }
+    return $found
+}
+
 # NETS
 # One name or glob pattern a line, or INSTANCE:PIN for the net on a pin. A
 # line that matches no signal net is an error, since its wires would stay
-# open to fill. INSTANCE:PIN< also takes the nets before that net through
-# buffers and inverters, up to the first cell of another kind.
+# open to fill. A trailing < also takes the nets before each one through
+# buffers and inverters, up to the first cell of another kind, and a
+# trailing > (on a name or pattern) the nets after it.
 set file [open $::env(KEEPOUT_NETS)]
 set patterns [lsearch -all -inline -not [split [read $file] "\n"] ""]
 close $file
 set nets {}
 foreach pattern $patterns {
     set found {}
-    if {[regexp {^(.+):([^:<]+)(<?)$} $pattern -> name pin back]} {
+    set walk ""
+    if {[regexp {^(.+):([^:<]+)(<?)$} $pattern -> name pin walk]} {
         set inst [$block findInst $name]
         set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
         if {$term ne "NULL" && [$term getNet] ne "NULL"} {
-            set net [$term getNet]
-            lappend found $net
-            while {$back ne ""} {
-                set driver NULL
-                foreach candidate [$net getITerms] {
-                    if {[$candidate isOutputSignal]} {
-                        set driver $candidate
-                    }
-                }
-                if {$driver eq "NULL"} break
-                set cell [[$driver getInst] getMaster]
-                if {![regexp {^sg13g2_(buf|inv)_} [$cell getName]]} break
-                set input NULL
-                foreach candidate [[$driver getInst] getITerms] {
-                    if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"} {
-                        set input [$candidate getNet]
-                    }
-                }
-                if {$input eq "NULL"} break
-                set net $input
+            lappend found [$term getNet]
+        }
+    } else {
+        regexp {^(.*?)([<>]?)$} $pattern -> name walk
+        foreach net [$block getNets] {
+            if {[string match $name [$net getName]] || [$net getName] eq $name} {
                 lappend found $net
             }
         }
-    } else {
-        foreach net [$block getNets] {
-            if {[string match $pattern [$net getName]] || [$net getName] eq $pattern} {
-                lappend found $net
-            }
+    }
+    foreach net $found {
+        if {$walk eq "<"} {
+            lappend found {*}[nets_before $net]
+        } elseif {$walk eq ">"} {
+            lappend found {*}[nets_after $net]
         }
     }
     foreach net $found {

@@ -21,7 +21,9 @@ FILL_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(FILL_KIT) klayout -n sg13g2 -zz -r $(FI
 # over the clock tree slows its branches unevenly. The top also keeps it from
 # the reset's path from its synchronizer to the engines, whose recovery
 # check at engine 3's flops lost 0.2 ns to the fill in release 1.4's first
-# build.
+# build, and from the scan ports' paths through their buffers, which cross
+# from the south edge to the north strip. The fill took 0.18 ns from
+# scan_in[9]'s path in release 1.6's first layout.
 FILL_KEEPOUT_NETS_clu_engine ?= flow/fill/keepout_nets.txt
 FILL_KEEPOUT_NETS_clu_top ?= flow/fill/keepout_nets_top.txt
 FILL_KEEPOUT_UM ?= 2.0
