@@ -9,7 +9,7 @@ chip's TopMetal2 mesh and drives its test pins from the test controller.
 These notes give what the chip needs to place, connect, time and test the
 block. What is seen at the ports is specified in the Speedwell-CLU Interface,
 and the floorplan, clocking and test structure in the Speedwell-CLU
-Specification. These notes are for revision C as release 1.5 builds it, and
+Specification. These notes are for revision C as release 1.6 builds it, and
 what it changes for the chip against earlier revisions and releases is under
 Revision C below.
 
@@ -25,40 +25,35 @@ its row and the tables that cite it are brought up together.
 
    * - Run
      - What it is
-   * - release 1.5 run
+   * - release 1.6 run
      - ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` from a clean
-       checkout of commit 9a2e659 (release 1.5, revision C), in 110 min:
-       SIGNOFF PASS at the engine, the engine as the top merges it and the
-       top, each on its filled GDS, and every one of the eleven own checks
-       and the antenna decks passing (run record "Release 1.5 runs"). Its
-       layouts are those of the first build of release 1.5, from commit
-       aae95ab in 103 min, whose top failed only the ``design`` check on the
-       testbench's count of runs (14, at most 12), and those of the plain
-       form of ``make signoff`` on aae95ab, with the kit's extra DRC rules
-       (862 rules on the top, no marker). The figures in these notes were
-       read from the reports of those builds, which are the same.
+       checkout of commit 528deac (release 1.6, revision C), in 114 min:
+       SIGNOFF PASS at the engine (30 checks passed), the engine as the top
+       merges it (30 passed) and the top (31 passed), each on its filled
+       GDS, and every one of the twelve own checks, the proof of the TAP's
+       status copy (``check-status-proof``) among them, and the antenna
+       decks passing (run record "Release 1.6 runs").
    * - top sign-off
      - the sign-off run of ``clu_top`` with ``--release`` in the release
-       1.5 run, density rules included
+       1.6 run, density rules included
    * - engine sign-off
      - the sign-off run of ``clu_engine`` with ``--release`` in the release
-       1.5 run, density rules included
+       1.6 run, density rules included
    * - engine-in-top sign-off
      - the sign-off run of ``clu_engine_in_top``, the engine's GDS as the
-       top merges it, with ``--release`` in the release 1.5 run; the top's
+       top merges it, with ``--release`` in the release 1.6 run; the top's
        sign-off takes the engine's DRC, LVS and power from it
    * - own checks
-     - the project's own checks in the release 1.5 run (flat timing and
+     - the project's own checks in the release 1.6 run (flat timing and
        skew, timing views, IR drop scaled and with the BIST currents, timing
        with fill, scan shift)
    * - hand-off
      - ``make handoff``, which writes and checks the views listed under
-       Views, on the build of the release 1.5 run (86 s, passed); on
-       the build of aae95ab it took 123 s and passed
+       Views, on the build of the release 1.6 run (109 s, passed)
 
-Every figure in these notes comes from the release 1.5 run, which laid out
-the top again from release 1.5's RTL with the engine's RTL and build
-unchanged from release 1.4, unless the text names another run. ``make
+Every figure in these notes comes from the release 1.6 run, which laid out
+the top again from release 1.6's RTL with the engine's RTL and build
+inputs unchanged from release 1.4, unless the text names another run. ``make
 signoff`` fills both levels before their sign-off, so the densities under
 Fill and density come from each level's sign-off DRC and the timing with
 fill from the own checks of the same run.
@@ -171,7 +166,7 @@ Routing layers
      - cell rails
      - obstructed
    * - Metal2 to Metal5
-     - signals, 1.41 m of wire in the top alone
+     - signals, 1.45 m of wire in the top alone
      - obstructed, except the pin windows on Metal4
    * - TopMetal1
      - supply straps of the top and the engines
@@ -250,23 +245,23 @@ estimates.
      - Per point
      - Run
    * - full-occupancy workload (bench ``test=workload``), typical corner
-     - 141.8 mW
+     - 141.3 mW
      - 118 mA
      - 24 mA (estimate)
      - top sign-off
    * - all-macro BIST from the BIST run (March C- rates, logic from the
        BIST simulation), estimate
-     - 153.0 mW
+     - 152.3 mW
      - 127 mA
      - 25 mA (estimate)
      - own checks (check-ir-bist)
    * - bound for BIST, both ports of every macro in every cycle, estimate
-     - 319.2 mW
+     - 318.6 mW
      - 266 mA
      - 53 mA (estimate)
      - own checks (check-ir)
    * - 1.25 times that bound, estimate
-     - 398.9 mW
+     - 398.3 mW
      - 332 mA
      - 66 mA (estimate)
      - own checks (check-ir)
@@ -290,15 +285,15 @@ a simulation without cell delays, so glitch power is left out.
      - Share of the limit
      - Run
    * - ``clu_top`` at the workload, worst rail (VDD)
-     - 0.331% (3.97 mV)
+     - 0.377% (4.52 mV)
      - 1.0% at the load
      - top sign-off
    * - ``clu_top`` at 1.25 times BIST, scaled linearly
-     - 0.930% (estimate)
+     - 1.063% (estimate)
      - 1.25%
      - own checks
    * - ``clu_top`` at 1.25 times the BIST run's currents (VDD)
-     - 0.924% (estimate)
+     - 0.909% (estimate)
      - 1.25%
      - own checks (check-ir-bist)
    * - ``clu_engine`` at the workload, worst rail (VDD)
@@ -339,29 +334,29 @@ the block's registers.
      - fast 1.32 V -40 C
      - Run
    * - ``clk`` mean arrival at the top's registers
-     - 2.422 ns
-     - 1.521 ns
-     - 1.014 ns
+     - 2.278 ns
+     - 1.456 ns
+     - 0.995 ns
      - top sign-off
    * - ``clk`` spread at the top's port registers
-     - 0.291 ns
-     - 0.184 ns
-     - 0.135 ns
+     - 0.316 ns
+     - 0.211 ns
+     - 0.156 ns
      - top sign-off
    * - ``clk`` skew across both levels
-     - 0.327 ns
+     - 0.281 ns
      -
-     - 0.259 ns
+     - 0.184 ns
      - own checks (flat)
    * - ``tck`` mean arrival at the TAP
-     - 0.618 ns
-     - 0.397 ns
-     - 0.271 ns
+     - 0.857 ns
+     - 0.538 ns
+     - 0.360 ns
      - top sign-off
    * - ``tck`` spread at the TAP's port registers
-     - 0.014 ns
-     - 0.015 ns
      - 0.019 ns
+     - 0.017 ns
+     - 0.011 ns
      - top sign-off
 
 Signals cross between ``tck`` and ``clk`` only inside the block, as the
@@ -413,7 +408,7 @@ counts from the clock arrival at one register, named by ``-reference_pin``:
 the top's register nearest the mean arrival at the top's registers at that
 corner on the final layout, as the top's sign-off run finds it.
 The register differs between corners, hence one SDC a corner. In the
-hand-off of the release 1.5 run, a plain timing session on the hand-off
+hand-off of the release 1.6 run, a plain timing session on the hand-off
 netlist, Liberty, SPEF and SDC of a corner gave the sign-off run's worst
 setup and hold of each mode to within 0.000001 ns, the last digit that
 either run writes.
@@ -492,16 +487,16 @@ same path timed flat (both levels' netlists and sign-off parasitics, every
 port driven by ``sg13g2_buf_4`` and loaded with 20 fF), in ``func`` and
 ``shift`` at the slow and fast corners. Every engine port is at least
 0.016 ns harsher than flat (``hit_data`` setup, slow) and every top port
-at least 0.016 ns (``scan_in`` setup, slow). The hold checks of the top's
-``scan_in`` ports are at least 0.050 ns harsher than flat.
+at least 0.015 ns (``scan_in`` setup, slow). The hold checks of the top's
+``scan_in`` ports are at least 0.051 ns harsher than flat.
 
 The port budgets of the SDCs count from one register of the top, which
 each SDC names. Flat timing counts them from the mean over all registers of
 the block, engines included. Each engine's ``clk`` pin is delayed so that
 the engines' registers meet the mean arrival of the top's registers, so the
 top's own run bounds flat timing on the paths through the engines as well.
-The top's own run meets every budget (setup +0.092 ns), and flat timing
-passes in every mode: setup +0.124 ns at the slow corner in ``func``,
+The top's own run meets every budget (setup +0.149 ns), and flat timing
+passes in every mode: setup +0.159 ns at the slow corner in ``func``,
 ``capture`` and ``bist``, where ``clk`` runs at 7.142 ns, and hold
 +0.065 ns at the fast corner.
 
@@ -672,7 +667,7 @@ capture cycles that follow run at 7.142 ns.
      - 7.071 ns
 
 The times keep to the port budgets under Port budgets and constraints, with
-the clock insertion of 1.014 ns (fast) to 2.422 ns (slow) under Clocks:
+the clock insertion of 0.995 ns (fast) to 2.278 ns (slow) under Clocks:
 
 * In ``shift`` the rise comes 12 ns after the inputs, which is the time that
   the 8 ns budget leaves inside even with no insertion, and the inputs next
@@ -680,12 +675,12 @@ the clock insertion of 1.014 ns (fast) to 2.422 ns (slow) under Clocks:
   high, so the lockup latches, which pass data while ``clk`` is low, get
   15 ns where sign-off timed 10.
 * ``scan_out`` changes after each falling edge and is held valid by
-  6.33 ns into the next cycle at the slow corner (hand-off of the release
-  1.5 run), so the strobe at 10 ns reads the bit that the chain held before
+  6.18 ns into the next cycle at the slow corner (hand-off of the release
+  1.6 run), so the strobe at 10 ns reads the bit that the chain held before
   that cycle's shift, in the order of the ``ScanCells``, and the first
   strobe of an unload reads the last cell's captured value.
 * In ``capture`` the inputs have 3.5 ns plus the insertion, at least
-  4.514 ns, against the 4.285 ns that the test pins' 2.857 ns budget leaves
+  4.495 ns, against the 4.285 ns that the test pins' 2.857 ns budget leaves
   and the 3.942 ns of the lanes. The pulse keeps the 50% duty of the
   ``capture`` constraints.
 
@@ -700,7 +695,7 @@ the setup uncertainty allow, and the strobe must come at least 0.2 ns after
 it and 0.2 ns before the earliest early arrival or hold requirement. In
 times from the start of the ``capture`` cycle:
 
-.. list-table:: Outputs against the ``capture`` strobe at 3.45 ns (hand-off of the release 1.5 run)
+.. list-table:: Outputs against the ``capture`` strobe at 3.45 ns (hand-off of the release 1.6 run)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -710,32 +705,32 @@ times from the start of the ``capture`` cycle:
      - can change, fast
      - can change, slow
    * - ``hitN_ready``
-     - 0.836 ns
-     - 2.633 ns
-     - 4.513 ns
-     - 5.851 ns
+     - 0.334 ns
+     - 2.482 ns
+     - 4.495 ns
+     - 5.714 ns
    * - ``cluster_data``, ``cluster_valid``
-     - 0.786 ns
-     - 2.233 ns
-     - 4.513 ns
-     - 5.851 ns
+     - 0.494 ns
+     - 2.082 ns
+     - 4.495 ns
+     - 5.714 ns
    * - ``scan_out``
-     - 2.885 ns
-     - 2.976 ns
-     - 8.075 ns
-     - 9.498 ns
+     - 2.676 ns
+     - 2.825 ns
+     - 8.038 ns
+     - 9.339 ns
 
 ``scan_out`` is the tightest because its exit lockup latch launches it at
 the falling edge, and at the slow corner the budget holds it valid only
-0.52 ns ahead of the rise. The strobe stands 0.05 ns ahead of the rise,
-0.47 ns after ``scan_out`` is held valid and 1.06 ns before the first
+0.68 ns ahead of the rise. The strobe stands 0.05 ns ahead of the rise,
+0.63 ns after ``scan_out`` is held valid and 1.05 ns before the first
 output (``cluster_data[0]``) can change at the fast corner. A strobe ahead
 of the rise also lets a zero-delay pattern read the value that the part
-shows. In ``shift`` the strobe at 10 ns comes 3.67 ns
-after ``scan_out`` is held valid (slow) and 8.00 ns before it can change
+shows. In ``shift`` the strobe at 10 ns comes 3.82 ns
+after ``scan_out`` is held valid (slow) and 7.97 ns before it can change
 (fast). ``tap_tdo`` is clocked by ``tck``, which the protocol holds at 0,
 and is not judged. The figures are from the strobe check of the hand-off in
-the release 1.5 run (``clu_top_strobes.tsv`` beside the hand-off timing
+the release 1.6 run (``clu_top_strobes.tsv`` beside the hand-off timing
 results). On revision A's layout the first protocol of release 1.1 strobed
 at 3.25 ns, 0.07 ns after ``scan_out`` was held valid, and the check failed
 on that protocol (run record "Release 1.1 runs").
@@ -808,7 +803,7 @@ every cell.
    * - GatPoly
      - 15 or more
      - 25.97
-     - 26.45
+     - 26.46
      - GFil.g
    * - Metal1
      - 35 to 60
@@ -818,22 +813,22 @@ every cell.
    * - Metal2
      - 35 to 60
      - 45.76
-     - 46.44
+     - 46.12
      - M2.j, M2.k
    * - Metal3
      - 35 to 60
      - 44.31
-     - 46.82
+     - 46.03
      - M3.j, M3.k
    * - Metal4
      - 35 to 60
      - 41.56
-     - 44.63
+     - 44.15
      - M4.j, M4.k
    * - Metal5
      - 35 to 60
      - 39.55
-     - 43.38
+     - 42.87
      - M5.j, M5.k
    * - TopMetal1
      - 25 to 70
@@ -848,9 +843,10 @@ every cell.
 
 The density step of both sign-off runs found no marker, so every density
 rule of the kit's deck passed at both levels, its window rules included.
-In the plain form of ``make signoff`` on aae95ab the kit's extra rules,
-fill width and fill-to-fill space among them, found no marker either. The
-top's figures cover its whole die with the four filled engines in it.
+Sign-off with ``--release`` leaves out the kit's extra rules, fill width
+and fill-to-fill space among them, on a level of over 10,000 cells, and
+they have not been run on the layouts of release 1.6. The top's figures
+cover its whole die with the four filled engines in it.
 
 For chip integration:
 
@@ -870,7 +866,7 @@ For chip integration:
   no free site for a new cell. They are physical cells and are not counted in
   utilization.
 * The fill is floating metal. Its effect on timing is measured by an own
-  check (below), which passes in the release 1.5 run with +0.117 ns of
+  check (below), which passes in the release 1.6 run with +0.151 ns of
   setup at the slow corner. The hand-off SPEF and timing views come from
   the unfilled database, as sign-off extracts it.
 
@@ -886,7 +882,8 @@ because without that keep-out the fill beside and over the clock nets took
 revision C's trial build to -0.045 ns setup and -0.058 ns hold at the slow
 corner (run record "Revision C: density by design"). In the top the same
 keep-out covers the reset's path from its synchronizer to each engine's
-``rst_n`` (Specification, section Fill and density).
+``rst_n`` and the nets of every scan port, from the port through its
+buffers and inverters (Specification, section Fill and density).
 
 .. list-table:: Flat worst slack with fill (own checks, check-fill-timing)
    :header-rows: 1
@@ -901,15 +898,15 @@ keep-out covers the reset's path from its synchronizer to each engine's
    * - setup
      - ``func``, ``capture``, ``bist``
      - slow
-     - +0.124 ns
-     - +0.117 ns
-     - -0.007 ns
+     - +0.159 ns
+     - +0.151 ns
+     - -0.008 ns
    * - setup
      - ``shift``
      - slow
-     - +1.410 ns
-     - +1.403 ns
-     - -0.007 ns
+     - +1.445 ns
+     - +1.437 ns
+     - -0.008 ns
    * - hold
      - every mode
      - slow
@@ -923,12 +920,12 @@ keep-out covers the reset's path from its synchronizer to each engine's
      - +0.060 ns
      - -0.004 ns
 
-The check passes in the release 1.5 run. The worst setup path in ``func``,
-``capture`` and ``bist``, with the fill and without it, runs from the exit
-lockup latch ``scan_lockup_out_5`` to ``scan_out[5]``, and the fill takes
-0.007 ns from it. The reset's recovery at the engines' flops, which the
-keep-out protects, is nearest at engine 3 and goes from +0.676 to +0.375 ns
-with the fill.
+The check passes in the release 1.6 run. The worst setup path in ``func``,
+``capture`` and ``bist``, with the fill and without it, runs from chain
+12's exit lockup latch ``scan_lockup_out_12`` to ``scan_out[12]``, and the
+fill takes 0.008 ns from it. The reset's recovery at the engines' flops,
+which the keep-out protects, is nearest at engine 0 and goes from +1.596 to
++1.294 ns with the fill.
 
 The top's repair keeps 0.5 ns of setup margin (``flow/clu_top/config.mk``),
 but that margin does not bound what the fill takes from the output queue's
@@ -939,10 +936,10 @@ release 1.5's first repair, with 0.5 ns, failed it by 0.351 ns on the path
 from ``u_centroid.lower[120]`` to ``u_queue.cluster_data[20]``, from which
 the fill took 0.568 ns (run record "Release 1.5 runs"). The release's top
 gives, at sign-off at the slow corner in ``func``, ``capture`` and
-``bist``, at least 0.658 ns of setup slack to every path that ends inside
-the top (the reset to engine 3's ``rst_n``) and at least 1.007 ns to the
-paths into ``u_queue.cluster_data``. Only the 16 ``scan_out`` paths are
-nearer, from +0.092 ns.
+``bist``, at least 0.489 ns of setup slack to every path that ends inside
+the top (``cluster_ready`` to ``u_queue.stage_count[2]``) and at least
+0.849 ns to the paths into ``u_queue.cluster_data``. Only the 16
+``scan_out`` paths are nearer, from +0.149 ns.
 
 Views
 =====
@@ -1088,6 +1085,12 @@ figures, and lays out the top again from RTL in which the MBIST_RUN request
 is made at the falling ``tck`` edge in Update-IR, MBIST_STATUS reads
 running from that request until it reads done, and a discarding lane lowers
 ``hitN_ready`` only in the cycle after a take and while a marker waits.
+
+Release 1.6 builds the engine from the same inputs again and lays out the
+top from RTL in which the TAP's status copy also follows an MBIST_RUN made
+while it waits for an earlier run's done. The top's netlist, GDS,
+parasitics, timing views, SDCs and chain order are new, so patterns made on
+release 1.5's netlists are not valid on it.
 
 Open items
 ==========

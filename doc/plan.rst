@@ -831,7 +831,9 @@ Three parts make up the density:
   keep-out covers the reset's path from its synchronizer to each engine's
   ``rst_n`` (the nets before those pins through buffers and inverters),
   whose recovery check at the far engine's flops would otherwise lose about
-  0.2 ns to the fill.
+  0.2 ns to the fill, and the nets of every scan port through its buffers
+  and inverters, which cross from the south edge to the north strip on
+  small drivers and lost up to 0.18 ns to the fill.
 * Activ, GatPoly, TopMetal1 and TopMetal2 fill is the kit's own, outside
   every cell.
 
@@ -1580,7 +1582,7 @@ From the freeze on:
 * the pin order of both levels is fixed, and ``make handoff`` writes it from
   the final layouts
 
-The RTL has changed four times since the freeze:
+The RTL has changed five times since the freeze:
 
 * Release 1.1 put the four IDCODE version bits on tie cells of their own
   (section Metal-programmable version), so that a revision can be made in
@@ -1601,6 +1603,10 @@ The RTL has changed four times since the freeze:
   in Update-IR of MBIST_RUN") and the status crossing (``test=status_sweep``,
   "MBIST_STATUS captured 00000 ... from the end of the run"). Revision C
   keeps its IDCODE.
+* Release 1.6 repairs the TAP's status copy, shown by a failing bench run
+  on release 1.5 (``test=status_sweep``, "MBIST_STATUS 00001 while the
+  second run holds the lanes, expected running 00002") and by the proof of
+  the status copy. Revision C keeps its IDCODE.
 
 Revision history
 ================
@@ -1628,7 +1634,7 @@ commits of their own releases.
        complement through three spare inverters. IDCODE 0x2C1D0001, with
        bits 28 and 29 moved to their other tie cells.
    * - C
-     - release 1.3, commit 086bb07; built again in releases 1.4 and 1.5
+     - release 1.3, commit 086bb07; built again in releases 1.4, 1.5 and 1.6
      - Revision B's function as ordinary RTL: ``CHARGE_MIN`` resets to 1 in
        the RTL, and every spare cell is free again. IDCODE 0x3C1D0001. The
        testbench covers the reset value of every configuration register

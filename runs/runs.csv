@@ -133,3 +133,12 @@ release_1_5,clu_engine_in_top,9a2e659,signoff,0.646,,0.064,0,0,538130
 release_1_5,clu_top,9a2e659,signoff,0.092,,0.087,0,0,334610
 release_1_5,flat,9a2e659,flat_check,0.124,,0.065,,,
 release_1_5,flat,9a2e659,fill_check,0.117,,0.060,,,
+release_1_6_top,clu_top,56c196a,signoff_partial,0.149,,0.072,0,,333231
+release_1_6_top,flat,56c196a,flat_check,0.159,,0.065,,,
+release_1_6_top,flat,56c196a,fill_check,-0.019,,0.060,,,
+release_1_6_top_keepout,flat,710d171,fill_check,0.151,,0.060,,,
+release_1_6,clu_engine,528deac,signoff,0.646,,0.064,0,0,538135
+release_1_6,clu_engine_in_top,528deac,signoff,0.646,,0.064,0,0,538135
+release_1_6,clu_top,528deac,signoff,0.149,,0.072,0,0,333231
+release_1_6,flat,528deac,flat_check,0.159,,0.065,,,
+release_1_6,flat,528deac,fill_check,0.151,,0.060,,,
