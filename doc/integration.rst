@@ -844,8 +844,9 @@ every cell.
 The density step of both sign-off runs found no marker, so every density
 rule of the kit's deck passed at both levels, its window rules included.
 Sign-off with ``--release`` leaves out the kit's extra rules, fill width
-and fill-to-fill space among them, on a level of over 10,000 cells, and
-they have not been run on the layouts of release 1.6. The top's figures
+and fill-to-fill space among them, on a level of over 10,000 cells. The
+plain form of ``make signoff`` on 528deac ran them, 862 rules on each
+level's filled GDS, on the same layouts without a marker. The top's figures
 cover its whole die with the four filled engines in it.
 
 For chip integration:

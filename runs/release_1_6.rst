@@ -149,6 +149,16 @@ engine's figures equal release 1.5's. ``make handoff`` passed on it in
 109 s, and ``make checks-selftest`` in 611 s (51 bad inputs). ``.ci/run`` passed on a
 clean clone of 528deac with an empty HOME in 604 s, beside the whole build.
 
+A second clean clone of 528deac ran the plain form from 06:40, with the
+kit's extra DRC rules::
+
+    make signoff NUM_CORES=8                            1:51:53 (6,713 s)
+
+It built the same layouts (equal DEFs at both levels) and gave SIGNOFF PASS
+at ``clu_engine`` (30 checks), ``clu_engine_in_top`` (30) and ``clu_top``
+(31). Its DRC ran 862 rules on each level's filled GDS without a marker,
+and every own check and the antenna decks passed.
+
 =======================================  ===============  ===============
 figure                                   release 1.5      release 1.6
 =======================================  ===============  ===============

@@ -142,3 +142,6 @@ release_1_6,clu_engine_in_top,528deac,signoff,0.646,,0.064,0,0,538135
 release_1_6,clu_top,528deac,signoff,0.149,,0.072,0,0,333231
 release_1_6,flat,528deac,flat_check,0.159,,0.065,,,
 release_1_6,flat,528deac,fill_check,0.151,,0.060,,,
+release_1_6_plain,clu_engine,528deac,signoff,0.646,,0.064,0,0,538135
+release_1_6_plain,clu_engine_in_top,528deac,signoff,0.646,,0.064,0,0,538135
+release_1_6_plain,clu_top,528deac,signoff,0.149,,0.072,0,0,333231
